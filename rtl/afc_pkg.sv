@@ -87,6 +87,33 @@ package afc_pkg;
     logic bist_so;
   } dcr_t;
 
+  // filled pass, handed from the fill side to the window reader
+  typedef struct packed {
+    logic                       half;
+    logic                       unit_first;
+    logic                       unit_last;
+    logic [COORD_W-1:0]         x;
+    logic [COORD_W-1:0]         y;
+    logic [2:0]                 lw;
+    logic signed [FIELD_W-1:0]  base_x;
+    logic signed [FIELD_W-1:0]  base_y;
+    logic signed [STEP_W-1:0]   col_x;
+    logic signed [STEP_W-1:0]   col_y;
+    logic signed [STEP_W-1:0]   row_x;
+    logic signed [STEP_W-1:0]   row_y;
+    logic [COORD_W-1:0]         pic_w_m1;
+    logic [COORD_W-1:0]         pic_h_m1;
+    logic [4:0]                 col_first;
+    logic [2:0]                 col_count;
+    logic [4:0]                 row_first;
+    logic [5:0]                 row_count;
+    logic [BEAT_COL_W-1:0]      b0;
+    logic [NBEATS_W-1:0]        nb;
+    logic [COORD_W-1:0]         y_top;
+  } pass_t;
+
+  localparam int PASS_W = $bits(pass_t);
+
   localparam int DSP_W = $bits(dsp_t);
   localparam int RET_W = $bits(ret_t);
   localparam int REQ_W = $bits(req_t);
