@@ -1,0 +1,114 @@
+// BIST control, sequencing and readout
+
+module afc_bist_top
+  import afc_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       tck,
+  input  logic       tms,
+  input  logic       tdi,
+  input  logic       trst_n,
+  output logic       tdo,
+  output bist_ctl_t  ctl_o,
+  input  logic [7:0] hold_i,
+  input  logic [7:0] so_i,
+  output logic [7:0] shift_o,
+  output logic [7:0] next_o
+);
+
+  localparam int CTRL_W = $bits(bist_ctl_t);
+
+  bist_ctl_t ctrl_tck;
+  bist_ctl_t ctrl_sync;
+  bist_ctl_t ctrl_q;
+  logic run_first;
+  logic [3:0] status_clk;
+  logic [3:0] status_tck;
+  logic req_clk;
+  logic req_tck;
+  logic req_echo;
+  logic ack_tck;
+  logic ack_clk;
+  logic [RECORD_W-1:0] record;
+  logic all_done;
+  logic any_fail;
+
+  // test access port
+  afc_tap u_tap (
+    .tck      (tck),
+    .trst_n   (trst_n),
+    .tms      (tms),
+    .tdi      (tdi),
+    .tdo      (tdo),
+    .ctrl_o   (ctrl_tck),
+    .status_i (status_tck),
+    .req_i    (req_tck),
+    .record_i (record),
+    .ack_o    (ack_tck)
+  );
+
+  // controls into clk
+  afc_sync #(.WIDTH(CTRL_W)) u_sync_ctrl (
+    .clk (clk),
+    .d   (ctrl_tck),
+    .q   (ctrl_sync)
+  );
+
+  // The force fields of one update can land a cycle after run, so run rises one
+  // cycle late. These flops follow the TAP and are not reset by rst_n, because a
+  // core reset must not look like a new run to the engines.
+  always_ff @(posedge clk) begin
+    run_first <= ctrl_sync.run;
+    ctrl_q <= ctrl_sync;
+    ctrl_q.run <= ctrl_sync.run & run_first;
+  end
+
+  assign ctl_o = ctrl_q;
+
+  // record sequencer
+  afc_bist_seq u_seq (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .run_i      (ctrl_q.run),
+    .hold_i     (hold_i),
+    .so_i       (so_i),
+    .shift_o    (shift_o),
+    .next_o     (next_o),
+    .req_o      (req_clk),
+    .ack_i      (ack_clk),
+    .req_echo_i (req_echo),
+    .record_o   (record),
+    .all_done_o (all_done),
+    .any_fail_o (any_fail)
+  );
+
+  // handshake crossings
+  afc_sync #(.WIDTH(1)) u_sync_req (
+    .clk (tck),
+    .d   (req_clk),
+    .q   (req_tck)
+  );
+
+  afc_sync #(.WIDTH(1)) u_sync_ack (
+    .clk (clk),
+    .d   (ack_tck),
+    .q   (ack_clk)
+  );
+
+  afc_sync #(.WIDTH(1)) u_sync_echo (
+    .clk (clk),
+    .d   (req_tck),
+    .q   (req_echo)
+  );
+
+  // status into tck
+  assign status_clk = {req_clk, any_fail, all_done, ctrl_q.run};
+
+  afc_sync #(.WIDTH(4)) u_sync_status (
+    .clk (tck),
+    .d   (status_clk),
+    .q   (status_tck)
+  );
+
+endmodule
