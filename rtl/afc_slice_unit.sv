@@ -1,0 +1,299 @@
+// Slice unit register and pass sequencing
+
+module afc_slice_unit
+  import afc_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [2:0]                 slice_id,
+
+  input  dsp_t                       dsp_i,
+  output logic                       ready_o,
+
+  output dsp_t                       unit_o,
+  output logic [4:0]                 col_left_o,
+  output logic [2:0]                 col_count_o,
+  output logic                       first_o,
+  input  logic                       issue_i,
+
+  output logic                       layout_start_o,
+  output logic [COORD_W-1:0]         layout_x_o,
+  output logic [COORD_W-1:0]         layout_y_o,
+  output logic [4:0]                 layout_col_left_o,
+  output logic [4:0]                 layout_col_right_o,
+  output logic [4:0]                 layout_row_first_o,
+  output logic [4:0]                 layout_row_last_o,
+  output dsp_t                       layout_unit_o,
+  input  logic                       layout_ready_i,
+  input  logic [BEAT_COL_W-1:0]      layout_beat_first_i,
+  input  logic [BEAT_COL_W-1:0]      layout_beat_last_i,
+  input  logic [COORD_W-1:0]         layout_row_top_i,
+  input  logic [COORD_W-1:0]         layout_row_bottom_i,
+  input  logic [COORD_W-1:0]         layout_first_top_i,
+
+  output logic                       open_o,
+  output logic [7:0]                 open_word_o,
+  output logic [4:0]                 open_row_first_o,
+  output logic [5:0]                 open_row_count_o,
+  output logic [BEAT_COL_W-1:0]      req_beat_o,
+  output logic [NBEATS_W-1:0]        req_beats_o,
+  output pass_t                      fill_o,
+  output logic [COORD_W-1:0]         fill_bottom_o,
+
+  input  logic                       closed_i,
+  input  logic                       drained_i,
+  input  logic                       table_empty_i,
+  output logic                       complete_o,
+
+  output logic                       pass_valid_o,
+  output pass_t                      pass_o,
+  input  logic                       pass_take_i,
+  input  logic                       half_release_i,
+  input  logic                       half_id_i
+);
+
+  typedef enum logic [1:0] {
+    HALF_FREE    = 2'd0,
+    HALF_FILLING = 2'd1,
+    HALF_FULL    = 2'd2,
+    HALF_READING = 2'd3
+  } half_state_t;
+
+  // columns of this stripe in the dispatched unit
+  logic [4:0] stripe_gap;
+  logic       in_stripe;
+  logic [5:0] unit_cols;
+  logic [5:0] unit_rows;
+  logic [2:0] stripe_room;
+  logic [4:0] col_left;
+  logic [2:0] col_count;
+  logic       owned;
+  logic [5:0] first_count;
+  logic       take;
+
+  assign stripe_gap = {slice_id, 2'b00} - dsp_i.x[6:2];
+  assign in_stripe = (dsp_i.x[6:4] == slice_id);
+  assign unit_cols = 6'd1 << (dsp_i.lw - 3'd2);
+  assign unit_rows = 6'd1 << (dsp_i.lh - 3'd2);
+  assign stripe_room = 3'd4 - {1'b0, dsp_i.x[3:2]};
+
+  always_comb begin
+    if (in_stripe) begin
+      col_left = 5'd0;
+      col_count = ({3'd0, stripe_room} < unit_cols) ? stripe_room : unit_cols[2:0];
+    end else begin
+      col_left = stripe_gap;
+      col_count = ((unit_cols - {1'b0, stripe_gap}) < 6'd4) ? 3'(unit_cols - {1'b0, stripe_gap}) : 3'd4;
+    end
+  end
+
+  assign owned = in_stripe || ({1'b0, stripe_gap} < unit_cols);
+  assign first_count = (dsp_i.pass_rows < unit_rows) ? dsp_i.pass_rows : unit_rows;
+  assign take = dsp_i.valid && owned && !dsp_i.bist.run;
+
+  // unit register
+  dsp_t       unit_q;
+  logic [4:0] col_left_q;
+  logic [2:0] col_count_q;
+  logic [5:0] unit_rows_q;
+  logic       busy_q;
+  logic       first_q;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      unit_q <= dsp_i;
+      unit_q.x <= {dsp_i.x[12:2], 2'b00};
+      unit_q.y <= {dsp_i.y[12:2], 2'b00};
+      col_left_q <= col_left;
+      col_count_q <= col_count;
+      unit_rows_q <= unit_rows;
+    end
+  end
+
+  assign unit_o = unit_q;
+  assign col_left_o = col_left_q;
+  assign col_count_o = col_count_q;
+  assign first_o = first_q;
+
+  // plan the next pass of the unit
+  logic [5:0] next_row_q;
+  logic [5:0] rows_after;
+  logic [5:0] next_count;
+  logic [4:0] plan_row_first_q;
+  logic [5:0] plan_row_count_q;
+  logic       plan_unit_first_q;
+  logic       plan_unit_last_q;
+  logic       fill_open_q;
+  logic       any_free;
+  logic       open_half;
+  logic       complete;
+
+  half_state_t half_q [2];
+  pass_t       fill_q;
+  logic        offer_valid_q;
+
+  assign rows_after = unit_rows_q - next_row_q;
+  assign next_count = (unit_q.pass_rows < rows_after) ? unit_q.pass_rows : rows_after;
+
+  // start the layout at capture and at each open
+  assign layout_start_o = take || (open_o && !plan_unit_last_q);
+
+  always_comb begin
+    if (take) begin
+      layout_unit_o = dsp_i;
+      layout_x_o = {dsp_i.x[12:2], 2'b00};
+      layout_y_o = {dsp_i.y[12:2], 2'b00};
+      layout_col_left_o = col_left;
+      layout_col_right_o = col_left + {2'd0, col_count} - 5'd1;
+      layout_row_first_o = 5'd0;
+      layout_row_last_o = 5'(first_count - 6'd1);
+    end else begin
+      layout_unit_o = unit_q;
+      layout_x_o = unit_q.x;
+      layout_y_o = unit_q.y;
+      layout_col_left_o = col_left_q;
+      layout_col_right_o = col_left_q + {2'd0, col_count_q} - 5'd1;
+      layout_row_first_o = next_row_q[4:0];
+      layout_row_last_o = 5'(next_row_q + next_count - 6'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      plan_row_first_q <= 5'd0;
+      plan_row_count_q <= first_count;
+      plan_unit_first_q <= 1'b1;
+      plan_unit_last_q <= (first_count == unit_rows);
+      next_row_q <= first_count;
+    end else if (layout_start_o) begin
+      plan_row_first_q <= next_row_q[4:0];
+      plan_row_count_q <= next_count;
+      plan_unit_first_q <= 1'b0;
+      plan_unit_last_q <= (next_row_q + next_count == unit_rows_q);
+      next_row_q <= next_row_q + next_count;
+    end
+  end
+
+  // open a pass into a free half
+  logic [BEAT_COL_W-1:0] open_span;
+  logic [NBEATS_W-1:0]   open_beats;
+  logic [COORD_W-1:0]    open_rows;
+  logic [7:0]          first_offset;
+
+  assign any_free = (half_q[0] == HALF_FREE) || (half_q[1] == HALF_FREE);
+  assign open_half = (half_q[0] != HALF_FREE);
+  assign complete = fill_open_q && closed_i && drained_i && table_empty_i && !offer_valid_q;
+  assign open_o = layout_ready_i && any_free && (!fill_open_q || complete);
+  assign complete_o = complete;
+
+  assign open_span = layout_beat_last_i - layout_beat_first_i + 9'd1;
+  assign open_beats = open_span[NBEATS_W-1:0];
+  assign open_rows = layout_row_bottom_i - layout_row_top_i + 13'd1;
+  assign first_offset = 8'(layout_first_top_i - layout_row_top_i);
+  assign open_word_o = 8'(first_offset * open_beats);
+  assign open_row_first_o = plan_row_first_q;
+  assign open_row_count_o = plan_row_count_q;
+
+  assign req_beat_o = open_o ? layout_beat_first_i : fill_q.b0;
+  assign req_beats_o = open_o ? open_beats : fill_q.nb;
+
+  always_ff @(posedge clk) begin
+    if (open_o) begin
+      fill_q.half <= open_half;
+      fill_q.unit_first <= plan_unit_first_q;
+      fill_q.unit_last <= plan_unit_last_q;
+      fill_q.x <= unit_q.x;
+      fill_q.y <= unit_q.y;
+      fill_q.lw <= unit_q.lw;
+      fill_q.base_x <= unit_q.base_x;
+      fill_q.base_y <= unit_q.base_y;
+      fill_q.col_x <= unit_q.col_x;
+      fill_q.col_y <= unit_q.col_y;
+      fill_q.row_x <= unit_q.row_x;
+      fill_q.row_y <= unit_q.row_y;
+      fill_q.pic_w_m1 <= unit_q.pic_w_m1;
+      fill_q.pic_h_m1 <= unit_q.pic_h_m1;
+      fill_q.col_first <= col_left_q;
+      fill_q.col_count <= col_count_q;
+      fill_q.row_first <= plan_row_first_q;
+      fill_q.row_count <= plan_row_count_q;
+      fill_q.b0 <= layout_beat_first_i;
+      fill_q.nb <= open_beats;
+      fill_q.y_top <= layout_row_top_i;
+      fill_bottom_o <= layout_row_bottom_i;
+    end
+  end
+
+  assign fill_o = fill_q;
+
+  // offer the completed pass to the reader
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      pass_o <= fill_q;
+    end
+  end
+
+  assign pass_valid_o = offer_valid_q;
+
+  // half, unit and start-ready state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_q[0] <= HALF_FREE;
+      half_q[1] <= HALF_FREE;
+      offer_valid_q <= 1'b0;
+      fill_open_q <= 1'b0;
+      busy_q <= 1'b0;
+      first_q <= 1'b0;
+      ready_o <= 1'b0;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        if (open_o && open_half == half[0]) begin
+          half_q[half] <= HALF_FILLING;
+        end else if (complete && fill_q.half == half[0]) begin
+          half_q[half] <= HALF_FULL;
+        end else if (pass_take_i && pass_o.half == half[0]) begin
+          half_q[half] <= HALF_READING;
+        end else if (half_release_i && half_id_i == half[0]) begin
+          half_q[half] <= HALF_FREE;
+        end
+      end
+
+      if (complete) begin
+        offer_valid_q <= 1'b1;
+      end else if (pass_take_i) begin
+        offer_valid_q <= 1'b0;
+      end
+
+      if (open_o) begin
+        fill_open_q <= 1'b1;
+      end else if (complete) begin
+        fill_open_q <= 1'b0;
+      end
+
+      if (take) begin
+        busy_q <= 1'b1;
+      end else if (complete && fill_q.unit_last) begin
+        busy_q <= 1'b0;
+      end
+
+      if (take) begin
+        first_q <= 1'b1;
+      end else if (issue_i) begin
+        first_q <= 1'b0;
+      end
+
+      ready_o <= !busy_q && any_free && !take;
+    end
+  end
+
+  // the dispatcher waits for ready, and the top plans passes that fit a half
+  take_only_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
+    take |-> !busy_q && any_free);
+  pass_fits_half : assert property (@(posedge clk) disable iff (!rst_n)
+    open_o |-> (open_span != '0) && (open_span <= 9'd28) && (32'(open_rows) * 32'(open_span) <= 32'd256));
+  take_only_offered : assert property (@(posedge clk) disable iff (!rst_n)
+    pass_take_i |-> offer_valid_q);
+  release_only_reading : assert property (@(posedge clk) disable iff (!rst_n)
+    half_release_i |-> half_q[half_id_i] == HALF_READING);
+
+endmodule
