@@ -18,9 +18,9 @@ sources=(
   "$root/tests/unit/afc_bist_tb.sv"
 )
 
-# build the bench
+# build the bench, once with random initial values
 echo "run_bist: building in $build"
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
     --top-module afc_bist_tb --Mdir "$build/obj" -o afc_bist_tb "${sources[@]}" \
     > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
@@ -51,6 +51,7 @@ run_case() {
 }
 
 run_case normal pass
+run_case random_start pass +verilator+rand+reset+2 +verilator+seed+7
 run_case bad_check fail +bad_check
 
 if [ $status -eq 0 ]; then
