@@ -1,0 +1,177 @@
+// Lane grant and join
+
+module afc_coal_grant
+  import afc_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+
+  // lane heads
+  input  logic [7:0]                       head_valid_i,
+  input  logic [7:0]                       head_first_i,
+  input  logic [7:0][2:0]                  head_tag_i,
+  input  logic [7:0][3:0]                  head_refidx_i,
+  input  logic [7:0][COORD_W-1:0]          head_row_i,
+  input  logic [7:0][BEAT_COL_W-1:0]       head_start_i,
+  input  logic [7:0][BEAT_COL_W-1:0]       head_end_i,
+
+  // grant conditions
+  input  logic [7:0]                       awaiting_i,
+  input  logic                             ordinary_ok_i,
+  input  logic                             load_i,
+  output logic [7:0]                       pop_o,
+
+  // joined request register
+  output logic                             valid_o,
+  output logic                             first_o,
+  output logic [2:0]                       tag_o,
+  output logic [3:0]                       refidx_o,
+  output logic [COORD_W-1:0]               row_o,
+  output logic [BEAT_COL_W-1:0]            start_o,
+  output logic [BEAT_COL_W-1:0]            end_o
+);
+
+  logic [7:0]      first_eligible;
+  logic [7:0]      eligible;
+  logic [7:0]      candidate;
+  logic [7:0]      candidate_upper;
+  logic [7:0]      winner;
+  logic [2:0]      winner_index;
+  logic            any_grant;
+  logic [7:0][7:0] link;
+  logic [7:0][7:0] start_before;
+  logic [7:0][7:0] end_after;
+  logic [7:0]      join_lane;
+  logic [7:0]      is_first_start;
+  logic [7:0]      is_last_end;
+  logic [2:0]      pointer;
+
+  logic [2:0]            pick_tag;
+  logic [3:0]            pick_refidx;
+  logic [COORD_W-1:0]    pick_row;
+  logic [BEAT_COL_W-1:0] pick_start;
+  logic [BEAT_COL_W-1:0] pick_end;
+
+  // classify heads
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      first_eligible[j] = head_valid_i[j] & head_first_i[j] & awaiting_i[head_tag_i[j]];
+      eligible[j] = head_valid_i[j] & (first_eligible[j] | ordinary_ok_i);
+    end
+  end
+
+  // first requests of waiting units go ahead of every ordinary head
+  assign candidate = (|first_eligible) ? first_eligible : eligible;
+  assign any_grant = |candidate;
+
+  // round-robin pick from the pointer upwards
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      candidate_upper[j] = candidate[j] & (3'(j) >= pointer);
+    end
+  end
+
+  always_comb begin
+    winner = '0;
+    winner_index = '0;
+    if (|candidate_upper) begin
+      for (int j = 7; j >= 0; j--) begin
+        if (candidate_upper[j]) begin
+          winner = 8'b1 << j;
+          winner_index = 3'(j);
+        end
+      end
+    end else begin
+      for (int j = 7; j >= 0; j--) begin
+        if (candidate[j]) begin
+          winner = 8'b1 << j;
+          winner_index = 3'(j);
+        end
+      end
+    end
+  end
+
+  // Pairwise relations do not depend on the winner, so they are formed in
+  // parallel with the pick and only selected by it.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int l = 0; l < 8; l++) begin
+        link[k][l] = head_refidx_i[k] == head_refidx_i[l]
+                   && head_row_i[k] == head_row_i[l]
+                   && head_start_i[k] <= head_end_i[l]
+                   && head_start_i[l] <= head_end_i[k]
+                   && (!first_eligible[k] || head_tag_i[k] == head_tag_i[l]);
+        start_before[k][l] = head_start_i[k] < head_start_i[l]
+                           || (head_start_i[k] == head_start_i[l] && k < l);
+        end_after[k][l] = head_end_i[k] > head_end_i[l]
+                        || (head_end_i[k] == head_end_i[l] && k < l);
+      end
+    end
+  end
+
+  // join every head that overlaps or touches the winner
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      join_lane[k] = winner[k];
+      for (int l = 0; l < 8; l++) begin
+        join_lane[k] = join_lane[k] | (head_valid_i[k] & winner[l] & link[k][l]);
+      end
+    end
+  end
+
+  // find the joined range
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      is_first_start[k] = join_lane[k];
+      is_last_end[k] = join_lane[k];
+      for (int l = 0; l < 8; l++) begin
+        if (l != k) begin
+          is_first_start[k] = is_first_start[k] & (~join_lane[l] | start_before[k][l]);
+          is_last_end[k] = is_last_end[k] & (~join_lane[l] | end_after[k][l]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pick_tag = '0;
+    pick_refidx = '0;
+    pick_row = '0;
+    pick_start = '0;
+    pick_end = '0;
+    for (int j = 0; j < 8; j++) begin
+      pick_tag = pick_tag | (head_tag_i[j] & {3{winner[j]}});
+      pick_refidx = pick_refidx | (head_refidx_i[j] & {4{winner[j]}});
+      pick_row = pick_row | (head_row_i[j] & {COORD_W{winner[j]}});
+      pick_start = pick_start | (head_start_i[j] & {BEAT_COL_W{is_first_start[j]}});
+      pick_end = pick_end | (head_end_i[j] & {BEAT_COL_W{is_last_end[j]}});
+    end
+  end
+
+  assign pop_o = join_lane & {8{load_i}};
+
+  // joined request register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_o <= 1'b0;
+      pointer <= '0;
+    end else if (load_i) begin
+      valid_o <= any_grant;
+      if (any_grant) begin
+        pointer <= winner_index + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_i && any_grant) begin
+      first_o <= |first_eligible;
+      tag_o <= pick_tag;
+      refidx_o <= pick_refidx;
+      row_o <= pick_row;
+      start_o <= pick_start;
+      end_o <= pick_end;
+    end
+  end
+
+endmodule

@@ -1,0 +1,146 @@
+// Burst table and return router
+
+module afc_return_router
+  import afc_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  // burst openings from the trim stage
+  input  logic                              open_a_i,
+  input  logic [4:0]                        open_a_id_i,
+  input  logic                              open_b_i,
+  input  logic [4:0]                        open_b_id_i,
+  input  logic [3:0]                        open_refidx_i,
+  input  logic [COORD_W-1:0]                open_row_i,
+  input  logic [BEAT_COL_W-1:0]             open_a_start_i,
+  input  logic [BEAT_COL_W-1:0]             open_a_end_i,
+  input  logic [BEAT_COL_W-1:0]             open_b_start_i,
+  input  logic [BEAT_COL_W-1:0]             open_b_end_i,
+
+  // AXI read data
+  input  logic                              m_axi_rvalid,
+  input  logic [255:0]                      m_axi_rdata,
+  input  logic                              m_axi_rlast,
+  input  logic [4:0]                        m_axi_rid,
+  output logic                              rready_o,
+
+  // table contents for the compare stage
+  output logic [AFC_AXI_IDS-1:0]                 busy_o,
+  output logic [AFC_AXI_IDS-1:0][3:0]            refidx_o,
+  output logic [AFC_AXI_IDS-1:0][COORD_W-1:0]    row_o,
+  output logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] next_o,
+  output logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] end_o,
+
+  // ID release
+  output logic                              release_o,
+  output logic [4:0]                        release_id_o,
+
+  // return broadcast register
+  output logic [RET_W-1:0]                  ret_o
+);
+
+  logic [AFC_AXI_IDS-1:0]                 busy;
+  logic [AFC_AXI_IDS-1:0][3:0]            refidx;
+  logic [AFC_AXI_IDS-1:0][COORD_W-1:0]    row;
+  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] next_beat;
+  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] end_beat;
+
+  logic                  beat_fire;
+  logic                  ret_valid;
+  logic [3:0]            ret_refidx;
+  logic [COORD_W-1:0]    ret_row;
+  logic [BEAT_COL_W-1:0] ret_beat;
+  logic [255:0]          ret_data;
+  ret_t                  ret_word;
+
+  assign rready_o = rst_n;
+  assign beat_fire = m_axi_rvalid & rready_o;
+
+  // burst state per ID
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      for (int i = 0; i < AFC_AXI_IDS; i++) begin
+        if ((open_a_i && open_a_id_i == 5'(i)) || (open_b_i && open_b_id_i == 5'(i))) begin
+          busy[i] <= 1'b1;
+        end else if (beat_fire && m_axi_rlast && m_axi_rid == 5'(i)) begin
+          busy[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The next-beat pointer moves in the same cycle as the beat enters ret_o, so the
+  // compare stage never counts a beat that is already on the return bus.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < AFC_AXI_IDS; i++) begin
+      if (open_a_i && open_a_id_i == 5'(i)) begin
+        refidx[i] <= open_refidx_i;
+        row[i] <= open_row_i;
+        next_beat[i] <= open_a_start_i;
+        end_beat[i] <= open_a_end_i;
+      end else if (open_b_i && open_b_id_i == 5'(i)) begin
+        refidx[i] <= open_refidx_i;
+        row[i] <= open_row_i;
+        next_beat[i] <= open_b_start_i;
+        end_beat[i] <= open_b_end_i;
+      end else if (beat_fire && m_axi_rid == 5'(i)) begin
+        next_beat[i] <= next_beat[i] + 1'b1;
+      end
+    end
+  end
+
+  // return broadcast register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_valid <= 1'b0;
+    end else begin
+      ret_valid <= beat_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_fire) begin
+      ret_refidx <= refidx[m_axi_rid];
+      ret_row <= row[m_axi_rid];
+      ret_beat <= next_beat[m_axi_rid];
+      ret_data <= m_axi_rdata;
+    end
+  end
+
+  always_comb begin
+    ret_word.valid = ret_valid;
+    ret_word.refidx = ret_refidx;
+    ret_word.row = ret_row;
+    ret_word.beat = ret_beat;
+    ret_word.data = ret_data;
+  end
+
+  assign ret_o = ret_word;
+
+  assign release_o = beat_fire & m_axi_rlast;
+  assign release_id_o = m_axi_rid;
+
+  assign busy_o = busy;
+  assign refidx_o = refidx;
+  assign row_o = row;
+  assign next_o = next_beat;
+  assign end_o = end_beat;
+
+  // AXI return checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(beat_fire && !busy[m_axi_rid]))
+        else $error("read beat for an idle ID");
+      assert (!(beat_fire && busy[m_axi_rid] && m_axi_rlast != (next_beat[m_axi_rid] + 1'b1 == end_beat[m_axi_rid])))
+        else $error("rlast does not match the burst length");
+      assert (!(open_a_i && busy[open_a_id_i]))
+        else $error("burst opened on a busy ID");
+      assert (!(open_b_i && (busy[open_b_id_i] || (open_a_i && open_a_id_i == open_b_id_i))))
+        else $error("second burst opened on a busy ID");
+    end
+  end
+
+endmodule
