@@ -43,7 +43,7 @@ module afc_bist_seq
   logic [2:0] first_holder;
   logic any_holder;
 
-  // lowest slice holding a record
+  // find the lowest slice holding a record
   always_comb begin
     first_holder = 3'd0;
     any_holder = 1'b0;
@@ -57,7 +57,6 @@ module afc_bist_seq
 
   assign so_bit = so_i[slice];
 
-  // handshake and record transfer
   // After a reset or a stop, wait until both ack and the echo of req are low,
   // because only then has the TAP stopped sampling the record register.
   always_ff @(posedge clk) begin
@@ -126,14 +125,14 @@ module afc_bist_seq
     end
   end
 
-  // record register, kept through rst_n
+  // shift the record in, kept through rst_n
   always_ff @(posedge clk) begin
     if (rst_n && run_i && state == RECEIVE) begin
       record <= {so_bit, record[RECORD_W-1:1]};
     end
   end
 
-  // run summary
+  // note done and fail records as the TAP takes them
   always_ff @(posedge clk) begin
     if (!rst_n || !run_i) begin
       done_seen <= '0;

@@ -48,7 +48,7 @@ module afc_bist_top
     .ack_o    (ack_tck)
   );
 
-  // controls into clk
+  // bring the controls into clk
   afc_sync #(.WIDTH(CTRL_W)) u_sync_ctrl (
     .clk (clk),
     .d   (ctrl_tck),
@@ -83,7 +83,7 @@ module afc_bist_top
     .any_fail_o (any_fail)
   );
 
-  // handshake crossings
+  // cross the handshake
   afc_sync #(.WIDTH(1)) u_sync_req (
     .clk (tck),
     .d   (req_clk),
@@ -102,7 +102,7 @@ module afc_bist_top
     .q   (req_echo)
   );
 
-  // status into tck
+  // bring the status into tck
   assign status_clk = {req_clk, any_fail, all_done, ctrl_q.run};
 
   afc_sync #(.WIDTH(4)) u_sync_status (

@@ -100,7 +100,7 @@ module afc_mbist
   send_phase_t send_phase;
   logic [6:0]  send_index;
 
-  // element table
+  // decode the element
   always_comb begin
     element_reads = (element != 3'd0);
     element_writes = (element != LAST_ELEMENT);
@@ -113,12 +113,12 @@ module afc_mbist
     next_down = (next_element == 3'd3) || (next_element == 3'd4);
   end
 
-  // expected data, with the forced inversion
+  // form the expected data, with the forced inversion
   always_comb begin
-    force_here = ctl_i.force_en;
-    force_here = force_here && (ctl_i.force_slice == slice_id);
-    force_here = force_here && (ctl_i.force_elem == element);
-    force_here = force_here && (ctl_i.force_addr == address);
+    force_here = ctl_i.force_en
+                 && (ctl_i.force_slice == slice_id)
+                 && (ctl_i.force_elem == element)
+                 && (ctl_i.force_addr == address);
     for (int macro = 0; macro < 4; macro++) begin
       expect_issue[macro] = read_value ^ (force_here && (ctl_i.force_macro == 2'(macro)));
     end
@@ -131,7 +131,7 @@ module afc_mbist
   assign stop = compare_valid && (compare_fail != 4'd0);
   assign issue = (state == RUN) && !issued_all && !read_busy && !stop;
 
-  // lowest failing macro
+  // pick the lowest failing macro
   always_comb begin
     first_pending = 2'd0;
     for (int macro = 3; macro >= 0; macro--) begin
@@ -141,7 +141,7 @@ module afc_mbist
     end
   end
 
-  // engine sequence
+  // sequence the engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= FINISHED;
@@ -227,7 +227,7 @@ module afc_mbist
     end
   end
 
-  // memory port
+  // drive the memory port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ce_o <= '0;
@@ -249,7 +249,7 @@ module afc_mbist
     end
   end
 
-  // read data is valid in the cycle after the access
+  // capture read data in the cycle after the access
   always_ff @(posedge clk) begin
     if (!rst_n || !ctl_i.run) begin
       access_read <= 1'b0;
@@ -274,7 +274,7 @@ module afc_mbist
     end
   end
 
-  // compare stage
+  // compare all four macros
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < 4; macro++) begin
       compare_fail[macro] <= |(data_q[128*macro +: 128] ^ {128{data_expect[macro]}});
@@ -284,7 +284,7 @@ module afc_mbist
     compare_expect <= data_expect;
   end
 
-  // fail counts, saturating
+  // count fails, saturating
   always_ff @(posedge clk) begin
     if (!rst_n || state == IDLE) begin
       for (int macro = 0; macro < 4; macro++) begin
@@ -299,7 +299,7 @@ module afc_mbist
     end
   end
 
-  // record fields
+  // select the record fields
   assign header = {record_address, record_element, record_macro, slice_id, record_kind};
   assign expect_bit = (record_kind == KIND_FAIL) && record_expect[record_macro];
 
@@ -311,7 +311,7 @@ module afc_mbist
     end
   end
 
-  // serial record, start bit then LSB first
+  // send the start bit, then the record LSB first
   always_ff @(posedge clk) begin
     if (!rst_n || !ctl_i.run || !hold_o) begin
       sending <= 1'b0;
@@ -358,7 +358,7 @@ module afc_mbist
     end
   end
 
-  // SRAM input select
+  // select the SRAM inputs while run is high
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_sel_o <= 1'b0;

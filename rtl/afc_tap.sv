@@ -54,7 +54,7 @@ module afc_tap
   logic [CTRL_W-1:0] ctrl;
   logic captured_valid;
 
-  // next state
+  // step the controller
   always_comb begin
     case (state)
       TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
@@ -85,7 +85,7 @@ module afc_tap
     end
   end
 
-  // instruction register
+  // capture, shift and update the instruction
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= IR_IDCODE;
@@ -101,7 +101,7 @@ module afc_tap
     end
   end
 
-  // shift path, tdi enters at the top bit of the selected register
+  // shift tdi in at the top bit of the selected register
   always_comb begin
     dr_shifted = '0;
     case (ir)
@@ -113,7 +113,7 @@ module afc_tap
     endcase
   end
 
-  // data registers
+  // capture and shift the data registers
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift <= '0;
@@ -131,7 +131,7 @@ module afc_tap
     end
   end
 
-  // control register, cleared by trst_n and in Test-Logic-Reset
+  // update the BIST controls
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ctrl <= '0;
@@ -144,7 +144,6 @@ module afc_tap
 
   assign ctrl_o = bist_ctl_t'(ctrl);
 
-  // readout acknowledge
   // Raise ack only while req is still seen high, so that a request dropped by a
   // core reset between capture and update is not acknowledged after the fact.
   always_ff @(posedge tck or negedge trst_n) begin
@@ -163,7 +162,7 @@ module afc_tap
     end
   end
 
-  // test data out on the falling edge
+  // drive tdo on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tdo <= 1'b0;
