@@ -1,0 +1,140 @@
+// Bus pipeline stage between slice pairs
+
+module afc_bus_stage
+  import afc_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n_i,
+  output logic                   rst_n_o,
+
+  // eastward
+  input  logic [DSP_W-1:0]       dsp_west_i,
+  output logic [DSP_W-1:0]       dsp_east_o,
+  input  logic [RET_W-1:0]       ret_west_i,
+  output logic [RET_W-1:0]       ret_east_o,
+  input  logic [LANES*RCR_W-1:0] rcr_west_i,
+  output logic [LANES*RCR_W-1:0] rcr_east_o,
+
+  // westward
+  input  logic [LANES*REQ_W-1:0] req_east_i,
+  output logic [LANES*REQ_W-1:0] req_west_o,
+  input  logic [LANES*DCR_W-1:0] dcr_east_i,
+  output logic [LANES*DCR_W-1:0] dcr_west_o
+);
+
+  localparam int BIST_W = $bits(bist_ctl_t);
+
+  bist_ctl_t dsp_in_bist;
+
+  logic                        dsp_valid;
+  logic [DSP_W-BIST_W-2:0]     dsp_fields;
+  bist_ctl_t                   dsp_bist;
+  logic                        ret_valid;
+  logic [RET_W-2:0]            ret_fields;
+  logic [LANES-1:0]            req_valid;
+  logic [REQ_W-2:0]            req_fields [LANES];
+
+  assign dsp_in_bist = bist_ctl_t'(dsp_west_i[BIST_W-1:0]);
+
+  // reset chain: the slices east of this stage leave reset one cycle later
+  always_ff @(posedge clk) begin
+    rst_n_o <= rst_n_i;
+  end
+
+  // dispatch bus, fields held between units
+  always_ff @(posedge clk) begin
+    if (!rst_n_i) begin
+      dsp_valid <= 1'b0;
+    end else begin
+      dsp_valid <= dsp_west_i[DSP_W-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dsp_west_i[DSP_W-1]) begin
+      dsp_fields <= dsp_west_i[DSP_W-2:BIST_W];
+    end
+  end
+
+  // BIST controls are static during a run and are taken every cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n_i) begin
+      dsp_bist.run <= 1'b0;
+    end else begin
+      dsp_bist.run <= dsp_in_bist.run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dsp_bist.force_en <= dsp_in_bist.force_en;
+    dsp_bist.force_slice <= dsp_in_bist.force_slice;
+    dsp_bist.force_macro <= dsp_in_bist.force_macro;
+    dsp_bist.force_elem <= dsp_in_bist.force_elem;
+    dsp_bist.force_addr <= dsp_in_bist.force_addr;
+  end
+
+  assign dsp_east_o = {dsp_valid, dsp_fields, dsp_bist};
+
+  // return broadcast
+  always_ff @(posedge clk) begin
+    if (!rst_n_i) begin
+      ret_valid <= 1'b0;
+    end else begin
+      ret_valid <= ret_west_i[RET_W-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ret_west_i[RET_W-1]) begin
+      ret_fields <= ret_west_i[RET_W-2:0];
+    end
+  end
+
+  assign ret_east_o = {ret_valid, ret_fields};
+
+  // request credit lanes carry single-cycle pulses only
+  always_ff @(posedge clk) begin
+    if (!rst_n_i) begin
+      rcr_east_o <= '0;
+    end else begin
+      rcr_east_o <= rcr_west_i;
+    end
+  end
+
+  // request lanes
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n_i) begin
+        req_valid[lane] <= 1'b0;
+      end else begin
+        req_valid[lane] <= req_east_i[lane*REQ_W + REQ_W-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (req_east_i[lane*REQ_W + REQ_W-1]) begin
+        req_fields[lane] <= req_east_i[lane*REQ_W +: REQ_W-1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      req_west_o[lane*REQ_W +: REQ_W] = {req_valid[lane], req_fields[lane]};
+    end
+  end
+
+  // start-ready lanes
+  always_ff @(posedge clk) begin
+    if (!rst_n_i) begin
+      dcr_west_o <= '0;
+    end else begin
+      dcr_west_o <= dcr_east_i;
+    end
+  end
+
+endmodule
