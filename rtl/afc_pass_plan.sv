@@ -16,7 +16,7 @@ module afc_pass_plan (
   // Candidate pass heights are ceil(N / P) for N = 2, 4, 8, 16, 32 subblock rows.
   localparam int CANDIDATES = 10;
   localparam int TERM_W = 12;
-  localparam int SUM_W = 17;
+  localparam int SUM_W = 13;
   localparam int BEAT_LIMITS = 19;
 
   typedef int candidate_list_t [CANDIDATES];
@@ -51,13 +51,13 @@ module afc_pass_plan (
   endfunction
 
   function automatic logic [TERM_W-1:0] times_span(input logic [TERM_W-1:0] term, input logic [1:0] span);
-    logic [SUM_W-1:0] product;
+    logic [16:0] product;
     case (span)
-      2'd0: product = SUM_W'(term);
-      2'd1: product = SUM_W'(term) * SUM_W'(3);
-      default: product = SUM_W'(term) * SUM_W'(31);
+      2'd0: product = 17'(term);
+      2'd1: product = 17'(term) * 17'd3;
+      default: product = 17'(term) * 17'd31;
     endcase
-    times_span = (product > SUM_W'(4095)) ? 12'd4095 : product[TERM_W-1:0];
+    times_span = (product > 17'd4095) ? 12'd4095 : product[TERM_W-1:0];
   endfunction
 
   logic [TERM_W-1:0] base_x_next;
@@ -72,6 +72,7 @@ module afc_pass_plan (
 
   logic [SUM_W-1:0]      total_x [CANDIDATES];
   logic [SUM_W-1:0]      total_y [CANDIDATES];
+  logic [CANDIDATES-1:0] step_over;
   logic [CANDIDATES-1:0] fits;
   logic [CANDIDATES-1:0] allowed;
 
@@ -101,14 +102,17 @@ module afc_pass_plan (
   end
 
   // check every candidate height against the half buffer
+  // A step too large for the widest limit can never fit, which keeps each sum in 13 bits.
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
-      total_x[c] = SUM_W'(base_x) + SUM_W'(step_x) * SUM_W'(PASS_HEIGHT[c] - 1);
-      total_y[c] = SUM_W'(base_y) + SUM_W'(step_y) * SUM_W'(PASS_HEIGHT[c] - 1);
+      step_over[c] = (step_x > TERM_W'(span_x_limit(21) / (PASS_HEIGHT[c] - 1))) |
+                     (step_y > TERM_W'(span_y_limit(2) / (PASS_HEIGHT[c] - 1)));
+      total_x[c] = SUM_W'(base_x) + SUM_W'(TERM_W'(step_x * TERM_W'(PASS_HEIGHT[c] - 1)));
+      total_y[c] = SUM_W'(base_y) + SUM_W'(TERM_W'(step_y * TERM_W'(PASS_HEIGHT[c] - 1)));
       fits[c] = 1'b0;
       for (int k = 0; k < BEAT_LIMITS; k++) begin
         if ((total_x[c] <= SUM_W'(span_x_limit(BEATS[k]))) && (total_y[c] <= SUM_W'(span_y_limit(BEATS[k])))) begin
-          fits[c] = 1'b1;
+          fits[c] = ~step_over[c];
         end
       end
     end
