@@ -60,12 +60,28 @@ module afc_coal_compare
   logic [24:0]                  product;
   logic [6:0]                   page_offset;
 
-  // Mark request positions j (beat start + j) that lie in [low, high), both given
-  // relative to the request start.
+  // limit an offset from the request start to 0..32
+  function automatic logic [5:0] clamp_offset(input logic signed [10:0] offset);
+    logic [5:0] clamped;
+    if (offset < 0) begin
+      clamped = 6'd0;
+    end else if (offset > 11'sd32) begin
+      clamped = 6'd32;
+    end else begin
+      clamped = offset[5:0];
+    end
+    return clamped;
+  endfunction
+
+  // mark request positions (beat start + j) in [low, high)
   function automatic logic [31:0] span(input logic signed [10:0] low, input logic signed [10:0] high);
+    logic [5:0]  low_clamped;
+    logic [5:0]  high_clamped;
     logic [31:0] mask;
+    low_clamped = clamp_offset(low);
+    high_clamped = clamp_offset(high);
     for (int j = 0; j < 32; j++) begin
-      mask[j] = (low <= 11'(j)) && (11'(j) < high);
+      mask[j] = (low_clamped <= 6'(j)) && (6'(j) < high_clamped);
     end
     return mask;
   endfunction

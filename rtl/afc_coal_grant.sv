@@ -39,8 +39,12 @@ module afc_coal_grant
   logic [2:0]      winner_index;
   logic            any_grant;
   logic [7:0][7:0] link;
+  logic [7:0][7:0] same_place;
+  logic [7:0][7:0] same_tag;
   logic [7:0][7:0] start_before;
   logic [7:0][7:0] end_after;
+  logic [7:0][7:0] start_first;
+  logic [7:0][7:0] end_last;
   logic [7:0]      join_lane;
   logic [7:0]      is_first_start;
   logic [7:0]      is_last_end;
@@ -92,19 +96,40 @@ module afc_coal_grant
   end
 
   // Pairwise relations do not depend on the winner, so they are formed in
-  // parallel with the pick and only selected by it.
+  // parallel with the pick and only selected by it. Each pair is compared once.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       for (int l = 0; l < 8; l++) begin
-        link[k][l] = head_refidx_i[k] == head_refidx_i[l]
-                   && head_row_i[k] == head_row_i[l]
-                   && head_start_i[k] <= head_end_i[l]
-                   && head_start_i[l] <= head_end_i[k]
-                   && (!first_eligible[k] || head_tag_i[k] == head_tag_i[l]);
-        start_before[k][l] = head_start_i[k] < head_start_i[l]
-                           || (head_start_i[k] == head_start_i[l] && k < l);
-        end_after[k][l] = head_end_i[k] > head_end_i[l]
-                        || (head_end_i[k] == head_end_i[l] && k < l);
+        if (k < l) begin
+          same_place[k][l] = head_refidx_i[k] == head_refidx_i[l]
+                           && head_row_i[k] == head_row_i[l]
+                           && head_start_i[k] <= head_end_i[l]
+                           && head_start_i[l] <= head_end_i[k];
+          same_tag[k][l] = head_tag_i[k] == head_tag_i[l];
+          start_before[k][l] = head_start_i[k] <= head_start_i[l];
+          end_after[k][l] = head_end_i[k] >= head_end_i[l];
+        end else begin
+          same_place[k][l] = 1'b1;
+          same_tag[k][l] = 1'b1;
+          start_before[k][l] = 1'b1;
+          end_after[k][l] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int l = 0; l < 8; l++) begin
+        if (k > l) begin
+          link[k][l] = same_place[l][k] && (!first_eligible[k] || same_tag[l][k]);
+          start_first[k][l] = !start_before[l][k];
+          end_last[k][l] = !end_after[l][k];
+        end else begin
+          link[k][l] = same_place[k][l] && (!first_eligible[k] || same_tag[k][l]);
+          start_first[k][l] = start_before[k][l];
+          end_last[k][l] = end_after[k][l];
+        end
       end
     end
   end
@@ -126,8 +151,8 @@ module afc_coal_grant
       is_last_end[k] = join_lane[k];
       for (int l = 0; l < 8; l++) begin
         if (l != k) begin
-          is_first_start[k] = is_first_start[k] & (~join_lane[l] | start_before[k][l]);
-          is_last_end[k] = is_last_end[k] & (~join_lane[l] | end_after[k][l]);
+          is_first_start[k] = is_first_start[k] & (~join_lane[l] | start_first[k][l]);
+          is_last_end[k] = is_last_end[k] & (~join_lane[l] | end_last[k][l]);
         end
       end
     end

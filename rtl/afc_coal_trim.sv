@@ -49,10 +49,11 @@ module afc_coal_trim
   logic [7:0] page_room;
   logic       crosses;
   logic       may_cross;
-  logic [7:0] split_rel;
   logic       unit_first;
   logic [5:0] ids_needed;
   logic       ids_ok;
+  logic [7:0] length_to_page;
+  logic [7:0] length_to_end;
   logic [34:0] addr_a_beats;
   logic [34:0] addr_b_beats;
 
@@ -79,10 +80,10 @@ module afc_coal_trim
   assign end_rel = beyond_i ? length_i : 7'(last_rel) + 7'd1;
   assign empty = ~(|uncovered_i) & ~beyond_i;
 
-  // split at the 4 KB boundary
+  // Split at the 4 KB boundary. Both candidate lengths and ends are formed
+  // before the split decision to keep the stage short.
   assign page_room = 8'd128 - 8'(page_offset_i);
   assign crosses = 8'(first_rel) < page_room && 8'(end_rel) > page_room;
-  assign split_rel = crosses ? page_room : 8'(end_rel);
 
   // This bound ignores the trim, so it is known early enough for the stall.
   assign may_cross = 8'(page_offset_i) + 8'(length_i) > 8'd128;
@@ -101,9 +102,11 @@ module afc_coal_trim
 
   assign push_a_o = fire_o & ~empty;
   assign addr_a_o = {addr_a_beats, 5'b0};
-  assign len_a_o = split_rel - 8'(first_rel) - 8'd1;
+  assign length_to_page = page_room - 8'(first_rel) - 8'd1;
+  assign length_to_end = 8'(end_rel) - 8'(first_rel) - 8'd1;
+  assign len_a_o = crosses ? length_to_page : length_to_end;
   assign start_a_o = start_i + BEAT_COL_W'(first_rel);
-  assign end_a_o = start_i + BEAT_COL_W'(split_rel);
+  assign end_a_o = crosses ? start_b_o : end_b_o;
 
   assign push_b_o = push_a_o & crosses;
   assign addr_b_o = {addr_b_beats, 5'b0};

@@ -47,6 +47,8 @@ module afc_return_router
   logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] end_beat;
 
   logic                  beat_fire;
+  logic [BEAT_COL_W-1:0] beat_current;
+  logic [BEAT_COL_W-1:0] beat_following;
   logic                  ret_valid;
   logic [3:0]            ret_refidx;
   logic [COORD_W-1:0]    ret_row;
@@ -56,6 +58,10 @@ module afc_return_router
 
   assign rready_o = rst_n;
   assign beat_fire = m_axi_rvalid & rready_o;
+
+  // look up the returning burst once
+  assign beat_current = next_beat[m_axi_rid];
+  assign beat_following = beat_current + 1'b1;
 
   // burst state per ID
   always_ff @(posedge clk) begin
@@ -87,7 +93,7 @@ module afc_return_router
         next_beat[i] <= open_b_start_i;
         end_beat[i] <= open_b_end_i;
       end else if (beat_fire && m_axi_rid == 5'(i)) begin
-        next_beat[i] <= next_beat[i] + 1'b1;
+        next_beat[i] <= beat_following;
       end
     end
   end
@@ -105,7 +111,7 @@ module afc_return_router
     if (beat_fire) begin
       ret_refidx <= refidx[m_axi_rid];
       ret_row <= row[m_axi_rid];
-      ret_beat <= next_beat[m_axi_rid];
+      ret_beat <= beat_current;
       ret_data <= m_axi_rdata;
     end
   end
@@ -134,7 +140,7 @@ module afc_return_router
     if (rst_n) begin
       assert (!(beat_fire && !busy[m_axi_rid]))
         else $error("read beat for an idle ID");
-      assert (!(beat_fire && busy[m_axi_rid] && m_axi_rlast != (next_beat[m_axi_rid] + 1'b1 == end_beat[m_axi_rid])))
+      assert (!(beat_fire && busy[m_axi_rid] && m_axi_rlast != (beat_following == end_beat[m_axi_rid])))
         else $error("rlast does not match the burst length");
       assert (!(open_a_i && busy[open_a_id_i]))
         else $error("burst opened on a busy ID");

@@ -562,6 +562,38 @@ module afc_coalescer_tb;
     check_ar_count(56 + 3, "reservation");
   endtask
 
+  task automatic test_first_priority();
+    int tag;
+    int sent;
+    int found;
+    logic [39:0] expected;
+    $display("test first request against ordinary traffic");
+    ar_log.delete();
+    r_latency_max = 2;
+    accept_unit(tag);
+    for (int n = 0; n < 84; n++) begin
+      send(n % 7, 1'b0, 0, 8, 400 + n, 0, 1, 0);
+    end
+    step(12);
+    send(7, 1'b1, tag, 8, 600, 0, 1, 0);
+    @(posedge clk);
+    sent = last_send_cycle[7];
+    expected = beat_address(8, 600, 0);
+    step(12);
+    found = -1;
+    foreach (ar_log[i]) begin
+      if (ar_log[i].address == expected) begin
+        found = ar_log[i].cycle;
+      end
+    end
+    $display("  first request in cycle %0d, AR accepted in cycle %0d", sent, found);
+    if (found < 0 || found - sent > 4) begin
+      fail("first request waited behind ordinary heads");
+    end
+    drain(1000);
+    r_latency_max = 4;
+  endtask
+
   task automatic test_random(input int length);
     int units_left = 0;
     int unit_tag = 0;
@@ -636,6 +668,7 @@ module afc_coalescer_tb;
     test_broadcast_not_covering();
     test_split();
     test_reservation();
+    test_first_priority();
     test_random(4000);
 
     // final balance
