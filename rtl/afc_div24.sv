@@ -6,11 +6,8 @@ module afc_div24 (
   output logic [4:0]  offset
 );
 
-  logic [25:0] product;
-
   // multiply by ceil(2^17 / 24) = 5462; exact for every 13-bit column
-  assign product = 26'(column) * 26'd5462;
-  assign beat = product[25:17];
+  assign beat = 9'((26'(column) * 26'd5462) >> 17);
   assign offset = 5'(column - 13'(beat) * 13'd24);
 
 endmodule
