@@ -6,7 +6,7 @@ PNR := laypnr
 export AFC_LIBERTY := $(LIBERTY_SLOW)
 export AFC_SRAM_LIBERTY := $(LIBERTY_SRAM)
 
-.PHONY: synth-slice synth-top eq-slice eq-top eq-slice-placed sim
+.PHONY: synth-slice synth-top eq-slice eq-top eq-slice-placed sim tools-check
 
 # Synthesize one level. $(1) top, $(2) folder, $(3) constraints, $(4) black boxes
 # or -, $(5) sources. Cell counts go to cells.txt.
@@ -57,3 +57,11 @@ sim:
 	    || { tail -20 $(TOP_DIR)/sim/run.log; echo "sim: $$args failed"; exit 1; }; \
 	  tail -1 $(TOP_DIR)/sim/run.log; \
 	done
+
+# Check that every tool named here is installed
+tools-check:
+	@status=0; \
+	for tool in gatesyn eqcheck poppy laypnr; do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; status=1; }; \
+	done; \
+	exit $$status
