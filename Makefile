@@ -1,0 +1,105 @@
+# Becard-AFC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD := build
+SLICE_DIR := $(BUILD)/afc_slice
+TOP_DIR := $(BUILD)/afc
+
+# Source lists, read from the design descriptions
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+SLICE_RTL := $(call design_field,designs/afc_slice.json,files)
+TOP_RTL := $(call design_field,designs/afc.json,files)
+
+# Slow-corner Liberty in three thresholds, and the SRAM's typical view last
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY_SLOW := $(foreach vt,RVT LVT SLVT,\
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+LIBERTY_SRAM := $(ASAP7_LIB)/fakeram_256x128.lib
+
+# Skip a stage whose inputs hash as at its last good run. $(1) is the stamp, $(2)
+# the input files, $(3) further text (settings, tool versions). Leaves the hash in h.
+define skip_if_fresh
+h=$$( { echo '$(2) $(3)'; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+if [ -f $(1) ] && [ "$$(cat $(1))" = "$$h" ]; then echo "$@: inputs unchanged, skipped"; exit 0; fi
+endef
+
+comma := ,
+
+# Synthesis and equivalence rules
+include tools/tools.mk
+
+# Physical flow, when present
+-include flow/flow.mk
+
+.PHONY: help sim bench model early ci signoff check-floorplan check-slvt
+
+help:
+	@echo "targets: sim bench model synth-slice synth-top eq-slice eq-top early ci signoff"
+	@echo "modes of the constraints: AFC_MODE=func, shift, bist, or flow (default)"
+
+# Sign-off bench check on the RTL of both levels
+bench:
+	signoff run signoff/afc_slice.toml --only lock,design,bench
+	signoff run signoff/afc.toml --only lock,design,bench
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C murphi
+
+# Constraints and taps before routing. The slice is judged on its placed design
+# once the flow provides one, the top on its synthesized netlist.
+SLICE_EARLY ?= $(SLICE_DIR)/synth/afc_slice.v
+early: synth-slice synth-top
+	signoff run signoff/afc_slice.toml --early $(SLICE_EARLY)
+	signoff run signoff/afc.toml --early $(TOP_DIR)/synth/afc.v
+
+# Floorplan and scan targets of the placed slice
+check-floorplan: scripts/check_floorplan
+	scripts/check_floorplan
+
+# SLVT share of each level's final netlist, as the sign-off run wrote it. With
+# every level within the limit, the block is too.
+check-slvt:
+	scripts/check_slvt.tcl $(BUILD)/signoff/afc_slice/layout/final.v $(BUILD)/signoff/afc/layout/final.v
+
+# Landing checks. Every step runs, and the target fails if any step failed or
+# is not provided yet.
+CI_STEPS := bench place-slice eq-slice-placed early check-floorplan
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== ci: $$step"; \
+	  if ! $(MAKE) --no-print-directory -n $$step >/dev/null 2>&1; then \
+	    echo "=== ci: $$step is missing"; failed="$$failed $$step(missing)"; continue; \
+	  fi; \
+	  if $(MAKE) --no-print-directory $$step; then echo "=== ci: $$step passed"; \
+	  else echo "=== ci: $$step failed"; failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "=== ci: FAIL:$$failed"; exit 1; fi; \
+	echo "=== ci: PASS"
+
+# Whole sign-off of both levels, slice first, then the project's own checks.
+# Every step runs, and the target fails if one failed.
+SIGNOFF_STEPS := signoff-slice signoff-top check-slvt
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "=== signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "=== signoff: PASS"
+
+.PHONY: signoff-slice signoff-top
+signoff-slice: synth-slice
+	signoff run signoff/afc_slice.toml
+
+signoff-top: synth-top
+	signoff run signoff/afc.toml
