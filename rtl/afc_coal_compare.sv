@@ -2,7 +2,9 @@
 
 module afc_coal_compare
   import afc_pkg::*;
-(
+#(
+  parameter int COVER_W = 32
+) (
   input  logic                                   clk,
   input  logic                                   rst_n,
   input  logic                                   load_i,
@@ -43,30 +45,30 @@ module afc_coal_compare
   output logic [COORD_W-1:0]                     row_o,
   output logic [BEAT_COL_W-1:0]                  start_o,
   output logic [6:0]                             length_o,
-  output logic [31:0]                            uncovered_o,
+  output logic [COVER_W-1:0]                     uncovered_o,
   output logic                                   beyond_o,
   output logic [34:0]                            base_o,
   output logic [24:0]                            product_o,
   output logic [6:0]                             page_offset_o
 );
 
-  logic [AFC_AXI_IDS-1:0][31:0] entry_cover;
-  logic [31:0]                  bypass_cover;
-  logic [31:0]                  covered;
-  logic [31:0]                  uncovered;
+  logic [AFC_AXI_IDS-1:0][COVER_W-1:0] entry_cover;
+  logic [COVER_W-1:0]           bypass_cover;
+  logic [COVER_W-1:0]           covered;
+  logic [COVER_W-1:0]           uncovered;
   logic [6:0]                   length;
   logic signed [10:0]           bypass_offset;
   logic [34:0]                  base;
   logic [24:0]                  product;
   logic [6:0]                   page_offset;
 
-  // limit an offset from the request start to 0..32
+  // limit an offset from the request start to 0..COVER_W
   function automatic logic [5:0] clamp_offset(input logic signed [10:0] offset);
     logic [5:0] clamped;
     if (offset < 0) begin
       clamped = 6'd0;
-    end else if (offset > 11'sd32) begin
-      clamped = 6'd32;
+    end else if (offset > 11'(COVER_W)) begin
+      clamped = 6'(COVER_W);
     end else begin
       clamped = offset[5:0];
     end
@@ -74,13 +76,13 @@ module afc_coal_compare
   endfunction
 
   // mark request positions (beat start + j) in [low, high)
-  function automatic logic [31:0] span(input logic signed [10:0] low, input logic signed [10:0] high);
+  function automatic logic [COVER_W-1:0] span(input logic signed [10:0] low, input logic signed [10:0] high);
     logic [5:0]  low_clamped;
     logic [5:0]  high_clamped;
-    logic [31:0] mask;
+    logic [COVER_W-1:0] mask;
     low_clamped = clamp_offset(low);
     high_clamped = clamp_offset(high);
-    for (int j = 0; j < 32; j++) begin
+    for (int j = 0; j < COVER_W; j++) begin
       mask[j] = (low_clamped <= 6'(j)) && (6'(j) < high_clamped);
     end
     return mask;
@@ -120,7 +122,7 @@ module afc_coal_compare
   assign length = 7'(req_end_i - req_start_i);
 
   always_comb begin
-    for (int j = 0; j < 32; j++) begin
+    for (int j = 0; j < COVER_W; j++) begin
       uncovered[j] = (7'(j) < length) & ~covered[j];
     end
   end
@@ -147,7 +149,7 @@ module afc_coal_compare
       start_o <= req_start_i;
       length_o <= length;
       uncovered_o <= uncovered;
-      beyond_o <= length > 7'd32;
+      beyond_o <= length > 7'(COVER_W);
       base_o <= base;
       product_o <= product;
       page_offset_o <= page_offset;

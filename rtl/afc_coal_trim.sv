@@ -2,14 +2,16 @@
 
 module afc_coal_trim
   import afc_pkg::*;
-(
+#(
+  parameter int COVER_W = 32
+) (
   // compare register
   input  logic                  valid_i,
   input  logic                  first_i,
   input  logic [2:0]            tag_i,
   input  logic [BEAT_COL_W-1:0] start_i,
   input  logic [6:0]            length_i,
-  input  logic [31:0]           uncovered_i,
+  input  logic [COVER_W-1:0]    uncovered_i,
   input  logic                  beyond_i,
   input  logic [34:0]           base_i,
   input  logic [24:0]           product_i,
@@ -43,7 +45,7 @@ module afc_coal_trim
 );
 
   logic [5:0] first_rel;
-  logic [4:0] last_rel;
+  logic [5:0] last_rel;
   logic [6:0] end_rel;
   logic       empty;
   logic [7:0] page_room;
@@ -59,8 +61,8 @@ module afc_coal_trim
 
   // find the first and last beats still to fetch
   always_comb begin
-    first_rel = 6'd32;
-    for (int j = 31; j >= 0; j--) begin
+    first_rel = 6'(COVER_W);
+    for (int j = COVER_W - 1; j >= 0; j--) begin
       if (uncovered_i[j]) begin
         first_rel = 6'(j);
       end
@@ -69,14 +71,14 @@ module afc_coal_trim
 
   always_comb begin
     last_rel = '0;
-    for (int j = 0; j < 32; j++) begin
+    for (int j = 0; j < COVER_W; j++) begin
       if (uncovered_i[j]) begin
-        last_rel = 5'(j);
+        last_rel = 6'(j);
       end
     end
   end
 
-  // Positions past 31 are never compared, so a longer request keeps its tail.
+  // Positions from COVER_W on are never compared, so a longer request keeps its tail.
   assign end_rel = beyond_i ? length_i : 7'(last_rel) + 7'd1;
   assign empty = ~(|uncovered_i) & ~beyond_i;
 

@@ -42,6 +42,10 @@ module afc_coalescer
 
   localparam int LANE_DATA_W = 1 + 3 + 4 + COORD_W + 2 * BEAT_COL_W;
 
+  // The fallback test bounds the spread, so a joined row request stays within about
+  // a dozen beats. Trim looks at its first 16 beats, and beats past them are fetched.
+  localparam int COVER_W = 16;
+
   // lane buffers
   req_t [7:0]                   lane_req;
   logic [7:0]                   lane_push;
@@ -77,7 +81,7 @@ module afc_coalescer
   logic [COORD_W-1:0]    compare_row;
   logic [BEAT_COL_W-1:0] compare_start;
   logic [6:0]            compare_length;
-  logic [31:0]           compare_uncovered;
+  logic [COVER_W-1:0]    compare_uncovered;
   logic                  compare_beyond;
   logic [34:0]           compare_base;
   logic [24:0]           compare_product;
@@ -211,7 +215,9 @@ module afc_coalescer
     .end_o         (grant_end)
   );
 
-  afc_coal_compare u_compare (
+  afc_coal_compare #(
+    .COVER_W (COVER_W)
+  ) u_compare (
     .clk             (clk),
     .rst_n           (rst_n),
     .load_i          (compare_load),
@@ -249,7 +255,9 @@ module afc_coalescer
     .page_offset_o   (compare_page_offset)
   );
 
-  afc_coal_trim u_trim (
+  afc_coal_trim #(
+    .COVER_W (COVER_W)
+  ) u_trim (
     .valid_i        (compare_valid),
     .first_i        (compare_first),
     .tag_i          (compare_tag),

@@ -492,6 +492,24 @@ module afc_coalescer_tb;
     ref_base[40*6 +: 40] = saved_base;
   endtask
 
+  // Trim sees the first 16 beats of a request, so longer requests refetch their tail.
+  task automatic test_long_trim();
+    $display("test trim of requests longer than the compare window");
+    ar_log.delete();
+    r_hold = 1'b1;
+    send(0, 1'b0, 0, 9, 50, 200, 20, 0);
+    step(10);
+    send(1, 1'b0, 0, 9, 50, 200, 24, 0);
+    step(10);
+    send(2, 1'b0, 0, 9, 50, 204, 12, 0);
+    step(10);
+    check_ar_count(2, "long trim");
+    check_ar(0, 9, 50, 200, 20);
+    check_ar(1, 9, 50, 216, 8);
+    r_hold = 1'b0;
+    drain(300);
+  endtask
+
   task automatic test_reservation();
     int tag_a;
     int tag_b;
@@ -667,6 +685,7 @@ module afc_coalescer_tb;
     test_bypass();
     test_broadcast_not_covering();
     test_split();
+    test_long_trim();
     test_reservation();
     test_first_priority();
     test_random(4000);
