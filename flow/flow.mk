@@ -1,0 +1,50 @@
+# Physical flow: floorplan and placement of the slice and the top
+
+SLICE_PNR := $(SLICE_DIR)/pnr
+TOP_PNR := $(TOP_DIR)/pnr
+LIB_FLOW := $(wildcard flow/lib/*.tcl)
+SLICE_FLOW := $(LIB_FLOW) flow/afc_slice/setup.tcl constraints/afc_slice.sdc
+TOP_FLOW := $(LIB_FLOW) flow/afc/setup.tcl constraints/afc.sdc
+
+# The netlist and DEF that later steps take from the placed slice
+SLICE_PLACED_NETLIST := $(SLICE_PNR)/2_place.v
+SLICE_EARLY := $(SLICE_PNR)/2_place.def
+
+.PHONY: floorplan-slice place-slice picture-slice floorplan-top place-top picture-top check-floorplan-top
+
+# Run one stage script. $(1) script, $(2) results folder, $(3) netlist, $(4) log name.
+define pnr_stage
+@mkdir -p $(2)/logs
+@echo "$@: running $(1)"
+@AFC_RESULTS=$(2) AFC_NETLIST=$(3) $(PNR) -exit $(1) > $(2)/logs/$(4).log 2>&1 \
+  || { tail -30 $(2)/logs/$(4).log; echo "$@: $(1) failed"; exit 1; }
+@grep '^stage:' $(2)/logs/$(4).log | grep -v wrote || true
+endef
+
+# Slice
+floorplan-slice: synth-slice
+	@$(MAKE) --no-print-directory $(SLICE_PNR)/1_floorplan.odb
+
+place-slice: floorplan-slice
+	@$(MAKE) --no-print-directory $(SLICE_PNR)/2_place.def
+
+$(SLICE_PNR)/1_floorplan.odb: $(SLICE_DIR)/synth/afc_slice.v flow/afc_slice/floorplan.tcl \
+    flow/afc_slice/macros.tcl flow/afc_slice/pdn.tcl flow/afc_slice/pins.tcl $(SLICE_FLOW)
+	$(call pnr_stage,flow/afc_slice/floorplan.tcl,$(SLICE_PNR),$<,1_floorplan)
+
+$(SLICE_PNR)/2_place.def: $(SLICE_PNR)/1_floorplan.odb flow/afc_slice/place.tcl $(SLICE_FLOW)
+	$(call pnr_stage,flow/afc_slice/place.tcl,$(SLICE_PNR),-,2_place)
+
+# Pictures, drawn by OpenROAD's viewer from the DEF and reduced to a small
+# palette image. $(1) DEF, $(2) picture, $(3) microns per pixel of the drawing
+# (cells vanish above about 0.3), $(4) width in pixels, $(5) further LEFs.
+define picture
+@echo "$@: drawing $(2)"
+@AFC_DEF=$(1) AFC_IMAGE=$(dir $(1))picture.png AFC_RESOLUTION=$(3) AFC_EXTRA_LEF="$(5)" \
+  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(dir $(1))logs/picture.log 2>&1 \
+  || { tail -20 $(dir $(1))logs/picture.log; echo "$@: drawing failed"; exit 1; }
+@convert $(dir $(1))picture.png -resize $(4)x -colors 16 $(2)
+endef
+
+picture-slice: place-slice
+	$(call picture,$(SLICE_PNR)/2_place.def,runs/afc_slice_place.png,0.25,400,)

@@ -1,0 +1,143 @@
+# Scan insertion by database edits
+
+# Replace every plain flop (DFFHQNx*) by the scan flop of the same drive and
+# threshold (SDFHx*), keeping its name and its clock, data and output nets, and tie
+# its scan enable to the given port. Scan inputs stay open until the chains are
+# stitched. Returns the number of flops swapped.
+proc afc_scan_swap {enable_port} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $enable_port] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$scan_master eq "NULL"} {
+      error "afc_scan_swap: no scan flop for $master_name"
+    }
+
+    # Note the nets, then rebuild the flop under its own name
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr swapped
+  }
+  return $swapped
+}
+
+# Stitch the scan flops into chains by location: the flops are split into equal
+# groups by x, and each group is walked down its west half and up its east half in
+# bands of the given height, alternating direction in each band. Chain i runs from
+# port in_prefix[i] to port out_prefix[i]. The order of each chain, by flop name,
+# goes to the file named in report.
+proc afc_scan_stitch {chains in_prefix out_prefix band report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Collect the scan flops with their centres
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  set count [llength $flops]
+  if {$count < $chains} {
+    error "afc_scan_stitch: only $count scan flops for $chains chains"
+  }
+  set flops [lsort -real -index 1 $flops]
+
+  set channel [open $report w]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set group [lrange $flops $first $last]
+    set middle [lindex $group [expr {[llength $group] / 2}] 1]
+
+    # Walk down the west half and up the east half
+    set order {}
+    foreach half {west east} {
+      set rows {}
+      foreach flop $group {
+        set x [lindex $flop 1]
+        if {($half eq "west") != ($x < $middle)} {
+          continue
+        }
+        dict lappend rows [expr {int(floor([lindex $flop 2] / $band))}] $flop
+      }
+      set keys [lsort -integer [dict keys $rows]]
+      if {$half eq "west"} {
+        set keys [lreverse $keys]
+      }
+      set eastward [expr {$half eq "west"}]
+      foreach key $keys {
+        set row [lsort -real -index 1 [dict get $rows $key]]
+        if {!$eastward} {
+          set row [lreverse $row]
+        }
+        foreach flop $row {
+          lappend order [lindex $flop 0]
+        }
+        set eastward [expr {!$eastward}]
+      }
+    }
+
+    # Keep a synchronizer's first stage off the end of the chain, so that it
+    # drives nothing but its second stage and the next scan input.
+    set tail [lindex $order end]
+    if {[string match *stage1* [$tail getName]]} {
+      set order [linsert [lrange $order 0 end-1] end-1 $tail]
+    }
+
+    # Connect the scan inputs along the chain
+    set in_term [$block findBTerm "${in_prefix}\[$chain\]"]
+    set from_net [$in_term getNet]
+    if {$from_net eq "NULL"} {
+      set from_net [odb::dbNet_create $block [$in_term getName]]
+      $in_term connect $from_net
+    }
+    foreach inst $order {
+      set scan_in [$inst findITerm SI]
+      if {[$scan_in getNet] ne "NULL"} {
+        $scan_in disconnect
+      }
+      $scan_in connect $from_net
+      set from_net [[$inst findITerm QN] getNet]
+      puts $channel "$chain [$inst getName]"
+    }
+
+    # Move the output port from its tie cell onto the last flop
+    set out_term [$block findBTerm "${out_prefix}\[$chain\]"]
+    set old_net [$out_term getNet]
+    $out_term disconnect
+    $out_term connect $from_net
+    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+      foreach iterm [$old_net getITerms] {
+        set driver [$iterm getInst]
+        if {[llength [$old_net getITerms]] == 1 && [string match TIE* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+        }
+      }
+      if {[llength [$old_net getITerms]] == 0} {
+        odb::dbNet_destroy $old_net
+      }
+    }
+    puts "scan: chain $chain has [llength $order] flops"
+  }
+  close $channel
+}
