@@ -38,20 +38,17 @@ module afc_win_reader
 
   logic                  setup_owed;
   logic                  setup_open;
-  logic                  setup_product_valid;
-  logic                  setup_field_valid;
+  logic [2:0]            setup_step;
+  logic                  setup_ready;
+  logic [2:0]            setup_bit;
   logic [31:0]           col_x_wide;
   logic [31:0]           col_y_wide;
   logic [31:0]           row_x_wide;
   logic [31:0]           row_y_wide;
-  logic [31:0]           col_first_wide;
-  logic [31:0]           row_first_wide;
-  logic [31:0]           setup_col_x;
-  logic [31:0]           setup_col_y;
-  logic [31:0]           setup_row_x;
-  logic [31:0]           setup_row_y;
-  logic [31:0]           setup_field_x;
-  logic [31:0]           setup_field_y;
+  logic [31:0]           term_x;
+  logic [31:0]           term_y;
+  logic [31:0]           setup_scaled_x;
+  logic [31:0]           setup_scaled_y;
   logic [12:0]           setup_xs;
   logic [12:0]           setup_ys;
 
@@ -61,44 +58,51 @@ module afc_win_reader
 
   // A waiting pass stays stable until it is taken, so its setup runs on pass_i directly
   assign setup_open = pass_valid_i && !setup_owed;
+  assign setup_ready = setup_open && (setup_step == 3'd5);
 
   assign col_x_wide = {{(32 - STEP_W){pass_i.col_x[STEP_W-1]}}, pass_i.col_x};
   assign col_y_wide = {{(32 - STEP_W){pass_i.col_y[STEP_W-1]}}, pass_i.col_y};
   assign row_x_wide = {{(32 - STEP_W){pass_i.row_x[STEP_W-1]}}, pass_i.row_x};
   assign row_y_wide = {{(32 - STEP_W){pass_i.row_y[STEP_W-1]}}, pass_i.row_y};
-  assign col_first_wide = {27'd0, pass_i.col_first};
-  assign row_first_wide = {27'd0, pass_i.row_first};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      setup_product_valid <= 1'b0;
-      setup_field_valid <= 1'b0;
+      setup_step <= 3'd0;
       setup_owed <= 1'b0;
     end else begin
-      setup_product_valid <= setup_open && !walk_load;
-      setup_field_valid <= setup_open && setup_product_valid && !walk_load;
+      if (!setup_open || walk_load) begin
+        setup_step <= 3'd0;
+      end else if (setup_step != 3'd5) begin
+        setup_step <= setup_step + 3'd1;
+      end
       setup_owed <= walk_load || (setup_owed && !pass_take_o);
     end
   end
 
-  // Scale the steps to the first subblock of the pass
+  // Scale the steps to the first subblock, one bit of col_first and row_first per cycle from the top
+  assign setup_bit = 3'd4 - setup_step;
+  assign term_x = (pass_i.col_first[setup_bit] ? col_x_wide : 32'd0) + (pass_i.row_first[setup_bit] ? row_x_wide : 32'd0);
+  assign term_y = (pass_i.col_first[setup_bit] ? col_y_wide : 32'd0) + (pass_i.row_first[setup_bit] ? row_y_wide : 32'd0);
+
   always_ff @(posedge clk) begin
-    setup_col_x <= col_x_wide * col_first_wide;
-    setup_col_y <= col_y_wide * col_first_wide;
-    setup_row_x <= row_x_wide * row_first_wide;
-    setup_row_y <= row_y_wide * row_first_wide;
+    if (setup_step == 3'd0) begin
+      setup_scaled_x <= term_x;
+      setup_scaled_y <= term_y;
+    end else if (setup_step != 3'd5) begin
+      setup_scaled_x <= {setup_scaled_x[30:0], 1'b0} + term_x;
+      setup_scaled_y <= {setup_scaled_y[30:0], 1'b0} + term_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     setup_xs <= pass_i.x + {6'd0, pass_i.col_first, 2'b00};
     setup_ys <= pass_i.y + {6'd0, pass_i.row_first, 2'b00};
   end
 
-  // Sum the field of the first subblock
-  always_ff @(posedge clk) begin
-    setup_field_x <= pass_i.base_x + setup_col_x + setup_row_x;
-    setup_field_y <= pass_i.base_y + setup_col_y + setup_row_y;
-  end
-
   // Subblock walk and vector expansion
 
+  logic [31:0]           field_x;
+  logic [31:0]           field_y;
   logic                  walk_first;
   logic [31:0]           walk_u_x;
   logic [31:0]           walk_u_y;
@@ -124,7 +128,11 @@ module afc_win_reader
   logic [COORD_W-1:0]    walk_y_top;
 
   assign walk_last = (walk_col_left == 3'd1) && (walk_row_left == 6'd1);
-  assign walk_load = setup_field_valid && setup_open && (!walk_valid || (advance && walk_last));
+  assign walk_load = setup_ready && (!walk_valid || (advance && walk_last));
+
+  // Add the base to give the field of the first subblock
+  assign field_x = pass_i.base_x + setup_scaled_x;
+  assign field_y = pass_i.base_y + setup_scaled_y;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,10 +147,10 @@ module afc_win_reader
   always_ff @(posedge clk) begin
     if (walk_load) begin
       walk_first <= 1'b1;
-      walk_u_x <= setup_field_x;
-      walk_u_y <= setup_field_y;
-      walk_row_u_x <= setup_field_x;
-      walk_row_u_y <= setup_field_y;
+      walk_u_x <= field_x;
+      walk_u_y <= field_y;
+      walk_row_u_x <= field_x;
+      walk_row_u_y <= field_y;
       walk_col_x <= col_x_wide;
       walk_col_y <= col_y_wide;
       walk_row_x <= row_x_wide;
