@@ -53,14 +53,14 @@ module afc_coal_compare
 );
 
   logic [AFC_AXI_IDS-1:0][COVER_W-1:0] entry_cover;
-  logic [COVER_W-1:0]           bypass_cover;
-  logic [COVER_W-1:0]           covered;
-  logic [COVER_W-1:0]           uncovered;
-  logic [6:0]                   length;
-  logic signed [10:0]           bypass_offset;
-  logic [34:0]                  base;
-  logic [24:0]                  product;
-  logic [6:0]                   page_offset;
+  logic [COVER_W-1:0]                   bypass_cover;
+  logic [COVER_W-1:0]                   covered;
+  logic [COVER_W-1:0]                   uncovered;
+  logic [6:0]                           length;
+  logic signed [10:0]                   bypass_offset;
+  logic [34:0]                          base;
+  logic [24:0]                          product;
+  logic [6:0]                           page_offset;
 
   // limit an offset from the request start to 0..COVER_W
   function automatic logic [5:0] clamp_offset(input logic signed [10:0] offset);
@@ -77,8 +77,8 @@ module afc_coal_compare
 
   // mark request positions (beat start + j) in [low, high)
   function automatic logic [COVER_W-1:0] span(input logic signed [10:0] low, input logic signed [10:0] high);
-    logic [5:0]  low_clamped;
-    logic [5:0]  high_clamped;
+    logic [5:0]         low_clamped;
+    logic [5:0]         high_clamped;
     logic [COVER_W-1:0] mask;
     low_clamped = clamp_offset(low);
     high_clamped = clamp_offset(high);
@@ -118,7 +118,7 @@ module afc_coal_compare
     end
   end
 
-  // positions past the request length count as covered
+  // keep only positions inside the request
   assign length = 7'(req_end_i - req_start_i);
 
   always_comb begin

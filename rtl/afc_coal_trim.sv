@@ -44,48 +44,48 @@ module afc_coal_trim
   output logic [6:0]            bypass_end_o
 );
 
-  logic [5:0] first_rel;
-  logic [5:0] last_rel;
-  logic [6:0] end_rel;
-  logic       empty;
-  logic [7:0] page_room;
-  logic       crosses;
-  logic       may_cross;
-  logic       unit_first;
-  logic [5:0] ids_needed;
-  logic       ids_ok;
-  logic [7:0] length_to_page;
-  logic [7:0] length_to_end;
+  logic [5:0]  first_offset;
+  logic [5:0]  last_offset;
+  logic [6:0]  end_offset;
+  logic        empty;
+  logic [7:0]  page_room;
+  logic        crosses;
+  logic        may_cross;
+  logic        unit_first;
+  logic [5:0]  ids_needed;
+  logic        ids_ok;
+  logic [7:0]  length_to_page;
+  logic [7:0]  length_to_end;
   logic [34:0] addr_a_beats;
   logic [34:0] addr_b_beats;
 
   // find the first and last beats still to fetch
   always_comb begin
-    first_rel = 6'(COVER_W);
+    first_offset = 6'(COVER_W);
     for (int j = COVER_W - 1; j >= 0; j--) begin
       if (uncovered_i[j]) begin
-        first_rel = 6'(j);
+        first_offset = 6'(j);
       end
     end
   end
 
   always_comb begin
-    last_rel = '0;
+    last_offset = '0;
     for (int j = 0; j < COVER_W; j++) begin
       if (uncovered_i[j]) begin
-        last_rel = 6'(j);
+        last_offset = 6'(j);
       end
     end
   end
 
   // Positions from COVER_W on are never compared, so a longer request keeps its tail.
-  assign end_rel = beyond_i ? length_i : 7'(last_rel) + 7'd1;
+  assign end_offset = beyond_i ? length_i : 7'(last_offset) + 7'd1;
   assign empty = ~(|uncovered_i) & ~beyond_i;
 
   // Split at the 4 KB boundary. Both candidate lengths and ends are formed
   // before the split decision to keep the stage short.
   assign page_room = 8'd128 - 8'(page_offset_i);
-  assign crosses = 8'(first_rel) < page_room && 8'(end_rel) > page_room;
+  assign crosses = 8'(first_offset) < page_room && 8'(end_offset) > page_room;
 
   // This bound ignores the trim, so it is known early enough for the stall.
   assign may_cross = 8'(page_offset_i) + 8'(length_i) > 8'd128;
@@ -99,25 +99,25 @@ module afc_coal_trim
   assign consume_o = fire_o & unit_first;
 
   // burst addresses in beats
-  assign addr_a_beats = base_i + 35'(product_i) + 35'(first_rel);
+  assign addr_a_beats = base_i + 35'(product_i) + 35'(first_offset);
   assign addr_b_beats = base_i + 35'(product_i) + 35'(page_room);
 
   assign push_a_o = fire_o & ~empty;
   assign addr_a_o = {addr_a_beats, 5'b0};
-  assign length_to_page = page_room - 8'(first_rel) - 8'd1;
-  assign length_to_end = 8'(end_rel) - 8'(first_rel) - 8'd1;
+  assign length_to_page = page_room - 8'(first_offset) - 8'd1;
+  assign length_to_end = 8'(end_offset) - 8'(first_offset) - 8'd1;
   assign len_a_o = crosses ? length_to_page : length_to_end;
-  assign start_a_o = start_i + BEAT_COL_W'(first_rel);
+  assign start_a_o = start_i + BEAT_COL_W'(first_offset);
   assign end_a_o = crosses ? start_b_o : end_b_o;
 
   assign push_b_o = push_a_o & crosses;
   assign addr_b_o = {addr_b_beats, 5'b0};
-  assign len_b_o = 8'(end_rel) - page_room - 8'd1;
+  assign len_b_o = 8'(end_offset) - page_room - 8'd1;
   assign start_b_o = start_i + BEAT_COL_W'(page_room);
-  assign end_b_o = start_i + BEAT_COL_W'(end_rel);
+  assign end_b_o = start_i + BEAT_COL_W'(end_offset);
 
   assign bypass_valid_o = valid_i & ~empty;
-  assign bypass_first_o = first_rel;
-  assign bypass_end_o = end_rel;
+  assign bypass_first_o = first_offset;
+  assign bypass_end_o = end_offset;
 
 endmodule
