@@ -10,7 +10,7 @@ TOP_FLOW := $(LIB_FLOW) flow/afc/setup.tcl constraints/afc.sdc
 SLICE_PLACED_NETLIST := $(SLICE_PNR)/2_place.v
 SLICE_EARLY := $(SLICE_PNR)/2_place.def
 
-.PHONY: floorplan-slice place-slice picture-slice floorplan-top place-top picture-top check-floorplan-top
+.PHONY: floorplan-slice place-slice abstract-slice picture-slice floorplan-top place-top picture-top check-floorplan-top
 
 # Run one stage script. $(1) script, $(2) results folder, $(3) netlist, $(4) log name.
 define pnr_stage
@@ -34,6 +34,13 @@ $(SLICE_PNR)/1_floorplan.odb: $(SLICE_DIR)/synth/afc_slice.v flow/afc_slice/floo
 
 $(SLICE_PNR)/2_place.def: $(SLICE_PNR)/1_floorplan.odb flow/afc_slice/place.tcl $(SLICE_FLOW)
 	$(call pnr_stage,flow/afc_slice/place.tcl,$(SLICE_PNR),-,2_place)
+
+# Slice abstract and slow-corner timing model for the top
+abstract-slice: place-slice
+	@$(MAKE) --no-print-directory $(SLICE_PNR)/afc_slice.lef
+
+$(SLICE_PNR)/afc_slice.lef: $(SLICE_PNR)/2_place.def flow/afc_slice/abstract.tcl $(SLICE_FLOW)
+	$(call pnr_stage,flow/afc_slice/abstract.tcl,$(SLICE_PNR),-,abstract)
 
 # Pictures, drawn by OpenROAD's viewer from the DEF and reduced to a small
 # palette image. $(1) DEF, $(2) picture, $(3) microns per pixel of the drawing

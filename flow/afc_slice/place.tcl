@@ -36,6 +36,7 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 afc_report_stage $afc_results 2_place
+check_routability -report_file $afc_results/reports/2_place.congestion.rpt
 report_failing_paths -max_count 50 -file $afc_results/reports/2_place.failing.json
 afc_save_stage $afc_results 2_place
 write_verilog $afc_results/2_place.v
