@@ -1,0 +1,6 @@
+run,level,stage,netlist_cells,wns_ps,tns_ps,hold_wns_ps,overflow,drc,core_um2,utilization_pct,slvt_pct,record
+slice-place-1,afc_slice,2_2_global,37586,-174.3,-149312.0,-9.5,,,21931.1,52.57,17.4,slice-place-1.rst
+slice-place-1,afc_slice,2_place,37586,-175.0,-144511.8,-9.4,,,21931.1,52.58,17.4,slice-place-1.rst
+slice-place-2,afc_slice,2_place,37586,-5.5,-9.7,-9.4,,,21931.1,53.56,29.3,slice-place-1.rst
+slice-place-3,afc_slice,2_place,37586,-11.7,-50.6,-3.8,,,22118.9,52.98,29.9,slice-place-1.rst
+slice-place-4,afc_slice,2_place,36859,-22.6,-628.8,-4.9,3% of die over 100%,,21931.1,52.98,30.2,slice-place-1.rst
