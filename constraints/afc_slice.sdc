@@ -99,8 +99,9 @@ set_output_delay {*}$afc_clk_ref -max $afc_bus_budget $afc_bus_out
 set_output_delay {*}$afc_clk_ref -min 0 $afc_bus_out
 
 # Slice index
-# slice_id is tied at the top and never changes, so it gets no outside delay.
-set_input_delay {*}$afc_clk_ref -max 0 [get_ports {slice_id[*]}]
+# slice_id is tied at the top and never changes, so its budget covers only a tie
+# cell and a short wire.
+set_input_delay {*}$afc_clk_ref -max 50 [get_ports {slice_id[*]}]
 set_input_delay {*}$afc_clk_ref -min 0 [get_ports {slice_id[*]}]
 
 # Window lane

@@ -32,6 +32,43 @@ name = "bist"
 sdc = ["constraints/afc.sdc"]
 vars = { AFC_MODE = "bist" }
 
+# Port budgets that the specification leaves to the project, and the
+# functional budgets kept in mode shift
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.471]        # half the period
+output_ns = [0.0, 0.471]
+
+[[timing.port]]
+name = ["scan_*", "test_mode", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["tms", "tdi", "tdo"]
+input_ns = [0.0, 10.0]         # driven on the falling edge of tck
+output_ns = [0.0, 5.0]         # launched on the falling edge, sampled on the rising one
+
+[[timing.port]]
+name = ["cmd_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["m_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = ["lane*"]
+modes = ["shift"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
