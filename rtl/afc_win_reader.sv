@@ -41,6 +41,8 @@ module afc_win_reader
   logic [2:0]            setup_step;
   logic                  setup_ready;
   logic [2:0]            setup_bit;
+  logic                  col_first_bit;
+  logic                  row_first_bit;
   logic [31:0]           col_x_wide;
   logic [31:0]           col_y_wide;
   logic [31:0]           row_x_wide;
@@ -81,8 +83,10 @@ module afc_win_reader
 
   // Scale the steps to the first subblock, one bit of col_first and row_first per cycle from the top
   assign setup_bit = 3'd4 - setup_step;
-  assign term_x = (pass_i.col_first[setup_bit] ? col_x_wide : 32'd0) + (pass_i.row_first[setup_bit] ? row_x_wide : 32'd0);
-  assign term_y = (pass_i.col_first[setup_bit] ? col_y_wide : 32'd0) + (pass_i.row_first[setup_bit] ? row_y_wide : 32'd0);
+  assign col_first_bit = 1'(pass_i.col_first >> setup_bit);
+  assign row_first_bit = 1'(pass_i.row_first >> setup_bit);
+  assign term_x = (col_first_bit ? col_x_wide : 32'd0) + (row_first_bit ? row_x_wide : 32'd0);
+  assign term_y = (col_first_bit ? col_y_wide : 32'd0) + (row_first_bit ? row_y_wide : 32'd0);
 
   always_ff @(posedge clk) begin
     if (setup_step == 3'd0) begin

@@ -104,6 +104,12 @@ module afc_slice_read_tb;
   int                  takes = 0;
   int                  releases = 0;
   int                  units_dropped = 0;
+  int                  windows_left = 0;
+  int                  windows_right = 0;
+  int                  windows_top = 0;
+  int                  windows_bottom = 0;
+  int                  windows_collapsed = 0;
+  int                  windows_bank1_first = 0;
   bit                  half_busy [2];
   int                  passes_filled = 0;
   int                  ready_queue [$];
@@ -269,6 +275,12 @@ module afc_slice_read_tb;
     for (int j = row_first; j < row_first + row_count; j++) begin
       for (int i = col_first; i < col_first + col_count; i++) begin
         window(u, i, j, ox, oy, fx, fy);
+        windows_left += (ox < 0);
+        windows_right += (ox + 8 > pic_w - 1);
+        windows_top += (oy < 0);
+        windows_bottom += (oy + 8 > pic_h - 1);
+        windows_collapsed += (ox + 8 <= 0) || (ox >= pic_w - 1);
+        windows_bank1_first += (clampi(ox, 0, pic_w - 1) % 24 >= 12);
         for (int k = 0; k < 9; k++) begin
           row = '0;
           for (int c = 0; c < 9; c++) begin
@@ -652,6 +664,8 @@ module afc_slice_read_tb;
     build_test();
     $display("test %s seed %0d: %0d passes, %0d rows, %0d units dropped for spread",
              test_name, seed, passes.size(), expected.size(), units_dropped);
+    $display("windows off the left %0d, right %0d, top %0d, bottom %0d, collapsed %0d, first pixel in bank 1 %0d",
+             windows_left, windows_right, windows_top, windows_bottom, windows_collapsed, windows_bank1_first);
     if (passes.size() == 0) begin
       $fatal(1, "no pass built");
     end

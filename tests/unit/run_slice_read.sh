@@ -80,7 +80,7 @@ run_test() {
   if [ $status -ne 0 ] || ! grep -q "^PASS" "$log"; then
     got=fail
   fi
-  grep -E "^(test |stream:|rows |gap )" "$log" | head -20 | sed "s/^/  /"
+  grep -E "^(test |stream:|rows |gap |windows )" "$log" | head -20 | sed "s/^/  /"
   if [ "$want" = pass ] && [ "$got" = pass ]; then
     echo "PASS $name"
   elif [ "$want" != pass ] && [ "$got" = fail ] && grep -q -E "$want" "$log"; then
