@@ -32,8 +32,18 @@ gatesyn ref --top "$top" "${lib_options[@]}" "${box_options[@]}" --remove-port s
   || { tail "$job/reference.log"; exit 1; }
 
 # Copy the netlist with scan_out turned into an inner wire
-sed -e '1,/);/ s/, *scan_out//' -e 's/^\( *\)output\(.*\) scan_out;/\1wire\2 scan_out;/' \
-  "$netlist" > "$job/in/netlist.v"
+python3 - "$netlist" "$job/in/netlist.v" <<'END'
+import re, sys
+text = open(sys.argv[1]).read()
+head = re.search(r"module\s+\w+\s*\(([^;]*?)\)\s*;", text)
+ports = [port.strip() for port in head.group(1).split(",")]
+kept = ", ".join(port for port in ports if port != "scan_out")
+text = text[:head.start(1)] + kept + text[head.end(1):]
+text, count = re.subn(r"^(\s*)output(\s.*?\bscan_out\s*;)", r"\1wire\2", text, flags=re.M)
+if len(ports) == len(kept.split(", ")) or count != 1:
+    sys.exit("equiv: scan_out not found in the netlist's ports")
+open(sys.argv[2], "w").write(text)
+END
 cp -r "$stages" "$job/in/stages"
 
 # Write the job
