@@ -17,7 +17,7 @@ echo "$@: synthesizing $(1)"; \
 rm -f $(2)/stamp; \
 gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) > $(2)/synth.log 2>&1 \
   || { tail -20 $(2)/synth.log; echo "$@: synthesis failed"; exit 1; }; \
-grep -E 'FLOW-040|PROOF-001' $(2)/synth.log; \
+grep -E 'FLOW-040|PROOF-001|^synth: ' $(2)/synth.log; \
 echo "$$h" > $(2)/stamp
 endef
 
@@ -45,17 +45,18 @@ eq-slice-placed: place-slice
 	@test -n "$(SLICE_PLACED_NETLIST)" || { echo "$@: the flow names no SLICE_PLACED_NETLIST"; exit 1; }
 	$(call equivalence,afc_slice,$(SLICE_PLACED_NETLIST),$(SLICE_DIR)/eq_placed,clk,,$(SLICE_RTL))
 
-# Run every run of the top's bench in the simulator
+# Run the top's bench in the simulator, every run or those in SIM_RUNS
+SIM_RUNS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/afc.json"))["bench"]["plusargs"]))')
 sim:
 	@mkdir -p $(TOP_DIR)/sim
 	@python3 -c 'import json; d = json.load(open("designs/afc.json")); \
 	  print("\n".join(d["files"] + [f for f in d["bench"]["files"] if f not in d["files"]]))' > $(TOP_DIR)/sim/files.f
-	@python3 -c 'import json; print("\n".join(json.load(open("designs/afc.json"))["bench"]["plusargs"]))' | \
-	while read -r args; do \
+	@ls tb/models/*.v >> $(TOP_DIR)/sim/files.f
+	@for args in $(SIM_RUNS); do \
 	  echo "sim: $$args"; \
-	  poppy sim -f $(TOP_DIR)/sim/files.f --top afc_tb --seed 1 $$args > $(TOP_DIR)/sim/run.log 2>&1 \
-	    || { tail -20 $(TOP_DIR)/sim/run.log; echo "sim: $$args failed"; exit 1; }; \
-	  tail -1 $(TOP_DIR)/sim/run.log; \
+	  poppy sim -f $(TOP_DIR)/sim/files.f --top afc_tb --timescale 1ns/1ps --threads 2 $$args \
+	    > $(TOP_DIR)/sim/run.log 2>&1 || { tail -20 $(TOP_DIR)/sim/run.log; echo "sim: $$args failed"; exit 1; }; \
+	  grep -E 'BENCH (PASS|FAIL)|FIGURE' $(TOP_DIR)/sim/run.log; \
 	done
 
 # Check that every tool named here is installed
