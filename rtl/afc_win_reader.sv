@@ -98,6 +98,14 @@ module afc_win_reader
     end
   end
 
+  // Check that an offered pass stays up and unchanged until it is taken, because its setup reads pass_i
+  property pass_held;
+    @(posedge clk) disable iff (!rst_n)
+      pass_valid_i && !pass_take_o |=> pass_valid_i && $stable(pass_i);
+  endproperty
+
+  assert property (pass_held);
+
   always_ff @(posedge clk) begin
     setup_xs <= pass_i.x + {6'd0, pass_i.col_first, 2'b00};
     setup_ys <= pass_i.y + {6'd0, pass_i.row_first, 2'b00};

@@ -13,6 +13,7 @@ module afc_slice_read_tb;
   bit     bad_layout;
   bit     bad_credit;
   bit     verbose;
+  bit     bad_offer;
   int     pic_w;
   int     pic_h;
 
@@ -466,6 +467,9 @@ module afc_slice_read_tb;
       if (taken) begin
         pass_valid_i = 1'b0;
         offered++;
+      end else if (bad_offer && pass_valid_i && offered == 0) begin
+        // change an offered pass before its take, in a field the reader does not use
+        pass_i.lw = ~pass_i.lw;
       end
       if (!pass_valid_i && ready_queue.size() > 0) begin
         int index;
@@ -659,6 +663,7 @@ module afc_slice_read_tb;
     bad_layout = $test$plusargs("bad_layout");
     bad_credit = $test$plusargs("bad_credit");
     verbose = $test$plusargs("verbose");
+    bad_offer = $test$plusargs("bad_offer");
     void'($urandom(seed));
 
     build_test();

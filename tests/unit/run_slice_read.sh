@@ -109,6 +109,7 @@ echo "== failure checks"
 run_test "row 0: got" bad_pixel +test=stream +seed=1 +bad_pixel
 run_test "afc_win_reader.sv:[0-9]+: Assertion failed" bad_layout +test=stream +seed=1 +bad_layout
 run_test "lane row sent without a credit" bad_credit +test=stall +seed=1 +bad_credit
+run_test "afc_win_reader.sv:[0-9]+: Assertion failed" bad_offer +test=stream +seed=1 +bad_offer
 
 # Synthesizability with the SRAM as a black box
 echo "== synthesis check"
