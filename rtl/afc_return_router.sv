@@ -48,7 +48,6 @@ module afc_return_router
 
   logic                  beat_fire;
   logic [BEAT_COL_W-1:0] beat_current;
-  logic [BEAT_COL_W-1:0] beat_following;
   logic                  ret_valid;
   logic [3:0]            ret_refidx;
   logic [COORD_W-1:0]    ret_row;
@@ -59,9 +58,7 @@ module afc_return_router
   assign rready_o = rst_n;
   assign beat_fire = m_axi_rvalid & rready_o;
 
-  // look up the returning burst once
   assign beat_current = next_beat[m_axi_rid];
-  assign beat_following = beat_current + 1'b1;
 
   // burst state per ID
   always_ff @(posedge clk) begin
@@ -79,7 +76,9 @@ module afc_return_router
   end
 
   // The next-beat pointer moves in the same cycle as the beat enters ret_o, so the
-  // compare stage never counts a beat that is already on the return bus.
+  // compare stage never counts a beat that is already on the return bus. Each ID
+  // has its own incrementer to keep m_axi_rid off a shared adder, because the AXI
+  // input budget leaves little of the cycle.
   always_ff @(posedge clk) begin
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
       if (open_a_i && open_a_id_i == 5'(i)) begin
@@ -93,7 +92,7 @@ module afc_return_router
         next_beat[i] <= open_b_start_i;
         end_beat[i] <= open_b_end_i;
       end else if (beat_fire && m_axi_rid == 5'(i)) begin
-        next_beat[i] <= beat_following;
+        next_beat[i] <= next_beat[i] + 1'b1;
       end
     end
   end
@@ -140,7 +139,7 @@ module afc_return_router
     if (rst_n) begin
       assert (!(beat_fire && !busy[m_axi_rid]))
         else $error("read beat for an idle ID");
-      assert (!(beat_fire && busy[m_axi_rid] && m_axi_rlast != (beat_following == end_beat[m_axi_rid])))
+      assert (!(beat_fire && busy[m_axi_rid] && m_axi_rlast != (beat_current + 1'b1 == end_beat[m_axi_rid])))
         else $error("rlast does not match the burst length");
       assert (!(open_a_i && busy[open_a_id_i]))
         else $error("burst opened on a busy ID");
