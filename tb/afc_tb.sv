@@ -279,8 +279,12 @@ module afc_tb;
     end
   endfunction
 
+  // Only the first wrong row of each unit on each lane is printed.
+  int wrong_rows[int];
+
   function automatic void check_row(int lane, logic [103:0] data);
     expected_row_t e;
+    int key;
     lane_rows_total[lane]++;
     if (expected[lane].size() == 0) begin
       row_errors++;
@@ -290,8 +294,15 @@ module afc_tb;
     e = expected[lane].pop_front();
     if (data !== e.data) begin
       row_errors++;
-      fail($sformatf("lane %0d unit %0d subblock (%0d,%0d) row %0d:\n    expected %s\n    got      %s",
-                     lane, e.unit, e.i, e.j, e.data[101:98], row_text(e.data), row_text(data)));
+      key = (int'(e.unit) << 3) | lane;
+      if (!wrong_rows.exists(key)) begin
+        wrong_rows[key] = 0;
+        fail($sformatf("lane %0d unit %0d subblock (%0d,%0d) row %0d:\n    expected %s\n    got      %s",
+                       lane, e.unit, e.i, e.j, e.data[101:98], row_text(e.data), row_text(data)));
+      end else begin
+        errors++;
+      end
+      wrong_rows[key]++;
     end
 
     // per-lane window after unit measure_from_unit - 1
@@ -394,7 +405,7 @@ module afc_tb;
 
   function automatic int total_errors();
     int n;
-    n = errors + u_axi.errors;
+    n = errors + u_axi.errors + u_tap.errors;
     for (int l = 0; l < SLICES; l++) n += lane_errors[l];
     return n;
   endfunction
@@ -420,7 +431,11 @@ module afc_tb;
     return u;
   endfunction
 
+  // Optional diagnosis: +x_align=16 moves 128-wide units onto stripe boundaries.
+  int x_align = 0;
+
   task automatic send_unit(unit_t u);
+    if (x_align > 0 && u.lw == 3'd7) u.x = 13'(int'(u.x) - int'(u.x) % x_align);
     cmd_queue.push_back(unit_encode_first(u));
     if (u.six) cmd_queue.push_back(unit_encode_second(u));
   endtask
@@ -551,6 +566,7 @@ module afc_tb;
 
   // TAP access
   bit ack_high = 1'b0;
+  logic bist_broken = 1'b0;
 
   task automatic tap_read_idcode(logic [3:0] ir);
     logic [287:0] captured;
@@ -575,6 +591,12 @@ module afc_tb;
     value[17:10] = 8'(address);
     u_tap.shift_ir(IR_BIST_CTRL);
     u_tap.shift_dr(18, value, captured);
+
+    // read the register back with a second scan of the same value
+    u_tap.shift_dr(18, value, captured);
+    if (captured[17:0] !== value[17:0]) begin
+      fail($sformatf("BIST_CTRL reads back %h after writing %h", captured[17:0], value[17:0]));
+    end
   endtask
 
   task automatic bist_status(output logic [3:0] status);
@@ -1064,12 +1086,15 @@ module afc_tb;
     repeat (8) @(posedge clk);
     bist_on = 1'b1;
     cmd_hold = 1'b0;
+    bist_status(status);
+    $display("[%0t] BIST status %b after the start", $time, status);
+    if (!status[0]) fail($sformatf("BIST status %b after the start, want running", status));
 
     // collect one fail record and eight done records
     for (int s = 0; s < SLICES; s++) done_seen[s] = 1'b0;
     fails_seen = 0;
     for (int n = 0; n < 9; n++) begin
-      bist_read(275, 200000, record, valid);
+      bist_read(275, 40000, record, valid);
       if (!valid) begin
         fail($sformatf("BIST record %0d did not arrive", n));
         break;
@@ -1115,21 +1140,25 @@ module afc_tb;
     want = fail_record(2, 1, 1, 0);
     fork
       begin
-        bist_read(275, 100000, record, valid, !at_release);
-        if (!valid || record !== want) fail($sformatf("record before the reset: valid %0d %s", valid, record_text(record)));
+        bist_read(275, 40000, record, valid, !at_release);
+        if (!valid || record !== want) begin
+          fail($sformatf("record before the reset: valid %0d %s", valid, record_text(record)));
+          bist_broken = 1'b1;
+        end
         if (at_release) bist_release_ack(1'b1);
       end
       begin
-        @(posedge u_tap.dr_update);
+        @(posedge u_tap.dr_update or posedge bist_broken);
         repeat (offset) @(posedge clk);
         start_core_reset(RESET_CYCLES);
       end
     join
-    bist_read(275, 100000, record, valid);
+    if (bist_broken) return;
+    bist_read(275, 40000, record, valid);
     if (!valid || record !== want) fail($sformatf("first record after the reset (offset %0d): valid %0d %s, want the fail record",
                                                 offset, valid, record_text(record)));
     want = done_record(0, 2, 1);
-    bist_read(20, 100000, record, valid);
+    bist_read(20, 40000, record, valid);
     if (!valid || record !== (want & ((274'd1 << 19) - 1))) begin
       fail($sformatf("second record after the reset (offset %0d): valid %0d %s, want slice 0 done", offset, valid,
                      record_text(record)));
@@ -1145,8 +1174,8 @@ module afc_tb;
     logic [273:0] record;
     bit valid;
     tap_read_idcode(IR_IDCODE);
-    for (int offset = 0; offset <= 5; offset++) bist_reset_step(offset, 1'b0);
-    for (int offset = 0; offset <= 4; offset += 2) bist_reset_step(offset, 1'b1);
+    for (int offset = 0; offset <= 5 && !bist_broken; offset++) bist_reset_step(offset, 1'b0);
+    for (int offset = 0; offset <= 4 && !bist_broken; offset += 2) bist_reset_step(offset, 1'b1);
 
     // trst_n during a run with a record pending
     $display("[%0t] bist_reset: trst_n during a run", $time);
@@ -1232,6 +1261,9 @@ module afc_tb;
              total_errors() - errors - u_axi.errors);
     $display("AXI: %0d ARs, %0d beats requested, %0d returned, %0d requested while in flight",
              u_axi.ar_count, u_axi.beats_requested, u_axi.beats_returned, u_axi.inflight_duplicates);
+    foreach (wrong_rows[key]) begin
+      $display("unit %0d lane %0d: %0d wrong rows", key >> 3, key & 7, wrong_rows[key]);
+    end
     if (rows_left() != 0) fail($sformatf("%0d expected rows never arrived", rows_left()));
     if (total_errors() == 0) begin
       $display("BENCH PASS");
@@ -1246,7 +1278,7 @@ module afc_tb;
   initial begin
     int limit_us;
     #1;
-    limit_us = (test_name == "bist" || test_name == "bist_reset") ? 4000 : 400;
+    limit_us = (test_name == "bist") ? 300 : (test_name == "bist_reset") ? 900 : 400;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
     finish_bench();
@@ -1255,6 +1287,7 @@ module afc_tb;
   // main sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("x_align=%d", x_align));
     $timeformat(-9, 1, " ns", 12);
     $display("[%0t] test %s, clk period %0.3f ns", $time, test_name, period_ns);
 

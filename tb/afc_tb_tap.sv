@@ -13,6 +13,8 @@ module afc_tb_tap (
   localparam real TCK_PERIOD = 20.0;
   localparam int MAX_BITS = 288;
 
+  int errors = 0;
+
   // Update-DR marker of a marked scan, high for half a period from the falling edge in Update-DR
   logic dr_update = 1'b0;
 
@@ -60,14 +62,20 @@ module afc_tb_tap (
     step(1'b0, 1'b0, unused);
   endtask
 
+  // The instruction register captures 01 in its two low bits.
   task automatic shift_ir(input logic [3:0] value);
     logic unused;
+    logic [3:0] captured;
     step(1'b1, 1'b0, unused);
     step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     for (int n = 0; n < 4; n++) begin
-      step(n == 3, value[n], unused);
+      step(n == 3, value[n], captured[n]);
+    end
+    if (captured[1:0] !== 2'b01) begin
+      errors++;
+      $display("[%0t] TAP CHECK: instruction register captured %b, want xx01", $time, captured);
     end
     step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);

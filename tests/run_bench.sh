@@ -3,6 +3,7 @@
 #
 # Usage: tests/run_bench.sh [test ...]     (default: every run)
 # AFC_STUB=FILE builds the bench against that file and the package alone.
+# AFC_PLUSARGS adds plusargs to every run (for diagnosis, such as +x_align=16).
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -51,7 +52,7 @@ total=0
 for run in "${runs[@]}"; do
   log="$build/$run.log"
   start=$(date +%s.%N)
-  timeout 300 "$build/obj/Vafc_tb" "+test=$run" "+period_ns=$period" > "$log" 2>&1
+  timeout 300 "$build/obj/Vafc_tb" "+test=$run" ${AFC_PLUSARGS:-} "+period_ns=$period" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
