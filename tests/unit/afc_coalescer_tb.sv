@@ -612,6 +612,24 @@ module afc_coalescer_tb;
     r_latency_max = 4;
   endtask
 
+  task automatic test_rate();
+    int span;
+    $display("test sustained rate: one-beat requests on eight lanes");
+    ar_log.delete();
+    r_latency_max = 2;
+    for (int n = 0; n < 320; n++) begin
+      send(n % 8, 1'b0, 0, 10, 800 + n, n % 40, 1, 0);
+    end
+    drain(2000);
+    check_ar_count(320, "sustained rate");
+    span = ar_log[$].cycle - ar_log[0].cycle + 1;
+    $display("  %0d ARs in %0d cycles", ar_log.size(), span);
+    if (ar_log.size() * 100 < span * 95) begin
+      fail($sformatf("sustained AR rate %0d per 100 cycles, below 95", ar_log.size() * 100 / span));
+    end
+    r_latency_max = 4;
+  endtask
+
   task automatic test_random(input int length);
     int units_left = 0;
     int unit_tag = 0;
@@ -688,6 +706,7 @@ module afc_coalescer_tb;
     test_long_trim();
     test_reservation();
     test_first_priority();
+    test_rate();
     test_random(4000);
 
     // final balance
