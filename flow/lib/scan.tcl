@@ -1,17 +1,24 @@
 # Scan insertion by database edits
 
-# Replace every plain flop (DFFHQNx*) by the scan flop of the same drive and
-# threshold (SDFHx*), keeping its name and its clock, data and output nets, and tie
-# its scan enable to the given port. Scan inputs stay open until the chains are
-# stitched. Returns the number of flops swapped.
-proc afc_scan_swap {enable_port} {
+# Replace every plain flop (DFFHQNx*) but those named in skip by the scan flop of
+# the same drive and threshold (SDFHx*), keeping its name and its clock, data and
+# output nets, and tie its scan enable to the given port. Scan inputs stay open
+# until the chains are stitched. Returns the number of flops swapped.
+proc afc_scan_swap {enable_port {skip {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable_net [[$block findBTerm $enable_port] getNet]
+  set kept [dict create]
+  foreach name $skip {
+    dict set kept $name 1
+  }
   set swapped 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+      continue
+    }
+    if {[dict exists $kept [$inst getName]]} {
       continue
     }
     set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -42,8 +49,8 @@ proc afc_scan_swap {enable_port} {
 # groups by x, and each group is walked down its west half and up its east half in
 # bands of the given height, alternating direction in each band. Chain i runs from
 # port in_prefix[i] to port out_prefix[i]. The order of each chain, by flop name,
-# goes to the file named in report.
-proc afc_scan_stitch {chains in_prefix out_prefix band report} {
+# goes to the file named in report. Port bits count from first.
+proc afc_scan_stitch {chains in_prefix out_prefix band report {first_bit 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -105,7 +112,8 @@ proc afc_scan_stitch {chains in_prefix out_prefix band report} {
     }
 
     # Connect the scan inputs along the chain
-    set in_term [$block findBTerm "${in_prefix}\[$chain\]"]
+    set bit [expr {$first_bit + $chain}]
+    set in_term [$block findBTerm "${in_prefix}\[$bit\]"]
     set from_net [$in_term getNet]
     if {$from_net eq "NULL"} {
       set from_net [odb::dbNet_create $block [$in_term getName]]
@@ -122,7 +130,7 @@ proc afc_scan_stitch {chains in_prefix out_prefix band report} {
     }
 
     # Move the output port from its tie cell onto the last flop
-    set out_term [$block findBTerm "${out_prefix}\[$chain\]"]
+    set out_term [$block findBTerm "${out_prefix}\[$bit\]"]
     set old_net [$out_term getNet]
     $out_term disconnect
     $out_term connect $from_net

@@ -1,0 +1,43 @@
+# Top placement
+
+source flow/lib/views.tcl
+source flow/lib/scan.tcl
+source flow/lib/stage.tcl
+source flow/afc/setup.tcl
+set afc_results $::env(AFC_RESULTS)
+file mkdir $afc_results/reports
+set_thread_count 4
+
+afc_read_views
+read_lef $::env(AFC_SLICE_LEF)
+read_liberty $::env(AFC_SLICE_LIB)
+read_db $afc_results/1_floorplan.odb
+read_sdc constraints/afc.sdc
+afc_set_wire_estimates
+
+# Place once for locations, then stitch the top's own chains by them
+global_placement -density $afc_place_density -random_seed $afc_seed
+set first $afc_scan_first
+afc_scan_stitch $afc_scan_chains scan_in scan_out 5.0 $afc_results/reports/scan_chains.txt $first
+afc_save_stage $afc_results 2_1_scan
+
+# Place for timing from there, with the clock tree's latency foreseen
+global_placement -timing_driven -virtual_cts -skip_initial_place -density $afc_place_density \
+  -random_seed $afc_seed
+estimate_parasitics -placement
+afc_report_stage $afc_results 2_2_global
+
+# Repair slew, load and fanout, legalize, and repair setup
+repair_design
+detailed_placement
+estimate_parasitics -placement
+afc_report_stage $afc_results 2_3_legal
+repair_timing -setup -skip_last_gasp
+detailed_placement
+check_placement
+estimate_parasitics -placement
+afc_report_stage $afc_results 2_place
+check_routability -report_file $afc_results/reports/2_place.congestion.rpt
+report_failing_paths -max_count 50 -file $afc_results/reports/2_place.failing.json
+afc_save_stage $afc_results 2_place
+write_verilog $afc_results/2_place.v

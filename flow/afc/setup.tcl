@@ -1,0 +1,30 @@
+# Top settings
+
+set afc_design afc
+
+# Floorplan
+set afc_logic_utilization 0.6
+set afc_core_space 1.08
+set afc_channel 10.0
+set afc_corridor 6.0
+set afc_macro_halo 1.08
+# Plan the top logic on its placed area, as for the slice
+set afc_repair_growth 0.085
+
+# Routing layers
+set afc_signal_layers M2-M7
+set afc_clock_layers M4-M7
+set afc_top_supply_layer M9
+
+# Pins
+set afc_bus_layers {M4 M6}
+set afc_edge_layer M5
+set afc_pin_length 0.4
+
+# Placement
+set afc_place_density 0.6
+set afc_seed 1
+
+# Scan
+set afc_scan_chains 4
+set afc_scan_first 32
