@@ -44,10 +44,12 @@ help:
 	@echo "targets: sim bench model synth-slice synth-top eq-slice eq-top early ci signoff"
 	@echo "modes of the constraints: AFC_MODE=func, shift, bist, or flow (default)"
 
-# Sign-off bench check on the RTL of both levels
+# Sign-off bench check on the RTL of both levels. Mutants join these checks
+# (lock,design,bench,mutants) from the first landing whose bench passes.
+BENCH_CHECKS := lock,design,bench
 bench:
-	signoff run signoff/afc_slice.toml --only lock,design,bench
-	signoff run signoff/afc.toml --only lock,design,bench
+	signoff run signoff/afc_slice.toml --only $(BENCH_CHECKS)
+	signoff run signoff/afc.toml --only $(BENCH_CHECKS)
 
 # Protocol models, outside CI
 model:
