@@ -3,7 +3,7 @@
 package afc_pkg;
 
   // sizing
-  localparam int AFC_DESC_ENTRIES = 16;
+  localparam int AFC_DESC_ENTRIES = 8;
   localparam int AFC_SLICES = 8;
   localparam int AFC_LANE_CREDITS = 8;
   localparam int AFC_REQ_CREDITS = 4;
