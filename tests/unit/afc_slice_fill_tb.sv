@@ -9,6 +9,8 @@ module afc_slice_fill_tb;
   int seed = 1;
   int bad = 0;
   int lane_check = 0;
+  int directed = 0;
+  int bist_busy = 0;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -589,12 +591,131 @@ module afc_slice_fill_tb;
     dsp_drive <= '0;
   endtask
 
+  // plan an owned unit, queue its passes and lane rows, and dispatch it
+  task automatic dispatch_owned(unit_m u);
+    unit_list.push_back(u);
+    for (int first = 0; first < u.rows; first += u.pass_rows) begin
+      pass_m p;
+      int count;
+      count = (u.rows - first < u.pass_rows) ? u.rows - first : u.pass_rows;
+      p = plan_pass(u, first, count);
+      p.unit_index = unit_list.size() - 1;
+      p.unit_first = (first == 0);
+      p.unit_last = (first + count == u.rows);
+      pass_list.push_back(p);
+    end
+    expect_lanes(u);
+    owned_units++;
+    ready_seen_low = 0;
+    first_seen = 0;
+    dispatch(u, 1'b0);
+    @(posedge clk);
+    if (own_dcr.ready) fail("ready still high after capture");
+  endtask
+
+  // wait until every owned unit has sent its last lane row
+  task automatic wait_idle();
+    for (int t = 0; t < 50000 && done_count < owned_units; t++) @(posedge clk);
+    if (done_count != owned_units) fail("slice never went idle");
+  endtask
+
+  // wait for start-ready, seen low since the last capture
+  task automatic wait_ready();
+    int wait_cycles;
+    wait_cycles = 0;
+    while (!(own_dcr.ready && ready_seen_low)) begin
+      @(posedge clk);
+      wait_cycles++;
+      if (wait_cycles > 20000) begin
+        fail("ready never rose");
+        break;
+      end
+    end
+  endtask
+
+  // hold BIST run for some cycles, with an owned unit dispatched early in the run that must be ignored
+  task automatic bist_run(int cycles, unit_m u);
+    dsp_t d;
+    @(posedge clk);
+    dsp_drive <= '0;
+    dsp_drive.bist.run <= 1'b1;
+    @(posedge clk);
+    d = to_bus(u);
+    d.bist.run = 1'b1;
+    dsp_drive <= d;
+    @(posedge clk);
+    dsp_drive.valid <= 1'b0;
+    repeat (cycles - 2) @(posedge clk);
+    if (!own_dcr.ready || dut.u_unit.busy_q) fail("unit taken during a BIST run");
+    dsp_drive <= '0;
+  endtask
+
+  // unit with a zero gradient whose vector moves every window the given pels
+  function automatic unit_m shifted_unit(int x, int y, int lw, int lh, int pic_w_m1, int pic_h_m1,
+                                         int tag, int shift_x, int shift_y);
+    unit_m u;
+    u.x = x;
+    u.y = y;
+    u.lw = lw;
+    u.lh = lh;
+    u.refidx = tag % 16;
+    u.tag = tag & 7;
+    u.rows = (1 << lh) / 4;
+    u.pic_w_m1 = pic_w_m1;
+    u.pic_h_m1 = pic_h_m1;
+    u.base_x = longint'(shift_x) * 16 * 128;
+    u.base_y = longint'(shift_y) * 16 * 128;
+    u.col_x = 0;
+    u.col_y = 0;
+    u.row_x = 0;
+    u.row_y = 0;
+    if (!own_columns(u) || !plan_unit(u)) $fatal(1, "directed unit not owned or does not fit");
+    return u;
+  endfunction
+
+  // BIST next to lane traffic, with windows collapsed at the picture edges
+  task automatic directed_bist();
+    unit_m left;
+    unit_m right;
+    unit_m top;
+    int stripe_x;
+    int sent;
+    stripe_x = 16 * slice;
+    left = shifted_unit(stripe_x, 64, 4, 4, 8191, 1079, 1, -4000, 0);
+    right = shifted_unit(8064 + stripe_x, 96, 4, 4, 8191, 1079, 2, 4000, 0);
+    top = shifted_unit(1920 + stripe_x, 8, 4, 3, 8191, 1079, 3, 3, -200);
+    $display("directed: left edge unit, BIST at the first idle cycle, right edge unit after run falls");
+    dispatch_owned(left);
+
+    // Start BIST for one cycle while the unit streams, which is not allowed, to show that
+    // the lane check sees the read that BIST takes
+    if (bist_busy != 0) begin
+      sent = lane_rows;
+      while (lane_rows < sent + 20) @(posedge clk);
+      dsp_drive.bist.run <= 1'b1;
+      @(posedge clk);
+      dsp_drive.bist.run <= 1'b0;
+    end
+
+    // Start BIST in the cycle after the done pulse, the earliest legal moment, and dispatch
+    // in the cycle after run falls
+    wait_idle();
+    bist_run(40, right);
+    dispatch_owned(right);
+    wait_ready();
+    dispatch_owned(top);
+    wait_idle();
+    $display("directed: %0d lane rows, %0d units done", lane_rows, done_count);
+  endtask
+
   initial begin
     void'($value$plusargs("slice=%d", slice));
     void'($value$plusargs("units=%d", units));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("bad=%d", bad));
     void'($value$plusargs("lane_check=%d", lane_check));
+    void'($value$plusargs("directed=%d", directed));
+    void'($value$plusargs("bist_busy=%d", bist_busy));
     void'($urandom(seed));
     $display("slice fill test: slice %0d, %0d units, seed %0d%s", slice, units, seed, bad != 0 ? ", corrupted beat" : "");
     dsp_drive = '0;
@@ -605,50 +726,28 @@ module afc_slice_fill_tb;
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);
 
+    if (directed != 0) directed_bist();
+
     for (int n = 0; n < units; n++) begin
       unit_m u;
       bit want_owned;
-      int wait_cycles;
       want_owned = ($urandom_range(0, 4) != 0);
       u = random_unit(n, want_owned);
 
-      // wait for start-ready, seen low since the last capture
-      wait_cycles = 0;
-      while (!(own_dcr.ready && ready_seen_low)) begin
-        @(posedge clk);
-        wait_cycles++;
-        if (wait_cycles > 20000) begin
-          fail("ready never rose");
-          break;
-        end
-      end
+      wait_ready();
 
       // a dispatch during a BIST run must be ignored
       if (want_owned && $urandom_range(0, 9) == 0) begin
+        // Drain first, because BIST may start only with no unit outstanding and its
+        // select takes the SRAMs from the reader at once
+        wait_idle();
         dispatch(u, 1'b1);
         repeat (6) @(posedge clk);
         if (!own_dcr.ready || dut.u_unit.busy_q) fail("unit taken during a BIST run");
       end
 
       if (want_owned) begin
-        unit_list.push_back(u);
-        for (int first = 0; first < u.rows; first += u.pass_rows) begin
-          pass_m p;
-          int count;
-          count = (u.rows - first < u.pass_rows) ? u.rows - first : u.pass_rows;
-          p = plan_pass(u, first, count);
-          p.unit_index = unit_list.size() - 1;
-          p.unit_first = (first == 0);
-          p.unit_last = (first + count == u.rows);
-          pass_list.push_back(p);
-        end
-        expect_lanes(u);
-        owned_units++;
-        ready_seen_low = 0;
-        first_seen = 0;
-        dispatch(u, 1'b0);
-        @(posedge clk);
-        if (own_dcr.ready) fail("ready still high after capture");
+        dispatch_owned(u);
         if ((n + 1) % 10 == 0) $display("  %0d units dispatched, %0d passes planned", n + 1, pass_list.size());
       end else begin
         dispatch(u, 1'b0);

@@ -164,6 +164,11 @@ if build_bench real "${shared_files[@]}" "${own_files[@]}" "${reader_files[@]}" 
   for seed in 1 2 3 4; do
     run_case real pass +seed=$seed +slice=$(((seed + 4) % 8)) +units=40 +lane_check=1
   done
+  echo "== BIST next to lane traffic, edge windows"
+  run_case real pass +seed=1 +slice=2 +units=0 +lane_check=1 +directed=1
+  run_case real pass +seed=2 +slice=7 +units=20 +lane_check=1 +directed=1
+  echo "== BIST started while lane rows stream"
+  run_case real fail +seed=1 +slice=2 +units=0 +lane_check=1 +directed=1 +bist_busy=1
 fi
 
 # synthesize with the SRAMs as black boxes
