@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := help
 
-BUILD := build
+BUILD ?= build
 SLICE_DIR := $(BUILD)/afc_slice
 TOP_DIR := $(BUILD)/afc
 
@@ -48,8 +48,8 @@ help:
 # (lock,design,bench,mutants) from the first landing whose bench passes.
 BENCH_CHECKS := lock,design,bench
 bench:
-	signoff run signoff/afc_slice.toml --only $(BENCH_CHECKS)
-	signoff run signoff/afc.toml --only $(BENCH_CHECKS)
+	signoff run signoff/afc_slice.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/afc_slice.bench
+	signoff run signoff/afc.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/afc.bench
 
 # Protocol models, outside CI
 model:
@@ -59,8 +59,8 @@ model:
 # once the flow provides one, the top on its synthesized netlist.
 SLICE_EARLY ?= $(SLICE_DIR)/synth/afc_slice.v
 early: synth-slice synth-top
-	signoff run signoff/afc_slice.toml --early $(SLICE_EARLY)
-	signoff run signoff/afc.toml --early $(TOP_DIR)/synth/afc.v
+	signoff run signoff/afc_slice.toml --early $(SLICE_EARLY) --out $(BUILD)/signoff/afc_slice.early
+	signoff run signoff/afc.toml --early $(TOP_DIR)/synth/afc.v --out $(BUILD)/signoff/afc.early
 
 # Floorplan and scan targets of the placed slice
 check-floorplan: scripts/check_floorplan
@@ -76,9 +76,10 @@ check-slvt:
 CI_STEPS := bench place-slice eq-slice-placed early check-floorplan
 ci:
 	@failed=""; \
+	targets=$$($(MAKE) --no-print-directory -pRrq : 2>/dev/null || true); \
 	for step in $(CI_STEPS); do \
 	  echo "=== ci: $$step"; \
-	  if ! $(MAKE) --no-print-directory -n $$step >/dev/null 2>&1; then \
+	  if ! grep -q "^$$step:" <<< "$$targets"; then \
 	    echo "=== ci: $$step is missing"; failed="$$failed $$step(missing)"; continue; \
 	  fi; \
 	  if $(MAKE) --no-print-directory $$step; then echo "=== ci: $$step passed"; \
