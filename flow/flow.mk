@@ -3,7 +3,8 @@
 SLICE_PNR := $(SLICE_DIR)/pnr
 TOP_PNR := $(TOP_DIR)/pnr
 LIB_FLOW := $(wildcard flow/lib/*.tcl)
-SLICE_FLOW := $(LIB_FLOW) flow/afc_slice/setup.tcl constraints/afc_slice.sdc
+SLICE_FLOW := flow/lib/views.tcl flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/stage.tcl flow/afc_slice/setup.tcl \
+  constraints/afc_slice.sdc
 TOP_FLOW := $(LIB_FLOW) flow/afc/setup.tcl constraints/afc.sdc
 
 # The netlist and DEF that later steps take from the placed slice
@@ -42,6 +43,71 @@ abstract-slice: place-slice
 
 $(SLICE_PNR)/afc_slice.lef: $(SLICE_PNR)/2_place.def flow/afc_slice/abstract.tcl $(SLICE_FLOW)
 	$(call pnr_stage,flow/afc_slice/abstract.tcl,$(SLICE_PNR),-,abstract)
+
+# Slice from the clock tree to the hand-off. Each stage reruns only when the
+# hash of its inputs (the previous stage's result, its scripts, the constraints,
+# the Liberty list and the router's version) differs from its stamp.
+SLICE_LAYOUT := $(SLICE_DIR)/layout
+SLICE_STAGE_FLOW := flow/lib/views.tcl flow/lib/corners.tcl flow/lib/stage.tcl flow/lib/eco.tcl \
+  flow/afc_slice/setup.tcl flow/afc_slice/route_setup.tcl constraints/afc_slice.sdc
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeram_256x128.lef
+SLICE_CELL_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# $(1) stage, $(2) script, $(3) input files, $(4) file that the stage leaves,
+# $(5) further settings.
+define slice_stage
+@mkdir -p $(SLICE_PNR)/logs
+@h=$$( { echo '$(2) $(3) $(5) $(PNR_VERSION) $(AFC_LIBERTY)'; cat $(2) $(3) $(SLICE_STAGE_FLOW); } | sha256sum | cut -d' ' -f1 ); \
+if [ -f $(SLICE_PNR)/$(1).stamp ] && [ "$$(cat $(SLICE_PNR)/$(1).stamp)" = "$$h" ] && [ -f $(4) ]; then \
+  echo "$@: $(1) inputs unchanged, skipped"; exit 0; fi; \
+echo "$@: running $(2)"; \
+rm -f $(SLICE_PNR)/$(1).stamp; \
+AFC_RESULTS=$(SLICE_PNR) AFC_LAYOUT=$(SLICE_LAYOUT) $(5) $(PNR) -exit $(2) > $(SLICE_PNR)/logs/$(1).log 2>&1 \
+  || { tail -30 $(SLICE_PNR)/logs/$(1).log; echo "$@: $(2) failed"; exit 1; }; \
+grep -E '^(stage|cts|eco|views):' $(SLICE_PNR)/logs/$(1).log | grep -v wrote || true; \
+echo "$$h" > $(SLICE_PNR)/$(1).stamp
+endef
+
+.PHONY: route-slice final-slice gds-slice views-slice picture-slice-route
+
+route-slice: place-slice
+	$(call slice_stage,3_1_cts,flow/afc_slice/cts.tcl,$(SLICE_PNR)/2_place.odb,$(SLICE_PNR)/3_1_cts.odb)
+	$(call slice_stage,3_3_repair,flow/afc_slice/repair.tcl,$(SLICE_PNR)/3_1_cts.stamp,$(SLICE_PNR)/3_3_repair.odb)
+	$(call slice_stage,4_groute,flow/afc_slice/groute.tcl,$(SLICE_PNR)/3_3_repair.stamp,$(SLICE_PNR)/4_groute.odb)
+	$(call slice_stage,5_1_route,flow/afc_slice/droute.tcl,$(SLICE_PNR)/4_groute.stamp,$(SLICE_PNR)/5_1_route.odb)
+	$(call slice_stage,5_2_eco,flow/afc_slice/eco.tcl,$(SLICE_PNR)/5_1_route.stamp,$(SLICE_PNR)/5_2_eco.odb)
+
+final-slice: route-slice
+	$(call slice_stage,6_1_fill,flow/afc_slice/fill.tcl,$(SLICE_PNR)/5_2_eco.stamp,$(SLICE_PNR)/6_1_fill.odb)
+	$(call slice_stage,6_final,flow/afc_slice/final.tcl,$(SLICE_PNR)/6_1_fill.stamp,$(SLICE_LAYOUT)/afc_slice.def)
+
+# Stream the GDS with the kit's layer map, the cells' layouts merged
+gds-slice: final-slice
+	@h=$$( { echo '$(SLICE_LEFS) $(SLICE_CELL_GDS)'; cat flow/lib/stream_gds.py $(SLICE_PNR)/6_final.stamp; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(SLICE_PNR)/gds.stamp ] && [ "$$(cat $(SLICE_PNR)/gds.stamp)" = "$$h" ] && [ -f $(SLICE_LAYOUT)/afc_slice.gds ]; then \
+	  echo "$@: inputs unchanged, skipped"; exit 0; fi; \
+	echo "$@: streaming $(SLICE_LAYOUT)/afc_slice.gds"; \
+	rm -f $(SLICE_PNR)/gds.stamp; \
+	klayout -zz -r flow/lib/stream_gds.py -rd design=$(SLICE_LAYOUT)/afc_slice.def -rd out=$(SLICE_LAYOUT)/afc_slice.gds \
+	  -rd top=afc_slice -rd lyt=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lefs="$(SLICE_LEFS)" -rd cells="$(SLICE_CELL_GDS)" \
+	  -rd empty=fakeram_256x128 > $(SLICE_PNR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(SLICE_PNR)/logs/gds.log; echo "$@: streaming failed"; exit 1; }; \
+	grep '^gds:' $(SLICE_PNR)/logs/gds.log; \
+	echo "$$h" > $(SLICE_PNR)/gds.stamp
+
+# Abstract, pin order per edge and one timing view per corner, each corner in a
+# session of its own
+views-slice: final-slice
+	$(call slice_stage,edges,flow/afc_slice/edges.tcl,$(SLICE_PNR)/6_final.stamp,$(SLICE_LAYOUT)/afc_slice.lef)
+	$(foreach corner,slow typical fast,\
+	  $(call slice_stage,view_$(corner),flow/afc_slice/timing_view.tcl,$(SLICE_PNR)/6_final.stamp,$(SLICE_LAYOUT)/afc_slice_$(corner).lib,AFC_CORNER=$(corner))
+	)
+
+picture-slice-route: final-slice
+	$(call picture,$(SLICE_LAYOUT)/afc_slice.def,runs/afc_slice_route.png,0.25,400,)
 
 # Top, with the slices as placed abstracts
 TOP_VIEWS := AFC_SLICE_LEF=$(SLICE_PNR)/afc_slice.lef AFC_SLICE_LIB=$(SLICE_PNR)/afc_slice_slow.lib

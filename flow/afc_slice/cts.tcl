@@ -1,0 +1,79 @@
+# Slice clock tree
+
+source flow/lib/views.tcl
+source flow/lib/corners.tcl
+source flow/lib/stage.tcl
+source flow/afc_slice/setup.tcl
+source flow/afc_slice/route_setup.tcl
+set afc_results $::env(AFC_RESULTS)
+file mkdir $afc_results/reports
+set_thread_count 4
+
+afc_read_corners $afc_repair_corners
+read_db $afc_results/2_place.odb
+read_sdc constraints/afc_slice.sdc
+afc_set_wire_estimates
+set_wire_rc -clock -layer $afc_clock_wire_layer
+
+# Take the SRAM clock pins off the clock net. The tree builder would give the
+# macros a tree of their own, clocked well before the registers, and hold into
+# the SRAMs would then need several times the buffers.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    $pin disconnect
+  }
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock net"
+
+# Build the tree on the registers
+clock_tree_synthesis -buf_list $afc_clock_buffers -max_slew $afc_clock_max_slew \
+  -max_skew $afc_clock_max_skew
+
+# Collect the register clock pins with their places
+set sinks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$pin getAvgXY] found x y
+  if {$found} {
+    lappend sinks [list [$pin getNet] $x $y]
+  }
+}
+
+# Hang each SRAM on the leaf net of the register nearest its clock pin
+foreach pin $sram_pins {
+  lassign [$pin getAvgXY] found x y
+  set best_net NULL
+  set best_gap 1e18
+  foreach sink $sinks {
+    lassign $sink net sink_x sink_y
+    set gap [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best_net $net
+    }
+  }
+  $pin connect $best_net
+  puts [format "cts: %s/clk on %s, %.1f um from its register" [[$pin getInst] getName] [$best_net getName] \
+    [expr {$best_gap / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Legalize the tree's cells and time the tree
+detailed_placement
+check_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $afc_results/reports/3_1_cts.skew.rpt
+report_clock_skew -hold >> $afc_results/reports/3_1_cts.skew.rpt
+afc_report_stage $afc_results 3_1_cts
+afc_save_stage $afc_results 3_1_cts

@@ -1,0 +1,40 @@
+# Slice global routing
+
+source flow/lib/views.tcl
+source flow/lib/corners.tcl
+source flow/lib/stage.tcl
+source flow/afc_slice/setup.tcl
+source flow/afc_slice/route_setup.tcl
+set afc_results $::env(AFC_RESULTS)
+file mkdir $afc_results/reports
+set_thread_count 4
+
+afc_read_corners $afc_repair_corners
+read_db $afc_results/3_3_repair.odb
+afc_set_wire_estimates
+set ::clock_tree_built 1
+read_sdc constraints/afc_slice.sdc
+set_propagated_clock [all_clocks]
+
+# Route on M2 to M6, clocks from M4
+set_routing_layers -signal $afc_signal_layers -clock $afc_clock_layers
+set_global_routing_layer_adjustment $afc_signal_layers $afc_layer_adjustment
+global_route -congestion_report_file $afc_results/reports/4_1_groute.congestion.rpt
+estimate_parasitics -global_routing
+afc_report_stage $afc_results 4_1_groute
+
+# Repair on the routes, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $afc_setup_margin
+repair_timing -hold -hold_margin $afc_hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $afc_results/reports/4_groute.congestion.rpt
+
+# Time on the final routes
+check_placement
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $afc_results/reports/4_groute.limits.rpt
+afc_report_corners $afc_results 4_groute $afc_repair_corners
+afc_report_stage $afc_results 4_groute
+afc_save_stage $afc_results 4_groute

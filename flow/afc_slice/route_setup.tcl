@@ -1,0 +1,28 @@
+# Slice settings from the clock tree on
+
+# Corners
+set afc_repair_corners {slow fast}
+
+# Clock tree
+# Estimate the clock wires at M5's resistance, because the tree is routed on M4
+# to M6 and the platform's clock estimate (51 ohm/um) is that of M2. Build it
+# from SLVT buffers, which cut its latency, and with it the derated part of
+# every path, by about a fifth against LVT.
+set afc_clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set afc_clock_wire_layer M5
+set afc_clock_max_slew 70
+set afc_clock_max_skew 40
+
+# Repair after the tree
+set afc_setup_margin 0
+set afc_hold_margin 5
+
+# Global routing
+set afc_layer_adjustment 0.25
+
+# Detailed routing
+set afc_route_bottom M2
+set afc_route_top M6
+
+# Fill
+set afc_fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

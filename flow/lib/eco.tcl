@@ -1,0 +1,74 @@
+# Routed ECO helpers
+
+# Return the place of every instance and the pins of every signal net, to
+# compare an edited design against.
+proc afc_eco_snapshot {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [afc_net_pins $net]
+    }
+  }
+  return [dict create cells $cells nets $nets]
+}
+
+# Return the sorted pin names of a net.
+proc afc_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Remove the wires of every signal net whose pins changed since the snapshot,
+# or that reaches an instance which is new, resized or moved, so that the
+# router routes those nets afresh. Returns the number of nets cleared.
+proc afc_clear_touched_nets {before} {
+  set block [ord::get_db_block]
+  set cells [dict get $before cells]
+  set nets [dict get $before nets]
+  set touched [dict create]
+
+  # Collect the nets of changed instances
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+
+  # Collect the nets that gained or lost a pin
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [afc_net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $touched]
+}
