@@ -14,6 +14,7 @@ module afc_slice_read_tb;
   bit     bad_credit;
   bit     verbose;
   bit     bad_offer;
+  bit     short_passes;
   int     pic_w;
   int     pic_h;
 
@@ -79,6 +80,9 @@ module afc_slice_read_tb;
     int    bad_word;
     int    bad_bank;
     int    bad_pixel;
+    int    first_row;
+    int    offer_cycle;
+    int    filled_cycle;
   } pass_rec_t;
 
   typedef struct {
@@ -116,10 +120,16 @@ module afc_slice_read_tb;
   int                  ready_queue [$];
   int                  cycle = 0;
   int                  first_row_cycle = -1;
+  int                  row_pass = 0;
+  int                  offer_idle = 0;
   int                  last_row_cycle = -1;
   int                  held_rows = 0;
   int                  credits_held = AFC_LANE_CREDITS;
   bit                  extra_credit_sent = 1'b0;
+
+  // Earliest first lane row of a pass after its offer, after five setup cycles, eight window
+  // stages, the read register, the SRAM read, its output register and the lane register
+  localparam int OFFER_TO_ROW = 17;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -250,6 +260,8 @@ module afc_slice_read_tb;
     rec.bad_word = -1;
     rec.bad_bank = 0;
     rec.bad_pixel = 0;
+    rec.first_row = expected.size();
+    rec.offer_cycle = -1;
 
     // Corrupt the word that holds pixel 0 of the first window row
     if (bad_pixel && passes.size() == 0) begin
@@ -449,6 +461,7 @@ module afc_slice_read_tb;
         end
       end
       fill_we_i = 1'b0;
+      passes[n].filled_cycle = cycle;
       ready_queue.push_back(n);
       passes_filled++;
     end
@@ -477,6 +490,7 @@ module afc_slice_read_tb;
         index = ready_queue.pop_front();
         pass_valid_i = 1'b1;
         pass_i = passes[index].p;
+        passes[index].offer_cycle = cycle;
         if (verbose) begin
           $display("cycle %0d: offer pass %0d (%0d x %0d subblocks, %0d words)", cycle, index,
                    passes[index].p.col_count, passes[index].p.row_count, passes[index].nrows * passes[index].p.nb);
@@ -536,10 +550,34 @@ module afc_slice_read_tb;
         end
         credits_held--;
         held_rows++;
+
+        // A pass may start late only by waiting on its offer
+        if (row_pass < passes.size() && rows_seen == passes[row_pass].first_row) begin
+          int earliest;
+
+          earliest = passes[row_pass].offer_cycle + OFFER_TO_ROW;
+          if (earliest < last_row_cycle + 1) begin
+            earliest = last_row_cycle + 1;
+          end
+          if (verbose) begin
+            $display("cycle %0d: first row of pass %0d, offered %0d cycles before", cycle, row_pass,
+                     cycle - passes[row_pass].offer_cycle);
+          end
+          if (check_bubbles && first_row_cycle >= 0 && cycle - last_row_cycle > 1) begin
+            $display("gap of %0d cycles before pass %0d, filled %0d and offered %0d cycles before its first row",
+                     cycle - last_row_cycle - 1, row_pass, cycle - passes[row_pass].filled_cycle,
+                     cycle - passes[row_pass].offer_cycle);
+            offer_idle += cycle - last_row_cycle - 1;
+          end
+          if (check_bubbles && cycle > earliest) begin
+            fail($sformatf("pass %0d starts %0d cycles after its offer allows", row_pass, cycle - earliest));
+          end
+          row_pass++;
+        end else if (check_bubbles && first_row_cycle >= 0 && cycle - last_row_cycle > 1) begin
+          fail($sformatf("gap of %0d cycles inside pass %0d", cycle - last_row_cycle - 1, row_pass - 1));
+        end
         if (first_row_cycle < 0) begin
           first_row_cycle = cycle;
-        end else if (check_bubbles && cycle - last_row_cycle > 1) begin
-          $display("gap of %0d cycles before row %0d (take %0d, release %0d)", cycle - last_row_cycle - 1, rows_seen, takes, releases);
         end
         last_row_cycle = cycle;
         if (expected.size() == 0) begin
@@ -592,6 +630,11 @@ module afc_slice_read_tb;
 
           // passes of four or more full subblock rows, so that each fill hides behind a read
           u.pass_rows = 4 << $urandom_range(u.lh - 4, 0);
+
+          // or one to eight rows, whose fill can outlast the read of the pass before
+          if (short_passes) begin
+            u.pass_rows = $urandom_range(8, 1);
+          end
           add_unit(u);
         end
       end
@@ -664,6 +707,7 @@ module afc_slice_read_tb;
     bad_credit = $test$plusargs("bad_credit");
     verbose = $test$plusargs("verbose");
     bad_offer = $test$plusargs("bad_offer");
+    short_passes = $test$plusargs("short_passes");
     void'($urandom(seed));
 
     build_test();
@@ -714,8 +758,10 @@ module afc_slice_read_tb;
       int span;
 
       span = last_row_cycle - first_row_cycle + 1;
-      $display("stream: %0d rows over %0d cycles", rows_seen, span);
-      if (span != rows_seen) begin
+      $display("stream: %0d rows over %0d cycles, %0d idle cycles waiting on late offers", rows_seen, span, offer_idle);
+
+      // Short passes fill more slowly than they are read, so only those waits are allowed there
+      if (span - rows_seen != (short_passes ? offer_idle : 0)) begin
         fail($sformatf("%0d idle cycles between rows", span - rows_seen));
       end
     end

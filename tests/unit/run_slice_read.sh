@@ -96,6 +96,8 @@ run_test() {
 echo "== tests"
 run_test pass stream_1 +test=stream +seed=1
 run_test pass stream_2 +test=stream +seed=2
+run_test pass stream_short_1 +test=stream +seed=1 +short_passes
+run_test pass stream_short_2 +test=stream +seed=2 +short_passes
 run_test pass stall_1 +test=stall +seed=1
 run_test pass stall_2 +test=stall +seed=2 +credit=20
 run_test pass edges_1 +test=edges +seed=1
