@@ -27,11 +27,11 @@ synth-slice:
 synth-top:
 	$(call synthesis,afc,$(TOP_DIR)/synth,constraints/afc.sdc,afc_slice,$(TOP_RTL))
 
-# Prove a netlist equal to the RTL. $(1) top, $(2) netlist, $(3) folder,
-# $(4) clocks, $(5) black boxes, $(6) sources.
+# Prove a netlist equal to the RTL, with the level's synthesis stages as hints.
+# $(1) top, $(2) netlist, $(3) folder, $(4) clocks, $(5) black boxes, $(6) sources.
 define equivalence
 @$(call skip_if_fresh,$(3)/stamp,tools/equiv.sh $(2) $(6),$(EQUIV_VERSION) $(4) $(5)); \
-tools/equiv.sh $(1) $(2) $(3) $(dir $(2))stages $(4) '$(5)' $(6) && echo "$$h" > $(3)/stamp
+tools/equiv.sh $(1) $(2) $(3) $(BUILD)/$(1)/synth/stages $(4) '$(5)' $(6) && echo "$$h" > $(3)/stamp
 endef
 
 eq-slice: synth-slice
