@@ -160,9 +160,12 @@ module afc_tb;
   int errors = 0;
   int row_errors = 0;
 
+  int printed = 0;
+
   function automatic void fail(string text);
     errors++;
-    if (errors <= 40) $display("[%0t] cycle %0d MISS: %s", $time, cycle, text);
+    printed++;
+    if (printed <= 60) $display("[%0t] cycle %0d MISS: %s", $time, cycle, text);
   endfunction
 
   // scoreboard state
@@ -188,6 +191,7 @@ module afc_tb;
   class unit_tracker;
     int number;
     longint accept_cycle;
+    bit overdue;
     bit area[logic [39:0]];
   endclass
 
@@ -244,16 +248,17 @@ module afc_tb;
       t = new();
       t.number = units_accepted;
       t.accept_cycle = cycle;
+      t.overdue = 1'b0;
       t.area = area;
       trackers.push_back(t);
     end
   endfunction
 
-  function automatic void note_latency(int number, int cycles);
+  function automatic void note_latency(int number, int cycles, bit reported = 1'b0);
     latency_units++;
     last_latency = cycles;
     if (cycles > latency_max) latency_max = cycles;
-    if (cycles > LATENCY_LIMIT && !arready_stalled_in_run) begin
+    if (cycles > LATENCY_LIMIT && !arready_stalled_in_run && !reported) begin
       latency_over++;
       fail($sformatf("unit %0d: %0d cycles from acceptance to its first AR, limit %0d",
                      number, cycles, LATENCY_LIMIT));
@@ -318,18 +323,30 @@ module afc_tb;
     phase_last_row = cycle;
   endfunction
 
+  // Each reset check is printed once per reset and counted every cycle.
+  bit [3:0] reset_reported = '0;
+
+  function automatic void reset_fault(int check, string text);
+    if (reset_reported[check]) begin
+      errors++;
+    end else begin
+      reset_reported[check] = 1'b1;
+      fail(text);
+    end
+  endfunction
+
   // command driver, acceptance and lane checks
   always @(posedge clk) begin
     logic [39:0] address;
     if (!rst_n) begin
       cycles_in_reset++;
       cycles_since_release = 0;
-      if (cmd_ready) fail("cmd_ready high while rst_n is low");
-      if (m_axi_rready) fail("m_axi_rready high while rst_n is low");
-      if (cycles_in_reset > 1 && m_axi_arvalid) fail("m_axi_arvalid high in reset after its first cycle");
+      if (cmd_ready) reset_fault(0, "cmd_ready high while rst_n is low");
+      if (m_axi_rready) reset_fault(1, "m_axi_rready high while rst_n is low");
+      if (cycles_in_reset > 1 && m_axi_arvalid) reset_fault(2, "m_axi_arvalid high in reset after its first cycle");
       for (int l = 0; l < SLICES; l++) begin
         if (cycles_in_reset >= LANE_RESET_DEPTH && lane_valid[l]) begin
-          fail($sformatf("lane %0d valid %0d cycles into reset", l, cycles_in_reset));
+          reset_fault(3, $sformatf("lane %0d valid %0d cycles into reset", l, cycles_in_reset));
         end
         expected[l].delete();
       end
@@ -338,6 +355,7 @@ module afc_tb;
       trackers.delete();
     end else begin
       cycles_in_reset = 0;
+      reset_reported = '0;
       cycles_since_release++;
       if (cycles_since_release <= 2 && cmd_ready) begin
         fail($sformatf("cmd_ready high %0d cycles after rst_n rose, inside the synchronizer", cycles_since_release));
@@ -350,11 +368,21 @@ module afc_tb;
           for (int b = 0; b <= int'(m_axi_arlen); b++) begin
             address = m_axi_araddr + 40'(32 * b);
             if (trackers[n].area.exists(address)) begin
-              note_latency(trackers[n].number, int'(cycle - trackers[n].accept_cycle));
+              note_latency(trackers[n].number, int'(cycle - trackers[n].accept_cycle), trackers[n].overdue);
               trackers.delete(n);
               break;
             end
           end
+        end
+      end
+
+      // units still without an AR after the limit
+      foreach (trackers[n]) begin
+        if (!trackers[n].overdue && cycle - trackers[n].accept_cycle > LATENCY_LIMIT && !arready_stalled_in_run) begin
+          trackers[n].overdue = 1'b1;
+          latency_over++;
+          fail($sformatf("unit %0d: no AR for its beats within %0d cycles of acceptance", trackers[n].number,
+                         LATENCY_LIMIT));
         end
       end
 
@@ -489,11 +517,13 @@ module afc_tb;
     settle_trackers();
   endtask
 
-  // Units that saw no AR of their own had every beat fetched by earlier bursts.
+  // A unit whose beats were not in flight at acceptance needs an AR of its own.
   task automatic settle_trackers();
     foreach (trackers[n]) begin
-      $display("    unit %0d: no AR of its own, counted as 0 cycles", trackers[n].number);
-      note_latency(trackers[n].number, 0);
+      if (!trackers[n].overdue && !arready_stalled_in_run) begin
+        fail($sformatf("unit %0d: no AR ever carried a beat it needs", trackers[n].number));
+      end
+      note_latency(trackers[n].number, int'(cycle - trackers[n].accept_cycle), 1'b1);
     end
     trackers.delete();
   endtask

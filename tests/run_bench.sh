@@ -13,6 +13,9 @@ runs=(workload fit_rate latency shapes config axi lanes reset_core reset_both bi
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
+
+# Start reset_both from random register and memory contents.
+declare -A extra=([reset_both]="+verilator+rand+reset+2 +verilator+seed+11")
 cd "$root"
 
 # Collect the design, package first, with the kit cell models
@@ -52,7 +55,7 @@ total=0
 for run in "${runs[@]}"; do
   log="$build/$run.log"
   start=$(date +%s.%N)
-  timeout 300 "$build/obj/Vafc_tb" "+test=$run" ${AFC_PLUSARGS:-} "+period_ns=$period" > "$log" 2>&1
+  timeout 300 "$build/obj/Vafc_tb" "+test=$run" ${extra[$run]:-} ${AFC_PLUSARGS:-} "+period_ns=$period" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
