@@ -38,6 +38,9 @@ include tools/tools.mk
 # Physical flow, when present
 -include flow/flow.mk
 
+# Own checks: scan shift through every chain, four-state reset
+-include scripts/checks.mk
+
 .PHONY: help sim bench model early ci signoff check-floorplan check-slvt
 
 help:
@@ -73,7 +76,7 @@ check-slvt:
 
 # Landing checks. Every step runs, and the target fails if any step failed or
 # is not provided yet.
-CI_STEPS := bench place-slice eq-slice-placed early check-floorplan
+CI_STEPS := bench place-slice eq-slice-placed early check-floorplan scan-shift-slice reset-xcheck
 ci:
 	@failed=""; \
 	targets=$$($(MAKE) --no-print-directory -pRrq : 2>/dev/null || true); \
@@ -90,7 +93,7 @@ ci:
 
 # Whole sign-off of both levels, slice first, then the project's own checks.
 # Every step runs, and the target fails if one failed.
-SIGNOFF_STEPS := signoff-slice signoff-top check-slvt
+SIGNOFF_STEPS := signoff-slice signoff-top check-slvt scan-shift reset-xcheck
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
