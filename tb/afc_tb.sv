@@ -946,6 +946,7 @@ module afc_tb;
     longint lane_bound, beat_bound, ar_bound, bound;
     int subblocks;
     int slice;
+    longint beats_before, ars_before;
     real rate;
     setup_picture(7680, 4320, 10240);
     u_axi.latency_min = 12;
@@ -1009,11 +1010,15 @@ module afc_tb;
     if (ar_bound > bound) bound = ar_bound;
 
     start_phase();
+    beats_before = u_axi.beats_requested;
+    ars_before = u_axi.ar_count;
     foreach (pairs[n]) send_unit(pairs[n]);
     wait_drained(30000, "small bi-predicted pairs");
     rate = phase_rate();
     $display("small bi: %0d subblocks, lane bound %0d cycles, beat bound %0d, AR bound %0d",
              subblocks, lane_bound, beat_bound, ar_bound);
+    $display("small bi: %0d beats and %0d ARs fetched over %0d cycles of delivery",
+             u_axi.beats_requested - beats_before, u_axi.ar_count - ars_before, phase_last_row - phase_first_row + 1);
     $display("FIGURE small_bi_subblocks_per_kcycle %0.1f", rate);
     $display("FIGURE small_bi_bound_per_kcycle %0.1f", real'(subblocks) * 1000.0 / real'(bound));
     for (int l = 0; l < SLICES; l++) begin
