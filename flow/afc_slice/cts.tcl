@@ -68,6 +68,35 @@ foreach pin $sram_pins {
     [expr {$best_gap / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Move the early registers from their leaf net to the net that drives the leaf
+# buffer
+foreach pattern $afc_early_registers {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    set leaf [$pin getNet]
+    set parent NULL
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$parent eq "NULL"} {
+      error "cts: no buffer drives the clock of [$inst getName]"
+    }
+    $pin disconnect
+    $pin connect $parent
+    incr moved
+  }
+  if {$moved == 0} {
+    error "cts: no register matches $pattern"
+  }
+  puts "cts: $moved registers of $pattern clocked one level early"
+}
+
 # Legalize the tree's cells and time the tree
 detailed_placement
 check_placement

@@ -22,7 +22,7 @@ write_db $afc_layout/afc_slice.odb
 write_def $afc_layout/afc_slice.def
 
 # Leave fillers and taps out of the netlist, because they have no logic
-write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $afc_layout/afc_slice.v
+write_verilog -remove_cells {FILLER* TAPCELL*} $afc_layout/afc_slice.v
 
 # Extract once, since the kit has one set of wire rules for every corner
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules

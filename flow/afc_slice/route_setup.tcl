@@ -12,6 +12,10 @@ set afc_clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 set afc_clock_wire_layer M5
 set afc_clock_max_slew 70
 set afc_clock_max_skew 40
+# Clock the unit's row count and next row one tree level early. They start the
+# longest paths of the slice, the field sums into u_layout, and their own inputs
+# keep over 70 ps to spare (runs slice-route-2 and slice-route-3).
+set afc_early_registers {u_unit.unit_rows_q* u_unit.next_row_q*}
 
 # Repair after the tree
 set afc_setup_margin 0
@@ -25,4 +29,6 @@ set afc_route_bottom M2
 set afc_route_top M6
 
 # Fill
-set afc_fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Give fillers of every threshold, since each gap takes the implant of its
+# neighbours.
+set afc_fillers {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

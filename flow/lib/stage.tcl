@@ -26,6 +26,8 @@ proc afc_report_stage {results stage} {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+      continue
     } elseif {[string match TAPCELL* [$master getName]]} {
       set tap_area [expr {$tap_area + $area}]
     } else {
