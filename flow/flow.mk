@@ -119,10 +119,10 @@ place-top: floorplan-top
 	@$(MAKE) --no-print-directory $(TOP_PNR)/2_place.def
 
 $(TOP_PNR)/1_floorplan.odb: $(TOP_DIR)/synth/afc.v $(SLICE_PNR)/afc_slice.lef flow/afc/floorplan.tcl \
-    flow/afc/macros.tcl flow/afc/pdn.tcl flow/afc/pins.tcl $(TOP_FLOW)
+    flow/afc/macros.tcl flow/afc/fences.tcl flow/afc/pdn.tcl flow/afc/pins.tcl $(TOP_FLOW)
 	$(call pnr_stage,flow/afc/floorplan.tcl,$(TOP_PNR),$<,1_floorplan,$(TOP_VIEWS))
 
-$(TOP_PNR)/2_place.def: $(TOP_PNR)/1_floorplan.odb flow/afc/place.tcl $(TOP_FLOW)
+$(TOP_PNR)/2_place.def: $(TOP_PNR)/1_floorplan.odb flow/afc/place.tcl flow/afc/fences.tcl $(TOP_FLOW)
 	$(call pnr_stage,flow/afc/place.tcl,$(TOP_PNR),-,2_place,$(TOP_VIEWS))
 
 check-floorplan-top: place-top
@@ -139,8 +139,15 @@ define picture
 @convert $(dir $(1))picture.png -resize $(4)x -colors 16 $(2)
 endef
 
+# The top is drawn whole, where cells show only as shading, and at its west end,
+# where single cells show
 picture-top: place-top
-	$(call picture,$(TOP_PNR)/2_place.def,runs/afc_place.png,0.5,800,$(SLICE_PNR)/afc_slice.lef)
+	@echo "$@: drawing the placed top"
+	@AFC_DEF=$(TOP_PNR)/2_place.def AFC_IMAGE_DIE=$(TOP_PNR)/picture_die.png AFC_IMAGE_WEST=$(TOP_PNR)/picture_west.png \
+	  $(TOP_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/afc/picture.tcl > $(TOP_PNR)/logs/picture.log 2>&1 \
+	  || { tail -20 $(TOP_PNR)/logs/picture.log; echo "$@: drawing failed"; exit 1; }
+	@convert $(TOP_PNR)/picture_die.png -resize 1600x -colors 16 runs/afc_place.png
+	@convert $(TOP_PNR)/picture_west.png -resize 1200x -colors 16 runs/afc_place_west.png
 
 picture-slice: place-slice
 	$(call picture,$(SLICE_PNR)/2_place.def,runs/afc_slice_place.png,0.25,400,)

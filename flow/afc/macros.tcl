@@ -1,4 +1,4 @@
-# Slice placement and stage fences
+# Slice placement and blockages
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,31 +23,21 @@ for {set index 0} {$index < 8} {incr index} {
   lappend slice_boxes [list $x [expr {$x + $slice_width}]]
 }
 
-# Fence stage 0 at the top logic's east edge and stages 1 to 3 in the channels
-# between slices 1|2, 3|4 and 5|6. Only the stage's own cells may enter a channel
-# fence, so that the top logic stays at the west end.
-proc afc_stage_fence {name type x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $type
-  odb::dbBox_create $region [expr {int(round($x0 * $dbu))}] [expr {int(round($y0 * $dbu))}] \
-    [expr {int(round($x1 * $dbu))}] [expr {int(round($y1 * $dbu))}]
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[string match "$name.*" [$inst getName]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts [format "macros: fence %s over %.1f %.1f %.1f %.1f holds %d cells" $name $x0 $y0 $x1 $y1 $members]
-}
+set slice_top [expr {$slice_y + $slice_height}]
 
-set stage0_x [lindex $slice_boxes 0 0]
-afc_stage_fence u_stage0 INCLUSIVE [expr {$stage0_x - $afc_channel - 20.0}] $core_y [expr {$stage0_x - $afc_macro_halo}] $core_top
-foreach {stage west} {1 1 2 3 3 5} {
-  set x0 [expr {[lindex $slice_boxes $west 1] + $afc_macro_halo}]
-  set x1 [expr {[lindex $slice_boxes [expr {$west + 1}] 0] - $afc_macro_halo}]
-  afc_stage_fence u_stage$stage EXCLUSIVE $x0 $core_y $x1 $core_top
+# Block the corridor east of the top logic, the channels that hold no stage and
+# the strip east of slice 7. The blockages are soft, so that repeaters of the
+# long test and reset nets, and tie cells, can still stand there.
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+create_blockage -soft -region [list [format %.3f [expr {[lindex $slice_boxes 0 0] - $afc_macro_halo}]] \
+  [format %.3f [expr {$slice_top + $afc_macro_halo}]] [format %.3f $core_x1] [format %.3f $core_top]]
+set strips [list [list [lindex $slice_boxes 7 1] $core_x1]]
+foreach west {0 2 4 6} {
+  lappend strips [list [lindex $slice_boxes $west 1] [lindex $slice_boxes [expr {$west + 1}] 0]]
 }
+foreach strip $strips {
+  lassign $strip x0 x1
+  create_blockage -soft -region [list [format %.3f $x0] [format %.3f $core_y] [format %.3f $x1] \
+    [format %.3f [expr {$slice_top + $afc_macro_halo}]]]
+}
+puts [format "macros: corridor above %.1f um and channels 0|1 2|3 4|5 6|7 7|east kept for repeaters and ties" $slice_top]

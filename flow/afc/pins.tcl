@@ -9,8 +9,10 @@ set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
 set corner 2.0
 
-# West edge: command stream, clock and reset, test access port and scan, spread
-# from north to south over every second free track on M4 and M6
+# West edge, from north to south: the slices' scan chains and test controls,
+# which run east along the corridor, then clock and reset, the top's own chains,
+# the test access port and the command stream, on every second free track of M4
+# and M6
 set slots {}
 foreach layer $afc_bus_layers {
   foreach y [afc_pin_tracks $layer [expr {$die_y0 + $corner}] [expr {$die_y1 - $corner}] 2] {
@@ -18,13 +20,18 @@ foreach layer $afc_bus_layers {
   }
 }
 set slots [lsort -real -decreasing -index 0 $slots]
-set west_pins {cmd_valid cmd_ready}
+set scan_bits [afc_bus_width scan_in]
+set west_pins {}
+for {set bit 0} {$bit < $afc_scan_first} {incr bit} {
+  lappend west_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+lappend west_pins scan_en test_mode clk rst_n
+for {set bit $afc_scan_first} {$bit < $scan_bits} {incr bit} {
+  lappend west_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+lappend west_pins tck tms tdi tdo trst_n cmd_valid cmd_ready
 for {set bit 0} {$bit < [afc_bus_width cmd_data]} {incr bit} {
   lappend west_pins "cmd_data\[$bit\]"
-}
-lappend west_pins clk rst_n tck tms tdi tdo trst_n scan_en test_mode
-for {set bit 0} {$bit < [afc_bus_width scan_in]} {incr bit} {
-  lappend west_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 set count [llength $west_pins]
 if {$count > [llength $slots]} {

@@ -4,6 +4,7 @@ source flow/lib/views.tcl
 source flow/lib/scan.tcl
 source flow/lib/stage.tcl
 source flow/afc/setup.tcl
+source flow/afc/fences.tcl
 set afc_results $::env(AFC_RESULTS)
 file mkdir $afc_results/reports
 set_thread_count 4
@@ -21,18 +22,27 @@ set first $afc_scan_first
 afc_scan_stitch $afc_scan_chains scan_in scan_out 5.0 $afc_results/reports/scan_chains.txt $first
 afc_save_stage $afc_results 2_1_scan
 
-# Place for timing from there, with the clock tree's latency foreseen
-global_placement -timing_driven -virtual_cts -skip_initial_place -density $afc_place_density \
-  -random_seed $afc_seed
+# Place for timing from there, with the clock tree's latency foreseen. The
+# placer's own buffering is left out, because its buffers would join no fence
+# and could stand only in the corridor.
+global_placement -timing_driven -virtual_cts -skip_initial_place -keep_resize_below_overflow 0 \
+  -density $afc_place_density -random_seed $afc_seed
 estimate_parasitics -placement
 afc_report_stage $afc_results 2_2_global
 
-# Repair slew, load and fanout, legalize, and repair setup
+# Repair slew, load and fanout, and legalize. Each new cell first joins the
+# fence that it stands in, since a cell of no group cannot be legalized there.
 repair_design
+puts "place: [afc_join_fences] new cells joined their fences"
 detailed_placement
 estimate_parasitics -placement
 afc_report_stage $afc_results 2_3_legal
+
+# Repair setup. The scan ports of the far slices cannot meet the core clock in
+# this mode, so the repair goes on to the ends that it can close.
+set_opt_config -close_reachable 1
 repair_timing -setup -skip_last_gasp
+puts "place: [afc_join_fences] new cells joined their fences"
 detailed_placement
 check_placement
 estimate_parasitics -placement

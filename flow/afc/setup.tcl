@@ -8,6 +8,9 @@ set afc_core_space 1.08
 set afc_channel 10.0
 set afc_corridor 6.0
 set afc_macro_halo 1.08
+# Width of the strip at the top logic's east edge that holds stage 0, beside the
+# channel west of slice 0
+set afc_stage0_depth 8.0
 # Plan the top logic on its placed area, as for the slice
 set afc_repair_growth 0.085
 
