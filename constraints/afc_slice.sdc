@@ -120,3 +120,15 @@ set_input_delay {*}$afc_clk_ref -max $afc_scan_budget $afc_scan_in
 set_input_delay {*}$afc_clk_ref -min 0 $afc_scan_in
 set_output_delay {*}$afc_clk_ref -max $afc_scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$afc_clk_ref -min 0 [get_ports {scan_out[*]}]
+
+# The flow times func with scan_en free so that shift paths get hold repair. Scan
+# ports change only while the clock runs at the shift period: mode shift times them
+# at 10 ns, and modes func and bist hold scan_en at 0. Give them ten core cycles
+# here, so that repair spends nothing on paths that never run at the core period,
+# and keep their hold checks as they are.
+if {$afc_mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_en scan_in[*]}]
+  set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+}
