@@ -142,7 +142,16 @@ module afc_tap
     end
   end
 
-  assign ctrl_o = bist_ctl_t'(ctrl);
+  // The register keeps run in bit 0 and force_addr at the top, the reverse of
+  // the packed control struct, so the fields are mapped one by one.
+  always_comb begin
+    ctrl_o.run = ctrl[0];
+    ctrl_o.force_en = ctrl[1];
+    ctrl_o.force_slice = ctrl[4:2];
+    ctrl_o.force_macro = ctrl[6:5];
+    ctrl_o.force_elem = ctrl[9:7];
+    ctrl_o.force_addr = ctrl[17:10];
+  end
 
   // Raise ack only while req is still seen high, so that a request dropped by a
   // core reset between capture and update is not acknowledged after the fact.
