@@ -61,6 +61,7 @@ module afc_fill_layout
   logic signed [15:0] row_far_q [2];
   logic [COORD_W-1:0] pic_w_m1_q;
   logic [COORD_W-1:0] pic_h_m1_q;
+  logic [BEAT_COL_W-1:0] beat_limit_q;
   logic               corner_valid_q;
 
   logic [14:0] left_pos;
@@ -72,6 +73,19 @@ module afc_fill_layout
   assign right_pos = {2'b00, x_i} + {8'd0, col_right_i, 2'b00};
   assign first_pos = {2'b00, y_i} + {8'd0, row_first_i, 2'b00};
   assign last_pos = {2'b00, y_i} + {8'd0, row_last_i, 2'b00};
+
+  // beat of the picture's last column
+  logic [BEAT_COL_W-1:0] beat_limit;
+  // the offset of the last column is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0]            offset_limit;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  afc_div24 u_div_limit (
+    .column (pic_w_m1_i),
+    .beat   (beat_limit),
+    .offset (offset_limit)
+  );
 
   // expand the four corner vectors
   always_ff @(posedge clk) begin
@@ -94,6 +108,7 @@ module afc_fill_layout
       row_far_q[1] <= $signed({1'b0, last_pos}) + 16'sd7;
       pic_w_m1_q <= pic_w_m1_i;
       pic_h_m1_q <= pic_h_m1_i;
+      beat_limit_q <= beat_limit;
     end
   end
 
@@ -140,13 +155,17 @@ module afc_fill_layout
     end
   end
 
-  // clamp to the picture and divide into beats
-  logic [COORD_W-1:0]    col_left_clamped;
-  logic [COORD_W-1:0]    col_right_clamped;
+  // Divide the outer columns into beats beside the picture compares, so that the
+  // division does not wait for the clamp. A column right of the picture takes the
+  // beat of its last column.
+  logic signed [15:0]    col_left_coord;
+  logic signed [15:0]    col_right_coord;
   logic [COORD_W-1:0]    row_top_clamped;
   logic [COORD_W-1:0]    row_bottom_clamped;
   logic [COORD_W-1:0]    first_top_clamped;
   logic [COORD_W-1:0]    first_bottom_clamped;
+  logic [BEAT_COL_W-1:0] beat_left_inside;
+  logic [BEAT_COL_W-1:0] beat_right_inside;
   logic [BEAT_COL_W-1:0] beat_left;
   logic [BEAT_COL_W-1:0] beat_right;
   // the pel offsets within a beat are not needed for the layout
@@ -155,17 +174,40 @@ module afc_fill_layout
   logic [4:0]            offset_right;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  afc_clamp u_clamp_left (
-    .coord   (smaller(x_near_q[0], x_near_q[1])),
-    .limit   (pic_w_m1_q),
-    .clamped (col_left_clamped)
+  assign col_left_coord = smaller(x_near_q[0], x_near_q[1]);
+  assign col_right_coord = larger(x_far_q[0], x_far_q[1]);
+
+  afc_div24 u_div_left (
+    .column (col_left_coord[COORD_W-1:0]),
+    .beat   (beat_left_inside),
+    .offset (offset_left)
   );
 
-  afc_clamp u_clamp_right (
-    .coord   (larger(x_far_q[0], x_far_q[1])),
-    .limit   (pic_w_m1_q),
-    .clamped (col_right_clamped)
+  afc_div24 u_div_right (
+    .column (col_right_coord[COORD_W-1:0]),
+    .beat   (beat_right_inside),
+    .offset (offset_right)
   );
+
+  always_comb begin
+    if (col_left_coord < 16'sd0) begin
+      beat_left = '0;
+    end else if (col_left_coord > $signed({3'b000, pic_w_m1_q})) begin
+      beat_left = beat_limit_q;
+    end else begin
+      beat_left = beat_left_inside;
+    end
+  end
+
+  always_comb begin
+    if (col_right_coord < 16'sd0) begin
+      beat_right = '0;
+    end else if (col_right_coord > $signed({3'b000, pic_w_m1_q})) begin
+      beat_right = beat_limit_q;
+    end else begin
+      beat_right = beat_right_inside;
+    end
+  end
 
   afc_clamp u_clamp_top (
     .coord   (smaller(y_near_q[0], y_near_q[1])),
@@ -189,18 +231,6 @@ module afc_fill_layout
     .coord   (y_far_q[0]),
     .limit   (pic_h_m1_q),
     .clamped (first_bottom_clamped)
-  );
-
-  afc_div24 u_div_left (
-    .column (col_left_clamped),
-    .beat   (beat_left),
-    .offset (offset_left)
-  );
-
-  afc_div24 u_div_right (
-    .column (col_right_clamped),
-    .beat   (beat_right),
-    .offset (offset_right)
   );
 
   always_ff @(posedge clk) begin

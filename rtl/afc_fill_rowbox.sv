@@ -124,6 +124,7 @@ module afc_fill_rowbox
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [15:0] origin_x_q [4];
   logic signed [15:0] origin_y_q [4];
+  logic signed [15:0] right_oy_q;
   logic               origin_valid_q;
   logic               origin_last_q;
 
@@ -143,6 +144,7 @@ module afc_fill_rowbox
   always_ff @(posedge clk) begin
     origin_x_q <= origin_x;
     origin_y_q <= origin_y;
+    right_oy_q <= origin_y[2'(col_count_i - 3'd1)];
     origin_last_q <= mv_last_q;
   end
 
@@ -162,7 +164,7 @@ module afc_fill_rowbox
   assign row_valid_o = origin_valid_q;
   assign row_last_o = origin_last_q;
   assign left_oy_o = origin_y_q[0];
-  assign right_oy_o = origin_y_q[2'(col_count_i - 3'd1)];
+  assign right_oy_o = right_oy_q;
 
   // check every window of the row against the layout
   logic [COORD_W-1:0]    win_left [4];

@@ -5,14 +5,17 @@ module afc_mv_round (
   output logic signed [17:0] mv
 );
 
-  logic signed [31:0] magnitude;
-  logic        [24:0] rounded;
+  // the low bits only carry into the vector
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [32:0] biased;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [25:0] signed_mv;
 
-  // round half away from zero, then shift out the seven gradient bits
-  assign magnitude = field[31] ? -field : field;
-  assign rounded = 25'((magnitude + 32'sd64) >>> 7);
-  assign signed_mv = field[31] ? -$signed({1'b0, rounded}) : $signed({1'b0, rounded});
+  // Round half away from zero in one add. A negative field rounds as
+  // (field + 63) >>> 7, which equals the negated magnitude rounding, and a
+  // non-negative one as (field + 64) >>> 7.
+  assign biased = {field[31], field} + 33'd63 + {32'd0, ~field[31]};
+  assign signed_mv = $signed(biased[32:7]);
 
   // clip to the 18-bit vector range
   always_comb begin

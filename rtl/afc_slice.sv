@@ -144,6 +144,7 @@ module afc_slice
     .clk                   (clk),
     .rst_n                 (rst_n),
     .slice_id              (slice_id),
+    .dsp_bus_i             (dsp_bus),
     .dsp_i                 (dsp_unit),
     .ready_o               (ready),
     .unit_o                (unit),

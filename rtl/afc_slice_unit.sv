@@ -7,6 +7,11 @@ module afc_slice_unit
   input  logic                       rst_n,
   input  logic [2:0]                 slice_id,
 
+  // the dispatch bus ahead of the input register, of which only the unit's
+  // position, size and pass rows are read
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  dsp_t                       dsp_bus_i,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  dsp_t                       dsp_i,
   output logic                       ready_o,
 
@@ -59,41 +64,90 @@ module afc_slice_unit
     HALF_READING = 2'd3
   } half_state_t;
 
-  // columns of this stripe in the dispatched unit
+  // register the slice index, which never changes after reset
+  logic [2:0] stripe_q;
+
+  always_ff @(posedge clk) begin
+    stripe_q <= slice_id;
+  end
+
+  // columns of this stripe in the unit on the bus
   logic [4:0] stripe_gap;
   logic       in_stripe;
   logic [5:0] unit_cols;
   logic [5:0] unit_rows;
-  logic [2:0] stripe_room;
+  logic [4:0] stripe_last;
+  logic [4:0] unit_col_last;
   logic [4:0] col_left;
-  logic [2:0] col_count;
+  logic [4:0] col_right;
   logic       owned;
   logic [5:0] first_count;
-  logic       take;
+  logic [4:0] unit_row_last;
+  logic [4:0] pass_row_last;
+  logic [4:0] first_last;
 
-  assign stripe_gap = {slice_id, 2'b00} - dsp_i.x[6:2];
-  assign in_stripe = (dsp_i.x[6:4] == slice_id);
-  assign unit_cols = 6'd1 << (dsp_i.lw - 3'd2);
-  assign unit_rows = 6'd1 << (dsp_i.lh - 3'd2);
-  assign stripe_room = 3'd4 - {1'b0, dsp_i.x[3:2]};
+  assign stripe_gap = {stripe_q, 2'b00} - dsp_bus_i.x[6:2];
+  assign in_stripe = (dsp_bus_i.x[6:4] == stripe_q);
+  assign unit_cols = 6'd1 << (dsp_bus_i.lw - 3'd2);
+  assign unit_rows = 6'd1 << (dsp_bus_i.lh - 3'd2);
+  assign stripe_last = {stripe_q, 2'b11} - dsp_bus_i.x[6:2];
+  assign unit_col_last = 5'(unit_cols - 6'd1);
 
+  assign col_left = in_stripe ? 5'd0 : stripe_gap;
+
+  // the last column is the smaller of the stripe's and the unit's last
   always_comb begin
     if (in_stripe) begin
-      col_left = 5'd0;
-      col_count = ({3'd0, stripe_room} < unit_cols) ? stripe_room : unit_cols[2:0];
+      col_right = ({3'd0, ~dsp_bus_i.x[3:2]} < unit_col_last) ? {3'd0, ~dsp_bus_i.x[3:2]} : unit_col_last;
     end else begin
-      col_left = stripe_gap;
-      col_count = ((unit_cols - {1'b0, stripe_gap}) < 6'd4) ? 3'(unit_cols - {1'b0, stripe_gap}) : 3'd4;
+      col_right = (stripe_last < unit_col_last) ? stripe_last : unit_col_last;
     end
   end
 
   assign owned = in_stripe || ({1'b0, stripe_gap} < unit_cols);
-  assign first_count = (dsp_i.pass_rows < unit_rows) ? dsp_i.pass_rows : unit_rows;
-  assign take = dsp_i.valid && owned && !dsp_i.bist.run;
+  assign first_count = (dsp_bus_i.pass_rows < unit_rows) ? dsp_bus_i.pass_rows : unit_rows;
+  assign unit_row_last = 5'(unit_rows - 6'd1);
+  assign pass_row_last = 5'(dsp_bus_i.pass_rows - 6'd1);
+  assign first_last = (dsp_bus_i.pass_rows < unit_rows) ? pass_row_last : unit_row_last;
+
+  // Decode the columns and the first pass while the unit enters the input
+  // register, so that the corner expansion at the take starts from flops.
+  logic       take_q;
+  logic [4:0] decode_col_left_q;
+  logic [4:0] decode_col_right_q;
+  logic [5:0] decode_unit_rows_q;
+  logic [5:0] decode_first_count_q;
+  logic [4:0] decode_row_last_q;
+
+  always_ff @(posedge clk) begin
+    if (dsp_bus_i.valid) begin
+      decode_col_left_q <= col_left;
+      decode_col_right_q <= col_right;
+      decode_unit_rows_q <= unit_rows;
+      decode_first_count_q <= first_count;
+      decode_row_last_q <= first_last;
+    end
+  end
+
+  // Take the unit in the cycle after it enters the input register, which also
+  // registers its valid and the BIST controls. A single flop drives the many
+  // selects of the layout inputs.
+  logic take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q <= 1'b0;
+    end else begin
+      take_q <= dsp_bus_i.valid && owned && !dsp_bus_i.bist.run;
+    end
+  end
+
+  assign take = take_q;
 
   // unit register
   dsp_t       unit_q;
   logic [4:0] col_left_q;
+  logic [4:0] col_right_q;
   logic [2:0] col_count_q;
   logic [5:0] unit_rows_q;
   logic       busy_q;
@@ -104,9 +158,10 @@ module afc_slice_unit
       unit_q <= dsp_i;
       unit_q.x <= {dsp_i.x[12:2], 2'b00};
       unit_q.y <= {dsp_i.y[12:2], 2'b00};
-      col_left_q <= col_left;
-      col_count_q <= col_count;
-      unit_rows_q <= unit_rows;
+      col_left_q <= decode_col_left_q;
+      col_right_q <= decode_col_right_q;
+      col_count_q <= 3'(decode_col_right_q - decode_col_left_q + 5'd1);
+      unit_rows_q <= decode_unit_rows_q;
     end
   end
 
@@ -117,8 +172,13 @@ module afc_slice_unit
 
   // plan the next pass of the unit
   logic [5:0] next_row_q;
-  logic [5:0] rows_after;
-  logic [5:0] next_count;
+  logic [5:0] next_count_q;
+  logic [4:0] next_last_q;
+  logic [5:0] take_rows_after;
+  logic [5:0] take_count;
+  logic [5:0] step_row;
+  logic [5:0] step_rows_after;
+  logic [5:0] step_count;
   logic [4:0] plan_row_first_q;
   logic [5:0] plan_row_count_q;
   logic       plan_unit_first_q;
@@ -132,8 +192,13 @@ module afc_slice_unit
   pass_t       fill_q;
   logic        offer_valid_q;
 
-  assign rows_after = unit_rows_q - next_row_q;
-  assign next_count = (unit_q.pass_rows < rows_after) ? unit_q.pass_rows : rows_after;
+  // Keep the pass after the one being laid out in registers, so that the
+  // corner expansion does not wait on the row arithmetic.
+  assign take_rows_after = decode_unit_rows_q - decode_first_count_q;
+  assign take_count = (dsp_i.pass_rows < take_rows_after) ? dsp_i.pass_rows : take_rows_after;
+  assign step_row = next_row_q + next_count_q;
+  assign step_rows_after = unit_rows_q - step_row;
+  assign step_count = (unit_q.pass_rows < step_rows_after) ? unit_q.pass_rows : step_rows_after;
 
   // start the layout at capture and at each open
   assign layout_start_o = take || (open_o && !plan_unit_last_q);
@@ -143,34 +208,38 @@ module afc_slice_unit
       layout_unit_o = dsp_i;
       layout_x_o = {dsp_i.x[12:2], 2'b00};
       layout_y_o = {dsp_i.y[12:2], 2'b00};
-      layout_col_left_o = col_left;
-      layout_col_right_o = col_left + {2'd0, col_count} - 5'd1;
+      layout_col_left_o = decode_col_left_q;
+      layout_col_right_o = decode_col_right_q;
       layout_row_first_o = 5'd0;
-      layout_row_last_o = 5'(first_count - 6'd1);
+      layout_row_last_o = decode_row_last_q;
     end else begin
       layout_unit_o = unit_q;
       layout_x_o = unit_q.x;
       layout_y_o = unit_q.y;
       layout_col_left_o = col_left_q;
-      layout_col_right_o = col_left_q + {2'd0, col_count_q} - 5'd1;
+      layout_col_right_o = col_right_q;
       layout_row_first_o = next_row_q[4:0];
-      layout_row_last_o = 5'(next_row_q + next_count - 6'd1);
+      layout_row_last_o = next_last_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
       plan_row_first_q <= 5'd0;
-      plan_row_count_q <= first_count;
+      plan_row_count_q <= decode_first_count_q;
       plan_unit_first_q <= 1'b1;
-      plan_unit_last_q <= (first_count == unit_rows);
-      next_row_q <= first_count;
+      plan_unit_last_q <= (decode_first_count_q == decode_unit_rows_q);
+      next_row_q <= decode_first_count_q;
+      next_count_q <= take_count;
+      next_last_q <= 5'(decode_first_count_q + take_count - 6'd1);
     end else if (layout_start_o) begin
       plan_row_first_q <= next_row_q[4:0];
-      plan_row_count_q <= next_count;
+      plan_row_count_q <= next_count_q;
       plan_unit_first_q <= 1'b0;
-      plan_unit_last_q <= (next_row_q + next_count == unit_rows_q);
-      next_row_q <= next_row_q + next_count;
+      plan_unit_last_q <= (step_row == unit_rows_q);
+      next_row_q <= step_row;
+      next_count_q <= step_count;
+      next_last_q <= 5'(step_row + step_count - 6'd1);
     end
   end
 

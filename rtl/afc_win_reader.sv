@@ -40,7 +40,8 @@ module afc_win_reader
   logic                  setup_open;
   logic [2:0]            setup_step;
   logic                  setup_ready;
-  logic [2:0]            setup_bit;
+  logic [3:0]            setup_col_bits;
+  logic [3:0]            setup_row_bits;
   logic                  col_first_bit;
   logic                  row_first_bit;
   logic [31:0]           col_x_wide;
@@ -81,10 +82,20 @@ module afc_win_reader
     end
   end
 
-  // Scale the steps to the first subblock, one bit of col_first and row_first per cycle from the top
-  assign setup_bit = 3'd4 - setup_step;
-  assign col_first_bit = 1'(pass_i.col_first >> setup_bit);
-  assign row_first_bit = 1'(pass_i.row_first >> setup_bit);
+  // Scale the steps to the first subblock, one bit of col_first and row_first per cycle from the top.
+  // The lower bits wait in shift registers, so that no bit is picked by the step count.
+  always_ff @(posedge clk) begin
+    if (setup_step == 3'd0) begin
+      setup_col_bits <= pass_i.col_first[3:0];
+      setup_row_bits <= pass_i.row_first[3:0];
+    end else begin
+      setup_col_bits <= {setup_col_bits[2:0], 1'b0};
+      setup_row_bits <= {setup_row_bits[2:0], 1'b0};
+    end
+  end
+
+  assign col_first_bit = (setup_step == 3'd0) ? pass_i.col_first[4] : setup_col_bits[3];
+  assign row_first_bit = (setup_step == 3'd0) ? pass_i.row_first[4] : setup_row_bits[3];
   assign term_x = (col_first_bit ? col_x_wide : 32'd0) + (row_first_bit ? row_x_wide : 32'd0);
   assign term_y = (col_first_bit ? col_y_wide : 32'd0) + (row_first_bit ? row_y_wide : 32'd0);
 
