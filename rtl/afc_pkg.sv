@@ -22,13 +22,14 @@ package afc_pkg;
   localparam int RECORD_W = 274;
 
   // static BIST controls, carried with the dispatch bus
+  // packed as the BIST_CTRL data register, run in bit 0
   typedef struct packed {
-    logic       run;
-    logic       force_en;
-    logic [2:0] force_slice;
-    logic [1:0] force_macro;
-    logic [2:0] force_elem;
     logic [7:0] force_addr;
+    logic [2:0] force_elem;
+    logic [1:0] force_macro;
+    logic [2:0] force_slice;
+    logic       force_en;
+    logic       run;
   } bist_ctl_t;
 
   // dispatch bus, eastward
