@@ -198,8 +198,17 @@ module afc_cmd_parser
     end
   end
 
-  // configuration packets
-  assign config_write = transfer & ~second & (kind == KIND_CONFIG);
+  // Write a configuration packet in the cycle after its transfer, so that the
+  // write enable of the registers starts at a flop and not at cmd_valid. The copy
+  // still holds the packet then, because it reloads only on the following beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_write <= 1'b0;
+    end else begin
+      config_write <= transfer & ~second & (kind == KIND_CONFIG);
+    end
+  end
+
   assign config_select = copy_data[124:120];
   assign config_data = copy_data[39:0];
 
