@@ -147,8 +147,20 @@ module afc_bist_seq
     end
   end
 
+  // Register the AND of the done bits, because the status crosses into tck and a
+  // synchronizer must be fed by a single flop.
+  logic all_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run_i) begin
+      all_done <= 1'b0;
+    end else begin
+      all_done <= &done_seen;
+    end
+  end
+
   assign record_o = record;
-  assign all_done_o = &done_seen;
+  assign all_done_o = all_done;
   assign any_fail_o = any_fail;
 
 endmodule
