@@ -1,0 +1,552 @@
+Becard-AFC specification
+========================
+
+Becard-AFC fetches the reference pixels for the affine subblocks of an 8K VVC
+decoder. It takes affine coding-unit commands on a 128-bit stream, derives each
+unit's vector gradients, and hands the unit to eight identical slices. Each
+slice expands one luma vector per 4x4 subblock of its 16-pixel column stripe,
+forms the 9x9 six-tap window of each subblock, unions the windows into row
+bursts, fills a ping-pong buffer of four SRAMs over a shared AXI4 read master,
+and streams one window row per cycle to the interpolator south of it. The
+decoder carries two blocks, one per decode pipe. The block is built in ASAP7 for
+a core clock of 1.06 GHz (0.943 ns).
+
+The ports, packet formats, registers and the outcome wherever requests meet are
+specified in the interface description. This document gives the function, the
+budgets and the physical plan that those rest on.
+
+Data flow
+---------
+
+A command is one beat for a four-parameter unit and two beats for a
+six-parameter unit. The top logic at the west end contains:
+
+* the command parser and configuration registers. The parser decodes the
+  pending command from a registered copy and raises ``cmd_ready`` only when
+  every slice that the unit covers can start it and an AXI ID can be reserved
+  for the unit's first request;
+* the gradient unit, the standard's fallback test and the pass plan;
+* the dispatcher, which broadcasts each unit east on the dispatch bus. A slice
+  takes a unit when it owns at least one subblock column of it;
+* the coalescer, which merges the slices' row requests into AXI bursts, and the
+  return router, which broadcasts every returned beat east with its tag
+  (reference, row, beat column);
+* the TAP, the BIST sequencer and readout, the reset synchronizer and the clock
+  gates.
+
+Each slice contains a unit register, the vector expansion of one subblock row
+per cycle, the window former, the union unit, the descriptor table, the buffer
+of two halves, the window reader, the lane output register and an MBIST engine.
+A pass is read only after all its bursts have landed. The read half and the fill
+half swap without a bubble when the next pass is complete.
+
+Affine derivation
+-----------------
+
+The equations are those of the VVC specification (ITU-T H.266), derivation of
+motion vector arrays from affine control point motion vectors, including the
+fallback to one vector when the spread is too wide. Vectors are in 1/16 pel,
+18 bits signed. For a unit of width ``1 << lw`` and height ``1 << lh``:
+
+* ``dHorX = (mv1x - mv0x) << (7 - lw)`` and ``dVerX = (mv1y - mv0y) << (7 - lw)``;
+* six-parameter units take ``dHorY = (mv2x - mv0x) << (7 - lh)`` and
+  ``dVerY = (mv2y - mv0y) << (7 - lh)``. Four-parameter units take
+  ``dHorY = -dVerX`` and ``dVerY = dHorX``;
+* ``mvScaleHor = mv0x << 7`` and ``mvScaleVer = mv0y << 7``.
+
+The fallback test is the standard's, with the bi-prediction flag of the command
+selecting the threshold. A bi-predicted unit falls back unless
+``bxWX4 * bxHX4 <= 225``. A uni-predicted unit falls back unless both
+``bxWXh * bxHXh <= 165`` and ``bxWXv * bxHXv <= 165``. The terms are formed as
+in the standard from ``4 * (2048 + dHorX)``, ``4 * dHorY``, ``4 * dVerX`` and
+``4 * (2048 + dVerY)``.
+
+Without fallback the dispatched field has its base at the centre of subblock
+(0, 0), ``(mvScaleHor + 2*dHorX + 2*dHorY, mvScaleVer + 2*dVerX + 2*dVerY)``, a
+column step of ``(4*dHorX, 4*dVerX)`` and a row step of ``(4*dHorY, 4*dVerY)``.
+With fallback the base is the unit's centre vector,
+``(mvScaleHor + dHorX*(w>>1) + dHorY*(h>>1), mvScaleVer + dVerX*(w>>1) + dVerY*(h>>1))``,
+and both steps are zero.
+
+Subblock (i, j) takes ``u = base + i*colstep + j*rowstep`` in 32 bits, which
+cannot overflow. Its vector is ``v = (u + 64) >> 7`` for ``u >= 0`` and
+``-((-u + 64) >> 7)`` otherwise, clipped to -131072..131071.
+
+Windows and lane order
+----------------------
+
+Slice ``s`` owns the subblocks whose pel column ``xs = x + 4i`` satisfies
+``((xs mod 128) >> 4) = s``. For subblock (i, j) at ``(xs, ys)`` with vector
+``(vx, vy)``, the phase is ``fx = vx & 15``, ``fy = vy & 15`` and the window
+origin is ``ox = xs + (vx >>> 4) - 2``, ``oy = ys + (vy >>> 4) - 2``. Window row
+``k`` (0 to 8) is picture row ``clamp(oy + k, 0, H-1)``, and its pixel ``c`` is
+picture column ``clamp(ox + c, 0, W-1)``, so the picture edge is replicated.
+
+Each slice sends its rows in this order: units in acceptance order; in a unit,
+subblock rows top to bottom; in a row, the slice's subblocks left to right; in a
+subblock, window rows 0 to 8. A unit that a slice does not own sends nothing on
+that slice's lane.
+
+Pass plan
+---------
+
+The field is linear, and the window origin, the clamp and the division by 24
+are monotone, so a window's extreme columns and rows over any block of subblock
+rows lie at its corner subblocks. From the gradients the top bounds the beats
+per row of the widest stripe and splits the unit's subblock rows into the
+fewest equal passes that fit a half, so that ``nrows * nb <= 256`` words. Every
+slice uses the same split, so neighbours fetch the same rows at the same time
+and share beats. The last pass may be shorter.
+
+A slice fixes a pass's layout when the pass opens, from its corner subblocks.
+The beat range covers ``[min ox - 1, max ox + 9]`` and the row range
+``[min oy - 1, max oy + 9]``, both clamped to the picture. The margin of one pel
+covers the jitter of the rounded vector across subblocks. The layout gives the
+first beat ``b0``, the beats per row ``nb``, the top row ``y_top`` and the row
+count ``nrows``. An RTL assertion checks ``nrows * nb <= 256`` and that every
+window row read lies inside its pass's layout.
+
+A 128x128 unit with small spread runs as two passes of 16 subblock rows, each
+69 rows of two beats (138 words).
+
+Union and descriptors
+---------------------
+
+For each subblock row the union unit forms the row box from the row's two end
+windows, with the same margin, and requests the rows of the box not yet
+requested in the pass, one request per row over the full layout
+``[b0, b0 + nb)``. The requested rows stay one contiguous interval, so a gap row
+is fetched too. The box and its compare take two cycles, and the next subblock
+row waits on them. A pass's first row joins without the compare, because nine
+rows always fit.
+
+Each request opens a descriptor entry no later than the request leaves the
+slice. The entry snoops the return bus by (reference, row, beat in
+``[b0, b0 + nb)``), writes a matching beat into the fill half at word
+``(row - y_top) * nb + beat - b0`` (bank 0 takes pixels 0 to 11, bank 1 pixels
+12 to 23), keeps a mask of the beats written, ignores a beat already written,
+and closes when all ``nb`` beats have landed. A pass is complete when all its
+subblock rows have merged and all its entries have closed.
+
+The package parameter ``AFC_DESC_ENTRIES`` sets the entries per slice (8 to 32
+accepted). The package now sets 8. Each entry carries a slice through more AXI
+latency: the plan's 16 entries covered about 110 cycles, so 8 entries are
+expected to cover about 55 cycles at full rate. That latency is an estimate
+until the ``axi`` bench run measures the rate with a slow slave.
+
+Coalescing protocol
+-------------------
+
+Sharing beats between slices is needed for the rate. A row of windows in one
+slice spans 21 pixels plus the spread, which covers two 24-pixel beats in five
+cases of six, so eight slices fetching alone would need about 16 beats every 9
+cycles. With shared beats a 128-wide unit needs six or seven beats per row for
+all slices, about 0.75 beats per cycle.
+
+Requests go west on eight request lanes, one per slice, into lane buffers of
+depth 4 at the top (each slice holds 4 request credits). One grant takes every
+lane head with the same reference and row whose beat range overlaps or touches
+the winner's, and joins them into one range. The joined request is compared
+with the table of 32 bursts, one per AXI ID, each holding a pending interval
+``[next beat not yet broadcast, end)``. Leading beats that lie in a pending
+interval are trimmed, then trailing beats likewise, and a request with nothing
+left is dropped. Inner beats are fetched again. A burst never crosses a 4 KB
+boundary, so a request that would is issued as two bursts. One AR leaves per
+cycle at most, from a register.
+
+The protocol rests on four rules:
+
+1. A descriptor opens no later than its request leaves the slice.
+2. The coalescer counts a beat as covering only while the beat has not entered
+   the return broadcast register, and it shrinks the pending interval in the
+   same cycle as the beat enters.
+3. A request is compared with every burst in the table and with the request in
+   the trim stage.
+4. The data of one reference, row and beat column cannot change while work is
+   outstanding, because configuration waits, so a duplicate beat is harmless.
+
+ID reservation
+~~~~~~~~~~~~~~
+
+A unit is accepted only while free IDs exceed reserved IDs, and its acceptance
+reserves one ID for its first request. The reservation is consumed when the
+unit's first request (first bit set, tag seen for the first time) issues its AR,
+or when that request is dropped because all its beats are already pending, in
+which case the earlier AR carries the unit's latency. A head that carries the
+first request of a unit not yet issued wins the grant, and lanes are otherwise
+served round-robin.
+
+Decisions taken from the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two models described under verification forced the following. The RTL must
+follow them.
+
+* The compare stage registers only which bursts match (reference and row). The
+  trim stage reads the pending intervals of those bursts in its own cycle, so a
+  beat that entered the broadcast after the compare is no longer counted. The
+  bypass turns into a match on the ID that the request ahead took in the same
+  edge.
+* Trimming is one step at each end. A leading beat covered by a second burst
+  after the first trim is fetched again. This is harmless under rule 4.
+* An ordinary request is checked for an ID at the grant, never in the trim
+  stage. A head that carries no first request is granted only while
+  free IDs, less reserved IDs, less one for a request held in the trim stage, is
+  at least 1, or at least 2 in a cycle in which a unit is accepted. The trim
+  stage then waits only for the AR register, never for an ID, and a first
+  request overtakes every ordinary head in the lane buffers.
+* ``id_available_o`` counts the request in the trim stage as holding an ID, and
+  the coalescer counts ``unit_accept_i`` in the cycle of the acceptance.
+* A unit counts as issued, for the grant's priority, from the cycle its first
+  request enters the trim stage.
+* A joined request that carries the first requests of several units consumes
+  all their reservations.
+* A slice raises its start-ready bit only when it also holds all its request
+  credits. Otherwise a unit's first request can queue behind the same slice's
+  older request, which may wait for an ID without limit.
+* A descriptor can close before its own request reaches the coalescer, because
+  other slices' bursts brought its beats. The request then fetches beats that
+  no open descriptor needs or that the mask ignores. A request carries no entry
+  index, so the entry can be reused at once.
+* The configuration barrier must also cover the return bus. A configuration
+  packet is held until the return broadcast register has been empty for 5
+  cycles (the registers of stages 0 to 3 and the slice's own), so that a beat
+  of the old configuration cannot land in a descriptor of a unit accepted after
+  the packet.
+* The return router keeps a beat counter per ID. With one counter for all IDs,
+  interleaved returns are written under the wrong tag.
+
+The pipeline model also measured the slack of rule 1. There, a descriptor that
+opened 3 cycles after its request left the slice still caught every beat, and 4
+cycles lost one, because the shortest loop from a slice's request register
+through the coalescer and back to its snoop is 4 cycles long. The design keeps
+the rule at zero lag.
+
+Latency
+-------
+
+Counted from the cycle in which the last beat of a command is accepted (cycle 0),
+for a unit that touches only slice 7:
+
+=============  ====================================================================
+cycle          step
+=============  ====================================================================
+1              decode, gradients
+2              fallback test, pass plan, dispatch stage at the top's east edge
+3, 4, 5, 6     slices 0-1, 2-3, 4-5, 6-7 capture the unit
+7              first-row vectors and the first pass's corner vectors
+8              windows, clamp, beat columns, first pass's layout and first row box
+9              pass opens, first row joins, descriptor opens
+10             request register
+11 to 14       back through stages 3, 2, 1 and the top's input register
+15, 16         grant and compare, then trim, with row times stride in parallel
+17             ``m_axi_arvalid`` from its register
+=============  ====================================================================
+
+The limit is 20 cycles, so three remain. A unit in slice 0 reaches the AR
+channel in about 11. The bound holds for every command while ``m_axi_arready``
+is high, because a command is accepted only when its slices can start it and an
+ID is reserved for it, and its first request goes ahead of ordinary ones. A
+unit whose first beats are all pending counts to the AR that carries them.
+
+Throughput
+----------
+
+The sustained rate is the least of three bounds:
+
+================  ============================  ==========================================
+bound             limit                         subblocks per 1000 cycles
+================  ============================  ==========================================
+lane              one row per cycle per slice   888.9 (eight subblocks every 9 cycles)
+AXI return        one beat per cycle            1000 / (unique beats per subblock)
+AR                one request per cycle         1000 / (requests per subblock)
+================  ============================  ==========================================
+
+A 128x128 unit with small spread is bound by the lanes. Each pass is read in 576
+cycles and filled, for all slices together, in about 450 beats plus about 40
+cycles of round trip, so the ping-pong hides the fill. At an AXI latency of 24
+cycles about 22 of the 32 IDs are in use. The ``fit_rate`` bench run checks
+this case against 888 subblocks per 1000 cycles.
+
+Small or bi-predicted units are bound by AXI. A 16x16 bi-predicted coding unit
+arrives as two units with different references, each in one slice. Eight such
+units take 168 requests and about 330 beats for 128 subblocks, so the bounds are
+762 (AR) and about 388 (AXI return) subblocks per 1000 cycles, and the AXI
+return bound of about 388 applies. The ``review`` bench run prints its rate
+against this bound.
+
+At the widest legal spread, just inside the fallback threshold, passes shrink
+and the AXI return channel saturates. That workload is the peak load for power.
+
+Buffers
+-------
+
+Each slice has four ``fakeram_256x128`` macros behind ``afc_sram``. Half 0 is
+made of macros 0 (bank 0) and 1 (bank 1), half 1 of macros 2 and 3. A word holds
+twelve 10-bit pixels in bits 119:0, as each 128-bit half of a beat does. In each
+cycle with a credit, the reader reads bank 0 at the word of beat ``b0'`` and
+bank 1 at the word of beat ``b1'``, so that the 24 contiguous pixels cover the
+nine needed, selects nine with edge replication and registers the lane row.
+Read data is valid in the cycle after ``ce_in``. Fill writes and reads never
+target the same half in one cycle.
+
+Clocks
+------
+
+``clk`` drives the core, the SRAMs, the BIST engines and the top's pipeline
+stages, at 0.943 ns in modes func and bist and 10 ns in mode shift. ``tck``
+(20 ns) drives only the TAP, its instruction register and its data registers,
+and is asynchronous to ``clk``. Control from the TAP reaches the core through
+``afc_sync`` two-flop synchronizers and is static during a run. Records cross
+back under a four-phase handshake. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
+``afc_clock_gate``, with the test enable driven by ``scan_en`` or ``test_mode``.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through the two-flop
+synchronizer ``afc_sync_reset``, which holds the only asynchronous-reset flops
+of the core. Every other core flop has a synchronous reset, so the clock must
+run during reset. ``cmd_ready`` and ``m_axi_rready`` are gated by the
+synchronizer output and fall in the cycle that ``rst_n`` falls. In
+``test_mode`` the synchronizer is bypassed.
+
+The reset reaches the slices through the register chain of the bus stages.
+Slices 0 and 1 leave reset 1 cycle after the top's core, slices 2 and 3 after 2,
+slices 4 and 5 after 3 and slices 6 and 7 after 4. A lane valid therefore falls
+at most 4 cycles after the top's core enters reset, and a receiver must ignore
+its lane while its ``rst_n`` is low.
+
+==========  ==================================================  ============================
+reset       effect                                              minimum length
+==========  ==================================================  ============================
+``rst_n``   core logic, MBIST engines, the readout's request    16 ``clk`` cycles
+            flop. The held record is kept, and after release
+            the readout waits for acknowledge low.
+``trst_n``  TAP and ``BIST_CTRL`` (run falls). BIST returns     4 ``tck`` cycles
+            to idle through the synchronizers and any pending
+            record is dropped.
+==========  ==================================================  ============================
+
+The 16 cycles of ``rst_n`` cover the synchronizer (2), the reset chain to
+slices 6 and 7 (4), the lane valids and output registers behind it (2), and the
+readout's acknowledge synchronizer (2), with margin for the credit and request
+pipelines to clear. Both resets apply together at power-up.
+
+Test
+----
+
+Every flop except the TAP's is a scan flop. Each slice has four chains
+(``scan_in[4s+3:4s]``, ``scan_out[4s+3:4s]``) and the top its own four
+(``[35:32]``), about 1,400 flops a chain. Chains are inserted by the flow, and
+scan shift runs at 100 MHz. In mode func the BIST select registers in the
+slices are held at 0 by case analysis, and in mode bist at 1.
+
+Each slice's MBIST runs march C- over its four macros in parallel at core speed:
+up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0. A failing compare
+stops the engine, which holds one fail record per failing macro until the
+readout takes it, then resumes. A done record ends the run. A forced-fail
+setting inverts the expected data at one chosen slice, macro, element and
+address, so that the readout path can be exercised on a good part. While BIST
+runs, ``cmd_ready`` is low and the slices ignore dispatch.
+
+Floorplan
+---------
+
+The die was planned at about 1,070 by 153 um (7:1). The top logic takes the
+west 45 um, with the command port and the TAP on its west edge and AXI on its
+north edge. A routing corridor about 6 um tall runs along the north edge east
+of the top logic and carries the clock trunk, reset, test controls and scan.
+The eight slices sit in a row below it, first cut at about 118 by 145 um, with
+channels of 10 um (at most 12 um). Each slice has its clock, reset, test and
+scan pins on the north edge, its lane on the south edge beneath it, and the
+east-west buses on its west and east edges at the same heights, so that
+neighbours meet straight across a channel. The buses pass through a slice on M4
+and M6 without registers. The top owns one pipeline stage for every east-west
+bus at its east edge and one in each of the channels 1|2, 3|4 and 5|6.
+
+In each slice the four SRAMs stand upright (84 um tall, pins on their west edge
+on M4) in the middle band as two facing pairs, one pair per half. Bank 0 is
+mirrored (MY) so that its pins face bank 1's across a channel of about 14 um
+that holds the SRAM output registers and the 24-to-9 select. The descriptor
+table, snoop and fill logic are placed in the north band beside the bus
+feedthroughs, and the lane output registers in the south band.
+
+Partitions route on M1 to M6, the top on M1 to M7. M8 and M9 carry power.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+================  ========  ======  ==========================================
+level             cells     SRAMs   area
+================  ========  ======  ==========================================
+slice (plan)      22,000    4       about 17,100 um2 at 53%
+top logic (plan)  15,000    0       about 6,900 um2, plus corridor and channels
+block (plan)      191,000   32      about 164,000 um2 die
+================  ========  ======  ==========================================
+
+The slice outline follows from its cells and macros at 53% utilization. At
+about 0.157 um2 per cell, 22,000 cells take about 3,450 um2, and the four macros
+5,618 um2, so the outline needs (3,450 + 5,618) / 0.53, about 17,100 um2, or
+118 by 145 um. The die width is 45 um of top logic, eight slices of 118 um and
+seven channels of 10 um, 1,059 um, plus edge margins. Its height is a slice
+plus the corridor. The locked cell ceilings are twice these estimates.
+
+Run slice-place-1 placed the synthesized slice at 36,859 to 37,586 cells, and
+its die came out at 136.0 by 166.9 um, larger than the first cut. The outline is
+therefore sized by the flow from the netlist, and the die grows with it.
+
+A feedthrough gets 26% of the period less uncertainty, with 37% on each side of
+it. With 943 ps less 28 ps of uncertainty, that is 238 ps through a slice and
+339 ps from a stage register to the slice's pins, or from the pins to the next
+register. The split of 35/30/35 left the second slice of a pair 5 ps short.
+
+Each SRAM has 138 input pins (8 address, 128 data, write enable and chip
+enable), and room is left for about five hold buffers on each, 2,760 a slice.
+The area they take is (figure from the first synthesis run).
+
+Power grid
+----------
+
+VDD and VSS bumps alternate on a 50 um pitch and are the only feed points. Each
+bump is modeled as source points on the M9 straps of its net inside a 20 um
+footprint. The block's offset on the bump grid is set at chip integration, so
+the drop is signed off at the worst offset, where only two rows fall on the die
+and the farthest cells are about 60 um from a row. With three rows the same
+grid would show about two thirds of that drop.
+
+The top builds M9 (vertical) and M8 (horizontal) meshes of both nets, M7 straps
+down to each slice's M6 pins and to the top logic's own grid, and M1 and M2
+rails with M5 and M6 straps in the top logic and channels. Each slice has M1 and
+M2 rails, M5 and M6 straps, and M5 straps over the SRAMs' M4 supply pins.
+
+The limit is 3% per rail at 1.25 times the peak power. Static drop is linear in
+current, so that is 2.4% at the peak workload's power, shared as 1.8% at the top
+(bumps to slice pins) and 0.6% in a slice (pins to cells). Each SRAM counts
+4 mW, because all four are accessed every cycle at peak, 128 mW for the block.
+
+Verification
+------------
+
+The reference model is an untimed SystemVerilog package that the testbench uses
+as its scoreboard. The self-checking testbench has twelve runs, selected with
+``+test=NAME``: ``workload``, ``fit_rate``, ``latency``, ``shapes``,
+``config``, ``axi``, ``lanes``, ``reset_core``, ``reset_both``, ``bist``,
+``bist_reset`` and ``review``. Every run that holds ``m_axi_arready`` high
+prints ``FIGURE cmd_to_ar_cycles``, and ``fit_rate`` prints
+``FIGURE fit_subblocks_per_kcycle``.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the coalescing protocol. You run them with
+``make model``, which needs the ``rumur`` package. Each run prints its progress
+and the covers it reached, and fails if a cover is not reached.
+
+``murphi/afc_messages.m`` is the message model: two slices of one descriptor
+entry and two requests each, two AXI IDs, one row of three beats, request lanes
+of depth 2 with credits, an AXI slave that returns the bursts out of order and
+interleaved, a return bus that reaches each slice after its own delay, snoop,
+and one configuration change. It checks that every beat is written once per
+descriptor and under its right tag, that a descriptor takes only data of its own
+configuration, that no beat counts as covering after it entered the broadcast,
+that a beat never passes a descriptor that relies on it before it opens, and
+that nothing deadlocks. It explores 8,049,894 states in about 75 s on two
+threads.
+
+``murphi/afc_coalescer_pipe.m`` is the pipeline model, cycle by cycle: two slices
+with request paths of 1 and 2 cycles and return paths of 1 and 2 cycles, lane
+buffers of depth 2, the grant with first-request priority and join, the trim
+stage with the bypass, the table of two IDs, the return broadcast register
+shrinking the pending interval in the same cycle, one AR register, and two
+units with ID reservation. Besides the checks above it checks that a first
+request never waits for an ID or behind an ordinary request unless the AR
+channel holds the pipeline, and that an end beat still pending is never fetched
+again. It explores 333,158 states in about 36 s.
+
+Both passed in the run of ``make -C murphi all`` made for this document. The
+models leave out:
+
+* more than one row or reference, so the reference and row compare always
+  matches and only its timing is checked;
+* the 4 KB split, and bursts longer than three beats;
+* the slices' union, pass layout, buffer and reader;
+* more than one descriptor entry per slice in the message model, and more than
+  one request per unit and slice in the pipeline model;
+* lane buffers deeper than 2 and AXI latency beyond the choice of any cycle;
+* resets and BIST.
+
+Each variant below removes one rule, and ``make model`` checks that it fails
+with the named counterexample. Each counterexample is also a bench test case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 36 28
+
+   * - model
+     - rule removed
+     - counterexample
+     - bench case
+   * - message 1
+     - descriptor opens after its request left
+     - a beat of the slice's own burst passes the slice before the descriptor opens
+     - ``review``: slice 0 requests one beat alone, and its descriptor must hold it
+   * - message 8
+     - as 1, with the open check off
+     - both slices lose beat 0 and wait forever
+     - same
+   * - message 2
+     - interval shrinks after the broadcast
+     - a request is trimmed on a beat already broadcast
+     - ``review``: slice 1 requests beat 0 just after slice 0's burst returned it, and an AR must follow
+   * - message 7
+     - as 2, with the order check off
+     - slice 1 drops its request on a stale interval and never gets beat 0
+     - same
+   * - message 3
+     - configuration taken with work outstanding
+     - a descriptor takes a beat read at the new base
+     - ``config``: a base change behind a unit in flight
+   * - message 6
+     - barrier ignores the return bus
+     - a beat of the old base, still on the bus, lands in a unit accepted after the change
+     - ``config``: a base change right after the last AXI beat, then a unit on the same row
+   * - message 4
+     - duplicate beats written
+     - an inner beat fetched again is written twice
+     - ``review``: a request that spans a pending beat
+   * - message 5
+     - one beat counter for all IDs
+     - interleaved returns are tagged with the other burst's count
+     - ``axi``: interleaved returns of two bursts
+   * - pipeline 1
+     - no bypass
+     - two slices ask for beat 0 one cycle apart at the grant, and the second fetches it again
+     - ``review``: one row from two slices in consecutive cycles gives one AR
+   * - pipeline 2
+     - trim uses the compare's sample
+     - beat 0 enters the broadcast between compare and trim and still counts as covering
+     - ``axi``: a return between compare and trim of a matching request
+   * - pipeline 3
+     - interval kept whole until the last beat
+     - slice 1's beat 0 counts as covering after it was broadcast
+     - same
+   * - pipeline 4
+     - descriptor opens 4 cycles late
+     - slice 0's beat passes before its descriptor opens
+     - ``review``: slice 0 alone with a prompt AXI slave
+   * - pipeline 5
+     - no ID reserved
+     - an ordinary request takes the last ID and unit 1's first request waits
+     - ``latency``: two units accepted close together
+   * - pipeline 6
+     - ID check in the trim stage
+     - an ordinary request stalls the trim stage and unit 1's first request waits behind it
+     - ``latency``: the same with all but one ID busy
+   * - pipeline 7
+     - slice starts with its lane not empty
+     - unit 1's first request queues behind the same slice's ordinary request
+     - ``latency``: a slice whose unit filled before its request was served
+
+Pipeline variant 4 with a lag of 3 cycles passes, which gives the slack quoted
+under the coalescing protocol.
