@@ -6,8 +6,9 @@ module afc_coal_id_pool
   input  logic       clk,
   input  logic       rst_n,
 
-  // unit acceptance
+  // unit acceptance, and the IDs that granted requests may still take
   input  logic       accept_i,
+  input  logic [5:0] committed_i,
 
   // allocation at the trim stage
   input  logic       alloc_i,
@@ -106,13 +107,27 @@ module afc_coal_id_pool
   assign spare_o = spare;
   assign awaiting_o = awaiting;
   assign all_free_o = &free_ids;
-  assign id_available_o = spare != 6'd0;
+  // The parser samples availability a cycle before it accepts, so an ID must
+  // remain after every request already granted allocates.
+  assign id_available_o = spare > committed_i;
+
+  logic available_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      available_q <= 1'b0;
+    end else begin
+      available_q <= id_available_o;
+    end
+  end
 
   // reservation bookkeeping checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(accept_i && spare == 6'd0))
         else $error("unit accepted without a spare ID");
+      assert (!(accept_i && !available_q))
+        else $error("unit accepted without an ID available in the cycle before");
       assert (!(accept_i && awaiting[accept_tag] && !(consume_i && consume_tag_i == accept_tag)))
         else $error("unit tag reused before its first request issued");
       assert (!(alloc_i && !free_ids[id_low_o]))

@@ -292,6 +292,7 @@ module afc_coalescer
     .clk            (clk),
     .rst_n          (rst_n),
     .accept_i       (unit_accept_i),
+    .committed_i    (committed),
     .alloc_i        (push_a),
     .alloc_two_i    (push_b),
     .consume_i      (trim_consume),
