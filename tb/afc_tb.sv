@@ -19,7 +19,7 @@ module afc_tb;
   // clocks and resets
   real period_ns = 0.943;
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   longint cycle = 0;
   string test_name = "workload";
 
@@ -1325,6 +1325,12 @@ module afc_tb;
     void'($value$plusargs("x_align=%d", x_align));
     $timeformat(-9, 1, " ns", 12);
     $display("[%0t] test %s, clk period %0.3f ns", $time, test_name, period_ns);
+
+    // Drop rst_n before the first clock edge rather than starting low. The
+    // reset is level-sensitive in silicon, but the simulator's model of the
+    // synchronizer and its checks act on the falling edge.
+    #(period_ns * 0.25);
+    rst_n = 1'b0;
 
     // Hold both resets from the start; reset_both releases them at their minimum lengths.
     fork
