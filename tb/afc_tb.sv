@@ -459,16 +459,46 @@ module afc_tb;
     return u;
   endfunction
 
-  // Optional diagnosis: +x_align=16 moves 128-wide units onto stripe boundaries.
-  int x_align = 0;
+  // picture size that the queued commands will meet
+  int stimulus_width = 8192;
+  int stimulus_height = 8192;
+
+  // A legal unit lies inside the picture and inside one 128-pel coding-tree-unit column.
+  function automatic string unit_fault(unit_t u);
+    int width, height;
+    width = 1 << u.lw;
+    height = 1 << u.lh;
+    if (u.lw < 3 || u.lh < 3) return "smaller than 8";
+    if (u.x % 4 != 0 || u.y % 4 != 0) return "position not a multiple of 4";
+    if (int'(u.x) % 128 + width > 128) return "crosses a 128-pel column";
+    if (int'(u.x) + width > (stimulus_width + 3) / 4 * 4) return "right of the picture";
+    if (int'(u.y) + height > stimulus_height) return "below the picture";
+    return "";
+  endfunction
+
+  // Move x left until a unit of width 1 << lw ends inside its 128-pel column.
+  function automatic int inside_column(int x, int lw);
+    int over;
+    over = x % 128 + (1 << lw) - 128;
+    return (over > 0) ? x - over : x;
+  endfunction
 
   task automatic send_unit(unit_t u);
-    if (x_align > 0 && u.lw == 3'd7) u.x = 13'(int'(u.x) - int'(u.x) % x_align);
+    string fault;
+    fault = unit_fault(u);
+    if (fault != "") begin
+      fail($sformatf("stimulus: %s is illegal (%s), not sent", unit_text(u), fault));
+      return;
+    end
     cmd_queue.push_back(unit_encode_first(u));
     if (u.six) cmd_queue.push_back(unit_encode_second(u));
   endtask
 
   task automatic send_config(int select, longint data);
+    if (select == 17) begin
+      stimulus_width = int'(data[12:0]) + 1;
+      stimulus_height = int'(data[28:16]) + 1;
+    end
     cmd_queue.push_back(config_encode(select, data));
   endtask
 
@@ -765,7 +795,7 @@ module afc_tb;
       wait_drained(3000, $sformatf("stripe %0d", s));
     end
     for (int lw = 5; lw <= 7; lw++) begin
-      u = make_unit(0, 2048 + 52, 1024, lw, 4, 1, 0, 33, -17, 35, -19);
+      u = make_unit(0, inside_column(2048 + 52, lw), 1024, lw, 4, 1, 0, 33, -17, 35, -19);
       send_unit(u);
       wait_drained(6000, $sformatf("width %0d", 1 << lw));
     end
@@ -775,7 +805,8 @@ module afc_tb;
     // back to back under load
     $display("[%0t] latency: units back to back", $time);
     for (int n = 0; n < 16; n++) begin
-      u = make_unit(0, 512 + 16 * n + 128 * (n % 3), 768 + 16 * n, 4 + n % 3, 4 + (n / 3) % 3, n % 16, n % 2,
+      u = make_unit(0, inside_column(512 + 16 * n + 128 * (n % 3), 4 + n % 3), 768 + 16 * n, 4 + n % 3,
+                    4 + (n / 3) % 3, n % 16, n % 2,
                     small_vector(60), small_vector(60), small_vector(60), small_vector(60));
       send_unit(u);
     end
@@ -810,15 +841,15 @@ module afc_tb;
     expect_fallback(u, 0);
     send_unit(u);
     send_unit(make_unit(0, 1184, 300, 6, 6, 1, 0, -40, 20, -40 - 200, 20 + 150));
-    send_unit(make_unit(1, 2000, 1000, 6, 6, 2, 0, -35, 17, 165, 107, -125, 167));
-    send_unit(make_unit(1, 2604, 1400, 7, 5, 3, 1, 90, -60, 90 + 700, -60 - 300, 90 + 250, -60 + 100));
+    send_unit(make_unit(1, 1984, 1000, 6, 6, 2, 0, -35, 17, 165, 107, -125, 167));
+    send_unit(make_unit(1, 2560, 1400, 7, 5, 3, 1, 90, -60, 90 + 700, -60 - 300, 90 + 250, -60 + 100));
     wait_drained(30000, "rotation and shear");
 
     // every size
     $display("[%0t] shapes: every size from 8 to 128", $time);
     for (int lw = 3; lw <= 7; lw++) begin
       for (int lh = 3; lh <= 7; lh++) begin
-        x = 256 + 4 * int'($urandom_range(1700));
+        x = inside_column(256 + 4 * int'($urandom_range(1700)), lw);
         y = 64 + 4 * int'($urandom_range(1000));
         u = make_unit((lw + lh) % 2, x, y, lw, lh, (lw * 5 + lh) % 16, lh % 2,
                       small_vector(300), small_vector(300), small_vector(300), small_vector(300),
@@ -893,7 +924,7 @@ module afc_tb;
     for (int n = 0; n < 3; n++) begin
       send_config(16, 10944 + 32 * 7 * n);
       send_config(n, reference_base(n) + 64'h1000 * (n + 3) + 32 * n);
-      send_unit(make_unit(0, 1024 + 96 * n, 512, 6, 5, n, 0, small_vector(50), small_vector(50),
+      send_unit(make_unit(0, 1024 + 192 * n, 512, 6, 5, n, 0, small_vector(50), small_vector(50),
                           small_vector(50), small_vector(50)));
     end
     send_config(20, 40'hFF_FFFF_FFFF);
@@ -920,16 +951,17 @@ module afc_tb;
     wait_drained(4000, "configuration");
     $display("[%0t] axi: reordered, interleaved and stalled returns across 4 KB boundaries", $time);
     for (int n = 0; n < 10; n++) begin
-      u = make_unit(n % 3 == 2, 1000 + 72 * n, 300 + 40 * n, 5 + n % 3, 4 + n % 3, n % 4, n % 2,
+      u = make_unit(n % 3 == 2, inside_column(1000 + 72 * n, 5 + n % 3), 300 + 40 * n, 5 + n % 3, 4 + n % 3,
+                    n % 4, n % 2,
                     small_vector(100), small_vector(100), small_vector(100), small_vector(100),
                     small_vector(100), small_vector(100));
       send_unit(u);
     end
 
     // duplicate coverage between slices and a bi-predicted pair
-    send_unit(make_unit(0, 2040, 700, 5, 5, 5, 1, 33, 21, 35, 22));
-    send_unit(make_unit(0, 2040, 700, 5, 5, 6, 1, -33, -21, -35, -22));
-    send_unit(make_unit(0, 2056, 700, 5, 5, 5, 0, 33, 21, 35, 22));
+    send_unit(make_unit(0, 2048, 700, 5, 5, 5, 1, 33, 21, 35, 22));
+    send_unit(make_unit(0, 2048, 700, 5, 5, 6, 1, -33, -21, -35, -22));
+    send_unit(make_unit(0, 2064, 700, 5, 5, 5, 0, 33, 21, 35, 22));
     wait_drained(60000, "axi");
     $display("axi: %0d ARs, %0d beats, %0d bursts outstanding at most, %0d beats requested while in flight",
              u_axi.ar_count, u_axi.beats_requested, u_axi.max_outstanding, u_axi.inflight_duplicates);
@@ -961,8 +993,8 @@ module afc_tb;
       lane_long_stall_per_mille[l] = (l == 2 || l == 5) ? 4 : 0;
     end
     for (int n = 0; n < 6; n++) begin
-      send_unit(make_unit(0, 1536 + 200 * n, 256 + 64 * n, 7 - n % 3, 5, n, 0, small_vector(80), small_vector(80),
-                          small_vector(80), small_vector(80)));
+      send_unit(make_unit(0, inside_column(1536 + 200 * n, 7 - n % 3), 256 + 64 * n, 7 - n % 3, 5, n, 0,
+                          small_vector(80), small_vector(80), small_vector(80), small_vector(80)));
     end
     wait_drained(60000, "credit stalls");
     for (int l = 0; l < SLICES; l++) begin
@@ -1039,10 +1071,13 @@ module afc_tb;
     endcase
   endfunction
 
+  // Offset each 128-wide unit by 8n pels through its vector, since x stays on the 128 grid.
   task automatic traffic(int count, int seed_offset);
+    int offset;
     for (int n = 0; n < count; n++) begin
-      send_unit(make_unit(0, 1024 + 128 * ((n + seed_offset) % 5) + 8 * n, 512 + 96 * n, 7, 6, n % 3, 0,
-                          small_vector(60), small_vector(60), small_vector(60), small_vector(60)));
+      offset = 16 * 8 * n;
+      send_unit(make_unit(0, 1024 + 128 * ((n + seed_offset) % 5), 512 + 96 * n, 7, 6, n % 3, 0,
+                          offset + small_vector(60), small_vector(60), offset + small_vector(60), small_vector(60)));
     end
   endtask
 
@@ -1281,7 +1316,7 @@ module afc_tb;
     u_axi.latency_max = 110;
     start_measure(units_accepted + 2);
     for (int n = 0; n < 4; n++) begin
-      send_unit(make_unit(0, 2048 + 128 * n + 4 * n, 1024, 7, 7, 3 + n, 0, 17, 5, 19, 6));
+      send_unit(make_unit(0, 2048 + 128 * n, 1024, 7, 7, 3 + n, 0, 17 + 64 * n, 5, 19 + 64 * n, 6));
     end
     wait_drained(30000, "slow AXI");
     $display("FIGURE slow_axi_subblocks_per_kcycle %0.1f", measured_rate());
@@ -1322,7 +1357,6 @@ module afc_tb;
   // main sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("x_align=%d", x_align));
     $timeformat(-9, 1, " ns", 12);
     $display("[%0t] test %s, clk period %0.3f ns", $time, test_name, period_ns);
 
