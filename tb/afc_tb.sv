@@ -183,7 +183,13 @@ module afc_tb;
   longint lane_end [SLICES];
   longint lane_rows_measured [SLICES];
   longint lane_rows_total [SLICES];
+  longint lane_gap_at_start [SLICES];
   longint phase_rows = 0;
+  longint window_cycles = 0;
+  longint window_axi_empty = 0;
+  int fit_owner[logic [39:0]];
+  longint fit_fetched[int];
+  longint fit_stray_beats = 0;
   longint phase_first_row = -1;
   longint phase_last_row = 0;
 
@@ -314,6 +320,9 @@ module afc_tb;
     if (measure_from_unit > 0) begin
       if (int'(e.unit) == measure_from_unit - 1 && e.data[102]) lane_start[lane] = cycle;
       if (int'(e.unit) >= measure_from_unit) begin
+        if (e.data[103] && lane_start[lane] >= 0) begin
+          lane_gap_at_start[lane] += cycle - ((lane_end[lane] > 0) ? lane_end[lane] : lane_start[lane]) - 1;
+        end
         lane_rows_measured[lane]++;
         lane_end[lane] = cycle;
       end
@@ -374,6 +383,21 @@ module afc_tb;
             end
           end
         end
+      end
+
+      // beats of each fit_rate unit
+      if (m_axi_arvalid && m_axi_arready && fit_owner.size() > 0) begin
+        for (int b = 0; b <= int'(m_axi_arlen); b++) begin
+          address = m_axi_araddr + 40'(32 * b);
+          if (fit_owner.exists(address)) fit_fetched[fit_owner[address]]++;
+          else fit_stray_beats++;
+        end
+      end
+
+      // Count the window from the first lane past the warm-up units to the last row.
+      if (measure_from_unit > 0 && rows_left() > 0 && measure_window_open()) begin
+        window_cycles++;
+        if (u_axi.idle()) window_axi_empty++;
       end
 
       // units still without an AR after the limit
@@ -587,12 +611,20 @@ module afc_tb;
     end
   endtask
 
+  function automatic bit measure_window_open();
+    for (int l = 0; l < SLICES; l++) if (lane_start[l] >= 0) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic start_measure(int first_unit);
     measure_from_unit = first_unit;
+    window_cycles = 0;
+    window_axi_empty = 0;
     for (int l = 0; l < SLICES; l++) begin
       lane_start[l] = -1;
       lane_end[l] = 0;
       lane_rows_measured[l] = 0;
+      lane_gap_at_start[l] = 0;
     end
   endtask
 
@@ -757,24 +789,84 @@ module afc_tb;
              u_axi.beats_requested, u_axi.ar_count, u_axi.max_outstanding);
   endtask
 
+  // Units sit on the 384-pel grid (beat column 16k), so the integer part of the
+  // vector alone sets the alignment of the windows to the beats.
   task automatic test_fit_rate();
+    localparam int WARM_UNITS = 2;
+    localparam int FIT_UNITS = WARM_UNITS + PIXELS_PER_BEAT;
     unit_t u;
+    window_t w;
+    int shift;
     int x;
+    int alignment[FIT_UNITS];
+    int needed_beats[FIT_UNITS];
+    bit needed[logic [39:0]];
+    bit area[logic [39:0]];
+    longint fetched_sum, needed_sum;
+    string idle_text, start_text;
+    string note_warm = ", not measured";
+    string note_none = "";
     setup_picture(7680, 4320, 10240);
     u_axi.latency_min = 24;
     u_axi.latency_max = 24;
     wait_drained(2000, "configuration");
-    start_measure(units_accepted + 3);
-    $display("[%0t] fit_rate: eight 128x128 units with small spread, AXI latency 24", $time);
-    for (int n = 0; n < 8; n++) begin
-      x = 24 * (40 + 11 * n) + 4 * ((n + 4) % 6);
-      u = make_unit(0, x, 256 + 128 * (n % 3), 7, 7, n % 4, 0, 20 + 3 * n, -13 + 2 * n, 26 + 3 * n, -10 + 2 * n);
+    fit_owner.delete();
+    start_measure(units_accepted + WARM_UNITS + 1);
+    $display("[%0t] fit_rate: %0d 128x128 units with small spread, translations 0..23 pels after %0d more, AXI latency 24",
+             $time, PIXELS_PER_BEAT, WARM_UNITS);
+
+    // Map every beat a unit may request to the unit, so ARs can be charged to it.
+    for (int n = 0; n < FIT_UNITS; n++) begin
+      shift = (n < WARM_UNITS) ? 5 + 11 * n : n - WARM_UNITS;
+      x = 384 * (1 + n % 17);
+      u = make_unit(0, x, 256 + 128 * (n % 5), 7, 7, n % 16, 0, 16 * shift + (5 * n) % 16, -13 + 2 * (n % 7),
+                    16 * shift + (5 * n) % 16 + 6, -10 + 2 * (n % 7));
       expect_fallback(u, 0);
+      w = subblock_window(u, unit_field(u), 0, 0);
+      alignment[n] = w.ox % PIXELS_PER_BEAT;
+      needed.delete();
+      unit_needed_beats(model_config, u, 1'b0, needed);
+      needed_beats[n] = needed.size();
+      area.delete();
+      unit_request_area(model_config, u, area);
+      foreach (area[a]) fit_owner[a] = n;
+      fit_fetched[n] = 0;
       send_unit(u);
     end
-    wait_drained(40000, "fit_rate");
+    wait_drained(60000, "fit_rate");
+
+    // beats fetched against the union of the windows
+    fetched_sum = 0;
+    needed_sum = 0;
+    for (int n = 0; n < FIT_UNITS; n++) begin
+      $display("fit_rate unit %0d: window alignment %0d, %0d beats fetched, %0d needed by the windows%s",
+               n, alignment[n], fit_fetched[n], needed_beats[n], (n < WARM_UNITS) ? note_warm : note_none);
+      if (n >= WARM_UNITS) begin
+        fetched_sum += fit_fetched[n];
+        needed_sum += needed_beats[n];
+      end
+    end
+    if (fit_stray_beats > 0) $display("fit_rate: %0d beats fetched outside every unit's area", fit_stray_beats);
+
+    // lane idle cycles and AXI without a burst, inside the measured window
+    idle_text = "";
+    start_text = "";
+    for (int l = 0; l < SLICES; l++) begin
+      if (l > 0) begin
+        idle_text = {idle_text, "/"};
+        start_text = {start_text, "/"};
+      end
+      idle_text = {idle_text, $sformatf("%0d", lane_end[l] - lane_start[l] - lane_rows_measured[l])};
+      start_text = {start_text, $sformatf("%0d", lane_gap_at_start[l])};
+    end
     $display("FIGURE fit_subblocks_per_kcycle %0.1f", measured_rate());
-    $display("FIGURE beats_per_unit %0.1f", real'(u_axi.beats_requested) / 8.0);
+    $display("FIGURE fit_beats_per_unit %0.1f", real'(fetched_sum) / real'(PIXELS_PER_BEAT));
+    $display("FIGURE fit_needed_beats_per_unit %0.1f", real'(needed_sum) / real'(PIXELS_PER_BEAT));
+    $display("FIGURE fit_lane_idle_cycles %s", idle_text);
+    $display("FIGURE fit_axi_empty_cycles %0d", window_axi_empty);
+    $display("fit_rate: measured over %0d cycles, lane idle cycles listed for slices 0 to 7, AXI empty means no burst outstanding",
+             window_cycles);
+    $display("fit_rate: lane idle cycles just before the first row of a unit %s, the rest inside units", start_text);
     if (measured_rate() < 888.0) fail($sformatf("fit rate %0.1f subblocks per 1000 cycles, goal 888", measured_rate()));
   endtask
 
