@@ -1365,6 +1365,7 @@ module afc_tb;
   endtask
 
   task automatic test_review();
+    int slow_latencies[3] = '{24, 40, 60};
     longint beats_before;
     bit needed[logic [39:0]];
     unit_t u;
@@ -1402,16 +1403,18 @@ module afc_tb;
       fail($sformatf("%0d beats requested again while in flight", u_axi.inflight_duplicates - duplicates));
     end
 
-    // slow AXI at the latency the descriptor table covers
-    $display("[%0t] review: AXI latency 110 with 128x128 units", $time);
-    u_axi.latency_min = 110;
-    u_axi.latency_max = 110;
-    start_measure(units_accepted + 2);
-    for (int n = 0; n < 4; n++) begin
-      send_unit(make_unit(0, 2048 + 128 * n, 1024, 7, 7, 3 + n, 0, 17 + 64 * n, 5, 19 + 64 * n, 6));
+    // rate against AXI latency, for the latency that the descriptor table covers
+    foreach (slow_latencies[m]) begin
+      $display("[%0t] review: AXI latency %0d with 128x128 units", $time, slow_latencies[m]);
+      u_axi.latency_min = slow_latencies[m];
+      u_axi.latency_max = slow_latencies[m];
+      start_measure(units_accepted + 2);
+      for (int n = 0; n < 4; n++) begin
+        send_unit(make_unit(0, 2048 + 128 * n, 1024, 7, 7, 3 + n, 0, 17 + 64 * n, 5, 19 + 64 * n, 6));
+      end
+      wait_drained(30000, $sformatf("AXI latency %0d", slow_latencies[m]));
+      $display("FIGURE latency%0d_subblocks_per_kcycle %0.1f", slow_latencies[m], measured_rate());
     end
-    wait_drained(30000, "slow AXI");
-    $display("FIGURE slow_axi_subblocks_per_kcycle %0.1f", measured_rate());
   endtask
 
   // summary and verdict
