@@ -681,8 +681,19 @@ module afc_tb;
     value[6:5] = 2'(macro);
     value[9:7] = 3'(element);
     value[17:10] = 8'(address);
+
+    // Stop the cmd_ready check at the Update-DR that clears run, since the
+    // core may raise cmd_ready once run has passed its synchronizer.
+    if (!run && bist_on) begin
+      fork
+        begin
+          @(posedge u_tap.dr_update);
+          bist_on = 1'b0;
+        end
+      join_none
+    end
     u_tap.shift_ir(IR_BIST_CTRL);
-    u_tap.shift_dr(18, value, captured);
+    u_tap.shift_dr(18, value, captured, !run && bist_on);
 
     // read the register back with a second scan of the same value
     u_tap.shift_dr(18, value, captured);
@@ -1286,11 +1297,10 @@ module afc_tb;
     $display("[%0t] BIST status %b", $time, status);
     if (status !== 4'b0111) fail($sformatf("BIST status %b after the run, want 0111", status));
     bist_control(0, 0, 0, 0, 0, 0);
-    bist_on = 1'b0;
     wait_drained(4000, "command after BIST");
   endtask
 
-  // Reset at an offset from a marked Update-DR, then expect the fresh run's fail and slice 0's done.
+  // Reset at an offset from a marked Update-DR, then expect a fresh run's fail and slice 0's done.
   task automatic bist_reset_step(int offset, bit at_release);
     logic [273:0] record;
     logic [273:0] want;
@@ -1316,6 +1326,12 @@ module afc_tb;
       end
     join
     if (bist_broken) return;
+
+    // Restart the run, because a core reset aborts it until run has been low.
+    bist_release_ack();
+    bist_control(0, 0, 0, 0, 0, 0);
+    bist_control(1, 1, 2, 1, 1, 0);
+    bist_on = 1'b1;
     bist_read(275, 40000, record, valid);
     if (!valid || record !== want) fail($sformatf("first record after the reset (offset %0d): valid %0d %s, want the fail record",
                                                 offset, valid, record_text(record)));
@@ -1326,7 +1342,6 @@ module afc_tb;
                      record_text(record)));
     end
     bist_control(0, 0, 0, 0, 0, 0);
-    bist_on = 1'b0;
     bist_release_ack();
     repeat (20) @(posedge clk);
   endtask
