@@ -1078,7 +1078,7 @@ module afc_tb;
     field_t f;
     window_t w;
     longint lane_rows [SLICES];
-    longint lane_bound, beat_bound, ar_bound, bound;
+    longint lane_bound, beat_bound, ar_bound, command_bound, bound;
     int subblocks;
     int slice;
     longint beats_before, ars_before;
@@ -1118,7 +1118,7 @@ module afc_tb;
       end
     end
 
-    // bound: the least of lane rate, one beat per cycle and one AR per cycle
+    // bound: the least of lane rate, one beat per cycle, one AR per cycle and one command beat per 3 cycles
     for (int l = 0; l < SLICES; l++) lane_rows[l] = 0;
     subblocks = 0;
     foreach (pairs[n]) begin
@@ -1140,9 +1140,11 @@ module afc_tb;
     for (int l = 0; l < SLICES; l++) if (lane_rows[l] > lane_bound) lane_bound = lane_rows[l];
     beat_bound = needed.size();
     ar_bound = rows_needed.size();
+    command_bound = 3 * pairs.size();
     bound = lane_bound;
     if (beat_bound > bound) bound = beat_bound;
     if (ar_bound > bound) bound = ar_bound;
+    if (command_bound > bound) bound = command_bound;
 
     start_phase();
     beats_before = u_axi.beats_requested;
@@ -1150,8 +1152,8 @@ module afc_tb;
     foreach (pairs[n]) send_unit(pairs[n]);
     wait_drained(30000, "small bi-predicted pairs");
     rate = phase_rate();
-    $display("small bi: %0d subblocks, lane bound %0d cycles, beat bound %0d, AR bound %0d",
-             subblocks, lane_bound, beat_bound, ar_bound);
+    $display("small bi: %0d subblocks, lane bound %0d cycles, beat bound %0d, AR bound %0d, command bound %0d",
+             subblocks, lane_bound, beat_bound, ar_bound, command_bound);
     $display("small bi: %0d beats and %0d ARs fetched over %0d cycles of delivery",
              u_axi.beats_requested - beats_before, u_axi.ar_count - ars_before, phase_last_row - phase_first_row + 1);
     $display("FIGURE small_bi_subblocks_per_kcycle %0.1f", rate);
