@@ -378,7 +378,11 @@ module afc_top_units_tb;
     unit_lh = int'(random_range(3, 7));
     pic_w = ($urandom_range(0, 3) == 0) ? 8192 : int'(random_range(256, 8192));
     pic_h = ($urandom_range(0, 3) == 0) ? 8192 : int'(random_range(256, 8192));
+    // keep the unit inside one 128-pel column, as every legal unit is
     unit_x = 4 * int'(random_range(0, (pic_w - (1 << unit_lw)) / 4));
+    if ((unit_x % 128) + (1 << unit_lw) > 128) begin
+      unit_x = unit_x - (unit_x % 128) + 128 - (1 << unit_lw);
+    end
     unit_y = 4 * int'(random_range(0, (pic_h - (1 << unit_lh)) / 4));
     unit_six = $urandom_range(0, 1) == 1;
     unit_bi = $urandom_range(0, 1) == 1;
@@ -464,12 +468,15 @@ module afc_top_units_tb;
         random_unit((n % 4 == 0) ? 14 : ((n % 4 == 1) ? 2 : 6), "random");
       end
     end else if (test_name == "split") begin
-      // 128-wide units that start inside a stripe, with rotation
-      $display("split: 128-wide units starting inside a stripe");
-      for (int phase = 4; phase < 16; phase += 4) begin
+      // units that start inside a stripe, with rotation, each inside one 128-pel column
+      $display("split: 64-wide units starting inside a stripe, 128-wide units at a column start");
+      for (int phase = 4; phase <= 64; phase += 4) begin
         for (int turn = 0; turn <= 4000; turn += 100) begin
-          check_unit(256 + phase, 512, 7, 7, 1'b0, 1'b0, 0, 0, 0, turn, 0, 0, 8192, 8192, "split");
+          check_unit(256 + phase, 512, 6, 7, 1'b0, 1'b0, 0, 0, 0, turn, 0, 0, 8192, 8192, "split");
         end
+      end
+      for (int turn = 0; turn <= 4000; turn += 100) begin
+        check_unit(256, 512, 7, 7, 1'b0, 1'b0, 0, 0, 0, turn, 0, 0, 8192, 8192, "split");
       end
     end else begin
       $display("unknown test %s", test_name);

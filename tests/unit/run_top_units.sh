@@ -49,7 +49,7 @@ run_case arith_seed3 pass +test=arith +seed=3
 # the checker must catch a wrong control point on one unit
 run_case inject_wrong_vector fail +test=arith +seed=4 +inject=5000
 
-# layout guarantee for 128-wide units that start inside a stripe
+# layout guarantee for units that start inside a stripe
 run_case split pass +test=split
 
 if [ ${#misses[@]} -eq 0 ]; then
