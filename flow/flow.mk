@@ -107,6 +107,7 @@ views-slice: final-slice
 	$(call slice_stage,view_fast,flow/afc_slice/timing_view.tcl,$(SLICE_PNR)/6_final.stamp,$(SLICE_LAYOUT)/afc_slice_fast.lib,AFC_CORNER=fast)
 
 picture-slice-route: final-slice
+	@mkdir -p $(SLICE_LAYOUT)/logs
 	$(call picture,$(SLICE_LAYOUT)/afc_slice.def,runs/afc_slice_route.png,0.25,400,)
 
 # Top, with the slices as placed abstracts

@@ -31,7 +31,7 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock net"
 
 # Build the tree on the registers
 clock_tree_synthesis -buf_list $afc_clock_buffers -max_slew $afc_clock_max_slew \
-  -max_skew $afc_clock_max_skew
+  -max_skew $afc_clock_max_skew -sink_clustering_size $afc_clock_cluster_size
 
 # Collect the register clock pins with their places
 set sinks {}
@@ -68,33 +68,44 @@ foreach pin $sram_pins {
     [expr {$best_gap / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Move the early registers from their leaf net to the net that drives the leaf
-# buffer
+# Clock each group of early registers from its own buffer on the net that
+# drives its leaf buffer. Their pins hung on that net directly would slow its
+# edges beyond the clock slew limit.
 foreach pattern $afc_early_registers {
-  set moved 0
+  set pins {}
+  set parent NULL
+  set x_sum 0.0
+  set y_sum 0.0
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} {
       continue
     }
     set pin [$inst findITerm CLK]
-    set leaf [$pin getNet]
-    set parent NULL
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set parent [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
     if {$parent eq "NULL"} {
-      error "cts: no buffer drives the clock of [$inst getName]"
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set parent [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
+      if {$parent eq "NULL"} {
+        error "cts: no buffer drives the clock of [$inst getName]"
+      }
     }
     $pin disconnect
     $pin connect $parent
-    incr moved
+    lassign [$pin getAvgXY] found x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
   }
-  if {$moved == 0} {
+  if {[llength $pins] == 0} {
     error "cts: no register matches $pattern"
   }
-  puts "cts: $moved registers of $pattern clocked one level early"
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$x_sum / [llength $pins] / $dbu}] [expr {$y_sum / [llength $pins] / $dbu}]]
+  insert_buffer -buffer_cell $afc_early_buffer -load_pins $pins -location $location \
+    -buffer_name early_clock_buffer -net_name early_clock_net
+  puts "cts: [llength $pins] registers of $pattern clocked one level early"
 }
 
 # Legalize the tree's cells and time the tree

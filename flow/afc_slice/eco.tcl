@@ -29,6 +29,11 @@ set before [afc_eco_snapshot]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $afc_setup_margin
+
+# Buffer the ports that setup repair left facing logic
+set port_buffers [afc_buffer_bare_ports $afc_port_buffer]
+puts "eco: $port_buffers ports buffered"
+
 repair_timing -hold -hold_margin $afc_hold_margin
 detailed_placement
 check_placement

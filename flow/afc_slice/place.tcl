@@ -18,6 +18,10 @@ global_placement -density $afc_place_density -random_seed $afc_seed
 afc_scan_stitch $afc_scan_chains scan_in scan_out 5.0 $afc_results/reports/scan_chains.txt
 afc_save_stage $afc_results 2_1_scan
 
+# Put a buffer on every port, so that no port meets logic directly and the
+# neighbour's wire sees one known load
+buffer_ports -inputs -outputs
+
 # Place for timing from there, with the clock tree's latency foreseen
 global_placement -timing_driven -virtual_cts -skip_initial_place -density $afc_place_density \
   -random_seed $afc_seed
@@ -36,7 +40,5 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 afc_report_stage $afc_results 2_place
-check_routability -report_file $afc_results/reports/2_place.congestion.rpt
-report_failing_paths -max_count 50 -file $afc_results/reports/2_place.failing.json
 afc_save_stage $afc_results 2_place
 write_verilog $afc_results/2_place.v

@@ -8,14 +8,20 @@ set afc_repair_corners {slow fast}
 # to M6 and the platform's clock estimate (51 ohm/um) is that of M2. Build it
 # from SLVT buffers, which cut its latency, and with it the derated part of
 # every path, by about a fifth against LVT.
-set afc_clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set afc_clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set afc_clock_wire_layer M5
-set afc_clock_max_slew 70
+# Keep leaf clusters small, the slew aim low at the slow corner and BUFx4 out
+# of the tree, because the clock pins may see at most 60 ps at the typical
+# corner once routed. Leaves of 64 registers on BUFx8 reached 75 ps (run
+# slice-route-5), and leaves of 25 on BUFx4 81 ps (run slice-route-6).
+set afc_clock_max_slew 50
+set afc_clock_cluster_size 32
 set afc_clock_max_skew 40
 # Clock the unit's row count and next row one tree level early. They start the
 # longest paths of the slice, the field sums into u_layout, and their own inputs
 # keep over 70 ps to spare (runs slice-route-2 and slice-route-3).
 set afc_early_registers {u_unit.unit_rows_q* u_unit.next_row_q*}
+set afc_early_buffer BUFx8_ASAP7_75t_SL
 
 # Repair after the tree
 set afc_setup_margin 0
@@ -27,6 +33,9 @@ set afc_layer_adjustment 0.25
 # Detailed routing
 set afc_route_bottom M2
 set afc_route_top M6
+
+# Routed ECO
+set afc_port_buffer BUFx2_ASAP7_75t_R
 
 # Fill
 # Give fillers of every threshold, since each gap takes the implant of its
