@@ -24,7 +24,7 @@ module afc_coal_grant
   // joined request register
   output logic                             valid_o,
   output logic                             first_o,
-  output logic [2:0]                       tag_o,
+  output logic [7:0]                       carries_o,
   output logic [3:0]                       refidx_o,
   output logic [COORD_W-1:0]               row_o,
   output logic [BEAT_COL_W-1:0]            start_o,
@@ -40,7 +40,6 @@ module afc_coal_grant
   logic            any_grant;
   logic [7:0][7:0] link;
   logic [7:0][7:0] same_place;
-  logic [7:0][7:0] same_tag;
   logic [7:0][7:0] start_before;
   logic [7:0][7:0] end_after;
   logic [7:0][7:0] start_first;
@@ -48,9 +47,9 @@ module afc_coal_grant
   logic [7:0]      join_lane;
   logic [7:0]      is_first_start;
   logic [7:0]      is_last_end;
+  logic [7:0]      carries;
   logic [2:0]      pointer;
 
-  logic [2:0]            pick_tag;
   logic [3:0]            pick_refidx;
   logic [COORD_W-1:0]    pick_row;
   logic [BEAT_COL_W-1:0] pick_start;
@@ -105,12 +104,10 @@ module afc_coal_grant
                            && head_row_i[k] == head_row_i[l]
                            && head_start_i[k] <= head_end_i[l]
                            && head_start_i[l] <= head_end_i[k];
-          same_tag[k][l] = head_tag_i[k] == head_tag_i[l];
           start_before[k][l] = head_start_i[k] <= head_start_i[l];
           end_after[k][l] = head_end_i[k] >= head_end_i[l];
         end else begin
           same_place[k][l] = 1'b1;
-          same_tag[k][l] = 1'b1;
           start_before[k][l] = 1'b1;
           end_after[k][l] = 1'b1;
         end
@@ -122,11 +119,11 @@ module afc_coal_grant
     for (int k = 0; k < 8; k++) begin
       for (int l = 0; l < 8; l++) begin
         if (k > l) begin
-          link[k][l] = same_place[l][k] && (!first_eligible[k] || same_tag[l][k]);
+          link[k][l] = same_place[l][k];
           start_first[k][l] = !start_before[l][k];
           end_last[k][l] = !end_after[l][k];
         end else begin
-          link[k][l] = same_place[k][l] && (!first_eligible[k] || same_tag[k][l]);
+          link[k][l] = same_place[k][l];
           start_first[k][l] = start_before[k][l];
           end_last[k][l] = end_after[k][l];
         end
@@ -158,14 +155,20 @@ module afc_coal_grant
     end
   end
 
+  // units whose first requests ride in the joined request
   always_comb begin
-    pick_tag = '0;
+    carries = '0;
+    for (int j = 0; j < 8; j++) begin
+      carries = carries | ({7'd0, join_lane[j] & first_eligible[j]} << head_tag_i[j]);
+    end
+  end
+
+  always_comb begin
     pick_refidx = '0;
     pick_row = '0;
     pick_start = '0;
     pick_end = '0;
     for (int j = 0; j < 8; j++) begin
-      pick_tag = pick_tag | (head_tag_i[j] & {3{winner[j]}});
       pick_refidx = pick_refidx | (head_refidx_i[j] & {4{winner[j]}});
       pick_row = pick_row | (head_row_i[j] & {COORD_W{winner[j]}});
       pick_start = pick_start | (head_start_i[j] & {BEAT_COL_W{is_first_start[j]}});
@@ -191,7 +194,7 @@ module afc_coal_grant
   always_ff @(posedge clk) begin
     if (load_i && any_grant) begin
       first_o <= |first_eligible;
-      tag_o <= pick_tag;
+      carries_o <= carries;
       refidx_o <= pick_refidx;
       row_o <= pick_row;
       start_o <= pick_start;

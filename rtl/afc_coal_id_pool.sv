@@ -14,9 +14,10 @@ module afc_coal_id_pool
   input  logic       alloc_i,
   input  logic       alloc_two_i,
   input  logic       consume_i,
-  input  logic [2:0] consume_tag_i,
+  input  logic [7:0] consume_units_i,
   output logic [4:0] id_low_o,
   output logic [4:0] id_high_o,
+  output logic [AFC_AXI_IDS-1:0] next_ids_o,
 
   // release at the last beat of a burst
   input  logic       release_i,
@@ -36,6 +37,8 @@ module afc_coal_id_pool
   logic [7:0]             awaiting;
   logic [7:0]             awaiting_next;
   logic [2:0]             accept_tag;
+  logic [5:0]             spare_kept;
+  logic [3:0]             consumed;
 
   // pick the lowest and the highest free ID
   always_comb begin
@@ -56,6 +59,8 @@ module afc_coal_id_pool
     end
   end
 
+  assign next_ids_o = (AFC_AXI_IDS'(1) << id_low_o) | (AFC_AXI_IDS'(1) << id_high_o);
+
   // update the free mask
   always_comb begin
     free_next = free_ids;
@@ -72,18 +77,21 @@ module afc_coal_id_pool
 
   // Spare counts free IDs minus reserved ones, so it moves with every allocation,
   // release, acceptance and consumed reservation.
+  // The acceptance selects between two finished sums, so that it enters the count last.
   always_comb begin
-    spare_next = spare;
-    spare_next = spare_next - 6'(alloc_i) - 6'(alloc_two_i);
-    spare_next = spare_next + 6'(release_i) + 6'(consume_i);
-    spare_next = spare_next - 6'(accept_i);
+    consumed = '0;
+    for (int u = 0; u < 8; u++) begin
+      consumed = consumed + 4'(consume_i & consume_units_i[u]);
+    end
+    spare_kept = spare - 6'(alloc_i) - 6'(alloc_two_i) + 6'(release_i) + 6'(consumed);
+    spare_next = accept_i ? spare_kept - 6'd1 : spare_kept;
   end
 
   // track units whose first request has not issued
   always_comb begin
     awaiting_next = awaiting;
     if (consume_i) begin
-      awaiting_next[consume_tag_i] = 1'b0;
+      awaiting_next = awaiting_next & ~consume_units_i;
     end
     if (accept_i) begin
       awaiting_next[accept_tag] = 1'b1;
@@ -128,7 +136,7 @@ module afc_coal_id_pool
         else $error("unit accepted without a spare ID");
       assert (!(accept_i && !available_q))
         else $error("unit accepted without an ID available in the cycle before");
-      assert (!(accept_i && awaiting[accept_tag] && !(consume_i && consume_tag_i == accept_tag)))
+      assert (!(accept_i && awaiting[accept_tag] && !(consume_i && consume_units_i[accept_tag])))
         else $error("unit tag reused before its first request issued");
       assert (!(alloc_i && !free_ids[id_low_o]))
         else $error("ID allocated with none free");
@@ -136,6 +144,8 @@ module afc_coal_id_pool
         else $error("split burst without two free IDs");
       assert (!(release_i && free_ids[release_id_i]))
         else $error("release of an ID not in use");
+      assert (!(consume_i && (consume_units_i & ~awaiting) != '0))
+        else $error("reservation consumed twice");
     end
   end
 

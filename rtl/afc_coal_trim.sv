@@ -2,85 +2,96 @@
 
 module afc_coal_trim
   import afc_pkg::*;
-#(
-  parameter int COVER_W = 32
-) (
+(
   // compare register
-  input  logic                  valid_i,
-  input  logic                  first_i,
-  input  logic [2:0]            tag_i,
-  input  logic [BEAT_COL_W-1:0] start_i,
-  input  logic [6:0]            length_i,
-  input  logic [COVER_W-1:0]    uncovered_i,
-  input  logic                  beyond_i,
-  input  logic [34:0]           base_i,
-  input  logic [24:0]           product_i,
-  input  logic [6:0]            page_offset_i,
+  input  logic                                   valid_i,
+  input  logic [7:0]                             carries_i,
+  input  logic [BEAT_COL_W-1:0]                  start_i,
+  input  logic [6:0]                             length_i,
+  input  logic [AFC_AXI_IDS-1:0]                 match_i,
+  input  logic [34:0]                            base_i,
+  input  logic [24:0]                            product_i,
+  input  logic [6:0]                             page_offset_i,
+
+  // pending intervals as they stand in this cycle
+  input  logic [AFC_AXI_IDS-1:0]                 table_busy_i,
+  input  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_next_i,
+  input  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_end_i,
 
   // resources
-  input  logic [7:0]            awaiting_i,
-  input  logic [5:0]            spare_i,
-  input  logic                  room_i,
+  input  logic [5:0]                             spare_i,
+  input  logic                                   room_i,
 
   // stage control
-  output logic                  fire_o,
-  output logic                  consume_o,
+  output logic                                   fire_o,
+  output logic                                   consume_o,
+  output logic                                   id_wait_o,
 
   // bursts
-  output logic                  push_a_o,
-  output logic [39:0]           addr_a_o,
-  output logic [7:0]            len_a_o,
-  output logic [BEAT_COL_W-1:0] start_a_o,
-  output logic [BEAT_COL_W-1:0] end_a_o,
-  output logic                  push_b_o,
-  output logic [39:0]           addr_b_o,
-  output logic [7:0]            len_b_o,
-  output logic [BEAT_COL_W-1:0] start_b_o,
-  output logic [BEAT_COL_W-1:0] end_b_o,
-
-  // final range for the bypass
-  output logic                  bypass_valid_o,
-  output logic [5:0]            bypass_first_o,
-  output logic [6:0]            bypass_end_o
+  output logic                                   push_a_o,
+  output logic [39:0]                            addr_a_o,
+  output logic [7:0]                             len_a_o,
+  output logic [BEAT_COL_W-1:0]                  start_a_o,
+  output logic [BEAT_COL_W-1:0]                  end_a_o,
+  output logic                                   push_b_o,
+  output logic [39:0]                            addr_b_o,
+  output logic [7:0]                             len_b_o,
+  output logic [BEAT_COL_W-1:0]                  start_b_o,
+  output logic [BEAT_COL_W-1:0]                  end_b_o
 );
 
-  logic [5:0]  first_offset;
-  logic [5:0]  last_offset;
-  logic [6:0]  end_offset;
-  logic        empty;
-  logic [7:0]  page_room;
-  logic        crosses;
-  logic        may_cross;
-  logic        unit_first;
-  logic [5:0]  ids_needed;
-  logic        ids_ok;
-  logic [7:0]  length_to_page;
-  logic [7:0]  length_to_end;
-  logic [34:0] addr_a_beats;
-  logic [34:0] addr_b_beats;
+  logic [BEAT_COL_W-1:0]  req_end;
+  logic [AFC_AXI_IDS-1:0] lead;
+  logic [AFC_AXI_IDS-1:0] trail;
+  logic [AFC_AXI_IDS-1:0] lead_pick;
+  logic [AFC_AXI_IDS-1:0] trail_pick;
+  logic [BEAT_COL_W-1:0]  lead_end;
+  logic [BEAT_COL_W-1:0]  trail_next;
+  logic signed [9:0]      lead_offset;
+  logic signed [9:0]      trail_offset;
+  logic [6:0]             first_offset;
+  logic [6:0]             end_offset;
+  logic                   empty;
+  logic [7:0]             page_room;
+  logic                   crosses;
+  logic                   may_cross;
+  logic                   unit_first;
+  logic [5:0]             ids_needed;
+  logic                   ids_ok;
+  logic [7:0]             length_to_page;
+  logic [7:0]             length_to_end;
+  logic [34:0]            addr_a_beats;
+  logic [34:0]            addr_b_beats;
 
-  // find the first and last beats still to fetch
+  assign req_end = start_i + BEAT_COL_W'(length_i);
+
+  // bursts whose pending interval holds the first or the last beat
   always_comb begin
-    first_offset = 6'(COVER_W);
-    for (int j = COVER_W - 1; j >= 0; j--) begin
-      if (uncovered_i[j]) begin
-        first_offset = 6'(j);
-      end
+    for (int i = 0; i < AFC_AXI_IDS; i++) begin
+      lead[i] = match_i[i] && table_busy_i[i] && table_next_i[i] <= start_i && start_i < table_end_i[i];
+      trail[i] = match_i[i] && table_busy_i[i] && table_next_i[i] < req_end && req_end <= table_end_i[i];
     end
   end
 
+  // Trim one step at each end, against the lowest covering ID. A beat that a
+  // second burst also covers is fetched again, and the duplicate is harmless.
+  assign lead_pick = lead & (~lead + 1'b1);
+  assign trail_pick = trail & (~trail + 1'b1);
+
   always_comb begin
-    last_offset = '0;
-    for (int j = 0; j < COVER_W; j++) begin
-      if (uncovered_i[j]) begin
-        last_offset = 6'(j);
-      end
+    lead_end = '0;
+    trail_next = '0;
+    for (int i = 0; i < AFC_AXI_IDS; i++) begin
+      lead_end = lead_end | (table_end_i[i] & {BEAT_COL_W{lead_pick[i]}});
+      trail_next = trail_next | (table_next_i[i] & {BEAT_COL_W{trail_pick[i]}});
     end
   end
 
-  // Positions from COVER_W on are never compared, so a longer request keeps its tail.
-  assign end_offset = beyond_i ? length_i : 7'(last_offset) + 7'd1;
-  assign empty = ~(|uncovered_i) & ~beyond_i;
+  assign lead_offset = (|lead) ? 10'(lead_end) - 10'(start_i) : 10'sd0;
+  assign trail_offset = (|trail) ? 10'(trail_next) - 10'(start_i) : 10'(length_i);
+  assign empty = lead_offset >= trail_offset;
+  assign first_offset = 7'(lead_offset);
+  assign end_offset = 7'(trail_offset);
 
   // Split at the 4 KB boundary. Both candidate lengths and ends are formed
   // before the split decision to keep the stage short.
@@ -90,13 +101,15 @@ module afc_coal_trim
   // This bound ignores the trim, so it is known early enough for the stall.
   assign may_cross = 8'(page_offset_i) + 8'(length_i) > 8'd128;
 
-  // ID budget: a unit's first request may use its own reservation
-  assign unit_first = first_i & awaiting_i[tag_i];
+  // The grant leaves an ID for every ordinary request, so only the second burst of
+  // a unit's first request can find none.
+  assign unit_first = |carries_i;
   assign ids_needed = 6'(may_cross) + 6'(!unit_first);
   assign ids_ok = spare_i >= ids_needed;
 
   assign fire_o = valid_i & (empty | (room_i & ids_ok));
   assign consume_o = fire_o & unit_first;
+  assign id_wait_o = valid_i & ~empty & ~ids_ok;
 
   // burst addresses in beats
   assign addr_a_beats = base_i + 35'(product_i) + 35'(first_offset);
@@ -115,9 +128,5 @@ module afc_coal_trim
   assign len_b_o = 8'(end_offset) - page_room - 8'd1;
   assign start_b_o = start_i + BEAT_COL_W'(page_room);
   assign end_b_o = start_i + BEAT_COL_W'(end_offset);
-
-  assign bypass_valid_o = valid_i & ~empty;
-  assign bypass_first_o = first_offset;
-  assign bypass_end_o = end_offset;
 
 endmodule

@@ -42,9 +42,9 @@ module afc_coalescer
 
   localparam int LANE_DATA_W = 1 + 3 + 4 + COORD_W + 2 * BEAT_COL_W;
 
-  // The fallback test bounds the spread, so a joined row request stays within about
-  // a dozen beats. Trim looks at its first 16 beats, and beats past them are fetched.
-  localparam int COVER_W = 16;
+  // Beats in flight east of the return broadcast register: stages 0 to 3 and the
+  // slice's own register
+  localparam int RETURN_DEPTH = 5;
 
   // lane buffers
   req_t [7:0]                   lane_req;
@@ -64,7 +64,8 @@ module afc_coalescer
   // joined request register
   logic                  grant_valid;
   logic                  grant_first;
-  logic [2:0]            grant_tag;
+  logic [7:0]            grant_carries;
+  logic [7:0]            open_units;
   logic [3:0]            grant_refidx;
   logic [COORD_W-1:0]    grant_row;
   logic [BEAT_COL_W-1:0] grant_start;
@@ -76,13 +77,12 @@ module afc_coalescer
   // compare register
   logic                  compare_valid;
   logic                  compare_first;
-  logic [2:0]            compare_tag;
+  logic [7:0]            compare_carries;
   logic [3:0]            compare_refidx;
   logic [COORD_W-1:0]    compare_row;
   logic [BEAT_COL_W-1:0] compare_start;
   logic [6:0]            compare_length;
-  logic [COVER_W-1:0]    compare_uncovered;
-  logic                  compare_beyond;
+  logic [AFC_AXI_IDS-1:0] compare_match;
   logic [34:0]           compare_base;
   logic [24:0]           compare_product;
   logic [6:0]            compare_page_offset;
@@ -91,6 +91,7 @@ module afc_coalescer
   // trim stage
   logic                  trim_fire;
   logic                  trim_consume;
+  logic                  trim_id_wait;
   logic                  push_a;
   logic [39:0]           addr_a;
   logic [7:0]            len_a;
@@ -101,13 +102,11 @@ module afc_coalescer
   logic [7:0]            len_b;
   logic [BEAT_COL_W-1:0] start_b;
   logic [BEAT_COL_W-1:0] end_b;
-  logic                  bypass_valid;
-  logic [5:0]            bypass_first;
-  logic [6:0]            bypass_end;
 
   // ID pool and burst table
   logic [4:0]            id_low;
   logic [4:0]            id_high;
+  logic [AFC_AXI_IDS-1:0] next_ids;
   logic [5:0]            spare;
   logic [7:0]            awaiting;
   logic                  all_free;
@@ -123,6 +122,8 @@ module afc_coalescer
   logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_end;
 
   logic [7:0] credit;
+  logic [2:0] return_quiet;
+  logic       return_valid;
   logic       unused_inputs;
 
   // unpack the lanes and store each request with its end beat
@@ -186,7 +187,19 @@ module afc_coalescer
     end
   end
 
-  assign ordinary_ok = spare >= committed + 6'd2;
+  // A unit accepted in this cycle takes one more.
+  assign ordinary_ok = spare >= committed + 6'd2 + 6'(unit_accept_i);
+
+  // A unit counts as issued for the grant from the cycle its first request is granted.
+  always_comb begin
+    open_units = awaiting;
+    if (grant_valid) begin
+      open_units = open_units & ~grant_carries;
+    end
+    if (compare_valid) begin
+      open_units = open_units & ~compare_carries;
+    end
+  end
 
   // pipeline enables
   assign compare_load = ~compare_valid | trim_fire;
@@ -202,28 +215,26 @@ module afc_coalescer
     .head_row_i    (head_row),
     .head_start_i  (head_start),
     .head_end_i    (head_end),
-    .awaiting_i    (awaiting),
+    .awaiting_i    (open_units),
     .ordinary_ok_i (ordinary_ok),
     .load_i        (grant_load),
     .pop_o         (lane_pop),
     .valid_o       (grant_valid),
     .first_o       (grant_first),
-    .tag_o         (grant_tag),
+    .carries_o     (grant_carries),
     .refidx_o      (grant_refidx),
     .row_o         (grant_row),
     .start_o       (grant_start),
     .end_o         (grant_end)
   );
 
-  afc_coal_compare #(
-    .COVER_W (COVER_W)
-  ) u_compare (
+  afc_coal_compare u_compare (
     .clk             (clk),
     .rst_n           (rst_n),
     .load_i          (compare_load),
     .req_valid_i     (grant_valid),
     .req_first_i     (grant_first),
-    .req_tag_i       (grant_tag),
+    .req_carries_i   (grant_carries),
     .req_refidx_i    (grant_refidx),
     .req_row_i       (grant_row),
     .req_start_i     (grant_start),
@@ -231,48 +242,39 @@ module afc_coalescer
     .table_busy_i    (table_busy),
     .table_refidx_i  (table_refidx),
     .table_row_i     (table_row),
-    .table_next_i    (table_next),
-    .table_end_i     (table_end),
-    .bypass_valid_i  (bypass_valid),
-    .bypass_refidx_i (compare_refidx),
-    .bypass_row_i    (compare_row),
-    .bypass_start_i  (compare_start),
-    .bypass_first_i  (bypass_first),
-    .bypass_end_i    (bypass_end),
+    .bypass_ids_i    (next_ids),
     .ref_base_i      (ref_base_i),
     .stride_beats_i  (stride_i[15:5]),
     .valid_o         (compare_valid),
     .first_o         (compare_first),
-    .tag_o           (compare_tag),
+    .carries_o       (compare_carries),
     .refidx_o        (compare_refidx),
     .row_o           (compare_row),
     .start_o         (compare_start),
     .length_o        (compare_length),
-    .uncovered_o     (compare_uncovered),
-    .beyond_o        (compare_beyond),
+    .match_o         (compare_match),
     .base_o          (compare_base),
     .product_o       (compare_product),
     .page_offset_o   (compare_page_offset)
   );
 
-  afc_coal_trim #(
-    .COVER_W (COVER_W)
-  ) u_trim (
+  afc_coal_trim u_trim (
     .valid_i        (compare_valid),
-    .first_i        (compare_first),
-    .tag_i          (compare_tag),
+    .carries_i      (compare_carries),
     .start_i        (compare_start),
     .length_i       (compare_length),
-    .uncovered_i    (compare_uncovered),
-    .beyond_i       (compare_beyond),
+    .match_i        (compare_match),
     .base_i         (compare_base),
     .product_i      (compare_product),
     .page_offset_i  (compare_page_offset),
-    .awaiting_i     (awaiting),
+    .table_busy_i   (table_busy),
+    .table_next_i   (table_next),
+    .table_end_i    (table_end),
     .spare_i        (spare),
     .room_i         (queue_room),
     .fire_o         (trim_fire),
     .consume_o      (trim_consume),
+    .id_wait_o      (trim_id_wait),
     .push_a_o       (push_a),
     .addr_a_o       (addr_a),
     .len_a_o        (len_a),
@@ -282,29 +284,27 @@ module afc_coalescer
     .addr_b_o       (addr_b),
     .len_b_o        (len_b),
     .start_b_o      (start_b),
-    .end_b_o        (end_b),
-    .bypass_valid_o (bypass_valid),
-    .bypass_first_o (bypass_first),
-    .bypass_end_o   (bypass_end)
+    .end_b_o        (end_b)
   );
 
   afc_coal_id_pool u_id_pool (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .accept_i       (unit_accept_i),
-    .committed_i    (committed),
-    .alloc_i        (push_a),
-    .alloc_two_i    (push_b),
-    .consume_i      (trim_consume),
-    .consume_tag_i  (compare_tag),
-    .id_low_o       (id_low),
-    .id_high_o      (id_high),
-    .release_i      (release_valid),
-    .release_id_i   (release_id),
-    .spare_o        (spare),
-    .awaiting_o     (awaiting),
-    .all_free_o     (all_free),
-    .id_available_o (id_available_o)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .accept_i        (unit_accept_i),
+    .committed_i     (committed),
+    .alloc_i         (push_a),
+    .alloc_two_i     (push_b),
+    .consume_i       (trim_consume),
+    .consume_units_i (compare_carries),
+    .id_low_o        (id_low),
+    .id_high_o       (id_high),
+    .next_ids_o      (next_ids),
+    .release_i       (release_valid),
+    .release_id_i    (release_id),
+    .spare_o         (spare),
+    .awaiting_o      (awaiting),
+    .all_free_o      (all_free),
+    .id_available_o  (id_available_o)
   );
 
   afc_coal_ar_queue u_ar_queue (
@@ -360,13 +360,37 @@ module afc_coalescer
   // response status and stride bits 4:0 are ignored
   assign unused_inputs = ^{m_axi_rresp, stride_i[4:0]};
 
-  // idle when nothing is buffered, staged, queued or outstanding
+  // count the cycles since the last beat entered the return broadcast
+  // valid is the top field of ret_t
+  assign return_valid = ret_o[RET_W-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_quiet <= 3'(RETURN_DEPTH);
+    end else if (return_valid) begin
+      return_quiet <= '0;
+    end else if (return_quiet != 3'(RETURN_DEPTH)) begin
+      return_quiet <= return_quiet + 3'd1;
+    end
+  end
+
+  // Idle also waits until the last beat has passed every slice, so that a
+  // configuration packet cannot change a base under a beat still on the bus.
   always_comb begin
     idle_o = &lane_empty;
     idle_o = idle_o & ~grant_valid & ~compare_valid;
     idle_o = idle_o & queue_empty & all_free;
+    idle_o = idle_o & (return_quiet == 3'(RETURN_DEPTH));
     for (int j = 0; j < 8; j++) begin
       idle_o = idle_o & ~lane_req[j].valid;
+    end
+  end
+
+  // An ordinary request always finds its ID at the grant.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(trim_id_wait && compare_carries == '0))
+        else $error("ordinary request waits for an ID in the trim stage");
     end
   end
 

@@ -330,12 +330,15 @@ module afc_coalescer_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Accept in the cycle after availability was sampled, as the parser does from
+  // its registered ready.
   task automatic accept_unit(output int tag);
     if (!id_available) begin
       fail("unit accepted while id_available_o is low");
     end
     tag = accepted_units % 8;
     accepted_units++;
+    @(posedge clk);
     unit_accept <= 1'b1;
     @(posedge clk);
     unit_accept <= 1'b0;
@@ -445,7 +448,9 @@ module afc_coalescer_tb;
     check_ar_count(3, "bypass");
     check_ar(0, 4, 30, 0, 4);
     check_ar(1, 4, 30, 4, 2);
-    check_ar(2, 4, 30, 6, 3);
+
+    // Trim takes one step at each end, so beats 4 and 5 of the second burst are fetched again.
+    check_ar(2, 4, 30, 4, 5);
     r_hold = 1'b0;
     drain(200);
   endtask
@@ -465,6 +470,85 @@ module afc_coalescer_tb;
     check_ar_count(2, "broadcast beats");
     check_ar(1, 5, 40, 40, 4);
     r_budget = -1;
+    r_latency_max = 4;
+    drain(200);
+  endtask
+
+  // A beat that enters the broadcast while the request sits between compare and trim
+  // must not cover it. Each offset lands the first beat in a different stage.
+  task automatic test_return_before_trim();
+    $display("test trim: a beat broadcast between compare and trim does not cover");
+    ar_log.delete();
+    r_latency_max = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      r_hold = 1'b1;
+      send(0, 1'b0, 0, 3, 70 + offset, 60, 4, 0);
+      step(10);
+      send(1, 1'b0, 0, 3, 70 + offset, 60, 2, 0);
+      step(offset);
+      r_budget = 1;
+      r_hold = 1'b0;
+      step(12);
+      r_budget = -1;
+      drain(200);
+    end
+
+    // Offsets that return beat 60 before the second request reaches its trim must
+    // fetch it again, and the later ones find it pending.
+    $display("  %0d ARs for 8 pairs", ar_log.size());
+    if (ar_log.size() < 11 || ar_log.size() > 15) begin
+      fail($sformatf("%0d ARs for 8 pairs of requests", ar_log.size()));
+    end
+    r_latency_max = 4;
+  endtask
+
+  // A joined request that carries the first requests of two units consumes both
+  // reservations and issues one AR.
+  task automatic test_joined_firsts();
+    int tag_a;
+    int tag_b;
+    $display("test join of two units' first requests");
+    ar_log.delete();
+    r_hold = 1'b1;
+    accept_unit(tag_a);
+    accept_unit(tag_b);
+    step(2);
+    send(4, 1'b1, tag_a, 11, 90, 10, 3, 0);
+    send(5, 1'b1, tag_b, 11, 90, 12, 3, 0);
+    step(12);
+    check_ar_count(1, "joined first requests");
+    check_ar(0, 11, 90, 10, 5);
+    if (u_dut.awaiting != '0) begin
+      fail($sformatf("reservations left after the joined first request: %b", u_dut.awaiting));
+    end
+    if (int'(u_dut.spare) != AFC_AXI_IDS - 1) begin
+      fail($sformatf("%0d spare IDs with one burst out, expected %0d", u_dut.spare, AFC_AXI_IDS - 1));
+    end
+    r_hold = 1'b0;
+    drain(200);
+  endtask
+
+  // The coalescer turns idle only after the last beat has passed the slices.
+  task automatic test_idle_after_return();
+    int last_beat;
+    int idle_cycle;
+    $display("test idle waits for the return bus");
+    r_latency_max = 0;
+    send(2, 1'b0, 0, 12, 5, 0, 2, 0);
+    last_beat = -1;
+    idle_cycle = -1;
+    for (int c = 0; c < 40 && idle_cycle < 0; c++) begin
+      @(posedge clk);
+      if (ret_bus[RET_W-1]) begin
+        last_beat = cycle;
+      end else if (last_beat >= 0 && idle) begin
+        idle_cycle = cycle;
+      end
+    end
+    $display("  last beat broadcast in cycle %0d, idle in cycle %0d", last_beat, idle_cycle);
+    if (last_beat < 0 || idle_cycle - last_beat < 6) begin
+      fail("idle before the last beat left the return bus");
+    end
     r_latency_max = 4;
     drain(200);
   endtask
@@ -492,9 +576,8 @@ module afc_coalescer_tb;
     ref_base[40*6 +: 40] = saved_base;
   endtask
 
-  // Trim sees the first 16 beats of a request, so longer requests refetch their tail.
   task automatic test_long_trim();
-    $display("test trim of requests longer than the compare window");
+    $display("test trim of long requests");
     ar_log.delete();
     r_hold = 1'b1;
     send(0, 1'b0, 0, 9, 50, 200, 20, 0);
@@ -505,7 +588,7 @@ module afc_coalescer_tb;
     step(10);
     check_ar_count(2, "long trim");
     check_ar(0, 9, 50, 200, 20);
-    check_ar(1, 9, 50, 216, 8);
+    check_ar(1, 9, 50, 220, 4);
     r_hold = 1'b0;
     drain(300);
   endtask
@@ -702,6 +785,9 @@ module afc_coalescer_tb;
     test_join();
     test_bypass();
     test_broadcast_not_covering();
+    test_return_before_trim();
+    test_joined_firsts();
+    test_idle_after_return();
     test_split();
     test_long_trim();
     test_reservation();
