@@ -16,10 +16,12 @@ read_db $afc_results/1_floorplan.odb
 read_sdc constraints/afc.sdc
 afc_set_wire_estimates
 
-# Place once for locations, then stitch the top's own chains by them
+# Place once for locations, then stitch the top's own chains by them. The path
+# walks the top logic and then the stages from west to east, so that it crosses
+# each gap between stages once.
 global_placement -density $afc_place_density -random_seed $afc_seed
-set first $afc_scan_first
-afc_scan_stitch $afc_scan_chains scan_in scan_out 5.0 $afc_results/reports/scan_chains.txt $first
+afc_scan_stitch_path $afc_scan_chains scan_in scan_out $afc_scan_band $afc_results/reports/scan_chains.txt \
+  $afc_scan_first {u_logic u_stage0 u_stage1 u_stage2 u_stage3}
 afc_save_stage $afc_results 2_1_scan
 
 # Place for timing from there, with the clock tree's latency foreseen. The

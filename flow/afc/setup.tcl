@@ -31,3 +31,6 @@ set afc_seed 1
 # Scan
 set afc_scan_chains 4
 set afc_scan_first 32
+# Band height of the scan walk. A hop zigzags about a third of a band, so with
+# the top logic's 5,000 flops in 50 by 170 um the walk is shortest near 2.3 um.
+set afc_scan_band 2.5

@@ -45,16 +45,10 @@ proc afc_scan_swap {enable_port {skip {}}} {
   return $swapped
 }
 
-# Stitch the scan flops into chains by location: the flops are split into equal
-# groups by x, and each group is walked down its west half and up its east half in
-# bands of the given height, alternating direction in each band. Chain i runs from
-# port in_prefix[i] to port out_prefix[i]. The order of each chain, by flop name,
-# goes to the file named in report. Port bits count from first.
-proc afc_scan_stitch {chains in_prefix out_prefix band report {first_bit 0}} {
+# Return the scan flops as {inst x y}, with their centres in microns.
+proc afc_scan_flops {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-
-  # Collect the scan flops with their centres
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -63,6 +57,112 @@ proc afc_scan_stitch {chains in_prefix out_prefix band report {first_bit 0}} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
+  return $flops
+}
+
+# Order a group of flops from afc_scan_flops down its west half and up its east
+# half, in bands of the given height, alternating direction in each band. The
+# walk starts and ends at the group's north edge.
+proc afc_scan_walk {group band} {
+  set group [lsort -real -index 1 $group]
+  set middle [lindex $group [expr {[llength $group] / 2}] 1]
+  set order {}
+  foreach half {west east} {
+    set rows {}
+    foreach flop $group {
+      set x [lindex $flop 1]
+      if {($half eq "west") != ($x < $middle)} {
+        continue
+      }
+      dict lappend rows [expr {int(floor([lindex $flop 2] / $band))}] $flop
+    }
+    set keys [lsort -integer [dict keys $rows]]
+    if {$half eq "west"} {
+      set keys [lreverse $keys]
+    }
+    set eastward [expr {$half eq "west"}]
+    foreach key $keys {
+      set row [lsort -real -index 1 [dict get $rows $key]]
+      if {!$eastward} {
+        set row [lreverse $row]
+      }
+      foreach flop $row {
+        lappend order [lindex $flop 0]
+      }
+      set eastward [expr {!$eastward}]
+    }
+  }
+  return $order
+}
+
+# Connect one chain in the given order from port in_prefix[bit] to port
+# out_prefix[bit], and write its flop names to the open report channel. Returns
+# the length in microns of the hops between flop centres.
+proc afc_scan_connect {order bit in_prefix out_prefix channel} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # End on the last flop that is not a synchronizer's first stage, so that such
+  # a stage drives nothing but its second stage and the next scan input
+  for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+    if {![string match *stage1* [[lindex $order $last] getName]]} {
+      break
+    }
+  }
+  if {$last < [llength $order] - 1} {
+    set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] \
+      [list [lindex $order $last]]]
+  }
+
+  # Connect the scan inputs along the chain
+  set in_term [$block findBTerm "${in_prefix}\[$bit\]"]
+  set from_net [$in_term getNet]
+  if {$from_net eq "NULL"} {
+    set from_net [odb::dbNet_create $block [$in_term getName]]
+    $in_term connect $from_net
+  }
+  set length 0
+  set previous ""
+  foreach inst $order {
+    set scan_in [$inst findITerm SI]
+    if {[$scan_in getNet] ne "NULL"} {
+      $scan_in disconnect
+    }
+    $scan_in connect $from_net
+    set from_net [[$inst findITerm QN] getNet]
+    puts $channel "$bit [$inst getName]"
+    set box [$inst getBBox]
+    if {$previous ne ""} {
+      incr length [expr {abs([$box xMin] - [$previous xMin]) + abs([$box yMin] - [$previous yMin])}]
+    }
+    set previous $box
+  }
+
+  # Move the output port from its tie cell onto the last flop
+  set out_term [$block findBTerm "${out_prefix}\[$bit\]"]
+  set old_net [$out_term getNet]
+  $out_term disconnect
+  $out_term connect $from_net
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if {[llength [$old_net getITerms]] == 1 && [string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  return [expr {$length / double($dbu)}]
+}
+
+# Stitch the scan flops into chains by location: the flops are split into equal
+# groups by x, and each group is walked by afc_scan_walk. Chain i runs from port
+# in_prefix[i] to port out_prefix[i]. The order of each chain, by flop name, goes
+# to the file named in report. Port bits count from first.
+proc afc_scan_stitch {chains in_prefix out_prefix band report {first_bit 0}} {
+  set flops [afc_scan_flops]
   set count [llength $flops]
   if {$count < $chains} {
     error "afc_scan_stitch: only $count scan flops for $chains chains"
@@ -73,79 +173,52 @@ proc afc_scan_stitch {chains in_prefix out_prefix band report {first_bit 0}} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
-    set group [lrange $flops $first $last]
-    set middle [lindex $group [expr {[llength $group] / 2}] 1]
+    set order [afc_scan_walk [lrange $flops $first $last] $band]
+    set length [afc_scan_connect $order [expr {$first_bit + $chain}] $in_prefix $out_prefix $channel]
+    puts [format "scan: chain %d has %d flops over %.0f um" $chain [llength $order] $length]
+  }
+  close $channel
+}
 
-    # Walk down the west half and up the east half
-    set order {}
-    foreach half {west east} {
-      set rows {}
-      foreach flop $group {
-        set x [lindex $flop 1]
-        if {($half eq "west") != ($x < $middle)} {
-          continue
-        }
-        dict lappend rows [expr {int(floor([lindex $flop 2] / $band))}] $flop
-      }
-      set keys [lsort -integer [dict keys $rows]]
-      if {$half eq "west"} {
-        set keys [lreverse $keys]
-      }
-      set eastward [expr {$half eq "west"}]
-      foreach key $keys {
-        set row [lsort -real -index 1 [dict get $rows $key]]
-        if {!$eastward} {
-          set row [lreverse $row]
-        }
-        foreach flop $row {
-          lappend order [lindex $flop 0]
-        }
-        set eastward [expr {!$eastward}]
-      }
+# Stitch the scan flops into chains along a path through placement groups: the
+# flops of each named group, in the order given, are walked by afc_scan_walk, and
+# the whole path is cut into equal chains. Flops of no named group end the path.
+# Ports and report as for afc_scan_stitch.
+proc afc_scan_stitch_path {chains in_prefix out_prefix band report first_bit groups} {
+  set members [dict create]
+  foreach name $groups {
+    dict set members $name {}
+  }
+  set others {}
+  foreach flop [afc_scan_flops] {
+    set group [[lindex $flop 0] getGroup]
+    if {$group ne "NULL" && [dict exists $members [$group getName]]} {
+      dict lappend members [$group getName] $flop
+    } else {
+      lappend others $flop
     }
+  }
+  set path {}
+  dict for {name group} $members {
+    lappend path {*}[afc_scan_walk $group $band]
+    puts "scan: group $name has [llength $group] flops"
+  }
+  if {[llength $others]} {
+    lappend path {*}[afc_scan_walk $others $band]
+    puts "scan: [llength $others] flops in no named group end the path"
+  }
+  set count [llength $path]
+  if {$count < $chains} {
+    error "afc_scan_stitch_path: only $count scan flops for $chains chains"
+  }
 
-    # Keep a synchronizer's first stage off the end of the chain, so that it
-    # drives nothing but its second stage and the next scan input.
-    set tail [lindex $order end]
-    if {[string match *stage1* [$tail getName]]} {
-      set order [linsert [lrange $order 0 end-1] end-1 $tail]
-    }
-
-    # Connect the scan inputs along the chain
-    set bit [expr {$first_bit + $chain}]
-    set in_term [$block findBTerm "${in_prefix}\[$bit\]"]
-    set from_net [$in_term getNet]
-    if {$from_net eq "NULL"} {
-      set from_net [odb::dbNet_create $block [$in_term getName]]
-      $in_term connect $from_net
-    }
-    foreach inst $order {
-      set scan_in [$inst findITerm SI]
-      if {[$scan_in getNet] ne "NULL"} {
-        $scan_in disconnect
-      }
-      $scan_in connect $from_net
-      set from_net [[$inst findITerm QN] getNet]
-      puts $channel "$chain [$inst getName]"
-    }
-
-    # Move the output port from its tie cell onto the last flop
-    set out_term [$block findBTerm "${out_prefix}\[$bit\]"]
-    set old_net [$out_term getNet]
-    $out_term disconnect
-    $out_term connect $from_net
-    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-      foreach iterm [$old_net getITerms] {
-        set driver [$iterm getInst]
-        if {[llength [$old_net getITerms]] == 1 && [string match TIE* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
-    }
-    puts "scan: chain $chain has [llength $order] flops"
+  set channel [open $report w]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set order [lrange $path $first $last]
+    set length [afc_scan_connect $order [expr {$first_bit + $chain}] $in_prefix $out_prefix $channel]
+    puts [format "scan: chain %d has %d flops over %.0f um" $chain [llength $order] $length]
   }
   close $channel
 }
