@@ -2,6 +2,7 @@
   "top": "afc",
   "files": [
     "rtl/afc_pkg.sv",
+    "rtl/afc_clock_gate.sv",
     "rtl/afc_bist_seq.sv",
     "rtl/afc_sync.sv",
     "rtl/afc_tap.sv",

@@ -2,6 +2,7 @@
   "top": "afc_slice",
   "files": [
     "rtl/afc_pkg.sv",
+    "rtl/afc_clock_gate.sv",
     "rtl/afc_desc_table.sv",
     "rtl/afc_clamp.sv",
     "rtl/afc_div24.sv",
