@@ -3,6 +3,7 @@
 module afc_buf_ctrl (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_enable,
 
   // window reads, both banks of one half
   input  logic           read_valid_i,
@@ -77,11 +78,21 @@ module afc_buf_ctrl (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (capture[m]) begin
-        hold[m] <= sram_rdata[m][119:0];
-      end
+    logic         hold_clk;
+    logic [119:0] hold_reg;
+
+    afc_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (capture[m]),
+      .test_enable (test_enable),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold_reg <= sram_rdata[m][119:0];
     end
+
+    assign hold[m] = hold_reg;
   end
 
   afc_sram u_sram0 (

@@ -8,6 +8,8 @@ module afc_bus_stage
   input  logic                   clk,
   input  logic                   rst_n_i,
   output logic                   rst_n_o,
+  input  logic                   scan_en,
+  input  logic                   test_mode,
 
   // eastward
   input  logic [DSP_W-1:0]       dsp_west_i,
@@ -38,6 +40,27 @@ module afc_bus_stage
 
   assign dsp_in_bist = bist_ctl_t'(dsp_west_i[BIST_W-1:0]);
 
+  // clock gates of the wide bus fields
+  logic test_enable;
+  logic dsp_clk;
+  logic ret_clk;
+
+  assign test_enable = scan_en | test_mode;
+
+  afc_clock_gate u_dsp_gate (
+    .clk         (clk),
+    .enable      (dsp_west_i[DSP_W-1]),
+    .test_enable (test_enable),
+    .gated_clk   (dsp_clk)
+  );
+
+  afc_clock_gate u_ret_gate (
+    .clk         (clk),
+    .enable      (ret_west_i[RET_W-1]),
+    .test_enable (test_enable),
+    .gated_clk   (ret_clk)
+  );
+
   // reset chain: the slices east of this stage leave reset one cycle later
   always_ff @(posedge clk) begin
     rst_n_o <= rst_n_i;
@@ -52,10 +75,8 @@ module afc_bus_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dsp_west_i[DSP_W-1]) begin
-      dsp_fields <= dsp_west_i[DSP_W-2:BIST_W];
-    end
+  always_ff @(posedge dsp_clk) begin
+    dsp_fields <= dsp_west_i[DSP_W-2:BIST_W];
   end
 
   // BIST controls are static during a run and are taken every cycle
@@ -86,10 +107,8 @@ module afc_bus_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ret_west_i[RET_W-1]) begin
-      ret_fields <= ret_west_i[RET_W-2:0];
-    end
+  always_ff @(posedge ret_clk) begin
+    ret_fields <= ret_west_i[RET_W-2:0];
   end
 
   assign ret_east_o = {ret_valid, ret_fields};

@@ -5,6 +5,7 @@ module afc_desc_table
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   input  logic                    open_i,
   input  logic [COORD_W-1:0]      open_row_i,
@@ -101,17 +102,37 @@ module afc_desc_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (hit[entry]) begin
-        mask_q[entry][offset[4:0]] <= 1'b1;
+  // Clock each entry only when it opens or takes a beat. An entry that opens
+  // is free, so it never takes a beat in the same cycle.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic               opening;
+    logic               entry_clk;
+    logic [COORD_W-1:0] row_reg;
+    logic [7:0]         word_reg;
+    logic [MASK_W-1:0]  mask_reg;
+
+    assign opening = open_i && (free_index == INDEX_W'(entry));
+
+    afc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (opening || hit[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (opening) begin
+        row_reg <= open_row_i;
+        word_reg <= open_word_i;
+        mask_reg <= '0;
+      end else begin
+        mask_reg[offset[4:0]] <= 1'b1;
       end
     end
-    if (open_i) begin
-      row_q[free_index] <= open_row_i;
-      word_q[free_index] <= open_word_i;
-      mask_q[free_index] <= '0;
-    end
+
+    assign row_q[entry] = row_reg;
+    assign word_q[entry] = word_reg;
+    assign mask_q[entry] = mask_reg;
   end
 
   // write the new beat into the fill half
@@ -125,13 +146,20 @@ module afc_desc_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|hit) begin
-      fill_addr_o <= hit_word + offset[7:0];
-      fill_data0_o <= ret_i.data[119:0];
-      fill_data1_o <= ret_i.data[247:128];
-      fill_half_o <= half_i;
-    end
+  logic beat_clk;
+
+  afc_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (|hit),
+    .test_enable (test_enable),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    fill_addr_o <= hit_word + offset[7:0];
+    fill_data0_o <= ret_i.data[119:0];
+    fill_data1_o <= ret_i.data[247:128];
+    fill_half_o <= half_i;
   end
 
   assign fill_we_o = write_q;

@@ -5,6 +5,7 @@ module afc_fill_layout
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
 
   input  logic                       start_i,
   input  logic [COORD_W-1:0]         x_i,
@@ -88,28 +89,35 @@ module afc_fill_layout
   );
 
   // expand the four corner vectors
-  always_ff @(posedge clk) begin
-    if (start_i) begin
-      field_x_q[0] <= field_at(base_x_i, col_x_i, col_left_i, row_x_i, row_first_i);
-      field_x_q[1] <= field_at(base_x_i, col_x_i, col_right_i, row_x_i, row_first_i);
-      field_x_q[2] <= field_at(base_x_i, col_x_i, col_left_i, row_x_i, row_last_i);
-      field_x_q[3] <= field_at(base_x_i, col_x_i, col_right_i, row_x_i, row_last_i);
-      field_y_q[0] <= field_at(base_y_i, col_y_i, col_left_i, row_y_i, row_first_i);
-      field_y_q[1] <= field_at(base_y_i, col_y_i, col_right_i, row_y_i, row_first_i);
-      field_y_q[2] <= field_at(base_y_i, col_y_i, col_left_i, row_y_i, row_last_i);
-      field_y_q[3] <= field_at(base_y_i, col_y_i, col_right_i, row_y_i, row_last_i);
-      col_near_q[0] <= $signed({1'b0, left_pos}) - 16'sd3;
-      col_far_q[0] <= $signed({1'b0, left_pos}) + 16'sd7;
-      col_near_q[1] <= $signed({1'b0, right_pos}) - 16'sd3;
-      col_far_q[1] <= $signed({1'b0, right_pos}) + 16'sd7;
-      row_near_q[0] <= $signed({1'b0, first_pos}) - 16'sd3;
-      row_far_q[0] <= $signed({1'b0, first_pos}) + 16'sd7;
-      row_near_q[1] <= $signed({1'b0, last_pos}) - 16'sd3;
-      row_far_q[1] <= $signed({1'b0, last_pos}) + 16'sd7;
-      pic_w_m1_q <= pic_w_m1_i;
-      pic_h_m1_q <= pic_h_m1_i;
-      beat_limit_q <= beat_limit;
-    end
+  logic corner_clk;
+
+  afc_clock_gate u_corner_gate (
+    .clk         (clk),
+    .enable      (start_i),
+    .test_enable (test_enable),
+    .gated_clk   (corner_clk)
+  );
+
+  always_ff @(posedge corner_clk) begin
+    field_x_q[0] <= field_at(base_x_i, col_x_i, col_left_i, row_x_i, row_first_i);
+    field_x_q[1] <= field_at(base_x_i, col_x_i, col_right_i, row_x_i, row_first_i);
+    field_x_q[2] <= field_at(base_x_i, col_x_i, col_left_i, row_x_i, row_last_i);
+    field_x_q[3] <= field_at(base_x_i, col_x_i, col_right_i, row_x_i, row_last_i);
+    field_y_q[0] <= field_at(base_y_i, col_y_i, col_left_i, row_y_i, row_first_i);
+    field_y_q[1] <= field_at(base_y_i, col_y_i, col_right_i, row_y_i, row_first_i);
+    field_y_q[2] <= field_at(base_y_i, col_y_i, col_left_i, row_y_i, row_last_i);
+    field_y_q[3] <= field_at(base_y_i, col_y_i, col_right_i, row_y_i, row_last_i);
+    col_near_q[0] <= $signed({1'b0, left_pos}) - 16'sd3;
+    col_far_q[0] <= $signed({1'b0, left_pos}) + 16'sd7;
+    col_near_q[1] <= $signed({1'b0, right_pos}) - 16'sd3;
+    col_far_q[1] <= $signed({1'b0, right_pos}) + 16'sd7;
+    row_near_q[0] <= $signed({1'b0, first_pos}) - 16'sd3;
+    row_far_q[0] <= $signed({1'b0, first_pos}) + 16'sd7;
+    row_near_q[1] <= $signed({1'b0, last_pos}) - 16'sd3;
+    row_far_q[1] <= $signed({1'b0, last_pos}) + 16'sd7;
+    pic_w_m1_q <= pic_w_m1_i;
+    pic_h_m1_q <= pic_h_m1_i;
+    beat_limit_q <= beat_limit;
   end
 
   assign start_x_o = field_x_q[0];
@@ -233,15 +241,23 @@ module afc_fill_layout
     .clamped (first_bottom_clamped)
   );
 
-  always_ff @(posedge clk) begin
-    if (edge_valid_q) begin
-      beat_first_o <= beat_left;
-      beat_last_o <= beat_right;
-      row_top_o <= row_top_clamped;
-      row_bottom_o <= row_bottom_clamped;
-      first_top_o <= first_top_clamped;
-      first_bottom_o <= first_bottom_clamped;
-    end
+  // register the layout
+  logic layout_clk;
+
+  afc_clock_gate u_layout_gate (
+    .clk         (clk),
+    .enable      (edge_valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (layout_clk)
+  );
+
+  always_ff @(posedge layout_clk) begin
+    beat_first_o <= beat_left;
+    beat_last_o <= beat_right;
+    row_top_o <= row_top_clamped;
+    row_bottom_o <= row_bottom_clamped;
+    first_top_o <= first_top_clamped;
+    first_bottom_o <= first_bottom_clamped;
   end
 
   // stage valids

@@ -5,6 +5,7 @@ module afc_fill_rowbox
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
 
   input  logic                       open_i,
   input  logic signed [FIELD_W-1:0]  start_x_i,
@@ -64,17 +65,18 @@ module afc_fill_rowbox
   logic signed [3:0][FIELD_W-1:0] field_y;
 
   afc_vec_row u_vec_row (
-    .clk       (clk),
-    .load_i    (open_i),
-    .step_i    (emit),
-    .start_x_i (start_x_i),
-    .start_y_i (start_y_i),
-    .col_x_i   (col_x_i),
-    .col_y_i   (col_y_i),
-    .row_x_i   (row_x_i),
-    .row_y_i   (row_y_i),
-    .field_x_o (field_x),
-    .field_y_o (field_y)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load_i      (open_i),
+    .step_i      (emit),
+    .start_x_i   (start_x_i),
+    .start_y_i   (start_y_i),
+    .col_x_i     (col_x_i),
+    .col_y_i     (col_y_i),
+    .row_x_i     (row_x_i),
+    .row_y_i     (row_y_i),
+    .field_x_o   (field_x),
+    .field_y_o   (field_y)
   );
 
   logic               field_valid_q;

@@ -5,6 +5,7 @@ module afc_lane_out
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   // selected row
   input  logic               row_valid_i,
@@ -62,10 +63,17 @@ module afc_lane_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_valid_i) begin
-      lane_data_o <= {row_first_i, row_last_i, row_k_i, row_fy_i, row_fx_i, row_pixels_i};
-    end
+  logic lane_clk;
+
+  afc_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (row_valid_i),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_data_o <= {row_first_i, row_last_i, row_k_i, row_fy_i, row_fx_i, row_pixels_i};
   end
 
   // Check that a read is issued only on a credit and that no extra credit returns

@@ -3,6 +3,7 @@
 module afc_read_align (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic             valid_i,
   input  logic [8:0][4:0]  select_i,
@@ -40,26 +41,39 @@ module afc_read_align (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_i) begin
-      sram_select <= select_i;
-      sram_fx <= fx_i;
-      sram_fy <= fy_i;
-      sram_k <= k_i;
-      sram_first <= first_i;
-      sram_last <= last_i;
-    end
+  logic sram_clk;
+  logic out_clk;
+
+  afc_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (valid_i),
+    .test_enable (test_enable),
+    .gated_clk   (sram_clk)
+  );
+
+  afc_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (sram_valid),
+    .test_enable (test_enable),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge sram_clk) begin
+    sram_select <= select_i;
+    sram_fx <= fx_i;
+    sram_fy <= fy_i;
+    sram_k <= k_i;
+    sram_first <= first_i;
+    sram_last <= last_i;
   end
 
-  always_ff @(posedge clk) begin
-    if (sram_valid) begin
-      select_o <= sram_select;
-      fx_o <= sram_fx;
-      fy_o <= sram_fy;
-      k_o <= sram_k;
-      first_o <= sram_first;
-      last_o <= sram_last;
-    end
+  always_ff @(posedge out_clk) begin
+    select_o <= sram_select;
+    fx_o <= sram_fx;
+    fy_o <= sram_fy;
+    k_o <= sram_k;
+    first_o <= sram_first;
+    last_o <= sram_last;
   end
 
 endmodule

@@ -75,13 +75,34 @@ module afc_slice
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dsp_bus.valid) begin
-      dsp_q <= dsp_bus;
-    end
-    if (ret_bus.valid) begin
-      ret_q <= ret_bus;
-    end
+  // Gate the bus input registers on the incoming valids, so that each valid
+  // drives one gate instead of the enables of every field at the port.
+  logic test_enable;
+  logic dsp_clk;
+  logic ret_clk;
+
+  assign test_enable = scan_en | test_mode;
+
+  afc_clock_gate u_dsp_gate (
+    .clk         (clk),
+    .enable      (dsp_bus.valid),
+    .test_enable (test_enable),
+    .gated_clk   (dsp_clk)
+  );
+
+  afc_clock_gate u_ret_gate (
+    .clk         (clk),
+    .enable      (ret_bus.valid),
+    .test_enable (test_enable),
+    .gated_clk   (ret_clk)
+  );
+
+  always_ff @(posedge dsp_clk) begin
+    dsp_q <= dsp_bus;
+  end
+
+  always_ff @(posedge ret_clk) begin
+    ret_q <= ret_bus;
   end
 
   always_comb begin
@@ -143,6 +164,7 @@ module afc_slice
   afc_slice_unit u_unit (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .test_enable           (test_enable),
     .slice_id              (slice_id),
     .dsp_bus_i             (dsp_bus),
     .dsp_i                 (dsp_unit),
@@ -189,6 +211,7 @@ module afc_slice
   afc_fill_layout u_layout (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .start_i        (layout_start),
     .x_i            (layout_x),
     .y_i            (layout_y),
@@ -225,6 +248,7 @@ module afc_slice
   afc_fill_rowbox u_rowbox (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .open_i       (open),
     .start_x_i    (layout_start_x),
     .start_y_i    (layout_start_y),
@@ -289,6 +313,7 @@ module afc_slice
   afc_desc_table u_table (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .open_i       (issue),
     .open_row_i   (cand_row),
     .open_word_i  (cand_word),

@@ -5,11 +5,8 @@ module afc_slice_read
 (
   input  logic               clk,
   input  logic               rst_n,
-  // Scan chains are stitched by the flow, so these pins have no RTL load
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic               scan_en,
   input  logic               test_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // filled pass handoff
   input  logic               pass_valid_i,
@@ -40,6 +37,7 @@ module afc_slice_read
   output logic               unit_done_o
 );
 
+  logic              test_enable;
   logic              credit_ok;
   logic              reserve;
 
@@ -65,9 +63,12 @@ module afc_slice_read
   logic              row_last;
   logic [89:0]       row_pixels;
 
+  assign test_enable = scan_en | test_mode;
+
   afc_win_reader u_reader (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (test_enable),
     .pass_valid_i   (pass_valid_i),
     .pass_i         (pass_i),
     .pass_take_o    (pass_take_o),
@@ -90,6 +91,7 @@ module afc_slice_read
   afc_buf_ctrl u_buf (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .read_valid_i (read_valid),
     .read_half_i  (read_half),
     .read_addr0_i (read_addr0),
@@ -109,22 +111,23 @@ module afc_slice_read
   );
 
   afc_read_align u_align (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .valid_i  (read_valid),
-    .select_i (read_select),
-    .fx_i     (read_fx),
-    .fy_i     (read_fy),
-    .k_i      (read_k),
-    .first_i  (read_first),
-    .last_i   (read_last),
-    .valid_o  (row_valid),
-    .select_o (row_select),
-    .fx_o     (row_fx),
-    .fy_o     (row_fy),
-    .k_o      (row_k),
-    .first_o  (row_first),
-    .last_o   (row_last)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .valid_i     (read_valid),
+    .select_i    (read_select),
+    .fx_i        (read_fx),
+    .fy_i        (read_fy),
+    .k_i         (read_k),
+    .first_i     (read_first),
+    .last_i      (read_last),
+    .valid_o     (row_valid),
+    .select_o    (row_select),
+    .fx_o        (row_fx),
+    .fy_o        (row_fy),
+    .k_o         (row_k),
+    .first_o     (row_first),
+    .last_o      (row_last)
   );
 
   afc_pix_select u_select (
@@ -136,6 +139,7 @@ module afc_slice_read
   afc_lane_out u_lane (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .row_valid_i   (row_valid),
     .row_pixels_i  (row_pixels),
     .row_fx_i      (row_fx),

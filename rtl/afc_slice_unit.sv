@@ -5,6 +5,7 @@ module afc_slice_unit
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
   input  logic [2:0]                 slice_id,
 
   // the dispatch bus ahead of the input register, of which only the unit's
@@ -153,16 +154,23 @@ module afc_slice_unit
   logic       busy_q;
   logic       first_q;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      unit_q <= dsp_i;
-      unit_q.x <= {dsp_i.x[12:2], 2'b00};
-      unit_q.y <= {dsp_i.y[12:2], 2'b00};
-      col_left_q <= decode_col_left_q;
-      col_right_q <= decode_col_right_q;
-      col_count_q <= 3'(decode_col_right_q - decode_col_left_q + 5'd1);
-      unit_rows_q <= decode_unit_rows_q;
-    end
+  logic unit_clk;
+
+  afc_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    unit_q <= dsp_i;
+    unit_q.x <= {dsp_i.x[12:2], 2'b00};
+    unit_q.y <= {dsp_i.y[12:2], 2'b00};
+    col_left_q <= decode_col_left_q;
+    col_right_q <= decode_col_right_q;
+    col_count_q <= 3'(decode_col_right_q - decode_col_left_q + 5'd1);
+    unit_rows_q <= decode_unit_rows_q;
   end
 
   assign unit_o = unit_q;
@@ -266,40 +274,55 @@ module afc_slice_unit
   assign req_beat_o = open_o ? layout_beat_first_i : fill_q.b0;
   assign req_beats_o = open_o ? open_beats : fill_q.nb;
 
-  always_ff @(posedge clk) begin
-    if (open_o) begin
-      fill_q.half <= open_half;
-      fill_q.unit_first <= plan_unit_first_q;
-      fill_q.unit_last <= plan_unit_last_q;
-      fill_q.x <= unit_q.x;
-      fill_q.y <= unit_q.y;
-      fill_q.lw <= unit_q.lw;
-      fill_q.base_x <= unit_q.base_x;
-      fill_q.base_y <= unit_q.base_y;
-      fill_q.col_x <= unit_q.col_x;
-      fill_q.col_y <= unit_q.col_y;
-      fill_q.row_x <= unit_q.row_x;
-      fill_q.row_y <= unit_q.row_y;
-      fill_q.pic_w_m1 <= unit_q.pic_w_m1;
-      fill_q.pic_h_m1 <= unit_q.pic_h_m1;
-      fill_q.col_first <= col_left_q;
-      fill_q.col_count <= col_count_q;
-      fill_q.row_first <= plan_row_first_q;
-      fill_q.row_count <= plan_row_count_q;
-      fill_q.b0 <= layout_beat_first_i;
-      fill_q.nb <= open_beats;
-      fill_q.y_top <= layout_row_top_i;
-      fill_bottom_o <= layout_row_bottom_i;
-    end
+  // register the open pass
+  logic fill_clk;
+
+  afc_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (open_o),
+    .test_enable (test_enable),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_q.half <= open_half;
+    fill_q.unit_first <= plan_unit_first_q;
+    fill_q.unit_last <= plan_unit_last_q;
+    fill_q.x <= unit_q.x;
+    fill_q.y <= unit_q.y;
+    fill_q.lw <= unit_q.lw;
+    fill_q.base_x <= unit_q.base_x;
+    fill_q.base_y <= unit_q.base_y;
+    fill_q.col_x <= unit_q.col_x;
+    fill_q.col_y <= unit_q.col_y;
+    fill_q.row_x <= unit_q.row_x;
+    fill_q.row_y <= unit_q.row_y;
+    fill_q.pic_w_m1 <= unit_q.pic_w_m1;
+    fill_q.pic_h_m1 <= unit_q.pic_h_m1;
+    fill_q.col_first <= col_left_q;
+    fill_q.col_count <= col_count_q;
+    fill_q.row_first <= plan_row_first_q;
+    fill_q.row_count <= plan_row_count_q;
+    fill_q.b0 <= layout_beat_first_i;
+    fill_q.nb <= open_beats;
+    fill_q.y_top <= layout_row_top_i;
+    fill_bottom_o <= layout_row_bottom_i;
   end
 
   assign fill_o = fill_q;
 
   // offer the completed pass to the reader
-  always_ff @(posedge clk) begin
-    if (complete) begin
-      pass_o <= fill_q;
-    end
+  logic offer_clk;
+
+  afc_clock_gate u_offer_gate (
+    .clk         (clk),
+    .enable      (complete),
+    .test_enable (test_enable),
+    .gated_clk   (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    pass_o <= fill_q;
   end
 
   assign pass_valid_o = offer_valid_q;

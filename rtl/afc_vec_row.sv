@@ -4,6 +4,7 @@ module afc_vec_row
   import afc_pkg::*;
 (
   input  logic                             clk,
+  input  logic                             test_enable,
   input  logic                             load_i,
   input  logic                             step_i,
   input  logic signed [FIELD_W-1:0]        start_x_i,
@@ -25,11 +26,20 @@ module afc_vec_row
   assign col_y = FIELD_W'(col_y_i);
 
   // walk down the subblock rows
-  always_ff @(posedge clk) begin
+  logic row_clk;
+
+  afc_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (load_i || step_i),
+    .test_enable (test_enable),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (load_i) begin
       row_x_q <= start_x_i;
       row_y_q <= start_y_i;
-    end else if (step_i) begin
+    end else begin
       row_x_q <= row_x_q + FIELD_W'(row_x_i);
       row_y_q <= row_y_q + FIELD_W'(row_y_i);
     end

@@ -5,6 +5,7 @@ module afc_win_reader
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // filled pass handoff, lw unused
   input  logic         pass_valid_i,
@@ -99,11 +100,20 @@ module afc_win_reader
   assign term_x = (col_first_bit ? col_x_wide : 32'd0) + (row_first_bit ? row_x_wide : 32'd0);
   assign term_y = (col_first_bit ? col_y_wide : 32'd0) + (row_first_bit ? row_y_wide : 32'd0);
 
-  always_ff @(posedge clk) begin
+  logic scale_clk;
+
+  afc_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (setup_step != 3'd5),
+    .test_enable (test_enable),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
     if (setup_step == 3'd0) begin
       setup_scaled_x <= term_x;
       setup_scaled_y <= term_y;
-    end else if (setup_step != 3'd5) begin
+    end else begin
       setup_scaled_x <= {setup_scaled_x[30:0], 1'b0} + term_x;
       setup_scaled_y <= {setup_scaled_y[30:0], 1'b0} + term_y;
     end
@@ -167,32 +177,53 @@ module afc_win_reader
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the pass constants on the load, and the walk position on the load or a step
+  logic pass_clk;
+  logic walk_clk;
+
+  afc_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (test_enable),
+    .gated_clk   (pass_clk)
+  );
+
+  afc_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_load || advance),
+    .test_enable (test_enable),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    walk_col_x <= col_x_wide;
+    walk_col_y <= col_y_wide;
+    walk_row_x <= row_x_wide;
+    walk_row_y <= row_y_wide;
+    walk_col_count <= pass_i.col_count;
+    walk_unit_first <= pass_i.unit_first;
+    walk_unit_last <= pass_i.unit_last;
+    walk_half <= pass_i.half;
+    walk_w_m1 <= pass_i.pic_w_m1;
+    walk_h_m1 <= pass_i.pic_h_m1;
+    walk_b0 <= pass_i.b0;
+    walk_nb <= pass_i.nb;
+    walk_y_top <= pass_i.y_top;
+  end
+
+  always_ff @(posedge walk_clk) begin
     if (walk_load) begin
       walk_first <= 1'b1;
       walk_u_x <= field_x;
       walk_u_y <= field_y;
       walk_row_u_x <= field_x;
       walk_row_u_y <= field_y;
-      walk_col_x <= col_x_wide;
-      walk_col_y <= col_y_wide;
-      walk_row_x <= row_x_wide;
-      walk_row_y <= row_y_wide;
       walk_xs <= setup_xs;
       walk_ys <= setup_ys;
       walk_row_xs <= setup_xs;
-      walk_col_count <= pass_i.col_count;
       walk_col_left <= pass_i.col_count;
       walk_row_left <= pass_i.row_count;
-      walk_unit_first <= pass_i.unit_first;
-      walk_unit_last <= pass_i.unit_last;
-      walk_half <= pass_i.half;
-      walk_w_m1 <= pass_i.pic_w_m1;
-      walk_h_m1 <= pass_i.pic_h_m1;
-      walk_b0 <= pass_i.b0;
-      walk_nb <= pass_i.nb;
-      walk_y_top <= pass_i.y_top;
-    end else if (advance) begin
+    end else begin
       walk_first <= 1'b0;
 
       // step right within the subblock row, else down to the next row
@@ -249,24 +280,33 @@ module afc_win_reader
     end
   end
 
+  // One gate clocks the data of every stage from rounding to the word addresses,
+  // which all move on advance.
+  logic stage_clk;
+
+  afc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
   // Flags are pass first, pass last, unit first and unit last subblock
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      round_vx <= round_vx_next;
-      round_vy <= round_vy_next;
-      round_xs <= walk_xs;
-      round_ys <= walk_ys;
-      round_flags[0] <= walk_first;
-      round_flags[1] <= walk_last;
-      round_flags[2] <= walk_first && walk_unit_first;
-      round_flags[3] <= walk_last && walk_unit_last;
-      round_half <= walk_half;
-      round_w_m1 <= walk_w_m1;
-      round_h_m1 <= walk_h_m1;
-      round_b0 <= walk_b0;
-      round_nb <= walk_nb;
-      round_y_top <= walk_y_top;
-    end
+  always_ff @(posedge stage_clk) begin
+    round_vx <= round_vx_next;
+    round_vy <= round_vy_next;
+    round_xs <= walk_xs;
+    round_ys <= walk_ys;
+    round_flags[0] <= walk_first;
+    round_flags[1] <= walk_last;
+    round_flags[2] <= walk_first && walk_unit_first;
+    round_flags[3] <= walk_last && walk_unit_last;
+    round_half <= walk_half;
+    round_w_m1 <= walk_w_m1;
+    round_h_m1 <= walk_h_m1;
+    round_b0 <= walk_b0;
+    round_nb <= walk_nb;
+    round_y_top <= walk_y_top;
   end
 
   // Window origin and phase
@@ -307,20 +347,18 @@ module afc_win_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      origin_ox <= origin_ox_next;
-      origin_oy <= origin_oy_next;
-      origin_fx <= origin_fx_next;
-      origin_fy <= origin_fy_next;
-      origin_flags <= round_flags;
-      origin_half <= round_half;
-      origin_w_m1 <= round_w_m1;
-      origin_h_m1 <= round_h_m1;
-      origin_b0 <= round_b0;
-      origin_nb <= round_nb;
-      origin_y_top <= round_y_top;
-    end
+  always_ff @(posedge stage_clk) begin
+    origin_ox <= origin_ox_next;
+    origin_oy <= origin_oy_next;
+    origin_fx <= origin_fx_next;
+    origin_fy <= origin_fy_next;
+    origin_flags <= round_flags;
+    origin_half <= round_half;
+    origin_w_m1 <= round_w_m1;
+    origin_h_m1 <= round_h_m1;
+    origin_b0 <= round_b0;
+    origin_nb <= round_nb;
+    origin_y_top <= round_y_top;
   end
 
   // Picture clamps
@@ -372,20 +410,18 @@ module afc_win_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      clamp_col0 <= column_clamped[0];
-      clamp_delta <= delta_next;
-      clamp_row0 <= row_clamped;
-      clamp_row_step <= row_step_next;
-      clamp_fx <= origin_fx;
-      clamp_fy <= origin_fy;
-      clamp_flags <= origin_flags;
-      clamp_half <= origin_half;
-      clamp_b0 <= origin_b0;
-      clamp_nb <= origin_nb;
-      clamp_y_top <= origin_y_top;
-    end
+  always_ff @(posedge stage_clk) begin
+    clamp_col0 <= column_clamped[0];
+    clamp_delta <= delta_next;
+    clamp_row0 <= row_clamped;
+    clamp_row_step <= row_step_next;
+    clamp_fx <= origin_fx;
+    clamp_fy <= origin_fy;
+    clamp_flags <= origin_flags;
+    clamp_half <= origin_half;
+    clamp_b0 <= origin_b0;
+    clamp_nb <= origin_nb;
+    clamp_y_top <= origin_y_top;
   end
 
   // Column c lies 0 to 8 pixels right of the clamped first column
@@ -425,21 +461,19 @@ module afc_win_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      beat_beat <= beat_next;
-      beat_offset <= offset_next;
-      beat_delta <= clamp_delta;
-      beat_row0 <= clamp_row0;
-      beat_row_step <= clamp_row_step;
-      beat_fx <= clamp_fx;
-      beat_fy <= clamp_fy;
-      beat_flags <= clamp_flags;
-      beat_half <= clamp_half;
-      beat_b0 <= clamp_b0;
-      beat_nb <= clamp_nb;
-      beat_y_top <= clamp_y_top;
-    end
+  always_ff @(posedge stage_clk) begin
+    beat_beat <= beat_next;
+    beat_offset <= offset_next;
+    beat_delta <= clamp_delta;
+    beat_row0 <= clamp_row0;
+    beat_row_step <= clamp_row_step;
+    beat_fx <= clamp_fx;
+    beat_fy <= clamp_fy;
+    beat_flags <= clamp_flags;
+    beat_half <= clamp_half;
+    beat_b0 <= clamp_b0;
+    beat_nb <= clamp_nb;
+    beat_y_top <= clamp_y_top;
   end
 
   // Pixel indices and layout-relative position
@@ -502,19 +536,17 @@ module afc_win_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      index_select <= select_next;
-      index_col0 <= bank0_next_beat ? column1_next[4:0] : column1[4:0];
-      index_col1 <= column1[4:0];
-      index_row <= row_relative[7:0];
-      index_row_step <= beat_row_step;
-      index_fx <= beat_fx;
-      index_fy <= beat_fy;
-      index_flags <= beat_flags;
-      index_half <= beat_half;
-      index_nb <= beat_nb;
-    end
+  always_ff @(posedge stage_clk) begin
+    index_select <= select_next;
+    index_col0 <= bank0_next_beat ? column1_next[4:0] : column1[4:0];
+    index_col1 <= column1[4:0];
+    index_row <= row_relative[7:0];
+    index_row_step <= beat_row_step;
+    index_fx <= beat_fx;
+    index_fy <= beat_fy;
+    index_flags <= beat_flags;
+    index_half <= beat_half;
+    index_nb <= beat_nb;
   end
 
   // Check that every row and beat read by the window lies inside the pass layout
@@ -554,18 +586,16 @@ module afc_win_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      word_addr0 <= row_word + {3'd0, index_col0};
-      word_addr1 <= row_word + {3'd0, index_col1};
-      word_select <= index_select;
-      word_row_step <= index_row_step;
-      word_fx <= index_fx;
-      word_fy <= index_fy;
-      word_flags <= index_flags;
-      word_half <= index_half;
-      word_nb <= index_nb;
-    end
+  always_ff @(posedge stage_clk) begin
+    word_addr0 <= row_word + {3'd0, index_col0};
+    word_addr1 <= row_word + {3'd0, index_col1};
+    word_select <= index_select;
+    word_row_step <= index_row_step;
+    word_fx <= index_fx;
+    word_fy <= index_fy;
+    word_flags <= index_flags;
+    word_half <= index_half;
+    word_nb <= index_nb;
   end
 
   // Row issue, one window row per cycle while credits last
@@ -601,7 +631,16 @@ module afc_win_reader
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic window_clk;
+
+  afc_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (win_load || issue),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (win_load) begin
       win_k <= 4'd0;
       win_addr0 <= word_addr0;
@@ -613,7 +652,7 @@ module afc_win_reader
       win_flags <= word_flags;
       win_half <= word_half;
       win_nb <= word_nb;
-    end else if (issue) begin
+    end else begin
       win_k <= win_k + 4'd1;
       win_row_step <= {1'b0, win_row_step[7:1]};
       if (win_row_step[0]) begin
@@ -644,17 +683,24 @@ module afc_win_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_addr0_o <= win_addr0;
-      read_addr1_o <= win_addr1;
-      read_select_o <= win_select;
-      read_fx_o <= win_fx;
-      read_fy_o <= win_fy;
-      read_k_o <= win_k;
-      read_first_o <= win_flags[2] && (win_k == 4'd0);
-      read_last_o <= win_flags[3] && (win_k == 4'd8);
-    end
+  logic read_clk;
+
+  afc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_addr0_o <= win_addr0;
+    read_addr1_o <= win_addr1;
+    read_select_o <= win_select;
+    read_fx_o <= win_fx;
+    read_fy_o <= win_fy;
+    read_k_o <= win_k;
+    read_first_o <= win_flags[2] && (win_k == 4'd0);
+    read_last_o <= win_flags[3] && (win_k == 4'd8);
   end
 
   assign pass_take_o = read_take;

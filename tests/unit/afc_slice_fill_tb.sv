@@ -581,13 +581,15 @@ module afc_slice_fill_tb;
     end
   end
 
+  // Drive the dispatch bus from the falling edge, because the slice gates its input
+  // register on the bus valid and would otherwise race the bench at the rising edge.
   task automatic dispatch(unit_m u, bit run_bist);
     dsp_t d;
     d = to_bus(u);
     d.bist.run = run_bist;
-    @(posedge clk);
+    @(negedge clk);
     dsp_drive <= d;
-    @(posedge clk);
+    @(negedge clk);
     dsp_drive <= '0;
   endtask
 
@@ -609,7 +611,7 @@ module afc_slice_fill_tb;
     ready_seen_low = 0;
     first_seen = 0;
     dispatch(u, 1'b0);
-    @(posedge clk);
+    @(negedge clk);
     if (own_dcr.ready) fail("ready still high after capture");
   endtask
 
@@ -636,16 +638,16 @@ module afc_slice_fill_tb;
   // hold BIST run for some cycles, with an owned unit dispatched early in the run that must be ignored
   task automatic bist_run(int cycles, unit_m u);
     dsp_t d;
-    @(posedge clk);
+    @(negedge clk);
     dsp_drive <= '0;
     dsp_drive.bist.run <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     d = to_bus(u);
     d.bist.run = 1'b1;
     dsp_drive <= d;
-    @(posedge clk);
+    @(negedge clk);
     dsp_drive.valid <= 1'b0;
-    repeat (cycles - 2) @(posedge clk);
+    repeat (cycles - 2) @(negedge clk);
     if (!own_dcr.ready || dut.u_unit.busy_q) fail("unit taken during a BIST run");
     dsp_drive <= '0;
   endtask
@@ -692,8 +694,9 @@ module afc_slice_fill_tb;
     if (bist_busy != 0) begin
       sent = lane_rows;
       while (lane_rows < sent + 20) @(posedge clk);
+      @(negedge clk);
       dsp_drive.bist.run <= 1'b1;
-      @(posedge clk);
+      @(negedge clk);
       dsp_drive.bist.run <= 1'b0;
     end
 

@@ -14,6 +14,7 @@ shared_files=(
   rtl/afc_clamp.sv
   rtl/afc_div24.sv
   rtl/afc_sram.sv
+  rtl/afc_clock_gate.sv
   rtl/afc_mbist.sv
 )
 own_files=(
@@ -37,20 +38,35 @@ reader_files=(
 )
 bench=tests/unit/afc_slice_fill_tb.sv
 sram_model=tb/models/fakeram_256x128.v
+gate_model=tb/models/ICGx1_ASAP7_75t_R.v
 failures=0
 
 # stop on a missing input rather than pass without it
-for file in "${shared_files[@]}" "${own_files[@]}" "${reader_files[@]}" "$bench" "$sram_model"; do
+for file in "${shared_files[@]}" "${own_files[@]}" "${reader_files[@]}" "$bench" "$sram_model" "$gate_model"; do
   if [ ! -f "$file" ]; then
     echo "FAIL missing $file"
     exit 1
   fi
 done
 
+# Lint against a latch model of the clock gate cell, because the simulation
+# model's sensitivity list makes every gate enable read as an asynchronous signal.
+mkdir -p "$build/lint"
+cat > "$build/lint/ICGx1_ASAP7_75t_R.v" <<'GATE'
+module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+  assign GCLK = CLK & enable_latched;
+endmodule
+GATE
+
 # lint the whole slice, and fail on any warning in the fill side's files
 echo "== lint"
 verilator --lint-only -Wall --top-module afc_slice \
-  "${shared_files[@]}" "${own_files[@]}" "${reader_files[@]}" "$sram_model" > "$build/lint.log" 2>&1
+  "${shared_files[@]}" "${own_files[@]}" "${reader_files[@]}" "$sram_model" "$build/lint/ICGx1_ASAP7_75t_R.v" \
+  > "$build/lint.log" 2>&1
 own_pattern=$(printf '%s\\|' "${own_files[@]}")
 if grep -E '^%(Warning|Error)' "$build/lint.log" | grep -q "${own_pattern%\\|}"; then
   grep -E '^%(Warning|Error)' "$build/lint.log" | grep "${own_pattern%\\|}"
@@ -150,7 +166,7 @@ run_case() {
   fi
 }
 
-if build_bench stub "${shared_files[@]}" "${own_files[@]}" "$build/stub/afc_slice_read.sv"; then
+if build_bench stub "${shared_files[@]}" "${own_files[@]}" "$build/stub/afc_slice_read.sv" "$gate_model"; then
   echo "== fill side with the reader stand-in"
   for seed in 1 2 3 4 5 6 7 8; do
     run_case stub pass +seed=$seed +slice=$((seed % 8)) +units=60
@@ -159,7 +175,7 @@ if build_bench stub "${shared_files[@]}" "${own_files[@]}" "$build/stub/afc_slic
   run_case stub fail +seed=7 +slice=3 +units=60 +bad=1
 fi
 
-if build_bench real "${shared_files[@]}" "${own_files[@]}" "${reader_files[@]}" "$sram_model"; then
+if build_bench real "${shared_files[@]}" "${own_files[@]}" "${reader_files[@]}" "$sram_model" "$gate_model"; then
   echo "== whole slice with the window reader, lane rows checked"
   for seed in 1 2 3 4; do
     run_case real pass +seed=$seed +slice=$(((seed + 4) % 8)) +units=40 +lane_check=1
@@ -171,12 +187,15 @@ if build_bench real "${shared_files[@]}" "${own_files[@]}" "${reader_files[@]}" 
   run_case real fail +seed=1 +slice=2 +units=0 +lane_check=1 +directed=1 +bist_busy=1
 fi
 
-# synthesize with the SRAMs as black boxes
+# synthesize with the SRAMs and the clock gate cell as black boxes
 echo "== synthesis check"
 cat > "$build/fakeram_box.sv" <<'BOX'
 (* blackbox *)
 module fakeram_256x128 (output logic [127:0] rd_out, input logic [7:0] addr_in, input logic we_in,
                         input logic [127:0] wd_in, input logic clk, input logic ce_in);
+endmodule
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
 endmodule
 BOX
 {

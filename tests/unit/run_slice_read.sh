@@ -16,6 +16,7 @@ rtl_files=(
   rtl/afc_pix_select.sv
   rtl/afc_lane_out.sv
   rtl/afc_sram.sv
+  rtl/afc_clock_gate.sv
   rtl/afc_mv_round.sv
   rtl/afc_window_origin.sv
   rtl/afc_clamp.sv
@@ -30,20 +31,34 @@ own_files=(
   rtl/afc_lane_out.sv
 )
 sram_model=tb/models/fakeram_256x128.v
+gate_model=tb/models/ICGx1_ASAP7_75t_R.v
 failures=0
 
 # Stop on a missing input rather than pass without it
-for file in "${rtl_files[@]}" "$sram_model" tests/unit/afc_slice_read_tb.sv; do
+for file in "${rtl_files[@]}" "$sram_model" "$gate_model" tests/unit/afc_slice_read_tb.sv; do
   if [ ! -f "$file" ]; then
     echo "FAIL missing $file"
     exit 1
   fi
 done
 
+# Lint against a latch model of the clock gate cell, because the simulation
+# model's sensitivity list makes every gate enable read as an asynchronous signal
+mkdir -p "$build/lint"
+cat > "$build/lint/ICGx1_ASAP7_75t_R.v" <<'VERILOG'
+module ICGx1_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+  assign GCLK = CLK & enable_latched;
+endmodule
+VERILOG
+
 # Lint with every warning; only the read side's own files must be clean
 echo "== lint"
 verilator --lint-only -Wall -Wno-fatal --top-module afc_slice_read "${rtl_files[@]}" "$sram_model" \
-  > "$build/lint.log" 2>&1
+  "$build/lint/ICGx1_ASAP7_75t_R.v" > "$build/lint.log" 2>&1
 own_warnings=0
 for file in "${own_files[@]}"; do
   count=$(grep -c "^%[A-Za-z-]*: $file:" "$build/lint.log")
@@ -61,7 +76,7 @@ fi
 echo "== build"
 if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
      --timescale 1ns/1ps --top-module afc_slice_read_tb -Mdir "$build/obj" -o sim \
-     "${rtl_files[@]}" "$sram_model" tests/unit/afc_slice_read_tb.sv > "$build/build.log" 2>&1; then
+     "${rtl_files[@]}" "$sram_model" "$gate_model" tests/unit/afc_slice_read_tb.sv > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "FAIL build"
   exit 1
@@ -113,11 +128,14 @@ run_test "afc_win_reader.sv:[0-9]+: Assertion failed" bad_layout +test=stream +s
 run_test "lane row sent without a credit" bad_credit +test=stall +seed=1 +bad_credit
 run_test "afc_win_reader.sv:[0-9]+: Assertion failed" bad_offer +test=stream +seed=1 +bad_offer
 
-# Synthesizability with the SRAM as a black box
+# Synthesizability with the SRAM and the clock gate cell as black boxes
 echo "== synthesis check"
 cat > "$build/fakeram_256x128_box.v" <<'VERILOG'
 (* blackbox *)
 module fakeram_256x128 (output [127:0] rd_out, input [7:0] addr_in, input we_in, input [127:0] wd_in, input clk, input ce_in);
+endmodule
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
 endmodule
 VERILOG
 TMPDIR=/tmp yosys -q -l "$build/yosys.log" -p "
