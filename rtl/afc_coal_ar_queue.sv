@@ -39,15 +39,17 @@ module afc_coal_ar_queue (
   assign pop = occupied[0] & m_axi_arready;
   assign occupied_shifted = pop ? (occupied >> 1) : occupied;
 
-  // place the first burst in the lowest free slot and the second above it
+  // Place the first burst in the lowest free slot and the second above it. Free
+  // slots take the data whether or not a burst comes, so that the late push
+  // reaches only the occupancy.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       if (i == 0) begin
-        slot_a[i] = push_a_i & ~occupied_shifted[i];
+        slot_a[i] = ~occupied_shifted[i];
         slot_b[i] = 1'b0;
       end else begin
-        slot_a[i] = push_a_i & ~occupied_shifted[i] & occupied_shifted[i-1];
-        slot_b[i] = push_b_i & slot_a[i-1];
+        slot_a[i] = ~occupied_shifted[i] & occupied_shifted[i-1];
+        slot_b[i] = slot_a[i-1];
       end
     end
   end
@@ -56,7 +58,7 @@ module afc_coal_ar_queue (
     if (!rst_n) begin
       occupied <= '0;
     end else begin
-      occupied <= occupied_shifted | slot_a | slot_b;
+      occupied <= occupied_shifted | (slot_a & {DEPTH{push_a_i}}) | (slot_b & {DEPTH{push_b_i}});
     end
   end
 

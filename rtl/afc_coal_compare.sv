@@ -16,13 +16,23 @@ module afc_coal_compare
   input  logic [BEAT_COL_W-1:0]                  req_start_i,
   input  logic [BEAT_COL_W-1:0]                  req_end_i,
 
-  // burst table
+  // burst table, and the ID whose beat enters the return broadcast at this edge
   input  logic [AFC_AXI_IDS-1:0]                 table_busy_i,
   input  logic [AFC_AXI_IDS-1:0][3:0]            table_refidx_i,
   input  logic [AFC_AXI_IDS-1:0][COORD_W-1:0]    table_row_i,
+  input  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_next_i,
+  input  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_end_i,
+  input  logic [AFC_AXI_IDS-1:0]                 advance_i,
 
-  // IDs that the request in the trim stage takes at this edge
-  input  logic [AFC_AXI_IDS-1:0]                 bypass_ids_i,
+  // bursts that the trim stage opens at this edge
+  input  logic                                   open_a_i,
+  input  logic [4:0]                             open_a_id_i,
+  input  logic [BEAT_COL_W-1:0]                  open_a_start_i,
+  input  logic [BEAT_COL_W-1:0]                  open_a_end_i,
+  input  logic                                   open_b_i,
+  input  logic [4:0]                             open_b_id_i,
+  input  logic [BEAT_COL_W-1:0]                  open_b_start_i,
+  input  logic [BEAT_COL_W-1:0]                  open_b_end_i,
 
   // address inputs
   input  logic [16*40-1:0]                       ref_base_i,
@@ -35,29 +45,108 @@ module afc_coal_compare
   output logic [3:0]                             refidx_o,
   output logic [COORD_W-1:0]                     row_o,
   output logic [BEAT_COL_W-1:0]                  start_o,
+  output logic [BEAT_COL_W-1:0]                  end_o,
   output logic [6:0]                             length_o,
-  output logic [AFC_AXI_IDS-1:0]                 match_o,
   output logic [34:0]                            base_o,
   output logic [24:0]                            product_o,
-  output logic [6:0]                             page_offset_o
+  output logic [6:0]                             page_offset_o,
+
+  // bursts whose pending interval holds the first or the last beat in this cycle
+  output logic [AFC_AXI_IDS-1:0]                 lead_o,
+  output logic [AFC_AXI_IDS-1:0]                 trail_o
 );
 
   logic [AFC_AXI_IDS-1:0] match;
+  logic [AFC_AXI_IDS-1:0] lead_new;
+  logic [AFC_AXI_IDS-1:0] trail_new;
+  logic [AFC_AXI_IDS-1:0] lead_kept;
+  logic [AFC_AXI_IDS-1:0] trail_kept;
+  logic [AFC_AXI_IDS-1:0] lead_held;
+  logic [AFC_AXI_IDS-1:0] trail_held;
+  logic [AFC_AXI_IDS-1:0] open_a_mask;
+  logic [AFC_AXI_IDS-1:0] open_b_mask;
+  logic [BEAT_COL_W-1:0]  req_last;
+  logic [BEAT_COL_W-1:0]  last_o;
   logic                   same_as_ahead;
+  logic                   bypass;
+  logic                   opened_a;
+  logic                   opened_b;
+  logic [4:0]             opened_a_id;
+  logic [4:0]             opened_b_id;
+  logic [BEAT_COL_W-1:0]  opened_a_start;
+  logic [BEAT_COL_W-1:0]  opened_a_end;
+  logic [BEAT_COL_W-1:0]  opened_b_start;
+  logic [BEAT_COL_W-1:0]  opened_b_end;
+  logic                   bypass_lead_a;
+  logic                   bypass_lead_b;
+  logic                   bypass_trail_a;
+  logic                   bypass_trail_b;
   logic [6:0]             length;
   logic [34:0]            base;
   logic [24:0]            product;
   logic [6:0]             page_offset;
 
-  // The ranges are left to the trim stage, which reads the pending intervals of
-  // the matching bursts in its own cycle. A beat that enters the broadcast in
-  // between then no longer covers.
-  assign same_as_ahead = valid_o && refidx_o == req_refidx_i && row_o == req_row_i;
+  // The covering IDs are registered as they will stand in the trim cycle. A beat
+  // that enters the return broadcast at this edge moves its burst's next beat, so
+  // a burst whose next beat is the request's first (or last) beat stops covering
+  // that end.
+  assign req_last = req_end_i - 1'b1;
 
   always_comb begin
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      match[i] = (table_busy_i[i] && table_refidx_i[i] == req_refidx_i && table_row_i[i] == req_row_i)
-               || (same_as_ahead && bypass_ids_i[i]);
+      match[i] = table_busy_i[i] && table_refidx_i[i] == req_refidx_i && table_row_i[i] == req_row_i;
+      lead_new[i] = match[i] && table_next_i[i] <= req_start_i && req_start_i < table_end_i[i]
+                  && !(advance_i[i] && table_next_i[i] == req_start_i);
+      trail_new[i] = match[i] && table_next_i[i] < req_end_i && req_end_i <= table_end_i[i]
+                   && !(advance_i[i] && table_next_i[i] == req_last);
+    end
+  end
+
+  // The request ahead opens its bursts at the same edge, so they are compared in
+  // the trim cycle from registered copies of their intervals.
+  assign same_as_ahead = valid_o && refidx_o == req_refidx_i && row_o == req_row_i;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opened_a <= 1'b0;
+      opened_b <= 1'b0;
+    end else begin
+      opened_a <= open_a_i;
+      opened_b <= open_b_i;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    opened_a_id <= open_a_id_i;
+    opened_b_id <= open_b_id_i;
+    opened_a_start <= open_a_start_i;
+    opened_a_end <= open_a_end_i;
+    opened_b_start <= open_b_start_i;
+    opened_b_end <= open_b_end_i;
+  end
+
+  assign bypass_lead_a = opened_a && opened_a_start <= start_o && start_o < opened_a_end;
+  assign bypass_lead_b = opened_b && opened_b_start <= start_o && start_o < opened_b_end;
+  assign bypass_trail_a = opened_a && opened_a_start < end_o && end_o <= opened_a_end;
+  assign bypass_trail_b = opened_b && opened_b_start < end_o && end_o <= opened_b_end;
+
+  assign open_a_mask = AFC_AXI_IDS'(1) << opened_a_id;
+  assign open_b_mask = AFC_AXI_IDS'(1) << opened_b_id;
+
+  always_comb begin
+    lead_o = lead_kept;
+    trail_o = trail_kept;
+    if (bypass) begin
+      lead_o = lead_o | (open_a_mask & {AFC_AXI_IDS{bypass_lead_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_lead_b}});
+      trail_o = trail_o | (open_a_mask & {AFC_AXI_IDS{bypass_trail_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_trail_b}});
+    end
+  end
+
+  // update the covering IDs of a request that stays for another cycle
+  always_comb begin
+    for (int i = 0; i < AFC_AXI_IDS; i++) begin
+      lead_held[i] = lead_o[i] && !(advance_i[i] && table_next_i[i] == start_o);
+      trail_held[i] = trail_o[i] && !(advance_i[i] && table_next_i[i] == last_o);
     end
   end
 
@@ -65,7 +154,7 @@ module afc_coal_compare
 
   // row address in beats, in parallel with the compare
   assign base = ref_base_i[40*req_refidx_i+5 +: 35];
-  assign product = 25'(req_row_i) * 25'(stride_beats_i) + 25'(req_start_i);
+  assign product = 25'(req_row_i) * 25'(stride_beats_i);
   assign page_offset = base[6:0] + 7'(req_row_i[6:0] * stride_beats_i[6:0]) + req_start_i[6:0];
 
   always_ff @(posedge clk) begin
@@ -77,14 +166,31 @@ module afc_coal_compare
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_kept <= '0;
+      trail_kept <= '0;
+      bypass <= 1'b0;
+    end else if (load_i) begin
+      lead_kept <= lead_new;
+      trail_kept <= trail_new;
+      bypass <= same_as_ahead;
+    end else begin
+      lead_kept <= lead_held;
+      trail_kept <= trail_held;
+      bypass <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (load_i && req_valid_i) begin
       first_o <= req_first_i;
       carries_o <= req_carries_i;
       refidx_o <= req_refidx_i;
       row_o <= req_row_i;
       start_o <= req_start_i;
+      end_o <= req_end_i;
+      last_o <= req_last;
       length_o <= length;
-      match_o <= match;
       base_o <= base;
       product_o <= product;
       page_offset_o <= page_offset;

@@ -17,7 +17,6 @@ module afc_coal_id_pool
   input  logic [7:0] consume_units_i,
   output logic [4:0] id_low_o,
   output logic [4:0] id_high_o,
-  output logic [AFC_AXI_IDS-1:0] next_ids_o,
 
   // release at the last beat of a burst
   input  logic       release_i,
@@ -58,8 +57,6 @@ module afc_coal_id_pool
       end
     end
   end
-
-  assign next_ids_o = (AFC_AXI_IDS'(1) << id_low_o) | (AFC_AXI_IDS'(1) << id_high_o);
 
   // update the free mask
   always_comb begin

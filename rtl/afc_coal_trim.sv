@@ -7,14 +7,15 @@ module afc_coal_trim
   input  logic                                   valid_i,
   input  logic [7:0]                             carries_i,
   input  logic [BEAT_COL_W-1:0]                  start_i,
+  input  logic [BEAT_COL_W-1:0]                  end_i,
   input  logic [6:0]                             length_i,
-  input  logic [AFC_AXI_IDS-1:0]                 match_i,
   input  logic [34:0]                            base_i,
   input  logic [24:0]                            product_i,
   input  logic [6:0]                             page_offset_i,
 
-  // pending intervals as they stand in this cycle
-  input  logic [AFC_AXI_IDS-1:0]                 table_busy_i,
+  // covering bursts and the pending intervals as they stand in this cycle
+  input  logic [AFC_AXI_IDS-1:0]                 lead_i,
+  input  logic [AFC_AXI_IDS-1:0]                 trail_i,
   input  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_next_i,
   input  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_end_i,
 
@@ -40,43 +41,30 @@ module afc_coal_trim
   output logic [BEAT_COL_W-1:0]                  end_b_o
 );
 
-  logic [BEAT_COL_W-1:0]  req_end;
-  logic [AFC_AXI_IDS-1:0] lead;
-  logic [AFC_AXI_IDS-1:0] trail;
   logic [AFC_AXI_IDS-1:0] lead_pick;
   logic [AFC_AXI_IDS-1:0] trail_pick;
   logic [BEAT_COL_W-1:0]  lead_end;
   logic [BEAT_COL_W-1:0]  trail_next;
-  logic signed [9:0]      lead_offset;
-  logic signed [9:0]      trail_offset;
-  logic [6:0]             first_offset;
-  logic [6:0]             end_offset;
+  logic [BEAT_COL_W-1:0]  first_beat;
+  logic [BEAT_COL_W-1:0]  end_beat;
   logic                   empty;
   logic [7:0]             page_room;
+  logic [9:0]             split_beat;
   logic                   crosses;
   logic                   may_cross;
   logic                   unit_first;
   logic [5:0]             ids_needed;
   logic                   ids_ok;
-  logic [7:0]             length_to_page;
-  logic [7:0]             length_to_end;
+  logic [34:0]            row_beats;
+  logic [25:0]            row_high_next;
+  logic [9:0]             low_sum;
   logic [34:0]            addr_a_beats;
   logic [34:0]            addr_b_beats;
 
-  assign req_end = start_i + BEAT_COL_W'(length_i);
-
-  // bursts whose pending interval holds the first or the last beat
-  always_comb begin
-    for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      lead[i] = match_i[i] && table_busy_i[i] && table_next_i[i] <= start_i && start_i < table_end_i[i];
-      trail[i] = match_i[i] && table_busy_i[i] && table_next_i[i] < req_end && req_end <= table_end_i[i];
-    end
-  end
-
   // Trim one step at each end, against the lowest covering ID. A beat that a
   // second burst also covers is fetched again, and the duplicate is harmless.
-  assign lead_pick = lead & (~lead + 1'b1);
-  assign trail_pick = trail & (~trail + 1'b1);
+  assign lead_pick = lead_i & (~lead_i + 1'b1);
+  assign trail_pick = trail_i & (~trail_i + 1'b1);
 
   always_comb begin
     lead_end = '0;
@@ -87,16 +75,14 @@ module afc_coal_trim
     end
   end
 
-  assign lead_offset = (|lead) ? 10'(lead_end) - 10'(start_i) : 10'sd0;
-  assign trail_offset = (|trail) ? 10'(trail_next) - 10'(start_i) : 10'(length_i);
-  assign empty = lead_offset >= trail_offset;
-  assign first_offset = 7'(lead_offset);
-  assign end_offset = 7'(trail_offset);
+  assign first_beat = (|lead_i) ? lead_end : start_i;
+  assign end_beat = (|trail_i) ? trail_next : end_i;
+  assign empty = first_beat >= end_beat;
 
-  // Split at the 4 KB boundary. Both candidate lengths and ends are formed
-  // before the split decision to keep the stage short.
+  // split at the 4 KB boundary
   assign page_room = 8'd128 - 8'(page_offset_i);
-  assign crosses = 8'(first_offset) < page_room && 8'(end_offset) > page_room;
+  assign split_beat = 10'(start_i) + 10'(page_room);
+  assign crosses = 10'(first_beat) < split_beat && 10'(end_beat) > split_beat;
 
   // This bound ignores the trim, so it is known early enough for the stall.
   assign may_cross = 8'(page_offset_i) + 8'(length_i) > 8'd128;
@@ -111,22 +97,24 @@ module afc_coal_trim
   assign consume_o = fire_o & unit_first;
   assign id_wait_o = valid_i & ~empty & ~ids_ok;
 
-  // burst addresses in beats
-  assign addr_a_beats = base_i + 35'(product_i) + 35'(first_offset);
-  assign addr_b_beats = base_i + 35'(product_i) + 35'(page_room);
+  // Add the first beat to the row address with a carry select, because the
+  // first beat settles late and the row address is ready at the clock.
+  assign row_beats = base_i + 35'(product_i);
+  assign row_high_next = row_beats[34:9] + 26'd1;
+  assign low_sum = 10'(row_beats[8:0]) + 10'(first_beat);
+  assign addr_a_beats = {low_sum[9] ? row_high_next : row_beats[34:9], low_sum[8:0]};
+  assign addr_b_beats = row_beats + 35'(split_beat);
 
   assign push_a_o = fire_o & ~empty;
   assign addr_a_o = {addr_a_beats, 5'b0};
-  assign length_to_page = page_room - 8'(first_offset) - 8'd1;
-  assign length_to_end = 8'(end_offset) - 8'(first_offset) - 8'd1;
-  assign len_a_o = crosses ? length_to_page : length_to_end;
-  assign start_a_o = start_i + BEAT_COL_W'(first_offset);
+  assign len_a_o = crosses ? 8'(split_beat - 10'(first_beat) - 10'd1) : 8'(end_beat - first_beat - 1'b1);
+  assign start_a_o = first_beat;
   assign end_a_o = crosses ? start_b_o : end_b_o;
 
   assign push_b_o = push_a_o & crosses;
   assign addr_b_o = {addr_b_beats, 5'b0};
-  assign len_b_o = 8'(end_offset) - page_room - 8'd1;
-  assign start_b_o = start_i + BEAT_COL_W'(page_room);
-  assign end_b_o = start_i + BEAT_COL_W'(end_offset);
+  assign len_b_o = 8'(10'(end_beat) - split_beat - 10'd1);
+  assign start_b_o = BEAT_COL_W'(split_beat);
+  assign end_b_o = end_beat;
 
 endmodule

@@ -81,8 +81,10 @@ module afc_coalescer
   logic [3:0]            compare_refidx;
   logic [COORD_W-1:0]    compare_row;
   logic [BEAT_COL_W-1:0] compare_start;
+  logic [BEAT_COL_W-1:0] compare_end;
   logic [6:0]            compare_length;
-  logic [AFC_AXI_IDS-1:0] compare_match;
+  logic [AFC_AXI_IDS-1:0] compare_lead;
+  logic [AFC_AXI_IDS-1:0] compare_trail;
   logic [34:0]           compare_base;
   logic [24:0]           compare_product;
   logic [6:0]            compare_page_offset;
@@ -106,7 +108,6 @@ module afc_coalescer
   // ID pool and burst table
   logic [4:0]            id_low;
   logic [4:0]            id_high;
-  logic [AFC_AXI_IDS-1:0] next_ids;
   logic [5:0]            spare;
   logic [7:0]            awaiting;
   logic                  all_free;
@@ -120,6 +121,7 @@ module afc_coalescer
   logic [AFC_AXI_IDS-1:0][COORD_W-1:0]    table_row;
   logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_next;
   logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_end;
+  logic [AFC_AXI_IDS-1:0]                 table_advance;
 
   logic [7:0] credit;
   logic [2:0] return_quiet;
@@ -242,7 +244,17 @@ module afc_coalescer
     .table_busy_i    (table_busy),
     .table_refidx_i  (table_refidx),
     .table_row_i     (table_row),
-    .bypass_ids_i    (next_ids),
+    .table_next_i    (table_next),
+    .table_end_i     (table_end),
+    .advance_i       (table_advance),
+    .open_a_i        (push_a),
+    .open_a_id_i     (id_low),
+    .open_a_start_i  (start_a),
+    .open_a_end_i    (end_a),
+    .open_b_i        (push_b),
+    .open_b_id_i     (id_high),
+    .open_b_start_i  (start_b),
+    .open_b_end_i    (end_b),
     .ref_base_i      (ref_base_i),
     .stride_beats_i  (stride_i[15:5]),
     .valid_o         (compare_valid),
@@ -251,23 +263,26 @@ module afc_coalescer
     .refidx_o        (compare_refidx),
     .row_o           (compare_row),
     .start_o         (compare_start),
+    .end_o           (compare_end),
     .length_o        (compare_length),
-    .match_o         (compare_match),
     .base_o          (compare_base),
     .product_o       (compare_product),
-    .page_offset_o   (compare_page_offset)
+    .page_offset_o   (compare_page_offset),
+    .lead_o          (compare_lead),
+    .trail_o         (compare_trail)
   );
 
   afc_coal_trim u_trim (
     .valid_i        (compare_valid),
     .carries_i      (compare_carries),
     .start_i        (compare_start),
+    .end_i          (compare_end),
     .length_i       (compare_length),
-    .match_i        (compare_match),
     .base_i         (compare_base),
     .product_i      (compare_product),
     .page_offset_i  (compare_page_offset),
-    .table_busy_i   (table_busy),
+    .lead_i         (compare_lead),
+    .trail_i        (compare_trail),
     .table_next_i   (table_next),
     .table_end_i    (table_end),
     .spare_i        (spare),
@@ -298,7 +313,6 @@ module afc_coalescer
     .consume_units_i (compare_carries),
     .id_low_o        (id_low),
     .id_high_o       (id_high),
-    .next_ids_o      (next_ids),
     .release_i       (release_valid),
     .release_id_i    (release_id),
     .spare_o         (spare),
@@ -352,6 +366,7 @@ module afc_coalescer
     .row_o          (table_row),
     .next_o         (table_next),
     .end_o          (table_end),
+    .advance_o      (table_advance),
     .release_o      (release_valid),
     .release_id_o   (release_id),
     .ret_o          (ret_o)

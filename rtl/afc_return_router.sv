@@ -31,6 +31,7 @@ module afc_return_router
   output logic [AFC_AXI_IDS-1:0][COORD_W-1:0]    row_o,
   output logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] next_o,
   output logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] end_o,
+  output logic [AFC_AXI_IDS-1:0]                 advance_o,
 
   // ID release
   output logic                              release_o,
@@ -79,14 +80,17 @@ module afc_return_router
   // compare stage never counts a beat that is already on the return bus. Each ID
   // has its own incrementer to keep m_axi_rid off a shared adder, because the AXI
   // input budget leaves little of the cycle.
+  // An idle entry takes the trim stage's bursts whether they open or not, so that
+  // the late open decision reaches only the busy bits. Nothing reads the fields
+  // of an idle entry.
   always_ff @(posedge clk) begin
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      if (open_a_i && open_a_id_i == 5'(i)) begin
+      if (!busy[i] && open_a_id_i == 5'(i)) begin
         refidx[i] <= open_refidx_i;
         row[i] <= open_row_i;
         next_beat[i] <= open_a_start_i;
         end_beat[i] <= open_a_end_i;
-      end else if (open_b_i && open_b_id_i == 5'(i)) begin
+      end else if (!busy[i] && open_b_id_i == 5'(i)) begin
         refidx[i] <= open_refidx_i;
         row[i] <= open_row_i;
         next_beat[i] <= open_b_start_i;
@@ -94,6 +98,13 @@ module afc_return_router
       end else if (beat_fire && m_axi_rid == 5'(i)) begin
         next_beat[i] <= next_beat[i] + 1'b1;
       end
+    end
+  end
+
+  // ID whose beat enters the return broadcast at this edge
+  always_comb begin
+    for (int i = 0; i < AFC_AXI_IDS; i++) begin
+      advance_o[i] = beat_fire && m_axi_rid == 5'(i);
     end
   end
 
