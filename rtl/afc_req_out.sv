@@ -17,6 +17,7 @@ module afc_req_out
   input  logic                    credit_i,
 
   output logic                    issue_o,
+  output logic                    credits_full_o,
   output req_t                    req_o
 );
 
@@ -25,6 +26,7 @@ module afc_req_out
   logic [CREDIT_W-1:0] credits_q;
 
   assign issue_o = cand_valid_i && entry_free_i && (credits_q != '0);
+  assign credits_full_o = (credits_q == CREDIT_W'(AFC_REQ_CREDITS));
 
   // count request credits
   always_ff @(posedge clk) begin

@@ -126,6 +126,7 @@ module afc_slice
   logic [2:0]            col_count;
   logic                  unit_first;
   logic                  ready;
+  logic                  credits_full;
   logic                  layout_start;
   logic [COORD_W-1:0]    layout_x;
   logic [COORD_W-1:0]    layout_y;
@@ -168,6 +169,7 @@ module afc_slice
     .slice_id              (slice_id),
     .dsp_bus_i             (dsp_bus),
     .dsp_i                 (dsp_unit),
+    .credits_full_i        (credits_full),
     .ready_o               (ready),
     .unit_o                (unit),
     .col_left_o            (col_left),
@@ -335,19 +337,20 @@ module afc_slice
   req_t req;
 
   afc_req_out u_req (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .cand_valid_i (cand_valid),
-    .entry_free_i (table_free),
-    .first_i      (unit_first),
-    .tag_i        (unit.tag),
-    .refidx_i     (unit.refidx),
-    .row_i        (cand_row),
-    .beat_i       (req_beat),
-    .beats_i      (req_beats),
-    .credit_i     (rcr_q.credit),
-    .issue_o      (issue),
-    .req_o        (req)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cand_valid_i   (cand_valid),
+    .entry_free_i   (table_free),
+    .first_i        (unit_first),
+    .tag_i          (unit.tag),
+    .refidx_i       (unit.refidx),
+    .row_i          (cand_row),
+    .beat_i         (req_beat),
+    .beats_i        (req_beats),
+    .credit_i       (rcr_q.credit),
+    .issue_o        (issue),
+    .credits_full_o (credits_full),
+    .req_o          (req)
   );
 
   assign req_west_o = {req_east_i, REQ_W'(req)};

@@ -14,6 +14,7 @@ module afc_slice_unit
   input  dsp_t                       dsp_bus_i,
   /* verilator lint_on UNUSEDSIGNAL */
   input  dsp_t                       dsp_i,
+  input  logic                       credits_full_i,
   output logic                       ready_o,
 
   output dsp_t                       unit_o,
@@ -374,7 +375,9 @@ module afc_slice_unit
         first_q <= 1'b0;
       end
 
-      ready_o <= !busy_q && any_free && !take;
+      // Start only with every request credit back, so that the next unit's first
+      // request cannot queue behind an older request of this slice.
+      ready_o <= !busy_q && any_free && !take && credits_full_i;
     end
   end
 

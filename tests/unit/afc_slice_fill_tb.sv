@@ -8,6 +8,7 @@ module afc_slice_fill_tb;
   int units = 40;
   int seed = 1;
   int bad = 0;
+  int early_beats = 0;
   int lane_check = 0;
   int directed = 0;
   int bist_busy = 0;
@@ -346,12 +347,24 @@ module afc_slice_fill_tb;
   assign own_req = req_t'(req_west[REQ_W-1:0]);
   assign own_dcr = dcr_t'(dcr_west[DCR_W-1:0]);
 
+  // With early_beats, other slices' bursts bring each request's beats at once, and
+  // the request itself waits longer for its credit, so units can fill with credits out.
   always @(posedge clk) begin
     rcr_own <= '0;
     ret_drive <= '0;
     if (rst_n) begin
+      if (own_dcr.ready && outstanding != 0) begin
+        fail($sformatf("start-ready high with %0d request credits out", outstanding));
+      end
       if (own_req.valid) begin
-        pending.push_back('{due: cycle + $urandom_range(3, 24), req: own_req});
+        if (early_beats != 0) begin
+          pending.push_back('{due: cycle + $urandom_range(20, 80), req: own_req});
+          for (int b = 0; b < own_req.nbeats; b++) begin
+            beats.push_back('{refidx: own_req.refidx, row: own_req.row, beat: own_req.beat + b});
+          end
+        end else begin
+          pending.push_back('{due: cycle + $urandom_range(3, 24), req: own_req});
+        end
         outstanding++;
         if (outstanding > AFC_REQ_CREDITS) fail("more requests than credits");
       end
@@ -360,7 +373,7 @@ module afc_slice_fill_tb;
         head = pending.pop_front();
         rcr_own.credit <= 1'b1;
         outstanding--;
-        for (int b = 0; b < head.req.nbeats; b++) begin
+        for (int b = 0; b < head.req.nbeats && early_beats == 0; b++) begin
           beats.push_back('{refidx: head.req.refidx, row: head.req.row, beat: head.req.beat + b});
           if ($urandom_range(0, 7) == 0) begin
             beats.push_back('{refidx: head.req.refidx, row: head.req.row, beat: head.req.beat + b});
@@ -716,6 +729,7 @@ module afc_slice_fill_tb;
     void'($value$plusargs("units=%d", units));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("bad=%d", bad));
+    void'($value$plusargs("early_beats=%d", early_beats));
     void'($value$plusargs("lane_check=%d", lane_check));
     void'($value$plusargs("directed=%d", directed));
     void'($value$plusargs("bist_busy=%d", bist_busy));

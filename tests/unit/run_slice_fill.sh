@@ -173,6 +173,10 @@ if build_bench stub "${shared_files[@]}" "${own_files[@]}" "$build/stub/afc_slic
   done
   echo "== corrupted return beat"
   run_case stub fail +seed=7 +slice=3 +units=60 +bad=1
+  echo "== beats ahead of the request credits, start-ready checked against the credits"
+  for seed in 11 12 13; do
+    run_case stub pass +seed=$seed +slice=$((seed % 8)) +units=40 +early_beats=1
+  done
 fi
 
 if build_bench real "${shared_files[@]}" "${own_files[@]}" "${reader_files[@]}" "$sram_model" "$gate_model"; then
