@@ -315,7 +315,8 @@ The reset reaches the slices through the register chain of the bus stages.
 Slices 0 and 1 leave reset 1 cycle after the top's core, slices 2 and 3 after 2,
 slices 4 and 5 after 3 and slices 6 and 7 after 4. A lane valid therefore falls
 at most 4 cycles after the top's core enters reset, and a receiver must ignore
-its lane while its ``rst_n`` is low.
+its lane while its ``rst_n`` is low. The MBIST engine of each slice enters and
+leaves reset one cycle after the rest of its slice.
 
 ==========  ==================================================  ============================
 reset       effect                                              minimum length

@@ -365,9 +365,18 @@ module afc_slice
   logic         bist_hold;
   logic         bist_so;
 
+  // Register the engine's reset, because the engine lies too far from the reset
+  // pin to take it within the input budget. The engine therefore enters and
+  // leaves reset one cycle after the rest of the slice.
+  logic bist_rst_n;
+
+  always_ff @(posedge clk) begin
+    bist_rst_n <= rst_n;
+  end
+
   afc_mbist u_mbist (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (bist_rst_n),
     .slice_id   (slice_id),
     .ctl_i      (bist_ctl_q),
     .shift_i    (rcr_q.bist_shift),
