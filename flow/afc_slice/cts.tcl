@@ -33,7 +33,26 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off the clock net"
 clock_tree_synthesis -buf_list $afc_clock_buffers -max_slew $afc_clock_max_slew \
   -max_skew $afc_clock_max_skew -sink_clustering_size $afc_clock_cluster_size
 
-# Collect the register clock pins with their places
+# Return whether the net carries the free clock, reached from the clock port
+# through buffers alone. Nets behind a clock gate are not taken, since the
+# SRAMs and early registers must see every edge.
+proc afc_free_clock {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+# Collect the register clock pins on the tree's own nets with their places
 set sinks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -45,7 +64,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$pin getAvgXY] found x y
-  if {$found} {
+  if {$found && [afc_free_clock [$pin getNet]]} {
     lappend sinks [list [$pin getNet] $x $y]
   }
 }
@@ -81,6 +100,9 @@ foreach pattern $afc_early_registers {
       continue
     }
     set pin [$inst findITerm CLK]
+    if {![afc_free_clock [$pin getNet]]} {
+      error "cts: [$inst getName] is behind a clock gate"
+    }
     if {$parent eq "NULL"} {
       foreach iterm [[$pin getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
