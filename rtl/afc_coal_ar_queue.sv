@@ -29,67 +29,72 @@ module afc_coal_ar_queue (
   localparam int DEPTH = 3;
   localparam int ENTRY_W = 53;
 
-  logic [DEPTH-1:0]   occupied;
-  logic [DEPTH-1:0]   occupied_shifted;
-  logic [DEPTH-1:0]   slot_a;
-  logic [DEPTH-1:0]   slot_b;
+  logic [DEPTH-1:0]   read_slot;
+  logic [DEPTH-1:0]   write_slot;
+  logic [DEPTH-1:0]   second_slot;
+  logic [1:0]         count;
   logic               pop;
   logic [ENTRY_W-1:0] entry [DEPTH];
+  logic [ENTRY_W-1:0] head;
 
-  assign pop = occupied[0] & m_axi_arready;
-  assign occupied_shifted = pop ? (occupied >> 1) : occupied;
-
-  // Place the first burst in the lowest free slot and the second above it. Free
-  // slots take the data whether or not a burst comes, so that the late push
-  // reaches only the occupancy.
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (i == 0) begin
-        slot_a[i] = ~occupied_shifted[i];
-        slot_b[i] = 1'b0;
-      end else begin
-        slot_a[i] = ~occupied_shifted[i] & occupied_shifted[i-1];
-        slot_b[i] = slot_a[i-1];
-      end
-    end
-  end
+  // The queue is a ring with one-hot pointers, so m_axi_arready moves only the
+  // read pointer and the count, never the entries.
+  assign pop = (count != 2'd0) & m_axi_arready;
+  assign second_slot = {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupied <= '0;
+      count <= '0;
+      read_slot <= DEPTH'(1);
+      write_slot <= DEPTH'(1);
     end else begin
-      occupied <= occupied_shifted | (slot_a & {DEPTH{push_a_i}}) | (slot_b & {DEPTH{push_b_i}});
+      count <= count + 2'(push_a_i) + 2'(push_b_i) - 2'(pop);
+      if (pop) begin
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
+      end
+      if (push_b_i) begin
+        write_slot <= {second_slot[DEPTH-2:0], second_slot[DEPTH-1]};
+      end else if (push_a_i) begin
+        write_slot <= second_slot;
+      end
     end
   end
 
+  // Free slots take the data whether or not a burst comes, so that the late push
+  // reaches only the pointer and the count. Both slots are free while there is room.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (slot_a[i]) begin
+      if (write_slot[i] && count != 2'(DEPTH)) begin
         entry[i] <= {push_a_addr_i, push_a_len_i, push_a_id_i};
-      end else if (slot_b[i]) begin
+      end else if (second_slot[i] && count <= 2'd1) begin
         entry[i] <= {push_b_addr_i, push_b_len_i, push_b_id_i};
-      end else if (pop && i < DEPTH - 1) begin
-        entry[i] <= entry[(i + 1) % DEPTH];
       end
+    end
+  end
+
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | (entry[i] & {ENTRY_W{read_slot[i]}});
     end
   end
 
   // Room is judged from the registered count so that m_axi_arready never reaches
   // the pipeline enables. Two free slots always take a split request.
-  assign room_o = ~occupied[1];
-  assign empty_o = ~occupied[0];
+  assign room_o = count <= 2'd1;
+  assign empty_o = count == 2'd0;
 
-  assign m_axi_arvalid = occupied[0];
-  assign m_axi_araddr = entry[0][52:13];
-  assign m_axi_arlen = entry[0][12:5];
-  assign m_axi_arid = entry[0][4:0];
+  assign m_axi_arvalid = count != 2'd0;
+  assign m_axi_araddr = head[52:13];
+  assign m_axi_arlen = head[12:5];
+  assign m_axi_arid = head[4:0];
   assign m_axi_arsize = 3'd5;
   assign m_axi_arburst = 2'b01;
 
   // queue checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push_a_i && occupied[1]))
+      assert (!(push_a_i && !room_o))
         else $error("read address queue pushed without room");
       assert (!(push_b_i && !push_a_i))
         else $error("second burst pushed alone");
