@@ -48,6 +48,9 @@ module afc_return_router
   logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] end_beat;
 
   logic                  beat_fire;
+  logic [AFC_AXI_IDS-1:0] beat_select;
+  logic [3:0]            beat_refidx;
+  logic [COORD_W-1:0]    beat_row;
   logic [BEAT_COL_W-1:0] beat_current;
   logic                  ret_valid;
   logic [3:0]            ret_refidx;
@@ -59,7 +62,24 @@ module afc_return_router
   assign rready_o = rst_n;
   assign beat_fire = m_axi_rvalid & rready_o;
 
-  assign beat_current = next_beat[m_axi_rid];
+  // Decode the ID once and select with the one-hot lines, so that each m_axi_rid
+  // bit drives a few loads only. The AXI input budget leaves little of the cycle.
+  always_comb begin
+    for (int i = 0; i < AFC_AXI_IDS; i++) begin
+      beat_select[i] = m_axi_rid == 5'(i);
+    end
+  end
+
+  always_comb begin
+    beat_refidx = '0;
+    beat_row = '0;
+    beat_current = '0;
+    for (int i = 0; i < AFC_AXI_IDS; i++) begin
+      beat_refidx = beat_refidx | (refidx[i] & {4{beat_select[i]}});
+      beat_row = beat_row | (row[i] & {COORD_W{beat_select[i]}});
+      beat_current = beat_current | (next_beat[i] & {BEAT_COL_W{beat_select[i]}});
+    end
+  end
 
   // burst state per ID
   always_ff @(posedge clk) begin
@@ -69,7 +89,7 @@ module afc_return_router
       for (int i = 0; i < AFC_AXI_IDS; i++) begin
         if ((open_a_i && open_a_id_i == 5'(i)) || (open_b_i && open_b_id_i == 5'(i))) begin
           busy[i] <= 1'b1;
-        end else if (beat_fire && m_axi_rlast && m_axi_rid == 5'(i)) begin
+        end else if (beat_fire && m_axi_rlast && beat_select[i]) begin
           busy[i] <= 1'b0;
         end
       end
@@ -95,7 +115,7 @@ module afc_return_router
         row[i] <= open_row_i;
         next_beat[i] <= open_b_start_i;
         end_beat[i] <= open_b_end_i;
-      end else if (beat_fire && m_axi_rid == 5'(i)) begin
+      end else if (beat_fire && beat_select[i]) begin
         next_beat[i] <= next_beat[i] + 1'b1;
       end
     end
@@ -104,7 +124,7 @@ module afc_return_router
   // ID whose beat enters the return broadcast at this edge
   always_comb begin
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      advance_o[i] = beat_fire && m_axi_rid == 5'(i);
+      advance_o[i] = beat_fire && beat_select[i];
     end
   end
 
@@ -119,8 +139,8 @@ module afc_return_router
 
   always_ff @(posedge clk) begin
     if (beat_fire) begin
-      ret_refidx <= refidx[m_axi_rid];
-      ret_row <= row[m_axi_rid];
+      ret_refidx <= beat_refidx;
+      ret_row <= beat_row;
       ret_beat <= beat_current;
       ret_data <= m_axi_rdata;
     end
