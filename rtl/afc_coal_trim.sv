@@ -93,7 +93,9 @@ module afc_coal_trim
   assign ids_needed = 6'(may_cross) + 6'(!unit_first);
   assign ids_ok = spare_i >= ids_needed;
 
-  assign fire_o = valid_i & (empty | (room_i & ids_ok));
+  // A request leaves the stage only with room and IDs for a split, also when the
+  // trim leaves nothing of it, so that the pipeline enables do not wait for the trim.
+  assign fire_o = valid_i & room_i & ids_ok;
   assign consume_o = fire_o & unit_first;
   assign id_wait_o = valid_i & ~empty & ~ids_ok;
 
