@@ -14,52 +14,86 @@ module afc_coal_lane_buffer #(
   output logic             empty_o
 );
 
-  logic [DEPTH-1:0] occupied;
-  logic [DEPTH-1:0] occupied_shifted;
-  logic [DEPTH-1:0] write_slot;
-  logic [WIDTH-1:0] entry [DEPTH];
+  localparam int RING = DEPTH - 1;
 
-  // shift down on pop, then fill the lowest free slot
-  assign occupied_shifted = pop_i ? (occupied >> 1) : occupied;
+  logic                    head_valid;
+  logic [WIDTH-1:0]        head;
+  logic [WIDTH-1:0]        head_next;
+  logic [RING-1:0]         read_slot;
+  logic [RING-1:0]         write_slot;
+  logic [$clog2(RING+1)-1:0] stored;
+  logic                    ring_empty;
+  logic                    to_ring;
+  logic                    from_ring;
+  logic [WIDTH-1:0]        ring_head;
+  logic [WIDTH-1:0]        entry [RING];
+
+  // The head has its own register and the rest wait in a ring, so that a pop
+  // reloads the head and moves the read pointer but shifts no entry.
+  assign ring_empty = stored == '0;
+  assign to_ring = push_i & head_valid & ~(pop_i & ring_empty);
+  assign from_ring = pop_i & ~ring_empty;
+
+  // Write every push at the write pointer, so that the pop does not reach the
+  // ring's data. A push that goes straight to the head leaves the pointer there.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RING; i++) begin
+      if (push_i && write_slot[i]) begin
+        entry[i] <= push_data_i;
+      end
+    end
+  end
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (i == 0) begin
-        write_slot[i] = push_i & ~occupied_shifted[i];
-      end else begin
-        write_slot[i] = push_i & ~occupied_shifted[i] & occupied_shifted[i-1];
-      end
+    ring_head = '0;
+    for (int i = 0; i < RING; i++) begin
+      ring_head = ring_head | (entry[i] & {WIDTH{read_slot[i]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupied <= '0;
+      head_valid <= 1'b0;
+      stored <= '0;
+      read_slot <= RING'(1);
+      write_slot <= RING'(1);
     end else begin
-      occupied <= occupied_shifted | write_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (write_slot[i]) begin
-        entry[i] <= push_data_i;
-      end else if (pop_i && i < DEPTH - 1) begin
-        entry[i] <= entry[(i + 1) % DEPTH];
+      head_valid <= (head_valid & ~pop_i) | push_i | from_ring;
+      stored <= stored + $bits(stored)'(to_ring) - $bits(stored)'(from_ring);
+      if (from_ring) begin
+        read_slot <= {read_slot[RING-2:0], read_slot[RING-1]};
+      end
+      if (to_ring) begin
+        write_slot <= {write_slot[RING-2:0], write_slot[RING-1]};
       end
     end
   end
 
-  assign head_valid_o = occupied[0];
-  assign head_data_o = entry[0];
-  assign empty_o = ~occupied[0];
+  // reload the head
+  always_comb begin
+    if (pop_i) begin
+      head_next = ring_empty ? push_data_i : ring_head;
+    end else if (head_valid) begin
+      head_next = head;
+    end else begin
+      head_next = push_data_i;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head <= head_next;
+  end
+
+  assign head_valid_o = head_valid;
+  assign head_data_o = head;
+  assign empty_o = ~head_valid;
 
   // A slice sends only while it holds a credit, so a full buffer never sees a push.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push_i && occupied[DEPTH-1] && !pop_i))
+      assert (!(push_i && head_valid && stored == $bits(stored)'(RING) && !pop_i))
         else $error("request lane buffer overflow");
-      assert (!(pop_i && !occupied[0]))
+      assert (!(pop_i && !head_valid))
         else $error("request lane buffer underflow");
     end
   end
