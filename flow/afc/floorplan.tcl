@@ -147,6 +147,77 @@ foreach inst [$block getInsts] {
   }
 }
 puts "floorplan: $moved gates given to the stages"
+
+# Give each cluster of connected gates that is still unsorted to a stage when
+# every cell around it belongs to that stage, such as the buffer between a
+# stage's bus inverter and its input muxes. Left in the top logic, that buffer
+# strung 580 um of repeaters out to the west end and back. A cluster that
+# touches a top logic flop, a port, another stage or another slice pin stays west.
+set visited [dict create]
+set seen_nets [dict create]
+set clustered 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || [$master isSequential] || [dict exists $stage_of [$inst getName]] ||
+      [dict exists $visited [$inst getName]]} {
+    continue
+  }
+  set cluster [list $inst]
+  dict set visited [$inst getName] 1
+  set stages {}
+  set west 0
+  for {set index 0} {$index < [llength $cluster]} {incr index} {
+    set current [lindex $cluster $index]
+    foreach iterm [$current getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $seen_nets [$net getId]]} {
+        continue
+      }
+      dict set seen_nets [$net getId] 1
+      if {[llength [$net getBTerms]]} {
+        set west 1
+        continue
+      }
+      set peers {}
+      foreach other [$net getITerms] {
+        if {[string match TIE* [[[$other getInst] getMaster] getName]]} {
+          set peers {}
+          break
+        }
+        if {[$other getInst] ne $current} {
+          lappend peers $other
+        }
+      }
+      foreach other $peers {
+        set peer [$other getInst]
+        set name [$peer getName]
+        if {[[$peer getMaster] isBlock]} {
+          lassign [expr {[dict exists $facing $name] ? [dict get $facing $name] : {none none}}] side stage
+          if {[string match "*_${side}_*" [[$other getMTerm] getName]]} {
+            lappend stages $stage
+          } else {
+            set west 1
+          }
+        } elseif {[dict exists $stage_of $name]} {
+          lappend stages [dict get $stage_of $name]
+        } elseif {[[$peer getMaster] isSequential] || [$peer isFixed]} {
+          set west 1
+        } elseif {![dict exists $visited $name]} {
+          dict set visited $name 1
+          lappend cluster $peer
+        }
+      }
+    }
+  }
+  set stages [lsort -unique $stages]
+  if {!$west && [llength $stages] == 1} {
+    foreach member $cluster {
+      dict set stage_of [$member getName] [lindex $stages 0]
+    }
+    incr clustered [llength $cluster]
+  }
+}
+puts "floorplan: $clustered gates in clusters given to the stages"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
     continue
