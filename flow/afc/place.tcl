@@ -32,6 +32,14 @@ global_placement -timing_driven -virtual_cts -skip_initial_place -keep_resize_be
 estimate_parasitics -placement
 afc_report_stage $afc_results 2_2_global
 
+# Buffer the command valid input at its pin. The port's driver alone drove the
+# wire to every accept cone at 109 ps of slew, and those paths have only what
+# the command port's 500 ps budget leaves of the cycle.
+set valid_box [[lindex [[[ord::get_db_block] findBTerm cmd_valid] getBPins] 0] getBBox]
+set valid_y [expr {([$valid_box yMin] + [$valid_box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+insert_buffer -net cmd_valid -buffer_cell BUFx6f_ASAP7_75t_L -location [list [expr {$afc_core_space + 0.5}] $valid_y] \
+  -buffer_name cmd_valid_buffer -net_name cmd_valid_buffered
+
 # Repair slew, load and fanout, and legalize. Each new cell first joins the
 # fence that it stands in, since a cell of no group cannot be legalized there.
 repair_design
