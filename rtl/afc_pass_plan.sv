@@ -60,61 +60,72 @@ module afc_pass_plan (
     times_span = (product > 17'd4095) ? 12'd4095 : product[TERM_W-1:0];
   endfunction
 
-  logic [TERM_W-1:0] base_x_next;
-  logic [TERM_W-1:0] step_x_next;
-  logic [TERM_W-1:0] base_y_next;
-  logic [TERM_W-1:0] step_y_next;
-  logic [TERM_W-1:0] base_x;
-  logic [TERM_W-1:0] step_x;
-  logic [TERM_W-1:0] base_y;
-  logic [TERM_W-1:0] step_y;
-  logic [2:0]        unit_lh;
+  function automatic logic fits_half(input logic [SUM_W-1:0] total_x, input logic [SUM_W-1:0] total_y);
+    fits_half = 1'b0;
+    for (int k = 0; k < BEAT_LIMITS; k++) begin
+      if ((total_x <= SUM_W'(span_x_limit(BEATS[k]))) && (total_y <= SUM_W'(span_y_limit(BEATS[k])))) begin
+        fits_half = 1'b1;
+      end
+    end
+  endfunction
 
+  logic [TERM_W-1:0]     base_x_next;
+  logic [TERM_W-1:0]     step_x_next;
+  logic [TERM_W-1:0]     base_y_next;
+  logic [TERM_W-1:0]     step_y_next;
+  logic [TERM_W-1:0]     fallback_base_x;
+  logic [SUM_W-1:0]      total_x_next [CANDIDATES];
+  logic [SUM_W-1:0]      total_y_next [CANDIDATES];
+  logic [CANDIDATES-1:0] step_over_next;
   logic [SUM_W-1:0]      total_x [CANDIDATES];
   logic [SUM_W-1:0]      total_y [CANDIDATES];
   logic [CANDIDATES-1:0] step_over;
+  logic                  unit_fallback;
+  logic [1:0]            unit_col_span;
+  logic [2:0]            unit_lh;
+
   logic [CANDIDATES-1:0] fits;
+  logic [CANDIDATES-1:0] fits_fallback;
   logic [CANDIDATES-1:0] allowed;
 
   // span terms: columns grow by |a| per subblock column and |b| per row, rows by |c| and |d|
+  assign base_x_next = times_span(eighths(mag_a), col_span);
+  assign step_x_next = eighths(mag_b);
+  assign base_y_next = times_span(eighths(mag_c), col_span);
+  assign step_y_next = eighths(mag_d);
+
+  // Form the candidates' sums in the acceptance cycle and leave only the compares
+  // to the next one. The fallback field is constant, so its candidates are
+  // formed after the register and the fallback test stays out of both sums.
+  // A step too large for the widest limit can never fit, which keeps each sum in 13 bits.
   always_comb begin
-    if (fallback) begin
-      base_x_next = times_span(12'd32, col_span);
-      step_x_next = 12'd0;
-      base_y_next = 12'd0;
-      step_y_next = 12'd32;
-    end else begin
-      base_x_next = times_span(eighths(mag_a), col_span);
-      step_x_next = eighths(mag_b);
-      base_y_next = times_span(eighths(mag_c), col_span);
-      step_y_next = eighths(mag_d);
+    for (int c = 0; c < CANDIDATES; c++) begin
+      total_x_next[c] = SUM_W'(base_x_next) + SUM_W'(TERM_W'(step_x_next * TERM_W'(PASS_HEIGHT[c] - 1)));
+      total_y_next[c] = SUM_W'(base_y_next) + SUM_W'(TERM_W'(step_y_next * TERM_W'(PASS_HEIGHT[c] - 1)));
+      step_over_next[c] = (step_x_next > TERM_W'(span_x_limit(21) / (PASS_HEIGHT[c] - 1))) |
+                          (step_y_next > TERM_W'(span_y_limit(2) / (PASS_HEIGHT[c] - 1)));
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      base_x <= base_x_next;
-      step_x <= step_x_next;
-      base_y <= base_y_next;
-      step_y <= step_y_next;
+      total_x <= total_x_next;
+      total_y <= total_y_next;
+      step_over <= step_over_next;
+      unit_fallback <= fallback;
+      unit_col_span <= col_span;
       unit_lh <= lh;
     end
   end
 
   // check every candidate height against the half buffer
-  // A step too large for the widest limit can never fit, which keeps each sum in 13 bits.
+  assign fallback_base_x = times_span(12'd32, unit_col_span);
+
   always_comb begin
     for (int c = 0; c < CANDIDATES; c++) begin
-      step_over[c] = (step_x > TERM_W'(span_x_limit(21) / (PASS_HEIGHT[c] - 1))) |
-                     (step_y > TERM_W'(span_y_limit(2) / (PASS_HEIGHT[c] - 1)));
-      total_x[c] = SUM_W'(base_x) + SUM_W'(TERM_W'(step_x * TERM_W'(PASS_HEIGHT[c] - 1)));
-      total_y[c] = SUM_W'(base_y) + SUM_W'(TERM_W'(step_y * TERM_W'(PASS_HEIGHT[c] - 1)));
-      fits[c] = 1'b0;
-      for (int k = 0; k < BEAT_LIMITS; k++) begin
-        if ((total_x[c] <= SUM_W'(span_x_limit(BEATS[k]))) && (total_y[c] <= SUM_W'(span_y_limit(BEATS[k])))) begin
-          fits[c] = ~step_over[c];
-        end
-      end
+      fits[c] = ~step_over[c] & fits_half(total_x[c], total_y[c]);
+      fits_fallback[c] = (32 <= span_y_limit(2) / (PASS_HEIGHT[c] - 1))
+                       & fits_half(SUM_W'(fallback_base_x), SUM_W'(32 * (PASS_HEIGHT[c] - 1)));
     end
   end
 
@@ -128,12 +139,17 @@ module afc_pass_plan (
       3'd7: allowed = allowed_for(32);
       default: allowed = '0;
     endcase
+    if (unit_fallback) begin
+      allowed = allowed & fits_fallback;
+    end else begin
+      allowed = allowed & fits;
+    end
   end
 
   always_comb begin
     pass_rows = 6'd1;
     for (int c = 0; c < CANDIDATES; c++) begin
-      if (allowed[c] & fits[c]) begin
+      if (allowed[c]) begin
         pass_rows = 6'(PASS_HEIGHT[c]);
       end
     end
