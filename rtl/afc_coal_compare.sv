@@ -61,8 +61,13 @@ module afc_coal_compare
   logic [AFC_AXI_IDS-1:0] trail_new;
   logic [AFC_AXI_IDS-1:0] lead_kept;
   logic [AFC_AXI_IDS-1:0] trail_kept;
-  logic [AFC_AXI_IDS-1:0] lead_held;
-  logic [AFC_AXI_IDS-1:0] trail_held;
+  logic [AFC_AXI_IDS-1:0] at_start_new;
+  logic [AFC_AXI_IDS-1:0] at_last_new;
+  logic [AFC_AXI_IDS-1:0] at_start_held;
+  logic [AFC_AXI_IDS-1:0] at_last_held;
+  logic [AFC_AXI_IDS-1:0] at_start;
+  logic [AFC_AXI_IDS-1:0] at_last;
+  logic [AFC_AXI_IDS-1:0] advanced;
   logic [AFC_AXI_IDS-1:0] open_a_mask;
   logic [AFC_AXI_IDS-1:0] open_b_mask;
   logic [BEAT_COL_W-1:0]  req_last;
@@ -86,19 +91,27 @@ module afc_coal_compare
   logic [24:0]            product;
   logic [6:0]             page_offset;
 
-  // The covering IDs are registered as they will stand in the trim cycle. A beat
-  // that enters the return broadcast at this edge moves its burst's next beat, so
-  // a burst whose next beat is the request's first (or last) beat stops covering
-  // that end.
+  // The covering IDs are registered with the intervals of this cycle, and the
+  // trim cycle clears a burst whose next beat was the request's first (or last)
+  // beat and entered the return broadcast at the edge between. So the trim sees
+  // only beats not yet broadcast, and m_axi_rid reaches a register alone.
   assign req_last = req_end_i - 1'b1;
 
   always_comb begin
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
       match[i] = table_busy_i[i] && table_refidx_i[i] == req_refidx_i && table_row_i[i] == req_row_i;
-      lead_new[i] = match[i] && table_next_i[i] <= req_start_i && req_start_i < table_end_i[i]
-                  && !(advance_i[i] && table_next_i[i] == req_start_i);
-      trail_new[i] = match[i] && table_next_i[i] < req_end_i && req_end_i <= table_end_i[i]
-                   && !(advance_i[i] && table_next_i[i] == req_last);
+      lead_new[i] = match[i] && table_next_i[i] <= req_start_i && req_start_i < table_end_i[i];
+      trail_new[i] = match[i] && table_next_i[i] < req_end_i && req_end_i <= table_end_i[i];
+      at_start_new[i] = table_next_i[i] == req_start_i;
+      at_last_new[i] = table_next_i[i] == req_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      advanced <= '0;
+    end else begin
+      advanced <= advance_i;
     end
   end
 
@@ -134,8 +147,8 @@ module afc_coal_compare
   assign open_b_mask = AFC_AXI_IDS'(1) << opened_b_id;
 
   always_comb begin
-    lead_o = lead_kept;
-    trail_o = trail_kept;
+    lead_o = lead_kept & ~(advanced & at_start);
+    trail_o = trail_kept & ~(advanced & at_last);
     if (bypass) begin
       lead_o = lead_o | (open_a_mask & {AFC_AXI_IDS{bypass_lead_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_lead_b}});
       trail_o = trail_o | (open_a_mask & {AFC_AXI_IDS{bypass_trail_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_trail_b}});
@@ -145,8 +158,8 @@ module afc_coal_compare
   // update the covering IDs of a request that stays for another cycle
   always_comb begin
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      lead_held[i] = lead_o[i] && !(advance_i[i] && table_next_i[i] == start_o);
-      trail_held[i] = trail_o[i] && !(advance_i[i] && table_next_i[i] == last_o);
+      at_start_held[i] = table_next_i[i] == start_o;
+      at_last_held[i] = table_next_i[i] == last_o;
     end
   end
 
@@ -169,14 +182,20 @@ module afc_coal_compare
     if (!rst_n) begin
       lead_kept <= '0;
       trail_kept <= '0;
+      at_start <= '0;
+      at_last <= '0;
       bypass <= 1'b0;
     end else if (load_i) begin
       lead_kept <= lead_new;
       trail_kept <= trail_new;
+      at_start <= at_start_new;
+      at_last <= at_last_new;
       bypass <= same_as_ahead;
     end else begin
-      lead_kept <= lead_held;
-      trail_kept <= trail_held;
+      lead_kept <= lead_o;
+      trail_kept <= trail_o;
+      at_start <= at_start_held;
+      at_last <= at_last_held;
       bypass <= 1'b0;
     end
   end

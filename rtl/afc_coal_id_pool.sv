@@ -20,7 +20,7 @@ module afc_coal_id_pool
 
   // release at the last beat of a burst
   input  logic       release_i,
-  input  logic [4:0] release_id_i,
+  input  logic [AFC_AXI_IDS-1:0] release_ids_i,
 
   // state
   output logic [5:0] spare_o,
@@ -67,21 +67,27 @@ module afc_coal_id_pool
     if (alloc_two_i) begin
       free_next[id_high_o] = 1'b0;
     end
-    if (release_i) begin
-      free_next[release_id_i] = 1'b1;
-    end
+    free_next = free_next | release_ids_i;
   end
 
   // Spare counts free IDs minus reserved ones, so it moves with every allocation,
   // release, acceptance and consumed reservation.
-  // The acceptance selects between two finished sums, so that it enters the count last.
+  // The allocations and the release come late in the cycle, so they select
+  // among finished sums.
   always_comb begin
     consumed = '0;
     for (int u = 0; u < 8; u++) begin
       consumed = consumed + 4'(consume_i & consume_units_i[u]);
     end
-    spare_kept = spare - 6'(alloc_i) - 6'(alloc_two_i) + 6'(release_i) + 6'(consumed);
-    spare_next = accept_i ? spare_kept - 6'd1 : spare_kept;
+    spare_kept = spare + 6'(consumed) - 6'(accept_i);
+    case ({alloc_i, alloc_two_i, release_i})
+      3'b000: spare_next = spare_kept;
+      3'b001: spare_next = spare_kept + 6'd1;
+      3'b100, 3'b010: spare_next = spare_kept - 6'd1;
+      3'b101, 3'b011: spare_next = spare_kept;
+      3'b110: spare_next = spare_kept - 6'd2;
+      default: spare_next = spare_kept - 6'd1;
+    endcase
   end
 
   // track units whose first request has not issued
@@ -139,7 +145,7 @@ module afc_coal_id_pool
         else $error("ID allocated with none free");
       assert (!(alloc_two_i && id_low_o == id_high_o))
         else $error("split burst without two free IDs");
-      assert (!(release_i && free_ids[release_id_i]))
+      assert ((release_ids_i & free_ids) == '0)
         else $error("release of an ID not in use");
       assert (!(consume_i && (consume_units_i & ~awaiting) != '0))
         else $error("reservation consumed twice");

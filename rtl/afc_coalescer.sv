@@ -114,7 +114,7 @@ module afc_coalescer
   logic                  queue_room;
   logic                  queue_empty;
   logic                  release_valid;
-  logic [4:0]            release_id;
+  logic [AFC_AXI_IDS-1:0] release_ids;
 
   logic [AFC_AXI_IDS-1:0]                 table_busy;
   logic [AFC_AXI_IDS-1:0][3:0]            table_refidx;
@@ -314,7 +314,7 @@ module afc_coalescer
     .id_low_o        (id_low),
     .id_high_o       (id_high),
     .release_i       (release_valid),
-    .release_id_i    (release_id),
+    .release_ids_i   (release_ids),
     .spare_o         (spare),
     .awaiting_o      (awaiting),
     .all_free_o      (all_free),
@@ -368,7 +368,7 @@ module afc_coalescer
     .end_o          (table_end),
     .advance_o      (table_advance),
     .release_o      (release_valid),
-    .release_id_o   (release_id),
+    .release_ids_o  (release_ids),
     .ret_o          (ret_o)
   );
 

@@ -35,7 +35,7 @@ module afc_return_router
 
   // ID release
   output logic                              release_o,
-  output logic [4:0]                        release_id_o,
+  output logic [AFC_AXI_IDS-1:0]            release_ids_o,
 
   // return broadcast register
   output logic [RET_W-1:0]                  ret_o
@@ -81,50 +81,56 @@ module afc_return_router
     end
   end
 
+  // ID whose beat enters the return broadcast at this edge
+  always_comb begin
+    for (int i = 0; i < AFC_AXI_IDS; i++) begin
+      advance_o[i] = beat_fire && beat_select[i];
+      release_ids_o[i] = advance_o[i] && m_axi_rlast;
+    end
+  end
+
   // burst state per ID
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
     end else begin
       for (int i = 0; i < AFC_AXI_IDS; i++) begin
-        if ((open_a_i && open_a_id_i == 5'(i)) || (open_b_i && open_b_id_i == 5'(i))) begin
-          busy[i] <= 1'b1;
-        end else if (beat_fire && m_axi_rlast && beat_select[i]) begin
-          busy[i] <= 1'b0;
-        end
+        busy[i] <= (open_a_i && open_a_id_i == 5'(i)) || (open_b_i && open_b_id_i == 5'(i))
+                 || (busy[i] && !release_ids_o[i]);
       end
     end
   end
 
   // The next-beat pointer moves in the same cycle as the beat enters ret_o, so the
   // compare stage never counts a beat that is already on the return bus. Each ID
-  // has its own incrementer to keep m_axi_rid off a shared adder, because the AXI
-  // input budget leaves little of the cycle.
+  // has its own incrementer, and its beat is tested first, so that m_axi_rid meets
+  // only the last select. The AXI input budget leaves little of the cycle.
   // An idle entry takes the trim stage's bursts whether they open or not, so that
   // the late open decision reaches only the busy bits. Nothing reads the fields
-  // of an idle entry.
+  // of an idle entry, and no beat comes for it.
   always_ff @(posedge clk) begin
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
       if (!busy[i] && open_a_id_i == 5'(i)) begin
         refidx[i] <= open_refidx_i;
         row[i] <= open_row_i;
-        next_beat[i] <= open_a_start_i;
         end_beat[i] <= open_a_end_i;
       end else if (!busy[i] && open_b_id_i == 5'(i)) begin
         refidx[i] <= open_refidx_i;
         row[i] <= open_row_i;
-        next_beat[i] <= open_b_start_i;
         end_beat[i] <= open_b_end_i;
-      end else if (beat_fire && beat_select[i]) begin
-        next_beat[i] <= next_beat[i] + 1'b1;
       end
     end
   end
 
-  // ID whose beat enters the return broadcast at this edge
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      advance_o[i] = beat_fire && beat_select[i];
+      if (advance_o[i]) begin
+        next_beat[i] <= next_beat[i] + 1'b1;
+      end else if (!busy[i] && open_a_id_i == 5'(i)) begin
+        next_beat[i] <= open_a_start_i;
+      end else if (!busy[i] && open_b_id_i == 5'(i)) begin
+        next_beat[i] <= open_b_start_i;
+      end
     end
   end
 
@@ -157,7 +163,6 @@ module afc_return_router
   assign ret_o = ret_word;
 
   assign release_o = beat_fire & m_axi_rlast;
-  assign release_id_o = m_axi_rid;
 
   assign busy_o = busy;
   assign refidx_o = refidx;
