@@ -48,12 +48,17 @@ module afc_coal_compare
   output logic [BEAT_COL_W-1:0]                  end_o,
   output logic [6:0]                             length_o,
   output logic [34:0]                            base_o,
-  output logic [24:0]                            product_o,
+  output logic [18:0]                            product_low_o,
+  output logic [17:0]                            product_high_o,
   output logic [6:0]                             page_offset_o,
 
   // bursts whose pending interval holds the first or the last beat in this cycle
   output logic [AFC_AXI_IDS-1:0]                 lead_o,
-  output logic [AFC_AXI_IDS-1:0]                 trail_o
+  output logic [AFC_AXI_IDS-1:0]                 trail_o,
+  output logic                                   bypass_lead_o,
+  output logic [BEAT_COL_W-1:0]                  bypass_lead_end_o,
+  output logic                                   bypass_trail_o,
+  output logic [BEAT_COL_W-1:0]                  bypass_trail_next_o
 );
 
   logic [AFC_AXI_IDS-1:0] match;
@@ -69,9 +74,12 @@ module afc_coal_compare
   logic [AFC_AXI_IDS-1:0] at_last;
   logic [AFC_AXI_IDS-1:0] advanced;
   logic [AFC_AXI_IDS-1:0] open_a_mask;
+  logic [AFC_AXI_IDS-1:0] lead_all;
+  logic [AFC_AXI_IDS-1:0] trail_all;
   logic [AFC_AXI_IDS-1:0] open_b_mask;
   logic [BEAT_COL_W-1:0]  req_last;
   logic [BEAT_COL_W-1:0]  last_o;
+  logic [BEAT_COL_W-1:0]  start_copy;
   logic                   same_as_ahead;
   logic                   bypass;
   logic                   opened_a;
@@ -88,7 +96,8 @@ module afc_coal_compare
   logic                   bypass_trail_b;
   logic [6:0]             length;
   logic [34:0]            base;
-  logic [24:0]            product;
+  logic [18:0]            product_low;
+  logic [17:0]            product_high;
   logic [6:0]             page_offset;
 
   // The covering IDs are registered with the intervals of this cycle, and the
@@ -138,27 +147,34 @@ module afc_coal_compare
     opened_b_end <= open_b_end_i;
   end
 
-  assign bypass_lead_a = opened_a && opened_a_start <= start_o && start_o < opened_a_end;
-  assign bypass_lead_b = opened_b && opened_b_start <= start_o && start_o < opened_b_end;
-  assign bypass_trail_a = opened_a && opened_a_start < end_o && end_o <= opened_a_end;
-  assign bypass_trail_b = opened_b && opened_b_start < end_o && end_o <= opened_b_end;
+  assign bypass_lead_a = bypass && opened_a && opened_a_start <= start_o && start_o < opened_a_end;
+  assign bypass_lead_b = bypass && opened_b && opened_b_start <= start_o && start_o < opened_b_end;
+  assign bypass_trail_a = bypass && opened_a && opened_a_start < end_o && end_o <= opened_a_end;
+  assign bypass_trail_b = bypass && opened_b && opened_b_start < end_o && end_o <= opened_b_end;
+
+  // The trim takes a burst that the request ahead opened only where no burst of
+  // the table covers, so these compares run beside the table's pick.
+  assign bypass_lead_o = bypass_lead_a | bypass_lead_b;
+  assign bypass_lead_end_o = bypass_lead_a ? opened_a_end : opened_b_end;
+  assign bypass_trail_o = bypass_trail_a | bypass_trail_b;
+  assign bypass_trail_next_o = bypass_trail_a ? opened_a_start : opened_b_start;
+
+  assign lead_o = lead_kept & ~(advanced & at_start);
+  assign trail_o = trail_kept & ~(advanced & at_last);
 
   assign open_a_mask = AFC_AXI_IDS'(1) << opened_a_id;
   assign open_b_mask = AFC_AXI_IDS'(1) << opened_b_id;
 
-  always_comb begin
-    lead_o = lead_kept & ~(advanced & at_start);
-    trail_o = trail_kept & ~(advanced & at_last);
-    if (bypass) begin
-      lead_o = lead_o | (open_a_mask & {AFC_AXI_IDS{bypass_lead_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_lead_b}});
-      trail_o = trail_o | (open_a_mask & {AFC_AXI_IDS{bypass_trail_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_trail_b}});
-    end
-  end
+  // A request that stays takes the opened bursts into its table bits.
+  assign lead_all = lead_o | (open_a_mask & {AFC_AXI_IDS{bypass_lead_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_lead_b}});
+  assign trail_all = trail_o | (open_a_mask & {AFC_AXI_IDS{bypass_trail_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_trail_b}});
 
-  // update the covering IDs of a request that stays for another cycle
+  // Update the covering IDs of a request that stays for another cycle. The first
+  // beat has a copy of its own here, so that these 32 compares do not load the
+  // trim stage's register.
   always_comb begin
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      at_start_held[i] = table_next_i[i] == start_o;
+      at_start_held[i] = table_next_i[i] == start_copy;
       at_last_held[i] = table_next_i[i] == last_o;
     end
   end
@@ -167,7 +183,9 @@ module afc_coal_compare
 
   // row address in beats, in parallel with the compare
   assign base = ref_base_i[40*req_refidx_i+5 +: 35];
-  assign product = 25'(req_row_i) * 25'(stride_beats_i);
+  // The product leaves in two halves of the stride, which the trim stage adds.
+  assign product_low = 19'(req_row_i) * 19'(stride_beats_i[5:0]);
+  assign product_high = 18'(req_row_i) * 18'(stride_beats_i[10:6]);
   assign page_offset = base[6:0] + 7'(req_row_i[6:0] * stride_beats_i[6:0]) + req_start_i[6:0];
 
   always_ff @(posedge clk) begin
@@ -192,8 +210,8 @@ module afc_coal_compare
       at_last <= at_last_new;
       bypass <= same_as_ahead;
     end else begin
-      lead_kept <= lead_o;
-      trail_kept <= trail_o;
+      lead_kept <= lead_all;
+      trail_kept <= trail_all;
       at_start <= at_start_held;
       at_last <= at_last_held;
       bypass <= 1'b0;
@@ -209,9 +227,11 @@ module afc_coal_compare
       start_o <= req_start_i;
       end_o <= req_end_i;
       last_o <= req_last;
+      start_copy <= req_start_i;
       length_o <= length;
       base_o <= base;
-      product_o <= product;
+      product_low_o <= product_low;
+      product_high_o <= product_high;
       page_offset_o <= page_offset;
     end
   end

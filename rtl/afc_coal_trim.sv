@@ -10,12 +10,17 @@ module afc_coal_trim
   input  logic [BEAT_COL_W-1:0]                  end_i,
   input  logic [6:0]                             length_i,
   input  logic [34:0]                            base_i,
-  input  logic [24:0]                            product_i,
+  input  logic [18:0]                            product_low_i,
+  input  logic [17:0]                            product_high_i,
   input  logic [6:0]                             page_offset_i,
 
   // covering bursts and the pending intervals as they stand in this cycle
   input  logic [AFC_AXI_IDS-1:0]                 lead_i,
   input  logic [AFC_AXI_IDS-1:0]                 trail_i,
+  input  logic                                   bypass_lead_i,
+  input  logic [BEAT_COL_W-1:0]                  bypass_lead_end_i,
+  input  logic                                   bypass_trail_i,
+  input  logic [BEAT_COL_W-1:0]                  bypass_trail_next_i,
   input  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_next_i,
   input  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_end_i,
 
@@ -61,8 +66,9 @@ module afc_coal_trim
   logic [34:0]            addr_a_beats;
   logic [34:0]            addr_b_beats;
 
-  // Trim one step at each end, against the lowest covering ID. A beat that a
-  // second burst also covers is fetched again, and the duplicate is harmless.
+  // Trim one step at each end, against the lowest covering ID of the table, or
+  // else against a burst that the request ahead opened. A beat that a second
+  // burst also covers is fetched again, and the duplicate is harmless.
   assign lead_pick = lead_i & (~lead_i + 1'b1);
   assign trail_pick = trail_i & (~trail_i + 1'b1);
 
@@ -75,8 +81,22 @@ module afc_coal_trim
     end
   end
 
-  assign first_beat = (|lead_i) ? lead_end : start_i;
-  assign end_beat = (|trail_i) ? trail_next : end_i;
+  always_comb begin
+    if (|lead_i) begin
+      first_beat = lead_end;
+    end else if (bypass_lead_i) begin
+      first_beat = bypass_lead_end_i;
+    end else begin
+      first_beat = start_i;
+    end
+    if (|trail_i) begin
+      end_beat = trail_next;
+    end else if (bypass_trail_i) begin
+      end_beat = bypass_trail_next_i;
+    end else begin
+      end_beat = end_i;
+    end
+  end
   assign empty = first_beat >= end_beat;
 
   // split at the 4 KB boundary
@@ -101,7 +121,7 @@ module afc_coal_trim
 
   // Add the first beat to the row address with a carry select, because the
   // first beat settles late and the row address is ready at the clock.
-  assign row_beats = base_i + 35'(product_i);
+  assign row_beats = base_i + 35'(product_low_i) + (35'(product_high_i) << 6);
   assign row_high_next = row_beats[34:9] + 26'd1;
   assign low_sum = 10'(row_beats[8:0]) + 10'(first_beat);
   assign addr_a_beats = {low_sum[9] ? row_high_next : row_beats[34:9], low_sum[8:0]};

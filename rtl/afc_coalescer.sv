@@ -85,8 +85,13 @@ module afc_coalescer
   logic [6:0]            compare_length;
   logic [AFC_AXI_IDS-1:0] compare_lead;
   logic [AFC_AXI_IDS-1:0] compare_trail;
+  logic                  bypass_lead;
+  logic [BEAT_COL_W-1:0] bypass_lead_end;
+  logic                  bypass_trail;
+  logic [BEAT_COL_W-1:0] bypass_trail_next;
   logic [34:0]           compare_base;
-  logic [24:0]           compare_product;
+  logic [18:0]           compare_product_low;
+  logic [17:0]           compare_product_high;
   logic [6:0]            compare_page_offset;
   logic                  compare_load;
 
@@ -266,10 +271,15 @@ module afc_coalescer
     .end_o           (compare_end),
     .length_o        (compare_length),
     .base_o          (compare_base),
-    .product_o       (compare_product),
+    .product_low_o   (compare_product_low),
+    .product_high_o  (compare_product_high),
     .page_offset_o   (compare_page_offset),
     .lead_o          (compare_lead),
-    .trail_o         (compare_trail)
+    .trail_o         (compare_trail),
+    .bypass_lead_o       (bypass_lead),
+    .bypass_lead_end_o   (bypass_lead_end),
+    .bypass_trail_o      (bypass_trail),
+    .bypass_trail_next_o (bypass_trail_next)
   );
 
   afc_coal_trim u_trim (
@@ -279,10 +289,15 @@ module afc_coalescer
     .end_i          (compare_end),
     .length_i       (compare_length),
     .base_i         (compare_base),
-    .product_i      (compare_product),
+    .product_low_i  (compare_product_low),
+    .product_high_i (compare_product_high),
     .page_offset_i  (compare_page_offset),
     .lead_i         (compare_lead),
     .trail_i        (compare_trail),
+    .bypass_lead_i       (bypass_lead),
+    .bypass_lead_end_i   (bypass_lead_end),
+    .bypass_trail_i      (bypass_trail),
+    .bypass_trail_next_i (bypass_trail_next),
     .table_next_i   (table_next),
     .table_end_i    (table_end),
     .spare_i        (spare),
