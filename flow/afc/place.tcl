@@ -48,9 +48,12 @@ detailed_placement
 estimate_parasitics -placement
 afc_report_stage $afc_results 2_3_legal
 
-# Repair setup. The scan ports of the far slices cannot meet the core clock in
-# this mode, so the repair goes on to the ends that it can close.
+# Repair setup, and go on to the ends within reach where some cannot close
 set_opt_config -close_reachable 1
+# Size, swap thresholds and rebuild logic first, which keeps every cell in its
+# fence, then buffer and move cells. A repair that ends worse when timed in full
+# is taken back whole, and that took back all the sizing of top-place-9.
+repair_timing -setup -skip_last_gasp -skip_buffering -skip_cell_moves
 repair_timing -setup -skip_last_gasp
 puts "place: [afc_join_fences] new cells joined their fences"
 detailed_placement
