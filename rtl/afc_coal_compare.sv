@@ -52,9 +52,12 @@ module afc_coal_compare
   output logic [17:0]                            product_high_o,
   output logic [6:0]                             page_offset_o,
 
-  // bursts whose pending interval holds the first or the last beat in this cycle
-  output logic [AFC_AXI_IDS-1:0]                 lead_o,
-  output logic [AFC_AXI_IDS-1:0]                 trail_o,
+  // lowest burst of the table whose pending interval holds the first or the
+  // last beat in this cycle, with its end or next beat
+  output logic                                   lead_hit_o,
+  output logic [BEAT_COL_W-1:0]                  lead_end_o,
+  output logic                                   trail_hit_o,
+  output logic [BEAT_COL_W-1:0]                  trail_next_o,
   output logic                                   bypass_lead_o,
   output logic [BEAT_COL_W-1:0]                  bypass_lead_end_o,
   output logic                                   bypass_trail_o,
@@ -74,8 +77,33 @@ module afc_coal_compare
   logic [AFC_AXI_IDS-1:0] at_last;
   logic [AFC_AXI_IDS-1:0] advanced;
   logic [AFC_AXI_IDS-1:0] open_a_mask;
+  logic [AFC_AXI_IDS-1:0] lead_now;
+  logic [AFC_AXI_IDS-1:0] trail_now;
   logic [AFC_AXI_IDS-1:0] lead_all;
   logic [AFC_AXI_IDS-1:0] trail_all;
+  logic [AFC_AXI_IDS-1:0] lead_next;
+  logic [AFC_AXI_IDS-1:0] trail_next;
+  logic [AFC_AXI_IDS-1:0] lead_first_next;
+  logic [AFC_AXI_IDS-1:0] lead_second_next;
+  logic [AFC_AXI_IDS-1:0] trail_first_next;
+  logic [AFC_AXI_IDS-1:0] trail_second_next;
+  logic [AFC_AXI_IDS-1:0] lead_first;
+  logic [AFC_AXI_IDS-1:0] trail_first;
+  logic                   lead_has_first;
+  logic                   lead_has_second;
+  logic                   trail_has_first;
+  logic                   trail_has_second;
+  logic [BEAT_COL_W-1:0]  lead_first_end;
+  logic [BEAT_COL_W-1:0]  lead_second_end;
+  logic [BEAT_COL_W-1:0]  trail_first_next_beat;
+  logic [BEAT_COL_W-1:0]  trail_second_next_beat;
+  logic [BEAT_COL_W-1:0]  lead_first_end_next;
+  logic [BEAT_COL_W-1:0]  lead_second_end_next;
+  logic [BEAT_COL_W-1:0]  trail_first_beat_next;
+  logic [BEAT_COL_W-1:0]  trail_second_beat_next;
+  logic                   lead_first_cleared;
+  logic                   trail_first_cleared;
+  logic                   trail_first_advanced;
   logic [AFC_AXI_IDS-1:0] open_b_mask;
   logic [BEAT_COL_W-1:0]  req_last;
   logic [BEAT_COL_W-1:0]  last_o;
@@ -99,6 +127,29 @@ module afc_coal_compare
   logic [18:0]            product_low;
   logic [17:0]            product_high;
   logic [6:0]             page_offset;
+
+  // Find the lowest and the second lowest set bits with a prefix scan of
+  // saturating counts, so that the second pick does not wait for the first.
+  function automatic logic [2*AFC_AXI_IDS-1:0] lowest_two(input logic [AFC_AXI_IDS-1:0] ids);
+    logic [AFC_AXI_IDS-1:0] one;
+    logic [AFC_AXI_IDS-1:0] two;
+    logic [AFC_AXI_IDS-1:0] one_next;
+    logic [AFC_AXI_IDS-1:0] two_next;
+    one = ids;
+    two = '0;
+    for (int distance = 1; distance < AFC_AXI_IDS; distance = distance * 2) begin
+      one_next = one;
+      two_next = two;
+      for (int i = distance; i < AFC_AXI_IDS; i++) begin
+        one_next[i] = one[i] | one[i-distance];
+        two_next[i] = two[i] | two[i-distance] | (one[i] & one[i-distance]);
+      end
+      one = one_next;
+      two = two_next;
+    end
+    lowest_two[2*AFC_AXI_IDS-1 -: AFC_AXI_IDS] = ids & ~(one << 1);
+    lowest_two[AFC_AXI_IDS-1:0] = ids & (one << 1) & ~(two << 1);
+  endfunction
 
   // The covering IDs are registered with the intervals of this cycle, and the
   // trim cycle clears a burst whose next beat was the request's first (or last)
@@ -159,15 +210,15 @@ module afc_coal_compare
   assign bypass_trail_o = bypass_trail_a | bypass_trail_b;
   assign bypass_trail_next_o = bypass_trail_a ? opened_a_start : opened_b_start;
 
-  assign lead_o = lead_kept & ~(advanced & at_start);
-  assign trail_o = trail_kept & ~(advanced & at_last);
+  assign lead_now = lead_kept & ~(advanced & at_start);
+  assign trail_now = trail_kept & ~(advanced & at_last);
 
   assign open_a_mask = AFC_AXI_IDS'(1) << opened_a_id;
   assign open_b_mask = AFC_AXI_IDS'(1) << opened_b_id;
 
   // A request that stays takes the opened bursts into its table bits.
-  assign lead_all = lead_o | (open_a_mask & {AFC_AXI_IDS{bypass_lead_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_lead_b}});
-  assign trail_all = trail_o | (open_a_mask & {AFC_AXI_IDS{bypass_trail_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_trail_b}});
+  assign lead_all = lead_now | (open_a_mask & {AFC_AXI_IDS{bypass_lead_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_lead_b}});
+  assign trail_all = trail_now | (open_a_mask & {AFC_AXI_IDS{bypass_trail_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_trail_b}});
 
   // Update the covering IDs of a request that stays for another cycle. The first
   // beat has a copy of its own here, so that these 32 compares do not load the
@@ -204,17 +255,80 @@ module afc_coal_compare
       at_last <= '0;
       bypass <= 1'b0;
     end else if (load_i) begin
-      lead_kept <= lead_new;
-      trail_kept <= trail_new;
+      lead_kept <= lead_next;
+      trail_kept <= trail_next;
       at_start <= at_start_new;
       at_last <= at_last_new;
       bypass <= same_as_ahead;
     end else begin
-      lead_kept <= lead_all;
-      trail_kept <= trail_all;
+      lead_kept <= lead_next;
+      trail_kept <= trail_next;
       at_start <= at_start_held;
       at_last <= at_last_held;
       bypass <= 1'b0;
+    end
+  end
+
+  // Pick the two lowest covering IDs before the register, with their end and
+  // next beats. A beat that enters the broadcast at the next edge clears at most
+  // one ID, so the trim cycle only chooses between the two.
+  assign lead_next = load_i ? lead_new : lead_all;
+  assign trail_next = load_i ? trail_new : trail_all;
+
+  always_comb begin
+    {lead_first_next, lead_second_next} = lowest_two(lead_next);
+    {trail_first_next, trail_second_next} = lowest_two(trail_next);
+    lead_first_end_next = '0;
+    lead_second_end_next = '0;
+    trail_first_beat_next = '0;
+    trail_second_beat_next = '0;
+    for (int i = 0; i < AFC_AXI_IDS; i++) begin
+      lead_first_end_next = lead_first_end_next | (table_end_i[i] & {BEAT_COL_W{lead_first_next[i]}});
+      lead_second_end_next = lead_second_end_next | (table_end_i[i] & {BEAT_COL_W{lead_second_next[i]}});
+      trail_first_beat_next = trail_first_beat_next | (table_next_i[i] & {BEAT_COL_W{trail_first_next[i]}});
+      trail_second_beat_next = trail_second_beat_next | (table_next_i[i] & {BEAT_COL_W{trail_second_next[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_has_first <= 1'b0;
+      lead_has_second <= 1'b0;
+      trail_has_first <= 1'b0;
+      trail_has_second <= 1'b0;
+    end else begin
+      lead_has_first <= |lead_first_next;
+      lead_has_second <= |lead_second_next;
+      trail_has_first <= |trail_first_next;
+      trail_has_second <= |trail_second_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lead_first <= lead_first_next;
+    trail_first <= trail_first_next;
+    lead_first_end <= lead_first_end_next;
+    lead_second_end <= lead_second_end_next;
+    trail_first_next_beat <= trail_first_beat_next;
+    trail_second_next_beat <= trail_second_beat_next;
+  end
+
+  // The lowest trailing burst moves on by a beat if its beat entered the
+  // broadcast and was not the request's last.
+  assign lead_first_cleared = |(advanced & at_start & lead_first);
+  assign trail_first_cleared = |(advanced & at_last & trail_first);
+  assign trail_first_advanced = |(advanced & trail_first);
+
+  always_comb begin
+    lead_hit_o = lead_first_cleared ? lead_has_second : lead_has_first;
+    lead_end_o = lead_first_cleared ? lead_second_end : lead_first_end;
+    trail_hit_o = trail_first_cleared ? trail_has_second : trail_has_first;
+    if (trail_first_cleared) begin
+      trail_next_o = trail_second_next_beat;
+    end else if (trail_first_advanced) begin
+      trail_next_o = trail_first_next_beat + 1'b1;
+    end else begin
+      trail_next_o = trail_first_next_beat;
     end
   end
 

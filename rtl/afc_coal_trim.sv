@@ -14,15 +14,15 @@ module afc_coal_trim
   input  logic [17:0]                            product_high_i,
   input  logic [6:0]                             page_offset_i,
 
-  // covering bursts and the pending intervals as they stand in this cycle
-  input  logic [AFC_AXI_IDS-1:0]                 lead_i,
-  input  logic [AFC_AXI_IDS-1:0]                 trail_i,
+  // covering bursts as they stand in this cycle
+  input  logic                                   lead_hit_i,
+  input  logic [BEAT_COL_W-1:0]                  lead_end_i,
+  input  logic                                   trail_hit_i,
+  input  logic [BEAT_COL_W-1:0]                  trail_next_i,
   input  logic                                   bypass_lead_i,
   input  logic [BEAT_COL_W-1:0]                  bypass_lead_end_i,
   input  logic                                   bypass_trail_i,
   input  logic [BEAT_COL_W-1:0]                  bypass_trail_next_i,
-  input  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_next_i,
-  input  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_end_i,
 
   // resources
   input  logic [5:0]                             spare_i,
@@ -46,12 +46,14 @@ module afc_coal_trim
   output logic [BEAT_COL_W-1:0]                  end_b_o
 );
 
-  logic [AFC_AXI_IDS-1:0] lead_pick;
-  logic [AFC_AXI_IDS-1:0] trail_pick;
-  logic [BEAT_COL_W-1:0]  lead_end;
-  logic [BEAT_COL_W-1:0]  trail_next;
   logic [BEAT_COL_W-1:0]  first_beat;
   logic [BEAT_COL_W-1:0]  end_beat;
+  logic [2:0]             first_select;
+  logic [2:0]             end_select;
+  logic [BEAT_COL_W-1:0]  first_choice [3];
+  logic [BEAT_COL_W-1:0]  end_choice [3];
+  logic                   first_before_split;
+  logic                   end_after_split;
   logic                   empty;
   logic [7:0]             page_room;
   logic [9:0]             split_beat;
@@ -69,40 +71,40 @@ module afc_coal_trim
   // Trim one step at each end, against the lowest covering ID of the table, or
   // else against a burst that the request ahead opened. A beat that a second
   // burst also covers is fetched again, and the duplicate is harmless.
-  assign lead_pick = lead_i & (~lead_i + 1'b1);
-  assign trail_pick = trail_i & (~trail_i + 1'b1);
+  assign first_select = {~lead_hit_i & ~bypass_lead_i, ~lead_hit_i & bypass_lead_i, lead_hit_i};
+  assign end_select = {~trail_hit_i & ~bypass_trail_i, ~trail_hit_i & bypass_trail_i, trail_hit_i};
+  assign first_choice = '{lead_end_i, bypass_lead_end_i, start_i};
+  assign end_choice = '{trail_next_i, bypass_trail_next_i, end_i};
 
   always_comb begin
-    lead_end = '0;
-    trail_next = '0;
-    for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      lead_end = lead_end | (table_end_i[i] & {BEAT_COL_W{lead_pick[i]}});
-      trail_next = trail_next | (table_next_i[i] & {BEAT_COL_W{trail_pick[i]}});
+    first_beat = '0;
+    end_beat = '0;
+    for (int k = 0; k < 3; k++) begin
+      first_beat = first_beat | (first_choice[k] & {BEAT_COL_W{first_select[k]}});
+      end_beat = end_beat | (end_choice[k] & {BEAT_COL_W{end_select[k]}});
     end
   end
-
-  always_comb begin
-    if (|lead_i) begin
-      first_beat = lead_end;
-    end else if (bypass_lead_i) begin
-      first_beat = bypass_lead_end_i;
-    end else begin
-      first_beat = start_i;
-    end
-    if (|trail_i) begin
-      end_beat = trail_next;
-    end else if (bypass_trail_i) begin
-      end_beat = bypass_trail_next_i;
-    end else begin
-      end_beat = end_i;
-    end
-  end
-  assign empty = first_beat >= end_beat;
 
   // split at the 4 KB boundary
   assign page_room = 8'd128 - 8'(page_offset_i);
   assign split_beat = 10'(start_i) + 10'(page_room);
-  assign crosses = 10'(first_beat) < split_beat && 10'(end_beat) > split_beat;
+
+  // Compare every pair of candidate ends before the selects, because the
+  // bypass hits settle last and the burst push waits on these results.
+  always_comb begin
+    empty = 1'b0;
+    first_before_split = 1'b0;
+    end_after_split = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      first_before_split = first_before_split | (first_select[k] & (10'(first_choice[k]) < split_beat));
+      end_after_split = end_after_split | (end_select[k] & (10'(end_choice[k]) > split_beat));
+      for (int m = 0; m < 3; m++) begin
+        empty = empty | (first_select[k] & end_select[m] & (first_choice[k] >= end_choice[m]));
+      end
+    end
+  end
+
+  assign crosses = first_before_split & end_after_split;
 
   // This bound ignores the trim, so it is known early enough for the stall.
   assign may_cross = 8'(page_offset_i) + 8'(length_i) > 8'd128;

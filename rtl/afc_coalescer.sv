@@ -83,8 +83,10 @@ module afc_coalescer
   logic [BEAT_COL_W-1:0] compare_start;
   logic [BEAT_COL_W-1:0] compare_end;
   logic [6:0]            compare_length;
-  logic [AFC_AXI_IDS-1:0] compare_lead;
-  logic [AFC_AXI_IDS-1:0] compare_trail;
+  logic                  lead_hit;
+  logic [BEAT_COL_W-1:0] lead_end;
+  logic                  trail_hit;
+  logic [BEAT_COL_W-1:0] trail_next;
   logic                  bypass_lead;
   logic [BEAT_COL_W-1:0] bypass_lead_end;
   logic                  bypass_trail;
@@ -274,11 +276,13 @@ module afc_coalescer
     .product_low_o   (compare_product_low),
     .product_high_o  (compare_product_high),
     .page_offset_o   (compare_page_offset),
-    .lead_o          (compare_lead),
-    .trail_o         (compare_trail),
-    .bypass_lead_o       (bypass_lead),
-    .bypass_lead_end_o   (bypass_lead_end),
-    .bypass_trail_o      (bypass_trail),
+    .lead_hit_o      (lead_hit),
+    .lead_end_o      (lead_end),
+    .trail_hit_o     (trail_hit),
+    .trail_next_o    (trail_next),
+    .bypass_lead_o   (bypass_lead),
+    .bypass_lead_end_o (bypass_lead_end),
+    .bypass_trail_o  (bypass_trail),
     .bypass_trail_next_o (bypass_trail_next)
   );
 
@@ -292,14 +296,14 @@ module afc_coalescer
     .product_low_i  (compare_product_low),
     .product_high_i (compare_product_high),
     .page_offset_i  (compare_page_offset),
-    .lead_i         (compare_lead),
-    .trail_i        (compare_trail),
+    .lead_hit_i     (lead_hit),
+    .lead_end_i     (lead_end),
+    .trail_hit_i    (trail_hit),
+    .trail_next_i   (trail_next),
     .bypass_lead_i       (bypass_lead),
     .bypass_lead_end_i   (bypass_lead_end),
     .bypass_trail_i      (bypass_trail),
     .bypass_trail_next_i (bypass_trail_next),
-    .table_next_i   (table_next),
-    .table_end_i    (table_end),
     .spare_i        (spare),
     .room_i         (queue_room),
     .fire_o         (trim_fire),
