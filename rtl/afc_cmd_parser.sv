@@ -44,22 +44,24 @@ module afc_cmd_parser
   localparam logic [1:0] KIND_SIX = 2'b01;
   localparam logic [1:0] KIND_CONFIG = 2'b10;
 
-  logic [127:0]           copy_data;
+  logic [1:0]             copy_kind;
+  logic [4:0]             copy_select;
+  logic [39:0]            copy_low;
   logic                   pending;
   logic                   ready_q;
   logic                   second;
   logic                   transfer;
 
-  logic [COORD_W-1:0]     first_x;
-  logic [COORD_W-1:0]     first_y;
-  logic [2:0]             first_lw;
-  logic [2:0]             first_lh;
-  logic [3:0]             first_refidx;
-  logic                   first_bi;
-  logic signed [MV_W-1:0] first_mv0x;
-  logic signed [MV_W-1:0] first_mv0y;
-  logic signed [MV_W-1:0] first_mv1x;
-  logic signed [MV_W-1:0] first_mv1y;
+  logic [COORD_W-1:0]     unit_x;
+  logic [COORD_W-1:0]     unit_y;
+  logic [2:0]             unit_lw;
+  logic [2:0]             unit_lh;
+  logic [3:0]             unit_refidx;
+  logic                   unit_bi;
+  logic signed [MV_W-1:0] unit_mv0x;
+  logic signed [MV_W-1:0] unit_mv0y;
+  logic signed [MV_W-1:0] unit_mv1x;
+  logic signed [MV_W-1:0] unit_mv1y;
 
   logic [1:0]             kind;
   logic                   last_beat;
@@ -70,11 +72,29 @@ module afc_cmd_parser
   logic [AFC_SLICES-1:0]  stripe_run;
 
   // registered copy of the stream
-  // The copy is taken whenever valid is high. A beat that was not taken stays on the
-  // port, so while pending is set the copy equals the beat on the port.
+  // The copy follows the port every cycle, so cmd_valid enables no register. A beat
+  // that was not taken stays on the port, so while pending is set the copy equals
+  // the beat on the port. Nothing reads the copy in other cycles.
   always_ff @(posedge clk) begin
-    if (cmd_valid) begin
-      copy_data <= cmd_data;
+    copy_kind <= cmd_data[127:126];
+    copy_select <= cmd_data[124:120];
+    copy_low <= cmd_data[39:0];
+  end
+
+  // Take the unit fields with every beat but a second beat, which leaves those of
+  // the first beat in place. The unit view then needs no select behind the register.
+  always_ff @(posedge clk) begin
+    if (!second) begin
+      unit_x <= cmd_data[125:113];
+      unit_y <= cmd_data[112:100];
+      unit_lw <= cmd_data[99:97];
+      unit_lh <= cmd_data[96:94];
+      unit_refidx <= cmd_data[93:90];
+      unit_bi <= cmd_data[89];
+      unit_mv0x <= cmd_data[88:71];
+      unit_mv0y <= cmd_data[70:53];
+      unit_mv1x <= cmd_data[52:35];
+      unit_mv1y <= cmd_data[34:17];
     end
   end
 
@@ -86,39 +106,24 @@ module afc_cmd_parser
     end
   end
 
-  assign kind = copy_data[127:126];
+  assign kind = copy_kind;
   assign last_beat = second | (kind == KIND_FOUR);
 
   // unit fields, first beat held for six-parameter units
-  always_comb begin
-    if (second) begin
-      view_x = first_x;
-      view_y = first_y;
-      view_lw = first_lw;
-      view_lh = first_lh;
-      view_refidx = first_refidx;
-      view_bi = first_bi;
-      view_mv0x = first_mv0x;
-      view_mv0y = first_mv0y;
-      view_mv1x = first_mv1x;
-      view_mv1y = first_mv1y;
-    end else begin
-      view_x = copy_data[125:113] & 13'h1ffc;
-      view_y = copy_data[112:100] & 13'h1ffc;
-      view_lw = copy_data[99:97];
-      view_lh = copy_data[96:94];
-      view_refidx = copy_data[93:90];
-      view_bi = copy_data[89];
-      view_mv0x = copy_data[88:71];
-      view_mv0y = copy_data[70:53];
-      view_mv1x = copy_data[52:35];
-      view_mv1y = copy_data[34:17];
-    end
-  end
+  assign view_x = unit_x & 13'h1ffc;
+  assign view_y = unit_y & 13'h1ffc;
+  assign view_lw = unit_lw;
+  assign view_lh = unit_lh;
+  assign view_refidx = unit_refidx;
+  assign view_bi = unit_bi;
+  assign view_mv0x = unit_mv0x;
+  assign view_mv0y = unit_mv0y;
+  assign view_mv1x = unit_mv1x;
+  assign view_mv1y = unit_mv1y;
 
   assign view_six = second;
-  assign view_mv2x = copy_data[35:18];
-  assign view_mv2y = copy_data[17:0];
+  assign view_mv2x = copy_low[35:18];
+  assign view_mv2y = copy_low[17:0];
   assign view_load = pending;
 
   // slices covered by the unit
@@ -159,7 +164,18 @@ module afc_cmd_parser
   // Gate the ready register with the synchronized reset so that it falls in the
   // cycle the reset is asserted, and with the BIST run so that no beat enters during a run.
   assign cmd_ready = ready_q & rst_n & ~bist_run;
-  assign transfer = cmd_ready & cmd_valid;
+
+  // Take the transfer as cmd_ready alone, which keeps the late cmd_valid out of the
+  // acceptance. Ready rises only for a beat that was seen pending, and the sender
+  // must hold valid until the beat is taken, so valid is high whenever ready is.
+  assign transfer = cmd_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cmd_ready && !cmd_valid))
+        else $error("cmd_valid withdrawn before the beat was taken");
+    end
+  end
 
   // hold the first beat of a six-parameter unit
   always_ff @(posedge clk) begin
@@ -169,21 +185,6 @@ module afc_cmd_parser
       second <= 1'b0;
     end else if (transfer & (kind == KIND_SIX)) begin
       second <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (transfer & ~second & (kind == KIND_SIX)) begin
-      first_x <= view_x;
-      first_y <= view_y;
-      first_lw <= view_lw;
-      first_lh <= view_lh;
-      first_refidx <= view_refidx;
-      first_bi <= view_bi;
-      first_mv0x <= view_mv0x;
-      first_mv0y <= view_mv0y;
-      first_mv1x <= view_mv1x;
-      first_mv1y <= view_mv1y;
     end
   end
 
@@ -199,8 +200,8 @@ module afc_cmd_parser
   end
 
   // Write a configuration packet in the cycle after its transfer, so that the
-  // write enable of the registers starts at a flop and not at cmd_valid. The copy
-  // still holds the packet then, because it reloads only on the following beat.
+  // write enable of the registers starts at a flop. The copy then holds the
+  // packet, which the port still carried in the transfer cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       config_write <= 1'b0;
@@ -209,7 +210,7 @@ module afc_cmd_parser
     end
   end
 
-  assign config_select = copy_data[124:120];
-  assign config_data = copy_data[39:0];
+  assign config_select = copy_select;
+  assign config_data = copy_low;
 
 endmodule
