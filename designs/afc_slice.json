@@ -75,7 +75,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fit_rate",
+      "+test=latency",
+      "+test=shapes",
+      "+test=config",
+      "+test=axi",
+      "+test=lanes",
+      "+test=reset_core",
+      "+test=reset_both",
+      "+test=bist",
+      "+test=bist_reset",
+      "+test=review"
     ]
   },
   "spec": null,
