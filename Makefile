@@ -47,9 +47,8 @@ help:
 	@echo "targets: sim bench model synth-slice synth-top eq-slice eq-top early ci signoff"
 	@echo "modes of the constraints: AFC_MODE=func, shift, bist, or flow (default)"
 
-# Sign-off bench check on the RTL of both levels. Mutants join these checks
-# (lock,design,bench,mutants) from the first landing whose bench passes.
-BENCH_CHECKS := lock,design,bench
+# Sign-off bench and mutant checks on the RTL of both levels
+BENCH_CHECKS := lock,design,bench,mutants
 bench:
 	signoff run signoff/afc_slice.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/afc_slice.bench
 	signoff run signoff/afc.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/afc.bench
