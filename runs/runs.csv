@@ -11,3 +11,18 @@ top-place-2,afc,2_3_legal,41612,-1325.5,-1902402.6,14.0,,,204756.9,88.65,11.2,to
 top-place-2,afc,2_place,41612,-630.7,-503370.2,14.9,1% of die over 100%,,204756.9,88.83,11.2,top-place-2.rst
 top-place-3,afc,2_3_legal,41612,-1186.2,-1731725.0,14.5,,,206462.7,87.91,11.3,top-place-2.rst
 top-place-3,afc,2_place,41612,-668.2,-558858.6,15.1,0% of die over 100%,,206462.7,87.98,6.5,top-place-2.rst
+top-place-4,afc,2_3_legal,40504,-415.6,-136088.2,14.1,,,205138.9,87.86,8.2,top-place-4.rst
+top-place-4,afc,2_place,40504,-72.0,-223.9,14.6,,,205138.9,87.93,9.3,top-place-4.rst
+top-place-5,afc,2_3_legal,40504,-337.7,-142106.2,13.9,,,205138.9,87.84,8.2,top-place-4.rst
+top-place-5,afc,2_place,40504,-8.3,-13.4,14.8,0% of die over 100%,,205138.9,87.90,9.4,top-place-4.rst
+top-place-6,afc,2_3_legal,38771,-1067.0,-1546967.2,14.2,,,204901.2,87.88,9.7,top-place-4.rst
+top-place-6,afc,2_place,38771,-414.6,-826097.4,11.4,0% of die over 100%,,204901.2,87.96,18.7,top-place-4.rst
+top-place-7,afc,2_3_legal,38050,-438.4,-656271.1,13.7,,,204846.3,87.89,9.8,top-place-4.rst
+top-place-7,afc,2_place,38050,-265.5,-291374.9,14.3,4413 slice pins without access,,204846.3,87.99,22.3,top-place-4.rst
+top-place-8,afc,2_3_legal,38680,-439.0,-332134.4,14.1,,,204983.4,87.87,9.9,top-place-4.rst
+top-place-8,afc,2_place,38680,-164.7,-49900.4,14.7,0% of die over 100%,,204983.4,87.96,10.2,top-place-4.rst
+top-place-9,afc,2_3_legal,38680,-448.0,-338941.1,14.1,,,204983.4,87.88,10.0,top-place-4.rst
+top-place-9,afc,2_place,38680,-325.3,-217866.4,14.1,0% of die over 100%,,204983.4,87.88,10.1,top-place-4.rst
+top-place-10,afc,2_place,38680,-140.1,-43893.1,14.6,0% of die over 100%,,204983.4,87.95,10.2,top-place-4.rst
+top-place-11,afc,2_3_legal,39054,-384.2,-205640.9,15.4,,,205239.4,87.84,9.1,top-place-4.rst
+top-place-11,afc,2_place,39054,-144.1,-40358.6,16.1,0% of die over 100%,,205239.4,87.93,9.3,top-place-4.rst
