@@ -873,7 +873,7 @@ module afc_tb;
     $display("FIGURE fit_subblocks_per_kcycle %0.1f", measured_rate());
     $display("FIGURE fit_beats_per_unit %0.1f", real'(fetched_sum) / real'(PIXELS_PER_BEAT));
     $display("FIGURE fit_needed_beats_per_unit %0.1f", real'(needed_sum) / real'(PIXELS_PER_BEAT));
-    $display("FIGURE fit_lane_idle_cycles %s", idle_text);
+    $display("fit_rate: lane idle cycles %s", idle_text);
     $display("FIGURE fit_axi_empty_cycles %0d", window_axi_empty);
     $display("fit_rate: measured over %0d cycles, lane idle cycles listed for slices 0 to 7, AXI empty means no burst outstanding",
              window_cycles);
