@@ -15,6 +15,10 @@ module afc_coal_compare
   input  logic [COORD_W-1:0]                     req_row_i,
   input  logic [BEAT_COL_W-1:0]                  req_start_i,
   input  logic [BEAT_COL_W-1:0]                  req_end_i,
+  input  logic [3:0][3:0]                        quarter_refidx_i,
+  input  logic [3:0][COORD_W-1:0]                quarter_row_i,
+  input  logic [3:0][BEAT_COL_W-1:0]             quarter_start_i,
+  input  logic [3:0][BEAT_COL_W-1:0]             quarter_end_i,
 
   // burst table, and the ID whose beat enters the return broadcast at this edge
   input  logic [AFC_AXI_IDS-1:0]                 table_busy_i,
@@ -106,6 +110,7 @@ module afc_coal_compare
   logic                   trail_first_advanced;
   logic [AFC_AXI_IDS-1:0] open_b_mask;
   logic [BEAT_COL_W-1:0]  req_last;
+  logic [3:0][BEAT_COL_W-1:0] quarter_last;
   logic [BEAT_COL_W-1:0]  last_o;
   logic [BEAT_COL_W-1:0]  start_copy;
   logic                   same_as_ahead;
@@ -157,13 +162,17 @@ module afc_coal_compare
   // only beats not yet broadcast, and m_axi_rid reaches a register alone.
   assign req_last = req_end_i - 1'b1;
 
+  // Each quarter of the IDs reads its own copy of the request's place.
   always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      quarter_last[q] = quarter_end_i[q] - 1'b1;
+    end
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      match[i] = table_busy_i[i] && table_refidx_i[i] == req_refidx_i && table_row_i[i] == req_row_i;
-      lead_new[i] = match[i] && table_next_i[i] <= req_start_i && req_start_i < table_end_i[i];
-      trail_new[i] = match[i] && table_next_i[i] < req_end_i && req_end_i <= table_end_i[i];
-      at_start_new[i] = table_next_i[i] == req_start_i;
-      at_last_new[i] = table_next_i[i] == req_last;
+      match[i] = table_busy_i[i] && table_refidx_i[i] == quarter_refidx_i[i/8] && table_row_i[i] == quarter_row_i[i/8];
+      lead_new[i] = match[i] && table_next_i[i] <= quarter_start_i[i/8] && quarter_start_i[i/8] < table_end_i[i];
+      trail_new[i] = match[i] && table_next_i[i] < quarter_end_i[i/8] && quarter_end_i[i/8] <= table_end_i[i];
+      at_start_new[i] = table_next_i[i] == quarter_start_i[i/8];
+      at_last_new[i] = table_next_i[i] == quarter_last[i/8];
     end
   end
 

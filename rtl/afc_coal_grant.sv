@@ -28,7 +28,13 @@ module afc_coal_grant
   output logic [3:0]                       refidx_o,
   output logic [COORD_W-1:0]               row_o,
   output logic [BEAT_COL_W-1:0]            start_o,
-  output logic [BEAT_COL_W-1:0]            end_o
+  output logic [BEAT_COL_W-1:0]            end_o,
+
+  // copies of the place for the compares with the burst table, a quarter each
+  output logic [3:0][3:0]                  table_refidx_o,
+  output logic [3:0][COORD_W-1:0]          table_row_o,
+  output logic [3:0][BEAT_COL_W-1:0]       table_start_o,
+  output logic [3:0][BEAT_COL_W-1:0]       table_end_o
 );
 
   logic [7:0]      first_eligible;
@@ -178,7 +184,8 @@ module afc_coal_grant
 
   assign pop_o = join_lane & {8{load_i}};
 
-  // joined request register
+  // Joined request register. The place is kept four times more for the 32
+  // compares with the burst table, so that no register drives them all.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_o <= 1'b0;
@@ -199,6 +206,10 @@ module afc_coal_grant
       row_o <= pick_row;
       start_o <= pick_start;
       end_o <= pick_end;
+      table_refidx_o <= {4{pick_refidx}};
+      table_row_o <= {4{pick_row}};
+      table_start_o <= {4{pick_start}};
+      table_end_o <= {4{pick_end}};
     end
   end
 

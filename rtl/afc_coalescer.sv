@@ -70,6 +70,10 @@ module afc_coalescer
   logic [COORD_W-1:0]    grant_row;
   logic [BEAT_COL_W-1:0] grant_start;
   logic [BEAT_COL_W-1:0] grant_end;
+  logic [3:0][3:0]       quarter_refidx;
+  logic [3:0][COORD_W-1:0] quarter_row;
+  logic [3:0][BEAT_COL_W-1:0] quarter_start;
+  logic [3:0][BEAT_COL_W-1:0] quarter_end;
   logic                  grant_load;
   logic                  ordinary_ok;
   logic [5:0]            committed;
@@ -234,7 +238,11 @@ module afc_coalescer
     .refidx_o      (grant_refidx),
     .row_o         (grant_row),
     .start_o       (grant_start),
-    .end_o         (grant_end)
+    .end_o         (grant_end),
+    .table_refidx_o (quarter_refidx),
+    .table_row_o   (quarter_row),
+    .table_start_o (quarter_start),
+    .table_end_o   (quarter_end)
   );
 
   afc_coal_compare u_compare (
@@ -248,6 +256,10 @@ module afc_coalescer
     .req_row_i       (grant_row),
     .req_start_i     (grant_start),
     .req_end_i       (grant_end),
+    .quarter_refidx_i (quarter_refidx),
+    .quarter_row_i   (quarter_row),
+    .quarter_start_i (quarter_start),
+    .quarter_end_i   (quarter_end),
     .table_busy_i    (table_busy),
     .table_refidx_i  (table_refidx),
     .table_row_i     (table_row),
