@@ -58,6 +58,9 @@ module afc_coal_trim
   logic [7:0]             page_room;
   logic [9:0]             split_beat;
   logic                   crosses;
+  logic [7:0]             length_to_page;
+  logic [7:0]             length_to_end;
+  logic [7:0]             length_after_page;
   logic                   may_cross;
   logic                   unit_first;
   logic [5:0]             ids_needed;
@@ -90,7 +93,7 @@ module afc_coal_trim
   assign split_beat = 10'(start_i) + 10'(page_room);
 
   // Compare every pair of candidate ends before the selects, because the
-  // bypass hits settle last and the burst push waits on these results.
+  // bypass hits settle last and the burst push and the AR wait on these results.
   always_comb begin
     empty = 1'b0;
     first_before_split = 1'b0;
@@ -105,6 +108,21 @@ module afc_coal_trim
   end
 
   assign crosses = first_before_split & end_after_split;
+
+  // burst lengths, formed for every candidate before the selects
+  always_comb begin
+    length_to_page = '0;
+    length_to_end = '0;
+    length_after_page = '0;
+    for (int k = 0; k < 3; k++) begin
+      length_to_page = length_to_page | (8'(split_beat - 10'(first_choice[k]) - 10'd1) & {8{first_select[k]}});
+      length_after_page = length_after_page | (8'(10'(end_choice[k]) - split_beat - 10'd1) & {8{end_select[k]}});
+      for (int m = 0; m < 3; m++) begin
+        length_to_end = length_to_end
+                      | (8'(end_choice[m] - first_choice[k] - 1'b1) & {8{first_select[k] & end_select[m]}});
+      end
+    end
+  end
 
   // This bound ignores the trim, so it is known early enough for the stall.
   assign may_cross = 8'(page_offset_i) + 8'(length_i) > 8'd128;
@@ -125,19 +143,24 @@ module afc_coal_trim
   // first beat settles late and the row address is ready at the clock.
   assign row_beats = base_i + 35'(product_low_i) + (35'(product_high_i) << 6);
   assign row_high_next = row_beats[34:9] + 26'd1;
-  assign low_sum = 10'(row_beats[8:0]) + 10'(first_beat);
+  always_comb begin
+    low_sum = '0;
+    for (int k = 0; k < 3; k++) begin
+      low_sum = low_sum | ((10'(row_beats[8:0]) + 10'(first_choice[k])) & {10{first_select[k]}});
+    end
+  end
   assign addr_a_beats = {low_sum[9] ? row_high_next : row_beats[34:9], low_sum[8:0]};
   assign addr_b_beats = row_beats + 35'(split_beat);
 
   assign push_a_o = fire_o & ~empty;
   assign addr_a_o = {addr_a_beats, 5'b0};
-  assign len_a_o = crosses ? 8'(split_beat - 10'(first_beat) - 10'd1) : 8'(end_beat - first_beat - 1'b1);
+  assign len_a_o = crosses ? length_to_page : length_to_end;
   assign start_a_o = first_beat;
   assign end_a_o = crosses ? start_b_o : end_b_o;
 
   assign push_b_o = push_a_o & crosses;
   assign addr_b_o = {addr_b_beats, 5'b0};
-  assign len_b_o = 8'(10'(end_beat) - split_beat - 10'd1);
+  assign len_b_o = length_after_page;
   assign start_b_o = BEAT_COL_W'(split_beat);
   assign end_b_o = end_beat;
 
