@@ -158,6 +158,7 @@ module afc_slice
   logic                  issue;
   logic                  pass_valid;
   pass_t                 pass;
+  logic                  pass_filled;
   logic                  pass_take;
   logic                  half_release;
   logic                  half_id;
@@ -204,6 +205,7 @@ module afc_slice
     .complete_o            (complete),
     .pass_valid_o          (pass_valid),
     .pass_o                (pass),
+    .pass_filled_o         (pass_filled),
     .pass_take_i           (pass_take),
     .half_release_i        (half_release),
     .half_id_i             (half_id)
@@ -401,6 +403,7 @@ module afc_slice
     .test_mode      (test_mode),
     .pass_valid_i   (pass_valid),
     .pass_i         (pass),
+    .pass_filled_i  (pass_filled),
     .pass_take_o    (pass_take),
     .half_release_o (half_release),
     .half_id_o      (half_id),

@@ -11,6 +11,7 @@ module afc_slice_read
   // filled pass handoff
   input  logic               pass_valid_i,
   input  pass_t              pass_i,
+  input  logic               pass_filled_i,
   output logic               pass_take_o,
   output logic               half_release_o,
   output logic               half_id_o,
@@ -71,6 +72,7 @@ module afc_slice_read
     .test_enable    (test_enable),
     .pass_valid_i   (pass_valid_i),
     .pass_i         (pass_i),
+    .pass_filled_i  (pass_filled_i),
     .pass_take_o    (pass_take_o),
     .half_release_o (half_release_o),
     .half_id_o      (half_id_o),

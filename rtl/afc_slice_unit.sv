@@ -54,6 +54,7 @@ module afc_slice_unit
 
   output logic                       pass_valid_o,
   output pass_t                      pass_o,
+  output logic                       pass_filled_o,
   input  logic                       pass_take_i,
   input  logic                       half_release_i,
   input  logic                       half_id_i
@@ -260,7 +261,7 @@ module afc_slice_unit
 
   assign any_free = (half_q[0] == HALF_FREE) || (half_q[1] == HALF_FREE);
   assign open_half = (half_q[0] != HALF_FREE);
-  assign complete = fill_open_q && closed_i && drained_i && table_empty_i && !offer_valid_q;
+  assign complete = fill_open_q && closed_i && drained_i && table_empty_i;
   assign open_o = layout_ready_i && any_free && (!fill_open_q || complete);
   assign complete_o = complete;
 
@@ -312,12 +313,19 @@ module afc_slice_unit
 
   assign fill_o = fill_q;
 
-  // offer the completed pass to the reader
+  // Offer each pass to the reader from the cycle after it opens, so that the
+  // reader's setup and window stages run while the pass fills. The reader
+  // issues no read of the pass before it has filled.
+  logic offer_load;
+  logic offer_pending_q;
+
+  assign offer_load = offer_pending_q && (!offer_valid_q || pass_take_i);
+
   logic offer_clk;
 
   afc_clock_gate u_offer_gate (
     .clk         (clk),
-    .enable      (complete),
+    .enable      (offer_load),
     .test_enable (test_enable),
     .gated_clk   (offer_clk)
   );
@@ -327,6 +335,7 @@ module afc_slice_unit
   end
 
   assign pass_valid_o = offer_valid_q;
+  assign pass_filled_o = offer_valid_q && (half_q[pass_o.half] == HALF_FULL);
 
   // half, unit and start-ready state
   always_ff @(posedge clk) begin
@@ -334,6 +343,7 @@ module afc_slice_unit
       half_q[0] <= HALF_FREE;
       half_q[1] <= HALF_FREE;
       offer_valid_q <= 1'b0;
+      offer_pending_q <= 1'b0;
       fill_open_q <= 1'b0;
       busy_q <= 1'b0;
       first_q <= 1'b0;
@@ -351,7 +361,13 @@ module afc_slice_unit
         end
       end
 
-      if (complete) begin
+      if (open_o) begin
+        offer_pending_q <= 1'b1;
+      end else if (offer_load) begin
+        offer_pending_q <= 1'b0;
+      end
+
+      if (offer_load) begin
         offer_valid_q <= 1'b1;
       end else if (pass_take_i) begin
         offer_valid_q <= 1'b0;
@@ -387,7 +403,9 @@ module afc_slice_unit
   pass_fits_half : assert property (@(posedge clk) disable iff (!rst_n)
     open_o |-> (open_span != '0) && (open_span <= 9'd28) && (32'(open_rows) * 32'(open_span) <= 32'd256));
   take_only_offered : assert property (@(posedge clk) disable iff (!rst_n)
-    pass_take_i |-> offer_valid_q);
+    pass_take_i |-> pass_filled_o);
+  open_after_offer : assert property (@(posedge clk) disable iff (!rst_n)
+    open_o |-> !offer_pending_q);
   release_only_reading : assert property (@(posedge clk) disable iff (!rst_n)
     half_release_i |-> half_q[half_id_i] == HALF_READING);
 

@@ -7,11 +7,12 @@ module afc_win_reader
   input  logic         rst_n,
   input  logic         test_enable,
 
-  // filled pass handoff, lw unused
+  // pass handoff, lw unused
   input  logic         pass_valid_i,
   /* verilator lint_off UNUSEDSIGNAL */
   input  pass_t        pass_i,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         pass_filled_i,
   output logic         pass_take_o,
   output logic         half_release_o,
   output logic         half_id_o,
@@ -615,7 +616,13 @@ module afc_win_reader
   logic                  win_half;
   logic [NBEATS_W-1:0]   win_nb;
 
-  assign issue = win_valid && credit_ok_i;
+  // The offered pass is set up and walked while it still fills. Hold its first
+  // row here until every burst of the pass has landed, because the rows of the
+  // pass that follow are issued only after this one.
+  logic win_held;
+
+  assign win_held = win_flags[0] && (win_k == 4'd0) && !pass_filled_i;
+  assign issue = win_valid && credit_ok_i && !win_held;
   assign win_end = issue && (win_k == 4'd8);
   assign win_load = word_valid && (!win_valid || win_end);
   assign advance = !word_valid || win_load;

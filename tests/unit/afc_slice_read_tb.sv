@@ -27,6 +27,7 @@ module afc_slice_read_tb;
   // Device ports
   logic                pass_valid_i = 1'b0;
   pass_t               pass_i = '0;
+  logic                pass_filled_i = 1'b0;
   logic                pass_take_o;
   logic                half_release_o;
   logic                half_id_o;
@@ -53,6 +54,7 @@ module afc_slice_read_tb;
     .test_mode      (1'b0),
     .pass_valid_i   (pass_valid_i),
     .pass_i         (pass_i),
+    .pass_filled_i  (pass_filled_i),
     .pass_take_o    (pass_take_o),
     .half_release_o (half_release_o),
     .half_id_o      (half_id_o),
@@ -83,6 +85,7 @@ module afc_slice_read_tb;
     int    first_row;
     int    offer_cycle;
     int    filled_cycle;
+    int    flag_cycle;
   } pass_rec_t;
 
   typedef struct {
@@ -119,6 +122,9 @@ module afc_slice_read_tb;
   int                  passes_filled = 0;
   int                  ready_queue [$];
   int                  cycle = 0;
+  int                  filled_delay_max;
+  int                  flag_at = 0;
+  int                  offered_index = -1;
   int                  first_row_cycle = -1;
   int                  row_pass = 0;
   int                  offer_idle = 0;
@@ -467,7 +473,8 @@ module afc_slice_read_tb;
     end
   endtask
 
-  // Offer filled passes; after a take the next one goes up in the following cycle
+  // Offer filled passes; after a take the next one goes up in the following cycle.
+  // The filled flag of an offered pass rises up to filled_delay_max cycles after its offer.
   bit taken = 1'b0;
 
   task automatic offerer();
@@ -491,11 +498,17 @@ module afc_slice_read_tb;
         pass_valid_i = 1'b1;
         pass_i = passes[index].p;
         passes[index].offer_cycle = cycle;
+        offered_index = index;
+        flag_at = cycle + $urandom_range(filled_delay_max, 0);
         if (verbose) begin
           $display("cycle %0d: offer pass %0d (%0d x %0d subblocks, %0d words)", cycle, index,
                    passes[index].p.col_count, passes[index].p.row_count, passes[index].nrows * passes[index].p.nb);
         end
       end
+      if (pass_valid_i && !pass_filled_i && cycle >= flag_at) begin
+        passes[offered_index].flag_cycle = cycle;
+      end
+      pass_filled_i = pass_valid_i && (cycle >= flag_at);
     end
   endtask
 
@@ -510,6 +523,8 @@ module afc_slice_read_tb;
         end
         if (!pass_valid_i) begin
           fail("pass taken while none is offered");
+        end else if (!pass_filled_i || cycle <= passes[offered_index].flag_cycle) begin
+          fail("pass taken before it filled");
         end
         takes++;
       end
@@ -701,7 +716,10 @@ module afc_slice_read_tb;
     if (!$value$plusargs("fill_gap=%d", fill_gap_percent)) begin
       fill_gap_percent = (test_name == "stream") ? 0 : 20;
     end
-    check_bubbles = (test_name == "stream") && (credit_percent == 100);
+    if (!$value$plusargs("filled_delay=%d", filled_delay_max)) begin
+      filled_delay_max = 0;
+    end
+    check_bubbles = (test_name == "stream") && (credit_percent == 100) && (filled_delay_max == 0);
     bad_pixel = $test$plusargs("bad_pixel");
     bad_layout = $test$plusargs("bad_layout");
     bad_credit = $test$plusargs("bad_credit");

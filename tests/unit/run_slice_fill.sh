@@ -76,13 +76,13 @@ else
   echo "ok   lint (no warning in the fill side's files)"
 fi
 
-# write a reader stand-in that takes each pass, holds its half a while and releases it
+# write a reader stand-in that takes each filled pass, holds its half a while and releases it
 cat > "$build/stub/afc_slice_read.sv" <<'STUB'
 module afc_slice_read
   import afc_pkg::*;
 (
   input  logic clk, input logic rst_n, input logic scan_en, input logic test_mode,
-  input  logic pass_valid_i, input pass_t pass_i,
+  input  logic pass_valid_i, input pass_t pass_i, input logic pass_filled_i,
   output logic pass_take_o, output logic half_release_o, output logic half_id_o,
   input  logic fill_we_i, input logic fill_half_i, input logic [7:0] fill_addr_i,
   input  logic [119:0] fill_data0_i, input logic [119:0] fill_data1_i,
@@ -110,7 +110,7 @@ module afc_slice_read
       pass_take_o <= 1'b0;
       half_release_o <= 1'b0;
       unit_done_o <= 1'b0;
-      if (!busy && pass_valid_i && !pass_take_o && $urandom_range(0, 2) == 0) begin
+      if (!busy && pass_valid_i && pass_filled_i && !pass_take_o && $urandom_range(0, 2) == 0) begin
         pass_take_o <= 1'b1;
         busy <= 1'b1;
         half <= pass_i.half;

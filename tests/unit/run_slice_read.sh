@@ -120,6 +120,8 @@ run_test pass edges_2 +test=edges +seed=2 +credit=70
 for seed in 1 2 3 4 5 6; do
   run_test pass "random_$seed" +test=random +seed=$seed
 done
+run_test pass late_fill_1 +test=stream +seed=3 +filled_delay=40
+run_test pass late_fill_2 +test=random +seed=7 +filled_delay=25
 
 # Each check must be seen to fail on a bad input
 echo "== failure checks"
