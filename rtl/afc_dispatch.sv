@@ -60,8 +60,10 @@ module afc_dispatch
   logic [2:0]             decided_lw;
   logic [2:0]             decided_lh;
   logic [3:0]             decided_refidx;
-  logic signed [MV_W-1:0] decided_mv0x;
-  logic signed [MV_W-1:0] decided_mv0y;
+  logic signed [FIELD_W-1:0] decided_centre_x;
+  logic signed [FIELD_W-1:0] decided_centre_y;
+  logic signed [FIELD_W-1:0] decided_corner_x;
+  logic signed [FIELD_W-1:0] decided_corner_y;
   logic signed [22:0]     decided_hor_x;
   logic signed [22:0]     decided_ver_x;
   logic signed [22:0]     decided_hor_y;
@@ -147,7 +149,6 @@ module afc_dispatch
 
   afc_pass_plan u_pass_plan (
     .clk       (clk),
-    .load      (unit_accept),
     .mag_a     (gradient_mag_a),
     .mag_b     (gradient_mag_b),
     .mag_c     (gradient_mag_c),
@@ -166,34 +167,38 @@ module afc_dispatch
     end
   end
 
+  // The decided stage takes the view every cycle, which keeps unit_accept off
+  // some 300 enables. Only the cycle after an acceptance is read, when
+  // decided_valid is set.
   always_ff @(posedge clk) begin
-    if (unit_accept) begin
-      decided_tag <= unit_tag;
-      decided_x <= view_x;
-      decided_y <= view_y;
-      decided_lw <= view_lw;
-      decided_lh <= view_lh;
-      decided_refidx <= view_refidx;
-      decided_mv0x <= view_mv0x;
-      decided_mv0y <= view_mv0y;
-      decided_hor_x <= gradient_hor_x;
-      decided_ver_x <= gradient_ver_x;
-      decided_hor_y <= gradient_hor_y;
-      decided_ver_y <= gradient_ver_y;
-      decided_fallback <= fallback_test;
-    end
+    decided_tag <= unit_tag;
+    decided_x <= view_x;
+    decided_y <= view_y;
+    decided_lw <= view_lw;
+    decided_lh <= view_lh;
+    decided_refidx <= view_refidx;
+    decided_centre_x <= centre_x;
+    decided_centre_y <= centre_y;
+    decided_corner_x <= corner_x;
+    decided_corner_y <= corner_y;
+    decided_hor_x <= gradient_hor_x;
+    decided_ver_x <= gradient_ver_x;
+    decided_hor_y <= gradient_hor_y;
+    decided_ver_y <= gradient_ver_y;
+    decided_fallback <= fallback_test;
   end
 
-  // vector field of the unit
-  assign scale_x = FIELD_W'(decided_mv0x) <<< 7;
-  assign scale_y = FIELD_W'(decided_mv0y) <<< 7;
-  assign half_w = decided_lw - 3'd1;
-  assign half_h = decided_lh - 3'd1;
+  // Form both candidate bases of the vector field in the acceptance cycle, from
+  // the gradient stage, so that the fallback test only selects between them.
+  assign scale_x = FIELD_W'(view_mv0x) <<< 7;
+  assign scale_y = FIELD_W'(view_mv0y) <<< 7;
+  assign half_w = view_lw - 3'd1;
+  assign half_h = view_lh - 3'd1;
 
-  assign centre_x = scale_x + (FIELD_W'(decided_hor_x) <<< 1) + (FIELD_W'(decided_hor_y) <<< 1);
-  assign centre_y = scale_y + (FIELD_W'(decided_ver_x) <<< 1) + (FIELD_W'(decided_ver_y) <<< 1);
-  assign corner_x = scale_x + (FIELD_W'(decided_hor_x) <<< half_w) + (FIELD_W'(decided_hor_y) <<< half_h);
-  assign corner_y = scale_y + (FIELD_W'(decided_ver_x) <<< half_w) + (FIELD_W'(decided_ver_y) <<< half_h);
+  assign centre_x = scale_x + (FIELD_W'(gradient_hor_x) <<< 1) + (FIELD_W'(gradient_hor_y) <<< 1);
+  assign centre_y = scale_y + (FIELD_W'(gradient_ver_x) <<< 1) + (FIELD_W'(gradient_ver_y) <<< 1);
+  assign corner_x = scale_x + (FIELD_W'(gradient_hor_x) <<< half_w) + (FIELD_W'(gradient_hor_y) <<< half_h);
+  assign corner_y = scale_y + (FIELD_W'(gradient_ver_x) <<< half_w) + (FIELD_W'(gradient_ver_y) <<< half_h);
 
   // dispatch register at the east edge
   always_ff @(posedge clk) begin
@@ -216,15 +221,15 @@ module afc_dispatch
       bus_pic_w_m1 <= pic_w_m1;
       bus_pic_h_m1 <= pic_h_m1;
       if (decided_fallback) begin
-        bus_base_x <= corner_x;
-        bus_base_y <= corner_y;
+        bus_base_x <= decided_corner_x;
+        bus_base_y <= decided_corner_y;
         bus_col_x <= '0;
         bus_col_y <= '0;
         bus_row_x <= '0;
         bus_row_y <= '0;
       end else begin
-        bus_base_x <= centre_x;
-        bus_base_y <= centre_y;
+        bus_base_x <= decided_centre_x;
+        bus_base_y <= decided_centre_y;
         bus_col_x <= STEP_W'(decided_hor_x) <<< 2;
         bus_col_y <= STEP_W'(decided_ver_x) <<< 2;
         bus_row_x <= STEP_W'(decided_hor_y) <<< 2;

@@ -2,7 +2,6 @@
 
 module afc_pass_plan (
   input  logic        clk,
-  input  logic        load,
   input  logic [22:0] mag_a,
   input  logic [22:0] mag_b,
   input  logic [22:0] mag_c,
@@ -107,15 +106,14 @@ module afc_pass_plan (
     end
   end
 
+  // The sums are taken every cycle, and only the cycle after an acceptance reads them.
   always_ff @(posedge clk) begin
-    if (load) begin
-      total_x <= total_x_next;
-      total_y <= total_y_next;
-      step_over <= step_over_next;
-      unit_fallback <= fallback;
-      unit_col_span <= col_span;
-      unit_lh <= lh;
-    end
+    total_x <= total_x_next;
+    total_y <= total_y_next;
+    step_over <= step_over_next;
+    unit_fallback <= fallback;
+    unit_col_span <= col_span;
+    unit_lh <= lh;
   end
 
   // check every candidate height against the half buffer

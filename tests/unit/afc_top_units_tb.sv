@@ -73,7 +73,6 @@ module afc_top_units_tb;
 
   afc_pass_plan u_pass_plan (
     .clk       (clk),
-    .load      (1'b1),
     .mag_a     (mag_a),
     .mag_b     (mag_b),
     .mag_c     (mag_c),
