@@ -392,8 +392,9 @@ module afc_slice_unit
       end
 
       // Start only with every request credit back, so that the next unit's first
-      // request cannot queue behind an older request of this slice.
-      ready_o <= !busy_q && any_free && !take && credits_full_i;
+      // request cannot queue behind an older request of this slice. A half being
+      // released counts as free, because it is free before any capture can follow.
+      ready_o <= !busy_q && (any_free || half_release_i) && !take && credits_full_i;
     end
   end
 
