@@ -26,3 +26,5 @@ top-place-9,afc,2_place,38680,-325.3,-217866.4,14.1,0% of die over 100%,,204983.
 top-place-10,afc,2_place,38680,-140.1,-43893.1,14.6,0% of die over 100%,,204983.4,87.95,10.2,top-place-4.rst
 top-place-11,afc,2_3_legal,39054,-384.2,-205640.9,15.4,,,205239.4,87.84,9.1,top-place-4.rst
 top-place-11,afc,2_place,39054,-144.1,-40358.6,16.1,0% of die over 100%,,205239.4,87.93,9.3,top-place-4.rst
+top-place-12,afc,2_3_legal,40421,-403.9,-156637.7,-9.9,,,205586.8,87.78,9.2,top-place-4.rst
+top-place-12,afc,2_place,40421,35.6,0.0,-7.2,0% of die over 100%,,205586.8,87.84,10.8,top-place-4.rst

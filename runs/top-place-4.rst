@@ -1,11 +1,11 @@
 Top placement: scan path, stage clusters and slice grid
 =======================================================
 
-Runs top-place-4 to top-place-11 placed ``afc`` with the scan ports given ten
+Runs top-place-4 to top-place-12 placed ``afc`` with the scan ports given ten
 core cycles in the flow's timing mode, so that the scan ports no longer lead the
 worst paths. The slices are the placed abstracts of run slice-route-6
 (133.0 by 163.1 um). Each run that changed only the layout scripts kept the
-netlist of the run before it. The RTL changed four times during these runs, and
+netlist of the run before it. The RTL changed five times during these runs, and
 the synthesized netlists are listed below.
 
 ==============  ===========  ==============================================
@@ -19,6 +19,7 @@ top-place-8     55b1b94      new coalescer lanes, command valid buffered
 top-place-9     55b1b94      slices on the top's track grid
 top-place-10    55b1b94      setup repair sizes before it buffers
 top-place-11    bb6eac1      new pass plan and coalescer compare
+top-place-12    2aa593d      command transfer taken as cmd_ready
 ==============  ===========  ==============================================
 
 Scan chains
@@ -103,15 +104,25 @@ top-place-8     38,680       -164.7      -49,900       14.7        87.96%       
 top-place-9     38,680       -325.3      -217,866      14.1        87.88%       10.1%
 top-place-10    38,680       -140.1      -43,893       14.6        87.95%       10.2%
 top-place-11    39,054       -144.1      -40,359       16.1        87.93%       9.3%
+top-place-12    40,421       35.6        0.0           -7.2        87.84%       10.8%
 ==============  ===========  ==========  ============  ==========  ===========  ======
 
 Cells are the synthesized netlist's. Top-place-5 meets the target of -47 ps on
-the RTL of e7f4821. Top-place-11, on the newest RTL, does not.
+the RTL of e7f4821, and top-place-12 meets it with 35.6 ps to spare on the RTL
+of 2aa593d, whose parser takes the transfer as ``cmd_ready`` alone, so that the
+accept starts at a flop. Top-place-6 to top-place-11 missed it, above all on
+the command paths of the RTL (below).
+
+The hold figures are with ideal clocks. In top-place-12 the only hold misses
+are ``cmd_data`` bits that now go straight into the parser's copy registers
+(``u_parser.copy_low[9]``, -7.2 ps, with the input's minimum delay of 0 ps),
+which hold repair after the clock tree has to pad.
 
 Worst paths of top-place-11
 ---------------------------
 
-All 47 failing registers start at ``cmd_valid`` and end in the coalescer's grant
+These are the paths that the RTL of top-place-12 took off the cycle. All 47
+failing registers start at ``cmd_valid`` and end in the coalescer's grant
 and lane buffers (-144.1 to -25.3 ps)::
 
    cmd_valid  u_coalescer.u_grant.start_o[4]/D            -144.1  18 gates, logic 403 ps, buffers 66 ps, wire 60 ps (best 26)
@@ -139,10 +150,10 @@ from 109 ps and gained 19 ps in a trial on the top-place-7 placement.
 Checks
 ------
 
-On top-place-10 and top-place-11, ``scripts/check_floorplan`` passes (channels
-9.99 um, four chains of 2,047 or 2,048 and of 2,115 flops), and the scan shift
-check passes on all 36 chains of both. In both, chain 34 ends on
-``u_stage0.rst_n_o`` and chain 35 on ``u_stage3.rst_n_o``.
+On top-place-10, top-place-11 and top-place-12, ``scripts/check_floorplan``
+passes (channels 9.99 um, four chains of 2,155 or 2,156 flops in top-place-12),
+and the scan shift check passes on all 36 chains of each. Chain 35 ends on
+``u_stage3.rst_n_o``, and chain 34 on a flop of stage 0.
 
 The early sign-off run of ``signoff/afc.toml`` cannot pass in the checkout as it
 stands. The configuration names the slice views under ``build/afc_slice/views``,
