@@ -160,9 +160,9 @@ stands. The configuration names the slice views under ``build/afc_slice/views``,
 but the slice's view targets write them to ``build/afc_slice/layout``, and
 without them the run stops on a view with no supply pins. With a scratch
 copy of the tree whose ``build/afc_slice/views`` points at the slice's layout
-folder, the early runs on the DEFs of top-place-5, top-place-10 and
-top-place-11 gave SIGNOFF PARTIAL (placement, sdc, constrained and exceptions
-pass, with 68,196 endpoints timed on top-place-11). While the clock gates were being added
+folder, the early runs on the DEFs of top-place-5, top-place-10, top-place-11
+and top-place-12 gave SIGNOFF PARTIAL (placement, sdc, constrained and
+exceptions pass, with 69,172 endpoints timed on top-place-12). While the clock gates were being added
 to the RTL, the run in the checkout also stopped because the sign-off model
 build found no model for ``ICGx1_ASAP7_75t_R``.
 
