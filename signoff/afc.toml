@@ -13,9 +13,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "afc_slice"
-lef = "build/afc_slice/views/afc_slice.lef"
+lef = "build/afc_slice/layout/afc_slice.lef"
 gds = "build/afc_slice/layout/afc_slice.gds"
-lib = { slow = "build/afc_slice/views/afc_slice_slow.lib", typical = "build/afc_slice/views/afc_slice_typical.lib", fast = "build/afc_slice/views/afc_slice_fast.lib" }
+lib = { slow = "build/afc_slice/layout/afc_slice_slow.lib", typical = "build/afc_slice/layout/afc_slice_typical.lib", fast = "build/afc_slice/layout/afc_slice_fast.lib" }
 
 [[mode]]
 name = "func"
