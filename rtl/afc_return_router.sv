@@ -48,6 +48,9 @@ module afc_return_router
   logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] end_beat;
 
   logic                  beat_fire;
+  logic [4:0]            beat_id;
+  logic                  beat_last;
+  logic [255:0]          beat_data;
   logic [AFC_AXI_IDS-1:0] beat_select;
   logic [3:0]            beat_refidx;
   logic [COORD_W-1:0]    beat_row;
@@ -60,13 +63,29 @@ module afc_return_router
   ret_t                  ret_word;
 
   assign rready_o = rst_n;
-  assign beat_fire = m_axi_rvalid & rready_o;
 
-  // Decode the ID once and select with the one-hot lines, so that each m_axi_rid
-  // bit drives a few loads only. The AXI input budget leaves little of the cycle.
+  // Register the read data channel before the table lookup, because the AXI input
+  // budget leaves too little of the cycle for the ID's fan-out into the table. Every
+  // beat is taken, so no skid buffer is needed. The beat still counts as pending
+  // while it sits here, and its interval shrinks as it enters ret_o.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_fire <= 1'b0;
+    end else begin
+      beat_fire <= m_axi_rvalid & rready_o;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_id <= m_axi_rid;
+    beat_last <= m_axi_rlast;
+    beat_data <= m_axi_rdata;
+  end
+
+  // decode the registered ID
   always_comb begin
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      beat_select[i] = m_axi_rid == 5'(i);
+      beat_select[i] = beat_id == 5'(i);
     end
   end
 
@@ -85,7 +104,7 @@ module afc_return_router
   always_comb begin
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
       advance_o[i] = beat_fire && beat_select[i];
-      release_ids_o[i] = advance_o[i] && m_axi_rlast;
+      release_ids_o[i] = advance_o[i] && beat_last;
     end
   end
 
@@ -103,8 +122,8 @@ module afc_return_router
 
   // The next-beat pointer moves in the same cycle as the beat enters ret_o, so the
   // compare stage never counts a beat that is already on the return bus. Each ID
-  // has its own incrementer, and its beat is tested first, so that m_axi_rid meets
-  // only the last select. The AXI input budget leaves little of the cycle.
+  // has its own incrementer, and its beat is tested first, so that the ID meets
+  // only the last select.
   // An idle entry takes the trim stage's bursts whether they open or not, so that
   // the late open decision reaches only the busy bits. Nothing reads the fields
   // of an idle entry, and no beat comes for it.
@@ -148,7 +167,7 @@ module afc_return_router
       ret_refidx <= beat_refidx;
       ret_row <= beat_row;
       ret_beat <= beat_current;
-      ret_data <= m_axi_rdata;
+      ret_data <= beat_data;
     end
   end
 
@@ -162,7 +181,7 @@ module afc_return_router
 
   assign ret_o = ret_word;
 
-  assign release_o = beat_fire & m_axi_rlast;
+  assign release_o = beat_fire & beat_last;
 
   assign busy_o = busy;
   assign refidx_o = refidx;
@@ -173,9 +192,9 @@ module afc_return_router
   // AXI return checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(beat_fire && !busy[m_axi_rid]))
+      assert (!(beat_fire && !busy[beat_id]))
         else $error("read beat for an idle ID");
-      assert (!(beat_fire && busy[m_axi_rid] && m_axi_rlast != (beat_current + 1'b1 == end_beat[m_axi_rid])))
+      assert (!(beat_fire && busy[beat_id] && beat_last != (beat_current + 1'b1 == end_beat[beat_id])))
         else $error("rlast does not match the burst length");
       assert (!(open_a_i && busy[open_a_id_i]))
         else $error("burst opened on a busy ID");

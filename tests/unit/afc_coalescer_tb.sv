@@ -476,6 +476,8 @@ module afc_coalescer_tb;
 
   // A beat that enters the broadcast while the request sits between compare and trim
   // must not cover it. Each offset lands the first beat in a different stage.
+  // The second request leaves one cycle late to match the read channel register,
+  // which holds every beat for a cycle ahead of the broadcast.
   task automatic test_return_before_trim();
     $display("test trim: a beat broadcast between compare and trim does not cover");
     ar_log.delete();
@@ -484,7 +486,7 @@ module afc_coalescer_tb;
       r_hold = 1'b1;
       send(0, 1'b0, 0, 3, 70 + offset, 60, 4, 0);
       step(10);
-      send(1, 1'b0, 0, 3, 70 + offset, 60, 2, 0);
+      send(1, 1'b0, 0, 3, 70 + offset, 60, 2, 1);
       step(offset);
       r_budget = 1;
       r_hold = 1'b0;
