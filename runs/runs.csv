@@ -11,6 +11,38 @@ top-place-2,afc,2_3_legal,41612,-1325.5,-1902402.6,14.0,,,204756.9,88.65,11.2,to
 top-place-2,afc,2_place,41612,-630.7,-503370.2,14.9,1% of die over 100%,,204756.9,88.83,11.2,top-place-2.rst
 top-place-3,afc,2_3_legal,41612,-1186.2,-1731725.0,14.5,,,206462.7,87.91,11.3,top-place-2.rst
 top-place-3,afc,2_place,41612,-668.2,-558858.6,15.1,0% of die over 100%,,206462.7,87.98,6.5,top-place-2.rst
+slice-place-6,afc_slice,2_place,34344,-15.8,-388.9,-6.2,,,21195.5,53.41,31.3,slice-route-1.rst
+slice-route-1,afc_slice,3_3_repair,34344,-25.7,-1116.7,5.4,,,21195.5,53.74,31.5,slice-route-1.rst
+slice-route-1,afc_slice,4_groute,34344,-34.5,-2157.4,7.4,0,,21195.5,53.96,31.0,slice-route-1.rst
+slice-route-1,afc_slice,5_1_route,34344,-28.5,-811.2,3.1,,0,21195.5,53.96,31.0,slice-route-1.rst
+slice-route-1,afc_slice,5_2_eco,34344,-28.5,-810.9,8.2,,0,21195.5,54.00,31.0,slice-route-1.rst
+slice-route-2,afc_slice,3_3_repair,34344,-23.7,-1933.0,3.1,,,21195.5,53.56,31.4,slice-route-1.rst
+slice-route-2,afc_slice,4_groute,34344,-18.9,-739.0,1.9,0,,21195.5,53.70,30.9,slice-route-1.rst
+slice-route-2,afc_slice,5_1_route,34344,-15.0,-172.7,2.0,,,21195.5,53.70,30.9,slice-route-1.rst
+slice-route-2,afc_slice,5_2_eco,34344,-14.7,-154.2,7.7,,0,21195.5,53.73,30.7,slice-route-1.rst
+slice-route-3,afc_slice,3_3_repair,34344,-25.2,-1830.3,5.4,,,21195.5,53.67,30.6,slice-route-1.rst
+slice-route-3,afc_slice,4_groute,34344,-27.4,-2151.5,7.8,0,,21195.5,53.80,30.3,slice-route-1.rst
+slice-route-3,afc_slice,5_1_route,34344,-17.4,-558.4,5.2,,,21195.5,53.80,30.3,slice-route-1.rst
+slice-route-3,afc_slice,5_2_eco,34344,-17.1,-526.3,8.4,,,21195.5,53.83,30.2,slice-route-1.rst
+slice-route-4,afc_slice,2_place,35219,34.9,0.0,-7.2,,,21345.1,52.26,20.5,slice-route-1.rst
+slice-route-4,afc_slice,3_3_repair,35219,26.3,0.0,5.1,,,21345.1,52.40,21.1,slice-route-1.rst
+slice-route-4,afc_slice,4_groute,35219,11.4,0.0,7.6,0,,21345.1,52.49,19.9,slice-route-1.rst
+slice-route-4,afc_slice,5_1_route,35219,18.7,0.0,-1.4,,,21345.1,52.49,19.9,slice-route-1.rst
+slice-route-4,afc_slice,5_2_eco,35219,18.7,0.0,7.9,,,21345.1,52.56,19.8,slice-route-1.rst
+slice-route-5,afc_slice,2_place,35219,35.9,0.0,-7.3,,,21345.1,52.06,21.3,slice-route-1.rst
+slice-route-5,afc_slice,3_3_repair,35219,17.8,0.0,5.5,,,21345.1,52.32,18.5,slice-route-1.rst
+slice-route-5,afc_slice,4_groute,35219,15.2,0.0,8.5,0,,21345.1,52.60,19.6,slice-route-1.rst
+slice-route-5,afc_slice,5_2_eco,35219,25.8,0.0,8.1,,0,21345.1,52.62,19.6,slice-route-1.rst
+slice-route-5,afc_slice,signoff_slack,35219,41.1,0.0,8.1,,,21345.1,52.62,19.6,slice-route-1.rst
+slice-route-6,afc_slice,2_place,34495,21.8,0.0,20.3,,,21055.1,52.20,14.3,slice-route-1.rst
+slice-route-6,afc_slice,3_3_repair,34495,17.2,0.0,5.5,,,21055.1,52.48,16.4,slice-route-1.rst
+slice-route-6,afc_slice,4_groute,34495,4.9,0.0,6.9,0,,21055.1,52.87,13.7,slice-route-1.rst
+slice-route-6,afc_slice,5_2_eco,34495,11.4,0.0,7.1,,,21055.1,52.92,13.7,slice-route-1.rst
+slice-route-7,afc_slice,3_3_repair,34495,16.8,0.0,5.2,,,21055.1,52.45,15.4,slice-route-1.rst
+slice-route-7,afc_slice,4_groute,34495,11.4,0.0,9.6,0,,21055.1,52.58,11.6,slice-route-1.rst
+slice-route-7,afc_slice,5_1_route,34495,17.7,0.0,8.7,,0,21055.1,52.58,11.6,slice-route-1.rst
+slice-route-7,afc_slice,5_2_eco,34495,3.4,0.0,9.5,,0,21055.1,52.61,11.6,slice-route-1.rst
+slice-route-7,afc_slice,signoff_slack,34495,25.2,0.0,9.1,,,21055.1,52.61,11.6,slice-route-1.rst
 top-place-4,afc,2_3_legal,40504,-415.6,-136088.2,14.1,,,205138.9,87.86,8.2,top-place-4.rst
 top-place-4,afc,2_place,40504,-72.0,-223.9,14.6,,,205138.9,87.93,9.3,top-place-4.rst
 top-place-5,afc,2_3_legal,40504,-337.7,-142106.2,13.9,,,205138.9,87.84,8.2,top-place-4.rst
