@@ -59,6 +59,13 @@ Command stream
 --------------
 
 The stream transfers a beat when ``cmd_valid`` and ``cmd_ready`` are both high.
+Once you raise ``cmd_valid``, you must hold it and the beat unchanged until the
+beat is taken. The block raises ``cmd_ready`` only for a beat that it saw waiting
+in the cycle before, and takes the transfer from ``cmd_ready`` alone, so a
+withdrawn ``cmd_valid`` is a protocol error that an RTL assertion flags. Ready
+rises two cycles after a beat first waits, at the earliest, and falls after each
+transfer, so the stream carries at most one beat every three cycles.
+
 Bits 127:126 give the beat kind:
 
 ======  ===============================================================
@@ -87,8 +94,12 @@ bits       unit field
 =========  ==========================================================
 
 The second beat of a six-parameter unit carries mv2x in bits 35:18 and mv2y in
-bits 17:0. A legal unit lies inside the picture (``x + w`` within the width
-rounded up to 4, ``y + h`` within the height).
+bits 17:0.
+
+A legal unit lies inside the picture (``x + w`` within the width rounded up to
+4, ``y + h`` within the height) and inside one 128-pel coding-tree-unit column,
+so that ``(x mod 128) + w <= 128``, as every VVC coding unit does. Its ``x`` and
+``y`` are multiples of 4. The outcome of any other unit is undefined.
 
 A unit is accepted only when every slice that it covers can start it and an AXI
 ID can be reserved for its first request. For a six-parameter unit the condition
@@ -114,8 +125,10 @@ other     none                       accepted and discarded            none
 A configuration packet is accepted only when no earlier unit is undelivered
 (every slice has sent the last row of every unit dispatched to it), no burst is
 outstanding, no request is buffered, and the return broadcast register has been
-empty for 5 cycles. It takes effect in the cycle after acceptance, so every unit
-accepted before it uses the old values and every unit after it the new ones.
+empty for 5 cycles. It is written from a registered copy and takes effect two
+cycles after its acceptance. The next beat cannot be taken sooner, so every unit
+accepted before the packet uses the old values and every unit after it the new
+ones.
 
 Window lanes
 ------------
@@ -144,8 +157,9 @@ Each AR asks for one row of one reference: ``araddr = B[r] + row*S + 32*beat``,
 a 4096-byte boundary. IDs 0 to 31 carry one burst each, so at most 32 are
 outstanding. Returns may come in any order across IDs and interleaved, and in
 order within a burst. ``m_axi_rready`` is high outside reset, because every
-beat belongs to an open descriptor. ``rresp`` is ignored, so a slave error
-delivers whatever data it returns.
+beat belongs to an open descriptor. Each R beat is registered at the input and
+reaches the return broadcast one cycle after its handshake. ``rresp`` is
+ignored, so a slave error delivers whatever data it returns.
 
 Test access port
 ----------------
@@ -193,7 +207,8 @@ Readout
 ~~~~~~~
 
 You run BIST by writing BIST_CTRL with run set, and stop it by writing run
-clear. Each engine holds one record at a time. The top takes records from the
+clear. Start a run only with the block idle, since work already accepted is not
+stopped. Each engine holds one record at a time. The top takes records from the
 slices, lowest slice first, and raises its request toward the TAP when it holds
 one. Read BIST_READ: if the captured valid bit is 1, the record is yours, and
 the Update-DR of that access acknowledges it. The top then drops its request,
@@ -207,7 +222,8 @@ Resets
 reset       effect                                            minimum length
 ==========  ================================================  =================
 ``rst_n``   core logic, MBIST engines and the readout's       16 ``clk`` cycles
-            request flop; the held record is kept
+            request flop; a BIST run is aborted and the
+            held record is kept
 ``trst_n``  TAP and BIST_CTRL; BIST returns to idle and any   4 ``tck`` cycles
             pending record is dropped
 ==========  ================================================  =================
@@ -219,8 +235,14 @@ is in reset. Slices leave reset after the top's core with a skew of 1 cycle
 a lane valid falls within 4 cycles of the top entering reset. At power-up both
 resets are applied together.
 
+The MBIST engine of each slice leaves reset one cycle after the rest of its
+slice.
+
 After ``rst_n`` alone the readout waits for acknowledge low before it raises a
-new request, so a record that the TAP is loading stays stable. After
+new request, so a record that the TAP is loading stays stable. The BIST controls
+in the core follow BIST_CTRL through their synchronizers and are not reset by
+``rst_n``, so a run that was on stays aborted. To start a new run, write run 0
+and then run 1. After
 ``trst_n`` alone run is 0, so the engines return to idle after the
 synchronizers. A unit in flight at ``rst_n`` is lost, and its AXI bursts must be
 drained or reset by the slave, which shares ``rst_n``.
@@ -249,10 +271,10 @@ BIST against traffic                while run is high ``cmd_ready`` is low and s
                                     when the block is idle.
 first requests against ordinary     a head carrying a unit's first request wins the grant; ordinary
 ones                                heads are served round-robin
-ID reservation                      a unit is accepted only while free IDs exceed reserved IDs plus
-                                    one for the request in the trim stage, and the acceptance
-                                    reserves one. An ordinary request takes an ID only while the
-                                    same holds.
+ID reservation                      a unit is accepted only while the spare IDs (free less
+                                    reserved) exceed those that the requests already granted may
+                                    still take, and the acceptance reserves one. An ordinary request
+                                    is granted only while two spare IDs remain for it after those.
 AXI return order                    free across IDs, in order within a burst
 lane rows                           in order per lane; the order between lanes is free
 ==================================  ==============================================================
