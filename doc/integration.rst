@@ -1,11 +1,11 @@
 Becard-AFC integration notes
 ============================
 
-The block is a strip of about 7:1 placed between the reference cache to the
-north and the interpolator array to the south. Its command port and TAP are on
-the west edge, AXI on the north edge above the top logic, and each slice's lane
-on the south edge beneath that slice. The decoder carries two blocks, one per
-decode pipe.
+The block is a strip of 7:1, 1,216.6 by 171.5 um in run top-place-12, placed
+between the reference cache to the north and the interpolator array to the
+south. Its command port and TAP are on the west edge, AXI on the north edge
+above the top logic, and each slice's lane on the south edge beneath that
+slice. The decoder carries two blocks, one per decode pipe.
 
 Power and bumps
 ---------------
@@ -46,6 +46,8 @@ shift ``clk`` runs at 10 ns.
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles with the clock
 running, and ``trst_n`` for at least 4 ``tck`` cycles. Apply both at power-up.
+A core reset aborts a BIST run, and BIST must only be started with the block
+idle.
 ``cmd_ready`` and ``m_axi_rready`` fall in the cycle that ``rst_n`` falls.
 The lanes leave reset 1 to 4 cycles after the top's core (lanes 0 and 1 first,
 6 and 7 last), and a lane valid can stay high up to 4 cycles into reset, so an
@@ -69,13 +71,28 @@ Inputs are modeled as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loading
 Rates
 -----
 
-The lanes deliver eight subblocks every 9 cycles while unions fit a half buffer.
-Small or bi-predicted units are bound by the AXI return channel instead: 16x16
-bi-predicted coding units run at about 388 subblocks per 1000 cycles, because
-they take about 330 beats for every 128 subblocks. Size the interpolators'
-schedule for the least of the lane, AXI return and AR rates given in the
-specification. The command parser must lead the block by 20 cycles, the bound
-from command acceptance to the first AR.
+The lanes deliver at most eight subblocks every 9 cycles (888.9 per 1000
+cycles). The bench at commit bb29df7 measures these rates:
+
+==========================================  ===============  ==========================
+workload                                    AXI latency      subblocks per 1000 cycles
+==========================================  ===============  ==========================
+128x128 units, small spread (``fit_rate``)  24 cycles        885.2
+128x128 units, small spread (``review``)    24 cycles        888.6
+same (``review``)                           40 cycles        854.9
+same (``review``)                           60 cycles        651.5
+16x16 bi-predicted pairs (``lanes``)        12 cycles        211.7
+==========================================  ===============  ==========================
+
+Keep the AXI slave's latency near 24 cycles, which is what the 8-entry
+descriptor table covers at the full rate. Small or bi-predicted units are bound
+by the AXI return channel rather than the lanes, and in the bench they fall
+well short even of that bound. Size the interpolators' schedule for these
+figures rather than for the lane rate alone.
+
+The command port takes at most one beat every three cycles, and the source must
+hold ``cmd_valid`` until its beat is taken. The command parser must lead the
+block by 20 cycles, the bound from command acceptance to the first AR.
 
 Hand-off views
 --------------
