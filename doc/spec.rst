@@ -22,15 +22,16 @@ A command is one beat for a four-parameter unit and two beats for a
 six-parameter unit. The top logic at the west end contains:
 
 * the command parser and configuration registers. The parser decodes the
-  pending command from a registered copy and raises ``cmd_ready`` only when
+  waiting beat from a registered copy and raises ``cmd_ready`` only when
   every slice that the unit covers can start it and an AXI ID can be reserved
   for the unit's first request;
 * the gradient unit, the standard's fallback test and the pass plan;
 * the dispatcher, which broadcasts each unit east on the dispatch bus. A slice
   takes a unit when it owns at least one subblock column of it;
 * the coalescer, which merges the slices' row requests into AXI bursts, and the
-  return router, which broadcasts every returned beat east with its tag
-  (reference, row, beat column);
+  return router, which registers the AXI read channel at its input and
+  broadcasts every returned beat east one cycle later with its tag (reference,
+  row, beat column);
 * the TAP, the BIST sequencer and readout, the reset synchronizer and the clock
   gates.
 
@@ -39,6 +40,11 @@ per cycle, the window former, the union unit, the descriptor table, the buffer
 of two halves, the window reader, the lane output register and an MBIST engine.
 A pass is read only after all its bursts have landed. The read half and the fill
 half swap without a bubble when the next pass is complete.
+
+A slice raises its start-ready bit only when its unit register is empty (the
+last pass of its unit has filled), one half is free and all its request credits
+are back. A half counts as free from the cycle of its release, so the bit can
+rise in the next cycle.
 
 Affine derivation
 -----------------
@@ -129,10 +135,23 @@ and closes when all ``nb`` beats have landed. A pass is complete when all its
 subblock rows have merged and all its entries have closed.
 
 The package parameter ``AFC_DESC_ENTRIES`` sets the entries per slice (8 to 32
-accepted). The package now sets 8. Each entry carries a slice through more AXI
-latency: the plan's 16 entries covered about 110 cycles, so 8 entries are
-expected to cover about 55 cycles at full rate. That latency is an estimate
-until the ``axi`` bench run measures the rate with a slow slave.
+accepted) and is set to 8, the setting nearest the plan's 22,000 cells per
+slice. The first synthesis of the slice gave 36,849 cells at 16 entries (run
+slice-place-5) and 34,344 at 8 (run slice-place-6). Each entry carries a slice
+through more AXI latency. The ``review`` bench run measures the rate of 128x128
+units with small spread against the slave's latency:
+
+=====================  ==============================
+AXI latency (cycles)   subblocks per 1000 cycles
+=====================  ==============================
+24                     888.6
+40                     854.9
+60                     651.5
+=====================  ==============================
+
+These are from the ``review`` run of the bench at commit bb29df7. With 8
+entries the table covers an AXI latency of about 24 cycles at the full lane
+rate.
 
 Coalescing protocol
 -------------------
@@ -144,15 +163,29 @@ cycles. With shared beats a 128-wide unit needs six or seven beats per row for
 all slices, about 0.75 beats per cycle.
 
 Requests go west on eight request lanes, one per slice, into lane buffers of
-depth 4 at the top (each slice holds 4 request credits). One grant takes every
-lane head with the same reference and row whose beat range overlaps or touches
-the winner's, and joins them into one range. The joined request is compared
-with the table of 32 bursts, one per AXI ID, each holding a pending interval
-``[next beat not yet broadcast, end)``. Leading beats that lie in a pending
-interval are trimmed, then trailing beats likewise, and a request with nothing
-left is dropped. Inner beats are fetched again. A burst never crosses a 4 KB
-boundary, so a request that would is issued as two bursts. One AR leaves per
-cycle at most, from a register.
+depth 4 at the top (each slice holds 4 request credits). The coalescer then
+works in three stages:
+
+1. The grant picks one lane head, takes every head with the same reference and
+   row whose beat range overlaps or touches the winner's, joins them into one
+   range and registers it.
+2. The compare matches the joined request with the table of 32 bursts, one per
+   AXI ID, each holding a pending interval ``[next beat not yet broadcast,
+   end)``, and registers the bursts that cover its ends.
+3. The trim drops the leading beats that lie in a pending interval, then the
+   trailing beats likewise, and drops a request with nothing left. Inner beats
+   are fetched again. A burst never crosses a 4 KB boundary, so a request that
+   would is issued as two bursts.
+
+A request leaves the trim stage only when the AR queue has room and the IDs for
+a possible split are spare, even when the trim has emptied it, so that the
+pipeline enables start at registers. One AR leaves per cycle at most, from a
+register.
+
+The AXI read channel is registered at the top's input, so a beat enters the
+return broadcast register one cycle after its R handshake. Its burst's pending
+interval shrinks only at that edge. While the beat waits in the input register
+it still counts as pending, and its ID stays busy.
 
 The protocol rests on four rules:
 
@@ -168,37 +201,61 @@ The protocol rests on four rules:
 ID reservation
 ~~~~~~~~~~~~~~
 
-A unit is accepted only while free IDs exceed reserved IDs, and its acceptance
-reserves one ID for its first request. The reservation is consumed when the
-unit's first request (first bit set, tag seen for the first time) issues its AR,
-or when that request is dropped because all its beats are already pending, in
-which case the earlier AR carries the unit's latency. A head that carries the
-first request of a unit not yet issued wins the grant, and lanes are otherwise
-served round-robin.
+Each accepted unit reserves one ID for its first request. The coalescer keeps a
+spare count, the free IDs less the reserved ones. The parser samples
+``id_available`` a cycle before it accepts, so the signal is high only while
+the spare count exceeds the IDs that the requests in the grant and compare
+registers may still take: one for a request that carries a first request, and
+two for an ordinary one, which can split at 4 KB.
+
+A head that carries the first request of a unit not yet issued goes ahead of
+every ordinary head, and the lanes are otherwise served round-robin. A unit
+counts as issued once its first request is in the grant register. An ordinary
+head is granted only while the spare count covers the IDs above plus two for
+itself, and one more in a cycle that accepts a unit. The trim stage therefore
+never waits for an ID for an ordinary request, which an RTL assertion checks.
+
+The reservation is consumed when the request that carries it leaves the trim
+stage, whether it issues an AR or is dropped because all its beats are already
+pending. In that case the earlier AR carries the unit's latency. A joined
+request that carries the first requests of several units consumes all their
+reservations.
 
 Decisions taken from the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two models described under verification forced the following. The RTL must
-follow them.
+The two models described under verification forced the following decisions.
+Where the RTL takes another form, the reason that it keeps the decision's
+intent is given.
 
-* The compare stage registers only which bursts match (reference and row). The
-  trim stage reads the pending intervals of those bursts in its own cycle, so a
-  beat that entered the broadcast after the compare is no longer counted. The
-  bypass turns into a match on the ID that the request ahead took in the same
-  edge.
+* The trim counts a beat as covering only while the beat has not entered the
+  return broadcast register, also when it entered after the compare. The models
+  read the pending intervals in the trim cycle. The RTL registers at the compare
+  the two lowest IDs whose pending interval holds the request's first beat and
+  the two that hold its last beat, with their end and next beats. In the trim
+  cycle the lower one is dropped if its next beat was that first (or last) beat
+  and entered the broadcast at the edge between. One beat enters the broadcast
+  per cycle, so at most one candidate drops, and the trim counts the same beats
+  as the models. A request that waits in the trim stage has its candidates
+  updated the same way in every cycle.
+* The bursts that the request ahead opens at the edge before the trim cycle are
+  compared from registered copies of their intervals (the bypass). The trim
+  uses one of them only at an end that no table burst covers, where the models
+  take the lowest covering ID of both. Either choice is a one-step trim, and
+  its duplicates are harmless under rule 4.
 * Trimming is one step at each end. A leading beat covered by a second burst
   after the first trim is fetched again. This is harmless under rule 4.
 * An ordinary request is checked for an ID at the grant, never in the trim
-  stage. A head that carries no first request is granted only while
-  free IDs, less reserved IDs, less one for a request held in the trim stage, is
-  at least 1, or at least 2 in a cycle in which a unit is accepted. The trim
-  stage then waits only for the AR register, never for an ID, and a first
-  request overtakes every ordinary head in the lane buffers.
-* ``id_available_o`` counts the request in the trim stage as holding an ID, and
-  the coalescer counts ``unit_accept_i`` in the cycle of the acceptance.
-* A unit counts as issued, for the grant's priority, from the cycle its first
-  request enters the trim stage.
+  stage, and a first request overtakes every ordinary head in the lane
+  buffers. The RTL holds back more IDs than the models, because its grant and
+  compare are separate stages and an ordinary request can split.
+* ``id_available`` counts the requests already granted as holding IDs, and the
+  coalescer counts the acceptance in its own cycle. Because the parser accepts
+  a cycle after it samples availability, the count covers every request that
+  can allocate before the acceptance counts.
+* A unit counts as issued, for the grant's priority, from the cycle after its
+  first request is granted. In the models, whose grant and compare share a
+  cycle, that is the cycle it enters the trim stage.
 * A joined request that carries the first requests of several units consumes
   all their reservations.
 * A slice raises its start-ready bit only when it also holds all its request
@@ -212,7 +269,8 @@ follow them.
   packet is held until the return broadcast register has been empty for 5
   cycles (the registers of stages 0 to 3 and the slice's own), so that a beat
   of the old configuration cannot land in a descriptor of a unit accepted after
-  the packet.
+  the packet. A beat in the AXI input register keeps its ID busy, and the
+  barrier also waits for every ID to be free, so the 5 cycles still suffice.
 * The return router keeps a beat counter per ID. With one counter for all IDs,
   interleaved returns are written under the wrong tag.
 
@@ -231,28 +289,34 @@ for a unit that touches only slice 7:
 =============  ====================================================================
 cycle          step
 =============  ====================================================================
-1              decode, gradients
-2              fallback test, pass plan, dispatch stage at the top's east edge
-3, 4, 5, 6     slices 0-1, 2-3, 4-5, 6-7 capture the unit
-7              first-row vectors and the first pass's corner vectors
-8              windows, clamp, beat columns, first pass's layout and first row box
-9              pass opens, first row joins, descriptor opens
-10             request register
-11 to 14       back through stages 3, 2, 1 and the top's input register
-15, 16         grant and compare, then trim, with row times stride in parallel
-17             ``m_axi_arvalid`` from its register
+0              fallback test, first half of the pass plan and both candidate
+               bases, from the gradients formed while the beat waited
+1              second half of the pass plan, base select
+2              dispatch register at the top's east edge
+3, 4, 5, 6     stages 0, 1, 2 and 3
+7              slice 7's input register, and the slice takes the unit
+8, 9           first-row and corner vectors, windows, the first pass's layout
+10             pass opens, first row joins, descriptor opens
+11             request register
+12 to 15       back through stages 3, 2, 1 and 0
+16             lane buffer head
+17             grant register, compare with the burst table, row times stride
+18             compare register, trim and 4 KB split
+19             ``m_axi_arvalid`` from the AR queue
 =============  ====================================================================
 
-The limit is 20 cycles, so three remain. A unit in slice 0 reaches the AR
-channel in about 11. The bound holds for every command while ``m_axi_arready``
-is high, because a command is accepted only when its slices can start it and an
-ID is reserved for it, and its first request goes ahead of ordinary ones. A
-unit whose first beats are all pending counts to the AR that carries them.
+The limit is 20 cycles, so one remains. Slice 0 takes its unit in cycle 4, and
+a unit in slice 0 alone reaches the AR channel in cycle 13. The bench at bb29df7 measures
+19 cycles for slice 7 and no more than 19 in any run. The bound holds for every
+command while ``m_axi_arready`` is high, because a command is accepted only
+when its slices can start it and an ID is reserved for it, and its first
+request goes ahead of ordinary ones. A unit whose first beats are all pending
+counts to the AR that carries them.
 
 Throughput
 ----------
 
-The sustained rate is the least of three bounds:
+The sustained rate is at most the least of three bounds:
 
 ================  ============================  ==========================================
 bound             limit                         subblocks per 1000 cycles
@@ -265,15 +329,17 @@ AR                one request per cycle         1000 / (requests per subblock)
 A 128x128 unit with small spread is bound by the lanes. Each pass is read in 576
 cycles and filled, for all slices together, in about 450 beats plus about 40
 cycles of round trip, so the ping-pong hides the fill. At an AXI latency of 24
-cycles about 22 of the 32 IDs are in use. The ``fit_rate`` bench run checks
-this case against 888 subblocks per 1000 cycles.
+cycles about 22 of the 32 IDs are in use. The goal for this case is 888
+subblocks per 1000 cycles. The ``fit_rate`` run of the bench at bb29df7
+measures 885.2, over 24 units at every beat alignment after two warm-up units,
+with 991.3 beats fetched per unit against 870.5 needed.
 
 Small or bi-predicted units are bound by AXI. A 16x16 bi-predicted coding unit
-arrives as two units with different references, each in one slice. Eight such
-units take 168 requests and about 330 beats for 128 subblocks, so the bounds are
-762 (AR) and about 388 (AXI return) subblocks per 1000 cycles, and the AXI
-return bound of about 388 applies. The ``review`` bench run prints its rate
-against this bound.
+arrives as two units with different references, each in one slice. In the
+``lanes`` run, 48 such units with small spread need 1,005 distinct beats for 768
+subblocks, so the AXI return bound is 764.2 subblocks per 1000 cycles. The run
+measures 211.7 (bench at bb29df7), well short of the bound. The cause has not
+been analysed.
 
 At the widest legal spread, just inside the fallback threshold, passes shrink
 and the AXI return channel saturates. That workload is the peak load for power.
@@ -290,6 +356,11 @@ nine needed, selects nine with edge replication and registers the lane row.
 Read data is valid in the cycle after ``ce_in``. Fill writes and reads never
 target the same half in one cycle.
 
+The reader takes each pass when it opens and runs its setup and window stages
+while the pass fills. It holds only the pass's first read until the pass has
+filled (``pass_filled``). That read issues in the cycle after the pass
+completes, about 4 cycles ahead of its first lane row.
+
 Clocks
 ------
 
@@ -298,8 +369,22 @@ stages, at 0.943 ns in modes func and bist and 10 ns in mode shift. ``tck``
 (20 ns) drives only the TAP, its instruction register and its data registers,
 and is asynchronous to ``clk``. Control from the TAP reaches the core through
 ``afc_sync`` two-flop synchronizers and is static during a run. Records cross
-back under a four-phase handshake. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
-``afc_clock_gate``, with the test enable driven by ``scan_en`` or ``test_mode``.
+back under a four-phase handshake.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``afc_clock_gate``, with the test
+enable driven by ``scan_en`` or ``test_mode``. Each gate opens exactly when its
+bank loads. The gated banks are:
+
+* in each bus stage, the dispatch fields (on the incoming dispatch valid) and
+  the return data (on the return valid);
+* in each slice, the dispatch and return input registers, the unit, open pass,
+  offered pass, corner and layout registers, the row vectors, the descriptor
+  entries and the beat register, the reader's setup, walk, stage, window and
+  read registers, the SRAM output registers, the row attributes and the lane
+  output register.
+
+The SRAM clock pins and the registers that are clocked one tree level early
+hang only on the ungated clock.
 
 Resets
 ------
@@ -316,7 +401,8 @@ Slices 0 and 1 leave reset 1 cycle after the top's core, slices 2 and 3 after 2,
 slices 4 and 5 after 3 and slices 6 and 7 after 4. A lane valid therefore falls
 at most 4 cycles after the top's core enters reset, and a receiver must ignore
 its lane while its ``rst_n`` is low. The MBIST engine of each slice enters and
-leaves reset one cycle after the rest of its slice.
+leaves reset one cycle after the rest of its slice, because its reset is
+registered at the slice to give the engine's reset tree a full cycle.
 
 ==========  ==================================================  ============================
 reset       effect                                              minimum length
@@ -330,9 +416,14 @@ reset       effect                                              minimum length
 ==========  ==================================================  ============================
 
 The 16 cycles of ``rst_n`` cover the synchronizer (2), the reset chain to
-slices 6 and 7 (4), the lane valids and output registers behind it (2), and the
-readout's acknowledge synchronizer (2), with margin for the credit and request
-pipelines to clear. Both resets apply together at power-up.
+slices 6 and 7 (4), the MBIST engine's own reset register (1), the lane valids
+and output registers behind it (2), and the readout's acknowledge synchronizer
+(2), with margin for the credit and request pipelines to clear. Both resets
+apply together at power-up.
+
+A core reset aborts a BIST run. The synchronized BIST controls follow
+``BIST_CTRL`` and are not reset by ``rst_n``, so that a reset cannot look like
+a new run to the engines, which wait for run to fall before they start again.
 
 Test
 ----
@@ -349,17 +440,20 @@ stops the engine, which holds one fail record per failing macro until the
 readout takes it, then resumes. A done record ends the run. A forced-fail
 setting inverts the expected data at one chosen slice, macro, element and
 address, so that the readout path can be exercised on a good part. While BIST
-runs, ``cmd_ready`` is low and the slices ignore dispatch.
+runs, ``cmd_ready`` is low and the slices ignore dispatch. Work already
+accepted is not stopped, so BIST must be started with the block idle.
 
 Floorplan
 ---------
 
-The die was planned at about 1,070 by 153 um (7:1). The top logic takes the
-west 45 um, with the command port and the TAP on its west edge and AXI on its
-north edge. A routing corridor about 6 um tall runs along the north edge east
-of the top logic and carries the clock trunk, reset, test controls and scan.
-The eight slices sit in a row below it, first cut at about 118 by 145 um, with
-channels of 10 um (at most 12 um). Each slice has its clock, reset, test and
+The die is 1,216.6 by 171.5 um (7.1:1) in run top-place-12. The top logic
+takes the west 60.3 um, with the command port and the TAP on its west edge and
+AXI on its north edge. A routing corridor about 6 um tall runs along the north
+edge east of the top logic and carries the clock trunk, reset, test controls
+and scan. The eight slices sit in a row below it with channels of 9.99 um (at
+most 12 um), and one more channel east of slice 7 holds the tie cells of its
+east bus inputs. The slices stand on a grid of 0.432 by 0.192 um, 142.992 um
+apart, so that their pins fall on the top's routing tracks. Each slice has its clock, reset, test and
 scan pins on the north edge, its lane on the south edge beneath it, and the
 east-west buses on its west and east edges at the same heights, so that
 neighbours meet straight across a channel. The buses pass through a slice on M4
@@ -378,24 +472,31 @@ Partitions route on M1 to M6, the top on M1 to M7. M8 and M9 carry power.
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-================  ========  ======  ==========================================
-level             cells     SRAMs   area
-================  ========  ======  ==========================================
-slice (plan)      22,000    4       about 17,100 um2 at 53%
-top logic (plan)  15,000    0       about 6,900 um2, plus corridor and channels
-block (plan)      191,000   32      about 164,000 um2 die
-================  ========  ======  ==========================================
+The plan sized the slice from an estimate of its cells and macros at 53%
+utilization. At about 0.157 um2 per cell, 22,000 cells take about 3,450 um2,
+and the four macros 5,618 um2, so the outline needs (3,450 + 5,618) / 0.53,
+about 17,100 um2, or 118 by 145 um. The die width was then 45 um of top logic,
+eight slices of 118 um and seven channels of 10 um, 1,059 um, plus edge
+margins, and its height a slice plus the corridor. The locked cell ceilings are
+twice the estimates.
 
-The slice outline follows from its cells and macros at 53% utilization. At
-about 0.157 um2 per cell, 22,000 cells take about 3,450 um2, and the four macros
-5,618 um2, so the outline needs (3,450 + 5,618) / 0.53, about 17,100 um2, or
-118 by 145 um. The die width is 45 um of top logic, eight slices of 118 um and
-seven channels of 10 um, 1,059 um, plus edge margins. Its height is a slice
-plus the corridor. The locked cell ceilings are twice these estimates.
+The netlists came out larger, so the flow sizes the slice outline from its
+netlist, allowing for scan flops, taps and repair buffers at 53%, and the die
+from the slice abstract and the top logic's netlist.
 
-Run slice-place-1 placed the synthesized slice at 36,859 to 37,586 cells, and
-its die came out at 136.0 by 166.9 um, larger than the first cut. The outline is
-therefore sized by the flow from the netlist, and the die grows with it.
+==========  ============  ====================================  ======  ============================================
+level       planned       measured cells                        SRAMs   measured size
+            cells
+==========  ============  ====================================  ======  ============================================
+slice       22,000        34,344 (run slice-place-6); 29,030    4       133.0 by 163.1 um (abstract of run
+                          with clock gates (synthesis at                slice-route-6, used from top-place-4 on)
+                          de9066a)
+top logic   15,000        40,421 (netlist of run top-place-12)  0       60.3 um wide (top-place-12)
+block       191,000       not summed                            32      1,216.6 by 171.5 um die (top-place-12)
+==========  ============  ====================================  ======  ============================================
+
+The top logic's netlist is above its locked ceiling of 30,000 cells. The
+slice stays within its ceiling of 44,000.
 
 A feedthrough gets 26% of the period less uncertainty, with 37% on each side of
 it. With 943 ps less 28 ps of uncertainty, that is 238 ps through a slice and
@@ -404,7 +505,6 @@ register. The split of 35/30/35 left the second slice of a pair 5 ps short.
 
 Each SRAM has 138 input pins (8 address, 128 data, write enable and chip
 enable), and room is left for about five hold buffers on each, 2,760 a slice.
-The area they take is (figure from the first synthesis run).
 
 Power grid
 ----------
