@@ -270,7 +270,8 @@ BIST against traffic                while run is high ``cmd_ready`` is low and s
                                     dispatch. Work already accepted is not stopped; write run only
                                     when the block is idle.
 first requests against ordinary     a head carrying a unit's first request wins the grant; ordinary
-ones                                heads are served round-robin
+ones                                heads are served round-robin, the oldest head first when it
+                                    has waited 8 cycles longer than every other
 ID reservation                      a unit is accepted only while the spare IDs (free less
                                     reserved) exceed those that the requests already granted may
                                     still take, and the acceptance reserves one. An ordinary request

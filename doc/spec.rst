@@ -209,7 +209,10 @@ registers may still take: one for a request that carries a first request, and
 two for an ordinary one, which can split at 4 KB.
 
 A head that carries the first request of a unit not yet issued goes ahead of
-every ordinary head, and the lanes are otherwise served round-robin. A unit
+every ordinary head. Ordinary heads are served round-robin, except that a lane
+whose head has waited at least one 8-cycle step longer than every other head is
+served next. Each request carries a saturating age for this, so that a slice
+that falls behind catches up and its rows join those of its neighbours. A unit
 counts as issued once its first request is in the grant register. An ordinary
 head is granted only while the spare count covers the IDs above plus two for
 itself, and one more in a cycle that accepts a unit. The trim stage therefore

@@ -2,7 +2,9 @@
 
 module afc_coal_grant
   import afc_pkg::*;
-(
+#(
+  parameter int AGE_W = 7
+) (
   input  logic                             clk,
   input  logic                             rst_n,
 
@@ -14,6 +16,7 @@ module afc_coal_grant
   input  logic [7:0][COORD_W-1:0]          head_row_i,
   input  logic [7:0][BEAT_COL_W-1:0]       head_start_i,
   input  logic [7:0][BEAT_COL_W-1:0]       head_end_i,
+  input  logic [7:0][AGE_W-1:0]            head_age_i,
 
   // grant conditions
   input  logic [7:0]                       awaiting_i,
@@ -55,6 +58,13 @@ module afc_coal_grant
   logic [7:0]      is_last_end;
   logic [7:0]      carries;
   logic [2:0]      pointer;
+  logic [2:0]      turn;
+  logic            lagging_seen;
+  logic [2:0]      lagging_lane;
+  logic [7:0][AGE_W-4:0] coarse_age;
+  logic [7:0][7:0] older;
+  logic [7:0]      lagging;
+  logic [2:0]      lagging_index;
 
   logic [3:0]            pick_refidx;
   logic [COORD_W-1:0]    pick_row;
@@ -73,7 +83,9 @@ module afc_coal_grant
   assign candidate = (|first_eligible) ? first_eligible : eligible;
   assign any_grant = |candidate;
 
-  // round-robin pick from the pointer upwards
+  // pick from the pointer upwards
+  assign pointer = lagging_seen ? lagging_lane : turn;
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       candidate_upper[j] = candidate[j] & (3'(j) >= pointer);
@@ -96,6 +108,40 @@ module afc_coal_grant
           winner = 8'b1 << j;
           winner_index = 3'(j);
         end
+      end
+    end
+  end
+
+  // A head older than every other head by a step of 8 cycles marks a lane that
+  // has fallen behind, and the pick starts at it so that its rows catch up and
+  // join those of the other lanes. Heads of about the same age keep the
+  // round-robin order, which joins better than a fixed order. The lane is
+  // registered, so the ages stay off the grant path.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      coarse_age[k] = head_age_i[k][AGE_W-1:3];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      for (int l = 0; l < 8; l++) begin
+        older[k][l] = coarse_age[k] > coarse_age[l];
+      end
+    end
+  end
+
+  always_comb begin
+    lagging_index = '0;
+    for (int k = 0; k < 8; k++) begin
+      lagging[k] = head_valid_i[k];
+      for (int l = 0; l < 8; l++) begin
+        if (l != k) begin
+          lagging[k] = lagging[k] & (~head_valid_i[l] | older[k][l]);
+        end
+      end
+      if (lagging[k]) begin
+        lagging_index = 3'(k);
       end
     end
   end
@@ -189,11 +235,17 @@ module afc_coal_grant
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_o <= 1'b0;
-      pointer <= '0;
-    end else if (load_i) begin
-      valid_o <= any_grant;
-      if (any_grant) begin
-        pointer <= winner_index + 3'd1;
+      turn <= '0;
+      lagging_seen <= 1'b0;
+      lagging_lane <= '0;
+    end else begin
+      lagging_seen <= |lagging;
+      lagging_lane <= lagging_index;
+      if (load_i) begin
+        valid_o <= any_grant;
+        if (any_grant) begin
+          turn <= winner_index + 3'd1;
+        end
       end
     end
   end

@@ -2,7 +2,8 @@
 
 module afc_coal_lane_buffer #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int DEPTH = 4,
+  parameter int AGE_W = 7
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,6 +12,7 @@ module afc_coal_lane_buffer #(
   input  logic             pop_i,
   output logic             head_valid_o,
   output logic [WIDTH-1:0] head_data_o,
+  output logic [AGE_W-1:0] head_age_o,
   output logic             empty_o
 );
 
@@ -27,6 +29,9 @@ module afc_coal_lane_buffer #(
   logic                    from_ring;
   logic [WIDTH-1:0]        ring_head;
   logic [WIDTH-1:0]        entry [RING];
+  logic [DEPTH-1:0]        age_read;
+  logic [DEPTH-1:0]        age_write;
+  logic [AGE_W-1:0]        age [DEPTH];
 
   // The head has its own register and the rest wait in a ring, so that a pop
   // reloads the head and moves the read pointer but shifts no entry.
@@ -82,6 +87,39 @@ module afc_coal_lane_buffer #(
 
   always_ff @(posedge clk) begin
     head <= head_next;
+  end
+
+  // Age every request from its push, saturating, in a ring of its own, so that a
+  // pop turns only the ring's read pointer and loads no age register.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push_i && age_write[i]) begin
+        age[i] <= '0;
+      end else if (!(&age[i])) begin
+        age[i] <= age[i] + AGE_W'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_read <= DEPTH'(1);
+      age_write <= DEPTH'(1);
+    end else begin
+      if (pop_i) begin
+        age_read <= {age_read[DEPTH-2:0], age_read[DEPTH-1]};
+      end
+      if (push_i) begin
+        age_write <= {age_write[DEPTH-2:0], age_write[DEPTH-1]};
+      end
+    end
+  end
+
+  always_comb begin
+    head_age_o = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_age_o = head_age_o | (age[i] & {AGE_W{age_read[i]}});
+    end
   end
 
   assign head_valid_o = head_valid;

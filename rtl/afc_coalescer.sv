@@ -41,6 +41,7 @@ module afc_coalescer
 );
 
   localparam int LANE_DATA_W = 1 + 3 + 4 + COORD_W + 2 * BEAT_COL_W;
+  localparam int LANE_AGE_W = 7;
 
   // Beats in flight east of the return broadcast register: stages 0 to 3 and the
   // slice's own register
@@ -60,6 +61,7 @@ module afc_coalescer
   logic [7:0][COORD_W-1:0]      head_row;
   logic [7:0][BEAT_COL_W-1:0]   head_start;
   logic [7:0][BEAT_COL_W-1:0]   head_end;
+  logic [7:0][LANE_AGE_W-1:0]   head_age;
 
   // joined request register
   logic                  grant_valid;
@@ -156,7 +158,8 @@ module afc_coalescer
   for (genvar j = 0; j < 8; j++) begin : g_lane
     afc_coal_lane_buffer #(
       .WIDTH (LANE_DATA_W),
-      .DEPTH (AFC_REQ_CREDITS)
+      .DEPTH (AFC_REQ_CREDITS),
+      .AGE_W (LANE_AGE_W)
     ) u_buffer (
       .clk          (clk),
       .rst_n        (rst_n),
@@ -165,6 +168,7 @@ module afc_coalescer
       .pop_i        (lane_pop[j]),
       .head_valid_o (head_valid[j]),
       .head_data_o  (head_data[j]),
+      .head_age_o   (head_age[j]),
       .empty_o      (lane_empty[j])
     );
 
@@ -218,7 +222,9 @@ module afc_coalescer
   assign compare_load = ~compare_valid | trim_fire;
   assign grant_load = ~grant_valid | compare_load;
 
-  afc_coal_grant u_grant (
+  afc_coal_grant #(
+    .AGE_W (LANE_AGE_W)
+  ) u_grant (
     .clk           (clk),
     .rst_n         (rst_n),
     .head_valid_i  (head_valid),
@@ -228,6 +234,7 @@ module afc_coalescer
     .head_row_i    (head_row),
     .head_start_i  (head_start),
     .head_end_i    (head_end),
+    .head_age_i    (head_age),
     .awaiting_i    (open_units),
     .ordinary_ok_i (ordinary_ok),
     .load_i        (grant_load),

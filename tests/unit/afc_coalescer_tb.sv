@@ -697,6 +697,51 @@ module afc_coalescer_tb;
     r_latency_max = 4;
   endtask
 
+  // Use up the IDs with ordinary bursts on lane 7 so that the other heads wait for
+  // an ID, then check that a head older than the rest by two age steps of 8 cycles
+  // leaves first.
+  task automatic test_grant_order();
+    int rows [7] = '{506, 503, 510, 511, 512, 514, 515};
+    int place [7];
+    $display("test grant order: a lane that has fallen behind goes first");
+    ar_log.delete();
+    r_hold = 1'b1;
+    for (int n = 0; n < 40; n++) begin
+      send(7, 1'b0, 0, 13, 540 + n, 0, 1, 0);
+    end
+    step(60);
+    send(6, 1'b0, 0, 13, 506, 0, 1, 0);
+    step(16);
+    send(3, 1'b0, 0, 13, 503, 0, 1, 0);
+    step(16);
+    for (int j = 0; j < 6; j++) begin
+      if (j != 3) begin
+        send(j, 1'b0, 0, 13, 510 + j, 0, 1, 0);
+      end
+    end
+    step(4);
+    $display("  %0d bursts issued before the returns", ar_log.size());
+    r_hold = 1'b0;
+    drain(1000);
+
+    // find each waiting head's AR
+    foreach (rows[n]) begin
+      place[n] = -1;
+      foreach (ar_log[i]) begin
+        if (ar_log[i].address == beat_address(13, rows[n], 0)) begin
+          place[n] = i;
+        end
+      end
+    end
+    $display("  ARs of the waiting heads at %p", place);
+    for (int n = 1; n < 7; n++) begin
+      if (place[n] < 0 || place[n] < place[n == 1 ? 0 : 1]) begin
+        fail($sformatf("row %0d left at AR %0d, before the older row %0d at AR %0d", rows[n], place[n],
+                       rows[n == 1 ? 0 : 1], place[n == 1 ? 0 : 1]));
+      end
+    end
+  endtask
+
   task automatic test_rate();
     int span;
     $display("test sustained rate: one-beat requests on eight lanes");
@@ -794,6 +839,7 @@ module afc_coalescer_tb;
     test_long_trim();
     test_reservation();
     test_first_priority();
+    test_grant_order();
     test_rate();
     test_random(4000);
 
