@@ -17,10 +17,12 @@ set afc_clock_wire_layer M5
 set afc_clock_max_slew 50
 set afc_clock_cluster_size 32
 set afc_clock_max_skew 40
-# Clock the unit's row count and next row one tree level early. They start the
-# longest paths of the slice, the field sums into u_layout, and their own inputs
-# keep over 70 ps to spare (runs slice-route-2 and slice-route-3).
-set afc_early_registers {u_unit.unit_rows_q* u_unit.next_row_q*}
+# Clock the unit's next row one tree level early. It starts some of the
+# longest paths of the slice, the field sums into u_layout, and its own inputs
+# keep over 70 ps to spare (runs slice-route-2 and slice-route-3). The unit's
+# row count now sits behind the unit register's clock gate, so it keeps the
+# gated clock.
+set afc_early_registers {u_unit.next_row_q*}
 set afc_early_buffer BUFx8_ASAP7_75t_SL
 
 # Repair after the tree
