@@ -947,6 +947,41 @@ module afc_tb;
     send_unit(make_unit(1, 2560, 1400, 7, 5, 3, 1, 90, -60, 90 + 700, -60 - 300, 90 + 250, -60 + 100));
     wait_drained(30000, "rotation and shear");
 
+    // Later subblock rows reach above the first one, with either end of a row the higher.
+    $display("[%0t] shapes: passes that grow upward", $time);
+    u = make_unit(1, 2320, 1700, 5, 7, 11, 0, -20, 70, -20, 70 + 250, -20, 70 - 2700);
+    expect_fallback(u, 0);
+    send_unit(u);
+    u = make_unit(1, 2688, 2200, 6, 7, 12, 1, 9, -33, 9, -33 - 600, 9 - 300, -33 - 2900);
+    expect_fallback(u, 0);
+    send_unit(u);
+
+    // Two slices of each unit hold two columns, and every vertical vector stays between 10 and 190 pels.
+    u = make_unit(1, 2056, 2600, 5, 7, 15, 0, 40, 3000, 40, 3000 - 300, 40, 3000 - 2600);
+    expect_fallback(u, 0);
+    send_unit(u);
+    u = make_unit(1, 2072, 2800, 5, 7, 9, 0, 40, 3000, 40, 3000 - 300, 40, 3000 - 2600);
+    expect_fallback(u, 0);
+    send_unit(u);
+    wait_drained(40000, "upward passes");
+
+    // Every subblock row reads the same picture rows, sheared into wide passes.
+    $display("[%0t] shapes: collapsed rows under a shear", $time);
+    u = make_unit(1, 1024, 2048, 5, 7, 13, 0, 10, 40, 10, 40, 10 + 4000, 40 - 2048);
+    expect_fallback(u, 0);
+    send_unit(u);
+    u = make_unit(1, 1152, 2304, 5, 7, 14, 1, 30, 20, 30 - 512, 20, 30 + 6600, 20 - 2048);
+    expect_fallback(u, 0);
+    send_unit(u);
+    wait_drained(40000, "collapsed rows");
+
+    // A new picture row joins only every dozen or so subblock rows.
+    $display("[%0t] shapes: rows that grow slowly", $time);
+    u = make_unit(1, 1312, 2600, 5, 7, 3, 0, 5, 7, 5, 7, 5, 7 - 2010);
+    expect_fallback(u, 0);
+    send_unit(u);
+    wait_drained(20000, "slow rows");
+
     // every size
     $display("[%0t] shapes: every size from 8 to 128", $time);
     for (int lw = 3; lw <= 7; lw++) begin
