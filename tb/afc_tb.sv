@@ -1056,6 +1056,18 @@ module afc_tb;
     send_unit(make_unit(0, 8192 - 64, 0, 6, 3, 6, 0, 37, -45, 30, -40));
     wait_drained(20000, "8192 wide");
 
+    // 2560x1600, whose last row (1599) sets bits 10 and 9, clamped in every slice
+    $display("[%0t] config: clamped windows at 2560x1600", $time);
+    send_config(17, (longint'(1599) << 16) | 2559);
+    send_config(16, 3584);
+    send_unit(make_unit(0, 2560 - 128, 600, 7, 4, 8, 0, 200, 30, 230, 40));
+    send_unit(make_unit(0, 2560 - 128 + 48, 1600 - 16, 4, 4, 9, 1, 30, 250, 30, 250));
+    send_unit(make_unit(0, 1024, 1600 - 32, 7, 5, 11, 0, -40, 180, -36, 200));
+    send_unit(make_unit(1, 2560 - 64, 1600 - 32, 6, 5, 10, 0, 90, 120, 100, 110, 60, 140));
+    wait_drained(20000, "2560x1600");
+    send_config(17, (longint'(4319) << 16) | 8191);
+    send_config(16, 10944);
+
     // stride and base between units, and packets that change nothing
     $display("[%0t] config: stride and base changes between units", $time);
     for (int n = 0; n < 3; n++) begin
