@@ -671,6 +671,15 @@ module afc_tb;
     end
   endtask
 
+  // Each scan of BIST_CTRL captures the value of the scan before, or zero after trst_n.
+  logic [17:0] control_value = '0;
+
+  function automatic void check_control(logic [17:0] captured);
+    if (captured !== control_value) begin
+      fail($sformatf("BIST_CTRL reads %h, want %h from its last update", captured, control_value));
+    end
+  endfunction
+
   task automatic bist_control(bit run, bit force_en, int slice, int macro, int element, int address);
     logic [287:0] value;
     logic [287:0] captured;
@@ -694,12 +703,15 @@ module afc_tb;
     end
     u_tap.shift_ir(IR_BIST_CTRL);
     u_tap.shift_dr(18, value, captured, !run && bist_on);
+    check_control(captured[17:0]);
+    control_value = value[17:0];
+  endtask
 
-    // read the register back with a second scan of the same value
-    u_tap.shift_dr(18, value, captured);
-    if (captured[17:0] !== value[17:0]) begin
-      fail($sformatf("BIST_CTRL reads back %h after writing %h", captured[17:0], value[17:0]));
-    end
+  task automatic bist_control_readback();
+    logic [287:0] captured;
+    u_tap.shift_ir(IR_BIST_CTRL);
+    u_tap.shift_dr(18, 288'(control_value), captured);
+    check_control(captured[17:0]);
   endtask
 
   task automatic bist_status(output logic [3:0] status);
@@ -1345,19 +1357,20 @@ module afc_tb;
     $display("[%0t] BIST status %b", $time, status);
     if (status !== 4'b0111) fail($sformatf("BIST status %b after the run, want 0111", status));
     bist_control(0, 0, 0, 0, 0, 0);
+    bist_control_readback();
     wait_drained(4000, "command after BIST");
   endtask
 
   // Reset at an offset from a marked Update-DR, then expect a fresh run's fail and slice 0's done.
-  task automatic bist_reset_step(int offset, bit at_release);
+  task automatic bist_reset_step(int offset, bit at_release, int slice, int macro, int address);
     logic [273:0] record;
     logic [273:0] want;
     bit valid;
-    $display("[%0t] bist_reset: rst_n %0d cycles after the Update-DR that %s the acknowledge",
-             $time, offset, at_release ? "lowers" : "raises");
-    bist_control(1, 1, 2, 1, 1, 0);
+    $display("[%0t] bist_reset: rst_n %0d cycles after the Update-DR that %s the acknowledge, fail at slice %0d macro %0d address %0d",
+             $time, offset, at_release ? "lowers" : "raises", slice, macro, address);
+    bist_control(1, 1, slice, macro, 1, address);
     bist_on = 1'b1;
-    want = fail_record(2, 1, 1, 0);
+    want = fail_record(slice, macro, 1, address);
     fork
       begin
         bist_read(275, 40000, record, valid, !at_release);
@@ -1378,12 +1391,12 @@ module afc_tb;
     // Restart the run, because a core reset aborts it until run has been low.
     bist_release_ack();
     bist_control(0, 0, 0, 0, 0, 0);
-    bist_control(1, 1, 2, 1, 1, 0);
+    bist_control(1, 1, slice, macro, 1, address);
     bist_on = 1'b1;
     bist_read(275, 40000, record, valid);
     if (!valid || record !== want) fail($sformatf("first record after the reset (offset %0d): valid %0d %s, want the fail record",
                                                 offset, valid, record_text(record)));
-    want = done_record(0, 2, 1);
+    want = done_record(0, slice, macro);
     bist_read(20, 40000, record, valid);
     if (!valid || record !== (want & ((274'd1 << 19) - 1))) begin
       fail($sformatf("second record after the reset (offset %0d): valid %0d %s, want slice 0 done", offset, valid,
@@ -1399,8 +1412,13 @@ module afc_tb;
     logic [273:0] record;
     bit valid;
     tap_read_idcode(IR_IDCODE);
-    for (int offset = 0; offset <= 5 && !bist_broken; offset++) bist_reset_step(offset, 1'b0);
-    for (int offset = 0; offset <= 4 && !bist_broken; offset += 2) bist_reset_step(offset, 1'b1);
+    // Move the forced fail between slices 1 and 2, over every macro and several addresses.
+    for (int offset = 0; offset <= 5 && !bist_broken; offset++) begin
+      bist_reset_step(offset, 1'b0, 2 - offset % 2, offset % 4, 37 * offset);
+    end
+    for (int offset = 0; offset <= 4 && !bist_broken; offset += 2) begin
+      bist_reset_step(offset, 1'b1, 1 + offset / 4, 3 - offset / 2, 255 - offset);
+    end
 
     // trst_n during a run with a record pending
     $display("[%0t] bist_reset: trst_n during a run", $time);
@@ -1414,12 +1432,14 @@ module afc_tb;
     if (!status[3]) fail("no record pending before trst_n");
     u_tap.hold_reset(TRST_CYCLES);
     ack_high = 1'b0;
+    control_value = '0;
     repeat (10) @(posedge clk);
     bist_on = 1'b0;
     u_tap.to_idle();
     bist_status(status);
     $display("[%0t] BIST status %b after trst_n", $time, status);
     if (status[0] || status[3]) fail($sformatf("BIST status %b after trst_n, want idle with no record", status));
+    bist_control_readback();
     bist_read(275, 2000, record, valid);
     if (valid) fail($sformatf("record read after trst_n: %s", record_text(record)));
     setup_picture(7680, 4320, 10240);
