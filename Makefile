@@ -50,8 +50,10 @@ help:
 # Sign-off bench and mutant checks on the RTL of both levels
 BENCH_CHECKS := lock,design,bench,mutants
 bench:
-	signoff run signoff/afc_slice.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/afc_slice.bench
-	signoff run signoff/afc.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/afc.bench
+	@status=0; \
+	signoff run signoff/afc_slice.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/afc_slice.bench || status=1; \
+	signoff run signoff/afc.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/afc.bench || status=1; \
+	exit $$status
 
 # Protocol models, outside CI
 model:
