@@ -7,9 +7,9 @@ failing case, and the plan was fixed before the RTL was written. A second
 review covered the changes to the coalescer's ID use, the lane credits and the
 start-ready bit. The covering tests are bench runs (``+test=NAME``), the
 protocol models and flow runs. The bench figures below are from the twelve runs
-of the bench at commit bb29df7, all of which pass. The ``fit_rate`` figure
-misses its goal, and the small bi-predicted rate of R7 stays well below its
-bound.
+of the bench at commit adbfd5b, as the sign-off command ran them, all of which
+pass. The ``fit_rate`` figure meets its goal, and the small bi-predicted rate
+of R7 stays well below its bound.
 
 First review
 ------------
@@ -56,14 +56,14 @@ First review
        rate fell to about 500 of 888.9 subblocks per 1000 cycles.
      - high
      - The top splits a unit into the fewest equal passes that fit.
-     - ``fit_rate``: 885.2 subblocks per 1000 cycles against the goal of 888
+     - ``fit_rate``: 888.9 subblocks per 1000 cycles against the goal of 888
    * - R5
      - With a uniform vector (2, 0), slices chose their own pass boundaries,
        so groups of slices fetched the same rows 500 to 1000 cycles apart and
        the block needed 12 beats per row instead of 7.
      - high
      - The pass split comes from the top and is the same in every slice.
-     - ``fit_rate`` at every beat alignment: 885.2 against 888, with 991.3
+     - ``fit_rate`` at every beat alignment: 888.9 against 888, with 954.5
        beats fetched per unit against 870.5 needed
    * - R6
      - With x = 1280 and a zero vector, slices 0 to 7 were granted one row in
@@ -82,7 +82,7 @@ First review
      - None in hardware beyond R6, because one AXI port bounds it. The
        specification states the rate as at most the least of the lane, AXI
        return and AR bounds.
-     - ``lanes``: 211.7 subblocks per 1000 cycles against a bound of 764.2
+     - ``lanes``: 210.9 subblocks per 1000 cycles against a bound of 749.3
    * - R8
      - The top holds a record with its request high, the TAP has seen it, and
        ``rst_n`` falls before the TAP loads it, so the TAP captures changing
@@ -117,7 +117,7 @@ First review
      - None. 8 to 32 entries are accepted and each entry extends the AXI
        latency that a slice tolerates. The specification states the latency
        that the chosen setting covers.
-     - ``review`` at AXI latency 24, 40 and 60: 888.6, 854.9 and 651.5,
+     - ``review`` at AXI latency 24, 40 and 60: 888.2, 846.6 and 645.2,
        so 8 entries cover about 24 cycles
    * - R12
      - Without the fallback one subblock row's windows can span 201 rows by

@@ -72,16 +72,16 @@ Rates
 -----
 
 The lanes deliver at most eight subblocks every 9 cycles (888.9 per 1000
-cycles). The bench at commit bb29df7 measures these rates:
+cycles). The bench at commit adbfd5b measures these rates:
 
 ==========================================  ===============  ==========================
 workload                                    AXI latency      subblocks per 1000 cycles
 ==========================================  ===============  ==========================
-128x128 units, small spread (``fit_rate``)  24 cycles        885.2
-128x128 units, small spread (``review``)    24 cycles        888.6
-same (``review``)                           40 cycles        854.9
-same (``review``)                           60 cycles        651.5
-16x16 bi-predicted pairs (``lanes``)        12 cycles        211.7
+128x128 units, small spread (``fit_rate``)  24 cycles        888.9
+128x128 units, small spread (``review``)    24 cycles        888.2
+same (``review``)                           40 cycles        846.6
+same (``review``)                           60 cycles        645.2
+16x16 bi-predicted pairs (``lanes``)        12 cycles        210.9
 ==========================================  ===============  ==========================
 
 Keep the AXI slave's latency near 24 cycles, which is what the 8-entry

@@ -144,12 +144,12 @@ units with small spread against the slave's latency:
 =====================  ==============================
 AXI latency (cycles)   subblocks per 1000 cycles
 =====================  ==============================
-24                     888.6
-40                     854.9
-60                     651.5
+24                     888.2
+40                     846.6
+60                     645.2
 =====================  ==============================
 
-These are from the ``review`` run of the bench at commit bb29df7. With 8
+These are from the ``review`` run of the bench at commit adbfd5b. With 8
 entries the table covers an AXI latency of about 24 cycles at the full lane
 rate.
 
@@ -309,7 +309,7 @@ cycle          step
 =============  ====================================================================
 
 The limit is 20 cycles, so one remains. Slice 0 takes its unit in cycle 4, and
-a unit in slice 0 alone reaches the AR channel in cycle 13. The bench at bb29df7 measures
+a unit in slice 0 alone reaches the AR channel in cycle 13. The bench at adbfd5b measures
 19 cycles for slice 7 and no more than 19 in any run. The bound holds for every
 command while ``m_axi_arready`` is high, because a command is accepted only
 when its slices can start it and an ID is reserved for it, and its first
@@ -333,15 +333,15 @@ A 128x128 unit with small spread is bound by the lanes. Each pass is read in 576
 cycles and filled, for all slices together, in about 450 beats plus about 40
 cycles of round trip, so the ping-pong hides the fill. At an AXI latency of 24
 cycles about 22 of the 32 IDs are in use. The goal for this case is 888
-subblocks per 1000 cycles. The ``fit_rate`` run of the bench at bb29df7
-measures 885.2, over 24 units at every beat alignment after two warm-up units,
-with 991.3 beats fetched per unit against 870.5 needed.
+subblocks per 1000 cycles. The ``fit_rate`` run of the bench at adbfd5b
+measures 888.9, over 24 units at every beat alignment after two warm-up units,
+with 954.5 beats fetched per unit against 870.5 needed.
 
 Small or bi-predicted units are bound by AXI. A 16x16 bi-predicted coding unit
 arrives as two units with different references, each in one slice. In the
 ``lanes`` run, 48 such units with small spread need 1,005 distinct beats for 768
-subblocks, so the AXI return bound is 764.2 subblocks per 1000 cycles. The run
-measures 211.7 (bench at bb29df7), well short of the bound. The cause has not
+subblocks, so the AXI return bound is 749.3 subblocks per 1000 cycles. The run
+measures 210.9 (bench at adbfd5b), well short of the bound. The cause has not
 been analysed.
 
 At the widest legal spread, just inside the fallback threshold, passes shrink

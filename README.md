@@ -27,9 +27,9 @@ rests on their typical-only view with a 10% derate and is an estimate.
 | slice setup, SS 0.63 V 100 C with OCV, routed | 0.943 ns | +25.2 ps setup, +9.1 ps hold, every mode (estimate) | slice-route-7, sign-off slack check |
 | top setup after placement, slices as abstracts | 0.943 ns | +35.6 ps | top-place-12 |
 | timing in modes func, shift and bist on the routed top | met | not run: the top is not routed yet | |
-| command accepted to first AXI request | at most 20 cycles | 19 cycles (slice 7) | bench latency and review, b617ddb |
-| sustained rate, 128x128 units, small spread | at least 888 subblocks per 1000 cycles | 888.9 | bench fit_rate, b617ddb |
-| small bi-predicted units, rate against the stated bound | reported | 218.3 against 764.2 | bench lanes, b617ddb |
+| command accepted to first AXI request | at most 20 cycles | 19 cycles (slice 7) | bench latency and review, adbfd5b |
+| sustained rate, 128x128 units, small spread | at least 888 subblocks per 1000 cycles | 888.9 | bench fit_rate, adbfd5b |
+| small bi-predicted units, rate against the stated bound | reported | 210.9 against 749.3 | bench lanes, adbfd5b |
 | static IR drop in a slice (0.6% of the 3% at 1.25 times peak) | 0.6% | 0.609% VDD, 0.603% VSS | slice-route-7 |
 | static IR drop, bumps to slice pins | 1.8% | not run | |
 | BIST on every macro, read out | passes in final-netlist simulation | passes on the RTL (bench bist); the slice's routed netlist passes the bench in the sign-off's netlist simulation | bench, slice-route-7 |
