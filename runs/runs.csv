@@ -60,3 +60,14 @@ top-place-11,afc,2_3_legal,39054,-384.2,-205640.9,15.4,,,205239.4,87.84,9.1,top-
 top-place-11,afc,2_place,39054,-144.1,-40358.6,16.1,0% of die over 100%,,205239.4,87.93,9.3,top-place-4.rst
 top-place-12,afc,2_3_legal,40421,-403.9,-156637.7,-9.9,,,205586.8,87.78,9.2,top-place-4.rst
 top-place-12,afc,2_place,40421,35.6,0.0,-7.2,0% of die over 100%,,205586.8,87.84,10.8,top-place-4.rst
+slice-route-8,afc_slice,2_place,28741,23.5,0.0,14.6,,,19931.7,52.20,12.3,slice-route-2.rst
+slice-route-8,afc_slice,3_3_repair,28741,4.8,0.0,7.4,,,19931.7,53.05,16.7,slice-route-2.rst
+slice-route-8,afc_slice,4_groute,28741,12.6,0.0,8.4,0,,19931.7,53.54,13.3,slice-route-2.rst
+slice-route-8,afc_slice,5_1_route,28741,20.5,0.0,7.6,,0,19931.7,53.54,13.3,slice-route-2.rst
+slice-route-8,afc_slice,5_2_eco,28741,7.9,0.0,8.7,,0,19931.7,53.77,13.1,slice-route-2.rst
+slice-route-8,afc_slice,signoff_slack,28741,26.0,0.0,8.6,,,19931.7,53.77,13.1,slice-route-2.rst
+slice-route-9,afc_slice,2_place,28741,19.8,0.0,14.3,,,19931.7,52.13,12.4,slice-route-2.rst
+slice-route-9,afc_slice,3_3_repair,28741,22.1,0.0,5.2,,,19931.7,53.05,16.4,slice-route-2.rst
+slice-route-9,afc_slice,4_groute,28741,18.1,0.0,9.3,0,,19931.7,53.36,15.2,slice-route-2.rst
+slice-route-9,afc_slice,5_1_route,28741,24.0,0.0,7.6,,0,19931.7,53.36,15.2,slice-route-2.rst
+slice-route-9,afc_slice,5_2_eco,28741,23.9,0.0,10.4,,0,19931.7,53.55,14.8,slice-route-2.rst
