@@ -24,18 +24,19 @@ rests on their typical-only view with a 10% derate and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| slice setup, SS 0.63 V 100 C with OCV, routed | 0.943 ns | +25.2 ps setup, +9.1 ps hold, every mode (estimate) | slice-route-7, sign-off slack check |
+| slice setup, SS 0.63 V 100 C with OCV, routed | 0.943 ns | +26.0 ps setup, +8.6 ps hold, every mode and corner (estimate) | slice-route-8, whole sign-off run |
 | top setup after placement, slices as abstracts | 0.943 ns | +35.6 ps | top-place-12 |
 | timing in modes func, shift and bist on the routed top | met | not run: the top is not routed yet | |
 | command accepted to first AXI request | at most 20 cycles | 19 cycles (slice 7) | bench latency and review, adbfd5b |
 | sustained rate, 128x128 units, small spread | at least 888 subblocks per 1000 cycles | 888.9 | bench fit_rate, adbfd5b |
 | small bi-predicted units, rate against the stated bound | reported | 210.9 against 749.3 | bench lanes, adbfd5b |
-| static IR drop in a slice (0.6% of the 3% at 1.25 times peak) | 0.6% | 0.609% VDD, 0.603% VSS | slice-route-7 |
+| static IR drop in a slice (0.6% of the 3% at 1.25 times peak) | 0.6% | 0.420% VDD, 0.325% VSS (estimate) | slice-route-8, whole sign-off run |
 | static IR drop, bumps to slice pins | 1.8% | not run | |
-| BIST on every macro, read out | passes in final-netlist simulation | passes on the RTL (bench bist); the slice's routed netlist passes the bench in the sign-off's netlist simulation | bench, slice-route-7 |
-| slice utilization | 53% | 52.6% | slice-route-7 |
-| SLVT share | at most 32% of cells | 11.6% of the routed slice | slice-route-7 |
+| BIST on every macro, read out | passes in final-netlist simulation | passes on the RTL (bench bist) and on the slice's routed netlist in the sign-off's netlist simulation; the top's final netlist is not built yet | bench, slice-route-8 |
+| slice utilization | 53% | 53.8% | slice-route-8 |
+| SLVT share | at most 32% of cells | 13.1% of the routed slice | slice-route-8 |
 | channels between slices | at most 12 um | 9.99 um | top-place-12 |
+| clock pin slew at the typical corner | 60 ps | 64.12 ps at 2 of 5,825 slice pins | slice-route-8, whole sign-off run |
 | slice cells (estimate 22,000, ceiling 44,000) | sizing parameter within 8 to 32 entries | 34,344 at the first synthesis with 8 entries; 28,512 after clock gating | synthesis, 44d0cec and 3678ed9 |
 | top logic cells (estimate 15,000, ceiling 30,000) | | 40,421 at synthesis | top-place-12 |
 
