@@ -103,7 +103,9 @@ failed only on its pending row, which no longer covers a fault, except one::
 
    clocks  slew/func/TT: 64.12 ps (at most 60), u_read.u_reader.setup_col_bits[2]$_DFF_P_/CLK; 2 of 5825 pins over
 
-The same two pins fail in modes shift and bist. Their leaf net
+The run was stopped before its mutant and record checks ended, so it gave no
+verdict line; the slice's mutants pass in the bench check of CI. The same two
+pins fail in modes shift and bist. Their leaf net
 ``clknet_leaf_43_clk`` drives 32 registers, and the clock step then hung the
 clock pin of ``u_sram2`` on it as well. The SRAM pins need a leaf with room
 for them, or a buffer of their own as the early registers have. The run
