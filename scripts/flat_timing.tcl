@@ -1,0 +1,540 @@
+# Flat timing across the hierarchy
+
+# Read the settings from the environment
+set role flat
+if {[info exists ::env(AFC_FLAT_ROLE)]} {
+  set role $::env(AFC_FLAT_ROLE)
+}
+set out $::env(AFC_FLAT_OUT)
+file mkdir $out
+set started [clock seconds]
+set failures {}
+set results [dict create role $role]
+
+# Note a failed check. The run goes on, so that it lists every failure.
+proc flat_fail {message} {
+  global failures
+  lappend failures $message
+  puts "flat: FAIL $message"
+}
+
+# Write the results and leave, with 1 if any check failed
+proc flat_finish {} {
+  global out results failures started
+  set status [open /proc/self/status r]
+  regexp {VmHWM:\s+(\d+)} [read $status] -> peak_kb
+  close $status
+  dict set results seconds [expr {[clock seconds] - $started}]
+  dict set results memory_mb [expr {$peak_kb / 1024}]
+  dict set results failures $failures
+  dict set results status [expr {[llength $failures] ? "fail" : "pass"}]
+  set channel [open $out/results.txt w]
+  dict for {key value} $results {
+    puts $channel [list $key $value]
+  }
+  close $channel
+  puts "flat: [dict get $results status] after [dict get $results seconds] s,\
+    [dict get $results memory_mb] MB, results in $out/results.txt"
+  exit [expr {[llength $failures] ? 1 : 0}]
+}
+
+# Fail and stop at once, for a check that the rest depends on
+proc flat_stop {message} {
+  flat_fail $message
+  flat_finish
+}
+
+# Run a command that reads an input, and stop with its message if it fails
+proc flat_read {args} {
+  if {[catch {uplevel 1 $args} message]} {
+    flat_stop "[lindex $args 0] [lindex $args end]: $message"
+  }
+}
+
+# Gather the runs of every mode and corner into one table. This part runs in
+# tclsh, after the runs.
+if {$role eq "summary"} {
+  proc flat_figure {value} {
+    expr {[string is double -strict $value] ? [format %.1f $value] : $value}
+  }
+  set status 0
+  set lines {}
+  set details {}
+  lappend lines [format "%-6s %-8s %-6s %9s %10s %9s %9s %9s %9s %9s %9s %7s %7s" \
+    mode corner status "setup" "setup TNS" "hold" "hold TNS" "x setup" "x hold" "in hold" "in loss" "s" "MB"]
+  foreach {mode corner} $::env(AFC_FLAT_RUNS) {
+    set run $out/$mode/$corner
+    set flat {}
+    set alone {}
+    foreach {name path} [list flat $run/flat/results.txt alone $run/alone/results.txt] {
+      if {[file isfile $path]} {
+        set channel [open $path r]
+        set $name [concat {*}[split [string trim [read $channel]] "\n"]]
+        close $channel
+      }
+    }
+    if {![dict exists $flat status]} {
+      dict set flat status "none"
+      dict set flat failures [list "no results in $run/flat: the run stopped"]
+    }
+    if {![dict exists $alone status]} {
+      dict set alone status "none"
+      dict set alone failures [list "no results in $run/alone: the run stopped"]
+    }
+    if {[dict get $flat status] ne "pass" || [dict get $alone status] ne "pass"} {
+      set status 1
+    }
+
+    # Take the worst hold inside any block and the largest loss against the block alone
+    set inside ""
+    set loss ""
+    foreach name [expr {[dict exists $flat blocks] ? [dict get $flat blocks] : {}}] {
+      if {[dict exists $flat hold_inside_$name]} {
+        set slack [lindex [dict get $flat hold_inside_$name] 0]
+        if {$inside eq "" || $slack < $inside} {
+          set inside $slack
+        }
+        set shift [expr {-[lindex [dict get $flat hold_shift_$name] 0]}]
+        if {$loss eq "" || $shift > $loss} {
+          set loss [format %.1f $shift]
+        }
+      }
+    }
+    set figures {}
+    foreach key {setup_wns setup_tns hold_wns hold_tns setup_crossing_wns hold_crossing_wns} {
+      lappend figures [flat_figure [expr {[dict exists $flat $key] ? [dict get $flat $key] : "-"}]]
+    }
+    set line [format "%-6s %-8s %-6s %9s %10s %9s %9s %9s %9s %9s %9s %7s %7s" $mode $corner \
+      [expr {[dict get $flat status] eq "pass" && [dict get $alone status] ne "pass" ? "alone" : [dict get $flat status]}] \
+      {*}$figures [expr {$inside eq "" ? "-" : $inside}] [expr {$loss eq "" ? "-" : $loss}] \
+      [expr {[dict exists $flat seconds] ? [dict get $flat seconds] : "-"}] \
+      [expr {[dict exists $flat memory_mb] ? [dict get $flat memory_mb] : "-"}]]
+    lappend lines $line
+    puts "flat-timing: $line"
+
+    # Detail each block instance
+    lappend details "" "Mode $mode, corner $corner"
+    if {[dict exists $alone setup_wns]} {
+      lappend details "  block alone: setup WNS [flat_figure [dict get $alone setup_wns]] ps,\
+        hold WNS [flat_figure [dict get $alone hold_wns]] ps"
+    }
+    foreach check {setup hold} {
+      if {[dict exists $flat ${check}_crossing_path]} {
+        lappend details "  worst $check across an edge: [flat_figure [dict get $flat ${check}_crossing_wns]] ps,\
+          [dict get $flat ${check}_crossing_path]"
+      }
+    }
+    if {[dict exists $flat blocks]} {
+      lappend details [format "  %-10s %9s %9s %9s %9s %9s %9s %9s %9s %9s" instance "in set" "in hold" \
+        "out set" "out hold" "thr set" "thr hold" "hold" "alone" "max loss"]
+      foreach name [dict get $flat blocks] {
+        set row {}
+        foreach key [list setup_into_$name hold_into_$name setup_out_$name hold_out_$name \
+            setup_through_$name hold_through_$name] {
+          lappend row [flat_figure [expr {[dict exists $flat $key] ? [lindex [dict get $flat $key] 0] : "-"}]]
+        }
+        if {[dict exists $flat hold_inside_$name]} {
+          lappend row {*}[lrange [dict get $flat hold_inside_$name] 0 1] \
+            [format %.1f [expr {-[lindex [dict get $flat hold_shift_$name] 0]}]]
+        } else {
+          lappend row - - -
+        }
+        lappend details [format "  %-10s %9s %9s %9s %9s %9s %9s %9s %9s %9s" $name {*}$row]
+      }
+    }
+    foreach {name result} [list flat $flat alone $alone] {
+      foreach failure [dict get $result failures] {
+        lappend details "  $name FAIL: $failure"
+      }
+    }
+  }
+
+  set channel [open $::env(AFC_FLAT_SUMMARY) w]
+  puts $channel [join [concat $lines $details] "\n"]
+  close $channel
+  puts "flat-timing: summary in $::env(AFC_FLAT_SUMMARY)"
+  exit $status
+}
+
+source flow/lib/corners.tcl
+set corner $::env(AFC_CORNER)
+set mode $::env(AFC_MODE)
+dict set results corner $corner
+dict set results mode $mode
+set_thread_count 4
+
+# Check a SPEF before it is read: it must exist, name the expected design and
+# hold at least one net
+proc flat_check_spef {path design} {
+  if {![file isfile $path]} {
+    flat_stop "SPEF $path is missing"
+  }
+  set channel [open $path r]
+  set text [read $channel 4096]
+  if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $text -> named]} {
+    set named ""
+  }
+  while {[string first "*D_NET " $text] < 0 && ![eof $channel]} {
+    set text [string range $text end-8 end][read $channel 1048576]
+  }
+  close $channel
+  if {$named ne $design} {
+    flat_stop "SPEF $path is of design '$named', not $design"
+  }
+  if {[string first "*D_NET " $text] < 0} {
+    flat_stop "SPEF $path holds no net"
+  }
+}
+
+# Count the drivers without parasitics and those with parts of their net missing
+proc flat_annotation {} {
+  with_output_to_variable text { report_parasitic_annotation }
+  regexp {Found (\d+) unannotated} $text -> unannotated
+  regexp {Found (\d+) partially} $text -> partial
+  return [list $unannotated $partial]
+}
+
+# List the drivers without parasitics whose net reaches another pin. An unused
+# output pin or an unused input port is left out. Past a thousand, all are
+# listed behind a note.
+proc flat_unannotated_loads {} {
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set names [lmap name [regexp -all -inline -line {^\s+\S+$} $text] {string trim $name}]
+  if {[llength $names] > 1000} {
+    return [concat [list "over 1000, unsorted:"] $names]
+  }
+  set loaded {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    set net [get_nets -quiet -of_objects [expr {[llength $pin] ? $pin : [get_ports -quiet $name]}]]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > [llength $pin]} {
+      lappend loaded $name
+    }
+  }
+  return $loaded
+}
+
+# Check the annotation against the allowed count of gaps
+proc flat_check_annotation {} {
+  global results
+  lassign [flat_annotation] unannotated partial
+  set loaded [flat_unannotated_loads]
+  if {[lindex $loaded 0] eq "over 1000, unsorted:"} {
+    set loaded [lrange $loaded 1 end]
+  }
+  dict set results unannotated [llength $loaded]
+  dict set results partial $partial
+  puts "flat: [llength $loaded] loaded drivers without parasitics, $partial with parts of their net missing"
+  if {[llength $loaded] + $partial > $::env(AFC_FLAT_UNANNOTATED_MAX)} {
+    flat_fail "[llength $loaded] loaded drivers without parasitics ([lrange $loaded 0 4]) and $partial in part"
+  }
+}
+
+# Check the constraints: no unconstrained endpoint and no register without a
+# clock. An input port that drives nothing counts as an endpoint and is left out.
+proc flat_check_setup {report} {
+  global results
+  with_output_to_variable text { check_setup -verbose }
+  set channel [open $report w]
+  puts $channel $text
+  close $channel
+  set kind ""
+  set unconstrained {}
+  set unclocked 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning} $line]} {
+      set kind [expr {[regexp {unconstrained endpoint} $line] ? "endpoint" : [regexp {unclocked} $line] ? "clock" : ""}]
+    } elseif {[regexp {^\s+(\S+)} $line -> name]} {
+      if {$kind eq "endpoint" && ![llength [get_ports -quiet -filter "direction == input" $name]]} {
+        lappend unconstrained $name
+      } elseif {$kind eq "clock"} {
+        incr unclocked
+      }
+    }
+  }
+  dict set results unconstrained [llength $unconstrained]
+  dict set results unclocked $unclocked
+  if {[llength $unconstrained]} {
+    flat_fail "[llength $unconstrained] unconstrained endpoints ([lrange $unconstrained 0 4])"
+  }
+  if {$unclocked} {
+    flat_fail "$unclocked register pins without a clock (see $report)"
+  }
+}
+
+# Report the worst slacks, in ps
+proc flat_slacks {} {
+  global results
+  foreach {delay check} {max setup min hold} {
+    dict set results ${check}_wns [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd $delay]]]
+    dict set results ${check}_tns [format %.2f [sta::time_sta_ui [sta::total_negative_slack_cmd $delay]]]
+    dict set results ${check}_violations [sta::endpoint_violation_count $delay]
+  }
+  puts "flat: setup WNS [dict get $results setup_wns] ps TNS [dict get $results setup_tns] ps,\
+    hold WNS [dict get $results hold_wns] ps TNS [dict get $results hold_tns] ps"
+}
+
+# Name the part of the design that a pin lies in: a block instance or the top
+proc flat_region {pin} {
+  global block_names
+  set name [get_full_name $pin]
+  set slash [string first / $name]
+  if {$slash > 0 && [set head [string range $name 0 $slash-1]] in $block_names} {
+    return $head
+  }
+  return top
+}
+
+# Block alone, with its own constraints. Its hold slacks serve the flat run.
+if {$role eq "alone"} {
+  set block $::env(AFC_FLAT_BLOCK)
+  set block_names {}
+  foreach path [list $::env(AFC_FLAT_BLOCK_NETLIST) $::env(AFC_FLAT_BLOCK_SDC)] {
+    if {![file isfile $path]} {
+      flat_stop "$path is missing"
+    }
+  }
+  flat_check_spef $::env(AFC_FLAT_BLOCK_SPEF) $block
+
+  puts "flat: reading $block alone at $corner in mode $mode"
+  afc_read_corners [list $corner]
+  flat_read read_verilog $::env(AFC_FLAT_BLOCK_NETLIST)
+  flat_read link_design -hier $block
+  flat_read read_spef $::env(AFC_FLAT_BLOCK_SPEF)
+  set ::clock_tree_built 1
+  flat_read read_sdc $::env(AFC_FLAT_BLOCK_SDC)
+  set_propagated_clock [all_clocks]
+  # Read the parasitics again, because loads set by the constraints are timed
+  # wrongly until then
+  flat_read read_spef $::env(AFC_FLAT_BLOCK_SPEF)
+
+  flat_check_annotation
+  flat_check_setup $out/check_setup.rpt
+  flat_slacks
+
+  # Write the worst hold path to each endpoint, with the kind of its start
+  set channel [open $out/endpoints_min.txt w]
+  foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1] {
+    set start [get_property $end startpoint]
+    puts $channel [list [get_full_name [get_property $end endpoint]] [get_property $end slack] \
+      [expr {[$start is_top_level_port] ? "port" : "register"}]]
+  }
+  close $channel
+  flat_finish
+}
+
+# Top with every block instance
+set top $::env(AFC_FLAT_TOP)
+set block $::env(AFC_FLAT_BLOCK)
+foreach path [list $::env(AFC_FLAT_TOP_NETLIST) $::env(AFC_FLAT_BLOCK_NETLIST) $::env(AFC_FLAT_SDC)] {
+  if {![file isfile $path]} {
+    flat_stop "$path is missing"
+  }
+}
+flat_check_spef $::env(AFC_FLAT_TOP_SPEF) $top
+flat_check_spef $::env(AFC_FLAT_BLOCK_SPEF) $block
+
+# Link the netlists with their hierarchy kept, so that each block instance can
+# take its own parasitics
+puts "flat: reading $top and $block at $corner in mode $mode"
+afc_read_corners [list $corner]
+flat_read read_verilog $::env(AFC_FLAT_TOP_NETLIST)
+flat_read read_verilog $::env(AFC_FLAT_BLOCK_NETLIST)
+flat_read link_design -hier $top
+
+# Find the block instances. Linking names each copy's module after the
+# instance (afc_slice_u_slice1).
+set block_names {}
+foreach cell [get_cells -quiet -filter "is_hierarchical == 1" *] {
+  set cell_name [get_property $cell ref_name]
+  if {$cell_name eq $block || [string match ${block}_* $cell_name]} {
+    lappend block_names [get_full_name $cell]
+  }
+}
+set block_names [lsort -dictionary $block_names]
+dict set results blocks $block_names
+if {[llength $block_names] != $::env(AFC_FLAT_BLOCKS)} {
+  flat_stop "found [llength $block_names] instances of $block ($block_names), expected $::env(AFC_FLAT_BLOCKS)"
+}
+foreach name $block_names {
+  if {![llength [get_cells -quiet $name/*]]} {
+    flat_stop "$name holds no cell: its netlist was not linked"
+  }
+}
+
+# Read the top's parasitics and each instance's, and see that every file
+# annotated nets
+lassign [flat_annotation] before
+flat_read read_spef $::env(AFC_FLAT_TOP_SPEF)
+lassign [flat_annotation] after
+puts "flat: top parasitics annotated [expr {$before - $after}] drivers"
+if {$after >= $before} {
+  flat_fail "SPEF $::env(AFC_FLAT_TOP_SPEF) annotated no net of $top"
+}
+foreach name $block_names {
+  set before $after
+  flat_read read_spef -path $name $::env(AFC_FLAT_BLOCK_SPEF)
+  lassign [flat_annotation] after
+  puts "flat: $name parasitics annotated [expr {$before - $after}] drivers"
+  if {$after >= $before} {
+    flat_fail "SPEF $::env(AFC_FLAT_BLOCK_SPEF) annotated no net of $name"
+  }
+}
+
+# Constrain the top in this mode, with the tree's latency
+set ::clock_tree_built 1
+flat_read read_sdc $::env(AFC_FLAT_SDC)
+set_propagated_clock [all_clocks]
+# Read the top's parasitics again, because loads set by the constraints are
+# timed wrongly until then
+flat_read read_spef $::env(AFC_FLAT_TOP_SPEF)
+
+# Apply the block constraints that the top's leave out. The SRAMs have a
+# typical view only, so they are derated by 10% as in the block's constraints.
+set srams [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $srams]} {
+  set_timing_derate -early -cell_delay 0.90 $srams
+  set_timing_derate -late -cell_delay 1.10 $srams
+}
+# Hold each block's BIST select register at 0 in func and at 1 in bist, as the
+# block's constraints do. A flop with only QN holds the value inverted at its pin.
+set select_value [dict get {func 0 bist 1 shift {} flow {}} $mode]
+set select_pins 0
+if {$select_value ne ""} {
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[string match *bist_sel* $name] && [lindex [split $name /] 0] in $block_names} {
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set_case_analysis [expr {$select_value ^ [string match *N [get_name $pin]]}] $pin
+        incr select_pins
+      }
+    }
+  }
+  if {$select_pins == 0} {
+    flat_fail "no BIST select register found in the blocks"
+  }
+}
+dict set results select_pins $select_pins
+puts "flat: $select_pins BIST select pins held"
+
+# Check annotation and constraints
+flat_check_annotation
+flat_check_setup $out/check_setup.rpt
+
+# Report the worst slacks of the whole design
+flat_slacks
+if {[dict get $results setup_wns] < 0} {
+  flat_fail "negative setup slack [dict get $results setup_wns] ps"
+}
+if {[dict get $results hold_wns] < 0} {
+  flat_fail "negative hold slack [dict get $results hold_wns] ps"
+}
+
+# Sort the worst path to each endpoint that crosses a block edge by where it
+# starts and ends. A path that starts and ends in the same block has left it
+# and come back.
+set boundary {}
+foreach name $block_names {
+  lappend boundary {*}[get_pins $name/*]
+}
+foreach {delay check} [expr {[llength $boundary] ? {max setup min hold} : {}}] {
+  set crossing {}
+  set paths 0
+  foreach end [find_timing_paths -through $boundary -path_delay $delay -group_path_count 10000000 \
+      -endpoint_path_count 1] {
+    incr paths
+    set slack [get_property $end slack]
+    set start [get_property $end startpoint]
+    set endpoint [get_property $end endpoint]
+    set label "[get_full_name $start] -> [get_full_name $endpoint]"
+    foreach kind [list all [list into [flat_region $endpoint]] [list out [flat_region $start]]] {
+      if {![dict exists $crossing $kind] || $slack < [lindex [dict get $crossing $kind] 0]} {
+        dict set crossing $kind [list $slack $label]
+      }
+    }
+  }
+
+  # Find the worst path through each block, in by an input pin and out by an
+  # output pin
+  foreach name $block_names {
+    set inputs [get_pins -filter "direction == input" $name/*]
+    set outputs [get_pins -filter "direction == output" $name/*]
+    foreach end [find_timing_paths -through $inputs -through $outputs -path_delay $delay -group_path_count 1 \
+        -endpoint_path_count 1] {
+      set slack [get_property $end slack]
+      if {![dict exists $crossing [list through $name]] || $slack < [lindex [dict get $crossing [list through $name]] 0]} {
+        dict set crossing [list through $name] [list $slack \
+          "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"]
+      }
+    }
+  }
+
+  puts "flat: $paths $check paths cross a block edge"
+  dict set results ${check}_crossing_paths $paths
+  if {[dict exists $crossing all]} {
+    lassign [dict get $crossing all] slack label
+    dict set results ${check}_crossing_wns [format %.2f $slack]
+    dict set results ${check}_crossing_path $label
+    puts "flat: worst $check across an edge [format %.2f $slack] ps, $label"
+  }
+  foreach name $block_names {
+    foreach kind {into out through} {
+      if {[dict exists $crossing [list $kind $name]]} {
+        lassign [dict get $crossing [list $kind $name]] slack label
+        dict set results ${check}_${kind}_$name [list [format %.2f $slack] $label]
+      }
+    }
+  }
+  report_checks -through $boundary -path_delay $delay -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $out/crossing_$check.rpt
+}
+
+# Compare hold inside each block with the block alone, endpoint by endpoint,
+# where the worst path starts and ends inside the same instance
+if {[info exists ::env(AFC_FLAT_ALONE)] && $::env(AFC_FLAT_ALONE) ne ""} {
+  if {![file isfile $::env(AFC_FLAT_ALONE)]} {
+    flat_stop "$::env(AFC_FLAT_ALONE) is missing"
+  }
+  set alone {}
+  set channel [open $::env(AFC_FLAT_ALONE) r]
+  while {[gets $channel line] >= 0} {
+    lassign $line name slack kind
+    if {$kind eq "register"} {
+      dict set alone $name $slack
+    }
+  }
+  close $channel
+  set compared {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1] {
+    set endpoint [get_property $end endpoint]
+    set region [flat_region $endpoint]
+    if {$region eq "top" || [flat_region [get_property $end startpoint]] ne $region} {
+      continue
+    }
+    set name [string range [get_full_name $endpoint] [string length $region/] end]
+    if {![dict exists $alone $name]} {
+      continue
+    }
+    set slack [get_property $end slack]
+    set shift [expr {$slack - [dict get $alone $name]}]
+    dict incr compared $region
+    if {![dict exists $results hold_inside_$region] || $slack < [lindex [dict get $results hold_inside_$region] 0]} {
+      dict set results hold_inside_$region [list [format %.1f $slack] [format %.1f [dict get $alone $name]] $name]
+    }
+    if {![dict exists $results hold_shift_$region] || $shift < [lindex [dict get $results hold_shift_$region] 0]} {
+      dict set results hold_shift_$region [list [format %.1f $shift] [format %.1f $slack] $name]
+    }
+  }
+  foreach name $block_names {
+    if {![dict exists $compared $name]} {
+      flat_fail "no hold endpoint of $name could be compared with the block alone"
+      continue
+    }
+    dict set results hold_compared_$name [dict get $compared $name]
+    lassign [dict get $results hold_inside_$name] slack alone_slack endpoint
+    lassign [dict get $results hold_shift_$name] shift
+    puts "flat: $name hold inside $slack ps (alone $alone_slack ps at $endpoint), largest loss [expr {-$shift}] ps"
+  }
+}
+
+flat_finish
