@@ -61,7 +61,7 @@ if {$role eq "summary"} {
   set lines {}
   set details {}
   lappend lines [format "%-6s %-8s %-6s %9s %10s %9s %9s %9s %9s %9s %9s %7s %7s" \
-    mode corner status "setup" "setup TNS" "hold" "hold TNS" "x setup" "x hold" "in hold" "in loss" "s" "MB"]
+    mode corner status "setup" "setup TNS" "hold" "hold TNS" "x setup" "x hold" "in hold" "near loss" "s" "MB"]
   foreach {mode corner} $::env(AFC_FLAT_RUNS) {
     set run $out/$mode/$corner
     set flat {}
@@ -85,7 +85,8 @@ if {$role eq "summary"} {
       set status 1
     }
 
-    # Take the worst hold inside any block and the largest loss against the block alone
+    # Take the worst hold inside any block and the largest loss against the
+    # block alone at endpoints near a miss
     set inside ""
     set loss ""
     foreach name [expr {[dict exists $flat blocks] ? [dict get $flat blocks] : {}}] {
@@ -94,9 +95,11 @@ if {$role eq "summary"} {
         if {$inside eq "" || $slack < $inside} {
           set inside $slack
         }
-        set shift [expr {-[lindex [dict get $flat hold_shift_$name] 0]}]
-        if {$loss eq "" || $shift > $loss} {
-          set loss [format %.1f $shift]
+        if {[dict exists $flat hold_near_$name]} {
+          set shift [expr {-[lindex [dict get $flat hold_near_$name] 0]}]
+          if {$loss eq "" || $shift > $loss} {
+            set loss [format %.1f $shift]
+          }
         }
       }
     }
@@ -123,10 +126,14 @@ if {$role eq "summary"} {
         lappend details "  worst $check across an edge: [flat_figure [dict get $flat ${check}_crossing_wns]] ps,\
           [dict get $flat ${check}_crossing_path]"
       }
+      if {[dict exists $flat ${check}_bus_path]} {
+        lappend details "  worst $check on the buses: [flat_figure [dict get $flat ${check}_bus_wns]] ps,\
+          [dict get $flat ${check}_bus_path]"
+      }
     }
     if {[dict exists $flat blocks]} {
-      lappend details [format "  %-10s %9s %9s %9s %9s %9s %9s %9s %9s %9s" instance "in set" "in hold" \
-        "out set" "out hold" "thr set" "thr hold" "hold" "alone" "max loss"]
+      lappend details [format "  %-10s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s" instance "in set" "in hold" \
+        "out set" "out hold" "thr set" "thr hold" "hold" "alone" "max loss" "near loss"]
       foreach name [dict get $flat blocks] {
         set row {}
         foreach key [list setup_into_$name hold_into_$name setup_out_$name hold_out_$name \
@@ -139,7 +146,12 @@ if {$role eq "summary"} {
         } else {
           lappend row - - -
         }
-        lappend details [format "  %-10s %9s %9s %9s %9s %9s %9s %9s %9s %9s" $name {*}$row]
+        if {[dict exists $flat hold_near_$name]} {
+          lappend row [format %.1f [expr {-[lindex [dict get $flat hold_near_$name] 0]}]]
+        } else {
+          lappend row -
+        }
+        lappend details [format "  %-10s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s" $name {*}$row]
       }
     }
     foreach {name result} [list flat $flat alone $alone] {
@@ -149,6 +161,10 @@ if {$role eq "summary"} {
     }
   }
 
+  lappend lines "" \
+    "Slacks in ps: worst of the design, worst across a block edge (x), worst hold at an endpoint inside a block" \
+    "(in), and the largest hold loss against the block alone at an endpoint under 50 ps of slack (near loss)." \
+    "Per instance, bus paths only: paths that end in it (in), start in it (out) or pass through it (thr)."
   set channel [open $::env(AFC_FLAT_SUMMARY) w]
   puts $channel [join [concat $lines $details] "\n"]
   close $channel
@@ -430,17 +446,43 @@ if {[dict get $results hold_wns] < 0} {
   flat_fail "negative hold slack [dict get $results hold_wns] ps"
 }
 
-# Sort the worst path to each endpoint that crosses a block edge by where it
-# starts and ends. A path that starts and ends in the same block has left it
-# and come back.
-set boundary {}
+# Collect the pins of every block edge, and those of the buses that pass
+# through the blocks, whose budgets the specification sets
+set edge_pins {}
+set bus_pins {}
+set block_bus {}
 foreach name $block_names {
-  lappend boundary {*}[get_pins $name/*]
+  lappend edge_pins {*}[get_pins $name/*]
+  foreach pattern $::env(AFC_FLAT_BUS) {
+    dict lappend block_bus $name {*}[get_pins -quiet $name/$pattern]
+  }
+  lappend bus_pins {*}[dict get $block_bus $name]
 }
-foreach {delay check} [expr {[llength $boundary] ? {max setup min hold} : {}}] {
+if {[llength $block_names] && ![llength $bus_pins]} {
+  flat_fail "no block pin matches the bus names $::env(AFC_FLAT_BUS)"
+}
+
+foreach {delay check} [expr {[llength $bus_pins] ? {max setup min hold} : {}}] {
+  # Find the worst path across any block edge
+  foreach end [find_timing_paths -through $edge_pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {![dict exists $results ${check}_crossing_wns] || $slack < [dict get $results ${check}_crossing_wns]} {
+      dict set results ${check}_crossing_wns [format %.2f $slack]
+      dict set results ${check}_crossing_path \
+        "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
+    }
+  }
+  puts "flat: worst $check across an edge [dict get $results ${check}_crossing_wns] ps,\
+    [dict get $results ${check}_crossing_path]"
+  report_checks -through $edge_pins -path_delay $delay -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $out/crossing_$check.rpt
+
+  # Sort the worst bus path to each endpoint by the block that it starts in
+  # and the block that it ends in. A path that starts and ends in the same
+  # block has left it and come back.
   set crossing {}
   set paths 0
-  foreach end [find_timing_paths -through $boundary -path_delay $delay -group_path_count 10000000 \
+  foreach end [find_timing_paths -through $bus_pins -path_delay $delay -group_path_count 10000000 \
       -endpoint_path_count 1] {
     incr paths
     set slack [get_property $end slack]
@@ -453,12 +495,18 @@ foreach {delay check} [expr {[llength $boundary] ? {max setup min hold} : {}}] {
       }
     }
   }
+  dict set results ${check}_bus_paths $paths
+  report_checks -through $bus_pins -path_delay $delay -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $out/bus_$check.rpt
 
-  # Find the worst path through each block, in by an input pin and out by an
-  # output pin
+  # Find the worst bus path through each block, in by an input pin and out by
+  # an output pin
   foreach name $block_names {
-    set inputs [get_pins -filter "direction == input" $name/*]
-    set outputs [get_pins -filter "direction == output" $name/*]
+    set inputs [get_pins -quiet -filter "direction == input" [dict get $block_bus $name]]
+    set outputs [get_pins -quiet -filter "direction == output" [dict get $block_bus $name]]
+    if {![llength $inputs] || ![llength $outputs]} {
+      continue
+    }
     foreach end [find_timing_paths -through $inputs -through $outputs -path_delay $delay -group_path_count 1 \
         -endpoint_path_count 1] {
       set slack [get_property $end slack]
@@ -469,13 +517,11 @@ foreach {delay check} [expr {[llength $boundary] ? {max setup min hold} : {}}] {
     }
   }
 
-  puts "flat: $paths $check paths cross a block edge"
-  dict set results ${check}_crossing_paths $paths
   if {[dict exists $crossing all]} {
     lassign [dict get $crossing all] slack label
-    dict set results ${check}_crossing_wns [format %.2f $slack]
-    dict set results ${check}_crossing_path $label
-    puts "flat: worst $check across an edge [format %.2f $slack] ps, $label"
+    dict set results ${check}_bus_wns [format %.2f $slack]
+    dict set results ${check}_bus_path $label
+    puts "flat: $paths $check paths on the buses, worst [format %.2f $slack] ps, $label"
   }
   foreach name $block_names {
     foreach kind {into out through} {
@@ -485,8 +531,6 @@ foreach {delay check} [expr {[llength $boundary] ? {max setup min hold} : {}}] {
       }
     }
   }
-  report_checks -through $boundary -path_delay $delay -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $out/crossing_$check.rpt
 }
 
 # Compare hold inside each block with the block alone, endpoint by endpoint,
@@ -504,6 +548,9 @@ if {[info exists ::env(AFC_FLAT_ALONE)] && $::env(AFC_FLAT_ALONE) ne ""} {
     }
   }
   close $channel
+  # Also note the largest loss among the endpoints that come within 50 ps of
+  # a hold miss, where a loss matters
+  set near 50.0
   set compared {}
   foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1] {
     set endpoint [get_property $end endpoint]
@@ -524,6 +571,10 @@ if {[info exists ::env(AFC_FLAT_ALONE)] && $::env(AFC_FLAT_ALONE) ne ""} {
     if {![dict exists $results hold_shift_$region] || $shift < [lindex [dict get $results hold_shift_$region] 0]} {
       dict set results hold_shift_$region [list [format %.1f $shift] [format %.1f $slack] $name]
     }
+    if {$slack < $near && (![dict exists $results hold_near_$region]
+        || $shift < [lindex [dict get $results hold_near_$region] 0])} {
+      dict set results hold_near_$region [list [format %.1f $shift] [format %.1f $slack] $name]
+    }
   }
   foreach name $block_names {
     if {![dict exists $compared $name]} {
@@ -533,7 +584,12 @@ if {[info exists ::env(AFC_FLAT_ALONE)] && $::env(AFC_FLAT_ALONE) ne ""} {
     dict set results hold_compared_$name [dict get $compared $name]
     lassign [dict get $results hold_inside_$name] slack alone_slack endpoint
     lassign [dict get $results hold_shift_$name] shift
-    puts "flat: $name hold inside $slack ps (alone $alone_slack ps at $endpoint), largest loss [expr {-$shift}] ps"
+    set near_shift -
+    if {[dict exists $results hold_near_$name]} {
+      set near_shift [expr {-[lindex [dict get $results hold_near_$name] 0]}]
+    }
+    puts "flat: $name hold inside $slack ps (alone $alone_slack ps at $endpoint), largest loss [expr {-$shift}] ps,\
+      $near_shift ps under $near ps of slack"
   }
 }
 

@@ -15,7 +15,7 @@ design() {
   export AFC_FLAT_TOP_NETLIST=$here/tiny_top.v AFC_FLAT_TOP_SPEF=$here/tiny_top.spef
   export AFC_FLAT_BLOCK_NETLIST=$here/tiny_block.v AFC_FLAT_BLOCK_SPEF=$here/tiny_block.spef
   export AFC_FLAT_SDC=$here/tiny.sdc AFC_FLAT_BLOCK_SDC=$here/tiny_block.sdc
-  export AFC_FLAT_UNANNOTATED_MAX=0 AFC_FLAT_ALONE= AFC_MODE=func AFC_CORNER=typical
+  export AFC_FLAT_BUS="bus_*" AFC_FLAT_UNANNOTATED_MAX=0 AFC_FLAT_ALONE= AFC_MODE=func AFC_CORNER=typical
   unset AFC_TEST_PERIOD AFC_TEST_OPEN_OUTPUT
 }
 
