@@ -69,7 +69,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hang each SRAM on the leaf net of the register nearest its clock pin
+# Hang each SRAM on a buffer of its own, driven from the net above the leaf of
+# the register nearest its clock pin. The SRAM clock pin's load on a full leaf
+# slowed that leaf's edges beyond the clock slew limit.
+set dbu [$block getDbUnitsPerMicron]
 foreach pin $sram_pins {
   lassign [$pin getAvgXY] found x y
   set best_net NULL
@@ -82,9 +85,24 @@ foreach pin $sram_pins {
       set best_net $net
     }
   }
-  $pin connect $best_net
-  puts [format "cts: %s/clk on %s, %.1f um from its register" [[$pin getInst] getName] [$best_net getName] \
-    [expr {$best_gap / double([$block getDbUnitsPerMicron])}]]
+  set parent NULL
+  set leaf_master NULL
+  foreach iterm [$best_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_master [[$iterm getInst] getMaster]
+      set parent [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  if {$parent eq "NULL"} {
+    error "cts: no buffer drives [$best_net getName]"
+  }
+  $pin connect $parent
+  set sram [[$pin getInst] getName]
+  insert_buffer -buffer_cell [$leaf_master getName] -load_pins [get_pins $sram/clk] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock_net
+  puts [format "cts: %s/clk on its own %s below %s, %.1f um from its register" $sram [$leaf_master getName] \
+    [$parent getName] [expr {$best_gap / double($dbu)}]]
 }
 
 # Clock each group of early registers from its own buffer on the net that
@@ -123,7 +141,6 @@ foreach pattern $afc_early_registers {
   if {[llength $pins] == 0} {
     error "cts: no register matches $pattern"
   }
-  set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {$x_sum / [llength $pins] / $dbu}] [expr {$y_sum / [llength $pins] / $dbu}]]
   insert_buffer -buffer_cell $afc_early_buffer -load_pins $pins -location $location \
     -buffer_name early_clock_buffer -net_name early_clock_net
