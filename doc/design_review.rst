@@ -8,8 +8,8 @@ review covered the changes to the coalescer's ID use, the lane credits and the
 start-ready bit. The covering tests are bench runs (``+test=NAME``), the
 protocol models and flow runs. The bench figures below are from the twelve runs
 of the bench at commit adbfd5b, as the sign-off command ran them, all of which
-pass. The ``fit_rate`` figure meets its goal, and the small bi-predicted rate
-of R7 stays well below its bound.
+pass. The ``fit_rate`` figure meets its goal. The small bi-predicted rate of R7 is
+bound by the fill of one slice at a time, which the specification now derives.
 
 First review
 ------------
@@ -82,7 +82,10 @@ First review
      - None in hardware beyond R6, because one AXI port bounds it. The
        specification states the rate as at most the least of the lane, AXI
        return and AR bounds.
-     - ``lanes``: 210.9 subblocks per 1000 cycles against a bound of 749.3
+     - ``lanes``: 210.9 subblocks per 1000 cycles. Such units are bound by the
+       fill of one slice at a time (about 235 derived at an AXI latency of 12
+       cycles), below the AXI return bounds of 305.9 for the beats fetched and
+       749.3 for the distinct beats.
    * - R8
      - The top holds a record with its request high, the TAP has seen it, and
        ``rst_n`` falls before the TAP loads it, so the TAP captures changing

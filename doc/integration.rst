@@ -86,8 +86,9 @@ same (``review``)                           60 cycles        645.2
 
 Keep the AXI slave's latency near 24 cycles, which is what the 8-entry
 descriptor table covers at the full rate. Small or bi-predicted units are bound
-by the AXI return channel rather than the lanes, and in the bench they fall
-well short even of that bound. Size the interpolators' schedule for these
+by the fill of one slice at a time, because both units of a bi-predicted
+coding unit go to the same slice and the command port waits for its fill, as
+the specification's throughput section derives. Size the interpolators' schedule for these
 figures rather than for the lane rate alone.
 
 The command port takes at most one beat every three cycles, and the source must

@@ -337,12 +337,31 @@ subblocks per 1000 cycles. The ``fit_rate`` run of the bench at adbfd5b
 measures 888.9, over 24 units at every beat alignment after two warm-up units,
 with 954.5 beats fetched per unit against 870.5 needed.
 
-Small or bi-predicted units are bound by AXI. A 16x16 bi-predicted coding unit
-arrives as two units with different references, each in one slice. In the
-``lanes`` run, 48 such units with small spread need 1,005 distinct beats for 768
-subblocks, so the AXI return bound is 749.3 subblocks per 1000 cycles. The run
-measures 210.9 (bench at adbfd5b), well short of the bound. The cause has not
-been analysed.
+Units that follow each other in one slice are bound by that slice's fill. A
+slice starts a unit only when no pass of its own is still filling, which keeps
+a unit's first request within 20 cycles of acceptance, and the parser accepts
+commands in order. A command for a slice that is still filling therefore holds
+the command port, and every command behind it, until that fill completes. A
+16x16 bi-predicted coding unit arrives as two units for the same slice, so each
+pair costs the fill of its first unit.
+
+A slice sends one request per row of the pass's layout, about n = 24 rows for
+a 16x16 unit with small spread. Each request holds a descriptor entry from its
+issue until its last beat is written, about E = L + 18 cycles at an AXI latency
+of L cycles. With 8 entries a pair takes about n (1 + E / 8) + 22 cycles. At
+L = 12 that is 136 cycles for 32 subblocks, or 235 subblocks per 1000 cycles,
+and at L = 24 it is 186. The ``lanes`` run measures 210.9 at L = 12 (bench at
+adbfd5b), a figure that includes its first fill and its last read. The formula
+is fitted to that run and to a scratch simulation of the same stream at L = 24
+(177.1), within about 3%, and has not been checked on other unit sizes.
+
+The AXI return bound for such units counts the beats that the slices fetch.
+Each slice fetches whole layout rows with the one-pel margin, about 49 beats per
+16x16 unit, and beats are shared only between bursts pending at the same time.
+The ``lanes`` run fetches 2,511 beats for its 768 subblocks, which gives a
+bound of 305.9. The figure of 749.3 that the run prints counts only its 1,025
+distinct window beats. Neither AXI bound binds these units, because the fill
+serialization comes first.
 
 At the widest legal spread, just inside the fallback threshold, passes shrink
 and the AXI return channel saturates. That workload is the peak load for power.
