@@ -54,14 +54,20 @@ proc flat_read {args} {
 # Gather the runs of every mode and corner into one table. This part runs in
 # tclsh, after the runs.
 if {$role eq "summary"} {
-  proc flat_figure {value} {
-    expr {[string is double -strict $value] ? [format %.1f $value] : $value}
+  # Give a figure to one decimal, or - where the run has none
+  proc flat_figure {result key} {
+    if {![dict exists $result $key]} {
+      return -
+    }
+    set value [lindex [dict get $result $key] 0]
+    expr {[string is double -strict $value] && ![string is integer $value] ? [format %.1f $value] : $value}
   }
   set status 0
   set lines {}
   set details {}
-  lappend lines [format "%-6s %-8s %-6s %9s %10s %9s %9s %9s %9s %9s %9s %7s %7s" \
-    mode corner status "setup" "setup TNS" "hold" "hold TNS" "x setup" "x hold" "in hold" "near loss" "s" "MB"]
+  set columns "%-6s %-8s %-6s %8s %10s %8s %9s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %5s %6s"
+  lappend lines [format $columns mode corner status setup "setup TNS" hold "hold TNS" "reg set" "reg hold" \
+    "x setup" "x hold" "bus set" "bus hold" "in hold" "in loss" "ram set" "ram hold" s MB]
   foreach {mode corner} $::env(AFC_FLAT_RUNS) {
     set run $out/$mode/$corner
     set flat {}
@@ -103,32 +109,31 @@ if {$role eq "summary"} {
         }
       }
     }
+    dict set flat inside [expr {$inside eq "" ? "-" : $inside}]
+    dict set flat loss [expr {$loss eq "" ? "-" : $loss}]
     set figures {}
-    foreach key {setup_wns setup_tns hold_wns hold_tns setup_crossing_wns hold_crossing_wns} {
-      lappend figures [flat_figure [expr {[dict exists $flat $key] ? [dict get $flat $key] : "-"}]]
+    foreach key {setup_wns setup_tns hold_wns hold_tns setup_register_wns hold_register_wns setup_crossing_wns
+        hold_crossing_wns setup_bus_wns hold_bus_wns inside loss setup_sram_wns hold_sram_wns seconds memory_mb} {
+      lappend figures [flat_figure $flat $key]
     }
-    set line [format "%-6s %-8s %-6s %9s %10s %9s %9s %9s %9s %9s %9s %7s %7s" $mode $corner \
+    set line [format $columns $mode $corner \
       [expr {[dict get $flat status] eq "pass" && [dict get $alone status] ne "pass" ? "alone" : [dict get $flat status]}] \
-      {*}$figures [expr {$inside eq "" ? "-" : $inside}] [expr {$loss eq "" ? "-" : $loss}] \
-      [expr {[dict exists $flat seconds] ? [dict get $flat seconds] : "-"}] \
-      [expr {[dict exists $flat memory_mb] ? [dict get $flat memory_mb] : "-"}]]
+      {*}$figures]
     lappend lines $line
     puts "flat-timing: $line"
 
     # Detail each block instance
     lappend details "" "Mode $mode, corner $corner"
     if {[dict exists $alone setup_wns]} {
-      lappend details "  block alone: setup WNS [flat_figure [dict get $alone setup_wns]] ps,\
-        hold WNS [flat_figure [dict get $alone hold_wns]] ps"
+      lappend details "  block alone: setup WNS [flat_figure $alone setup_wns] ps, hold WNS [flat_figure $alone hold_wns] ps"
     }
-    foreach check {setup hold} {
-      if {[dict exists $flat ${check}_crossing_path]} {
-        lappend details "  worst $check across an edge: [flat_figure [dict get $flat ${check}_crossing_wns]] ps,\
-          [dict get $flat ${check}_crossing_path]"
-      }
-      if {[dict exists $flat ${check}_bus_path]} {
-        lappend details "  worst $check on the buses: [flat_figure [dict get $flat ${check}_bus_wns]] ps,\
-          [dict get $flat ${check}_bus_path]"
+    foreach {kind text} {register "between registers" crossing "across an edge" bus "on the buses"
+        sram "through an SRAM"} {
+      foreach check {setup hold} {
+        if {[dict exists $flat ${check}_${kind}_path]} {
+          lappend details "  worst $check $text: [flat_figure $flat ${check}_${kind}_wns] ps,\
+            [dict get $flat ${check}_${kind}_path]"
+        }
       }
     }
     if {[dict exists $flat blocks]} {
@@ -138,7 +143,7 @@ if {$role eq "summary"} {
         set row {}
         foreach key [list setup_into_$name hold_into_$name setup_out_$name hold_out_$name \
             setup_through_$name hold_through_$name] {
-          lappend row [flat_figure [expr {[dict exists $flat $key] ? [lindex [dict get $flat $key] 0] : "-"}]]
+          lappend row [flat_figure $flat $key]
         }
         if {[dict exists $flat hold_inside_$name]} {
           lappend row {*}[lrange [dict get $flat hold_inside_$name] 0 1] \
@@ -162,8 +167,9 @@ if {$role eq "summary"} {
   }
 
   lappend lines "" \
-    "Slacks in ps: worst of the design, worst across a block edge (x), worst hold at an endpoint inside a block" \
-    "(in), and the largest hold loss against the block alone at an endpoint under 50 ps of slack (near loss)." \
+    "Slacks in ps: worst of the design, between registers (reg), across a block edge (x), on the buses (bus)," \
+    "worst hold at an endpoint inside a block (in hold), the largest hold loss against the block alone at an" \
+    "endpoint under 50 ps of slack (in loss), and through an SRAM, an estimate from its typical view (ram)." \
     "Per instance, bus paths only: paths that end in it (in), start in it (out) or pass through it (thr)."
   set channel [open $::env(AFC_FLAT_SUMMARY) w]
   puts $channel [join [concat $lines $details] "\n"]
@@ -299,6 +305,29 @@ proc flat_region {pin} {
     return $head
   }
   return top
+}
+
+# Return the slack and the ends of the worst path that find_timing_paths
+# gives for the arguments, or nothing
+proc flat_worst {args} {
+  set worst {}
+  foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack \
+        "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"]
+    }
+  }
+  return $worst
+}
+
+# Keep a worst path in the results as KEY_wns and KEY_path
+proc flat_keep {key worst} {
+  global results
+  if {[llength $worst]} {
+    dict set results ${key}_wns [format %.2f [lindex $worst 0]]
+    dict set results ${key}_path [lindex $worst 1]
+  }
 }
 
 # Block alone, with its own constraints. Its hold slacks serve the flat run.
@@ -446,6 +475,20 @@ if {[dict get $results hold_wns] < 0} {
   flat_fail "negative hold slack [dict get $results hold_wns] ps"
 }
 
+# Find the worst paths between registers and SRAMs, which leave out the die's
+# ports. Port budgets count from the mean clock arrival at the registers, and
+# here that mean takes in the slices' registers, which the top's own sign-off
+# leaves out. Port paths are judged there.
+set registers [all_registers]
+set sram_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeram_256x128" *]]
+foreach {delay check} {max setup min hold} {
+  flat_keep ${check}_register [flat_worst -from $registers -to $registers -path_delay $delay]
+  # Note the worst path through an SRAM, which rests on its derated typical view
+  if {[llength $sram_pins]} {
+    flat_keep ${check}_sram [flat_worst -through $sram_pins -path_delay $delay]
+  }
+}
+
 # Collect the pins of every block edge, and those of the buses that pass
 # through the blocks, whose budgets the specification sets
 set edge_pins {}
@@ -464,14 +507,7 @@ if {[llength $block_names] && ![llength $bus_pins]} {
 
 foreach {delay check} [expr {[llength $bus_pins] ? {max setup min hold} : {}}] {
   # Find the worst path across any block edge
-  foreach end [find_timing_paths -through $edge_pins -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $end slack]
-    if {![dict exists $results ${check}_crossing_wns] || $slack < [dict get $results ${check}_crossing_wns]} {
-      dict set results ${check}_crossing_wns [format %.2f $slack]
-      dict set results ${check}_crossing_path \
-        "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"
-    }
-  }
+  flat_keep ${check}_crossing [flat_worst -through $edge_pins -path_delay $delay]
   puts "flat: worst $check across an edge [dict get $results ${check}_crossing_wns] ps,\
     [dict get $results ${check}_crossing_path]"
   report_checks -through $edge_pins -path_delay $delay -group_path_count 5 -format full_clock_expanded \
@@ -507,13 +543,9 @@ foreach {delay check} [expr {[llength $bus_pins] ? {max setup min hold} : {}}] {
     if {![llength $inputs] || ![llength $outputs]} {
       continue
     }
-    foreach end [find_timing_paths -through $inputs -through $outputs -path_delay $delay -group_path_count 1 \
-        -endpoint_path_count 1] {
-      set slack [get_property $end slack]
-      if {![dict exists $crossing [list through $name]] || $slack < [lindex [dict get $crossing [list through $name]] 0]} {
-        dict set crossing [list through $name] [list $slack \
-          "[get_full_name [get_property $end startpoint]] -> [get_full_name [get_property $end endpoint]]"]
-      }
+    set worst [flat_worst -through $inputs -through $outputs -path_delay $delay]
+    if {[llength $worst]} {
+      dict set crossing [list through $name] $worst
     }
   }
 
