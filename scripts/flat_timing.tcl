@@ -241,14 +241,16 @@ proc flat_check_annotation {} {
   global results
   lassign [flat_annotation] unannotated partial
   set loaded [flat_unannotated_loads]
+  set kind "loaded drivers"
   if {[lindex $loaded 0] eq "over 1000, unsorted:"} {
     set loaded [lrange $loaded 1 end]
+    set kind "drivers, loaded or not,"
   }
   dict set results unannotated [llength $loaded]
   dict set results partial $partial
-  puts "flat: [llength $loaded] loaded drivers without parasitics, $partial with parts of their net missing"
+  puts "flat: [llength $loaded] $kind without parasitics, $partial with parts of their net missing"
   if {[llength $loaded] + $partial > $::env(AFC_FLAT_UNANNOTATED_MAX)} {
-    flat_fail "[llength $loaded] loaded drivers without parasitics ([lrange $loaded 0 4]) and $partial in part"
+    flat_fail "[llength $loaded] $kind without parasitics ([lrange $loaded 0 4]) and $partial in part"
   }
 }
 
