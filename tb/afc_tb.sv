@@ -208,6 +208,11 @@ module afc_tb;
   int latency_over = 0;
   bit arready_stalled_in_run = 1'b0;
 
+  // Beats of the units accepted since the last reset or configuration packet.
+  // Every AR must lie inside them.
+  bit live_area[logic [39:0]];
+  int stray_ars = 0;
+
   // command driver
   logic [127:0] cmd_queue[$];
   bit cmd_hold = 1'b0;
@@ -243,6 +248,10 @@ module afc_tb;
       foreach (rows[n]) expected[s].push_back(rows[n]);
     end
 
+    // every beat that the unit's slices may request
+    unit_request_area(model_config, u, area);
+    foreach (area[a]) live_area[a] = 1'b1;
+
     // A unit whose first-row beats are all in flight already counts zero.
     unit_needed_beats(model_config, u, 1'b1, first_row);
     all_in_flight = 1'b1;
@@ -250,7 +259,6 @@ module afc_tb;
     if (all_in_flight) begin
       note_latency(units_accepted, 0);
     end else begin
-      unit_request_area(model_config, u, area);
       t = new();
       t.number = units_accepted;
       t.accept_cycle = cycle;
@@ -284,7 +292,10 @@ module afc_tb;
           six_pending = 1'b1;
           six_first = beat;
         end
-        KIND_CONFIG: model_config = config_write(model_config, beat);
+        KIND_CONFIG: begin
+          model_config = config_write(model_config, beat);
+          live_area.delete();
+        end
         default: ;
       endcase
     end
@@ -362,6 +373,7 @@ module afc_tb;
       six_pending = 1'b0;
       model_config = config_reset();
       trackers.delete();
+      live_area.delete();
     end else begin
       cycles_in_reset = 0;
       reset_reported = '0;
@@ -381,6 +393,23 @@ module afc_tb;
               trackers.delete(n);
               break;
             end
+          end
+        end
+      end
+
+      // AR beats outside every live unit
+      if (m_axi_arvalid && m_axi_arready) begin
+        for (int b = 0; b <= int'(m_axi_arlen); b++) begin
+          address = m_axi_araddr + 40'(32 * b);
+          if (!live_area.exists(address)) begin
+            stray_ars++;
+            if (stray_ars <= 4) begin
+              fail($sformatf("AR at %h (ID %0d, %0d beats): beat %0d lies outside every unit accepted since the last reset or configuration",
+                             m_axi_araddr, m_axi_arid, int'(m_axi_arlen) + 1, b));
+            end else begin
+              errors++;
+            end
+            break;
           end
         end
       end
@@ -669,6 +698,22 @@ module afc_tb;
     end else begin
       $display("[%0t] IDCODE %h", $time, captured[31:0]);
     end
+  endtask
+
+  // Walk the pause states and the scans that shift nothing, and read BYPASS.
+  task automatic tap_paths();
+    logic [287:0] captured;
+    u_tap.shift_ir(IR_BIST_CTRL, 1'b1);
+    u_tap.capture_update_dr();
+    u_tap.capture_update_ir();
+    u_tap.shift_dr(32, '0, captured, 1'b0, 1'b1);
+    if (captured[31:0] !== IDCODE) fail($sformatf("IDCODE read %h through Pause-DR, want %h", captured[31:0], IDCODE));
+    u_tap.shift_ir(4'b1111);
+    u_tap.shift_dr(3, 288'b011, captured);
+    if (captured[2:0] !== 3'b110) fail($sformatf("BYPASS shifted out %b for 011, want 110", captured[2:0]));
+    u_tap.shift_ir(4'b0110);
+    u_tap.shift_dr(2, 288'b01, captured);
+    if (captured[1:0] !== 2'b10) fail($sformatf("unused instruction 0110 shifted out %b for 01, want 10", captured[1:0]));
   endtask
 
   // Each scan of BIST_CTRL captures the value of the scan before, or zero after trst_n.
@@ -994,6 +1039,22 @@ module afc_tb;
     send_unit(u);
     wait_drained(20000, "slow rows");
 
+    // With a prompt slave, a pass whose first subblock rows all read the clamped
+    // last picture row lands that row long before later rows rise 3 pels a row into
+    // the picture and join it.
+    $display("[%0t] shapes: rows that join late, AXI latency 1", $time);
+    u_axi.latency_min = 1;
+    u_axi.latency_max = 1;
+    u = make_unit(1, 1408, 2600, 7, 7, 6, 0, 5, 7, 5, 7, 5, 7 - 2010);
+    expect_fallback(u, 0);
+    send_unit(u);
+    u = make_unit(1, 1664, 4320 - 128, 7, 7, 7, 0, 5, 2904, 5, 2904, 5, 2904 - 3584);
+    expect_fallback(u, 0);
+    send_unit(u);
+    wait_drained(20000, "late rows with a prompt slave");
+    u_axi.latency_min = 16;
+    u_axi.latency_max = 16;
+
     // every size
     $display("[%0t] shapes: every size from 8 to 128", $time);
     for (int lw = 3; lw <= 7; lw++) begin
@@ -1077,8 +1138,27 @@ module afc_tb;
     send_unit(make_unit(0, 1024, 1600 - 32, 7, 5, 11, 0, -40, 180, -36, 200));
     send_unit(make_unit(1, 2560 - 64, 1600 - 32, 6, 5, 10, 0, 90, 120, 100, 110, 60, 140));
     wait_drained(20000, "2560x1600");
+
+    // 3840x2160, whose last beat column (159) sets bit 7, with windows wholly past either side
+    $display("[%0t] config: windows past the side edges at 3840x2160", $time);
+    send_config(17, (longint'(2159) << 16) | 3839);
+    send_config(16, 5120);
+    send_unit(make_unit(0, 3712, 700, 7, 4, 12, 0, 16 * 130, 40, 16 * 130 + 30, 44));
+    send_unit(make_unit(0, 3840 - 64, 2160 - 16, 6, 4, 13, 1, 16 * 20 + 5, 16 * 10, 16 * 20 + 9, 16 * 10 + 3));
+    send_unit(make_unit(0, 0, 900, 7, 3, 14, 0, -16 * 150, 0, -16 * 150 - 20, 5));
+    send_unit(make_unit(1, 3840 - 128 + 32, 1200, 5, 5, 15, 0, 16 * 95, -40, 16 * 95 + 40, -30, 16 * 95 - 20, -25));
+    wait_drained(20000, "3840x2160");
     send_config(17, (longint'(4319) << 16) | 8191);
     send_config(16, 10944);
+
+    // vectors clipped at both ends of the 18-bit range, in x and in y
+    $display("[%0t] config: clipped vectors", $time);
+    send_unit(make_unit(0, 1024, 256, 3, 3, 1, 0, 131071, 0, 131071, -20));
+    send_unit(make_unit(0, 1040, 256, 3, 3, 2, 0, -131072, 0, -131072, 20));
+    send_unit(make_unit(0, 1056, 256, 3, 3, 3, 0, 0, 131071, 20, 131071));
+    send_unit(make_unit(0, 1072, 256, 3, 3, 4, 0, 0, -131072, -20, -131072));
+    send_unit(make_unit(0, 1088, 320, 4, 4, 5, 1, 131071, 131071, 131071, 131051));
+    wait_drained(20000, "clipped vectors");
 
     // stride and base between units, and packets that change nothing
     $display("[%0t] config: stride and base changes between units", $time);
@@ -1245,6 +1325,7 @@ module afc_tb;
   endtask
 
   task automatic test_reset_core();
+    int reset_points[6] = '{1, 5, 13, 31, 97, 420};
     longint release_cycle;
     int accepted_before;
     setup_picture(7680, 4320, 10240);
@@ -1268,6 +1349,19 @@ module afc_tb;
     $display("FIGURE reset_first_accept_cycles %0d", cycle - release_cycle);
     if (commands_accepted == accepted_before) fail("no command accepted within 200 cycles of the reset's end");
     wait_drained(4000, "first unit after reset");
+
+    // Reset again at points from the parser to the lanes, counted from the last acceptance.
+    foreach (reset_points[m]) begin
+      setup_picture(7680, 4320, 10240);
+      wait_drained(2000, "configuration");
+      traffic(3, m);
+      while (cmd_queue.size() > 0 || cmd_valid) @(posedge clk);
+      repeat (reset_points[m]) @(posedge clk);
+      $display("[%0t] reset_core: rst_n %0d cycles after the last acceptance, %0d rows in flight, %0d AXI bursts open",
+               $time, reset_points[m], rows_left(), u_axi.bursts.size());
+      start_core_reset(RESET_CYCLES);
+      repeat (4) @(posedge clk);
+    end
 
     // traffic resumes with a fresh configuration
     $display("[%0t] reset_core: traffic after reset", $time);
@@ -1308,6 +1402,8 @@ module afc_tb;
     setup_picture(7680, 4320, 10240);
     wait_drained(2000, "configuration");
     tap_read_idcode(IR_IDCODE);
+    tap_paths();
+    bist_control_readback();
 
     // start with a forced fail and a command waiting
     $display("[%0t] bist: run on all macros, forced fail at slice %0d macro %0d element %0d address %0d",
@@ -1361,16 +1457,17 @@ module afc_tb;
     wait_drained(4000, "command after BIST");
   endtask
 
-  // Reset at an offset from a marked Update-DR, then expect a fresh run's fail and slice 0's done.
-  task automatic bist_reset_step(int offset, bit at_release, int slice, int macro, int address);
+  // Reset at an offset from a marked Update-DR, then expect a fresh run's fail and the lowest slice's done.
+  task automatic bist_reset_step(int offset, bit at_release, int slice, int macro, int element, int address);
     logic [273:0] record;
     logic [273:0] want;
     bit valid;
-    $display("[%0t] bist_reset: rst_n %0d cycles after the Update-DR that %s the acknowledge, fail at slice %0d macro %0d address %0d",
-             $time, offset, at_release ? "lowers" : "raises", slice, macro, address);
-    bist_control(1, 1, slice, macro, 1, address);
+    int done_slice;
+    $display("[%0t] bist_reset: rst_n %0d cycles after the Update-DR that %s the acknowledge, fail at slice %0d macro %0d element %0d address %0d",
+             $time, offset, at_release ? "lowers" : "raises", slice, macro, element, address);
+    bist_control(1, 1, slice, macro, element, address);
     bist_on = 1'b1;
-    want = fail_record(slice, macro, 1, address);
+    want = fail_record(slice, macro, element, address);
     fork
       begin
         bist_read(275, 40000, record, valid, !at_release);
@@ -1391,16 +1488,18 @@ module afc_tb;
     // Restart the run, because a core reset aborts it until run has been low.
     bist_release_ack();
     bist_control(0, 0, 0, 0, 0, 0);
-    bist_control(1, 1, slice, macro, 1, address);
+    bist_control(1, 1, slice, macro, element, address);
     bist_on = 1'b1;
     bist_read(275, 40000, record, valid);
     if (!valid || record !== want) fail($sformatf("first record after the reset (offset %0d): valid %0d %s, want the fail record",
                                                 offset, valid, record_text(record)));
-    want = done_record(0, slice, macro);
+    // A fail held in slice 0 lets every other slice finish first, and slice 1 is then the lowest.
+    done_slice = (slice == 0) ? 1 : 0;
+    want = done_record(done_slice, slice, macro);
     bist_read(20, 40000, record, valid);
     if (!valid || record !== (want & ((274'd1 << 19) - 1))) begin
-      fail($sformatf("second record after the reset (offset %0d): valid %0d %s, want slice 0 done", offset, valid,
-                     record_text(record)));
+      fail($sformatf("second record after the reset (offset %0d): valid %0d %s, want slice %0d done", offset, valid,
+                     record_text(record), done_slice));
     end
     bist_control(0, 0, 0, 0, 0, 0);
     bist_release_ack();
@@ -1412,12 +1511,15 @@ module afc_tb;
     logic [273:0] record;
     bit valid;
     tap_read_idcode(IR_IDCODE);
-    // Move the forced fail between slices 1 and 2, over every macro and several addresses.
+    // Move the forced fail over every slice, macro and read element. Most fails sit
+    // at an element's first address, where the read follows the previous element's
+    // last write, so that a record carrying the wrong element shows.
     for (int offset = 0; offset <= 5 && !bist_broken; offset++) begin
-      bist_reset_step(offset, 1'b0, 2 - offset % 2, offset % 4, 37 * offset);
+      bist_reset_step(offset, 1'b0, offset, offset % 4, 1 + offset % 5, (offset % 5 == 2 || offset % 5 == 3) ? 255 : 0);
     end
     for (int offset = 0; offset <= 4 && !bist_broken; offset += 2) begin
-      bist_reset_step(offset, 1'b1, 1 + offset / 4, 3 - offset / 2, 255 - offset);
+      bist_reset_step(offset, 1'b1, (offset == 0) ? 6 : (offset == 2) ? 7 : 2, 3 - offset / 2, 2 + offset / 2,
+                      (offset == 0) ? 0 : (offset == 2) ? 255 : 8'h4B);
     end
 
     // trst_n during a run with a record pending

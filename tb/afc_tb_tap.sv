@@ -55,6 +55,27 @@ module afc_tb_tap (
     trst_n = 1'b1;
   endtask
 
+  // Pass Capture-DR straight to Exit1-DR and Update-DR, shifting nothing.
+  task automatic capture_update_dr();
+    logic unused;
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // Pass Capture-IR straight to Exit1-IR and Update-IR, which loads the captured 0001 (IDCODE).
+  task automatic capture_update_ir();
+    logic unused;
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
   // Reach Run-Test/Idle from any state.
   task automatic to_idle();
     logic unused;
@@ -62,8 +83,17 @@ module afc_tb_tap (
     step(1'b0, 1'b0, unused);
   endtask
 
+  // Leave Shift through Exit1 and Pause for two clocks, then return to Shift by Exit2.
+  task automatic pause_shift();
+    logic unused;
+    step(1'b0, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+    step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
   // The instruction register captures 01 in its two low bits.
-  task automatic shift_ir(input logic [3:0] value);
+  task automatic shift_ir(input logic [3:0] value, input bit pause = 1'b0);
     logic unused;
     logic [3:0] captured;
     step(1'b1, 1'b0, unused);
@@ -71,7 +101,8 @@ module afc_tb_tap (
     step(1'b0, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     for (int n = 0; n < 4; n++) begin
-      step(n == 3, value[n], captured[n]);
+      step(n == 3 || (pause && n == 1), value[n], captured[n]);
+      if (pause && n == 1) pause_shift();
     end
     if (captured[1:0] !== 2'b01) begin
       errors++;
@@ -82,17 +113,22 @@ module afc_tb_tap (
   endtask
 
   // Shift a data register of the given length, LSB first, and update it.
+  // With pause set, the shift stops in Pause-DR after the bit in the middle.
   task automatic shift_dr(input int length, input logic [MAX_BITS-1:0] value,
-                          output logic [MAX_BITS-1:0] captured, input bit mark = 1'b0);
+                          output logic [MAX_BITS-1:0] captured, input bit mark = 1'b0,
+                          input bit pause = 1'b0);
     logic unused;
     logic bit_out;
+    bit stop;
     captured = '0;
     step(1'b1, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     step(1'b0, 1'b0, unused);
     for (int n = 0; n < length; n++) begin
-      step(n == length - 1, value[n], bit_out);
+      stop = pause && n == length / 2 && n < length - 1;
+      step(n == length - 1 || stop, value[n], bit_out);
       captured[n] = bit_out;
+      if (stop) pause_shift();
     end
     step(1'b1, 1'b0, unused);
     if (mark) fork
