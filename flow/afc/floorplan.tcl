@@ -8,9 +8,9 @@ source flow/afc/setup.tcl
 source flow/afc/fences.tcl
 set afc_results $::env(AFC_RESULTS)
 file mkdir $afc_results/reports
-set_thread_count 4
+set_thread_count 8
 
-# Read the netlist with the placed slice's abstract and timing model
+# Read the netlist with the slice's abstract and slow timing view
 afc_read_views
 read_lef $::env(AFC_SLICE_LEF)
 read_liberty $::env(AFC_SLICE_LIB)
@@ -36,11 +36,12 @@ foreach inst [$block getInsts] {
 }
 
 # Size the die: the top logic at the west end, then the eight slices in a row
-# with their channels, and the corridor above them
+# with their channels, the lane buffer rows beneath them and the corridor above
 set slice_master [[ord::get_db] findMaster afc_slice]
 set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
-set core_height [expr {$slice_height + $afc_corridor}]
+set lane_band [expr {$afc_lane_rows * 0.27 + $afc_macro_halo}]
+set core_height [expr {$slice_height + $afc_corridor + $lane_band}]
 set rows [expr {int(ceil($core_height / 0.27))}]
 set core_height [expr {$rows * 0.27}]
 set logic_width [expr {$logic_area * (1.0 + $afc_repair_growth) / $afc_logic_utilization / $core_height}]

@@ -31,10 +31,11 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set step_x [afc_common_step $site_width [afc_track_pitch M5 x]]
 set step_y [afc_common_step [afc_track_pitch M4 y] [afc_track_pitch M6 y]]
 
-# Put slice s east of the top logic and of s + 1 channels, on the core's south
-# edge, so that its lane pins lie just above the die's. Every slice is one whole
-# number of x steps from the next, so the channels stay equal.
-set slice_y [expr {ceil($core_y * $dbu / $step_y) * $step_y / $dbu}]
+# Put slice s east of the top logic and of s + 1 channels, above the lane
+# buffer rows at the core's south edge, so that its lane pins lie just above
+# their buffers and the die's pins. Every slice is one whole number of x steps
+# from the next, so the channels stay equal.
+set slice_y [expr {ceil(($core_y + $lane_band) * $dbu / $step_y) * $step_y / $dbu}]
 set first_x [expr {round(($core_x + $logic_width + $afc_channel) * $dbu / $step_x) * $step_x}]
 set pitch_x [expr {round(($slice_width + $afc_channel) * $dbu / $step_x) * $step_x}]
 set slice_boxes {}

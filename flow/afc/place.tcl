@@ -7,7 +7,7 @@ source flow/afc/setup.tcl
 source flow/afc/fences.tcl
 set afc_results $::env(AFC_RESULTS)
 file mkdir $afc_results/reports
-set_thread_count 4
+set_thread_count 8
 
 afc_read_views
 read_lef $::env(AFC_SLICE_LEF)

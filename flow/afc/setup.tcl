@@ -8,6 +8,8 @@ set afc_core_space 1.08
 set afc_channel 10.0
 set afc_corridor 6.0
 set afc_macro_halo 1.08
+# Rows beneath the slices, clear of their halo, that hold the lane port buffers
+set afc_lane_rows 2
 # Width of the strip at the top logic's east edge that holds stage 0, beside the
 # channel west of slice 0
 set afc_stage0_depth 8.0
