@@ -110,24 +110,88 @@ picture-slice-route: final-slice
 	@mkdir -p $(SLICE_LAYOUT)/logs
 	$(call picture,$(SLICE_LAYOUT)/afc_slice.def,runs/afc_slice_route.png,0.25,400,)
 
-# Top, with the slices as placed abstracts
-TOP_VIEWS := AFC_SLICE_LEF=$(SLICE_PNR)/afc_slice.lef AFC_SLICE_LIB=$(SLICE_PNR)/afc_slice_slow.lib
+# Top, with the slices' final abstract and timing views. Placement and repair
+# before the tree read the slow view; later stages read each corner's view.
+TOP_LAYOUT := $(TOP_DIR)/layout
+TOP_SLICE_VIEWS := $(SLICE_LAYOUT)/afc_slice.lef $(foreach corner,slow typical fast,$(SLICE_LAYOUT)/afc_slice_$(corner).lib)
+TOP_VIEWS := AFC_SLICE_LEF=$(SLICE_LAYOUT)/afc_slice.lef AFC_SLICE_LIB=$(SLICE_LAYOUT)/afc_slice_slow.lib \
+  AFC_SLICE_VIEWS=$(SLICE_LAYOUT)
 
-floorplan-top: synth-top abstract-slice
+floorplan-top: synth-top views-slice
 	@$(MAKE) --no-print-directory $(TOP_PNR)/1_floorplan.odb
 
 place-top: floorplan-top
 	@$(MAKE) --no-print-directory $(TOP_PNR)/2_place.def
 
-$(TOP_PNR)/1_floorplan.odb: $(TOP_DIR)/synth/afc.v $(SLICE_PNR)/afc_slice.lef flow/afc/floorplan.tcl \
-    flow/afc/macros.tcl flow/afc/fences.tcl flow/afc/pdn.tcl flow/afc/pins.tcl $(TOP_FLOW)
+$(TOP_PNR)/1_floorplan.odb: $(TOP_DIR)/synth/afc.v $(SLICE_LAYOUT)/afc_slice.lef $(SLICE_LAYOUT)/afc_slice_slow.lib \
+    flow/afc/floorplan.tcl flow/afc/macros.tcl flow/afc/fences.tcl flow/afc/pdn.tcl flow/afc/pins.tcl $(TOP_FLOW)
 	$(call pnr_stage,flow/afc/floorplan.tcl,$(TOP_PNR),$<,1_floorplan,$(TOP_VIEWS))
 
 $(TOP_PNR)/2_place.def: $(TOP_PNR)/1_floorplan.odb flow/afc/place.tcl flow/afc/fences.tcl $(TOP_FLOW)
 	$(call pnr_stage,flow/afc/place.tcl,$(TOP_PNR),-,2_place,$(TOP_VIEWS))
 
 check-floorplan-top: place-top
-	AFC_LEVEL=afc AFC_DEF=$(TOP_PNR)/2_place.def AFC_EXTRA_LEF=$(SLICE_PNR)/afc_slice.lef scripts/check_floorplan
+	AFC_LEVEL=afc AFC_DEF=$(TOP_PNR)/2_place.def AFC_EXTRA_LEF=$(SLICE_LAYOUT)/afc_slice.lef scripts/check_floorplan
+
+# Top from the clock tree to the hand-off, in stages that rerun only when the
+# hash of their inputs differs from their stamp, as the slice's do. The slice
+# views count among the inputs.
+TOP_STAGE_FLOW := flow/lib/views.tcl flow/lib/corners.tcl flow/lib/stage.tcl flow/lib/eco.tcl flow/afc/setup.tcl \
+  flow/afc/route_setup.tcl flow/afc/corners.tcl flow/afc/ports.tcl constraints/afc.sdc $(TOP_SLICE_VIEWS)
+# The stream reads LEF and GDS paths from the DEF's folder, so give them whole
+TOP_LEFS := $(SLICE_LEFS) $(abspath $(SLICE_LAYOUT)/afc_slice.lef)
+TOP_CELL_GDS := $(SLICE_CELL_GDS) $(abspath $(SLICE_LAYOUT)/afc_slice.gds)
+
+# $(1) stage, $(2) script, $(3) input files, $(4) file that the stage leaves,
+# $(5) further settings.
+define top_stage
+@mkdir -p $(TOP_PNR)/logs
+@h=$$( { echo '$(2) $(3) $(5) $(PNR_VERSION) $(AFC_LIBERTY)'; cat $(2) $(3) $(TOP_STAGE_FLOW); } | sha256sum | cut -d' ' -f1 ); \
+if [ -f $(TOP_PNR)/$(1).stamp ] && [ "$$(cat $(TOP_PNR)/$(1).stamp)" = "$$h" ] && [ -f $(4) ]; then \
+  echo "$@: $(1) inputs unchanged, skipped"; exit 0; fi; \
+echo "$@: running $(2)"; \
+rm -f $(TOP_PNR)/$(1).stamp; \
+AFC_RESULTS=$(TOP_PNR) AFC_LAYOUT=$(TOP_LAYOUT) $(TOP_VIEWS) $(5) $(PNR) -exit $(2) > $(TOP_PNR)/logs/$(1).log 2>&1 \
+  || { tail -30 $(TOP_PNR)/logs/$(1).log; echo "$@: $(2) failed"; exit 1; }; \
+grep -E '^(stage|cts|repair|route|eco|final|views):' $(TOP_PNR)/logs/$(1).log | grep -v wrote || true; \
+echo "$$h" > $(TOP_PNR)/$(1).stamp
+endef
+
+.PHONY: route-top final-top gds-top views-top handoff-top picture-top-route
+
+route-top: place-top
+	$(call top_stage,3_1_cts,flow/afc/cts.tcl,$(TOP_PNR)/2_place.odb,$(TOP_PNR)/3_1_cts.odb)
+	$(call top_stage,3_3_repair,flow/afc/repair.tcl,$(TOP_PNR)/3_1_cts.stamp,$(TOP_PNR)/3_3_repair.odb)
+	$(call top_stage,4_groute,flow/afc/groute.tcl,$(TOP_PNR)/3_3_repair.stamp,$(TOP_PNR)/4_groute.odb)
+	$(call top_stage,5_1_route,flow/afc/droute.tcl,$(TOP_PNR)/4_groute.stamp,$(TOP_PNR)/5_1_route.odb)
+	$(call top_stage,5_2_eco,flow/afc/eco.tcl,$(TOP_PNR)/5_1_route.stamp,$(TOP_PNR)/5_2_eco.odb)
+
+final-top: route-top
+	$(call top_stage,6_1_fill,flow/afc/fill.tcl,$(TOP_PNR)/5_2_eco.stamp,$(TOP_PNR)/6_1_fill.odb)
+	$(call top_stage,6_final,flow/afc/final.tcl,$(TOP_PNR)/6_1_fill.stamp,$(TOP_LAYOUT)/afc.def)
+
+# Stream the GDS with the slices' own GDS merged in
+gds-top: final-top gds-slice
+	@h=$$( { echo '$(TOP_LEFS) $(TOP_CELL_GDS)'; cat flow/lib/stream_gds.py $(TOP_PNR)/6_final.stamp $(SLICE_PNR)/gds.stamp; } \
+	  | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(TOP_PNR)/gds.stamp ] && [ "$$(cat $(TOP_PNR)/gds.stamp)" = "$$h" ] && [ -f $(TOP_LAYOUT)/afc.gds ]; then \
+	  echo "$@: inputs unchanged, skipped"; exit 0; fi; \
+	echo "$@: streaming $(TOP_LAYOUT)/afc.gds"; \
+	rm -f $(TOP_PNR)/gds.stamp $(TOP_LAYOUT)/afc.gds; \
+	klayout -zz -r flow/lib/stream_gds.py -rd design=$(TOP_LAYOUT)/afc.def -rd out=$(TOP_LAYOUT)/afc.gds \
+	  -rd top=afc -rd lyt=$(ASAP7_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_CELL_GDS)" \
+	  -rd empty=fakeram_256x128 > $(TOP_PNR)/logs/gds.log 2>&1 && test -s $(TOP_LAYOUT)/afc.gds \
+	  || { tail -20 $(TOP_PNR)/logs/gds.log; echo "$@: streaming failed"; exit 1; }; \
+	grep '^gds:' $(TOP_PNR)/logs/gds.log; \
+	echo "$$h" > $(TOP_PNR)/gds.stamp
+
+# Abstract, pin order per edge, constraints and one timing view per corner, each
+# corner in a session of its own
+views-top: final-top
+	$(call top_stage,edges,flow/afc/edges.tcl,$(TOP_PNR)/6_final.stamp,$(TOP_LAYOUT)/afc.lef)
+	$(call top_stage,view_slow,flow/afc/timing_view.tcl,$(TOP_PNR)/6_final.stamp,$(TOP_LAYOUT)/afc_slow.lib,AFC_CORNER=slow)
+	$(call top_stage,view_typical,flow/afc/timing_view.tcl,$(TOP_PNR)/6_final.stamp,$(TOP_LAYOUT)/afc_typical.lib,AFC_CORNER=typical)
+	$(call top_stage,view_fast,flow/afc/timing_view.tcl,$(TOP_PNR)/6_final.stamp,$(TOP_LAYOUT)/afc_fast.lib,AFC_CORNER=fast)
 
 # Pictures, drawn by OpenROAD's viewer from the DEF and reduced to a small
 # palette image. $(1) DEF, $(2) picture, $(3) microns per pixel of the drawing
@@ -149,6 +213,20 @@ picture-top: place-top
 	  || { tail -20 $(TOP_PNR)/logs/picture.log; echo "$@: drawing failed"; exit 1; }
 	@convert $(TOP_PNR)/picture_die.png -resize 1600x -colors 16 runs/afc_place.png
 	@convert $(TOP_PNR)/picture_west.png -resize 1200x -colors 16 runs/afc_place_west.png
+
+# Everything the top hands on: GDS, abstract, pin order per edge, Liberty per
+# corner, netlist, parasitics and constraints
+handoff-top: gds-top views-top
+
+# The routed top, drawn as the placed one
+picture-top-route: final-top
+	@echo "$@: drawing the routed top"
+	@mkdir -p $(TOP_LAYOUT)/logs
+	@AFC_DEF=$(TOP_LAYOUT)/afc.def AFC_IMAGE_DIE=$(TOP_LAYOUT)/picture_die.png AFC_IMAGE_WEST=$(TOP_LAYOUT)/picture_west.png \
+	  $(TOP_VIEWS) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/afc/picture.tcl > $(TOP_LAYOUT)/logs/picture.log 2>&1 \
+	  || { tail -20 $(TOP_LAYOUT)/logs/picture.log; echo "$@: drawing failed"; exit 1; }
+	@convert $(TOP_LAYOUT)/picture_die.png -resize 1600x -colors 16 runs/afc_route.png
+	@convert $(TOP_LAYOUT)/picture_west.png -resize 1200x -colors 16 runs/afc_route_west.png
 
 picture-slice: place-slice
 	$(call picture,$(SLICE_PNR)/2_place.def,runs/afc_slice_place.png,0.25,400,)

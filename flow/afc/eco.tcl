@@ -1,0 +1,62 @@
+# Top timing ECO on the routed design
+
+source flow/lib/views.tcl
+source flow/lib/corners.tcl
+source flow/lib/stage.tcl
+source flow/afc/setup.tcl
+source flow/afc/route_setup.tcl
+source flow/afc/corners.tcl
+source flow/lib/eco.tcl
+source flow/afc/ports.tcl
+set afc_results $::env(AFC_RESULTS)
+file mkdir $afc_results/reports
+set_thread_count $afc_threads
+
+afc_read_top_corners $afc_repair_corners
+read_db $afc_results/5_1_route.odb
+afc_set_wire_estimates
+set ::clock_tree_built 1
+read_sdc constraints/afc.sdc
+set_propagated_clock [all_clocks]
+
+# Time the routed design on extracted wires
+set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $afc_results/5_2_eco_before.spef
+read_spef $afc_results/5_2_eco_before.spef
+afc_report_stage $afc_results 5_2_eco_before
+
+# Repair the misses that remain, on the extracted wires
+set before [afc_eco_snapshot]
+global_route -start_incremental
+
+# Buffer the ports that repair left facing logic
+puts "eco: [afc_buffer_top_ports $afc_port_buffer] ports buffered"
+
+repair_design
+repair_timing -setup -setup_margin $afc_setup_margin -skip_last_gasp
+
+
+repair_timing -hold -hold_margin $afc_hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# Route the touched nets again. The router keeps the wires of the others.
+set cleared [afc_clear_touched_nets $before]
+puts "eco: $cleared nets to route again"
+global_route -end_incremental
+if {$cleared > 0} {
+  detailed_route -bottom_routing_layer $afc_route_bottom -top_routing_layer $afc_route_top \
+    -output_drc $afc_results/reports/5_2_eco.drc.rpt -verbose 1
+}
+
+# Save before extraction, which drops the router's patches
+afc_save_stage $afc_results 5_2_eco
+
+extract_parasitics -ext_model_file $rules
+write_spef $afc_results/5_2_eco.spef
+read_spef $afc_results/5_2_eco.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $afc_results/reports/5_2_eco.limits.rpt
+afc_report_corners $afc_results 5_2_eco $afc_repair_corners
+afc_report_stage $afc_results 5_2_eco
