@@ -227,9 +227,12 @@ proc flat_unannotated_loads {} {
   }
   set loaded {}
   foreach name $names {
-    set pin [get_pins -quiet $name]
-    set net [get_nets -quiet -of_objects [expr {[llength $pin] ? $pin : [get_ports -quiet $name]}]]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > [llength $pin]} {
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+      set driver [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
       lappend loaded $name
     }
   }
@@ -432,9 +435,13 @@ foreach name $block_names {
 set ::clock_tree_built 1
 flat_read read_sdc $::env(AFC_FLAT_SDC)
 set_propagated_clock [all_clocks]
-# Read the top's parasitics again, because loads set by the constraints are
-# timed wrongly until then
+# Read the parasitics again, because loads set by the constraints are timed
+# wrongly until then. Every file is read, since a tool may drop the others'
+# parasitics when the top's are read.
 flat_read read_spef $::env(AFC_FLAT_TOP_SPEF)
+foreach name $block_names {
+  flat_read read_spef -path $name $::env(AFC_FLAT_BLOCK_SPEF)
+}
 
 # Apply the block constraints that the top's leave out. The SRAMs have a
 # typical view only, so they are derated by 10% as in the block's constraints.

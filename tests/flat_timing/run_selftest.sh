@@ -90,7 +90,11 @@ AFC_FLAT_BLOCK_SPEF=$out/other_nets.spef check other_nets flat fail "annotated n
 sed '/^\*D_NET/,$d' $here/tiny_block.spef > "$out/header.spef"
 AFC_FLAT_BLOCK_SPEF=$out/header.spef check no_nets flat fail "holds no net"
 sed '/^\*D_NET bus_o /,/^\*END/d' $here/tiny_block.spef > "$out/short.spef"
-AFC_FLAT_BLOCK_SPEF=$out/short.spef check one_net_short flat fail "and 2 in part"
+# A net missing from the block's SPEF shows alone as a driver without
+# parasitics. Flat, the check sees it only where the net reaches into another
+# block, as a driver with part of its net missing.
+AFC_FLAT_BLOCK_SPEF=$out/short.spef check one_net_short_alone alone fail "1 loaded drivers without parasitics"
+AFC_FLAT_BLOCK_SPEF=$out/short.spef check one_net_short flat fail "and 1 in part"
 AFC_FLAT_BLOCKS=3 check instance_count flat fail "expected 3"
 AFC_TEST_PERIOD=60 check negative_slack flat fail "negative setup slack"
 AFC_TEST_OPEN_OUTPUT=1 check open_output flat fail "unconstrained endpoints (out_o)"
