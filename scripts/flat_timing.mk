@@ -42,6 +42,7 @@ flat-timing:
 	  done; \
 	done; \
 	AFC_FLAT_ROLE=summary AFC_FLAT_OUT=$(FLAT_DIR)/runs AFC_FLAT_SUMMARY=$(FLAT_SUMMARY) \
+	  AFC_FLAT_INPUTS="$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF)" \
 	  AFC_FLAT_RUNS="$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode) $(corner)))" \
 	  tclsh scripts/flat_timing.tcl || status=1; \
 	exit $$status

@@ -171,6 +171,17 @@ if {$role eq "summary"} {
     "worst hold at an endpoint inside a block (in hold), the largest hold loss against the block alone at an" \
     "endpoint under 50 ps of slack (in loss), and through an SRAM, an estimate from its typical view (ram)." \
     "Per instance, bus paths only: paths that end in it (in), start in it (out) or pass through it (thr)."
+  # Name the inputs with their times, since each level is rebuilt on its own
+  if {[info exists ::env(AFC_FLAT_INPUTS)]} {
+    lappend lines "" "Inputs:"
+    foreach path $::env(AFC_FLAT_INPUTS) {
+      if {[file isfile $path]} {
+        lappend lines "  $path, [clock format [file mtime $path] -format {%Y-%m-%d %H:%M:%S} -gmt 1] UTC"
+      } else {
+        lappend lines "  $path, missing"
+      }
+    }
+  }
   set channel [open $::env(AFC_FLAT_SUMMARY) w]
   puts $channel [join [concat $lines $details] "\n"]
   close $channel
