@@ -171,6 +171,7 @@ if {$role eq "summary"} {
     "worst hold at an endpoint inside a block (in hold), the largest hold loss against the block alone at an" \
     "endpoint under 50 ps of slack (in loss), and through an SRAM, an estimate from its typical view (ram)." \
     "Per instance, bus paths only: paths that end in it (in), start in it (out) or pass through it (thr)."
+
   # Name the inputs with their times, since each level is rebuilt on its own
   if {[info exists ::env(AFC_FLAT_INPUTS)]} {
     lappend lines "" "Inputs:"
@@ -189,6 +190,7 @@ if {$role eq "summary"} {
   exit $status
 }
 
+# Corner and mode of this run
 source flow/lib/corners.tcl
 set corner $::env(AFC_CORNER)
 set mode $::env(AFC_MODE)
