@@ -41,6 +41,9 @@ include tools/tools.mk
 # Own checks: scan shift through every chain, four-state reset
 -include scripts/checks.mk
 
+# Own check: flat timing of the top with every slice
+-include scripts/flat_timing.mk
+
 .PHONY: help sim bench model early ci signoff check-floorplan check-slvt
 
 help:
@@ -77,7 +80,7 @@ check-slvt:
 
 # Landing checks. Every step runs, and the target fails if any step failed or
 # is not provided yet.
-CI_STEPS := bench place-slice eq-slice-placed early check-floorplan scan-shift-slice reset-xcheck
+CI_STEPS := bench place-slice eq-slice-placed early check-floorplan scan-shift-slice reset-xcheck flat-timing-selftest
 ci:
 	@failed=""; \
 	targets=$$($(MAKE) --no-print-directory -pRrq : 2>/dev/null || true); \
@@ -94,7 +97,7 @@ ci:
 
 # Whole sign-off of both levels, slice first, then the project's own checks.
 # Every step runs, and the target fails if one failed.
-SIGNOFF_STEPS := signoff-slice signoff-top check-slvt scan-shift reset-xcheck
+SIGNOFF_STEPS := signoff-slice signoff-top check-slvt scan-shift reset-xcheck flat-timing
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
