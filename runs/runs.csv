@@ -71,3 +71,8 @@ slice-route-9,afc_slice,3_3_repair,28741,22.1,0.0,5.2,,,19931.7,53.05,16.4,slice
 slice-route-9,afc_slice,4_groute,28741,18.1,0.0,9.3,0,,19931.7,53.36,15.2,slice-route-2.rst
 slice-route-9,afc_slice,5_1_route,28741,24.0,0.0,7.6,,0,19931.7,53.36,15.2,slice-route-2.rst
 slice-route-9,afc_slice,5_2_eco,28741,23.9,0.0,10.4,,0,19931.7,53.55,14.8,slice-route-2.rst
+slice-route-10,afc_slice,3_3_repair,28741,19.4,0.0,7.6,,,19931.7,52.99,17.0,slice-route-10.rst
+slice-route-10,afc_slice,4_groute,28741,9.7,0.0,7.4,0,,19931.7,53.38,13.5,slice-route-10.rst
+slice-route-10,afc_slice,5_1_route,28741,15.1,0.0,7.2,,0,19931.7,53.38,13.5,slice-route-10.rst
+slice-route-10,afc_slice,5_2_eco,28741,3.1,0.0,9.3,,0,19931.7,53.64,13.3,slice-route-10.rst
+slice-route-10,afc_slice,signoff_slack,28741,23.0,0.0,9.3,,,19931.7,53.64,13.3,slice-route-10.rst
