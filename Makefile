@@ -50,8 +50,8 @@ help:
 	@echo "targets: sim bench model synth-slice synth-top eq-slice eq-top early ci signoff"
 	@echo "modes of the constraints: AFC_MODE=func, shift, bist, or flow (default)"
 
-# Sign-off bench and mutant checks on the RTL of both levels
-BENCH_CHECKS := lock,design,bench,mutants
+# Sign-off bench, coverage and mutant checks on the RTL of both levels
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 bench:
 	@status=0; \
 	signoff run signoff/afc_slice.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/afc_slice.bench || status=1; \
