@@ -103,3 +103,1259 @@ reason = "Scan chains are stitched after placement. The RTL ties scan_out low an
 
 [power]
 workload = "test=workload"
+# worst offset (23.50, 35.25) um, with 2 rows of VDD and 2 rows of VSS on the die
+# worst offset (23.50, 35.25) um, with 2 rows of VDD and 2 rows of VSS on the die
+# Bump sources, written by scripts/bump_sources.py from build/afc/layout/afc.def: staggered 50 um array at its
+# worst offset (35.00, 35.25) um, with 2 rows of VDD and 2 rows of VSS on the die
+sources.VDD = [
+  ["M9", 27.480, 25.250],
+  ["M9", 27.480, 29.250],
+  ["M9", 27.480, 33.250],
+  ["M9", 27.480, 37.250],
+  ["M9", 27.480, 41.250],
+  ["M9", 27.480, 45.250],
+  ["M9", 33.880, 25.250],
+  ["M9", 33.880, 29.250],
+  ["M9", 33.880, 33.250],
+  ["M9", 33.880, 37.250],
+  ["M9", 33.880, 41.250],
+  ["M9", 33.880, 45.250],
+  ["M9", 40.280, 25.250],
+  ["M9", 40.280, 29.250],
+  ["M9", 40.280, 33.250],
+  ["M9", 40.280, 37.250],
+  ["M9", 40.280, 41.250],
+  ["M9", 40.280, 45.250],
+  ["M9", 97.880, 25.250],
+  ["M9", 97.880, 29.250],
+  ["M9", 97.880, 33.250],
+  ["M9", 97.880, 37.250],
+  ["M9", 97.880, 41.250],
+  ["M9", 97.880, 45.250],
+  ["M9", 104.280, 25.250],
+  ["M9", 104.280, 29.250],
+  ["M9", 104.280, 33.250],
+  ["M9", 104.280, 37.250],
+  ["M9", 104.280, 41.250],
+  ["M9", 104.280, 45.250],
+  ["M9", 110.680, 25.250],
+  ["M9", 110.680, 29.250],
+  ["M9", 110.680, 33.250],
+  ["M9", 110.680, 37.250],
+  ["M9", 110.680, 41.250],
+  ["M9", 110.680, 45.250],
+  ["M9", 168.280, 25.250],
+  ["M9", 168.280, 29.250],
+  ["M9", 168.280, 33.250],
+  ["M9", 168.280, 37.250],
+  ["M9", 168.280, 41.250],
+  ["M9", 168.280, 45.250],
+  ["M9", 174.680, 25.250],
+  ["M9", 174.680, 29.250],
+  ["M9", 174.680, 33.250],
+  ["M9", 174.680, 37.250],
+  ["M9", 174.680, 41.250],
+  ["M9", 174.680, 45.250],
+  ["M9", 181.080, 25.250],
+  ["M9", 181.080, 29.250],
+  ["M9", 181.080, 33.250],
+  ["M9", 181.080, 37.250],
+  ["M9", 181.080, 41.250],
+  ["M9", 181.080, 45.250],
+  ["M9", 238.680, 25.250],
+  ["M9", 238.680, 29.250],
+  ["M9", 238.680, 33.250],
+  ["M9", 238.680, 37.250],
+  ["M9", 238.680, 41.250],
+  ["M9", 238.680, 45.250],
+  ["M9", 245.080, 25.250],
+  ["M9", 245.080, 29.250],
+  ["M9", 245.080, 33.250],
+  ["M9", 245.080, 37.250],
+  ["M9", 245.080, 41.250],
+  ["M9", 245.080, 45.250],
+  ["M9", 251.480, 25.250],
+  ["M9", 251.480, 29.250],
+  ["M9", 251.480, 33.250],
+  ["M9", 251.480, 37.250],
+  ["M9", 251.480, 41.250],
+  ["M9", 251.480, 45.250],
+  ["M9", 309.080, 25.250],
+  ["M9", 309.080, 29.250],
+  ["M9", 309.080, 33.250],
+  ["M9", 309.080, 37.250],
+  ["M9", 309.080, 41.250],
+  ["M9", 309.080, 45.250],
+  ["M9", 315.480, 25.250],
+  ["M9", 315.480, 29.250],
+  ["M9", 315.480, 33.250],
+  ["M9", 315.480, 37.250],
+  ["M9", 315.480, 41.250],
+  ["M9", 315.480, 45.250],
+  ["M9", 321.880, 25.250],
+  ["M9", 321.880, 29.250],
+  ["M9", 321.880, 33.250],
+  ["M9", 321.880, 37.250],
+  ["M9", 321.880, 41.250],
+  ["M9", 321.880, 45.250],
+  ["M9", 379.480, 25.250],
+  ["M9", 379.480, 29.250],
+  ["M9", 379.480, 33.250],
+  ["M9", 379.480, 37.250],
+  ["M9", 379.480, 41.250],
+  ["M9", 379.480, 45.250],
+  ["M9", 385.880, 25.250],
+  ["M9", 385.880, 29.250],
+  ["M9", 385.880, 33.250],
+  ["M9", 385.880, 37.250],
+  ["M9", 385.880, 41.250],
+  ["M9", 385.880, 45.250],
+  ["M9", 392.280, 25.250],
+  ["M9", 392.280, 29.250],
+  ["M9", 392.280, 33.250],
+  ["M9", 392.280, 37.250],
+  ["M9", 392.280, 41.250],
+  ["M9", 392.280, 45.250],
+  ["M9", 449.880, 25.250],
+  ["M9", 449.880, 29.250],
+  ["M9", 449.880, 33.250],
+  ["M9", 449.880, 37.250],
+  ["M9", 449.880, 41.250],
+  ["M9", 449.880, 45.250],
+  ["M9", 456.280, 25.250],
+  ["M9", 456.280, 29.250],
+  ["M9", 456.280, 33.250],
+  ["M9", 456.280, 37.250],
+  ["M9", 456.280, 41.250],
+  ["M9", 456.280, 45.250],
+  ["M9", 462.680, 25.250],
+  ["M9", 462.680, 29.250],
+  ["M9", 462.680, 33.250],
+  ["M9", 462.680, 37.250],
+  ["M9", 462.680, 41.250],
+  ["M9", 462.680, 45.250],
+  ["M9", 469.080, 25.250],
+  ["M9", 469.080, 29.250],
+  ["M9", 469.080, 33.250],
+  ["M9", 469.080, 37.250],
+  ["M9", 469.080, 41.250],
+  ["M9", 469.080, 45.250],
+  ["M9", 520.280, 25.250],
+  ["M9", 520.280, 29.250],
+  ["M9", 520.280, 33.250],
+  ["M9", 520.280, 37.250],
+  ["M9", 520.280, 41.250],
+  ["M9", 520.280, 45.250],
+  ["M9", 526.680, 25.250],
+  ["M9", 526.680, 29.250],
+  ["M9", 526.680, 33.250],
+  ["M9", 526.680, 37.250],
+  ["M9", 526.680, 41.250],
+  ["M9", 526.680, 45.250],
+  ["M9", 533.080, 25.250],
+  ["M9", 533.080, 29.250],
+  ["M9", 533.080, 33.250],
+  ["M9", 533.080, 37.250],
+  ["M9", 533.080, 41.250],
+  ["M9", 533.080, 45.250],
+  ["M9", 539.480, 25.250],
+  ["M9", 539.480, 29.250],
+  ["M9", 539.480, 33.250],
+  ["M9", 539.480, 37.250],
+  ["M9", 539.480, 41.250],
+  ["M9", 539.480, 45.250],
+  ["M9", 597.080, 25.250],
+  ["M9", 597.080, 29.250],
+  ["M9", 597.080, 33.250],
+  ["M9", 597.080, 37.250],
+  ["M9", 597.080, 41.250],
+  ["M9", 597.080, 45.250],
+  ["M9", 603.480, 25.250],
+  ["M9", 603.480, 29.250],
+  ["M9", 603.480, 33.250],
+  ["M9", 603.480, 37.250],
+  ["M9", 603.480, 41.250],
+  ["M9", 603.480, 45.250],
+  ["M9", 609.880, 25.250],
+  ["M9", 609.880, 29.250],
+  ["M9", 609.880, 33.250],
+  ["M9", 609.880, 37.250],
+  ["M9", 609.880, 41.250],
+  ["M9", 609.880, 45.250],
+  ["M9", 667.480, 25.250],
+  ["M9", 667.480, 29.250],
+  ["M9", 667.480, 33.250],
+  ["M9", 667.480, 37.250],
+  ["M9", 667.480, 41.250],
+  ["M9", 667.480, 45.250],
+  ["M9", 673.880, 25.250],
+  ["M9", 673.880, 29.250],
+  ["M9", 673.880, 33.250],
+  ["M9", 673.880, 37.250],
+  ["M9", 673.880, 41.250],
+  ["M9", 673.880, 45.250],
+  ["M9", 680.280, 25.250],
+  ["M9", 680.280, 29.250],
+  ["M9", 680.280, 33.250],
+  ["M9", 680.280, 37.250],
+  ["M9", 680.280, 41.250],
+  ["M9", 680.280, 45.250],
+  ["M9", 737.880, 25.250],
+  ["M9", 737.880, 29.250],
+  ["M9", 737.880, 33.250],
+  ["M9", 737.880, 37.250],
+  ["M9", 737.880, 41.250],
+  ["M9", 737.880, 45.250],
+  ["M9", 744.280, 25.250],
+  ["M9", 744.280, 29.250],
+  ["M9", 744.280, 33.250],
+  ["M9", 744.280, 37.250],
+  ["M9", 744.280, 41.250],
+  ["M9", 744.280, 45.250],
+  ["M9", 750.680, 25.250],
+  ["M9", 750.680, 29.250],
+  ["M9", 750.680, 33.250],
+  ["M9", 750.680, 37.250],
+  ["M9", 750.680, 41.250],
+  ["M9", 750.680, 45.250],
+  ["M9", 808.280, 25.250],
+  ["M9", 808.280, 29.250],
+  ["M9", 808.280, 33.250],
+  ["M9", 808.280, 37.250],
+  ["M9", 808.280, 41.250],
+  ["M9", 808.280, 45.250],
+  ["M9", 814.680, 25.250],
+  ["M9", 814.680, 29.250],
+  ["M9", 814.680, 33.250],
+  ["M9", 814.680, 37.250],
+  ["M9", 814.680, 41.250],
+  ["M9", 814.680, 45.250],
+  ["M9", 821.080, 25.250],
+  ["M9", 821.080, 29.250],
+  ["M9", 821.080, 33.250],
+  ["M9", 821.080, 37.250],
+  ["M9", 821.080, 41.250],
+  ["M9", 821.080, 45.250],
+  ["M9", 878.680, 25.250],
+  ["M9", 878.680, 29.250],
+  ["M9", 878.680, 33.250],
+  ["M9", 878.680, 37.250],
+  ["M9", 878.680, 41.250],
+  ["M9", 878.680, 45.250],
+  ["M9", 885.080, 25.250],
+  ["M9", 885.080, 29.250],
+  ["M9", 885.080, 33.250],
+  ["M9", 885.080, 37.250],
+  ["M9", 885.080, 41.250],
+  ["M9", 885.080, 45.250],
+  ["M9", 891.480, 25.250],
+  ["M9", 891.480, 29.250],
+  ["M9", 891.480, 33.250],
+  ["M9", 891.480, 37.250],
+  ["M9", 891.480, 41.250],
+  ["M9", 891.480, 45.250],
+  ["M9", 949.080, 25.250],
+  ["M9", 949.080, 29.250],
+  ["M9", 949.080, 33.250],
+  ["M9", 949.080, 37.250],
+  ["M9", 949.080, 41.250],
+  ["M9", 949.080, 45.250],
+  ["M9", 955.480, 25.250],
+  ["M9", 955.480, 29.250],
+  ["M9", 955.480, 33.250],
+  ["M9", 955.480, 37.250],
+  ["M9", 955.480, 41.250],
+  ["M9", 955.480, 45.250],
+  ["M9", 961.880, 25.250],
+  ["M9", 961.880, 29.250],
+  ["M9", 961.880, 33.250],
+  ["M9", 961.880, 37.250],
+  ["M9", 961.880, 41.250],
+  ["M9", 961.880, 45.250],
+  ["M9", 1019.480, 25.250],
+  ["M9", 1019.480, 29.250],
+  ["M9", 1019.480, 33.250],
+  ["M9", 1019.480, 37.250],
+  ["M9", 1019.480, 41.250],
+  ["M9", 1019.480, 45.250],
+  ["M9", 1025.880, 25.250],
+  ["M9", 1025.880, 29.250],
+  ["M9", 1025.880, 33.250],
+  ["M9", 1025.880, 37.250],
+  ["M9", 1025.880, 41.250],
+  ["M9", 1025.880, 45.250],
+  ["M9", 1032.280, 25.250],
+  ["M9", 1032.280, 29.250],
+  ["M9", 1032.280, 33.250],
+  ["M9", 1032.280, 37.250],
+  ["M9", 1032.280, 41.250],
+  ["M9", 1032.280, 45.250],
+  ["M9", 1089.880, 25.250],
+  ["M9", 1089.880, 29.250],
+  ["M9", 1089.880, 33.250],
+  ["M9", 1089.880, 37.250],
+  ["M9", 1089.880, 41.250],
+  ["M9", 1089.880, 45.250],
+  ["M9", 1096.280, 25.250],
+  ["M9", 1096.280, 29.250],
+  ["M9", 1096.280, 33.250],
+  ["M9", 1096.280, 37.250],
+  ["M9", 1096.280, 41.250],
+  ["M9", 1096.280, 45.250],
+  ["M9", 1102.680, 25.250],
+  ["M9", 1102.680, 29.250],
+  ["M9", 1102.680, 33.250],
+  ["M9", 1102.680, 37.250],
+  ["M9", 1102.680, 41.250],
+  ["M9", 1102.680, 45.250],
+  ["M9", 1160.280, 25.250],
+  ["M9", 1160.280, 29.250],
+  ["M9", 1160.280, 33.250],
+  ["M9", 1160.280, 37.250],
+  ["M9", 1160.280, 41.250],
+  ["M9", 1160.280, 45.250],
+  ["M9", 1166.680, 25.250],
+  ["M9", 1166.680, 29.250],
+  ["M9", 1166.680, 33.250],
+  ["M9", 1166.680, 37.250],
+  ["M9", 1166.680, 41.250],
+  ["M9", 1166.680, 45.250],
+  ["M9", 1173.080, 25.250],
+  ["M9", 1173.080, 29.250],
+  ["M9", 1173.080, 33.250],
+  ["M9", 1173.080, 37.250],
+  ["M9", 1173.080, 41.250],
+  ["M9", 1173.080, 45.250],
+  ["M9", 27.480, 95.961],
+  ["M9", 27.480, 99.961],
+  ["M9", 27.480, 103.961],
+  ["M9", 27.480, 107.961],
+  ["M9", 27.480, 111.961],
+  ["M9", 27.480, 115.961],
+  ["M9", 33.880, 95.961],
+  ["M9", 33.880, 99.961],
+  ["M9", 33.880, 103.961],
+  ["M9", 33.880, 107.961],
+  ["M9", 33.880, 111.961],
+  ["M9", 33.880, 115.961],
+  ["M9", 40.280, 95.961],
+  ["M9", 40.280, 99.961],
+  ["M9", 40.280, 103.961],
+  ["M9", 40.280, 107.961],
+  ["M9", 40.280, 111.961],
+  ["M9", 40.280, 115.961],
+  ["M9", 97.880, 95.961],
+  ["M9", 97.880, 99.961],
+  ["M9", 97.880, 103.961],
+  ["M9", 97.880, 107.961],
+  ["M9", 97.880, 111.961],
+  ["M9", 97.880, 115.961],
+  ["M9", 104.280, 95.961],
+  ["M9", 104.280, 99.961],
+  ["M9", 104.280, 103.961],
+  ["M9", 104.280, 107.961],
+  ["M9", 104.280, 111.961],
+  ["M9", 104.280, 115.961],
+  ["M9", 110.680, 95.961],
+  ["M9", 110.680, 99.961],
+  ["M9", 110.680, 103.961],
+  ["M9", 110.680, 107.961],
+  ["M9", 110.680, 111.961],
+  ["M9", 110.680, 115.961],
+  ["M9", 168.280, 95.961],
+  ["M9", 168.280, 99.961],
+  ["M9", 168.280, 103.961],
+  ["M9", 168.280, 107.961],
+  ["M9", 168.280, 111.961],
+  ["M9", 168.280, 115.961],
+  ["M9", 174.680, 95.961],
+  ["M9", 174.680, 99.961],
+  ["M9", 174.680, 103.961],
+  ["M9", 174.680, 107.961],
+  ["M9", 174.680, 111.961],
+  ["M9", 174.680, 115.961],
+  ["M9", 181.080, 95.961],
+  ["M9", 181.080, 99.961],
+  ["M9", 181.080, 103.961],
+  ["M9", 181.080, 107.961],
+  ["M9", 181.080, 111.961],
+  ["M9", 181.080, 115.961],
+  ["M9", 238.680, 95.961],
+  ["M9", 238.680, 99.961],
+  ["M9", 238.680, 103.961],
+  ["M9", 238.680, 107.961],
+  ["M9", 238.680, 111.961],
+  ["M9", 238.680, 115.961],
+  ["M9", 245.080, 95.961],
+  ["M9", 245.080, 99.961],
+  ["M9", 245.080, 103.961],
+  ["M9", 245.080, 107.961],
+  ["M9", 245.080, 111.961],
+  ["M9", 245.080, 115.961],
+  ["M9", 251.480, 95.961],
+  ["M9", 251.480, 99.961],
+  ["M9", 251.480, 103.961],
+  ["M9", 251.480, 107.961],
+  ["M9", 251.480, 111.961],
+  ["M9", 251.480, 115.961],
+  ["M9", 309.080, 95.961],
+  ["M9", 309.080, 99.961],
+  ["M9", 309.080, 103.961],
+  ["M9", 309.080, 107.961],
+  ["M9", 309.080, 111.961],
+  ["M9", 309.080, 115.961],
+  ["M9", 315.480, 95.961],
+  ["M9", 315.480, 99.961],
+  ["M9", 315.480, 103.961],
+  ["M9", 315.480, 107.961],
+  ["M9", 315.480, 111.961],
+  ["M9", 315.480, 115.961],
+  ["M9", 321.880, 95.961],
+  ["M9", 321.880, 99.961],
+  ["M9", 321.880, 103.961],
+  ["M9", 321.880, 107.961],
+  ["M9", 321.880, 111.961],
+  ["M9", 321.880, 115.961],
+  ["M9", 379.480, 95.961],
+  ["M9", 379.480, 99.961],
+  ["M9", 379.480, 103.961],
+  ["M9", 379.480, 107.961],
+  ["M9", 379.480, 111.961],
+  ["M9", 379.480, 115.961],
+  ["M9", 385.880, 95.961],
+  ["M9", 385.880, 99.961],
+  ["M9", 385.880, 103.961],
+  ["M9", 385.880, 107.961],
+  ["M9", 385.880, 111.961],
+  ["M9", 385.880, 115.961],
+  ["M9", 392.280, 95.961],
+  ["M9", 392.280, 99.961],
+  ["M9", 392.280, 103.961],
+  ["M9", 392.280, 107.961],
+  ["M9", 392.280, 111.961],
+  ["M9", 392.280, 115.961],
+  ["M9", 449.880, 95.961],
+  ["M9", 449.880, 99.961],
+  ["M9", 449.880, 103.961],
+  ["M9", 449.880, 107.961],
+  ["M9", 449.880, 111.961],
+  ["M9", 449.880, 115.961],
+  ["M9", 456.280, 95.961],
+  ["M9", 456.280, 99.961],
+  ["M9", 456.280, 103.961],
+  ["M9", 456.280, 107.961],
+  ["M9", 456.280, 111.961],
+  ["M9", 456.280, 115.961],
+  ["M9", 462.680, 95.961],
+  ["M9", 462.680, 99.961],
+  ["M9", 462.680, 103.961],
+  ["M9", 462.680, 107.961],
+  ["M9", 462.680, 111.961],
+  ["M9", 462.680, 115.961],
+  ["M9", 469.080, 95.961],
+  ["M9", 469.080, 99.961],
+  ["M9", 469.080, 103.961],
+  ["M9", 469.080, 107.961],
+  ["M9", 469.080, 111.961],
+  ["M9", 469.080, 115.961],
+  ["M9", 520.280, 95.961],
+  ["M9", 520.280, 99.961],
+  ["M9", 520.280, 103.961],
+  ["M9", 520.280, 107.961],
+  ["M9", 520.280, 111.961],
+  ["M9", 520.280, 115.961],
+  ["M9", 526.680, 95.961],
+  ["M9", 526.680, 99.961],
+  ["M9", 526.680, 103.961],
+  ["M9", 526.680, 107.961],
+  ["M9", 526.680, 111.961],
+  ["M9", 526.680, 115.961],
+  ["M9", 533.080, 95.961],
+  ["M9", 533.080, 99.961],
+  ["M9", 533.080, 103.961],
+  ["M9", 533.080, 107.961],
+  ["M9", 533.080, 111.961],
+  ["M9", 533.080, 115.961],
+  ["M9", 539.480, 95.961],
+  ["M9", 539.480, 99.961],
+  ["M9", 539.480, 103.961],
+  ["M9", 539.480, 107.961],
+  ["M9", 539.480, 111.961],
+  ["M9", 539.480, 115.961],
+  ["M9", 597.080, 95.961],
+  ["M9", 597.080, 99.961],
+  ["M9", 597.080, 103.961],
+  ["M9", 597.080, 107.961],
+  ["M9", 597.080, 111.961],
+  ["M9", 597.080, 115.961],
+  ["M9", 603.480, 95.961],
+  ["M9", 603.480, 99.961],
+  ["M9", 603.480, 103.961],
+  ["M9", 603.480, 107.961],
+  ["M9", 603.480, 111.961],
+  ["M9", 603.480, 115.961],
+  ["M9", 609.880, 95.961],
+  ["M9", 609.880, 99.961],
+  ["M9", 609.880, 103.961],
+  ["M9", 609.880, 107.961],
+  ["M9", 609.880, 111.961],
+  ["M9", 609.880, 115.961],
+  ["M9", 667.480, 95.961],
+  ["M9", 667.480, 99.961],
+  ["M9", 667.480, 103.961],
+  ["M9", 667.480, 107.961],
+  ["M9", 667.480, 111.961],
+  ["M9", 667.480, 115.961],
+  ["M9", 673.880, 95.961],
+  ["M9", 673.880, 99.961],
+  ["M9", 673.880, 103.961],
+  ["M9", 673.880, 107.961],
+  ["M9", 673.880, 111.961],
+  ["M9", 673.880, 115.961],
+  ["M9", 680.280, 95.961],
+  ["M9", 680.280, 99.961],
+  ["M9", 680.280, 103.961],
+  ["M9", 680.280, 107.961],
+  ["M9", 680.280, 111.961],
+  ["M9", 680.280, 115.961],
+  ["M9", 737.880, 95.961],
+  ["M9", 737.880, 99.961],
+  ["M9", 737.880, 103.961],
+  ["M9", 737.880, 107.961],
+  ["M9", 737.880, 111.961],
+  ["M9", 737.880, 115.961],
+  ["M9", 744.280, 95.961],
+  ["M9", 744.280, 99.961],
+  ["M9", 744.280, 103.961],
+  ["M9", 744.280, 107.961],
+  ["M9", 744.280, 111.961],
+  ["M9", 744.280, 115.961],
+  ["M9", 750.680, 95.961],
+  ["M9", 750.680, 99.961],
+  ["M9", 750.680, 103.961],
+  ["M9", 750.680, 107.961],
+  ["M9", 750.680, 111.961],
+  ["M9", 750.680, 115.961],
+  ["M9", 808.280, 95.961],
+  ["M9", 808.280, 99.961],
+  ["M9", 808.280, 103.961],
+  ["M9", 808.280, 107.961],
+  ["M9", 808.280, 111.961],
+  ["M9", 808.280, 115.961],
+  ["M9", 814.680, 95.961],
+  ["M9", 814.680, 99.961],
+  ["M9", 814.680, 103.961],
+  ["M9", 814.680, 107.961],
+  ["M9", 814.680, 111.961],
+  ["M9", 814.680, 115.961],
+  ["M9", 821.080, 95.961],
+  ["M9", 821.080, 99.961],
+  ["M9", 821.080, 103.961],
+  ["M9", 821.080, 107.961],
+  ["M9", 821.080, 111.961],
+  ["M9", 821.080, 115.961],
+  ["M9", 878.680, 95.961],
+  ["M9", 878.680, 99.961],
+  ["M9", 878.680, 103.961],
+  ["M9", 878.680, 107.961],
+  ["M9", 878.680, 111.961],
+  ["M9", 878.680, 115.961],
+  ["M9", 885.080, 95.961],
+  ["M9", 885.080, 99.961],
+  ["M9", 885.080, 103.961],
+  ["M9", 885.080, 107.961],
+  ["M9", 885.080, 111.961],
+  ["M9", 885.080, 115.961],
+  ["M9", 891.480, 95.961],
+  ["M9", 891.480, 99.961],
+  ["M9", 891.480, 103.961],
+  ["M9", 891.480, 107.961],
+  ["M9", 891.480, 111.961],
+  ["M9", 891.480, 115.961],
+  ["M9", 949.080, 95.961],
+  ["M9", 949.080, 99.961],
+  ["M9", 949.080, 103.961],
+  ["M9", 949.080, 107.961],
+  ["M9", 949.080, 111.961],
+  ["M9", 949.080, 115.961],
+  ["M9", 955.480, 95.961],
+  ["M9", 955.480, 99.961],
+  ["M9", 955.480, 103.961],
+  ["M9", 955.480, 107.961],
+  ["M9", 955.480, 111.961],
+  ["M9", 955.480, 115.961],
+  ["M9", 961.880, 95.961],
+  ["M9", 961.880, 99.961],
+  ["M9", 961.880, 103.961],
+  ["M9", 961.880, 107.961],
+  ["M9", 961.880, 111.961],
+  ["M9", 961.880, 115.961],
+  ["M9", 1019.480, 95.961],
+  ["M9", 1019.480, 99.961],
+  ["M9", 1019.480, 103.961],
+  ["M9", 1019.480, 107.961],
+  ["M9", 1019.480, 111.961],
+  ["M9", 1019.480, 115.961],
+  ["M9", 1025.880, 95.961],
+  ["M9", 1025.880, 99.961],
+  ["M9", 1025.880, 103.961],
+  ["M9", 1025.880, 107.961],
+  ["M9", 1025.880, 111.961],
+  ["M9", 1025.880, 115.961],
+  ["M9", 1032.280, 95.961],
+  ["M9", 1032.280, 99.961],
+  ["M9", 1032.280, 103.961],
+  ["M9", 1032.280, 107.961],
+  ["M9", 1032.280, 111.961],
+  ["M9", 1032.280, 115.961],
+  ["M9", 1089.880, 95.961],
+  ["M9", 1089.880, 99.961],
+  ["M9", 1089.880, 103.961],
+  ["M9", 1089.880, 107.961],
+  ["M9", 1089.880, 111.961],
+  ["M9", 1089.880, 115.961],
+  ["M9", 1096.280, 95.961],
+  ["M9", 1096.280, 99.961],
+  ["M9", 1096.280, 103.961],
+  ["M9", 1096.280, 107.961],
+  ["M9", 1096.280, 111.961],
+  ["M9", 1096.280, 115.961],
+  ["M9", 1102.680, 95.961],
+  ["M9", 1102.680, 99.961],
+  ["M9", 1102.680, 103.961],
+  ["M9", 1102.680, 107.961],
+  ["M9", 1102.680, 111.961],
+  ["M9", 1102.680, 115.961],
+  ["M9", 1160.280, 95.961],
+  ["M9", 1160.280, 99.961],
+  ["M9", 1160.280, 103.961],
+  ["M9", 1160.280, 107.961],
+  ["M9", 1160.280, 111.961],
+  ["M9", 1160.280, 115.961],
+  ["M9", 1166.680, 95.961],
+  ["M9", 1166.680, 99.961],
+  ["M9", 1166.680, 103.961],
+  ["M9", 1166.680, 107.961],
+  ["M9", 1166.680, 111.961],
+  ["M9", 1166.680, 115.961],
+  ["M9", 1173.080, 95.961],
+  ["M9", 1173.080, 99.961],
+  ["M9", 1173.080, 103.961],
+  ["M9", 1173.080, 107.961],
+  ["M9", 1173.080, 111.961],
+  ["M9", 1173.080, 115.961],
+]
+sources.VSS = [
+  ["M9", 62.680, 60.605],
+  ["M9", 62.680, 64.605],
+  ["M9", 62.680, 68.605],
+  ["M9", 62.680, 72.605],
+  ["M9", 62.680, 76.605],
+  ["M9", 62.680, 80.605],
+  ["M9", 69.080, 60.605],
+  ["M9", 69.080, 64.605],
+  ["M9", 69.080, 68.605],
+  ["M9", 69.080, 72.605],
+  ["M9", 69.080, 76.605],
+  ["M9", 69.080, 80.605],
+  ["M9", 75.480, 60.605],
+  ["M9", 75.480, 64.605],
+  ["M9", 75.480, 68.605],
+  ["M9", 75.480, 72.605],
+  ["M9", 75.480, 76.605],
+  ["M9", 75.480, 80.605],
+  ["M9", 133.080, 60.605],
+  ["M9", 133.080, 64.605],
+  ["M9", 133.080, 68.605],
+  ["M9", 133.080, 72.605],
+  ["M9", 133.080, 76.605],
+  ["M9", 133.080, 80.605],
+  ["M9", 139.480, 60.605],
+  ["M9", 139.480, 64.605],
+  ["M9", 139.480, 68.605],
+  ["M9", 139.480, 72.605],
+  ["M9", 139.480, 76.605],
+  ["M9", 139.480, 80.605],
+  ["M9", 145.880, 60.605],
+  ["M9", 145.880, 64.605],
+  ["M9", 145.880, 68.605],
+  ["M9", 145.880, 72.605],
+  ["M9", 145.880, 76.605],
+  ["M9", 145.880, 80.605],
+  ["M9", 203.480, 60.605],
+  ["M9", 203.480, 64.605],
+  ["M9", 203.480, 68.605],
+  ["M9", 203.480, 72.605],
+  ["M9", 203.480, 76.605],
+  ["M9", 203.480, 80.605],
+  ["M9", 209.880, 60.605],
+  ["M9", 209.880, 64.605],
+  ["M9", 209.880, 68.605],
+  ["M9", 209.880, 72.605],
+  ["M9", 209.880, 76.605],
+  ["M9", 209.880, 80.605],
+  ["M9", 216.280, 60.605],
+  ["M9", 216.280, 64.605],
+  ["M9", 216.280, 68.605],
+  ["M9", 216.280, 72.605],
+  ["M9", 216.280, 76.605],
+  ["M9", 216.280, 80.605],
+  ["M9", 273.880, 60.605],
+  ["M9", 273.880, 64.605],
+  ["M9", 273.880, 68.605],
+  ["M9", 273.880, 72.605],
+  ["M9", 273.880, 76.605],
+  ["M9", 273.880, 80.605],
+  ["M9", 280.280, 60.605],
+  ["M9", 280.280, 64.605],
+  ["M9", 280.280, 68.605],
+  ["M9", 280.280, 72.605],
+  ["M9", 280.280, 76.605],
+  ["M9", 280.280, 80.605],
+  ["M9", 286.680, 60.605],
+  ["M9", 286.680, 64.605],
+  ["M9", 286.680, 68.605],
+  ["M9", 286.680, 72.605],
+  ["M9", 286.680, 76.605],
+  ["M9", 286.680, 80.605],
+  ["M9", 344.280, 60.605],
+  ["M9", 344.280, 64.605],
+  ["M9", 344.280, 68.605],
+  ["M9", 344.280, 72.605],
+  ["M9", 344.280, 76.605],
+  ["M9", 344.280, 80.605],
+  ["M9", 350.680, 60.605],
+  ["M9", 350.680, 64.605],
+  ["M9", 350.680, 68.605],
+  ["M9", 350.680, 72.605],
+  ["M9", 350.680, 76.605],
+  ["M9", 350.680, 80.605],
+  ["M9", 357.080, 60.605],
+  ["M9", 357.080, 64.605],
+  ["M9", 357.080, 68.605],
+  ["M9", 357.080, 72.605],
+  ["M9", 357.080, 76.605],
+  ["M9", 357.080, 80.605],
+  ["M9", 414.680, 60.605],
+  ["M9", 414.680, 64.605],
+  ["M9", 414.680, 68.605],
+  ["M9", 414.680, 72.605],
+  ["M9", 414.680, 76.605],
+  ["M9", 414.680, 80.605],
+  ["M9", 421.080, 60.605],
+  ["M9", 421.080, 64.605],
+  ["M9", 421.080, 68.605],
+  ["M9", 421.080, 72.605],
+  ["M9", 421.080, 76.605],
+  ["M9", 421.080, 80.605],
+  ["M9", 427.480, 60.605],
+  ["M9", 427.480, 64.605],
+  ["M9", 427.480, 68.605],
+  ["M9", 427.480, 72.605],
+  ["M9", 427.480, 76.605],
+  ["M9", 427.480, 80.605],
+  ["M9", 433.880, 60.605],
+  ["M9", 433.880, 64.605],
+  ["M9", 433.880, 68.605],
+  ["M9", 433.880, 72.605],
+  ["M9", 433.880, 76.605],
+  ["M9", 433.880, 80.605],
+  ["M9", 485.080, 60.605],
+  ["M9", 485.080, 64.605],
+  ["M9", 485.080, 68.605],
+  ["M9", 485.080, 72.605],
+  ["M9", 485.080, 76.605],
+  ["M9", 485.080, 80.605],
+  ["M9", 491.480, 60.605],
+  ["M9", 491.480, 64.605],
+  ["M9", 491.480, 68.605],
+  ["M9", 491.480, 72.605],
+  ["M9", 491.480, 76.605],
+  ["M9", 491.480, 80.605],
+  ["M9", 497.880, 60.605],
+  ["M9", 497.880, 64.605],
+  ["M9", 497.880, 68.605],
+  ["M9", 497.880, 72.605],
+  ["M9", 497.880, 76.605],
+  ["M9", 497.880, 80.605],
+  ["M9", 504.280, 60.605],
+  ["M9", 504.280, 64.605],
+  ["M9", 504.280, 68.605],
+  ["M9", 504.280, 72.605],
+  ["M9", 504.280, 76.605],
+  ["M9", 504.280, 80.605],
+  ["M9", 555.480, 60.605],
+  ["M9", 555.480, 64.605],
+  ["M9", 555.480, 68.605],
+  ["M9", 555.480, 72.605],
+  ["M9", 555.480, 76.605],
+  ["M9", 555.480, 80.605],
+  ["M9", 561.880, 60.605],
+  ["M9", 561.880, 64.605],
+  ["M9", 561.880, 68.605],
+  ["M9", 561.880, 72.605],
+  ["M9", 561.880, 76.605],
+  ["M9", 561.880, 80.605],
+  ["M9", 568.280, 60.605],
+  ["M9", 568.280, 64.605],
+  ["M9", 568.280, 68.605],
+  ["M9", 568.280, 72.605],
+  ["M9", 568.280, 76.605],
+  ["M9", 568.280, 80.605],
+  ["M9", 574.680, 60.605],
+  ["M9", 574.680, 64.605],
+  ["M9", 574.680, 68.605],
+  ["M9", 574.680, 72.605],
+  ["M9", 574.680, 76.605],
+  ["M9", 574.680, 80.605],
+  ["M9", 632.280, 60.605],
+  ["M9", 632.280, 64.605],
+  ["M9", 632.280, 68.605],
+  ["M9", 632.280, 72.605],
+  ["M9", 632.280, 76.605],
+  ["M9", 632.280, 80.605],
+  ["M9", 638.680, 60.605],
+  ["M9", 638.680, 64.605],
+  ["M9", 638.680, 68.605],
+  ["M9", 638.680, 72.605],
+  ["M9", 638.680, 76.605],
+  ["M9", 638.680, 80.605],
+  ["M9", 645.080, 60.605],
+  ["M9", 645.080, 64.605],
+  ["M9", 645.080, 68.605],
+  ["M9", 645.080, 72.605],
+  ["M9", 645.080, 76.605],
+  ["M9", 645.080, 80.605],
+  ["M9", 702.680, 60.605],
+  ["M9", 702.680, 64.605],
+  ["M9", 702.680, 68.605],
+  ["M9", 702.680, 72.605],
+  ["M9", 702.680, 76.605],
+  ["M9", 702.680, 80.605],
+  ["M9", 709.080, 60.605],
+  ["M9", 709.080, 64.605],
+  ["M9", 709.080, 68.605],
+  ["M9", 709.080, 72.605],
+  ["M9", 709.080, 76.605],
+  ["M9", 709.080, 80.605],
+  ["M9", 715.480, 60.605],
+  ["M9", 715.480, 64.605],
+  ["M9", 715.480, 68.605],
+  ["M9", 715.480, 72.605],
+  ["M9", 715.480, 76.605],
+  ["M9", 715.480, 80.605],
+  ["M9", 773.080, 60.605],
+  ["M9", 773.080, 64.605],
+  ["M9", 773.080, 68.605],
+  ["M9", 773.080, 72.605],
+  ["M9", 773.080, 76.605],
+  ["M9", 773.080, 80.605],
+  ["M9", 779.480, 60.605],
+  ["M9", 779.480, 64.605],
+  ["M9", 779.480, 68.605],
+  ["M9", 779.480, 72.605],
+  ["M9", 779.480, 76.605],
+  ["M9", 779.480, 80.605],
+  ["M9", 785.880, 60.605],
+  ["M9", 785.880, 64.605],
+  ["M9", 785.880, 68.605],
+  ["M9", 785.880, 72.605],
+  ["M9", 785.880, 76.605],
+  ["M9", 785.880, 80.605],
+  ["M9", 843.480, 60.605],
+  ["M9", 843.480, 64.605],
+  ["M9", 843.480, 68.605],
+  ["M9", 843.480, 72.605],
+  ["M9", 843.480, 76.605],
+  ["M9", 843.480, 80.605],
+  ["M9", 849.880, 60.605],
+  ["M9", 849.880, 64.605],
+  ["M9", 849.880, 68.605],
+  ["M9", 849.880, 72.605],
+  ["M9", 849.880, 76.605],
+  ["M9", 849.880, 80.605],
+  ["M9", 856.280, 60.605],
+  ["M9", 856.280, 64.605],
+  ["M9", 856.280, 68.605],
+  ["M9", 856.280, 72.605],
+  ["M9", 856.280, 76.605],
+  ["M9", 856.280, 80.605],
+  ["M9", 913.880, 60.605],
+  ["M9", 913.880, 64.605],
+  ["M9", 913.880, 68.605],
+  ["M9", 913.880, 72.605],
+  ["M9", 913.880, 76.605],
+  ["M9", 913.880, 80.605],
+  ["M9", 920.280, 60.605],
+  ["M9", 920.280, 64.605],
+  ["M9", 920.280, 68.605],
+  ["M9", 920.280, 72.605],
+  ["M9", 920.280, 76.605],
+  ["M9", 920.280, 80.605],
+  ["M9", 926.680, 60.605],
+  ["M9", 926.680, 64.605],
+  ["M9", 926.680, 68.605],
+  ["M9", 926.680, 72.605],
+  ["M9", 926.680, 76.605],
+  ["M9", 926.680, 80.605],
+  ["M9", 984.280, 60.605],
+  ["M9", 984.280, 64.605],
+  ["M9", 984.280, 68.605],
+  ["M9", 984.280, 72.605],
+  ["M9", 984.280, 76.605],
+  ["M9", 984.280, 80.605],
+  ["M9", 990.680, 60.605],
+  ["M9", 990.680, 64.605],
+  ["M9", 990.680, 68.605],
+  ["M9", 990.680, 72.605],
+  ["M9", 990.680, 76.605],
+  ["M9", 990.680, 80.605],
+  ["M9", 997.080, 60.605],
+  ["M9", 997.080, 64.605],
+  ["M9", 997.080, 68.605],
+  ["M9", 997.080, 72.605],
+  ["M9", 997.080, 76.605],
+  ["M9", 997.080, 80.605],
+  ["M9", 1054.680, 60.605],
+  ["M9", 1054.680, 64.605],
+  ["M9", 1054.680, 68.605],
+  ["M9", 1054.680, 72.605],
+  ["M9", 1054.680, 76.605],
+  ["M9", 1054.680, 80.605],
+  ["M9", 1061.080, 60.605],
+  ["M9", 1061.080, 64.605],
+  ["M9", 1061.080, 68.605],
+  ["M9", 1061.080, 72.605],
+  ["M9", 1061.080, 76.605],
+  ["M9", 1061.080, 80.605],
+  ["M9", 1067.480, 60.605],
+  ["M9", 1067.480, 64.605],
+  ["M9", 1067.480, 68.605],
+  ["M9", 1067.480, 72.605],
+  ["M9", 1067.480, 76.605],
+  ["M9", 1067.480, 80.605],
+  ["M9", 1125.080, 60.605],
+  ["M9", 1125.080, 64.605],
+  ["M9", 1125.080, 68.605],
+  ["M9", 1125.080, 72.605],
+  ["M9", 1125.080, 76.605],
+  ["M9", 1125.080, 80.605],
+  ["M9", 1131.480, 60.605],
+  ["M9", 1131.480, 64.605],
+  ["M9", 1131.480, 68.605],
+  ["M9", 1131.480, 72.605],
+  ["M9", 1131.480, 76.605],
+  ["M9", 1131.480, 80.605],
+  ["M9", 1137.880, 60.605],
+  ["M9", 1137.880, 64.605],
+  ["M9", 1137.880, 68.605],
+  ["M9", 1137.880, 72.605],
+  ["M9", 1137.880, 76.605],
+  ["M9", 1137.880, 80.605],
+  ["M9", 62.680, 131.316],
+  ["M9", 62.680, 135.316],
+  ["M9", 62.680, 139.316],
+  ["M9", 62.680, 143.316],
+  ["M9", 62.680, 147.316],
+  ["M9", 62.680, 151.316],
+  ["M9", 69.080, 131.316],
+  ["M9", 69.080, 135.316],
+  ["M9", 69.080, 139.316],
+  ["M9", 69.080, 143.316],
+  ["M9", 69.080, 147.316],
+  ["M9", 69.080, 151.316],
+  ["M9", 75.480, 131.316],
+  ["M9", 75.480, 135.316],
+  ["M9", 75.480, 139.316],
+  ["M9", 75.480, 143.316],
+  ["M9", 75.480, 147.316],
+  ["M9", 75.480, 151.316],
+  ["M9", 133.080, 131.316],
+  ["M9", 133.080, 135.316],
+  ["M9", 133.080, 139.316],
+  ["M9", 133.080, 143.316],
+  ["M9", 133.080, 147.316],
+  ["M9", 133.080, 151.316],
+  ["M9", 139.480, 131.316],
+  ["M9", 139.480, 135.316],
+  ["M9", 139.480, 139.316],
+  ["M9", 139.480, 143.316],
+  ["M9", 139.480, 147.316],
+  ["M9", 139.480, 151.316],
+  ["M9", 145.880, 131.316],
+  ["M9", 145.880, 135.316],
+  ["M9", 145.880, 139.316],
+  ["M9", 145.880, 143.316],
+  ["M9", 145.880, 147.316],
+  ["M9", 145.880, 151.316],
+  ["M9", 203.480, 131.316],
+  ["M9", 203.480, 135.316],
+  ["M9", 203.480, 139.316],
+  ["M9", 203.480, 143.316],
+  ["M9", 203.480, 147.316],
+  ["M9", 203.480, 151.316],
+  ["M9", 209.880, 131.316],
+  ["M9", 209.880, 135.316],
+  ["M9", 209.880, 139.316],
+  ["M9", 209.880, 143.316],
+  ["M9", 209.880, 147.316],
+  ["M9", 209.880, 151.316],
+  ["M9", 216.280, 131.316],
+  ["M9", 216.280, 135.316],
+  ["M9", 216.280, 139.316],
+  ["M9", 216.280, 143.316],
+  ["M9", 216.280, 147.316],
+  ["M9", 216.280, 151.316],
+  ["M9", 273.880, 131.316],
+  ["M9", 273.880, 135.316],
+  ["M9", 273.880, 139.316],
+  ["M9", 273.880, 143.316],
+  ["M9", 273.880, 147.316],
+  ["M9", 273.880, 151.316],
+  ["M9", 280.280, 131.316],
+  ["M9", 280.280, 135.316],
+  ["M9", 280.280, 139.316],
+  ["M9", 280.280, 143.316],
+  ["M9", 280.280, 147.316],
+  ["M9", 280.280, 151.316],
+  ["M9", 286.680, 131.316],
+  ["M9", 286.680, 135.316],
+  ["M9", 286.680, 139.316],
+  ["M9", 286.680, 143.316],
+  ["M9", 286.680, 147.316],
+  ["M9", 286.680, 151.316],
+  ["M9", 344.280, 131.316],
+  ["M9", 344.280, 135.316],
+  ["M9", 344.280, 139.316],
+  ["M9", 344.280, 143.316],
+  ["M9", 344.280, 147.316],
+  ["M9", 344.280, 151.316],
+  ["M9", 350.680, 131.316],
+  ["M9", 350.680, 135.316],
+  ["M9", 350.680, 139.316],
+  ["M9", 350.680, 143.316],
+  ["M9", 350.680, 147.316],
+  ["M9", 350.680, 151.316],
+  ["M9", 357.080, 131.316],
+  ["M9", 357.080, 135.316],
+  ["M9", 357.080, 139.316],
+  ["M9", 357.080, 143.316],
+  ["M9", 357.080, 147.316],
+  ["M9", 357.080, 151.316],
+  ["M9", 414.680, 131.316],
+  ["M9", 414.680, 135.316],
+  ["M9", 414.680, 139.316],
+  ["M9", 414.680, 143.316],
+  ["M9", 414.680, 147.316],
+  ["M9", 414.680, 151.316],
+  ["M9", 421.080, 131.316],
+  ["M9", 421.080, 135.316],
+  ["M9", 421.080, 139.316],
+  ["M9", 421.080, 143.316],
+  ["M9", 421.080, 147.316],
+  ["M9", 421.080, 151.316],
+  ["M9", 427.480, 131.316],
+  ["M9", 427.480, 135.316],
+  ["M9", 427.480, 139.316],
+  ["M9", 427.480, 143.316],
+  ["M9", 427.480, 147.316],
+  ["M9", 427.480, 151.316],
+  ["M9", 433.880, 131.316],
+  ["M9", 433.880, 135.316],
+  ["M9", 433.880, 139.316],
+  ["M9", 433.880, 143.316],
+  ["M9", 433.880, 147.316],
+  ["M9", 433.880, 151.316],
+  ["M9", 485.080, 131.316],
+  ["M9", 485.080, 135.316],
+  ["M9", 485.080, 139.316],
+  ["M9", 485.080, 143.316],
+  ["M9", 485.080, 147.316],
+  ["M9", 485.080, 151.316],
+  ["M9", 491.480, 131.316],
+  ["M9", 491.480, 135.316],
+  ["M9", 491.480, 139.316],
+  ["M9", 491.480, 143.316],
+  ["M9", 491.480, 147.316],
+  ["M9", 491.480, 151.316],
+  ["M9", 497.880, 131.316],
+  ["M9", 497.880, 135.316],
+  ["M9", 497.880, 139.316],
+  ["M9", 497.880, 143.316],
+  ["M9", 497.880, 147.316],
+  ["M9", 497.880, 151.316],
+  ["M9", 504.280, 131.316],
+  ["M9", 504.280, 135.316],
+  ["M9", 504.280, 139.316],
+  ["M9", 504.280, 143.316],
+  ["M9", 504.280, 147.316],
+  ["M9", 504.280, 151.316],
+  ["M9", 555.480, 131.316],
+  ["M9", 555.480, 135.316],
+  ["M9", 555.480, 139.316],
+  ["M9", 555.480, 143.316],
+  ["M9", 555.480, 147.316],
+  ["M9", 555.480, 151.316],
+  ["M9", 561.880, 131.316],
+  ["M9", 561.880, 135.316],
+  ["M9", 561.880, 139.316],
+  ["M9", 561.880, 143.316],
+  ["M9", 561.880, 147.316],
+  ["M9", 561.880, 151.316],
+  ["M9", 568.280, 131.316],
+  ["M9", 568.280, 135.316],
+  ["M9", 568.280, 139.316],
+  ["M9", 568.280, 143.316],
+  ["M9", 568.280, 147.316],
+  ["M9", 568.280, 151.316],
+  ["M9", 574.680, 131.316],
+  ["M9", 574.680, 135.316],
+  ["M9", 574.680, 139.316],
+  ["M9", 574.680, 143.316],
+  ["M9", 574.680, 147.316],
+  ["M9", 574.680, 151.316],
+  ["M9", 632.280, 131.316],
+  ["M9", 632.280, 135.316],
+  ["M9", 632.280, 139.316],
+  ["M9", 632.280, 143.316],
+  ["M9", 632.280, 147.316],
+  ["M9", 632.280, 151.316],
+  ["M9", 638.680, 131.316],
+  ["M9", 638.680, 135.316],
+  ["M9", 638.680, 139.316],
+  ["M9", 638.680, 143.316],
+  ["M9", 638.680, 147.316],
+  ["M9", 638.680, 151.316],
+  ["M9", 645.080, 131.316],
+  ["M9", 645.080, 135.316],
+  ["M9", 645.080, 139.316],
+  ["M9", 645.080, 143.316],
+  ["M9", 645.080, 147.316],
+  ["M9", 645.080, 151.316],
+  ["M9", 702.680, 131.316],
+  ["M9", 702.680, 135.316],
+  ["M9", 702.680, 139.316],
+  ["M9", 702.680, 143.316],
+  ["M9", 702.680, 147.316],
+  ["M9", 702.680, 151.316],
+  ["M9", 709.080, 131.316],
+  ["M9", 709.080, 135.316],
+  ["M9", 709.080, 139.316],
+  ["M9", 709.080, 143.316],
+  ["M9", 709.080, 147.316],
+  ["M9", 709.080, 151.316],
+  ["M9", 715.480, 131.316],
+  ["M9", 715.480, 135.316],
+  ["M9", 715.480, 139.316],
+  ["M9", 715.480, 143.316],
+  ["M9", 715.480, 147.316],
+  ["M9", 715.480, 151.316],
+  ["M9", 773.080, 131.316],
+  ["M9", 773.080, 135.316],
+  ["M9", 773.080, 139.316],
+  ["M9", 773.080, 143.316],
+  ["M9", 773.080, 147.316],
+  ["M9", 773.080, 151.316],
+  ["M9", 779.480, 131.316],
+  ["M9", 779.480, 135.316],
+  ["M9", 779.480, 139.316],
+  ["M9", 779.480, 143.316],
+  ["M9", 779.480, 147.316],
+  ["M9", 779.480, 151.316],
+  ["M9", 785.880, 131.316],
+  ["M9", 785.880, 135.316],
+  ["M9", 785.880, 139.316],
+  ["M9", 785.880, 143.316],
+  ["M9", 785.880, 147.316],
+  ["M9", 785.880, 151.316],
+  ["M9", 843.480, 131.316],
+  ["M9", 843.480, 135.316],
+  ["M9", 843.480, 139.316],
+  ["M9", 843.480, 143.316],
+  ["M9", 843.480, 147.316],
+  ["M9", 843.480, 151.316],
+  ["M9", 849.880, 131.316],
+  ["M9", 849.880, 135.316],
+  ["M9", 849.880, 139.316],
+  ["M9", 849.880, 143.316],
+  ["M9", 849.880, 147.316],
+  ["M9", 849.880, 151.316],
+  ["M9", 856.280, 131.316],
+  ["M9", 856.280, 135.316],
+  ["M9", 856.280, 139.316],
+  ["M9", 856.280, 143.316],
+  ["M9", 856.280, 147.316],
+  ["M9", 856.280, 151.316],
+  ["M9", 913.880, 131.316],
+  ["M9", 913.880, 135.316],
+  ["M9", 913.880, 139.316],
+  ["M9", 913.880, 143.316],
+  ["M9", 913.880, 147.316],
+  ["M9", 913.880, 151.316],
+  ["M9", 920.280, 131.316],
+  ["M9", 920.280, 135.316],
+  ["M9", 920.280, 139.316],
+  ["M9", 920.280, 143.316],
+  ["M9", 920.280, 147.316],
+  ["M9", 920.280, 151.316],
+  ["M9", 926.680, 131.316],
+  ["M9", 926.680, 135.316],
+  ["M9", 926.680, 139.316],
+  ["M9", 926.680, 143.316],
+  ["M9", 926.680, 147.316],
+  ["M9", 926.680, 151.316],
+  ["M9", 984.280, 131.316],
+  ["M9", 984.280, 135.316],
+  ["M9", 984.280, 139.316],
+  ["M9", 984.280, 143.316],
+  ["M9", 984.280, 147.316],
+  ["M9", 984.280, 151.316],
+  ["M9", 990.680, 131.316],
+  ["M9", 990.680, 135.316],
+  ["M9", 990.680, 139.316],
+  ["M9", 990.680, 143.316],
+  ["M9", 990.680, 147.316],
+  ["M9", 990.680, 151.316],
+  ["M9", 997.080, 131.316],
+  ["M9", 997.080, 135.316],
+  ["M9", 997.080, 139.316],
+  ["M9", 997.080, 143.316],
+  ["M9", 997.080, 147.316],
+  ["M9", 997.080, 151.316],
+  ["M9", 1054.680, 131.316],
+  ["M9", 1054.680, 135.316],
+  ["M9", 1054.680, 139.316],
+  ["M9", 1054.680, 143.316],
+  ["M9", 1054.680, 147.316],
+  ["M9", 1054.680, 151.316],
+  ["M9", 1061.080, 131.316],
+  ["M9", 1061.080, 135.316],
+  ["M9", 1061.080, 139.316],
+  ["M9", 1061.080, 143.316],
+  ["M9", 1061.080, 147.316],
+  ["M9", 1061.080, 151.316],
+  ["M9", 1067.480, 131.316],
+  ["M9", 1067.480, 135.316],
+  ["M9", 1067.480, 139.316],
+  ["M9", 1067.480, 143.316],
+  ["M9", 1067.480, 147.316],
+  ["M9", 1067.480, 151.316],
+  ["M9", 1125.080, 131.316],
+  ["M9", 1125.080, 135.316],
+  ["M9", 1125.080, 139.316],
+  ["M9", 1125.080, 143.316],
+  ["M9", 1125.080, 147.316],
+  ["M9", 1125.080, 151.316],
+  ["M9", 1131.480, 131.316],
+  ["M9", 1131.480, 135.316],
+  ["M9", 1131.480, 139.316],
+  ["M9", 1131.480, 143.316],
+  ["M9", 1131.480, 147.316],
+  ["M9", 1131.480, 151.316],
+  ["M9", 1137.880, 131.316],
+  ["M9", 1137.880, 135.316],
+  ["M9", 1137.880, 139.316],
+  ["M9", 1137.880, 143.316],
+  ["M9", 1137.880, 147.316],
+  ["M9", 1137.880, 151.316],
+]
