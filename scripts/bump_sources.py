@@ -144,7 +144,7 @@ def source_points(die, straps, net, offset_x, offset_y):
 
 
 def write_toml(path, lines):
-    """Replace the generated sources in the [power] table of the configuration."""
+    """Replace the generated sources at the end of the [power] table of the configuration."""
     with open(path) as handle:
         text = handle.read().split("\n")
     try:
@@ -154,7 +154,13 @@ def write_toml(path, lines):
     end = power + 1
     while end < len(text) and not text[end].startswith("["):
         end += 1
-    kept = [line for line in text[power + 1:end] if line and not line.startswith(("sources.", "  [", "]", "# Bump"))]
+    kept = text[power + 1:end]
+    for index, line in enumerate(kept):
+        if line.startswith("# Bump sources"):
+            kept = kept[:index]
+            break
+    while kept and not kept[-1]:
+        kept.pop()
     text[power + 1:end] = kept + lines + [""]
     with open(path, "w") as handle:
         handle.write("\n".join(text))

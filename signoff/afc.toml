@@ -103,8 +103,6 @@ reason = "Scan chains are stitched after placement. The RTL ties scan_out low an
 
 [power]
 workload = "test=workload"
-# worst offset (23.50, 35.25) um, with 2 rows of VDD and 2 rows of VSS on the die
-# worst offset (23.50, 35.25) um, with 2 rows of VDD and 2 rows of VSS on the die
 # Bump sources, written by scripts/bump_sources.py from build/afc/layout/afc.def: staggered 50 um array at its
 # worst offset (35.00, 35.25) um, with 2 rows of VDD and 2 rows of VSS on the die
 sources.VDD = [
