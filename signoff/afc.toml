@@ -1357,3 +1357,19 @@ sources.VSS = [
   ["M9", 1137.880, 147.316],
   ["M9", 1137.880, 151.316],
 ]
+
+# Coverage exclusions: code that no legal input reaches
+[[coverage.exclude]]
+module = "afc_gradient"
+text = ["end else if ((lw == 3'd7) && (stripe_offset != 2'd0)) begin"]
+reason = "A 128-wide unit is legal only at x mod 128 = 0, so its stripe offset x[3:2] is 0 and the 31-column span is never chosen. The bench sends only legal units."
+
+[[coverage.exclude]]
+module = "afc_pass_plan"
+text = ["default: product = 17'(term) * 17'd31;"]
+reason = "The 31-column span comes only from the afc_gradient branch above, which no legal unit reaches."
+
+[[coverage.exclude]]
+module = "afc_bist_seq"
+text = ["default: begin"]
+reason = "The sequencer state register has seven named codes, every assignment names one of them and the reset sets SETTLE, so no input leads to the eighth code."
