@@ -134,6 +134,8 @@ module afc
   logic [(LANES-1)*DCR_W-1:0] dcr_east [LANES];
   logic [LANES*DCR_W-1:0] dcr_west [LANES];
   logic                   slice_rst_n [LANES];
+  logic [31:0]            slice_scan_in;
+  logic [31:0]            slice_scan_out;
 
 
   // reset synchronizer
@@ -412,8 +414,8 @@ module afc
     .slice_id    (3'd0),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[3:0]),
-    .scan_out    (scan_out[3:0]),
+    .scan_in     (slice_scan_in[3:0]),
+    .scan_out    (slice_scan_out[3:0]),
     .dsp_west_i  (dsp_west[0]),
     .dsp_east_o  (dsp_east[0]),
     .ret_west_i  (ret_west[0]),
@@ -435,8 +437,8 @@ module afc
     .slice_id    (3'd1),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[7:4]),
-    .scan_out    (scan_out[7:4]),
+    .scan_in     (slice_scan_in[7:4]),
+    .scan_out    (slice_scan_out[7:4]),
     .dsp_west_i  (dsp_west[1]),
     .dsp_east_o  (dsp_east[1]),
     .ret_west_i  (ret_west[1]),
@@ -458,8 +460,8 @@ module afc
     .slice_id    (3'd2),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[11:8]),
-    .scan_out    (scan_out[11:8]),
+    .scan_in     (slice_scan_in[11:8]),
+    .scan_out    (slice_scan_out[11:8]),
     .dsp_west_i  (dsp_west[2]),
     .dsp_east_o  (dsp_east[2]),
     .ret_west_i  (ret_west[2]),
@@ -481,8 +483,8 @@ module afc
     .slice_id    (3'd3),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[15:12]),
-    .scan_out    (scan_out[15:12]),
+    .scan_in     (slice_scan_in[15:12]),
+    .scan_out    (slice_scan_out[15:12]),
     .dsp_west_i  (dsp_west[3]),
     .dsp_east_o  (dsp_east[3]),
     .ret_west_i  (ret_west[3]),
@@ -504,8 +506,8 @@ module afc
     .slice_id    (3'd4),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[19:16]),
-    .scan_out    (scan_out[19:16]),
+    .scan_in     (slice_scan_in[19:16]),
+    .scan_out    (slice_scan_out[19:16]),
     .dsp_west_i  (dsp_west[4]),
     .dsp_east_o  (dsp_east[4]),
     .ret_west_i  (ret_west[4]),
@@ -527,8 +529,8 @@ module afc
     .slice_id    (3'd5),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[23:20]),
-    .scan_out    (scan_out[23:20]),
+    .scan_in     (slice_scan_in[23:20]),
+    .scan_out    (slice_scan_out[23:20]),
     .dsp_west_i  (dsp_west[5]),
     .dsp_east_o  (dsp_east[5]),
     .ret_west_i  (ret_west[5]),
@@ -550,8 +552,8 @@ module afc
     .slice_id    (3'd6),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[27:24]),
-    .scan_out    (scan_out[27:24]),
+    .scan_in     (slice_scan_in[27:24]),
+    .scan_out    (slice_scan_out[27:24]),
     .dsp_west_i  (dsp_west[6]),
     .dsp_east_o  (dsp_east[6]),
     .ret_west_i  (ret_west[6]),
@@ -573,8 +575,8 @@ module afc
     .slice_id    (3'd7),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[31:28]),
-    .scan_out    (scan_out[31:28]),
+    .scan_in     (slice_scan_in[31:28]),
+    .scan_out    (slice_scan_out[31:28]),
     .dsp_west_i  (dsp_west[7]),
     .dsp_east_o  (dsp_east[7]),
     .ret_west_i  (ret_west[7]),
@@ -589,6 +591,12 @@ module afc
     .lane_valid  (lane7_valid),
     .lane_credit (lane7_credit)
   );
+
+  // Gate the slices' scan pins with scan_en. A slice's scan pins lie up to
+  // 1,100 um from the west edge and can only be timed at the shift period, so
+  // they must hold still while the core clock runs at speed.
+  assign slice_scan_in = scan_in[31:0] & {32{scan_en}};
+  assign scan_out[31:0] = slice_scan_out & {32{scan_en}};
 
   // The top's own chains are stitched by the flow, so their ports are open here.
   logic unused_scan_in;
