@@ -73,6 +73,9 @@ proc net_driver {net} {
     if {[regexp {^(INV|CKINV)} $cell]} {
       return [list inverter $iterm]
     }
+    if {[regexp {^AND2} $cell]} {
+      return [list gate $iterm]
+    }
     return [list other $iterm]
   }
   return {none {}}
@@ -88,7 +91,48 @@ proc cell_input_net {iterm} {
   return NULL
 }
 
-# Walk each chain back from its output port to its input port
+# Return whether a net comes from port scan_en through buffers alone
+proc from_scan_enable {net} {
+  while {$net ne "NULL"} {
+    lassign [net_driver $net] kind object
+    switch $kind {
+      port {
+        return [expr {[$object getName] eq "scan_en"}]
+      }
+      buffer {
+        set net [cell_input_net $object]
+      }
+      default {
+        return 0
+      }
+    }
+  }
+  return 0
+}
+
+# Net on the input of an AND gate that scan_en does not drive, or NULL when
+# the gate is not a scan enable gate
+proc gated_input_net {iterm} {
+  set data {}
+  set enables 0
+  foreach pin [[$iterm getInst] getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    if {[from_scan_enable [$pin getNet]]} {
+      incr enables
+    } else {
+      lappend data [$pin getNet]
+    }
+  }
+  if {$enables == 1 && [llength $data] == 1} {
+    return [lindex $data 0]
+  }
+  return NULL
+}
+
+# Walk each chain back from its output port to its input port. Shift mode
+# holds scan_en high, so an AND gate with scan_en on one input passes the other.
 set table [open $table_file w]
 set bits {}
 foreach term [$block getBTerms] {
@@ -136,6 +180,13 @@ foreach bit [lsort -integer $bits] {
       inverter {
         set parity [expr {!$parity}]
         set net [cell_input_net $object]
+      }
+      gate {
+        set net [gated_input_net $object]
+        if {$net eq "NULL"} {
+          set inst [$object getInst]
+          set fault "is driven by [[$inst getMaster] getName] [$inst getName], which scan_en does not gate"
+        }
       }
       other {
         set inst [$object getInst]
