@@ -155,13 +155,18 @@ def write_toml(path, lines):
     while end < len(text) and not text[end].startswith("["):
         end += 1
     kept = text[power + 1:end]
+    after = []
     for index, line in enumerate(kept):
         if line.startswith("# Bump sources"):
+            closing = [position for position in range(index, len(kept)) if kept[position] == "]"]
+            after = kept[closing[-1] + 1:] if closing else []
             kept = kept[:index]
             break
     while kept and not kept[-1]:
         kept.pop()
-    text[power + 1:end] = kept + lines + [""]
+    while after and not after[0]:
+        after.pop(0)
+    text[power + 1:end] = kept + lines + [""] + after
     with open(path, "w") as handle:
         handle.write("\n".join(text))
 
