@@ -97,7 +97,8 @@ ci:
 
 # Whole sign-off of both levels, slice first, then the project's own checks.
 # Every step runs, and the target fails if one failed.
-SIGNOFF_STEPS := signoff-slice signoff-top check-slvt scan-shift reset-xcheck flat-timing
+SIGNOFF_STEPS := signoff-slice signoff-top check-slvt check-floorplan check-floorplan-top scan-shift-final \
+  reset-xcheck flat-timing
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -107,9 +108,13 @@ signoff:
 	if [ -n "$$failed" ]; then echo "=== signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "=== signoff: PASS"
 
-.PHONY: signoff-slice signoff-top
-signoff-slice: synth-slice
+.PHONY: signoff-slice signoff-top scan-shift-final
+signoff-slice: gds-slice views-slice
 	signoff run signoff/afc_slice.toml
 
-signoff-top: synth-top
+signoff-top: handoff-top
 	signoff run signoff/afc.toml
+
+# Scan shift through the final netlists of both levels
+scan-shift-final: handoff-top
+	$(MAKE) --no-print-directory scan-shift SCAN_SLICE_NETLIST=$(SLICE_LAYOUT)/afc_slice.v SCAN_TOP_NETLIST=$(TOP_LAYOUT)/afc.v
