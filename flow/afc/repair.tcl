@@ -36,10 +36,12 @@ set lane_pins [get_pins -of_objects [get_cells u_slice*] -filter "name =~ lane_d
 set_dont_touch [get_nets -of_objects [get_ports {lane*_data[*] lane*_valid}]]
 set_dont_touch [get_nets -of_objects $lane_pins]
 
-# Delay the reset into its synchronizer. In mode shift the tester drives rst_n
-# as a scan input with no minimum delay, and its release missed removal at the
+# Delay the reset behind its port buffer. In mode shift the tester drives
+# rst_n as a scan input with no minimum delay, and the flow's constraints
+# leave its hold and removal checks out. Its release missed removal at the
 # synchronizer by 119 ps at the slow corner and 57 ps at the fast one (run
-# top-route-6), a check that the flow's constraints leave out.
+# top-route-6), and hold through the bypassed synchronizer into the core's
+# reset logic by 2 ps (run top-route-8).
 set block [ord::get_db_block]
 set reset_net [[$block findBTerm rst_n] getNet]
 set port_loads [$reset_net getITerms]
@@ -56,11 +58,17 @@ foreach iterm [$reset_net getITerms] {
 if {[llength $sync_pins] == 0} {
   error "repair: no reset pin of the synchronizer found"
 }
+set delays {}
 for {set index 0} {$index < $afc_reset_delay_cells} {incr index} {
-  set_dont_touch [insert_buffer -buffer_cell $afc_reset_delay_cell -load_pins $sync_pins \
+  lappend delays [insert_buffer -buffer_cell $afc_reset_delay_cell -net [get_nets [$reset_net getName]] \
     -buffer_name reset_delay -net_name reset_delay_net]
 }
-puts "repair: [llength $sync_pins] synchronizer reset pins behind $afc_reset_delay_cells delay buffers"
+for {set index 0} {$index < $afc_sync_delay_cells} {incr index} {
+  lappend delays [insert_buffer -buffer_cell $afc_reset_delay_cell -load_pins $sync_pins \
+    -buffer_name reset_delay -net_name reset_delay_net]
+}
+set_dont_touch $delays
+puts "repair: reset behind $afc_reset_delay_cells delay buffers, its [llength $sync_pins] synchronizer pins behind $afc_sync_delay_cells more"
 
 # Repair limits, setup at the slow corner, then hold at both corners. The
 # tree stays as balanced in the clock step.

@@ -32,10 +32,11 @@ set afc_slice_lag 8.0
 # than the flow (run top-route-6), so setup repair keeps a margin.
 set afc_setup_margin 20
 set afc_hold_margin 5
-# Delay buffers ahead of the reset synchronizer, 25 ps each at the slow corner
-# and 10 at the fast one
+# Delay buffers on the reset, 25 ps each at the slow corner and 10 at the fast
+# one: on every load, then on the synchronizer's alone
 set afc_reset_delay_cell BUFx2_ASAP7_75t_R
-set afc_reset_delay_cells 8
+set afc_reset_delay_cells 2
+set afc_sync_delay_cells 6
 
 # Global routing
 set afc_layer_adjustment 0.25
