@@ -71,8 +71,30 @@ slice-route-9,afc_slice,3_3_repair,28741,22.1,0.0,5.2,,,19931.7,53.05,16.4,slice
 slice-route-9,afc_slice,4_groute,28741,18.1,0.0,9.3,0,,19931.7,53.36,15.2,slice-route-2.rst
 slice-route-9,afc_slice,5_1_route,28741,24.0,0.0,7.6,,0,19931.7,53.36,15.2,slice-route-2.rst
 slice-route-9,afc_slice,5_2_eco,28741,23.9,0.0,10.4,,0,19931.7,53.55,14.8,slice-route-2.rst
+top-route-1,afc,3_1_cts,42732,-578.3,-342094.0,-794.9,,,196510.0,87.47,10.2,top-route-1.rst
+top-route-2,afc,3_3_repair,42732,-167.5,-12816.1,1.1,,,196510.0,87.72,5.8,top-route-1.rst
+top-route-3,afc,3_3_repair,42732,17.9,0.0,5.1,,,196510.0,87.71,9.2,top-route-1.rst
+top-route-3,afc,4_1_groute,42732,,,,1257 gcells over capacity,,196510.0,87.71,9.2,top-route-1.rst
+top-route-4,afc,5_1_route,42732,8.2,0.0,-31.8,0,0,196510.0,87.94,9.2,top-route-1.rst
+top-route-5,afc,5_2_eco,42732,-15.8,-80.6,7.6,0,0,196510.0,87.98,7.7,top-route-1.rst
+top-route-6,afc,5_2_eco,42732,4.7,0.0,7.2,0,0,196510.0,88.02,11.3,top-route-1.rst
+top-route-6,afc,signoff_slack,42732,-1417.6,-21600.0,-118.9,,,196510.0,88.02,11.3,top-route-1.rst
+top-route-7,afc,2_place,42732,53.5,0.0,-5.5,,,198331.7,86.63,9.7,top-route-1.rst
+top-route-7,afc,3_3_repair,42732,8.1,0.0,5.3,,,198331.7,86.93,12.7,top-route-1.rst
+top-route-7,afc,4_groute,42732,44.7,0.0,7.1,0,,198331.7,87.14,10.1,top-route-1.rst
+top-route-7,afc,5_1_route,42732,37.4,0.0,5.3,,0,198331.7,87.14,10.1,top-route-1.rst
+top-route-7,afc,5_2_eco,42732,37.3,0.0,5.8,,0,198331.7,87.15,10.0,top-route-1.rst
+top-route-7,afc,signoff_slack,42732,-1451.5,-20890.0,1.0,,,198331.7,87.15,10.0,top-route-1.rst
 slice-route-10,afc_slice,3_3_repair,28741,19.4,0.0,7.6,,,19931.7,52.99,17.0,slice-route-10.rst
 slice-route-10,afc_slice,4_groute,28741,9.7,0.0,7.4,0,,19931.7,53.38,13.5,slice-route-10.rst
 slice-route-10,afc_slice,5_1_route,28741,15.1,0.0,7.2,,0,19931.7,53.38,13.5,slice-route-10.rst
 slice-route-10,afc_slice,5_2_eco,28741,3.1,0.0,9.3,,0,19931.7,53.64,13.3,slice-route-10.rst
 slice-route-10,afc_slice,signoff_slack,28741,23.0,0.0,9.3,,,19931.7,53.64,13.3,slice-route-10.rst
+top-route-8,afc,4_groute,42732,39.0,0.0,8.2,0,,198331.7,87.15,9.3,top-route-1.rst
+top-route-8,afc,5_2_eco,42732,28.0,0.0,9.1,,0,198331.7,87.16,9.2,top-route-1.rst
+top-route-8,afc,signoff_slack,42732,-1397.0,-20950.0,-2.0,,,198331.7,87.16,9.2,top-route-1.rst
+top-route-9,afc,3_3_repair,42732,6.6,0.0,5.5,,,198331.7,86.93,9.8,top-route-1.rst
+top-route-9,afc,4_groute,42732,45.0,0.0,7.5,0,,198331.7,87.17,8.5,top-route-1.rst
+top-route-9,afc,5_1_route,42732,33.2,0.0,4.7,,0,198331.7,87.17,8.5,top-route-1.rst
+top-route-9,afc,5_2_eco,42732,33.2,0.0,5.0,,0,198331.7,87.17,8.5,top-route-1.rst
+top-route-9,afc,signoff_slack,42732,-1459.5,-20900.0,7.6,,,198331.7,87.17,8.5,top-route-1.rst
