@@ -48,14 +48,27 @@ set port_loads [$reset_net getITerms]
 if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
   set reset_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
 }
-set sync_pins {}
-foreach iterm [$reset_net getITerms] {
-  set name [[$iterm getInst] getName]
-  if {[string match u_reset_sync.* $name]} {
-    lappend sync_pins [get_pins -of_objects [get_cells $name] -filter "name == [[$iterm getMTerm] getName]"]
+
+# Find the synchronizer's reset pins behind the reset's buffers, by net
+set sync_pins [dict create]
+set nets [list $reset_net]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match u_reset_sync.* [$inst getName]]} {
+      dict lappend sync_pins [$net getName] \
+        [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
   }
 }
-if {[llength $sync_pins] == 0} {
+if {[dict size $sync_pins] == 0} {
   error "repair: no reset pin of the synchronizer found"
 }
 set delays {}
@@ -63,12 +76,14 @@ for {set index 0} {$index < $afc_reset_delay_cells} {incr index} {
   lappend delays [insert_buffer -buffer_cell $afc_reset_delay_cell -net [get_nets [$reset_net getName]] \
     -buffer_name reset_delay -net_name reset_delay_net]
 }
-for {set index 0} {$index < $afc_sync_delay_cells} {incr index} {
-  lappend delays [insert_buffer -buffer_cell $afc_reset_delay_cell -load_pins $sync_pins \
-    -buffer_name reset_delay -net_name reset_delay_net]
+dict for {net pins} $sync_pins {
+  for {set index 0} {$index < $afc_sync_delay_cells} {incr index} {
+    lappend delays [insert_buffer -buffer_cell $afc_reset_delay_cell -load_pins $pins \
+      -buffer_name reset_delay -net_name reset_delay_net]
+  }
 }
 set_dont_touch $delays
-puts "repair: reset behind $afc_reset_delay_cells delay buffers, its [llength $sync_pins] synchronizer pins behind $afc_sync_delay_cells more"
+puts "repair: reset behind $afc_reset_delay_cells delay buffers, its synchronizer pins behind $afc_sync_delay_cells more"
 
 # Repair limits, setup at the slow corner, then hold at both corners. The
 # tree stays as balanced in the clock step.
