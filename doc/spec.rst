@@ -557,7 +557,9 @@ as its scoreboard. The self-checking testbench has twelve runs, selected with
 ``config``, ``axi``, ``lanes``, ``reset_core``, ``reset_both``, ``bist``,
 ``bist_reset`` and ``review``. Every run that holds ``m_axi_arready`` high
 prints ``FIGURE cmd_to_ar_cycles``, and ``fit_rate`` prints
-``FIGURE fit_subblocks_per_kcycle``.
+``FIGURE fit_subblocks_per_kcycle``. Besides comparing every lane row with the
+model, every run checks that each beat of each AR burst lies inside the
+request area of a unit accepted since the last reset or configuration packet.
 
 Protocol models
 ~~~~~~~~~~~~~~~
