@@ -17,11 +17,14 @@ read_sdc constraints/afc.sdc
 afc_set_wire_estimates
 
 # Place once for locations, then stitch the top's own chains by them. The path
-# walks the top logic and then the stages from west to east, so that it crosses
-# each gap between stages once.
+# walks the stages from east to west and then the top logic, so that it crosses
+# each gap between stages once and every chain ends near its scan output at the
+# west edge. A chain that ended in stage 3 missed the output budget of modes
+# func and bist by 549 ps, since its last flop also drives logic (run
+# top-route-10).
 global_placement -density $afc_place_density -random_seed $afc_seed
 afc_scan_stitch_path $afc_scan_chains scan_in scan_out $afc_scan_band $afc_results/reports/scan_chains.txt \
-  $afc_scan_first {u_logic u_stage0 u_stage1 u_stage2 u_stage3}
+  $afc_scan_first {u_stage3 u_stage2 u_stage1 u_stage0 u_logic}
 afc_save_stage $afc_results 2_1_scan
 
 # Place for timing from there, with the clock tree's latency foreseen. The
