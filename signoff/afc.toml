@@ -95,6 +95,16 @@ scheme = "other"
 from = ["u_bist.u_seq.record"]
 reason = "The fail record is held from before its request rises until the acknowledge returns. The TAP loads it with the synchronized request as its valid bit, so a record loaded while it may change is marked invalid."
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arsize", "m_axi_arburst"]
+reason = "Every burst moves 32-byte beats in INCR order, so the interface description gives arsize 5 and arburst 1 as constants."
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[100]", "cmd_data[101]", "cmd_data[113]", "cmd_data[114]", "m_axi_rresp"]
+reason = "A unit's x and y are multiples of 4 pel, so the command format ignores their two low bits. The block has no use for a read response code, and the interface description states that rresp is ignored."
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
