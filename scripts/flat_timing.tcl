@@ -312,6 +312,15 @@ proc flat_slacks {} {
   }
   puts "flat: setup WNS [dict get $results setup_wns] ps TNS [dict get $results setup_tns] ps,\
     hold WNS [dict get $results hold_wns] ps TNS [dict get $results hold_tns] ps"
+
+  # Name the worst path of each check, wherever it lies
+  foreach {delay check} {max setup min hold} {
+    set worst [flat_worst -path_delay $delay]
+    if {[llength $worst]} {
+      dict set results ${check}_path [lindex $worst 1]
+      puts "flat: worst $check [format %.2f [lindex $worst 0]] ps, [lindex $worst 1]"
+    }
+  }
 }
 
 # Name the part of the design that a pin lies in: a block instance or the top
@@ -483,6 +492,24 @@ if {$select_value ne ""} {
 }
 dict set results select_pins $select_pins
 puts "flat: $select_pins BIST select pins held"
+
+# Leave out setup at the scan flops' scan inputs where scan_en is held at 0.
+# The cells' setup arcs on SI hold only while SE is high, which the sign-off
+# timer reads from Liberty and this timer does not, so without this it would
+# time every chain's first flop from its far port at the core period.
+if {$mode in {func bist}} {
+  set scan_inputs {}
+  foreach cell [all_registers -cells] {
+    lappend scan_inputs {*}[get_pins -quiet [get_full_name $cell]/SI]
+  }
+  if {[llength $scan_inputs] == 0} {
+    flat_fail "no scan flop found"
+  } else {
+    set_false_path -setup -to $scan_inputs
+  }
+  dict set results scan_inputs [llength $scan_inputs]
+  puts "flat: setup left out at [llength $scan_inputs] scan inputs, since scan_en is held at 0"
+}
 
 # Check annotation and constraints
 flat_check_annotation
