@@ -87,7 +87,7 @@ reason = "BIST controls, the readout acknowledge and the request echo enter clk 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.u_seq.req_o", "u_bist.u_seq.any_fail", "u_bist.u_seq.done_seen", "u_bist.ctrl_q"]
+from = ["u_bist.u_seq.req_o", "u_bist.u_seq.any_fail", "u_bist.u_seq.all_done", "u_bist.ctrl_q"]
 reason = "The readout request and the BIST status enter tck through two-flop synchronizers."
 
 [[crossing]]
