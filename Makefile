@@ -108,7 +108,15 @@ signoff:
 	if [ -n "$$failed" ]; then echo "=== signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "=== signoff: PASS"
 
-.PHONY: signoff-slice signoff-top scan-shift-final
+# The block's GDS drawn up to M3, the picture at the head of the README
+picture-block: gds-top
+	@mkdir -p $(TOP_LAYOUT)/logs
+	klayout -zz -r flow/lib/gds_picture.py -rd gds=$(TOP_LAYOUT)/afc.gds -rd out=$(TOP_LAYOUT)/block.png \
+	  -rd width=2400 -rd height=360 -rd top_layer=40 > $(TOP_LAYOUT)/logs/block_picture.log 2>&1 \
+	  || { tail -20 $(TOP_LAYOUT)/logs/block_picture.log; echo "$@: drawing failed"; exit 1; }
+	convert $(TOP_LAYOUT)/block.png -resize 1600x -colors 32 runs/afc_block.png
+
+.PHONY: picture-block signoff-slice signoff-top scan-shift-final
 signoff-slice: gds-slice views-slice
 	signoff run signoff/afc_slice.toml
 
