@@ -16,15 +16,61 @@ read_db $afc_results/1_floorplan.odb
 read_sdc constraints/afc.sdc
 afc_set_wire_estimates
 
-# Place once for locations, then stitch the top's own chains by them. The path
-# walks the stages from east to west and then the top logic, so that it crosses
-# each gap between stages once and every chain ends near its scan output at the
-# west edge. A chain that ended in stage 3 missed the output budget of modes
-# func and bist by 549 ps, since its last flop also drives logic (run
-# top-route-10).
+# Place once for locations, then stitch the top's own chains by them. Both ends
+# of every chain must lie in the top logic beside the scan ports on the west
+# edge, because the scan flops' data inputs and the chain outputs keep their
+# half-period budgets in modes func and bist. A chain that ended in stage 3
+# missed by 549 ps (run top-route-10), and one that began there by 838 ps (run
+# top-route-11). So the first chain leaves the top logic for stages 0 and 1 and
+# comes back, the second does the same for stages 2 and 3, and each long way
+# back is a hop between two flops with the whole period.
 global_placement -density $afc_place_density -random_seed $afc_seed
-afc_scan_stitch_path $afc_scan_chains scan_in scan_out $afc_scan_band $afc_results/reports/scan_chains.txt \
-  $afc_scan_first {u_stage3 u_stage2 u_stage1 u_stage0 u_logic}
+set walks [dict create]
+foreach flop [afc_scan_flops] {
+  set group [[lindex $flop 0] getGroup]
+  dict lappend walks [expr {$group eq "NULL" ? "none" : [$group getName]}] $flop
+}
+dict for {group flops} $walks {
+  dict set walks $group [afc_scan_walk $flops $afc_scan_band]
+  puts "scan: group $group has [llength $flops] flops"
+}
+set logic [dict get $walks u_logic]
+set trips [list [concat [dict get $walks u_stage0] [dict get $walks u_stage1]] \
+  [concat [dict get $walks u_stage2] [dict get $walks u_stage3]]]
+set count [expr {[llength $logic] + [llength [lindex $trips 0]] + [llength [lindex $trips 1]]}]
+if {[dict exists $walks none]} {
+  error "scan: [llength [dict get $walks none]] scan flops stand in no fence"
+}
+
+# Cut the flops into equal chains, the trips each in the middle of its chain
+set chains {}
+set taken 0
+for {set chain 0} {$chain < $afc_scan_chains} {incr chain} {
+  set size [expr {($chain + 1) * $count / $afc_scan_chains - $chain * $count / $afc_scan_chains}]
+  set order {}
+  if {$chain < [llength $trips]} {
+    set trip [lindex $trips $chain]
+    set lead [expr {($size - [llength $trip]) / 2}]
+    if {$lead < 0} {
+      error "scan: the stages' trip of [llength $trip] flops is longer than a chain of $size"
+    }
+    set order [concat [lrange $logic $taken [expr {$taken + $lead - 1}]] $trip \
+      [lrange $logic [expr {$taken + $lead}] [expr {$taken + $size - [llength $trip] - 1}]]]
+    incr taken [expr {$size - [llength $trip]}]
+  } else {
+    set order [lrange $logic $taken [expr {$taken + $size - 1}]]
+    incr taken $size
+  }
+  lappend chains $order
+}
+set channel [open $afc_results/reports/scan_chains.txt w]
+set chain 0
+foreach order $chains {
+  set length [afc_scan_connect $order [expr {$afc_scan_first + $chain}] scan_in scan_out $channel]
+  puts [format "scan: chain %d has %d flops over %.0f um" $chain [llength $order] $length]
+  incr chain
+}
+close $channel
 afc_save_stage $afc_results 2_1_scan
 
 # Place for timing from there, with the clock tree's latency foreseen. The

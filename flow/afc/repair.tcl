@@ -29,11 +29,11 @@ afc_report_stage $afc_results 3_2_tree
 # buffers in. The lane buffers stand in the rows beneath their slices.
 puts "repair: [afc_buffer_top_ports $afc_port_buffer] ports buffered"
 
-# Keep repair off the window lane outputs. A hold buffer there would stand in a
-# channel, and the wires of 200 such buffers crowded the die's south edge (run
-# top-route-3). The credit inputs, one a lane, may take hold buffers.
+# Keep repair off the nets between the slices' lane outputs and their port
+# buffers. A buffer there would stand in a channel, and the wires of 200 such
+# hold buffers crowded the die's south edge (run top-route-3). Hold buffers on
+# the port side stand in the rows beneath the slices, beside the port buffers.
 set lane_pins [get_pins -of_objects [get_cells u_slice*] -filter "name =~ lane_data* || name == lane_valid"]
-set_dont_touch [get_nets -of_objects [get_ports {lane*_data[*] lane*_valid}]]
 set_dont_touch [get_nets -of_objects $lane_pins]
 
 # Delay the reset behind its port buffer. In mode shift the tester drives
