@@ -503,7 +503,9 @@ if {$mode in {func bist}} {
     lappend scan_inputs {*}[get_pins -quiet [get_full_name $cell]/SI]
   }
   if {[llength $scan_inputs] == 0} {
-    flat_fail "no scan flop found"
+    if {[llength [get_ports -quiet scan_en]]} {
+      flat_fail "the design has a scan_en port but no scan flop"
+    }
   } else {
     set_false_path -setup -to $scan_inputs
   }
