@@ -15,15 +15,18 @@ set_thread_count $afc_threads
 afc_read_top_corners $afc_repair_corners
 read_db $afc_results/5_1_route.odb
 afc_set_wire_estimates
-set ::clock_tree_built 1
-read_sdc constraints/afc.sdc
-set_propagated_clock [all_clocks]
 
-# Time the routed design on extracted wires
+# Extract the routed design before the constraints are read, as sign-off does,
+# so that the port budgets count from the register nearest the mean clock
+# arrival on the extracted wires. Read first, they counted from another, and
+# sign-off found input hold 34 ps worse than the flow (run top-route-12).
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $afc_results/5_2_eco_before.spef
 read_spef $afc_results/5_2_eco_before.spef
+set ::clock_tree_built 1
+read_sdc constraints/afc.sdc
+set_propagated_clock [all_clocks]
 afc_report_stage $afc_results 5_2_eco_before
 
 # Repair the misses that remain, on the extracted wires
@@ -35,8 +38,6 @@ puts "eco: [afc_buffer_top_ports $afc_port_buffer] ports buffered"
 
 repair_design
 repair_timing -setup -setup_margin $afc_setup_margin -skip_last_gasp
-
-
 repair_timing -hold -hold_margin $afc_hold_margin
 detailed_placement
 check_placement

@@ -14,9 +14,6 @@ set_thread_count $afc_threads
 afc_read_top_corners $afc_repair_corners
 read_db $afc_results/6_1_fill.odb
 afc_set_wire_estimates
-set ::clock_tree_built 1
-read_sdc constraints/afc.sdc
-set_propagated_clock [all_clocks]
 
 # Rename the nets that carry a port's bit name but not that port, such as the
 # tie net that a scan output left behind when its chain was stitched. Written
@@ -44,6 +41,12 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $afc_layout/afc.v
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $afc_layout/afc.spef
 read_spef $afc_layout/afc.spef
+
+# Read the constraints on the extracted wires, as sign-off does, so that the
+# port budgets count from the same register
+set ::clock_tree_built 1
+read_sdc constraints/afc.sdc
+set_propagated_clock [all_clocks]
 
 # Hand the constraints on as the flow read them
 write_sdc $afc_layout/afc.sdc
