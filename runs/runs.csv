@@ -98,3 +98,13 @@ top-route-9,afc,4_groute,42732,45.0,0.0,7.5,0,,198331.7,87.17,8.5,top-route-1.rs
 top-route-9,afc,5_1_route,42732,33.2,0.0,4.7,,0,198331.7,87.17,8.5,top-route-1.rst
 top-route-9,afc,5_2_eco,42732,33.2,0.0,5.0,,0,198331.7,87.17,8.5,top-route-1.rst
 top-route-9,afc,signoff_slack,42732,-1459.5,-20900.0,7.6,,,198331.7,87.17,8.5,top-route-1.rst
+top-route-10,afc,5_2_eco,42573,22.1,0.0,4.9,,0,198322.7,87.19,11.0,top-route-1.rst
+top-route-10,afc,signoff_slack,42573,-548.9,-548.9,,,,198322.7,87.19,11.0,top-route-1.rst
+top-route-11,afc,5_2_eco,42573,17.1,0.0,8.3,,0,198322.7,87.23,10.2,top-route-1.rst
+top-route-11,afc,signoff_slack,42573,-837.7,-867.2,8.1,,,198322.7,87.23,10.2,top-route-1.rst
+top-route-12,afc,5_2_eco,42573,20.3,0.0,7.2,,0,198322.7,87.40,13.3,top-route-1.rst
+top-route-12,afc,signoff_slack,42573,-5.0,-9.4,-33.6,,,198322.7,87.40,13.3,top-route-1.rst
+top-route-13,afc,2_place,42573,37.3,0.0,-8.7,,,198322.7,86.63,8.8,top-route-1.rst
+top-route-13,afc,4_groute,42573,22.5,0.0,7.1,0,,198322.7,87.39,13.3,top-route-1.rst
+top-route-13,afc,5_2_eco,42573,24.9,0.0,5.0,,0,198322.7,87.41,13.0,top-route-1.rst
+top-route-13,afc,signoff_slack,42573,-4.1,-7.5,7.1,,,198322.7,87.41,13.0,top-route-1.rst

@@ -1,14 +1,16 @@
 Top routing: a clock trunk for the strip
 ========================================
 
-Runs top-route-1 to top-route-9 took ``afc`` from placement to GDS and the
-hand-off views for the first time. All use the netlist of ``make synth-top`` at
-1cb9338 (42,732 cells) and the slice's final views in ``build/afc_slice/layout``
-as the slice flow wrote them with the SRAM clock buffers of f304b86: the LEF,
-and Liberty at the slow, typical and fast corners. The floorplan and placement
-scripts are those of top-place-12. On the new abstract the placed top had
-+54.3 ps of setup with ideal clocks (+53.5 ps from top-route-7 on), channels of
-10.10 um, and ``scripts/check_floorplan`` passes. Each stage ran on eight
+Runs top-route-1 to top-route-13 took ``afc`` from placement to GDS and the
+hand-off views for the first time. Runs 1 to 9 use the netlist of ``make
+synth-top`` at 1cb9338 (42,732 cells), runs 10 to 13 that of a8292af, which
+gates the slices' scan pins with ``scan_en`` (42,573 cells). All use the
+slice's final views in ``build/afc_slice/layout`` as the slice flow wrote them
+with the SRAM clock buffers of f304b86: the LEF, and Liberty at the slow,
+typical and fast corners. The floorplan and placement scripts are those of
+top-place-12. On the new abstract the placed top had +54.3 ps of setup with
+ideal clocks (+53.5 ps from top-route-7 on, +37.3 ps in top-route-12),
+channels of 10.10 um, and ``scripts/check_floorplan`` passes. Each stage ran on eight
 threads, and a pass from the floorplan to the timing views takes about seven
 minutes.
 
@@ -24,6 +26,10 @@ top-route-6     ports buffered before repair
 top-route-7     lane buffer rows under the slices, reset delayed, setup margin
 top-route-8     M8 and M9 straps every 6.4 um, M7 over the slices every 5.4 um
 top-route-9     the whole reset delayed by two buffers more
+top-route-10    netlist of a8292af, reset pins found behind the reset's buffers
+top-route-11    scan path stitched from stage 3 westward
+top-route-12    chains begin and end in the top logic, lane outputs take hold buffers
+top-route-13    constraints read on extracted wires in the ECO and final step
 ==============  ===============================================================
 
 Clock tree
@@ -140,7 +146,58 @@ fast one) ahead of the synchronizer's two reset pins, which left removal at
    fail hold/shift/FF: -0.001985 ns (at least 0), rst_n to u_coalescer.u_id_pool.spare[2]$_SDFF_PP0_/D
 
 Top-route-9 puts two of the buffers on the whole reset and six on the
-synchronizer's pins alone.
+synchronizer's pins alone. On the netlist of top-route-10 placement buffers
+the reset for slew, so the step now finds the synchronizer's pins by walking
+the reset's buffers.
+
+Scan
+----
+
+With the slices' scan pins gated at the top, top-route-10 missed the output
+budget of modes func and bist on one path only::
+
+   fail output_setup/func/SS: -0.5489 ns (at least 0), u_stage3.rst_n_o$_DFF_P_/QN to scan_out[35]; 1 of 901 endpoints miss
+
+The scan path walked the top logic first and the stages after it, so the last
+chain ended on stage 3's reset output flop, which also drives logic, 900 um
+from its port on the west edge. Top-route-11 walked the stages from east to
+west and then the top logic, which moved the miss to the chain's start, since
+the scan flops' data inputs are timed in these modes too::
+
+   fail setup/func/SS: -0.83768 ns (at least 0), scan_in[32] to u_stage3.dsp_bist[16]$_DFF_P_/SI; 3 of 23071 endpoints miss
+
+Top-route-12 begins and ends every chain in the top logic. The first chain
+leaves it for stages 0 and 1 and comes back, the second does the same for
+stages 2 and 3, and the other two stay in the top logic. Each long way back is
+a hop between two flops, which has the whole period. The chains hold 2,317 or
+2,318 flops over 3,556 to 5,343 um of hops, and ``scripts/check_floorplan``
+passes.
+
+The new placement moved the register that the port budgets count from, and
+the lane outputs, kept from repair since top-route-4, missed hold by up to
+34 ps at the fast corner::
+
+   lane1_data[102] (output)              556.73  522.44  -34.28 (VIOLATED)
+
+The lane port buffers stand in the rows beneath the slices since top-route-7,
+so hold repair may now add buffers there on the port side. Only the short nets
+between the slices' pins and their port buffers stay out of repair. The layout
+has 3,446 cells more than top-route-11, most of them hold buffers.
+
+Reference register
+------------------
+
+The sign-off check of top-route-12 still missed hold on AXI read data inputs
+by up to 34 ps, where the flow's ECO had found +7.2 ps::
+
+   fail hold/func/TT: -0.033586 ns (at least 0), m_axi_rdata[202] to u_coalescer.u_return_router.beat_data[202]$_DFF_P_/D; 17 of 23044 endpoints miss
+
+The port budgets count from the register nearest the mean clock arrival at
+the time the constraints are read. The ECO read them before it extracted the
+wires, so it chose that register on a design without parasitics, while
+sign-off extracts first. In top-route-13 the ECO and the final step extract
+first. The ECO then saw the same miss (-34.0 ps before repair) and repaired it
+to +5.0 ps, and the final step's report agrees with the ECO's.
 
 Power grid
 ----------
@@ -210,59 +267,60 @@ top-route-9    3_3_repair   51,827    6.6       5.5                         9.8%
 top-route-9    4_groute     57,866    45.0      7.5        0                8.5%
 top-route-9    5_1_route    57,866    33.2      4.7                  0      8.5%
 top-route-9    5_2_eco      57,993    33.2      5.0        0         0      8.5%
+top-route-10   5_2_eco      58,159    22.1      4.9        0         0      11.0%
+top-route-11   5_2_eco      59,961    17.1      8.3        0         0      10.2%
+top-route-12   5_2_eco      63,407    20.3      7.2        0         0      13.3%
+top-route-13   4_groute     63,162    22.5      7.1        0                13.3%
+top-route-13   5_2_eco      63,685    24.9      5.0        0         0      13.0%
 =============  ===========  ========  ========  =========  ========  =====  ======
 
 Cells are the layout's, WNS and hold the flow's own over both corners (slack at
 the cluster step of top-route-1 counts port budgets against ideal clocks).
 
-Top-route-9 is the layout in ``build/afc/layout``: die 1,192.70 by 168.75 um,
-core utilization 87.17% with the slices, channels of 10.10 um, 57,993 cells of
-which 8.5% SLVT, no global routing overflow and no router violation after the
+Top-route-13 is the layout in ``build/afc/layout``: die 1,192.64 by 168.75 um,
+core utilization 87.41% with the slices, channels of 10.10 um, 63,685 cells of
+which 13.0% SLVT, no global routing overflow and no router violation after the
 routed ECO.
 
 Sign-off checks
 ---------------
 
-``signoff run signoff/afc.toml --only slack,electrical`` on top-route-9 (14
-minutes) passes electrical but for its pending row, which no longer covers a
-fault. In slack, every path meets setup and hold in all three modes at all
-three corners except those between the scan ports and the slices' scan pins
-in modes func and bist::
+``signoff run signoff/afc.toml --only slack,electrical`` on top-route-13 (11
+minutes) passes electrical. In slack, every check passes in all three modes at
+all three corners but one output of modes func and bist at the slow corner::
 
-   fail setup/func/SS: -1.4595 ns (at least 0), scan_in[31] to u_slice7/scan_in[3]; 28 of 23103 endpoints miss, by 20.9 ns in all
-   fail output_setup/func/SS: -1.2553 ns (at least 0), u_slice7/scan_out[2] to scan_out[30]; 29 of 933 endpoints miss, by 16.52 ns in all
+   fail output_setup/func/SS: -0.004112 ns (at least 0), u_coalescer.u_compare.base_o[32]$_DFFE_PP_/QN to scan_out[32]; 2 of 901 endpoints miss, by 0.007537 ns in all
 
-In those modes ``scan_en`` is held at 0, which keeps the top's own scan inputs
-out of timing, but a slice's timing view cannot see it, so it times its scan
-pins at the core period, half of which the constraints give the port. A scan
-port on the west edge lies up to 1,100 um from slice 7's pins. The paths run
-only at the shift period, as the flow's mode already states with its
-multicycle of ten, so the constraints must say the same in modes func and
-bist. The layout cannot close them.
+The flow's own mode gives the scan ports ten core cycles, so no repair in the
+flow sees the half-period budget that modes func and bist keep on the chain
+outputs. The two paths are the ends of chains 32 and 33, flops in the top
+logic that also drive logic.
 
 =================  ==========  ==========  ==========
 sign-off figure    SS          TT          FF
 =================  ==========  ==========  ==========
-setup, func        +36.5 ps    +156.2 ps   +216.3 ps
-hold, func         +22.5 ps    +13.2 ps    +7.6 ps
-setup, shift       +709.9 ps   +789.8 ps   +826.2 ps
-hold, shift        +22.5 ps    +13.2 ps    +7.6 ps
-removal, shift     +72.1 ps                +21.3 ps
+setup, func        +15.6 ps    +152.7 ps   +203.2 ps
+output, func       -4.1 ps     +142.3 ps   +242.4 ps
+hold, func         +21.4 ps    +13.4 ps    +7.1 ps
+setup, shift       +696.8 ps   +780.8 ps   +826.3 ps
+hold, shift        +21.4 ps    +13.4 ps    +7.1 ps
+removal, shift     +138.4 ps   +77.5 ps    +65.2 ps
 =================  ==========  ==========  ==========
 
-The setup figures leave out the scan port paths above. Mode bist gives the
-figures of mode func. The drop analysis ran on top-route-8, whose grid
-top-route-9 keeps.
+Mode bist gives the figures of mode func. ``--only slack,electrical,ir`` on
+top-route-10, whose grid the later runs keep, with the slices' power from the
+slice's own passing run (299 mW in all), passes the drop but for the pending
+row, which no longer covers a fault::
+
+   drop/VDD: 1.4287 % (at most 1.8), 10 mV at u_slice0 (140.751, 80.457)
+   drop/VSS: 1.273 % (at most 1.8), 8.91 mV at clkbuf_leaf_2_clk_logic_net (11.178, 4.86)
 
 Not checked
 -----------
 
 No whole sign-off run was made, so DRC, LVS, antennas, the grid and routing
 checks, clock slew and port skew, and the record are unchecked on this
-layout. The drop figures of 1.43% and 1.32% count each slice at 34.7 mW, the
-figure of the slice's own whole run on slice-route-8, in a copy of the
-configuration, and rest on the SRAM's typical view and its 4 mW each, so they
-are estimates. The configuration itself counts no slice power until the slice
-has a passing whole run. The top is timed with the slices' timing views, not
+layout, and the drop was not run again on top-route-13. The drop figures rest
+on the SRAM's typical view and its 4 mW each, so they are estimates. The top is timed with the slices' timing views, not
 flat. The deck's rules on the denser M7, M8 and M9 straps are unchecked. No
 run was repeated with another seed.
