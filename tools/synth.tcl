@@ -38,6 +38,14 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Keep the reset synchronizer's bypass mux as the RTL builds it from kit cells,
+# so that the raw reset stays out of the core's reset logic in functional mode
+set bypass [get_cells -hierarchical -quiet -filter "ref_name == AO22x1_ASAP7_75t_R || ref_name == INVx1_ASAP7_75t_R"]
+puts "synth: [llength $bypass] instantiated bypass cells kept"
+if {[llength $bypass]} {
+  set_dont_touch $bypass
+}
+
 synthesize -stages $out/stages
 
 # Write the netlist, the reference for equivalence and the reports
