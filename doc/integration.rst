@@ -49,10 +49,10 @@ running, and ``trst_n`` for at least 4 ``tck`` cycles. Apply both at power-up.
 A core reset aborts a BIST run, and BIST must only be started with the block
 idle.
 ``cmd_ready`` and ``m_axi_rready`` fall in the cycle that ``rst_n`` falls.
-The lanes leave reset 1 to 4 cycles after the top's core (lanes 0 and 1 first,
-6 and 7 last), and a lane valid can stay high up to 4 cycles into reset, so an
-interpolator must ignore its lane while its own ``rst_n`` is low and must not
-return initial credits.
+The lanes enter reset with the top's core and leave it 1 to 4 cycles after it
+(lanes 0 and 1 first, 6 and 7 last). A lane valid can stay high up to 2 cycles
+into reset, so an interpolator must ignore its lane while its own ``rst_n`` is
+low and must not return initial credits.
 
 Port timing
 -----------

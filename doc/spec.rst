@@ -412,17 +412,23 @@ Resets
 ------
 
 ``rst_n`` is asserted asynchronously and released through the two-flop
-synchronizer ``afc_sync_reset``, which holds the only asynchronous-reset flops
-of the core. Every other core flop has a synchronous reset, so the clock must
-run during reset. ``cmd_ready`` and ``m_axi_rready`` are gated by the
-synchronizer output and fall in the cycle that ``rst_n`` falls. In
-``test_mode`` the synchronizer is bypassed.
+synchronizer ``afc_sync_reset``. Its output and the reset chain below are the
+only asynchronous-reset flops of the core. Every other core flop has a
+synchronous reset, so the clock must run during reset. ``cmd_ready`` and
+``m_axi_rready`` are gated by the synchronizer output and fall in the cycle
+that ``rst_n`` falls. In ``test_mode`` the synchronizer is bypassed through a
+mux built from two kit cells (``INVx1`` and ``AO22x1``), which synthesis keeps,
+so that with ``test_mode`` low the raw ``rst_n`` reaches only the two
+synchronizer flops.
 
-The reset reaches the slices through the register chain of the bus stages.
-Slices 0 and 1 leave reset 1 cycle after the top's core, slices 2 and 3 after 2,
-slices 4 and 5 after 3 and slices 6 and 7 after 4. A lane valid therefore falls
-at most 4 cycles after the top's core enters reset, and a receiver must ignore
-its lane while its ``rst_n`` is low. The MBIST engine of each slice enters and
+The reset reaches the slices through the register chain of the bus stages, one
+flop per stage, each cleared at once when the reset from its west side falls.
+All slices therefore enter reset with the top's core, also from a power-up
+state, and leave it one stage at a time: slices 0 and 1 leave reset 1 cycle
+after the top's core, slices 2 and 3 after 2, slices 4 and 5 after 3 and slices
+6 and 7 after 4. A lane valid falls at the first or, where ``rst_n`` falls close
+before an edge, the second ``clk`` edge after ``rst_n`` falls, and a receiver
+must ignore its lane while its ``rst_n`` is low. The MBIST engine of each slice enters and
 leaves reset one cycle after the rest of its slice, because its reset is
 registered at the slice to give the engine's reset tree a full cycle.
 

@@ -61,9 +61,17 @@ module afc_bus_stage
     .gated_clk   (ret_clk)
   );
 
-  // reset chain: the slices east of this stage leave reset one cycle later
-  always_ff @(posedge clk) begin
-    rst_n_o <= rst_n_i;
+  // Reset chain: the slices east of this stage leave reset one cycle later,
+  // and enter it with the top's core. The flop clears as soon as the reset
+  // from the west falls, so that no slice runs out of reset from a power-up
+  // state while the core is held, and releases on the next clock edge after
+  // it rises.
+  always_ff @(posedge clk or negedge rst_n_i) begin
+    if (!rst_n_i) begin
+      rst_n_o <= 1'b0;
+    end else begin
+      rst_n_o <= 1'b1;
+    end
   end
 
   // dispatch bus, fields held between units

@@ -9,6 +9,7 @@ module afc_sync_reset (
 
   logic stage1;
   logic stage2;
+  logic test_mode_n;
 
   always_ff @(posedge clk or negedge rst_n_async) begin
     if (!rst_n_async) begin
@@ -20,7 +21,22 @@ module afc_sync_reset (
     end
   end
 
-  // bypass in test mode so that scan controls the core reset from the port
-  assign rst_n_sync = test_mode ? rst_n_async : stage2;
+  // Bypass in test mode so that scan controls the core reset from the port.
+  // The mux is built from kit cells that synthesis keeps, so that with
+  // test_mode low the raw reset reaches nothing beyond the two flops: a mux
+  // left to synthesis was merged into one OA222 whose consensus term took
+  // rst_n into the core's reset logic for any test_mode.
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_mux (
+    .A1 (test_mode),
+    .A2 (rst_n_async),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

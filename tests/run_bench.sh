@@ -27,7 +27,7 @@ else
     [ "$file" = rtl/afc_pkg.sv ] || sources+=("$file")
   done
 fi
-for model in fakeram_256x128 ICGx1_ASAP7_75t_R; do
+for model in fakeram_256x128 ICGx1_ASAP7_75t_R AO22x1_ASAP7_75t_R INVx1_ASAP7_75t_R; do
   if [ -f "tb/models/$model.v" ]; then
     sources+=("tb/models/$model.v")
   else

@@ -1,0 +1,19 @@
+// Simulation model of the AND-OR cell that forms the reset bypass mux
+
+module AO22x1_ASAP7_75t_R (
+  Y,
+  A1,
+  A2,
+  B1,
+  B2
+);
+
+  output Y;
+  input  A1;
+  input  A2;
+  input  B1;
+  input  B2;
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule

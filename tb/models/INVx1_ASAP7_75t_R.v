@@ -1,0 +1,13 @@
+// Simulation model of the inverter that selects the reset bypass
+
+module INVx1_ASAP7_75t_R (
+  Y,
+  A
+);
+
+  output Y;
+  input  A;
+
+  assign Y = ~A;
+
+endmodule

@@ -24,7 +24,17 @@ has not been through a whole run yet.
 ## RTL freeze
 
 The RTL is frozen at commit a8292af. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit message.
+report, a review or a failing test, named in its commit message. Changes since
+the freeze:
+
+- The reset synchronizer's test bypass is built from two kit cells that
+  synthesis keeps. Reason: the top's first whole sign-off run failed its
+  crossing check, because synthesis had merged the bypass mux into OA222 cells
+  that took the raw `rst_n` into about 1,900 registers' reset logic.
+- The reset chain of the bus stages clears at once when the reset from the west
+  falls. Reason: the same run's gate-level simulation failed in every run, since
+  the slices came up out of reset from a power-up state for up to four cycles
+  while the core was held, and their assertions fired.
 
 ## Targets and measured results
 
