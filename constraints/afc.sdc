@@ -88,15 +88,23 @@ set_output_delay {*}$afc_clk_ref -max $afc_scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$afc_clk_ref -min 0 [get_ports {scan_out[*]}]
 
 # The flow times func with scan_en free so that shift paths get hold repair. Scan
-# ports change only while the clock runs at the shift period: mode shift times them
+# inputs change only while the clock runs at the shift period: mode shift times them
 # at 10 ns, and modes func and bist hold scan_en at 0. Give them ten core cycles
 # here, so that repair spends nothing on paths that never run at the core period,
-# and keep their hold checks as they are.
+# and keep their hold checks as they are. The same holds for the slices' chain
+# outputs, which reach scan_out through gates that scan_en closes in func and bist.
+# The top's own chains end on core registers that drive scan_out in every mode, so
+# those paths keep the functional budget: with ten cycles here, hold repair put
+# 280 ps of buffers on one and sign-off found it 4.1 ps late in func (run
+# top-route-13).
 if {$afc_mode eq "flow"} {
   set_multicycle_path -setup 10 -from [get_ports {scan_en scan_in[*]}]
   set_multicycle_path -hold 9 -from [get_ports {scan_en scan_in[*]}]
-  set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
-  set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+  set afc_slice_chain_ends [get_pins -quiet -of_objects [get_cells -quiet u_slice*] -filter "name =~ scan_out*"]
+  if {[llength $afc_slice_chain_ends]} {
+    set_multicycle_path -setup 10 -through $afc_slice_chain_ends -to [get_ports {scan_out[*]}]
+    set_multicycle_path -hold 9 -through $afc_slice_chain_ends -to [get_ports {scan_out[*]}]
+  }
 }
 
 # Test access port
