@@ -108,3 +108,7 @@ top-route-13,afc,2_place,42573,37.3,0.0,-8.7,,,198322.7,86.63,8.8,top-route-1.rs
 top-route-13,afc,4_groute,42573,22.5,0.0,7.1,0,,198322.7,87.39,13.3,top-route-1.rst
 top-route-13,afc,5_2_eco,42573,24.9,0.0,5.0,,0,198322.7,87.41,13.0,top-route-1.rst
 top-route-13,afc,signoff_slack,42573,-4.1,-7.5,7.1,,,198322.7,87.41,13.0,top-route-1.rst
+top-route-14,afc,2_place,42813,73.3,0.0,-5.4,,,198304.7,86.64,12.3,top-route-14.rst
+top-route-14,afc,3_3_repair,42813,4.3,0.0,5.0,,,198304.7,86.97,11.3,top-route-14.rst
+top-route-14,afc,4_groute,42813,28.4,0.0,6.8,0,,198304.7,87.25,9.8,top-route-14.rst
+top-route-14,afc,5_2_eco,42813,22.4,0.0,8.9,,0,198304.7,87.29,9.7,top-route-14.rst
