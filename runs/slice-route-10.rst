@@ -55,3 +55,27 @@ of the limit beat, scan_en into a clock gate's test enable, the column walk's
 left count) and two of the 20 in control logic (the MBIST engine's reset of
 its read flag, the unit decoder's valid bit held high), within the bars. The
 bench used for this run was that of f304b86, before the strengthened runs.
+
+Second whole run, on the RTL after the reset fixes
+--------------------------------------------------
+
+The slice's sign-off inputs take in the whole RTL and the top's bench, so the
+RTL changes after the freeze (cfbc561) called for another whole run of the
+same layout: ``signoff run signoff/afc_slice.toml -j 4 --record`` at 2d1a44d,
+from a clean worktree, took 108 minutes beside the top's flow. The slice's
+netlist is the same byte for byte, so the layout, its views and its GDS are
+those of slice-route-10. Lines from the run::
+
+   PASS  slack     setup/func/SS: 0.023039 ns (at least 0), u_unit.take_q$_SDFF_PP0_/QN to u_layout.field_y_q[2][20]$_DFF_P_/D
+   PASS  slack     hold/func/FF: 0.009262 ns (at least 0), u_unit.next_row_q[1]$_DFFE_PP_/QN to u_unit.next_row_q[3]$_DFFE_PP_/SI
+   PASS  clocks    slew/func/TT: 33.789 ps (at most 60), u_unit.fill_q[139]$_DFF_P_/CLK; 0 of 5825 pins over
+   PASS  ir        drop/VDD: 0.27743 % (at most 0.6); drop/VSS: 0.34729 % (at most 0.6)
+   PASS  coverage  lines 99.661 % (883 of 886), branches 99.654 % (288 of 289)
+   PASS  mutants   all 27 of 30 caught, control 18 of 20 caught
+   PASS  gatesim   24 of 24 items passed
+   SIGNOFF PASS afc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The surviving mutants are the layout's top clamp, scan_en into a clock gate's
+test enable and the column walk's left count (all), and the MBIST engine's
+reset of its read flag and the unit decoder's valid bit (control). The figures
+it wrote to ``runs/signoff.csv`` equal those of the first run.

@@ -36,6 +36,17 @@ them. ``scripts/check_floorplan`` on the placed top passes once the bus
 stages' reset chain flops, which reset asynchronously, are left out of its
 scan rule (it failed on exactly those four before).
 
+Clean rebuild
+-------------
+
+``make handoff-top`` in a fresh clone of 0f77886, with an empty build folder,
+rebuilt both levels from synthesis to GDS and the hand-off views in 11 minutes
+(eight threads per stage, beside a sign-off run). Against the layouts that
+the sign-off runs read, the slice's and the top's DEF, final netlist and slow
+Liberty view are the same byte for byte, and both GDS files hold the same
+records but for their time stamps. So slice-route-10 and top-route-14 are
+what the committed files build.
+
 Checks run alone on this layout
 -------------------------------
 
