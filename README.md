@@ -11,15 +11,17 @@ clock (0.943 ns): the top level `afc` holds the command, coalescing and test
 logic and eight instances of the hardened partition `afc_slice`, each with four
 `fakeram_256x128` macros.
 
-![The routed block drawn up to M3, run top-route-11](runs/afc_block.png)
+![The routed block drawn up to M3, run top-route-14](runs/afc_block.png)
 
-The design is **not signed off**. The slice `afc_slice` passed its whole
-sign-off run (`SIGNOFF PASS`, run slice-route-10). The top `afc` is routed to
-GDS, and its first whole sign-off run left items open. Every open item stands
-in [signoff/pending](signoff/pending) with its figure. The top's whole run was
-made on top-route-11, built by the flow at 384120e; the flow at 4092bf3 and
-later begins and ends every top scan chain in the top logic, and its layout
-has not been through a whole run yet.
+Both levels pass their whole sign-off runs: the slice `afc_slice` on
+slice-route-10 (`SIGNOFF PASS`, run again on the RTL after the reset fixes at
+2d1a44d) and the top `afc` on top-route-14 (`SIGNOFF PASS` at 0f77886,
+recorded in [runs/top-signoff-2.rst](runs/top-signoff-2.rst)). One project
+check still misses: flat timing across the hierarchy, by 0.6 ps of hold at the
+fast corner on one scan output port path. It stands in
+[signoff/pending](signoff/pending) with its figure. Both levels rebuild from a
+clean checkout to the same layouts byte for byte (`make handoff-top`, 11
+minutes; GDS equal but for time stamps).
 
 ## RTL freeze
 
@@ -45,22 +47,22 @@ their stated 4 mW each, so those figures are estimates.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| slice timing, every mode and corner, routed | 0.943 ns | +23.0 ps setup, +9.3 ps hold (estimate) | slice-route-10, whole sign-off run |
-| top timing, every mode and corner, routed | 0.943 ns | every path meets but one scan input in func and bist (-837.7 ps at SS, the chain start that the flow has since moved) | top-route-11, first whole sign-off run |
-| flat timing across the hierarchy | met | +15.1 ps setup and +8.3 ps hold between registers, +23.9 ps and +3.7 ps on the buses; -4.5 ps on one scan output port path at SS | top-route-11 with slice-route-10, `make flat-timing` |
-| command accepted to first AXI request | at most 20 cycles | 19 cycles (slice 7) | bench latency and review, adbfd5b |
-| sustained rate, 128x128 units, small spread | at least 888 subblocks per 1000 cycles | 888.9 | bench fit_rate, adbfd5b |
-| small bi-predicted units | stated in the specification | 210.9, bound by one slice's fill (about 235 derived) | bench lanes, adbfd5b |
-| static IR drop in a slice | 0.6% | 0.277% VDD, 0.347% VSS (estimate) | slice-route-10, whole sign-off run |
-| static IR drop, bumps to slice pins, worst bump offset | 1.8% | 1.43% VDD, 1.33% VSS (estimate) | top-route-11, first whole sign-off run |
-| BIST on every macro, read out | passes in final-netlist simulation | passes on the RTL and on the slice's routed netlist; fails on the top's synthesized netlist (pending) | slice-route-10, top-route-11 |
-| coverage of lines and branches over the bench | 90% each | slice 99.7% and 99.7%, top 99.7% and 99.5% | bench at c506525 |
+| slice timing, every mode and corner, routed | 0.943 ns | +23.0 ps setup, +9.3 ps hold (estimate) | slice-route-10, whole sign-off runs |
+| top timing, every mode and corner, routed | 0.943 ns | +5.6 ps setup (SS), +8.6 ps hold (FF), every mode (estimate) | top-route-14, whole sign-off run |
+| flat timing across the hierarchy | met | +15.1 ps setup and +8.9 ps hold between registers, +35.8 ps and +13.4 ps across slice edges; -0.6 ps hold at FF on one scan output port path (pending) | top-route-14 with slice-route-10, `make flat-timing` |
+| command accepted to first AXI request | at most 20 cycles | 19 cycles (slice 7) | bench latency and review, 2d1a44d |
+| sustained rate, 128x128 units, small spread | at least 888 subblocks per 1000 cycles | 888.9 | bench fit_rate, 2d1a44d |
+| small bi-predicted units | stated in the specification | 210.9, bound by one slice's fill (about 235 derived) | bench lanes, 2d1a44d |
+| static IR drop in a slice | 0.6% | 0.277% VDD, 0.347% VSS (estimate) | slice-route-10, whole sign-off runs |
+| static IR drop, bumps to slice pins, worst bump offset | 1.8% | 1.43% VDD, 1.38% VSS (estimate) | top-route-14, whole sign-off run |
+| BIST on every macro, read out | passes in final-netlist simulation | passes on the RTL and in every gate-level run of both levels | slice-route-10, top-route-14, whole sign-off runs |
+| coverage of lines and branches over the bench | 90% each | slice 99.7% and 99.7%, top 99.7% and 99.7% | whole sign-off runs at 2d1a44d and 0f77886 |
 | slice utilization | 53% | 53.64% | slice-route-10 |
-| SLVT share | at most 32% of cells | 13.3% of the routed slice, 10.2% of the routed top, 12.7% of the block | slice-route-10, top-route-11 |
-| channels between slices | at most 12 um | 10.10 um | top-route-11 |
-| clock pin slew at the typical corner | 60 ps | 33.8 ps in the slice; the top's check had not finished | slice-route-10, top-route-11 |
-| slice cells (estimate 22,000, ceiling 44,000) | sizing parameter within 8 to 32 entries | 28,741 at synthesis with 8 entries | synthesis, b617ddb |
-| top logic cells (estimate 15,000, ceiling 30,000) | | 42,573 at synthesis | synthesis, a8292af |
+| SLVT share | at most 32% of cells | 13.3% of the routed slice, 9.7% of the routed top (`make check-slvt`) | slice-route-10, top-route-14 |
+| channels between slices | at most 12 um | 10.10 um | top-route-14 |
+| clock pin slew at the typical corner | 60 ps | 33.8 ps in the slice, 28.8 ps in the top | slice-route-10, top-route-14 |
+| slice cells (estimate 22,000, ceiling 44,000) | sizing parameter within 8 to 32 entries | 28,741 at synthesis with 8 entries | synthesis, 2d1a44d |
+| top logic cells (estimate 15,000, ceiling 30,000) | | 42,813 at synthesis | synthesis, 2d1a44d |
 
 Runs are recorded in [runs/runs.csv](runs/runs.csv), with a short record of
 each run that decided something beside it. The sign-off command's figures of
