@@ -57,3 +57,7 @@ min = 888.0                    # eight subblocks every 9 cycles while unions fit
 [[goal]]
 figure = "bench_max_cmd_to_ar_cycles"
 max = 20.0                     # command accepted to first AXI request
+
+[[goal]]
+figure = "die_area_um2"
+max = 202000.0                 # outline at RTL freeze: slices at 53%, channels, top logic west
