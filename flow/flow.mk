@@ -13,36 +13,35 @@ SLICE_EARLY := $(SLICE_PNR)/2_place.def
 
 .PHONY: floorplan-slice place-slice abstract-slice picture-slice floorplan-top place-top picture-top check-floorplan-top
 
-# Run one stage script. $(1) script, $(2) results folder, $(3) netlist, $(4) log
-# name, $(5) further settings.
-define pnr_stage
-@mkdir -p $(2)/logs
-@echo "$@: running $(1)"
-@AFC_RESULTS=$(2) AFC_NETLIST=$(3) $(5) $(PNR) -exit $(1) > $(2)/logs/$(4).log 2>&1 \
-  || { tail -30 $(2)/logs/$(4).log; echo "$@: $(1) failed"; exit 1; }
-@grep '^stage:' $(2)/logs/$(4).log | grep -v wrote || true
+# Run a floorplan or placement stage when the hash of its inputs differs from
+# its stamp. $(1) results folder, $(2) stage, $(3) script, $(4) input files,
+# $(5) file that the stage leaves, $(6) further settings.
+define placed_stage
+@mkdir -p $(1)/logs
+@h=$$( { echo '$(3) $(4) $(6) $(PNR_VERSION) $(AFC_LIBERTY)'; cat $(3) $(4); } | sha256sum | cut -d' ' -f1 ); \
+if [ -f $(1)/$(2).stamp ] && [ "$$(cat $(1)/$(2).stamp)" = "$$h" ] && [ -f $(5) ]; then \
+  echo "$@: $(2) inputs unchanged, skipped"; exit 0; fi; \
+echo "$@: running $(3)"; \
+rm -f $(1)/$(2).stamp; \
+AFC_RESULTS=$(1) $(6) $(PNR) -exit $(3) > $(1)/logs/$(2).log 2>&1 \
+  || { tail -30 $(1)/logs/$(2).log; echo "$@: $(3) failed"; exit 1; }; \
+grep '^stage:' $(1)/logs/$(2).log | grep -v wrote || true; \
+echo "$$h" > $(1)/$(2).stamp
 endef
 
 # Slice
+SLICE_FLOORPLAN_INPUTS := $(SLICE_DIR)/synth/afc_slice.v flow/afc_slice/macros.tcl flow/afc_slice/pdn.tcl \
+  flow/afc_slice/pins.tcl $(SLICE_FLOW)
+
 floorplan-slice: synth-slice
-	@$(MAKE) --no-print-directory $(SLICE_PNR)/1_floorplan.odb
+	$(call placed_stage,$(SLICE_PNR),1_floorplan,flow/afc_slice/floorplan.tcl,$(SLICE_FLOORPLAN_INPUTS),$(SLICE_PNR)/1_floorplan.odb,AFC_NETLIST=$(SLICE_DIR)/synth/afc_slice.v)
 
 place-slice: floorplan-slice
-	@$(MAKE) --no-print-directory $(SLICE_PNR)/2_place.def
-
-$(SLICE_PNR)/1_floorplan.odb: $(SLICE_DIR)/synth/afc_slice.v flow/afc_slice/floorplan.tcl \
-    flow/afc_slice/macros.tcl flow/afc_slice/pdn.tcl flow/afc_slice/pins.tcl $(SLICE_FLOW)
-	$(call pnr_stage,flow/afc_slice/floorplan.tcl,$(SLICE_PNR),$<,1_floorplan)
-
-$(SLICE_PNR)/2_place.def: $(SLICE_PNR)/1_floorplan.odb flow/afc_slice/place.tcl $(SLICE_FLOW)
-	$(call pnr_stage,flow/afc_slice/place.tcl,$(SLICE_PNR),-,2_place)
+	$(call placed_stage,$(SLICE_PNR),2_place,flow/afc_slice/place.tcl,$(SLICE_PNR)/1_floorplan.stamp $(SLICE_FLOW),$(SLICE_PNR)/2_place.def,AFC_NETLIST=-)
 
 # Slice abstract and slow-corner timing model for the top
 abstract-slice: place-slice
-	@$(MAKE) --no-print-directory $(SLICE_PNR)/afc_slice.lef
-
-$(SLICE_PNR)/afc_slice.lef: $(SLICE_PNR)/2_place.def flow/afc_slice/abstract.tcl $(SLICE_FLOW)
-	$(call pnr_stage,flow/afc_slice/abstract.tcl,$(SLICE_PNR),-,abstract)
+	$(call placed_stage,$(SLICE_PNR),abstract,flow/afc_slice/abstract.tcl,$(SLICE_PNR)/2_place.stamp $(SLICE_FLOW),$(SLICE_PNR)/afc_slice.lef,AFC_NETLIST=-)
 
 # Slice from the clock tree to the hand-off. Each stage reruns only when the
 # hash of its inputs (the previous stage's result, its scripts, the constraints,
@@ -117,18 +116,14 @@ TOP_SLICE_VIEWS := $(SLICE_LAYOUT)/afc_slice.lef $(foreach corner,slow typical f
 TOP_VIEWS := AFC_SLICE_LEF=$(SLICE_LAYOUT)/afc_slice.lef AFC_SLICE_LIB=$(SLICE_LAYOUT)/afc_slice_slow.lib \
   AFC_SLICE_VIEWS=$(SLICE_LAYOUT)
 
+TOP_FLOORPLAN_INPUTS := $(TOP_DIR)/synth/afc.v $(SLICE_LAYOUT)/afc_slice.lef $(SLICE_LAYOUT)/afc_slice_slow.lib \
+  flow/afc/macros.tcl flow/afc/fences.tcl flow/afc/pdn.tcl flow/afc/pins.tcl $(TOP_FLOW)
+
 floorplan-top: synth-top views-slice
-	@$(MAKE) --no-print-directory $(TOP_PNR)/1_floorplan.odb
+	$(call placed_stage,$(TOP_PNR),1_floorplan,flow/afc/floorplan.tcl,$(TOP_FLOORPLAN_INPUTS),$(TOP_PNR)/1_floorplan.odb,AFC_NETLIST=$(TOP_DIR)/synth/afc.v $(TOP_VIEWS))
 
 place-top: floorplan-top
-	@$(MAKE) --no-print-directory $(TOP_PNR)/2_place.def
-
-$(TOP_PNR)/1_floorplan.odb: $(TOP_DIR)/synth/afc.v $(SLICE_LAYOUT)/afc_slice.lef $(SLICE_LAYOUT)/afc_slice_slow.lib \
-    flow/afc/floorplan.tcl flow/afc/macros.tcl flow/afc/fences.tcl flow/afc/pdn.tcl flow/afc/pins.tcl $(TOP_FLOW)
-	$(call pnr_stage,flow/afc/floorplan.tcl,$(TOP_PNR),$<,1_floorplan,$(TOP_VIEWS))
-
-$(TOP_PNR)/2_place.def: $(TOP_PNR)/1_floorplan.odb flow/afc/place.tcl flow/afc/fences.tcl $(TOP_FLOW)
-	$(call pnr_stage,flow/afc/place.tcl,$(TOP_PNR),-,2_place,$(TOP_VIEWS))
+	$(call placed_stage,$(TOP_PNR),2_place,flow/afc/place.tcl,$(TOP_PNR)/1_floorplan.stamp flow/afc/fences.tcl $(TOP_FLOW),$(TOP_PNR)/2_place.def,AFC_NETLIST=- $(TOP_VIEWS))
 
 check-floorplan-top: place-top
 	AFC_LEVEL=afc AFC_DEF=$(TOP_PNR)/2_place.def AFC_EXTRA_LEF=$(SLICE_LAYOUT)/afc_slice.lef scripts/check_floorplan
