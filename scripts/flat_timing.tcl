@@ -517,6 +517,48 @@ if {$mode in {func bist}} {
 flat_check_annotation
 flat_check_setup $out/check_setup.rpt
 
+# Compare the port reference with the top's own. Port budgets count from the
+# mean clock arrival over the registers, which here takes in the blocks'
+# registers and in the top's own layout only the top's.
+foreach clock [get_clocks -quiet *] {
+  set clock_name [get_name $clock]
+  set arrivals [dict create]
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    set arrivals [::clock_arrival::sinks $clock_name]
+  }
+  dict for {scene pins} $arrivals {
+    set all {}
+    set own {}
+    dict for {pin time} $pins {
+      lappend all $time
+      if {[flat_region $pin] eq "top"} {
+        lappend own $time
+      }
+    }
+    if {![llength $own]} {
+      continue
+    }
+    set mean_all [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set mean_own [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    dict set results reference_$clock_name [list [format %.2f $mean_all] [format %.2f $mean_own] \
+      [format %.2f [expr {$mean_all - $mean_own}]] [llength $all] [llength $own]]
+    puts [format "flat: %s mean arrival %.2f ps over %d registers, %.2f ps over the top's %d, %+.2f ps" \
+      $clock_name $mean_all [llength $all] $mean_own [llength $own] [expr {$mean_all - $mean_own}]]
+  }
+}
+
+# Report the worst paths to and from the ports
+with_output_to_variable text {
+  report_checks -path_delay min -to [all_outputs] -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -to [all_outputs] -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -from [all_inputs] -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -from [all_inputs] -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -to [all_outputs] -format full_clock_expanded -fields {input_pin slew cap}
+}
+set channel [open $out/ports.rpt w]
+puts $channel $text
+close $channel
+
 # Report the worst slacks of the whole design
 flat_slacks
 if {[dict get $results setup_wns] < 0} {
