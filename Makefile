@@ -117,11 +117,13 @@ picture-block: gds-top
 	convert $(TOP_LAYOUT)/block.png -resize 1600x -colors 32 runs/afc_block.png
 
 .PHONY: picture-block signoff-slice signoff-top scan-shift-final
+# Options of both whole runs, for the release SIGNOFF_FLAGS="--release --record -j 10"
+SIGNOFF_FLAGS ?=
 signoff-slice: gds-slice views-slice
-	signoff run signoff/afc_slice.toml
+	signoff run signoff/afc_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-top: handoff-top
-	signoff run signoff/afc.toml
+	signoff run signoff/afc.toml $(SIGNOFF_FLAGS)
 
 # Scan shift through the final netlists of both levels
 scan-shift-final: handoff-top
