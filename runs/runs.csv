@@ -113,3 +113,4 @@ top-route-14,afc,3_3_repair,42813,4.3,0.0,5.0,,,198304.7,86.97,11.3,top-route-14
 top-route-14,afc,4_groute,42813,28.4,0.0,6.8,0,,198304.7,87.25,9.8,top-route-14.rst
 top-route-14,afc,5_2_eco,42813,22.4,0.0,8.9,,0,198304.7,87.29,9.7,top-route-14.rst
 top-route-14,afc,signoff_slack,42813,5.6,0.0,8.6,,,198304.7,87.29,9.7,top-signoff-2.rst
+top-route-15,afc,5_2_eco,42813,22.4,0.0,8.9,,0,198304.7,87.29,9.7,top-route-15.rst

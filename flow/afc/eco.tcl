@@ -27,6 +27,15 @@ read_spef $afc_results/5_2_eco_before.spef
 set ::clock_tree_built 1
 read_sdc constraints/afc.sdc
 set_propagated_clock [all_clocks]
+
+# Ask 50 ps more hold of the scan outputs. Timed one corner at a time, the
+# port reference's late arrival at FF leaves the top's chain ends about 46 ps
+# shorter than this session reads them with both corners loaded (scan_out[33]:
+# -0.6 ps in the flat run, +45.3 ps here, on top-route-14). The other outputs
+# keep 6.9 ps or more there, and cmd_ready cannot take the delay: the same
+# extra on it left 0.7 ps too little setup at SS.
+set afc_port_hold_extra 50
+set_output_delay {*}$afc_clk_ref -min -$afc_port_hold_extra [get_ports {scan_out[*]}]
 afc_report_stage $afc_results 5_2_eco_before
 
 # Repair the misses that remain, on the extracted wires
