@@ -1,105 +1,326 @@
 Becard-AFC integration notes
 ============================
 
-The block is a strip of 7:1, 1,216.6 by 171.5 um in run top-place-12, placed
-between the reference cache to the north and the interpolator array to the
-south. Its command port and TAP are on the west edge, AXI on the north edge
-above the top logic, and each slice's lane on the south edge beneath that
-slice. The decoder carries two blocks, one per decode pipe.
+The block ``afc`` is a strip of 1,192.536 by 168.75 um (201,240 um2, about
+7.1:1), as routed in run top-route-15 with the slices of run slice-route-10. It
+is placed between the reference cache to the north and the interpolator array to
+the south. The command port, the TAP, the clock, the resets and the scan ports
+are on the west edge. AXI is on the north edge above the top logic, and each
+slice's lane is on the south edge beneath that slice. The east edge has no pins.
+The top logic takes the west end, slice 0 starts 76.032 um from the west edge,
+and the slices stand 139.536 um apart with channels of 10.10 um between them.
 
-Power and bumps
----------------
+The decoder carries two blocks, one per decode pipe.
 
-The block is fed only from the VDD and VSS bumps above it, which alternate on a
-50 um pitch. Its IR drop is signed off at the worst offset on the bump grid,
-where only two bump rows fall on the die and the farthest cells lie about 60 um
-from a row. You may place the block at any offset. At a better offset the drop
-is lower. The block takes 1.8% of its 2.4% at peak power from bumps to slice
-pins and 0.6% inside a slice, so chip-level drop above the bumps must be
-budgeted separately.
+Pins
+----
 
-Pin order
----------
+The hand-off gives the order of the pins along each edge in four files,
+``afc.west.pins``, ``afc.east.pins``, ``afc.north.pins`` and
+``afc.south.pins``. The flow writes them with the abstract, and they are
+committed under ``views/``. Each line gives a pin, its layer and the offset of
+its centre in um. Offsets on the west and east edges count from the south end,
+and on the north and south edges from the west end. The groups below are read
+from the files of top-route-15.
 
-The flow writes the order of the slice's pins along each edge, one file per
-edge, as ``afc_slice.west.pins``, ``afc_slice.east.pins``,
-``afc_slice.north.pins`` and ``afc_slice.south.pins`` in the slice's layout
-folder. Each line gives the pin, its layer and its offset in um, west and east
-edges from south to north, north and south edges from west to east. The block's
-own edges follow this order:
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 7 10 29
 
-* west, from north to south: the slices' scan chains and test controls, the top's
-  scan chains, ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``cmd_valid``,
-  ``cmd_ready`` and ``cmd_data`` in bit order;
-* north, over the top logic: the AXI ports;
-* south, beneath each slice: that slice's lane, spread over its width in bit
-  order.
+   * - edge
+     - pins, in order along the edge
+     - count
+     - layers
+     - offset (um)
+   * - west
+     - ``cmd_data[127]`` to ``cmd_data[0]``, ``cmd_ready``, ``cmd_valid``
+     - 130
+     - M4, M6
+     - 2.796 to 103.312
+   * - west
+     - ``trst_n``, ``tdo``, ``tdi``, ``tms``, ``tck``
+     - 5
+     - M4, M6
+     - 104.268 to 107.408
+   * - west
+     - the top's scan chains, ``scan_out[35]`` and ``scan_in[35]`` first, to
+       ``scan_in[32]``
+     - 8
+     - M4, M6
+     - 108.108 to 113.580
+   * - west
+     - ``rst_n``, ``clk``, ``test_mode``, ``scan_en``
+     - 4
+     - M4, M6
+     - 114.256 to 116.844
+   * - west
+     - the slices' scan chains, ``scan_out[31]`` and ``scan_in[31]`` first, to
+       ``scan_in[0]``
+     - 64
+     - M4, M6
+     - 117.584 to 166.736
+   * - north
+     - AR channel, ``m_axi_araddr[0]`` to ``m_axi_arvalid``
+     - 60
+     - M5
+     - 2.028 to 13.596
+   * - north
+     - R channel, ``m_axi_rdata[0]`` to ``m_axi_rvalid``, with ``m_axi_rready``
+     - 266
+     - M5
+     - 13.788 to 65.868
+   * - south
+     - lane N (N = 0 to 7), ``laneN_data[0]`` to ``laneN_data[103]``,
+       ``laneN_valid``, ``laneN_credit``
+     - 106 each
+     - M5
+     - 78.636 + 139.536 N to 202.860 + 139.536 N
+   * - east
+     - none
+     - 0
+     -
+     -
 
-The block's own per-edge files are not yet written by the flow.
+The AXI pins run in name order, each bus from bit 0. Lane 0 spans 78.636 to
+202.860 um and lane 7 spans 1,055.388 to 1,179.612 um.
+
+Second block
+~~~~~~~~~~~~
+
+The second block can stand in the same orientation as the first or mirrored
+about its vertical axis (``FN`` in DEF). Both keep AXI toward the cache and
+every lane toward the interpolators, which no rotation and no mirror about the
+horizontal axis does. Which of the two the decoder uses is not fixed here.
+
+In a mirrored copy the west pins lie on the east edge, lane 7 comes first from
+the west and lane 0 last, and every bus on the north and south edges runs from
+east to west. The pin order files describe the unmirrored block, so for a
+mirrored copy you read the north and south offsets from the other end. A pin
+listed at offset x lies 1,192.536 um less x from the copy's west edge. The west
+edge's offsets still count from the south. The width is a whole number of
+placement sites (22,084 of 0.054 um), and the mirrored M5 pins fall on the same
+M5 tracks, so a mirrored copy placed on the site grid keeps its pins on your
+tracks. The abstract declares no symmetry, so give a mirrored copy its
+orientation explicitly.
 
 Clocks and resets
 -----------------
 
 ``clk`` is the core clock at 0.943 ns, shared with the AXI slave and the
-interpolators. ``tck`` runs at 20 ns and is asynchronous to ``clk``. In scan
-shift ``clk`` runs at 10 ns.
+interpolators. In scan shift it runs at 10 ns. ``tck`` runs at 20 ns and is
+asynchronous to ``clk``. Both clocks are timed with 28 ps of setup and 8 ps of
+hold uncertainty. Sign-off measured a mean clock arrival at the registers of
+763 ps after ``clk`` at the slow corner, 583 ps at the typical corner and 485 ps
+at the fast one (top-signoff-2).
 
-``rst_n`` must be held low for at least 16 ``clk`` cycles with the clock
-running, and ``trst_n`` for at least 4 ``tck`` cycles. Apply both at power-up.
-A core reset aborts a BIST run, and BIST must only be started with the block
-idle.
-``cmd_ready`` and ``m_axi_rready`` fall in the cycle that ``rst_n`` falls.
-The lanes enter reset with the top's core and leave it 1 to 4 cycles after it
-(lanes 0 and 1 first, 6 and 7 last). A lane valid can stay high up to 2 cycles
-into reset, so an interpolator must ignore its lane while its own ``rst_n`` is
-low and must not return initial credits.
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer, so ``clk`` must run during the reset. ``test_mode`` bypasses the
+synchronizer. Apply both resets together at power-up. Either can also be
+applied alone, with the effects below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - reset
+     - minimum length
+     - applied alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - ``cmd_ready`` and ``m_axi_rready`` fall in the cycle that ``rst_n``
+       falls, so no input transfer is taken. Each lane valid falls at the first
+       ``clk`` edge after ``rst_n`` falls, or at the second where ``rst_n``
+       falls just before an edge. Lanes 0 and 1 leave reset 1 cycle after the
+       top's core, lanes 2 and 3 after 2, lanes 4 and 5 after 3 and lanes 6
+       and 7 after 4, each slice holding 8 credits again. A unit in flight is
+       lost, and the AXI slave, which shares ``rst_n``, must drain or reset its
+       bursts. A BIST run is aborted and stays aborted until you write run 0
+       and then run 1. The TAP and ``BIST_CTRL`` are not reset, a held record
+       is kept, and the readout waits for acknowledge low.
+   * - ``trst_n``
+     - 4 ``tck`` cycles
+     - The TAP and ``BIST_CTRL`` are reset, and the instruction register
+       returns to IDCODE. Run falls, so the engines return to idle through the
+       synchronizers, and a pending record is dropped. The core is not reset.
+
+An interpolator must ignore its lane while its own ``rst_n`` is low and must
+not return initial credits. A core reset aborts a BIST run, and BIST must only
+be started with the block idle.
 
 Port timing
 -----------
 
-================  =================================================
-interface         budget
-================  =================================================
-command           500 ps in and out
-AXI               375 ps in and out
-lanes             340 ps out, 340 ps on the credit input
-================  =================================================
+Every port budget counts from the clock pin of the register nearest the block's
+mean clock arrival, which each mode's constraints in the hand-off name. The
+command, AXI and lane budgets are locked in the block's limits. The constraints
+set the others. Every minimum delay is 0.
 
-Inputs are modeled as driven by ``BUFx2_ASAP7_75t_R`` and outputs as loading
-5 fF.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - interface
+     - ports
+     - input delay
+     - output delay
+   * - command
+     - ``cmd_valid``, ``cmd_data`` in, ``cmd_ready`` out
+     - 500 ps
+     - 500 ps
+   * - AXI
+     - ``m_axi_*``
+     - 375 ps
+     - 375 ps
+   * - lanes
+     - ``laneN_credit`` in, ``laneN_data`` and ``laneN_valid`` out
+     - 340 ps
+     - 340 ps
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in`` in, ``scan_out`` out
+     - half the ``clk`` period
+     - half the ``clk`` period
+   * - TAP
+     - ``tms``, ``tdi`` in, ``tdo`` out, to ``tck``
+     - 10 ns
+     - 5 ns
+   * - resets
+     - ``rst_n``, ``trst_n``
+     - at most 943 ps from the port, no hold check
+     -
+
+The tester drives ``tms`` and ``tdi`` on the falling edge of ``tck``, and
+``tdo`` changes on the falling edge. In scan shift ``rst_n`` is driven like a
+scan input and takes the scan budget. Sign-off models every input as driven by
+``BUFx2_ASAP7_75t_R`` and every output as loading 5 fF. The timing views leave
+the driving cells out, so your own drivers apply.
+
+Power and bumps
+---------------
+
+The block is fed only from the VDD and VSS bumps above it, which alternate on a
+50 um pitch and feed its M9 straps. Its power in the workload run is 299.4 mW,
+at the typical corner in mode func (top-signoff-2). That run sends 128x128
+units at the widest spread inside the fallback threshold, the peak load that the
+specification names. Each slice counts with the 34.59 mW of its own run
+(slice-route-10), in which every SRAM counts 4 mW.
+
+The limit is 3% per rail at 1.25 times the peak power. Static drop is linear in
+current, so that is 2.4% at the peak, split as 1.8% from the bumps to the slice
+pins and 0.6% inside a slice.
+
+======  ======================  =====================  ===========  ==================
+rail    top, bumps to slice     slice, pins to cells   sum at peak  sum at 1.25 times
+        pins (limit 1.8%)       (limit 0.6%)                        peak (limit 3%)
+======  ======================  =====================  ===========  ==================
+VDD     1.43% (10.0 mV)         0.277%                 1.71%        2.13%
+VSS     1.38% (9.68 mV)         0.347%                 1.73%        2.16%
+======  ======================  =====================  ===========  ==================
+
+The top's figures are from top-signoff-2 on top-route-14, which differs from
+top-route-15 only by 14 hold buffers. The slice's are from its second whole run
+on slice-route-10. The sum is an upper bound, because the worst points of the
+two levels need not lie behind one another.
+
+The drop is judged at the worst offset of the bump array, with the first VDD
+bump at (35.00, 35.25) um from the die's south-west corner. There only two rows
+of each net fall on the die, and the farthest cells lie 62.8 um from a VDD row
+and 70.6 um from a VSS row. The offset was chosen as the worst by the distance
+from any point of the die to its nearest bump of each net, over one whole
+period of the array in both directions. You may therefore place the block at
+any offset, and a copy mirrored about its vertical axis meets the same array at
+another offset. Chip-level drop above the bumps must be budgeted separately.
 
 Rates
 -----
 
 The lanes deliver at most eight subblocks every 9 cycles (888.9 per 1000
-cycles). The bench at commit adbfd5b measures these rates:
+cycles). The bench runs of top-signoff-2 measured these rates:
 
-==========================================  ===============  ==========================
-workload                                    AXI latency      subblocks per 1000 cycles
-==========================================  ===============  ==========================
-128x128 units, small spread (``fit_rate``)  24 cycles        888.9
-128x128 units, small spread (``review``)    24 cycles        888.2
-same (``review``)                           40 cycles        846.6
-same (``review``)                           60 cycles        645.2
-16x16 bi-predicted pairs (``lanes``)        12 cycles        210.9
-==========================================  ===============  ==========================
+============================================  ===========  ===============  ===============================
+workload                                      AXI latency  subblocks per    bound
+                                              (cycles)     1000 cycles
+============================================  ===========  ===============  ===============================
+128x128 units, small spread (``fit_rate``)    24           888.9            lanes
+same (``review``)                             24           888.2            lanes
+same (``review``)                             40           846.6            AXI latency, not analysed
+same (``review``)                             60           645.2            AXI latency, not analysed
+16x16 bi-predicted pairs (``lanes``)          12           210.9            fill of one slice at a time
+============================================  ===========  ===============  ===============================
 
-Keep the AXI slave's latency near 24 cycles, which is what the 8-entry
-descriptor table covers at the full rate. Small or bi-predicted units are bound
-by the fill of one slice at a time, because both units of a bi-predicted
-coding unit go to the same slice and the command port waits for its fill, as
-the specification's throughput section derives. Size the interpolators' schedule for these
-figures rather than for the lane rate alone.
+Keep the AXI slave's latency near 24 cycles, which the 8-entry descriptor
+table of each slice carries at about the full rate. A request holds its entry
+from its issue until its last beat is written. Two limits grow with the
+latency, the 8 entries of each slice and the 32 AXI IDs, of which about 22 are
+in use at 24 cycles. Which of them sets the rates at 40 and 60 cycles has not
+been analysed.
+
+Units that follow each other into one slice are bound by the fill of that
+slice. A slice starts a unit only when no pass of its own is still filling, and
+the parser accepts commands in order, so a command for a slice that is still
+filling holds the command port and every command behind it. Both units of a
+16x16 bi-predicted coding unit go to the same slice, so each pair costs the
+fill of its first unit. About 235 subblocks per 1000 cycles are derived for an
+AXI latency of 12 cycles and 186 for 24 (Becard-AFC specification, section
+Throughput). That estimate is fitted to the ``lanes`` run and one simulation at
+24 cycles, and it has not been checked on other unit sizes. Small
+uni-predicted units spread over different slices have not been measured. Size
+the interpolators' schedule for these figures rather than for the lane rate
+alone.
 
 The command port takes at most one beat every three cycles, and the source must
-hold ``cmd_valid`` until its beat is taken. The command parser must lead the
-block by 20 cycles, the bound from command acceptance to the first AR.
+hold ``cmd_valid`` and the beat until it is taken. A unit's first AR leaves at
+most 20 cycles after its command is accepted. The bench runs of top-signoff-2
+measured 19 cycles for a unit in slice 7.
 
 Hand-off views
 --------------
 
-The hand-off is the block's GDS, its abstract (LEF), its timing model
-(Liberty), the netlist, its parasitics (SPEF) and the constraints (SDC) for
-modes func, shift and bist, with the pin order of each edge. The SRAM
-has only a typical timing view, so timing that rests on it is an estimate with
-a 10% derate.
+``make handoff-top`` writes the hand-off from the routed top. The views of
+top-route-15 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - view
+     - file
+     - how it is made
+   * - layout
+     - ``afc.gds``
+     - Streamed from the final DEF with the slices' GDS merged in. The SRAMs
+       (``fakeram_256x128``) are empty cells, because the kit gives them only
+       an abstract. The pin shapes are copied to the drawn layers and labelled.
+   * - abstract
+     - ``afc.lef``
+     - Written from the final layout. It obstructs M1 to M9 over the whole die,
+       and its VDD and VSS pins include the M9 straps.
+   * - timing
+     - ``afc_MODE_CORNER.lib``
+     - One Liberty view for each sign-off mode (func, shift, bist) at each
+       corner (slow, typical, fast), nine in all. Each is written in a session
+       of its own with that corner alone loaded, from the parasitics and the
+       mode's constraints without the port driving cells.
+   * - netlist
+     - ``afc.v``
+     - The final netlist without fill and tap cells.
+   * - parasitics
+     - ``afc.spef``
+     - One extraction, because the kit has one set of wire rules for every
+       corner.
+   * - constraints
+     - ``afc_MODE.sdc``
+     - The constraints of each mode as read on the extracted wires, with the
+       register that the port budgets count from named. The source finds that
+       register with a helper script that you do not have.
+   * - pin order
+     - ``afc.west.pins``, ``afc.east.pins``, ``afc.north.pins``,
+       ``afc.south.pins``
+     - Written with the abstract, one file per edge, and committed under
+       ``views/``.
+
+The SRAM has only a typical timing view. The slices time their paths through
+the SRAMs from it with a 10% derate at every corner, and their power and drop
+count 4 mW per SRAM. The slices' timing through the SRAMs, the power and the
+drop above are therefore estimates. No port path of the block passes through an
+SRAM, because every input is registered at the port or behind a synchronizer
+and the slices register the SRAM outputs.

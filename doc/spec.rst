@@ -474,15 +474,16 @@ accepted is not stopped, so BIST must be started with the block idle.
 Floorplan
 ---------
 
-The die is 1,216.6 by 171.5 um (7.1:1) in run top-place-12. The top logic
-takes the west 60.3 um, with the command port and the TAP on its west edge and
-AXI on its north edge. A routing corridor about 6 um tall runs along the north
+The die is 1,192.536 by 168.75 um (7.1:1) in run top-route-15. The top logic
+takes the west end, up to the channel west of slice 0, which starts 76.032 um
+from the west edge. The command port and the TAP are on its west edge and AXI
+on its north edge. A routing corridor about 6 um tall runs along the north
 edge east of the top logic and carries the clock trunk, reset, test controls
-and scan. The eight slices sit in a row below it with channels of 9.99 um (at
+and scan. The eight slices sit in a row below it with channels of 10.10 um (at
 most 12 um), and one more channel east of slice 7 holds the tie cells of its
-east bus inputs. The slices stand on a grid of 0.432 by 0.192 um, 142.992 um
-apart, so that their pins fall on the top's routing tracks. Each slice has its clock, reset, test and
-scan pins on the north edge, its lane on the south edge beneath it, and the
+east bus inputs. The slices stand on a grid of 0.432 by 0.192 um, 139.536 um
+apart, so that their pins fall on the top's routing tracks. Each slice has its
+clock, reset, test and scan pins on the north edge, its lane on the south edge beneath it, and the
 east-west buses on its west and east edges at the same heights, so that
 neighbours meet straight across a channel. The buses pass through a slice on M4
 and M6 without registers. The top owns one pipeline stage for every east-west
@@ -510,21 +511,251 @@ twice the estimates.
 
 The netlists came out larger, so the flow sizes the slice outline from its
 netlist, allowing for scan flops, taps and repair buffers at 53%, and the die
-from the slice abstract and the top logic's netlist.
+from the slice abstract and the top logic's netlist. The final figures are
+those of slice-route-10 and top-route-15, with the synthesized netlists that
+they were built from.
 
-==========  ============  ====================================  ======  ============================================
-level       planned       measured cells                        SRAMs   measured size
-            cells
-==========  ============  ====================================  ======  ============================================
-slice       22,000        34,344 (run slice-place-6); 29,030    4       133.0 by 163.1 um (abstract of run
-                          with clock gates (synthesis at                slice-route-6, used from top-place-4 on)
-                          de9066a)
-top logic   15,000        40,421 (netlist of run top-place-12)  0       60.3 um wide (top-place-12)
-block       191,000       not summed                            32      1,216.6 by 171.5 um die (top-place-12)
-==========  ============  ====================================  ======  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 11 11 13 11 8 30 16
 
-The top logic's netlist is above its locked ceiling of 30,000 cells. The
-slice stays within its ceiling of 44,000.
+   * - level
+     - planned cells
+     - synthesized cells
+     - placed cells
+     - SRAMs
+     - die
+     - utilization
+   * - slice
+     - 22,000
+     - 28,741
+     - 34,575
+     - 4
+     - 129.438 by 158.76 um, 20,549.6 um2
+     - 53.64%
+   * - top logic
+     - 15,000
+     - 42,813
+     - 60,947
+     - 0
+     -
+     -
+   * - block
+     - 191,000
+     - 272,741
+     - 337,547
+     - 32
+     - 1,192.536 by 168.75 um, 201,240.5 um2
+     - 87.29% with the slices
+
+The block's counts are eight slices and the top logic. Both dies meet the
+locked goals of 20,650 um2 for the slice and 202,000 um2 for the block.
+
+The planned cells are compared with synthesized cells, as the sign-off size
+check does, so each synthesized count stands against the planned figure in its
+row. The locked ceilings of 44,000 cells for the slice and 30,000 for the top
+logic, twice the plan, apply to the same netlists. The sign-off size check counts them with buffers and ties aside and
+allows half as much again. It counted 27,894 cells in the slice against 66,000
+(the slice's second whole run) and 42,767 in the top logic against 45,000
+(top-signoff-2), so the top logic's netlist is above its ceiling of 30,000 but
+passes the check. The placed cells add the layout's buffers, clock tree and
+ties, which the plan did not count as cells. It allowed for them in area
+instead, through the 53% utilization of the slice.
+
+Synthesis keeps the hierarchy only in the names of registers and kept cells. In
+the counts by unit below, every other cell is counted with the unit of the
+nearest register that it feeds, and a cell that feeds only a slice pin or an
+output port with the unit that drives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 13 13
+
+   * - top logic unit
+     - contains
+     - cells
+     - registers
+   * - ``u_coalescer``
+     - lane buffers, grant, burst compare, trim, ID pool, AR queue, return
+       router
+     - 24,940
+     - 4,187
+   * - ``u_stage0`` to ``u_stage3``
+     - bus pipeline stages (2,390, 1,869, 1,609 and 1,349 cells)
+     - 7,217
+     - 3,028
+   * - ``u_dispatch``
+     - gradients, fallback test, pass plan, dispatch register
+     - 6,141
+     - 892
+   * - ``u_bist``
+     - TAP, BIST sequencer and readout, synchronizers
+     - 1,948
+     - 693
+   * - ``u_config``
+     - configuration registers
+     - 1,892
+     - 597
+   * - ``u_parser``
+     - command parser
+     - 409
+     - 159
+   * - ``u_tracker``
+     - per-slice start and completion tracker
+     - 194
+     - 32
+   * - ``u_reset_sync``
+     - reset synchronizer and its bypass
+     - 8
+     - 2
+   * - no prefix
+     - scan gates on the slices' chain inputs and outputs
+     - 64
+     - 0
+   * - total
+     -
+     - 42,813
+     - 9,590
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 13 13
+
+   * - slice unit
+     - contains
+     - cells
+     - registers
+   * - ``u_read``
+     - window reader, buffer control, read align, pixel select, lane output
+     - 8,606
+     - 1,933
+   * - ``u_layout``
+     - pass layout from the corner subblocks
+     - 8,512
+     - 616
+   * - ``u_mbist``
+     - MBIST engine
+     - 3,149
+     - 800
+   * - ``u_table``
+     - descriptor table, 8 entries
+     - 2,499
+     - 650
+   * - ``u_unit``
+     - unit register and pass sequencing
+     - 2,013
+     - 869
+   * - ``u_rowbox``
+     - subblock row windows of the filling pass
+     - 1,486
+     - 299
+   * - ``u_union``
+     - union unit
+     - 939
+     - 100
+   * - ``u_req``
+     - row request register and request credits
+     - 149
+     - 39
+   * - no prefix
+     - the slice's input registers and their logic
+     - 544
+     - 519
+   * - no prefix
+     - buffers on the buses that pass through
+     - 842
+     - 0
+   * - ``u_dsp_gate``, ``u_ret_gate``
+     - clock gates of the input registers
+     - 2
+     - 0
+   * - total
+     -
+     - 28,741
+     - 5,825
+
+In the final layouts each cell is classed by its master and instance name.
+Taps, end caps and fill are not counted as cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 14 14 14
+
+   * - kind
+     - recognized by
+     - top logic (top-route-15)
+     - slice (slice-route-10)
+     - block
+   * - logic
+     - every other cell
+     - 33,485
+     - 22,000
+     - 209,485
+   * - registers
+     - ``DFF`` and ``SDF`` masters
+     - 9,590
+     - 5,825
+     - 56,190
+   * - clock tree buffers and gates
+     - ``clkbuf_*``, ``clk_*``, ``sram_clock_buffer*``, ``ICG`` masters
+     - 591
+     - 327
+     - 3,207
+   * - hold buffers
+     - ``hold*``
+     - 8,059
+     - 2,858
+     - 30,923
+   * - repair buffers
+     - ``load_slew*``, ``wire*``, ``rebuffer*``, ``max_length*``,
+       ``reset_delay*``
+     - 7,095
+     - 2,028
+     - 23,319
+   * - port buffers
+     - ``port_buffer*``, ``input*``, ``output*``, ``cmd_valid_buffer*``
+     - 1,356
+     - 1,525
+     - 13,556
+   * - ties
+     - ``TIEHI`` and ``TIELO`` masters
+     - 771
+     - 12
+     - 867
+   * - placed cells
+     -
+     - 60,947
+     - 34,575
+     - 337,547
+   * - taps and end caps
+     - ``TAPCELL`` master
+     - 11,888
+     - 4,380
+     - 46,928
+   * - fill
+     - ``FILLER`` masters
+     - 672,120
+     - 291,745
+     - 3,006,080
+
+The top logic's 42,813 synthesized cells are almost three times its planned
+15,000. The coalescer alone takes 24,940, more than the whole plan. Most of it
+lies in the compare against the table of 32 bursts (7,331 cells), the return
+router with its AXI input register and a beat counter per ID (6,292), and the
+eight lane buffers (7,406 together). The four bus stages take 7,217 cells, of
+which 3,028 are registers, and the dispatcher 6,141. The layout then adds
+18,134 cells to the top logic: 8,059 hold buffers, 7,095 repair buffers, 1,356
+port buffers, 583 clock tree buffers, 769 ties and 272 logic cells.
+
+The slice's 28,741 synthesized cells stand against its planned 22,000, and its
+read side and pass layout take 17,118 of them. Its layout adds 2,858 hold
+buffers, 2,028 repair buffers, 1,525 port buffers, 297 clock tree buffers and
+11 ties, and has 885 fewer logic cells, which gives 34,575.
+
+The block's 272,741 synthesized cells stand against the planned 191,000 (8 x
+22,000 + 15,000), 43% over. The slices give 53,928 of the 81,741 cells over and
+the top logic 27,813. Placed, the block holds 337,547 cells, of which 67,798 are
+hold, repair and port buffers and 3,207 are clock tree buffers and gates.
 
 A feedthrough gets 26% of the period less uncertainty, with 37% on each side of
 it. With 943 ps less 28 ps of uncertainty, that is 238 ps through a slice and
