@@ -221,8 +221,8 @@ top-route-15 only by 14 hold buffers. The slice's are from its second whole run
 on slice-route-10. The sum is an upper bound, because the worst points of the
 two levels need not lie behind one another.
 
-The drop is judged at the worst offset of the bump array, with the first VDD
-bump at (35.00, 35.25) um from the die's south-west corner. There only two rows
+The drop of top-signoff-2 is judged at the worst offset of the bump array, with
+the first VDD bump at (35.00, 35.25) um from the die's south-west corner. There only two rows
 of each net fall on the die, and the farthest cells lie 62.8 um from a VDD row
 and 70.6 um from a VSS row. The offset was chosen as the worst by the distance
 from any point of the die to its nearest bump of each net, over one whole

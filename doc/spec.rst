@@ -563,9 +563,10 @@ ties, which the plan did not count as cells. It allowed for them in area
 instead, through the 53% utilization of the slice.
 
 Synthesis keeps the hierarchy only in the names of registers and kept cells. In
-the counts by unit below, every other cell is counted with the unit of the
-nearest register that it feeds, and a cell that feeds only a slice pin or an
-output port with the unit that drives it.
+the counts by unit below, taken from the synthesized netlists of top-route-15
+and slice-route-10, every other cell is counted with the unit of the nearest
+register that it feeds, and a cell that feeds only a slice pin or an output
+port with the unit that drives it.
 
 .. list-table::
    :header-rows: 1
