@@ -1392,3 +1392,8 @@ reason = "The 31-column span comes only from the afc_gradient branch above, whic
 module = "afc_bist_seq"
 text = ["default: begin"]
 reason = "The sequencer state register has seven named codes, every assignment names one of them and the reset sets SETTLE, so no input leads to the eighth code."
+
+# The top's pin order along each edge, as the integrator places the block
+[[rebuilt]]
+committed = "views/afc.*.pins"
+built = "build/afc/layout/afc.*.pins"
