@@ -1,5 +1,13 @@
 // Behavioural model of the 256x128 SRAM macro
 
+// Expectations that the testbench sets for every macro. With quiet set no
+// macro may be enabled, and with march set no word may be read in three
+// cycles in a row without a write, which a march never does.
+package fakeram_256x128_expect;
+  bit quiet = 1'b0;
+  bit march = 1'b0;
+endpackage
+
 module fakeram_256x128 (
   rd_out,
   addr_in,
@@ -30,6 +38,25 @@ module fakeram_256x128 (
       end
       rd_out <= mem[addr_in];
     end
+  end
+
+  // check the enable against the testbench's expectations
+  reg [ADDR_WIDTH-1:0] last_addr;
+  integer              reads_in_row = 0;
+
+  always @(posedge clk) begin
+    if (fakeram_256x128_expect::quiet && ce_in !== 1'b0) begin
+      $error("%m: enabled while the testbench expects no access (address %0d, write %b)", addr_in, we_in);
+    end
+    if (ce_in === 1'b1 && we_in === 1'b0) begin
+      reads_in_row <= (reads_in_row > 0 && addr_in === last_addr) ? reads_in_row + 1 : 1;
+      if (fakeram_256x128_expect::march && reads_in_row == 2 && addr_in === last_addr) begin
+        $error("%m: word %0d read in three cycles in a row during BIST", addr_in);
+      end
+    end else begin
+      reads_in_row <= 0;
+    end
+    last_addr <= addr_in;
   end
 
 endmodule
