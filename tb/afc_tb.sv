@@ -478,27 +478,23 @@ module afc_tb;
   end
 
   // Quiet memories once drained. With every row delivered and no burst open, no
-  // pass is left to fill or read, so the SRAM model flags any enable.
-  // The BIST runs leave the check off, because a march starts at an Update-DR
-  // before bist_on is set and a core reset can leave it going.
-  localparam int QUIET_AFTER = 4;
+  // pass is left to fill or read, so the SRAM model flags any enable. An
+  // accepted unit adds its rows at once, some ten cycles before it can reach
+  // a slice, and configuration packets touch no memory. The BIST runs leave
+  // the check off, because a march starts at an Update-DR before bist_on is
+  // set and a core reset can leave it going.
+  localparam int QUIET_AFTER = 2;
 
-  bit sram_quiet = 1'b0;
   int drained_cycles = 0;
 
   always @(posedge clk) begin
-    if (rst_n && test_name != "bist" && test_name != "bist_reset" && cmd_queue.size() == 0 && !cmd_valid &&
-        !six_pending && rows_left() == 0 && u_axi.idle()) begin
+    if (rst_n && test_name != "bist" && test_name != "bist_reset" && rows_left() == 0 && u_axi.idle()) begin
       if (drained_cycles < QUIET_AFTER) drained_cycles <= drained_cycles + 1;
     end else begin
       drained_cycles <= 0;
     end
-    sram_quiet <= rst_n && drained_cycles == QUIET_AFTER && cmd_queue.size() == 0;
-  end
-
-  always_comb begin
-    fakeram_256x128_expect::quiet = sram_quiet;
-    fakeram_256x128_expect::march = bist_on;
+    fakeram_256x128_expect::quiet <= rst_n && drained_cycles == QUIET_AFTER && rows_left() == 0;
+    fakeram_256x128_expect::march <= bist_on;
   end
 
   function automatic int rows_left();
