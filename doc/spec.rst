@@ -799,6 +799,103 @@ prints ``FIGURE cmd_to_ar_cycles``, and ``fit_rate`` prints
 model, every run checks that each beat of each AR burst lies inside the
 request area of a unit accepted since the last reset or configuration packet.
 
+The bench's SRAM model also watches the memories. Once every expected row has
+been delivered and no burst has been open for two cycles, any enable is an
+error, since no pass is left to fill or read. While a BIST run is on, a word
+read in three cycles in a row with no write between is an error, since a
+March C- run never does that.
+
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant draw leaves the mutants below alive. Each was worked
+through by hand, and most were also run in a copy of the RTL with the mutation
+applied. Where the table says "none", the mutant changes nothing at any port
+in modes func and bist, and the argument is given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 10 58
+
+   * - level, number
+     - mutation
+     - effect at the ports
+     - argument
+   * - slice 7
+     - bit 7 of the clamped top row of a pass inverted
+     - none
+     - The clamped top row is only the pass's reference row. Buffer addresses
+       use the difference between a row and it, modulo 256, at fill and at
+       read alike, so the data does not move. In the union the box top is the
+       larger of the near row and the reference, and the first row of a pass
+       is its top. Only the RTL's assertions on the pass layout see the
+       change (every run stops on ``pass_fits_half`` with the mutation, and
+       passes with assertions off). The logic serves the function.
+   * - slice 20
+     - ``scan_en`` removed from the read buffer's clock gate test enables
+     - none in func and bist
+     - The term matters only with ``scan_en`` high, which is scan shift. The
+       RTL has no chains, and the stitched netlists' chains are checked by the
+       scan shift simulation. With ``scan_en`` high in func the clean design
+       is itself not defined.
+   * - slice 24
+     - bit 2 of the column counter's start value stuck at 0
+     - none
+     - The column count is 1 to 4 for every legal unit in every slice (every
+       ``x[6:2]`` and width checked). Modulo 4 the mutated counter equals the
+       clean one, and its only use is the test for 1. All twelve runs pass
+       with the mutation. The logic serves the function, with one bit more
+       than the counts need.
+   * - slice 95
+     - MBIST ``op_read`` not cleared by reset
+     - none
+     - In modes func and bist each slice sees at least three reset edges, and
+       the engine is in FINISHED after the first, so the register clears at
+       the second. A one-edge reset needs ``test_mode``, and then the stray
+       read reaches only the compare path and the fail count, which is
+       cleared before any record is sent.
+   * - slice 103
+     - the unit register's row count loaded on every cycle, not only with
+       valid
+     - none in func and bist
+     - Every reader uses the register under ``take``, one cycle after a
+       valid, and both versions load on that cycle. A difference needs the
+       unit's clock gate held open by a test enable.
+   * - top 101
+     - the dispatch payload's load enable held at 1
+     - none in func and bist
+     - ``bus_valid`` is unchanged, and in every cycle with it high the
+       payload equals the clean design's. Stage 0's field registers load only
+       behind a clock gate that this valid enables. The mutation costs only
+       power on the payload registers.
+   * - top 20
+     - the return path's idle count starts at 2, not 0
+     - none found
+     - The idle signal rises two cycles early. Its only use is the
+       configuration barrier, which also waits for every unit to be
+       delivered, so every beat that a descriptor needs has landed. This is
+       an argument, not a proof.
+   * - top 16
+     - the pass planner's step limit for a height of 6 rows is 155, not 187
+     - more beats
+     - Units with a height of 6 or 7 rows and a vertical step of 156 to 187
+       eighths get passes of 4 rows, so one pass more and more beats fetched,
+       with the same lane data. The bench has no reference count of passes or
+       beats per unit, so this survivor is open.
+   * - top 22
+     - the positive vertical clip of slice 0's row box is 131,055, not 131,071
+     - at most one more row
+     - It acts only when the vertical vector saturates, in a picture of 8,192
+       rows. The windows use another rounding instance, so the lane data
+       stays the same. Not run. Open.
+   * - top 93
+     - the grant register of lane 0 not reset
+     - AR order after a reset
+     - The round-robin pointer keeps its value through a reset, which changes
+       the order of the first AR requests. The interface description serves
+       ordinary heads round-robin and does not fix where the round starts
+       after a reset, so no bench check applies. Not run. Open.
+
 Protocol models
 ~~~~~~~~~~~~~~~
 
