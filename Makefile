@@ -117,7 +117,7 @@ picture-block: gds-top
 	convert $(TOP_LAYOUT)/block.png -resize 1600x -colors 32 runs/afc_block.png
 
 .PHONY: picture-block signoff-slice signoff-top scan-shift-final
-# Options of both whole runs, for the release SIGNOFF_FLAGS="--release --record -j 10"
+# Options of both whole runs, for the release SIGNOFF_FLAGS="--release -j 10"
 SIGNOFF_FLAGS ?=
 signoff-slice: gds-slice views-slice
 	signoff run signoff/afc_slice.toml $(SIGNOFF_FLAGS)
