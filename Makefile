@@ -44,6 +44,9 @@ include tools/tools.mk
 # Own check: flat timing of the top with every slice
 -include scripts/flat_timing.mk
 
+# Own check: the top's hand-off views against its layout
+-include scripts/check_views.mk
+
 .PHONY: help sim bench model early ci signoff check-floorplan check-slvt
 
 help:
