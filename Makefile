@@ -80,7 +80,8 @@ check-slvt:
 
 # Landing checks. Every step runs, and the target fails if any step failed or
 # is not provided yet.
-CI_STEPS := bench place-slice eq-slice-placed early check-floorplan scan-shift-slice reset-xcheck flat-timing-selftest
+CI_STEPS := bench place-slice eq-slice-placed early check-floorplan scan-shift-slice reset-xcheck flat-timing-selftest \
+  checks-selftest
 ci:
 	@failed=""; \
 	targets=$$($(MAKE) --no-print-directory -pRrq : 2>/dev/null || true); \

@@ -1,4 +1,4 @@
-# Scan shift and four-state reset checks
+# Scan shift and four-state reset checks, and the self-tests of the own checks
 
 CHECKS_DIR ?= $(BUILD)/checks
 
@@ -21,3 +21,33 @@ scan-shift-top: place-top place-slice
 
 reset-xcheck: synth-top synth-slice
 	scripts/reset_xcheck $(CHECKS_DIR)/afc_reset --netlist $(TOP_DIR)/synth/afc.v $(SLICE_DIR)/synth/afc_slice.v
+
+# Each own check on its good input and on bad copies of it, which must fail
+SELFTEST_DIR ?= $(CHECKS_DIR)/selftest
+SELFTEST := tests/cases/checks/run_selftest.sh
+
+.PHONY: checks-selftest slvt-selftest scan-shift-selftest reset-xcheck-selftest floorplan-selftest \
+  floorplan-top-selftest
+
+checks-selftest:
+	@status=0; \
+	for step in slvt-selftest scan-shift-selftest reset-xcheck-selftest floorplan-selftest; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
+slvt-selftest: place-slice
+	$(SELFTEST) slvt $(SELFTEST_DIR)/slvt $(SLICE_PLACED_NETLIST)
+
+scan-shift-selftest: place-slice
+	$(SELFTEST) scan $(SELFTEST_DIR)/scan $(SLICE_PLACED_NETLIST)
+
+reset-xcheck-selftest:
+	$(SELFTEST) reset $(SELFTEST_DIR)/reset
+
+floorplan-selftest: place-slice
+	$(SELFTEST) floorplan $(SELFTEST_DIR)/floorplan $(SLICE_PNR)/2_place.def
+
+# The top's placed design is not built in CI, so this one runs by hand
+floorplan-top-selftest: place-top
+	$(SELFTEST) floorplan-top $(SELFTEST_DIR)/floorplan_top $(TOP_PNR)/2_place.def $(SLICE_LAYOUT)/afc_slice.lef
