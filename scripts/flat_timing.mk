@@ -49,4 +49,4 @@ flat-timing:
 
 # The check on a small two-level design, with good and bad inputs
 flat-timing-selftest:
-	PNR="$(PNR)" tests/flat_timing/run_selftest.sh $(FLAT_DIR)/selftest
+	PNR="$(PNR)" tests/cases/flat_timing/run_selftest.sh $(FLAT_DIR)/selftest

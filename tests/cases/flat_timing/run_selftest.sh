@@ -1,9 +1,9 @@
 #!/bin/bash
 # Flat timing check on a two-level test design
 set -uo pipefail
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/../../.."
 out=${1:-build/flat_timing/selftest}
-here=tests/flat_timing
+here=tests/cases/flat_timing
 rm -rf "$out"
 mkdir -p "$out"
 passed=0
