@@ -78,23 +78,47 @@ check-floorplan: scripts/check_floorplan
 check-slvt:
 	scripts/check_slvt.tcl $(BUILD)/signoff/afc_slice/layout/final.v $(BUILD)/signoff/afc/layout/final.v
 
-# Landing checks. Every step runs, and the target fails if any step failed or
-# is not provided yet.
-CI_STEPS := bench place-slice eq-slice-placed early check-floorplan scan-shift-slice reset-xcheck flat-timing-selftest \
-  checks-selftest
+# Landing checks, in three lanes side by side on the machine's 15 cores. Each
+# lane runs its steps in turn (those joined by + side by side) and keeps within
+# its share of cores: 6, 5 and 4. Every step runs, and the target fails if any
+# step failed or is not provided yet. Each step's log is printed when it ends.
+CI_LANE_1 := mutants-top
+CI_LANE_2 := bench-top mutants-slice
+CI_LANE_3 := synth-slice synth-top place-slice eq-slice-placed early-slice+early-top check-floorplan \
+  scan-shift-slice reset-xcheck flat-timing-selftest checks-selftest bench-slice
+CI_STEPS := $(subst +, ,$(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3))
+CI_LOGS ?= $(BUILD)/ci
+
+# Cores of each sign-off run in CI. A run builds each bench model on up to 4
+# cores, and starts another build while one of its cores is free.
+CI_CORES_MUTANTS_TOP ?= 6
+CI_CORES_BENCH_TOP ?= 5
+CI_CORES_MUTANTS_SLICE ?= 5
+CI_CORES_BENCH_SLICE ?= 4
+CI_CORES_EARLY ?= 2
+
+.PHONY: bench-slice bench-top mutants-slice mutants-top early-slice early-top
+bench-slice:
+	signoff run signoff/afc_slice.toml --only lock,design,bench,coverage -j $(CI_CORES_BENCH_SLICE) \
+	  --out $(BUILD)/signoff/afc_slice.bench
+
+bench-top:
+	signoff run signoff/afc.toml --only lock,design,bench,coverage -j $(CI_CORES_BENCH_TOP) --out $(BUILD)/signoff/afc.bench
+
+mutants-slice:
+	signoff run signoff/afc_slice.toml --only mutants -j $(CI_CORES_MUTANTS_SLICE) --out $(BUILD)/signoff/afc_slice.mutants
+
+mutants-top:
+	signoff run signoff/afc.toml --only mutants -j $(CI_CORES_MUTANTS_TOP) --out $(BUILD)/signoff/afc.mutants
+
+early-slice: synth-slice place-slice
+	signoff run signoff/afc_slice.toml --early $(SLICE_EARLY) -j $(CI_CORES_EARLY) --out $(BUILD)/signoff/afc_slice.early
+
+early-top: synth-top
+	signoff run signoff/afc.toml --early $(TOP_DIR)/synth/afc.v -j $(CI_CORES_EARLY) --out $(BUILD)/signoff/afc.early
+
 ci:
-	@failed=""; \
-	targets=$$($(MAKE) --no-print-directory -pRrq : 2>/dev/null || true); \
-	for step in $(CI_STEPS); do \
-	  echo "=== ci: $$step"; \
-	  if ! grep -q "^$$step:" <<< "$$targets"; then \
-	    echo "=== ci: $$step is missing"; failed="$$failed $$step(missing)"; continue; \
-	  fi; \
-	  if $(MAKE) --no-print-directory $$step; then echo "=== ci: $$step passed"; \
-	  else echo "=== ci: $$step failed"; failed="$$failed $$step"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "=== ci: FAIL:$$failed"; exit 1; fi; \
-	echo "=== ci: PASS"
+	@MAKE="$(MAKE)" scripts/ci_lanes $(CI_LOGS) "$(CI_LANE_1)" "$(CI_LANE_2)" "$(CI_LANE_3)"
 
 # Whole sign-off of both levels, slice first, then the project's own checks.
 # Every step runs, and the target fails if one failed.
