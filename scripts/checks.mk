@@ -27,11 +27,11 @@ SELFTEST_DIR ?= $(CHECKS_DIR)/selftest
 SELFTEST := tests/cases/checks/run_selftest.sh
 
 .PHONY: checks-selftest slvt-selftest scan-shift-selftest reset-xcheck-selftest floorplan-selftest \
-  floorplan-top-selftest
+  floorplan-top-selftest floorplan-top-selftest-build
 
 checks-selftest:
 	@status=0; \
-	for step in slvt-selftest scan-shift-selftest reset-xcheck-selftest floorplan-selftest; do \
+	for step in slvt-selftest scan-shift-selftest reset-xcheck-selftest floorplan-selftest floorplan-top-selftest; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -48,6 +48,11 @@ reset-xcheck-selftest:
 floorplan-selftest: place-slice
 	$(SELFTEST) floorplan $(SELFTEST_DIR)/floorplan $(SLICE_PNR)/2_place.def
 
-# The top's placed design is not built in CI, so this one runs by hand
-floorplan-top-selftest: place-top
-	$(SELFTEST) floorplan-top $(SELFTEST_DIR)/floorplan_top $(TOP_PNR)/2_place.def $(SLICE_LAYOUT)/afc_slice.lef
+# The top's check runs in CI on a small top, and by hand on the placed one,
+# which CI does not build
+floorplan-top-selftest:
+	$(SELFTEST) floorplan-top $(SELFTEST_DIR)/floorplan_top tests/cases/checks/afc_small.def \
+	  tests/cases/checks/afc_slice_small.lef
+
+floorplan-top-selftest-build: place-top
+	$(SELFTEST) floorplan-top $(SELFTEST_DIR)/floorplan_top_build $(TOP_PNR)/2_place.def $(SLICE_LAYOUT)/afc_slice.lef

@@ -10,7 +10,7 @@ usage() {
   echo "  scan NETLIST                the placed slice's netlist"
   echo "  reset                       the RTL"
   echo "  floorplan DEF               the placed slice"
-  echo "  floorplan-top DEF SLICE_LEF the placed top and the slice's abstract"
+  echo "  floorplan-top DEF SLICE_LEF a top and its slice's abstract"
   exit 2
 }
 [ $# -ge 2 ] || usage
@@ -239,16 +239,20 @@ case $check in
     shown='^check_floorplan: (FAIL|PASSED|FAILED)'
     read -r die_x die_y <<< "$(sed -nE 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/\1 \2/p' "$good")"
 
-    # Lift slice 3 out of the row by 5.4 um
-    move_component "$good" u_slice3 0 5400 > "$out/slice_lifted.def"
+    # Lift slice 3 out of the row by 1.08 um
+    move_component "$good" u_slice3 0 1080 > "$out/slice_lifted.def"
 
-    # Move cmd_valid from the west edge to the east edge, at the same height
-    y=$(awk '$1 == "-" && $2 == "cmd_valid" { inside = 1 } inside && /\+ (FIXED|PLACED) \(/ { print $(NF - 3); exit }' "$good")
-    move_pin "$good" cmd_valid $((die_x - 200)) "${y:-0}" > "$out/pin_east.def"
+    # Mirror cmd_valid from the west edge to the east edge
+    read -r x y <<< "$(awk '$1 == "-" && $2 == "cmd_valid" && $3 == "+" { inside = 1 }
+      inside && /\+ (FIXED|PLACED) \(/ { print $(NF - 4), $(NF - 3); exit }' "$good")"
+    move_pin "$good" cmd_valid $((die_x - ${x:-0})) "${y:-0}" > "$out/pin_east.def"
 
-    # Move lane 3's valid pin beneath slice 4
-    x=$(awk '$1 == "-" && $2 == "lane3_valid" { inside = 1 } inside && /\+ (FIXED|PLACED) \(/ { print $(NF - 4); exit }' "$good")
-    move_pin "$good" lane3_valid $((${x:-0} + 139536)) 200 > "$out/lane_shifted.def"
+    # Move lane 3's valid pin one slice east, beneath slice 4
+    read -r x y <<< "$(awk '$1 == "-" && $2 == "lane3_valid" && $3 == "+" { inside = 1 }
+      inside && /\+ (FIXED|PLACED) \(/ { print $(NF - 4), $(NF - 3); exit }' "$good")"
+    pitch=$(awk '$1 == "-" && $2 ~ /^u_slice[34]$/ { for (i = 1; i < NF; i++) if ($i == "(") x[$2] = $(i + 1) }
+      END { print x["u_slice4"] - x["u_slice3"] }' "$good")
+    move_pin "$good" lane3_valid $((${x:-0} + pitch)) "${y:-0}" > "$out/lane_shifted.def"
 
     top="env AFC_LEVEL=afc AFC_EXTRA_LEF=$slice_lef"
     run_case good pass "check_floorplan: PASSED" "$shown" $top AFC_DEF="$good" scripts/check_floorplan
