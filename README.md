@@ -85,8 +85,14 @@ on both levels, synthesizes and places the slice, proves the placed netlist
 equal to the RTL, runs the early constraint checks on both levels, and holds
 the placed slice to its floorplan and scan targets with the project's own
 checks (floorplan, scan shift through every chain, four-state reset). It also
-runs the flat timing check's self-test, which shows the check failing on bad
-inputs.
+runs the self-tests of the own checks and of the flat timing check, which show
+each check failing on bad copies of a good input
+([runs/checks-selftest.rst](runs/checks-selftest.rst)).
+
+The steps run in three lanes side by side, sized for 15 cores, and each
+step's log is printed whole when it ends and kept in `build/ci/`. A summary
+at the end lists each step's lane, verdict and time. Any failed, missing or
+unfinished step fails the target.
 
 Other targets:
 
@@ -98,6 +104,8 @@ Other targets:
 | `make place-top`, `make route-top`, `make gds-top`, `make views-top` | the top's flow, one database per stage under `build/afc/` |
 | `make handoff-top` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC and a pin-order file per edge, in `build/afc/layout/` |
 | `make flat-timing` | the top with every slice's netlist and parasitics, each mode and corner |
+| `make checks-selftest` | the own checks on good inputs and on bad copies of them, as in CI |
+| `make floorplan-top-selftest-build` | the top's floorplan check on the placed top and on bad copies of it (outside CI) |
 | `make picture-block` | the picture above, from the block's GDS |
 | `make signoff` | both levels from a clean checkout to GDS, each through the sign-off command, then the project's own checks |
 
