@@ -78,24 +78,25 @@ check-floorplan: scripts/check_floorplan
 check-slvt:
 	scripts/check_slvt.tcl $(BUILD)/signoff/afc_slice/layout/final.v $(BUILD)/signoff/afc/layout/final.v
 
-# Landing checks, in three lanes side by side on the machine's 15 cores. Each
-# lane runs its steps in turn (those joined by + side by side) and keeps within
-# its share of cores: 6, 5 and 4. Every step runs, and the target fails if any
-# step failed or is not provided yet. Each step's log is printed when it ends.
+# Landing checks, in three lanes side by side, each with 5 of the machine's 15
+# cores. A lane runs its steps in turn, and those joined by + side by side.
+# Every step runs, and the target fails if any step failed or is not provided
+# yet. Each step's log is printed when it ends.
 CI_LANE_1 := mutants-top
 CI_LANE_2 := bench-top mutants-slice
-CI_LANE_3 := synth-slice synth-top place-slice eq-slice-placed early-slice+early-top check-floorplan \
-  scan-shift-slice reset-xcheck flat-timing-selftest checks-selftest bench-slice
+CI_LANE_3 := synth-slice synth-top place-slice eq-slice-placed early-slice early-top check-floorplan+scan-shift-slice \
+  reset-xcheck+flat-timing-selftest checks-selftest bench-slice
 CI_STEPS := $(subst +, ,$(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3))
 CI_LOGS ?= $(BUILD)/ci
 
 # Cores of each sign-off run in CI. A run builds each bench model on up to 4
-# cores, and starts another build while one of its cores is free.
-CI_CORES_MUTANTS_TOP ?= 6
+# cores, and starts another build while one of its cores is free, so at 5
+# cores the bench and coverage models build together.
+CI_CORES_MUTANTS_TOP ?= 5
 CI_CORES_BENCH_TOP ?= 5
 CI_CORES_MUTANTS_SLICE ?= 5
-CI_CORES_BENCH_SLICE ?= 4
-CI_CORES_EARLY ?= 2
+CI_CORES_BENCH_SLICE ?= 5
+CI_CORES_EARLY ?= 5
 
 .PHONY: bench-slice bench-top mutants-slice mutants-top early-slice early-top
 bench-slice:
