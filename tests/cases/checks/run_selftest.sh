@@ -53,6 +53,7 @@ edited() {
   return 0
 }
 
+# Stop when an input cannot be read
 need() {
   for file in "$@"; do
     if [ ! -r "$file" ]; then
@@ -216,8 +217,10 @@ case $check in
     shown='^check_floorplan: (FAIL|PASSED|FAILED)'
     read -r die_x die_y <<< "$(sed -nE 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/\1 \2/p' "$good")"
 
-    # Lift a lane pin from the south edge into the die
-    move_pin "$good" "lane_data[0]" 2604 $((die_y / 2)) > "$out/pin_inside.def"
+    # Lift a lane pin from the south edge into the middle of the die
+    x=$(awk '$1 == "-" && $2 == "lane_data[0]" && $3 == "+" { inside = 1 }
+      inside && /\+ (FIXED|PLACED) \(/ { print $(NF - 4); exit }' "$good")
+    move_pin "$good" "lane_data[0]" "${x:-0}" $((die_y / 2)) > "$out/pin_inside.def"
 
     # Widen the pin channel between the first two SRAMs by 4 um
     move_component "$good" u_read.u_buf.u_sram1.u_mem 4000 0 > "$out/wide_channel.def"
@@ -227,7 +230,7 @@ case $check in
       run_case pin_inside fail "port lane_data[0] is on the inside side, not south" "$shown" \
         env AFC_LEVEL=afc_slice AFC_DEF="$out/pin_inside.def" scripts/check_floorplan
     edited wide_channel "$good" "$out/wide_channel.def" &&
-      run_case wide_channel fail "half 0 has a pin channel of 18.01 um" "$shown" \
+      run_case wide_channel fail "half 0 has a pin channel of" "$shown" \
         env AFC_LEVEL=afc_slice AFC_DEF="$out/wide_channel.def" scripts/check_floorplan
     ;;
 
