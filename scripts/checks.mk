@@ -42,8 +42,8 @@ slvt-selftest: place-slice
 scan-shift-selftest: place-slice
 	$(SELFTEST) scan $(SELFTEST_DIR)/scan $(SLICE_PLACED_NETLIST)
 
-reset-xcheck-selftest:
-	$(SELFTEST) reset $(SELFTEST_DIR)/reset
+reset-xcheck-selftest: synth-top synth-slice
+	$(SELFTEST) reset $(SELFTEST_DIR)/reset $(TOP_DIR)/synth/afc.v $(SLICE_DIR)/synth/afc_slice.v
 
 floorplan-selftest: place-slice
 	$(SELFTEST) floorplan $(SELFTEST_DIR)/floorplan $(SLICE_PNR)/2_place.def

@@ -8,7 +8,7 @@ usage() {
   echo "usage: tests/cases/checks/run_selftest.sh CHECK WORK_DIR INPUT.."
   echo "  slvt NETLIST                the placed slice's netlist"
   echo "  scan NETLIST                the placed slice's netlist"
-  echo "  reset                       the RTL"
+  echo "  reset NETLIST SLICE_NETLIST the synthesized top and slice"
   echo "  floorplan DEF               the placed slice"
   echo "  floorplan-top DEF SLICE_LEF a top and its slice's abstract"
   exit 2
@@ -197,17 +197,35 @@ case $check in
     ;;
 
   reset)
-    [ $# -eq 0 ] || usage
-    shown='^reset_xcheck: |reset_xcheck_tb: .* (is [xz01]+ |unknown|PASS|FAIL)'
+    [ $# -eq 2 ] || usage
+    top_netlist=$1
+    slice_netlist=$2
+    need "$top_netlist" "$slice_netlist"
+    shown='^reset_xcheck: |reset_xcheck_tb: .* is [xz01]+ (in the first cycle|in reset|after the TAP)'
 
-    # A copy of the RTL as it is, and one in which the read address queue's
-    # count, which drives m_axi_arvalid, has no reset
+    # Copy the RTL as it is, and once with no reset on the read address
+    # queue's count, which drives m_axi_arvalid
     cp -r rtl "$out/rtl_good"
     cp -r rtl "$out/rtl_no_reset"
     sed -i "/^      count <= '0;$/d" "$out/rtl_no_reset/afc_coal_ar_queue.sv"
-    run_case good pass "reset_xcheck: PASS" "$shown" scripts/reset_xcheck "$out/good" --rtl "$out/rtl_good"
+
+    # Feed the same count's flops in the top's netlist from their own QN, so
+    # that they hold no value that reset gave them
+    awk '
+      FNR == 1 { pass++ }
+      $2 ~ /^\\u_coalescer\.u_ar_queue\.count\[/ { flop = $2 }
+      flop != "" && match($0, /\.QN\([^)]*\)/) { qn[flop] = substr($0, RSTART + 4, RLENGTH - 5) }
+      pass == 2 && flop != "" && (flop in qn) { sub(/\.D\([^)]*\)/, ".D(" qn[flop] ")") }
+      flop != "" && /\);/ { flop = "" }
+      pass == 2 { print }' "$top_netlist" "$top_netlist" > "$out/afc_no_reset.v"
+
+    run_case good pass "reset_xcheck: PASS" "$shown" \
+      scripts/reset_xcheck "$out/good" --rtl "$out/rtl_good" --netlist "$top_netlist" "$slice_netlist"
     edited no_reset rtl/afc_coal_ar_queue.sv "$out/rtl_no_reset/afc_coal_ar_queue.sv" &&
       run_case no_reset fail "m_axi_arvalid is x" "$shown" scripts/reset_xcheck "$out/no_reset" --rtl "$out/rtl_no_reset"
+    edited netlist_no_reset "$top_netlist" "$out/afc_no_reset.v" &&
+      run_case netlist_no_reset fail "reset_xcheck: netlist FAIL" "$shown" \
+        scripts/reset_xcheck "$out/netlist_no_reset" --netlist "$out/afc_no_reset.v" "$slice_netlist"
     ;;
 
   floorplan)
