@@ -3,37 +3,39 @@ Own checks: self-test on bad inputs
 
 Each of the project's own checks was run on a good input and on bad copies of
 it, and was seen to fail on every bad copy. ``make checks-selftest`` ran at
-5561590 on the slice that ``make place-slice`` placed at that commit (31,410
-cells), which is the input CI builds too, and on the small top in
-``tests/cases/checks``. It took 74 seconds on two cores and ended with every
-check's self-test passing. The bad copies are made by the script
+998662d on the slice that ``make synth-slice`` and ``make place-slice`` built
+at that commit (31,410 cells) and the top that ``make synth-top`` built, which
+are the inputs CI builds too, and on the small top in ``tests/cases/checks``.
+It took 65 seconds on two cores and ended with every check's self-test
+passing (20 cases). The bad copies are made by the script
 ``tests/cases/checks/run_selftest.sh`` in the build folder, each from the good
 input by one scripted edit, and a case whose edit changes nothing counts as a
 failure.
 
-=============  =============  ==============================================  =======
-Check          Case           Input                                           Verdict
-=============  =============  ==============================================  =======
-SLVT share     good           placed slice, 3,866 SLVT of 31,410 cells        pass
-SLVT share     at_limit       6,185 RVT cells made SLVT, 10,051 of 31,410     pass
-SLVT share     over_limit     one cell more, 10,052 of 31,410                 fail
-SLVT share     all_slvt       every cell made SLVT                            fail
-SLVT share     one_bad        the good netlist and all_slvt in one call       fail
-SLVT share     missing        a netlist that does not exist                   fail
-scan shift     good           placed slice, four chains                       pass
-scan shift     open_link      SI of chain 0's last flop left open             fail
-scan shift     crossed_links  SI of the last flops of chains 0 and 1 swapped  fail
-scan shift     enable_low     SE of chain 2's last flop tied to 0             fail
-reset          good           copy of the RTL                                 pass
-reset          no_reset       read address queue ``count`` without reset      fail
-floorplan      good           placed slice                                    pass
-floorplan      pin_inside     ``lane_data[0]`` moved to the die's middle      fail
-floorplan      wide_channel   ``u_sram1`` moved 4 um east                     fail
-floorplan top  good           small top, eight slices                         pass
-floorplan top  slice_lifted   slice 3 lifted by 1.08 um                       fail
-floorplan top  pin_east       ``cmd_valid`` mirrored to the east edge         fail
-floorplan top  lane_shifted   ``lane3_valid`` moved beneath slice 4           fail
-=============  =============  ==============================================  =======
+=============  ================  ================================================  =======
+Check          Case              Input                                             Verdict
+=============  ================  ================================================  =======
+SLVT share     good              placed slice, 3,866 SLVT of 31,410 cells          pass
+SLVT share     at_limit          6,185 RVT cells made SLVT, 10,051 of 31,410       pass
+SLVT share     over_limit        one cell more, 10,052 of 31,410                   fail
+SLVT share     all_slvt          every cell made SLVT                              fail
+SLVT share     one_bad           the good netlist and all_slvt in one call         fail
+SLVT share     missing           a netlist that does not exist                     fail
+scan shift     good              placed slice, four chains                         pass
+scan shift     open_link         SI of chain 0's last flop left open               fail
+scan shift     crossed_links     SI of the last flops of chains 0 and 1 swapped    fail
+scan shift     enable_low        SE of chain 2's last flop tied to 0               fail
+reset          good              copy of the RTL, synthesized netlists             pass
+reset          no_reset          read address queue ``count`` without reset        fail
+reset          netlist_no_reset  count flops of the top's netlist fed from own QN  fail
+floorplan      good              placed slice                                      pass
+floorplan      pin_inside        ``lane_data[0]`` moved to the die's middle        fail
+floorplan      wide_channel      ``u_sram1`` moved 4 um east                       fail
+floorplan top  good              small top, eight slices                           pass
+floorplan top  slice_lifted      slice 3 lifted by 1.08 um                         fail
+floorplan top  pin_east          ``cmd_valid`` mirrored to the east edge           fail
+floorplan top  lane_shifted      ``lane3_valid`` moved beneath slice 4             fail
+=============  ================  ================================================  =======
 
 SLVT share
 ----------
@@ -63,11 +65,15 @@ does not take its scan input, which the trace does not look at::
 Four-state reset
 ----------------
 
-With the reset of the read address queue's ``count`` deleted, ``m_axi_arvalid``
-stays unknown after reset::
+With the reset of the read address queue's ``count`` deleted from a copy of
+the RTL, ``m_axi_arvalid`` stays unknown after reset. The netlist case feeds
+the two flops of that count in a copy of the synthesized top from their own
+QN, so that no reset value reaches them, and the netlist run fails the same
+way while the RTL run passes::
 
    reset_xcheck_tb: m_axi_arvalid is x in the first cycle after reset, at 16.560 ns
    reset_xcheck: rtl FAIL (simulator status 1)
+   reset_xcheck: netlist FAIL (simulator status 1)
 
 Floorplan
 ---------
@@ -98,7 +104,6 @@ set no clock slew limit of their own and no own check of clock slew is needed.
 Not covered
 -----------
 
-The reset check was given a bad RTL only. Its netlist run uses the same
-testbench but was not run on a bad netlist. The scan shift cases ran on the
-slice alone, not on the top's chains through its slices. The flat timing
+The scan shift cases ran on the slice alone, not on the top's chains through
+its slices. The flat timing
 check has its own self-test (``make flat-timing-selftest``, 22 cases).
