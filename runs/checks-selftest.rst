@@ -3,9 +3,10 @@ Own checks: self-test on bad inputs
 
 Each of the project's own checks was run on a good input and on bad copies of
 it, and was seen to fail on every bad copy. ``make checks-selftest`` ran at
-998662d on the slice that ``make synth-slice`` and ``make place-slice`` built
-at that commit (31,410 cells) and the top that ``make synth-top`` built, which
-are the inputs CI builds too, and on the small top in ``tests/cases/checks``.
+998662d on the placed slice (31,410 cells) and the synthesized top that
+``make place-slice`` and ``make synth-top`` had built from the same sources,
+which are the inputs CI builds too, and on the small top in
+``tests/cases/checks``.
 It took 65 seconds on two cores and ended with every check's self-test
 passing (20 cases). The bad copies are made by the script
 ``tests/cases/checks/run_selftest.sh`` in the build folder, each from the good
