@@ -81,11 +81,13 @@ check-slvt:
 # Landing checks, in three lanes side by side, each with 5 of the machine's 15
 # cores. A lane runs its steps in turn, and those joined by + side by side.
 # Every step runs, and the target fails if any step failed or is not provided
-# yet. Each step's log is printed when it ends.
-CI_LANE_1 := mutants-top
-CI_LANE_2 := bench-top mutants-slice
-CI_LANE_3 := synth-slice synth-top place-slice eq-slice-placed early-slice early-top check-floorplan+scan-shift-slice \
-  reset-xcheck+flat-timing-selftest checks-selftest bench-slice
+# yet. Each step's log is printed when it ends. The top's early run comes last
+# in lane 1, long after lane 3 has synthesized the top, so that no two lanes
+# build one target at once.
+CI_LANE_1 := mutants-top early-top
+CI_LANE_2 := bench-top bench-slice
+CI_LANE_3 := synth-slice synth-top place-slice eq-slice-placed early-slice check-floorplan+scan-shift-slice \
+  reset-xcheck+flat-timing-selftest checks-selftest mutants-slice
 CI_STEPS := $(subst +, ,$(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3))
 CI_LOGS ?= $(BUILD)/ci
 
