@@ -81,22 +81,50 @@ check-floorplan: scripts/check_floorplan
 check-slvt:
 	scripts/check_slvt.tcl $(BUILD)/signoff/afc_slice/layout/final.v $(BUILD)/signoff/afc/layout/final.v
 
-# Landing checks. Every step runs, and the target fails if any step failed or
-# is not provided yet.
-CI_STEPS := bench place-slice eq-slice-placed early check-floorplan scan-shift-slice reset-xcheck flat-timing-selftest
+# Landing checks, in three lanes side by side, each with 5 of the machine's 15
+# cores. A lane runs its steps in turn, and those joined by + side by side.
+# Every step runs, and the target fails if any step failed or is not provided
+# yet. Each step's log is printed when it ends. The top's early run comes last
+# in lane 1, long after lane 3 has synthesized the top, so that no two lanes
+# build one target at once.
+CI_LANE_1 := mutants-top early-top
+CI_LANE_2 := bench-top bench-slice
+CI_LANE_3 := synth-slice synth-top place-slice eq-slice-placed early-slice check-floorplan+scan-shift-slice \
+  reset-xcheck+flat-timing-selftest checks-selftest mutants-slice
+CI_STEPS := $(subst +, ,$(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3))
+CI_LOGS ?= $(BUILD)/ci
+
+# Cores of each sign-off run in CI. A run builds each bench model on up to 4
+# cores, and starts another build while one of its cores is free, so at 5
+# cores the bench and coverage models build together.
+CI_CORES_MUTANTS_TOP ?= 5
+CI_CORES_BENCH_TOP ?= 5
+CI_CORES_MUTANTS_SLICE ?= 5
+CI_CORES_BENCH_SLICE ?= 5
+CI_CORES_EARLY ?= 5
+
+.PHONY: bench-slice bench-top mutants-slice mutants-top early-slice early-top
+bench-slice:
+	signoff run signoff/afc_slice.toml --only lock,design,bench,coverage -j $(CI_CORES_BENCH_SLICE) \
+	  --out $(BUILD)/signoff/afc_slice.bench
+
+bench-top:
+	signoff run signoff/afc.toml --only lock,design,bench,coverage -j $(CI_CORES_BENCH_TOP) --out $(BUILD)/signoff/afc.bench
+
+mutants-slice:
+	signoff run signoff/afc_slice.toml --only mutants -j $(CI_CORES_MUTANTS_SLICE) --out $(BUILD)/signoff/afc_slice.mutants
+
+mutants-top:
+	signoff run signoff/afc.toml --only mutants -j $(CI_CORES_MUTANTS_TOP) --out $(BUILD)/signoff/afc.mutants
+
+early-slice: synth-slice place-slice
+	signoff run signoff/afc_slice.toml --early $(SLICE_EARLY) -j $(CI_CORES_EARLY) --out $(BUILD)/signoff/afc_slice.early
+
+early-top: synth-top
+	signoff run signoff/afc.toml --early $(TOP_DIR)/synth/afc.v -j $(CI_CORES_EARLY) --out $(BUILD)/signoff/afc.early
+
 ci:
-	@failed=""; \
-	targets=$$($(MAKE) --no-print-directory -pRrq : 2>/dev/null || true); \
-	for step in $(CI_STEPS); do \
-	  echo "=== ci: $$step"; \
-	  if ! grep -q "^$$step:" <<< "$$targets"; then \
-	    echo "=== ci: $$step is missing"; failed="$$failed $$step(missing)"; continue; \
-	  fi; \
-	  if $(MAKE) --no-print-directory $$step; then echo "=== ci: $$step passed"; \
-	  else echo "=== ci: $$step failed"; failed="$$failed $$step"; fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "=== ci: FAIL:$$failed"; exit 1; fi; \
-	echo "=== ci: PASS"
+	@MAKE="$(MAKE)" scripts/ci_lanes $(CI_LOGS) "$(CI_LANE_1)" "$(CI_LANE_2)" "$(CI_LANE_3)"
 
 # Whole sign-off of both levels, slice first, then the project's own checks.
 # Every step runs, and the target fails if one failed.
