@@ -1,0 +1,36 @@
+CI in three lanes
+=================
+
+CI used to run its steps one after another and took about 41 minutes. ``make
+ci`` now runs them in three lanes side by side (``scripts/ci_lanes``), each
+sign-off run pinned at 5 cores, and keeps every check. Each level's bench run
+is split into ``--only lock,design,bench,coverage`` and ``--only mutants``, so
+that each gets its own cores.
+
+A clean-clone dry run of ``.ci/run`` at b776a2f, with an unset HOME, passed in
+1,898 s (31.6 minutes). It ran beside the top's release sign-off run at ten
+cores, at a lower priority, so the machine was loaded at about 12 to 15 of its
+15 cores throughout, and the figure is longer than on an idle machine::
+
+   step                     lane status      seconds
+   mutants-top                 1 passed         1696
+   early-top                   1 passed          201
+   bench-top                   2 passed          790
+   bench-slice                 2 passed          808
+   synth-slice                 3 passed           17
+   synth-top                   3 passed           34
+   place-slice                 3 passed           74
+   eq-slice-placed             3 passed           56
+   early-slice                 3 passed          361
+   check-floorplan             3 passed            7
+   scan-shift-slice            3 passed            6
+   reset-xcheck                3 passed            5
+   flat-timing-selftest        3 passed           14
+   checks-selftest             3 passed           65
+   mutants-slice               3 passed         1161
+   === ci: PASS
+
+The top's mutant run sets the critical path at 28 minutes. Most of each
+sign-off bench or mutant run is building the bench's simulation model, which
+each of the six runs does for itself. The aim of 20 minutes is not met. No
+run on an idle machine was made.
