@@ -219,7 +219,7 @@ picture-top: place-top
 	@convert $(TOP_PNR)/picture_west.png -resize 1200x -colors 16 runs/afc_place_west.png
 
 # Everything the top hands on: GDS, abstract, pin order per edge, Liberty per
-# corner, netlist, parasitics and constraints
+# sign-off mode and corner, netlist, parasitics and constraints per mode
 handoff-top: gds-top views-top
 
 # The routed top, drawn as the placed one

@@ -277,7 +277,7 @@ top-route-13   5_2_eco      63,685    24.9      5.0        0         0      13.0
 Cells are the layout's, WNS and hold the flow's own over both corners (slack at
 the cluster step of top-route-1 counts port budgets against ideal clocks).
 
-Top-route-13 is the layout in ``build/afc/layout``: die 1,192.64 by 168.75 um,
+Top-route-13 is the layout in ``build/afc/layout``: die 1,192.536 by 168.75 um,
 core utilization 87.41% with the slices, channels of 10.10 um, 63,685 cells of
 which 13.0% SLVT, no global routing overflow and no router violation after the
 routed ECO.

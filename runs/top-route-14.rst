@@ -27,7 +27,7 @@ stage           cells     WNS ps    hold ps    overflow  DRC    SLVT
 ==============  ========  ========  =========  ========  =====  ======
 
 Cells are the layout's, WNS and hold the flow's own over the slow and fast
-corners. The die is unchanged, 1,192.64 by 168.75 um, with channels of
+corners. The die is unchanged, 1,192.536 by 168.75 um, with channels of
 10.10 um; core utilization is 87.29% with the slices. The clock step's groups
 end at 755 to 768 ps after three rounds of delay buffers, as in the runs
 before. The repair step put two delay buffers behind the reset port and six

@@ -102,7 +102,7 @@ Other targets:
 | `make synth-slice`, `make synth-top` | synthesis of each level |
 | `make place-slice`, `make route-slice`, `make gds-slice`, `make views-slice` | the slice's flow, one database per stage under `build/afc_slice/` |
 | `make place-top`, `make route-top`, `make gds-top`, `make views-top` | the top's flow, one database per stage under `build/afc/` |
-| `make handoff-top` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC and a pin-order file per edge, in `build/afc/layout/` |
+| `make handoff-top` | the hand-off views: GDS, LEF, Liberty per sign-off mode and corner, netlist, SPEF, SDC per mode and a pin-order file per edge, in `build/afc/layout/` |
 | `make flat-timing` | the top with every slice's netlist and parasitics, each mode and corner |
 | `make checks-selftest` | the own checks on good inputs and on bad copies of them, as in CI |
 | `make floorplan-top-selftest-build` | the top's floorplan check on the placed top and on bad copies of it (outside CI) |
