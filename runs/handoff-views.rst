@@ -132,3 +132,18 @@ Liberty views and constraints are compared with the layout by this check, not
 with committed copies. The hand-off constraints name the register nearest the
 mean clock arrival over all three corners (the flow's final constraints use two),
 and a session with one corner loaded may pick another.
+
+On the release layout
+---------------------
+
+``make check-views`` ran again on top-route-15, whose views are the release
+run's byte for byte (same DEF, netlist, SPEF, abstract, Liberty views,
+constraints and pin files). It took 17 minutes on two cores and passed: the
+abstract and pin order agree with the DEF, and 792 figures of the nine views
+agree with the block within 2 ps, the largest difference being 1.35 ps
+(``lane7_data[0]``, clock to output, max rise)::
+
+   views: abstract against the DEF
+   views: pin order against the abstract
+   views: timing views against the block, within 2.0 ps
+   views: PASS
