@@ -114,3 +114,5 @@ top-route-14,afc,4_groute,42813,28.4,0.0,6.8,0,,198304.7,87.25,9.8,top-route-14.
 top-route-14,afc,5_2_eco,42813,22.4,0.0,8.9,,0,198304.7,87.29,9.7,top-route-14.rst
 top-route-14,afc,signoff_slack,42813,5.6,0.0,8.6,,,198304.7,87.29,9.7,top-signoff-2.rst
 top-route-15,afc,5_2_eco,42813,22.4,0.0,8.9,,0,198304.7,87.29,9.7,top-route-15.rst
+release-1.0,afc_slice,signoff_slack,28741,23.0,0.0,9.3,,0,19931.7,53.64,13.3,release-1.0.rst
+release-1.0,afc,signoff_slack,42813,5.6,0.0,8.6,,0,198304.7,87.29,9.7,release-1.0.rst

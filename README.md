@@ -11,17 +11,18 @@ clock (0.943 ns): the top level `afc` holds the command, coalescing and test
 logic and eight instances of the hardened partition `afc_slice`, each with four
 `fakeram_256x128` macros.
 
-![The routed block drawn up to M3, run top-route-14](runs/afc_block.png)
+![The routed block drawn up to M3, run top-route-15](runs/afc_block.png)
 
-Both levels pass their whole sign-off runs: the slice `afc_slice` on
-slice-route-10 (`SIGNOFF PASS`, run again on the RTL after the reset fixes at
-2d1a44d) and the top `afc` on top-route-14 (`SIGNOFF PASS` at 0f77886,
-recorded in [runs/top-signoff-2.rst](runs/top-signoff-2.rst)). One project
-check still misses: flat timing across the hierarchy, by 0.6 ps of hold at the
-fast corner on one scan output port path. It stands in
-[signoff/pending](signoff/pending) with its figure. Both levels rebuild from a
-clean checkout to the same layouts byte for byte (`make handoff-top`, 11
-minutes; GDS equal but for time stamps).
+This is release 1.0. One `make signoff` from a clean checkout of commit
+a103e42, with an empty build folder, rebuilt both levels to GDS and their
+views, and both whole sign-off runs, made with `--release`, ended in
+`SIGNOFF PASS`: the slice `afc_slice` on slice-route-10 and the top `afc` on
+top-route-15. Every project check passed in the same run. The run is recorded
+in [runs/release-1.0.rst](runs/release-1.0.rst), with the hand-off views and
+their checksums. The figures below come from that run unless a row names
+another. [signoff/pending](signoff/pending) is empty.
+
+What stays open is listed under [Open items](#open-items).
 
 ## RTL freeze
 
@@ -40,33 +41,63 @@ the freeze:
 
 ## Targets and measured results
 
-Figures from the bench name the commit that was run; figures from the layout
-name the run recorded in [runs/](runs/runs.csv). Timing that involves the SRAMs
-rests on their typical-only view with a 10% derate, and power and IR drop on
-their stated 4 mW each, so those figures are estimates.
+Every figure below comes from release 1.0, the clean `make signoff` at
+a103e42 (slice-route-10 and top-route-15, rebuilt in that run), unless the
+row names another run. Timing that involves the SRAMs rests on their
+typical-only view with a 10% derate, and power and IR drop on their stated
+4 mW each, so those figures are estimates.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| slice timing, every mode and corner, routed | 0.943 ns | +23.0 ps setup, +9.3 ps hold (estimate) | slice-route-10, whole sign-off runs |
-| top timing, every mode and corner, routed | 0.943 ns | +5.6 ps setup (SS), +8.6 ps hold (FF), every mode (estimate) | top-route-14, whole sign-off run |
-| flat timing across the hierarchy | met | +15.1 ps setup and +8.9 ps hold between registers, +35.8 ps and +13.4 ps across slice edges; -0.6 ps hold at FF on one scan output port path (pending) | top-route-14 with slice-route-10, `make flat-timing` |
-| command accepted to first AXI request | at most 20 cycles | 19 cycles (slice 7) | bench latency and review, 2d1a44d |
-| sustained rate, 128x128 units, small spread | at least 888 subblocks per 1000 cycles | 888.9 | bench fit_rate, 2d1a44d |
-| small bi-predicted units | stated in the specification | 210.9, bound by one slice's fill (about 235 derived) | bench lanes, 2d1a44d |
-| static IR drop in a slice | 0.6% | 0.277% VDD, 0.347% VSS (estimate) | slice-route-10, whole sign-off runs |
-| static IR drop, bumps to slice pins, worst bump offset | 1.8% | 1.43% VDD, 1.38% VSS (estimate) | top-route-14, whole sign-off run |
-| BIST on every macro, read out | passes in final-netlist simulation | passes on the RTL and in every gate-level run of both levels | slice-route-10, top-route-14, whole sign-off runs |
-| coverage of lines and branches over the bench | 90% each | slice 99.7% and 99.7%, top 99.7% and 99.7% | whole sign-off runs at 2d1a44d and 0f77886 |
-| slice utilization | 53% | 53.64% | slice-route-10 |
-| SLVT share | at most 32% of cells | 13.3% of the routed slice, 9.7% of the routed top (`make check-slvt`) | slice-route-10, top-route-14 |
-| channels between slices | at most 12 um | 10.10 um | top-route-14 |
-| clock pin slew at the typical corner | 60 ps | 33.8 ps in the slice, 28.8 ps in the top | slice-route-10, top-route-14 |
-| slice cells (estimate 22,000, ceiling 44,000) | sizing parameter within 8 to 32 entries | 28,741 at synthesis with 8 entries | synthesis, 2d1a44d |
-| top logic cells (estimate 15,000, ceiling 30,000) | | 42,813 at synthesis | synthesis, 2d1a44d |
+| requirement, as the specification gives it | measured | run |
+|---|---|---|
+| core clock 1.06 GHz; setup at SS with OCV, hold at SS and FF | worst setup +5.6 ps in the top and +23.0 ps in the slice (SS), worst hold +8.6 ps and +9.3 ps (FF), in func, shift and bist (estimate) | release 1.0, whole runs |
+| TCK 50 MHz, asynchronous | tck timed at 20 ns in every mode, its crossings pass | release 1.0, top |
+| scan shift 100 MHz | mode shift timed at 10 ns: setup +709.3 ps, hold +8.6 ps in the top | release 1.0, top |
+| BIST at core speed | mode bist timed at 0.943 ns, as func | release 1.0, top |
+| uncertainty 28 ps setup, 8 ps hold | in every mode's constraints | constraints |
+| command port input delay 500 ps, AXI 375 ps each way, lane output delay 340 ps | every port path meets its budget; worst output setup +165.5 ps, output hold +59.5 ps (FF) | release 1.0, top |
+| SLVT at most 32% of cells | 13.3% of the slice's 34,575 cells, 9.7% of the top's 60,947 (`make check-slvt`) | release 1.0 |
+| slice utilization 53% | 53.64% | release 1.0, slice |
+| channels between slices at most 12 um | 10.10 um | release 1.0, top |
+| static IR drop at most 3% per rail at 1.25 times peak power | VDD 2.13%, VSS 2.16%: the top's 1.429% and 1.383% plus the slice's 0.277% and 0.347% at peak, times 1.25 (estimate) | release 1.0, whole runs |
+| command accepted to first AXI request at most 20 cycles | 19 cycles (slice 7) | release 1.0, bench |
+| eight subblocks every 9 cycles while unions fit | 888.9 subblocks per 1000 cycles | release 1.0, bench `fit_rate` |
+| about 191,000 placed cells and 32 SRAMs | 337,547 placed cells (8 x 34,575 + 60,947) and 32 SRAMs | release 1.0 |
+| 22,000 cells per slice plus its 4 SRAMs | 28,741 at synthesis, 34,575 placed | release 1.0, slice |
+| 15,000 cells in the top | 42,813 at synthesis, 60,947 placed | release 1.0, top |
+| descriptor entries per slice: 16 planned, 8 to 32 accepted | 8 | RTL |
+| outline at RTL freeze (locked goal) | slice die 20,549.6 um2 (at most 20,650), block die 201,240.5 um2 (at most 202,000) | release 1.0 |
+| exit 1: timing closed in func, shift and bist on the routed top | every slack item of the top's whole run passes in the three modes at SS, TT and FF; `make flat-timing` passes in every mode and corner (hold +6.9 ps at FF) | release 1.0 |
+| exit 2: IR drop within the limit at 1.25 times peak, on the grid as routed | 2.13% and 2.16% of 3% (estimate) | release 1.0, whole runs |
+| exit 3: BIST runs on every macro and reads out its result in final-netlist simulation | the `bist` and `bist_reset` runs pass in gate-level simulation of both levels' final netlists | release 1.0, gatesim |
+| handover: GDS, abstract, timing model, pin order per edge | `make handoff-top`; views checked against the layout (`make check-views`, 792 figures within 2 ps) | release 1.0, [runs/handoff-views.rst](runs/handoff-views.rst) |
+
+Other figures of the release: clock pin slew at TT is 28.8 ps in the top and
+33.8 ps in the slice (limit 60 ps). Coverage of lines and branches is 99.7% and
+99.7% at both levels. The mutant checks caught 27 of 30 and 18 of 20 at each
+level.
 
 Runs are recorded in [runs/runs.csv](runs/runs.csv), with a short record of
 each run that decided something beside it. The sign-off command's figures of
 each whole run stand in [runs/signoff.csv](runs/signoff.csv).
+
+## Open items
+
+- Small bi-predicted units (16x16 pairs) reach 210.9 subblocks per 1000
+  cycles, bound by the fill of one slice at a time, as the integration notes
+  explain.
+- The 8-entry descriptor table carries the full rate up to an AXI latency of
+  about 24 cycles (888.2, 846.6 and 645.2 subblocks per 1000 cycles at 24, 40
+  and 60 cycles). Whether the entries or the 32 AXI IDs set the rate at 40
+  and 60 cycles has not been analysed.
+- Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only
+  view, so they are estimates.
+- Three of the top's surviving mutants are open (the pass planner's step
+  limit, the row box's positive clip, the round-robin start after a reset);
+  the specification's verification section lists every survivor.
+- CI passes in 31.6 minutes on a loaded machine against the aim of 20
+  ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
+- The top logic and the slices are larger than their estimates, as the
+  specification's sizes section explains.
 
 ## Using the repository
 
@@ -104,10 +135,12 @@ Other targets:
 | `make place-top`, `make route-top`, `make gds-top`, `make views-top` | the top's flow, one database per stage under `build/afc/` |
 | `make handoff-top` | the hand-off views: GDS, LEF, Liberty per sign-off mode and corner, netlist, SPEF, SDC per mode and a pin-order file per edge, in `build/afc/layout/` |
 | `make flat-timing` | the top with every slice's netlist and parasitics, each mode and corner |
+| `make check-views` | the hand-off views against the layout they come from: Liberty arcs against the routed block's timing, the abstract against the DEF, the pin order files against the abstract |
+| `make checks-selftest` | each own check on a good input and on bad copies of it, which must fail |
 | `make checks-selftest` | the own checks on good inputs and on bad copies of them, as in CI |
 | `make floorplan-top-selftest-build` | the top's floorplan check on the placed top and on bad copies of it (outside CI) |
 | `make picture-block` | the picture above, from the block's GDS |
-| `make signoff` | both levels from a clean checkout to GDS, each through the sign-off command, then the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, each through the sign-off command, then the project's own checks; `SIGNOFF_FLAGS="--release -j 10"` gives the release bars |
 
 The project's own checks stand in only where the sign-off command does not
 look: scan shift through every chain, four-state reset, SLVT share over both
