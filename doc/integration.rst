@@ -90,7 +90,9 @@ Second block
 The second block can stand in the same orientation as the first or mirrored
 about its vertical axis (``FN`` in DEF). Both keep AXI toward the cache and
 every lane toward the interpolators, which no rotation and no mirror about the
-horizontal axis does. Which of the two the decoder uses is not fixed here.
+horizontal axis does. Place the second block in the same orientation unless
+your floorplan needs its command port on the east. The pin order files, the
+abstract and the timing views then apply to both blocks unchanged.
 
 In a mirrored copy the west pins lie on the east edge, lane 7 comes first from
 the west and lane 0 last, and every bus on the north and south edges runs from
