@@ -30,7 +30,18 @@ cores, at a lower priority, so the machine was loaded at about 12 to 15 of its
    mutants-slice               3 passed         1161
    === ci: PASS
 
-The top's mutant run sets the critical path at 28 minutes. Most of each
+A second dry run at d5f66c0, on the idle machine, passed in 1,682 s (28.0
+minutes)::
+
+   mutants-top                 1 passed         1477
+   early-top                   1 passed          203
+   bench-top                   2 passed          630
+   bench-slice                 2 passed          705
+   early-slice                 3 passed          204
+   checks-selftest             3 passed           58
+   mutants-slice               3 passed         1077
+   === ci: PASS
+
+The top's mutant run sets the critical path at 25 minutes. Most of each
 sign-off bench or mutant run is building the bench's simulation model, which
-each of the six runs does for itself. The aim of 20 minutes is not met. No
-run on an idle machine was made.
+each of the six runs does for itself. The aim of 20 minutes is not met.

@@ -94,7 +94,7 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
 - Three of the top's surviving mutants are open (the pass planner's step
   limit, the row box's positive clip, the round-robin start after a reset);
   the specification's verification section lists every survivor.
-- CI passes in 31.6 minutes on a loaded machine against the aim of 20
+- CI passes in 28.0 minutes on the idle machine against the aim of 20
   ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
 - The top logic and the slices are larger than their estimates, as the
   specification's sizes section explains.
