@@ -439,6 +439,80 @@ package afc_model_pkg;
     end
   endfunction
 
+  // Words of one slice's pass over subblock rows first_row to last_row: the
+  // layout of the specification's pass plan, from the slice's own columns in the
+  // pass's first and last subblock rows, with the one-pel margin, clamped. Every
+  // row of the layout is requested over the layout's full beat range, so the
+  // pass fetches nrows * nb words. Zero where the slice owns no column.
+  function automatic int pass_words(config_t c, unit_t u, int slice, int first_row, int last_row);
+    field_t f;
+    window_t w;
+    int columns, j, min_x, max_x, min_y, max_y;
+    int first_beat, last_beat, top_row, bottom_row;
+    bit used;
+    f = unit_field(u);
+    columns = (1 << u.lw) / 4;
+    used = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      j = (e == 0) ? first_row : last_row;
+      for (int i = 0; i < columns; i++) begin
+        if (subblock_slice(u, i) != slice) continue;
+        w = subblock_window(u, f, i, j);
+        if (!used) begin
+          used = 1'b1;
+          min_x = w.ox;
+          max_x = w.ox;
+          min_y = w.oy;
+          max_y = w.oy;
+        end
+        if (w.ox < min_x) min_x = w.ox;
+        if (w.ox > max_x) max_x = w.ox;
+        if (w.oy < min_y) min_y = w.oy;
+        if (w.oy > max_y) max_y = w.oy;
+      end
+    end
+    if (!used) return 0;
+    first_beat = clamp(min_x - 1, int'(c.width_m1)) / PIXELS_PER_BEAT;
+    last_beat = clamp(max_x + 9, int'(c.width_m1)) / PIXELS_PER_BEAT;
+    top_row = clamp(min_y - 1, int'(c.height_m1));
+    bottom_row = clamp(max_y + 9, int'(c.height_m1));
+    return (bottom_row - top_row + 1) * (last_beat - first_beat + 1);
+  endfunction
+
+  // Words that one slice fetches for a unit split into passes of pass_rows
+  // subblock rows, the last pass shorter where the rows do not divide. fits
+  // tells whether every pass's layout fits a buffer half of 256 words.
+  function automatic int split_words(config_t c, unit_t u, int slice, int pass_rows, output bit fits);
+    int row_count, words, total;
+    row_count = (1 << u.lh) / 4;
+    total = 0;
+    fits = 1'b1;
+    for (int j = 0; j < row_count; j += pass_rows) begin
+      words = pass_words(c, u, slice, j, (j + pass_rows - 1 < row_count) ? j + pass_rows - 1 : row_count - 1);
+      if (words > 256) fits = 1'b0;
+      total += words;
+    end
+    return total;
+  endfunction
+
+  // The pass height of the fewest equal passes whose layouts fit a half, for
+  // one slice: the tallest height P whose split of the unit's N subblock rows
+  // into ceil(N / P) passes has ceil(N / passes) = P. The top bounds the layouts
+  // from the gradients, so its height is at most this one; a bench that checks
+  // a split against this height uses units where the bound is tight.
+  function automatic int fewest_passes_rows(config_t c, unit_t u, int slice);
+    int row_count, passes;
+    bit fits;
+    row_count = (1 << u.lh) / 4;
+    for (int p = row_count; p >= 1; p--) begin
+      passes = (row_count + p - 1) / p;
+      if ((row_count + passes - 1) / passes != p) continue;
+      void'(split_words(c, u, slice, p, fits));
+      if (fits) return p;
+    end
+    return 1;
+  endfunction
+
   function automatic string row_text(logic [103:0] data);
     return $sformatf("first=%0d last=%0d k=%0d fy=%0d fx=%0d pix=%h",
                      data[103], data[102], data[101:98], data[97:94], data[93:90], data[89:0]);

@@ -1113,6 +1113,59 @@ module afc_tb;
     expect_fallback(u, 1);
     send_unit(u);
     wait_drained(60000, "fallback thresholds");
+
+    // The pass split, seen in the beats fetched. An 8x64 unit in stripe 0 whose
+    // subblock rows lie 9 picture rows apart fetches two beats a row. Passes of 8
+    // subblock rows fit a half and a single pass of 16 doesn't, so it runs as two
+    // passes, which share no row: 296 beats. Passes of 6 would fetch 300, so the
+    // count tells the splits apart.
+    $display("[%0t] shapes: pass split under a vertical zoom", $time);
+    u = make_unit(1, 1024, 256, 3, 6, 10, 0, 48, 0, 48, 0, 48, 1280);
+    expect_fallback(u, 0);
+    expect_fetch(u, 0, 8, "pass split");
+
+    // A vertical vector that saturates at the top of a picture 8192 rows high. The
+    // first subblock row's vectors clip to 131071, so their windows start at row
+    // 8189 and the pass's layout at 8188: 4 rows of 2 beats. The union keeps each
+    // row box inside that layout.
+    $display("[%0t] shapes: saturating vertical vector in a picture 8192 rows high", $time);
+    setup_picture(7680, 8192, 10240);
+    wait_drained(2000, "configuration");
+    u = make_unit(0, 1024, 0, 3, 3, 11, 0, 0, 131071, 2, 131071);
+    expect_fallback(u, 0);
+    expect_fetch(u, 0, 2, "saturating vector");
+    setup_picture(7680, 4320, 10240);
+    wait_drained(2000, "configuration");
+  endtask
+
+  // Send a unit that one slice owns alone into an idle block and check the beats
+  // it fetches against the specification's pass plan with passes of rows_per_pass
+  // subblock rows. The stimulus is checked to be a unit whose split the top's
+  // bound reaches: rows_per_pass must be the fewest equal passes that fit.
+  task automatic expect_fetch(unit_t u, int slice, int rows_per_pass, string label);
+    int exact_rows, words;
+    longint beats_before;
+    bit fits;
+    for (int s = 0; s < SLICES; s++) begin
+      if (s != slice && pass_words(model_config, u, s, 0, (1 << u.lh) / 4 - 1) != 0) begin
+        fail($sformatf("stimulus: %s: slice %0d also owns %s", label, s, unit_text(u)));
+      end
+    end
+    exact_rows = fewest_passes_rows(model_config, u, slice);
+    if (exact_rows != rows_per_pass) begin
+      fail($sformatf("stimulus: %s: the fewest passes that fit have %0d subblock rows, not %0d",
+                     label, exact_rows, rows_per_pass));
+    end
+    words = split_words(model_config, u, slice, rows_per_pass, fits);
+    beats_before = u_axi.beats_requested;
+    send_unit(u);
+    wait_drained(20000, label);
+    $display("%s: %0d beats fetched, %0d in passes of %0d subblock rows", label,
+             u_axi.beats_requested - beats_before, words, rows_per_pass);
+    if (u_axi.beats_requested - beats_before != words) begin
+      fail($sformatf("%s: %0d beats fetched for %s, the pass plan's layouts hold %0d", label,
+                     u_axi.beats_requested - beats_before, unit_text(u), words));
+    end
   endtask
 
   task automatic test_config();
