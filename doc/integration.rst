@@ -135,8 +135,9 @@ applied alone, with the effects below.
        falls just before an edge. Lanes 0 and 1 leave reset 1 cycle after the
        top's core, lanes 2 and 3 after 2, lanes 4 and 5 after 3 and lanes 6
        and 7 after 4, each slice holding 8 credits again. A unit in flight is
-       lost, and the AXI slave, which shares ``rst_n``, must drain or reset its
-       bursts. A BIST run is aborted and stays aborted until you write run 0
+       lost, and the AXI slave, which shares ``rst_n``, must drop its
+       outstanding bursts: a beat of one returned after the reset would be
+       taken for a later burst with the same ID. A BIST run is aborted and stays aborted until you write run 0
        and then run 1. The TAP and ``BIST_CTRL`` are not reset, a held record
        is kept, and the readout waits for acknowledge low.
    * - ``trst_n``

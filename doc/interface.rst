@@ -244,8 +244,11 @@ in the core follow BIST_CTRL through their synchronizers and are not reset by
 ``rst_n``, so a run that was on stays aborted. To start a new run, write run 0
 and then run 1. After
 ``trst_n`` alone run is 0, so the engines return to idle after the
-synchronizers. A unit in flight at ``rst_n`` is lost, and its AXI bursts must be
-drained or reset by the slave, which shares ``rst_n``.
+synchronizers. A unit in flight at ``rst_n`` is lost. The slave shares ``rst_n``
+and must drop every burst outstanding at the reset. ``m_axi_rready`` is low in
+reset, and a beat of such a burst returned after it would reach the block for
+an ID that it has not issued since: the RTL asserts on it, and after the block's
+next AR with that ID it would be taken as that burst's data.
 
 Where requests meet
 -------------------

@@ -799,6 +799,17 @@ prints ``FIGURE cmd_to_ar_cycles``, and ``fit_rate`` prints
 model, every run checks that each beat of each AR burst lies inside the
 request area of a unit accepted since the last reset or configuration packet.
 
+Two directed cases of ``shapes`` count the beats that one unit fetches alone
+in an idle block against the pass plan above, computed by the model from the
+pass layouts (``split_words``): an 8x64 unit whose subblock rows lie 9 picture
+rows apart runs as two passes of 8 subblock rows (296 beats; passes of 6 would
+fetch 300), and an 8x8 unit whose vertical vector saturates at the top of a
+picture 8,192 rows high fetches its 4-row layout (8 beats). Each case first
+checks that its height is that of the fewest equal passes that fit a half, so
+that the top's bound and the exact layouts agree. The count check failed as it
+should on a copy of the RTL whose height-8 step limit was lowered to 71
+(300 beats fetched against 296).
+
 The bench's SRAM model also watches the memories. Once every expected row has
 been delivered and no burst has been open for two cycles, any enable is an
 error, since no pass is left to fill or read. While a BIST run is on, a word
@@ -868,33 +879,65 @@ in modes func and bist, and the argument is given.
        payload equals the clean design's. Stage 0's field registers load only
        behind a clock gate that this valid enables. The mutation costs only
        power on the payload registers.
-   * - top 20
-     - the return path's idle count starts at 2, not 0
-     - none found
-     - The idle signal rises two cycles early. Its only use is the
-       configuration barrier, which also waits for every unit to be
-       delivered, so every beat that a descriptor needs has landed. This is
-       an argument, not a proof.
    * - top 16
-     - the pass planner's step limit for a height of 6 rows is 155, not 187
-     - more beats
-     - Units with a height of 6 or 7 rows and a vertical step of 156 to 187
-       eighths get passes of 4 rows, so one pass more and more beats fetched,
-       with the same lane data. The bench has no reference count of passes or
-       beats per unit, so this survivor is open.
+     - the pass planner's step limit for passes of 6 subblock rows is 155,
+       not 187
+     - none
+     - The limit is read only for a unit without fallback; a unit with
+       fallback takes the fallback candidates, which don't read it. Without
+       fallback the standard's test bounds the vertical term: every factor of
+       its products is at least 9, so a uni-predicted unit has
+       ``|4 * (2048 + dVerY)| < 10 * 2048`` and a bi-predicted one
+       ``|4 * (2048 + dVerY)| < 17 * 2048``. The step is
+       ``|2048 + dVerY| / 64`` rounded up, so at most 136 eighths, under both
+       155 and 187, and the two limits agree on every unit that reads them.
+       The constant serves the function for taller passes, whose limits
+       (133 and below) a unit can reach.
+   * - top 20
+     - the return path's quiet count restarts at 2, not 0, after each beat
+     - none
+     - The count lets a configuration packet in only 3 cycles, not 5, after
+       the last beat left the return broadcast register. The packet also waits
+       until every unit has been delivered. Every beat belongs to a burst of a
+       pass of an undelivered unit, and that unit's last row leaves its lane
+       at least nine cycles after the beat reaches the slice, since a pass is
+       read only once filled and a window has nine rows. So the delivery term
+       binds first, with or without the mutation. With the mutation applied
+       by hand, every configuration packet of the twelve runs was accepted
+       in the same cycle as without it; the shortest gap from an R beat to an
+       acceptance was 54 cycles, and 23 where a reset lay between (run
+       mutant-probes-1). The count could bind only for beats that arrive with no
+       unit waiting, from a slave that keeps its bursts through a core reset;
+       the interface description asks the slave to drop them, and the RTL
+       asserts on such a beat.
    * - top 22
-     - the positive vertical clip of slice 0's row box is 131,055, not 131,071
-     - at most one more row
-     - It acts only when the vertical vector saturates, in a picture of 8,192
-       rows. The windows use another rounding instance, so the lane data
-       stays the same. Not run. Open.
+     - the positive vertical clip of slice 0's row box, first column, is
+       131,055, not 131,071
+     - none
+     - The clip differs only where the vertical vector saturates, and there
+       the box edge from that column lies one row higher. A saturated window
+       starts at ``oy = ys + 8189``, so in every subblock row with
+       ``ys >= 4`` both edges clamp to the last picture row (a picture has at
+       most 8,192 rows). That leaves the first subblock row of a unit at
+       ``y = 0``. Saturation there needs ``dVerY >= 32``, since ``mv0y`` and
+       ``mv1y`` are at most 131,071, so later rows lie lower and the pass
+       layout's top is that row's higher end window less one row. The
+       mutated edge lies at or above it and is kept inside the layout, which
+       comes from the window instances and is not mutated. The box's lower
+       edge clamps to the picture. The saturating case of ``shapes``, run
+       with the mutation applied by hand to every slice, fetched the same 8
+       beats.
    * - top 93
-     - the grant register of lane 0 not reset
-     - AR order after a reset
-     - The round-robin pointer keeps its value through a reset, which changes
-       the order of the first AR requests. The interface description serves
-       ordinary heads round-robin and does not fix where the round starts
-       after a reset, so no bench check applies. Not run. Open.
+     - the joined request's valid in the grant stage not reset
+     - none for a reset of two cycles or more
+     - At the first reset edge the compare stage and the lane buffers clear.
+       At the second the compare stage is empty, so the grant stage loads,
+       and with every lane empty it loads 0. The interface description asks
+       for ``rst_n`` low for 16 cycles, and in ``test_mode`` the bypass passes
+       ``rst_n`` straight through, so the core sees at least 16 edges in every
+       mode. Only a reset of one edge would pass a held request on. All
+       twelve runs pass with the mutation applied by hand. The reset is
+       redundant for any reset that the interface allows.
 
 Protocol models
 ~~~~~~~~~~~~~~~
