@@ -65,6 +65,14 @@ bench:
 model:
 	$(MAKE) -C murphi
 
+# Hand-applied probes of the top's surviving mutants and of the bench's beat
+# count check, outside CI: each probe builds the bench once (about 12 minutes
+# on two cores), PROBE_JOBS at a time.
+PROBE_JOBS ?= 4
+.PHONY: mutant-probes
+mutant-probes:
+	tests/cases/mutants/probes.py $(BUILD)/mutant_probes --jobs $(PROBE_JOBS)
+
 # Constraints and taps before routing. The slice is judged on its placed design
 # once the flow provides one, the top on its synthesized netlist.
 SLICE_EARLY ?= $(SLICE_DIR)/synth/afc_slice.v
