@@ -12,8 +12,12 @@ slave keep its bursts through a core reset and expects the RTL's assertion on a
 beat for an idle ID.
 
 Usage: tests/cases/mutants/probes.py BUILD_DIR [--jobs N] [--only NAME,...]
+       tests/cases/mutants/probes.py BUILD_DIR --selftest
 Exit status 0 only when every probe met its expectation. A probe whose edit
 does not match, whose build fails, or whose log lacks a verdict fails.
+--selftest runs two probes that must be missed, an edit that matches nowhere
+and the clean design expected to fail its axi run, and exits 0 only if both
+are reported as missed.
 """
 
 import argparse
@@ -160,9 +164,19 @@ def main():
     parser.add_argument("build")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", default="")
+    parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     os.makedirs(build, exist_ok=True)
+    if args.selftest:
+        bad = [("selftest_no_match", [("rtl/afc_coalescer.sv", "no such text", "")], ["axi"], None),
+               ("selftest_wrong_expect", [], ["axi"], ("axi", r"BENCH FAIL"))]
+        results = [run_probe(p, build) for p in bad]
+        for name, passed, text in results:
+            print(f"{'met   ' if passed else 'MISSED'}  {name:22s} {text}")
+        caught = not any(passed for _, passed, _ in results)
+        print("SELFTEST PASS: both bad probes were missed" if caught else "SELFTEST FAIL")
+        return 0 if caught else 1
     chosen = [p for p in PROBES if not args.only or p[0] in args.only.split(",")]
     ok = True
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
