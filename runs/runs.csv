@@ -116,3 +116,5 @@ top-route-14,afc,signoff_slack,42813,5.6,0.0,8.6,,,198304.7,87.29,9.7,top-signof
 top-route-15,afc,5_2_eco,42813,22.4,0.0,8.9,,0,198304.7,87.29,9.7,top-route-15.rst
 release-1.0,afc_slice,signoff_slack,28741,23.0,0.0,9.3,,0,19931.7,53.64,13.3,release-1.0.rst
 release-1.0,afc,signoff_slack,42813,5.6,0.0,8.6,,0,198304.7,87.29,9.7,release-1.0.rst
+release-1.1,afc_slice,signoff_slack,28741,23.0,0.0,9.3,,0,19931.7,53.64,13.3,release-1.1.rst
+release-1.1,afc,signoff_slack,42813,5.6,0.0,8.6,,0,198304.7,87.29,9.7,release-1.1.rst

@@ -13,14 +13,18 @@ logic and eight instances of the hardened partition `afc_slice`, each with four
 
 ![The routed block drawn up to M3, run top-route-15](runs/afc_block.png)
 
-This is release 1.0. One `make signoff` from a clean checkout of commit
-a103e42, with an empty build folder, rebuilt both levels to GDS and their
+This is release 1.1. One `make signoff` from a clean checkout of commit
+d235ffd, with an empty build folder, rebuilt both levels to GDS and their
 views, and both whole sign-off runs, made with `--release`, ended in
 `SIGNOFF PASS`: the slice `afc_slice` on slice-route-10 and the top `afc` on
 top-route-15. Every project check passed in the same run. The run is recorded
-in [runs/release-1.0.rst](runs/release-1.0.rst), with the hand-off views and
-their checksums. The figures below come from that run unless a row names
-another. [signoff/pending](signoff/pending) is empty.
+in [runs/release-1.1.rst](runs/release-1.1.rst). Release 1.1 adds to release
+1.0 (a103e42, [runs/release-1.0.rst](runs/release-1.0.rst), with the hand-off
+views and their checksums) a bench check of the beats that one unit fetches
+against the pass plan and the arguments for the surviving mutants; its
+layouts and every sign-off figure are those of release 1.0. The figures below
+come from release 1.1 unless a row names another run.
+[signoff/pending](signoff/pending) is empty.
 
 What stays open is listed under [Open items](#open-items).
 
@@ -41,35 +45,35 @@ the freeze:
 
 ## Targets and measured results
 
-Every figure below comes from release 1.0, the clean `make signoff` at
-a103e42 (slice-route-10 and top-route-15, rebuilt in that run), unless the
+Every figure below comes from release 1.1, the clean `make signoff` at
+d235ffd (slice-route-10 and top-route-15, rebuilt in that run), unless the
 row names another run. Timing that involves the SRAMs rests on their
 typical-only view with a 10% derate, and power and IR drop on their stated
 4 mW each, so those figures are estimates.
 
 | requirement, as the specification gives it | measured | run |
 |---|---|---|
-| core clock 1.06 GHz; setup at SS with OCV, hold at SS and FF | worst setup +5.6 ps in the top and +23.0 ps in the slice (SS), worst hold +8.6 ps and +9.3 ps (FF), in func, shift and bist (estimate) | release 1.0, whole runs |
-| TCK 50 MHz, asynchronous | tck timed at 20 ns in every mode, its crossings pass | release 1.0, top |
-| scan shift 100 MHz | mode shift timed at 10 ns: setup +709.3 ps, hold +8.6 ps in the top | release 1.0, top |
-| BIST at core speed | mode bist timed at 0.943 ns, as func | release 1.0, top |
+| core clock 1.06 GHz; setup at SS with OCV, hold at SS and FF | worst setup +5.6 ps in the top and +23.0 ps in the slice (SS), worst hold +8.6 ps and +9.3 ps (FF), in func, shift and bist (estimate) | release 1.1, whole runs |
+| TCK 50 MHz, asynchronous | tck timed at 20 ns in every mode, its crossings pass | release 1.1, top |
+| scan shift 100 MHz | mode shift timed at 10 ns: setup +709.3 ps, hold +8.6 ps in the top | release 1.1, top |
+| BIST at core speed | mode bist timed at 0.943 ns, as func | release 1.1, top |
 | uncertainty 28 ps setup, 8 ps hold | in every mode's constraints | constraints |
-| command port input delay 500 ps, AXI 375 ps each way, lane output delay 340 ps | every port path meets its budget; worst output setup +165.5 ps, output hold +59.5 ps (FF) | release 1.0, top |
-| SLVT at most 32% of cells | 13.3% of the slice's 34,575 cells, 9.7% of the top's 60,947 (`make check-slvt`) | release 1.0 |
-| slice utilization 53% | 53.64% | release 1.0, slice |
-| channels between slices at most 12 um | 10.10 um | release 1.0, top |
-| static IR drop at most 3% per rail at 1.25 times peak power | VDD 2.13%, VSS 2.16%: the top's 1.429% and 1.383% plus the slice's 0.277% and 0.347% at peak, times 1.25 (estimate) | release 1.0, whole runs |
-| command accepted to first AXI request at most 20 cycles | 19 cycles (slice 7) | release 1.0, bench |
-| eight subblocks every 9 cycles while unions fit | 888.9 subblocks per 1000 cycles | release 1.0, bench `fit_rate` |
-| about 191,000 placed cells and 32 SRAMs | 337,547 placed cells (8 x 34,575 + 60,947) and 32 SRAMs | release 1.0 |
-| 22,000 cells per slice plus its 4 SRAMs | 28,741 at synthesis, 34,575 placed | release 1.0, slice |
-| 15,000 cells in the top | 42,813 at synthesis, 60,947 placed | release 1.0, top |
+| command port input delay 500 ps, AXI 375 ps each way, lane output delay 340 ps | every port path meets its budget; worst output setup +165.5 ps, output hold +59.5 ps (FF) | release 1.1, top |
+| SLVT at most 32% of cells | 13.3% of the slice's 34,575 cells, 9.7% of the top's 60,947 (`make check-slvt`) | release 1.1 |
+| slice utilization 53% | 53.64% | release 1.1, slice |
+| channels between slices at most 12 um | 10.10 um | release 1.1, top |
+| static IR drop at most 3% per rail at 1.25 times peak power | VDD 2.13%, VSS 2.16%: the top's 1.429% and 1.383% plus the slice's 0.277% and 0.347% at peak, times 1.25 (estimate) | release 1.1, whole runs |
+| command accepted to first AXI request at most 20 cycles | 19 cycles (slice 7) | release 1.1, bench |
+| eight subblocks every 9 cycles while unions fit | 888.9 subblocks per 1000 cycles | release 1.1, bench `fit_rate` |
+| about 191,000 placed cells and 32 SRAMs | 337,547 placed cells (8 x 34,575 + 60,947) and 32 SRAMs | release 1.1 |
+| 22,000 cells per slice plus its 4 SRAMs | 28,741 at synthesis, 34,575 placed | release 1.1, slice |
+| 15,000 cells in the top | 42,813 at synthesis, 60,947 placed | release 1.1, top |
 | descriptor entries per slice: 16 planned, 8 to 32 accepted | 8 | RTL |
-| outline at RTL freeze (locked goal) | slice die 20,549.6 um2 (at most 20,650), block die 201,240.5 um2 (at most 202,000) | release 1.0 |
-| exit 1: timing closed in func, shift and bist on the routed top | every slack item of the top's whole run passes in the three modes at SS, TT and FF; `make flat-timing` passes in every mode and corner (hold +6.9 ps at FF) | release 1.0 |
-| exit 2: IR drop within the limit at 1.25 times peak, on the grid as routed | 2.13% and 2.16% of 3% (estimate) | release 1.0, whole runs |
-| exit 3: BIST runs on every macro and reads out its result in final-netlist simulation | the `bist` and `bist_reset` runs pass in gate-level simulation of both levels' final netlists | release 1.0, gatesim |
-| handover: GDS, abstract, timing model, pin order per edge | `make handoff-top`; views checked against the layout (`make check-views`, 792 figures within 2 ps) | release 1.0, [runs/handoff-views.rst](runs/handoff-views.rst) |
+| outline at RTL freeze (locked goal) | slice die 20,549.6 um2 (at most 20,650), block die 201,240.5 um2 (at most 202,000) | release 1.1 |
+| exit 1: timing closed in func, shift and bist on the routed top | every slack item of the top's whole run passes in the three modes at SS, TT and FF; `make flat-timing` passes in every mode and corner (hold +6.9 ps at FF) | release 1.1 |
+| exit 2: IR drop within the limit at 1.25 times peak, on the grid as routed | 2.13% and 2.16% of 3% (estimate) | release 1.1, whole runs |
+| exit 3: BIST runs on every macro and reads out its result in final-netlist simulation | the `bist` and `bist_reset` runs pass in gate-level simulation of both levels' final netlists | release 1.1, gatesim |
+| handover: GDS, abstract, timing model, pin order per edge | `make handoff-top`; views checked against the layout (`make check-views`, 792 figures within 2 ps); the files of release 1.1 are the same | release 1.0, [runs/handoff-views.rst](runs/handoff-views.rst) |
 
 Other figures of the release: clock pin slew at TT is 28.8 ps in the top and
 33.8 ps in the slice (limit 60 ps). Coverage of lines and branches is 99.7% and
@@ -87,13 +91,20 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   explain.
 - The 8-entry descriptor table carries the full rate up to an AXI latency of
   about 24 cycles (888.2, 846.6 and 645.2 subblocks per 1000 cycles at 24, 40
-  and 60 cycles). Whether the entries or the 32 AXI IDs set the rate at 40
-  and 60 cycles has not been analysed.
+  and 60 cycles). A probe with 16 entries gave 834.2, 847.9 and 795.9, so the
+  entries set the rate at 60 cycles but not at 40, where the cause is not
+  named ([runs/entries-16-1.rst](runs/entries-16-1.rst)); the slower figure at
+  24 cycles with 16 entries was not looked into.
 - Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only
   view, so they are estimates.
-- Three of the top's surviving mutants are open (the pass planner's step
-  limit, the row box's positive clip, the round-robin start after a reset);
-  the specification's verification section lists every survivor.
+- The sign-off's mutant draw leaves five survivors at each level (slice 7,
+  20, 24, 95, 103; top 16, 20, 22, 93, 101), which its proof did not decide.
+  The specification's verification section argues for each that it changes
+  nothing at the ports (slice 20 and 103 and top 101 in func and bist), and
+  says whether the logic serves the function. Top 16, 20, 22 and 93 were also
+  applied by hand and pass all twelve runs (`make mutant-probes`,
+  [runs/mutant-probes-1.rst](runs/mutant-probes-1.rst)). Top 20's argument
+  rests on the barrier's timing, not on a proof.
 - CI passes in 28.0 minutes on the idle machine against the aim of 20
   ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
 - The top logic and the slices are larger than their estimates, as the
