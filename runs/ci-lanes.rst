@@ -45,3 +45,18 @@ minutes)::
 The top's mutant run sets the critical path at 25 minutes. Most of each
 sign-off bench or mutant run is building the bench's simulation model, which
 each of the six runs does for itself. The aim of 20 minutes is not met.
+
+A third dry run at fd38086, with the bench's two beat count cases added to
+``shapes``, passed in 1,886 s (31.4 minutes) on the machine alone::
+
+   mutants-top                 1 passed         1686
+   early-top                   1 passed          199
+   bench-top                   2 passed          896
+   bench-slice                 2 passed          845
+   early-slice                 3 passed          325
+   checks-selftest             3 passed           59
+   mutants-slice               3 passed         1211
+   === ci: PASS
+
+The top's mutant run grew by 209 s. Each of its mutants repeats the runs, and
+``shapes`` now takes about 1.5 s longer. The aim of 20 minutes is not met.
