@@ -105,8 +105,9 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   applied by hand and pass all twelve runs (`make mutant-probes`,
   [runs/mutant-probes-1.rst](runs/mutant-probes-1.rst)). Top 20's argument
   rests on the barrier's timing, not on a proof.
-- CI passes in 28.0 minutes on the idle machine against the aim of 20
-  ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
+- CI passes in 31.4 minutes on the machine alone against the aim of 20
+  ([runs/ci-lanes.rst](runs/ci-lanes.rst)); the top's mutant run is the
+  critical path.
 - The top logic and the slices are larger than their estimates, as the
   specification's sizes section explains.
 
