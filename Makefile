@@ -38,6 +38,9 @@ include tools/tools.mk
 # Physical flow, when present
 -include flow/flow.mk
 
+# Release 1.3 ECO on the routed layouts
+-include flow/eco.mk
+
 # Own checks: scan shift through every chain, four-state reset
 -include scripts/checks.mk
 
@@ -46,6 +49,9 @@ include tools/tools.mk
 
 # Own check: the top's hand-off views against its layout
 -include scripts/check_views.mk
+
+# Own check: spare cell coverage of the ECO'd layouts
+-include scripts/spares.mk
 
 # Costs of the routed layouts
 -include scripts/measure.mk

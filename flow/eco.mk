@@ -1,0 +1,178 @@
+# Release 1.3 ECO: the read-error patch applied to a copy of the sources, and
+# the ECO stages on the routed layouts of release 1.2
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_TOP_RTL := $(call design_field,designs/afc_eco.json,files)
+
+.PHONY: eco-src synth-eco-top
+
+# Copy the RTL, testbench and reference model, and apply every patch of eco/
+eco-src:
+	@$(call skip_if_fresh,$(ECO_SRC)/stamp,$(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.f tb/models/*.v) model/afc_model_pkg.sv,); \
+	echo "$@: patching a copy of rtl, tb and model"; \
+	rm -rf $(ECO_SRC); \
+	mkdir -p $(ECO_SRC); \
+	cp -r rtl tb model $(ECO_SRC)/; \
+	for patch in $(ECO_PATCHES); do \
+	  echo "$@: applying $$patch"; \
+	  patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "$@: $$patch does not apply"; exit 1; }; \
+	done; \
+	echo "$$h" > $(ECO_SRC)/stamp
+
+synth-eco-top: eco-src
+	$(call synthesis,afc,$(ECO_DIR)/afc/synth,constraints/afc.sdc,afc_slice,$(ECO_TOP_RTL))
+
+# The ECO stages of both levels, each in its own build folder
+ECO_SLICE_DIR := $(ECO_DIR)/afc_slice
+ECO_SLICE_PNR := $(ECO_SLICE_DIR)/pnr
+ECO_SLICE_LAYOUT := $(ECO_SLICE_DIR)/layout
+ECO_TOP_DIR := $(ECO_DIR)/afc
+ECO_TOP_PNR := $(ECO_TOP_DIR)/pnr
+ECO_TOP_LAYOUT := $(ECO_TOP_DIR)/layout
+ECO_FLOW := $(wildcard flow/eco/*.tcl) $(LIB_FLOW) $(AFC_ROUTER_OPTIONS) $(AFC_VIEW_OPTIONS)
+ECO_SLICE_FLOW := $(ECO_FLOW) flow/afc_slice/setup.tcl flow/afc_slice/route_setup.tcl constraints/afc_slice.sdc
+ECO_TOP_FLOW := $(ECO_FLOW) flow/afc/setup.tcl flow/afc/route_setup.tcl flow/afc/corners.tcl flow/afc/ports.tcl \
+  constraints/afc.sdc
+ECO_SLICE_VIEWS := AFC_SLICE_LEF=$(ECO_SLICE_LAYOUT)/afc_slice.lef AFC_SLICE_LIB=$(ECO_SLICE_LAYOUT)/afc_slice_slow.lib \
+  AFC_SLICE_VIEWS=$(ECO_SLICE_LAYOUT)
+
+# Run one ECO stage when the hash of its inputs differs from its stamp. $(1)
+# results folder, $(2) layout folder, $(3) stage, $(4) script, $(5) input
+# files, $(6) file that the stage leaves, $(7) further settings, $(8) the
+# level's scripts and constraints.
+define eco_stage
+@mkdir -p $(1)/logs
+@h=$$( { echo '$(4) $(5) $(7) $(PNR_VERSION) $(AFC_LIBERTY)'; cat $(4) $(5) $(8); } | sha256sum | cut -d' ' -f1 ); \
+if [ -f $(1)/$(3).stamp ] && [ "$$(cat $(1)/$(3).stamp)" = "$$h" ] && [ -f $(6) ]; then \
+  echo "$@: $(3) inputs unchanged, skipped"; exit 0; fi; \
+echo "$@: running $(4)"; \
+rm -f $(1)/$(3).stamp; \
+start=$$(date +%s); \
+AFC_RESULTS=$(1) AFC_LAYOUT=$(2) $(7) $(PNR) -exit $(4) > $(1)/logs/$(3).log 2>&1 \
+  || { tail -30 $(1)/logs/$(3).log; echo "$@: $(4) failed"; exit 1; }; \
+grep -E '^(stage|eco|final|views):' $(1)/logs/$(3).log | grep -v wrote || true; \
+echo "$@: $(3) took $$(( $$(date +%s) - start )) s"; \
+echo "$$h" > $(1)/$(3).stamp
+endef
+
+# The sign-off's own parasitics of a released layout. $(1) configuration, $(2)
+# folder, $(3) the layout's DEF.
+define base_parasitics
+@h=$$( { echo '$(1) $(3)'; cat $(1) $(3); } | sha256sum | cut -d' ' -f1 ); \
+if [ -f $(2)/stamp ] && [ "$$(cat $(2)/stamp)" = "$$h" ] && [ -f $(2)/parasitics/SS.spef ]; then \
+  echo "$@: inputs unchanged, skipped"; exit 0; fi; \
+signoff run $(1) --only parasitics --out $(2) || exit 1; \
+echo "$$h" > $(2)/stamp
+endef
+
+# Stream a GDS with the kit's layer map and the cells' layouts merged. $(1)
+# folder of the stamps and logs, $(2) DEF, $(3) GDS, $(4) top, $(5) LEFs, $(6)
+# GDS of the cells, $(7) further stamps.
+define eco_stream
+@h=$$( { echo '$(5) $(6)'; cat flow/lib/stream_gds.py $(2) $(7); } | sha256sum | cut -d' ' -f1 ); \
+if [ -f $(1)/gds.stamp ] && [ "$$(cat $(1)/gds.stamp)" = "$$h" ] && [ -f $(3) ]; then \
+  echo "$@: inputs unchanged, skipped"; exit 0; fi; \
+echo "$@: streaming $(3)"; \
+rm -f $(1)/gds.stamp $(3); \
+klayout -zz -r flow/lib/stream_gds.py -rd design=$(2) -rd out=$(3) -rd top=$(4) -rd lyt=$(ASAP7_DIR)/KLayout/asap7.lyt \
+  -rd lefs="$(5)" -rd cells="$(6)" -rd empty=fakeram_256x128 > $(1)/logs/gds.log 2>&1 && test -s $(3) \
+  || { tail -20 $(1)/logs/gds.log; echo "$@: streaming failed"; exit 1; }; \
+grep '^gds:' $(1)/logs/gds.log; \
+echo "$$h" > $(1)/gds.stamp
+endef
+
+.PHONY: base-parasitics-slice base-parasitics-top eco-slice gds-eco-slice views-eco-slice eco-top-patch eco-top \
+  gds-eco-top views-eco-top handoff-eco-top
+
+base-parasitics-slice: final-slice
+	$(call base_parasitics,signoff/afc_slice.toml,$(ECO_SLICE_DIR)/base_signoff,$(SLICE_LAYOUT)/afc_slice.def)
+
+base-parasitics-top: final-top views-slice gds-slice
+	$(call base_parasitics,signoff/afc.toml,$(ECO_TOP_DIR)/base_signoff,$(TOP_LAYOUT)/afc.def)
+
+# Slice: spares and hold repair, then the final files from the ECO'd database
+eco-slice: final-slice base-parasitics-slice
+	$(call eco_stage,$(ECO_SLICE_PNR),$(ECO_SLICE_LAYOUT),7_eco,flow/eco/afc_slice.tcl,$(SLICE_PNR)/6_final.stamp \
+	  $(ECO_SLICE_DIR)/base_signoff/stamp,$(ECO_SLICE_PNR)/6_1_fill.odb,AFC_BASE=$(SLICE_LAYOUT) \
+	  AFC_BASE_SPEF=$(ECO_SLICE_DIR)/base_signoff/parasitics/SS.spef,$(ECO_SLICE_FLOW))
+	$(call eco_stage,$(ECO_SLICE_PNR),$(ECO_SLICE_LAYOUT),6_final,flow/afc_slice/final.tcl,$(ECO_SLICE_PNR)/7_eco.stamp,\
+	  $(ECO_SLICE_LAYOUT)/afc_slice.def,,$(ECO_SLICE_FLOW))
+
+gds-eco-slice: eco-slice
+	$(call eco_stream,$(ECO_SLICE_PNR),$(ECO_SLICE_LAYOUT)/afc_slice.def,$(ECO_SLICE_LAYOUT)/afc_slice.gds,afc_slice,\
+	  $(SLICE_LEFS),$(SLICE_CELL_GDS),$(ECO_SLICE_PNR)/6_final.stamp)
+
+views-eco-slice: eco-slice
+	$(call eco_stage,$(ECO_SLICE_PNR),$(ECO_SLICE_LAYOUT),edges,flow/afc_slice/edges.tcl,$(ECO_SLICE_PNR)/6_final.stamp,$(ECO_SLICE_LAYOUT)/afc_slice.lef,,$(ECO_SLICE_FLOW))
+	$(call ECO_SLICE_VIEW,slow)
+	$(call ECO_SLICE_VIEW,typical)
+	$(call ECO_SLICE_VIEW,fast)
+
+ECO_SLICE_VIEW = $(call eco_stage,$(ECO_SLICE_PNR),$(ECO_SLICE_LAYOUT),view_$(1),flow/afc_slice/timing_view.tcl,$(ECO_SLICE_PNR)/6_final.stamp,$(ECO_SLICE_LAYOUT)/afc_slice_$(1).lib,AFC_CORNER=$(1),$(ECO_SLICE_FLOW))
+
+# Top: the patch's cones, found by comparing the two synthesized netlists and
+# the released final one
+ECO_DUMPS := $(ECO_TOP_DIR)/dumps
+define netlist_dump
+@mkdir -p $(ECO_DUMPS)
+AFC_SLICE_LEF=$(SLICE_LAYOUT)/afc_slice.lef AFC_DUMP_NETLIST=$(1) AFC_DUMP_TOP=afc AFC_DUMP_OUT=$(ECO_DUMPS)/$(2).txt \
+  openroad -no_splash -no_init -exit flow/eco/netlist_dump.tcl > $(ECO_DUMPS)/$(2).log 2>&1 \
+  || { tail -20 $(ECO_DUMPS)/$(2).log; echo "$@: dump of $(1) failed"; exit 1; }
+endef
+
+eco-top-patch: synth-eco-top final-top
+	@h=$$( { cat flow/eco/netlist_dump.tcl flow/eco/eco_patch.py eco/read_errors.registers $(TOP_DIR)/synth/afc.v \
+	  $(ECO_TOP_DIR)/synth/afc.v $(TOP_LAYOUT)/afc.v $(SLICE_LAYOUT)/afc_slice.lef; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(ECO_TOP_DIR)/patch.stamp ] && [ "$$(cat $(ECO_TOP_DIR)/patch.stamp)" = "$$h" ]; then \
+	  echo "$@: inputs unchanged, skipped"; exit 0; fi; \
+	rm -f $(ECO_TOP_DIR)/patch.stamp; \
+	$(MAKE) --no-print-directory eco-top-dumps && \
+	flow/eco/eco_patch.py $(ECO_DUMPS)/base.txt $(ECO_DUMPS)/new.txt $(ECO_DUMPS)/final.txt $(ECO_TOP_DIR)/patch.tcl \
+	  --changed eco/read_errors.registers | tee $(ECO_TOP_DIR)/patch.log | grep -v '^eco_patch:   ' && \
+	echo "$$h" > $(ECO_TOP_DIR)/patch.stamp
+
+.PHONY: eco-top-dumps
+eco-top-dumps:
+	$(call netlist_dump,$(TOP_DIR)/synth/afc.v,base)
+	$(call netlist_dump,$(ECO_TOP_DIR)/synth/afc.v,new)
+	$(call netlist_dump,$(TOP_LAYOUT)/afc.v,final)
+
+eco-top: eco-top-patch views-eco-slice gds-eco-slice base-parasitics-top
+	$(call eco_stage,$(ECO_TOP_PNR),$(ECO_TOP_LAYOUT),7_eco,flow/eco/afc.tcl,$(TOP_PNR)/6_final.stamp \
+	  $(ECO_TOP_DIR)/patch.tcl $(ECO_TOP_DIR)/base_signoff/stamp $(ECO_SLICE_LAYOUT)/afc_slice.lef \
+	  $(foreach corner,slow typical fast,$(ECO_SLICE_LAYOUT)/afc_slice_$(corner).lib),$(ECO_TOP_PNR)/6_1_fill.odb,\
+	  $(ECO_SLICE_VIEWS) AFC_BASE=$(TOP_LAYOUT) AFC_BASE_SPEF=$(ECO_TOP_DIR)/base_signoff/parasitics/SS.spef \
+	  AFC_ECO_PATCH=$(ECO_TOP_DIR)/patch.tcl,$(ECO_TOP_FLOW))
+	$(call eco_stage,$(ECO_TOP_PNR),$(ECO_TOP_LAYOUT),6_final,flow/afc/final.tcl,$(ECO_TOP_PNR)/7_eco.stamp,\
+	  $(ECO_TOP_LAYOUT)/afc.def,$(ECO_SLICE_VIEWS),$(ECO_TOP_FLOW))
+
+ECO_TOP_LEFS := $(SLICE_LEFS) $(abspath $(ECO_SLICE_LAYOUT)/afc_slice.lef)
+ECO_TOP_CELL_GDS := $(SLICE_CELL_GDS) $(abspath $(ECO_SLICE_LAYOUT)/afc_slice.gds)
+
+gds-eco-top: eco-top gds-eco-slice
+	$(call eco_stream,$(ECO_TOP_PNR),$(ECO_TOP_LAYOUT)/afc.def,$(ECO_TOP_LAYOUT)/afc.gds,afc,$(ECO_TOP_LEFS),\
+	  $(ECO_TOP_CELL_GDS),$(ECO_TOP_PNR)/6_final.stamp $(ECO_SLICE_PNR)/gds.stamp)
+
+# Abstract, pin order, constraints per mode and one view per mode and corner,
+# each in a session of its own, as for the released top
+ECO_TOP_SDC = $(call eco_stage,$(ECO_TOP_PNR),$(ECO_TOP_LAYOUT),sdc_$(1),flow/afc/mode_sdc.tcl,$(ECO_TOP_PNR)/6_final.stamp,$(ECO_TOP_LAYOUT)/afc_$(1).sdc,$(ECO_SLICE_VIEWS) AFC_MODE=$(1),$(ECO_TOP_FLOW))
+ECO_TOP_VIEW = $(call eco_stage,$(ECO_TOP_PNR),$(ECO_TOP_LAYOUT),view_$(1)_$(2),flow/afc/timing_view.tcl,$(ECO_TOP_PNR)/6_final.stamp $(AFC_VIEW_OPTIONS),$(ECO_TOP_LAYOUT)/afc_$(1)_$(2).lib,$(ECO_SLICE_VIEWS) AFC_MODE=$(1) AFC_CORNER=$(2),$(ECO_TOP_FLOW))
+
+views-eco-top: eco-top
+	$(call eco_stage,$(ECO_TOP_PNR),$(ECO_TOP_LAYOUT),edges,flow/afc/edges.tcl,$(ECO_TOP_PNR)/6_final.stamp,$(ECO_TOP_LAYOUT)/afc.lef,$(ECO_SLICE_VIEWS),$(ECO_TOP_FLOW))
+	$(call ECO_TOP_SDC,func)
+	$(call ECO_TOP_SDC,shift)
+	$(call ECO_TOP_SDC,bist)
+	$(call ECO_TOP_VIEW,func,slow)
+	$(call ECO_TOP_VIEW,func,typical)
+	$(call ECO_TOP_VIEW,func,fast)
+	$(call ECO_TOP_VIEW,shift,slow)
+	$(call ECO_TOP_VIEW,shift,typical)
+	$(call ECO_TOP_VIEW,shift,fast)
+	$(call ECO_TOP_VIEW,bist,slow)
+	$(call ECO_TOP_VIEW,bist,typical)
+	$(call ECO_TOP_VIEW,bist,fast)
+
+handoff-eco-top: gds-eco-top views-eco-top
