@@ -28,19 +28,24 @@ proc sync_pattern {stages} {
 set any_stage [sync_pattern 12]
 set first_stage [sync_pattern 1]
 
-# Collect the scan flops
+# Collect the registers, the scan flops among them
 set scan_flops [dict create]
+set plain_registers {}
 set sync_flops 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  set cell [[$inst getMaster] getName]
   if {[llength $sync_names] > 0 && [regexp -- $any_stage $name]} {
     incr sync_flops
   }
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* $cell]} {
     dict set scan_flops $name 0
+  } elseif {[regexp {^(DFF|SDF|DHL|DLL|ASYNC_DFF)} $cell]} {
+    lappend plain_registers $inst
   }
 }
-puts "scan_shift: $top has [dict size $scan_flops] scan flops and $sync_flops synchronizer flops"
+puts "scan_shift: $top has [dict size $scan_flops] scan flops, [llength $plain_registers] other registers\
+  and $sync_flops synchronizer flops"
 set failures 0
 if {[llength $sync_names] > 0 && $sync_flops == 0} {
   puts "scan_shift: FAIL the RTL has synchronizers ([join $sync_names {, }]) but no flop of the netlist is named after them"
@@ -224,15 +229,81 @@ if {[llength $bits] == 0} {
   incr failures
 }
 
-# Every scan flop must sit on exactly one chain
-set loose {}
+# Return the port that drives a net through buffers and inverters, or an
+# empty string
+proc driving_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lassign [net_driver $net] kind object
+    switch $kind {
+      port {
+        return [$object getName]
+      }
+      buffer -
+      inverter {
+        set net [cell_input_net $object]
+      }
+      default {
+        return ""
+      }
+    }
+  }
+  return ""
+}
+
+# Sort the registers that are on no chain. Spare flops, the test clock's
+# registers and the flops that reset asynchronously (the reset synchronizer's
+# two and each bus stage's reset chain flop) are kept out of scan on purpose.
+set off_chain $plain_registers
 dict for {flop chain} $scan_flops {
   if {$chain == 0} {
-    lappend loose $flop
+    lappend off_chain [$block findInst $flop]
+  } elseif {[regexp {(^|/)spare_[^/]*$} $flop]} {
+    puts "scan_shift: FAIL spare flop $flop is on chain [expr {$chain - 1}]"
+    incr failures
   }
 }
+set groups [dict create spare {} tck {} reset_sync {} reset_chain {} loose {}]
+foreach inst $off_chain {
+  set name [$inst getName]
+  set clock_pin [$inst findITerm CLK]
+  set clock [expr {$clock_pin eq "NULL" ? "" : [driving_port [$clock_pin getNet]]}]
+  if {[regexp {(^|/)spare_[^/]*$} $name]} {
+    dict lappend groups spare $name
+  } elseif {$clock eq "tck"} {
+    dict lappend groups tck $name
+  } elseif {[string match u_reset_sync.* $name]} {
+    dict lappend groups reset_sync $name
+  } elseif {[regexp {^u_stage[0-3]\.rst_n_o} $name]} {
+    dict lappend groups reset_chain $name
+  } else {
+    dict lappend groups loose "$name ([[$inst getMaster] getName])"
+  }
+}
+
+# Report each group, naming all of a short one
+proc names {group} {
+  if {[llength $group] <= 8} {
+    return [join $group ", "]
+  }
+  return "[join [lrange $group 0 3] {, }] and [expr {[llength $group] - 4}] more"
+}
+set spares [lsort [dict get $groups spare]]
+if {[llength $spares] > 0} {
+  puts "scan_shift: [llength $spares] spare flops off the chains: [join $spares { }]"
+}
+foreach {group text} {
+  tck "registers of the test clock (clocked from port tck)"
+  reset_sync "reset synchronizer flops"
+  reset_chain "reset chain flops"
+} {
+  set members [lsort [dict get $groups $group]]
+  if {[llength $members] > 0} {
+    puts "scan_shift: [llength $members] $text off the chains: [names $members]"
+  }
+}
+set loose [lsort [dict get $groups loose]]
 if {[llength $loose] > 0} {
-  puts "scan_shift: FAIL [llength $loose] scan flops are on no chain, first [lindex $loose 0]"
+  puts "scan_shift: FAIL [llength $loose] registers are on no chain and not kept out of scan: [names $loose]"
   incr failures
 }
 exit [expr {$failures > 0}]

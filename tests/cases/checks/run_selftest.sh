@@ -12,6 +12,7 @@ usage() {
   echo "  reset-final NETLIST SLICE_NETLIST the final top and slice"
   echo "  floorplan DEF               the placed slice"
   echo "  floorplan-top DEF SLICE_LEF a top and its slice's abstract"
+  echo "  spares DEF                  the routed slice, without spares"
   exit 2
 }
 [ $# -ge 2 ] || usage
@@ -50,7 +51,7 @@ edited() {
     failed=$((failed + 1))
     return 1
   fi
-  echo "selftest: $check $name: $(diff "$original" "$copy" | grep -c '^<') lines changed in a copy of $original"
+  echo "selftest: $check $name: $(diff "$original" "$copy" | grep -c '^[<>]') lines differ in a copy of $original"
   return 0
 }
 
@@ -114,6 +115,13 @@ pin_net() {
       exit
     }
     inside && /\);/ { inside = 0 }' "$1"
+}
+
+# Add lines at the end of the last module of a netlist. $1 netlist, $2 lines.
+add_lines() {
+  local at
+  at=$(grep -n '^endmodule' "$1" | tail -1 | cut -d: -f1)
+  LINES=$2 awk -v at="${at:-0}" 'NR == at { print ENVIRON["LINES"] } { print }' "$1"
 }
 
 # Return the instance that synthesis made of one register bit, without the
@@ -202,6 +210,31 @@ case $check in
       edited enable_low "$good" "$out/enable_low.v" &&
         run_case enable_low fail "scan_shift: 1 of 4 chains failed" "$shown" \
           scripts/scan_shift afc_slice "$out/enable_low" "$out/enable_low.v"
+
+      # Add a plain flop on the last flop's clock, a scan flop with tied
+      # inputs, and the same scan flop named as a spare. Only the spare may
+      # stay off the chains.
+      clock=$(pin_net "$good" "${last[0]}" CLK)
+      add_lines "$good" "  wire extra_low;
+  TIELOx1_ASAP7_75t_R extra_tielo0 (.L(extra_low));
+  DFFHQNx1_ASAP7_75t_R extra_flop (.CLK($clock), .D(extra_low), .QN());" > "$out/extra_flop.v"
+      add_lines "$good" "  wire extra_low;
+  TIELOx1_ASAP7_75t_R extra_tielo0 (.L(extra_low));
+  SDFHx1_ASAP7_75t_R extra_scan_flop (.CLK(extra_low), .D(extra_low), .SE(extra_low), .SI(extra_low), .QN());" \
+        > "$out/extra_scan_flop.v"
+      add_lines "$good" "  wire spare_90_low;
+  TIELOx1_ASAP7_75t_R spare_90_tielo0 (.L(spare_90_low));
+  SDFHx1_ASAP7_75t_R spare_90_dff0 (.CLK(spare_90_low), .D(spare_90_low), .SE(spare_90_low), .SI(spare_90_low), .QN());" \
+        > "$out/spare_flop.v"
+      edited extra_flop "$good" "$out/extra_flop.v" &&
+        run_case extra_flop fail "1 registers are on no chain and not kept out of scan: extra_flop" "$shown" \
+          scripts/scan_shift afc_slice "$out/extra_flop" "$out/extra_flop.v"
+      edited extra_scan_flop "$good" "$out/extra_scan_flop.v" &&
+        run_case extra_scan_flop fail "1 registers are on no chain and not kept out of scan: extra_scan_flop" \
+          "$shown" scripts/scan_shift afc_slice "$out/extra_scan_flop" "$out/extra_scan_flop.v"
+      edited spare_flop "$good" "$out/spare_flop.v" &&
+        run_case spare_flop pass "1 spare flops off the chains: spare_90_dff0" "$shown|spare flops" \
+          scripts/scan_shift afc_slice "$out/spare_flop" "$out/spare_flop.v"
     fi
     ;;
 
@@ -337,6 +370,35 @@ case $check in
     edited lane_shifted "$good" "$out/lane_shifted.def" &&
       run_case lane_shifted fail "lane3_valid is not beneath slice 3" "$shown" \
         $top AFC_DEF="$out/lane_shifted.def" scripts/check_floorplan
+    ;;
+
+  spares)
+    [ $# -eq 1 ] || usage
+    base=$1
+    lef_dir=${FLOW_HOME:-/nonexistent}/platforms/asap7/lef
+    kit=("$lef_dir/asap7_tech_1x_201209.lef" "$lef_dir"/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef \
+      "$lef_dir/fakeram_256x128.lef")
+    need "$base" "${kit[@]}"
+    spare_check=(scripts/check_spares $(printf -- '--lef %s ' "${kit[@]}"))
+    shown='^check_spares: ([0-9]+ clusters|worst|[0-9]+ cells|cannot|FAIL|PASS)'
+
+    # Add clusters to copies of the slice, whole and with one fault each
+    add=tests/cases/spares/add_spares
+    $add "$base" "$out/good.def"
+    $add "$base" "$out/no_cluster.def" --without-cluster 04
+    $add "$base" "$out/no_xor.def" --without-cell spare_04_xor20
+    $add "$base" "$out/output_used.def" --connect-output spare_04_nand20
+
+    run_case base fail "the layout holds no spare cells" "$shown" "${spare_check[@]}" --def "$base"
+    run_case good pass "check_spares: PASS" "$shown" "${spare_check[@]}" --def "$out/good.def"
+    edited no_cluster "$out/good.def" "$out/no_cluster.def" &&
+      run_case no_cluster fail "cells are beyond 40 um of a cluster" "$shown" "${spare_check[@]}" --def "$out/no_cluster.def"
+    edited no_xor "$out/good.def" "$out/no_xor.def" &&
+      run_case no_xor fail "cluster 04 holds 0 xor2, needs 1" "$shown" "${spare_check[@]}" --def "$out/no_xor.def"
+    edited output_used "$out/good.def" "$out/output_used.def" &&
+      run_case output_used fail "output Y of spare spare_04_nand20 drives net" "$shown" \
+        "${spare_check[@]}" --def "$out/output_used.def"
+    run_case missing fail "cannot run" "$shown" "${spare_check[@]}" --def "$out/missing.def"
     ;;
 
   *)
