@@ -104,11 +104,12 @@ check-slvt:
 # Landing checks, in three lanes side by side, each with 5 of the machine's 15
 # cores. A lane runs its steps in turn, and those joined by + side by side.
 # Every step runs, and the target fails if any step failed or is not provided
-# yet. Each step's log is printed when it ends. The top's early run comes last
-# in lane 1, long after lane 3 has synthesized the top, so that no two lanes
-# build one target at once.
+# yet. Each step's log is printed when it ends. The top is checked as release
+# 1.3 patches it: the patched copy is made before the lanes start, and only
+# lane 1 synthesizes it, so that no two lanes build one target at once. Lane 2
+# also runs the released bench on the patched RTL.
 CI_LANE_1 := mutants-top early-top
-CI_LANE_2 := bench-top bench-slice
+CI_LANE_2 := bench-top bench-slice bench-eco-locked
 CI_LANE_3 := synth-slice synth-top place-slice eq-slice-placed early-slice check-floorplan+scan-shift-slice \
   reset-xcheck+flat-timing-selftest checks-selftest mutants-slice
 CI_STEPS := $(subst +, ,$(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3))
@@ -123,33 +124,43 @@ CI_CORES_MUTANTS_SLICE ?= 5
 CI_CORES_BENCH_SLICE ?= 5
 CI_CORES_EARLY ?= 5
 
-.PHONY: bench-slice bench-top mutants-slice mutants-top early-slice early-top
+.PHONY: bench-slice bench-top bench-eco-locked mutants-slice mutants-top early-slice early-top
 bench-slice:
 	signoff run signoff/afc_slice.toml --only lock,design,bench,coverage -j $(CI_CORES_BENCH_SLICE) \
 	  --out $(BUILD)/signoff/afc_slice.bench
 
-bench-top:
-	signoff run signoff/afc.toml --only lock,design,bench,coverage -j $(CI_CORES_BENCH_TOP) --out $(BUILD)/signoff/afc.bench
+bench-top: eco-src
+	signoff run signoff/eco/afc.toml --only lock,design,bench,coverage -j $(CI_CORES_BENCH_TOP) \
+	  --out $(BUILD)/signoff/afc.bench
+
+# The released bench and reference model, as locked, on the patched RTL
+bench-eco-locked: eco-src
+	signoff run signoff/eco/afc.toml -D design=afc_eco_locked_bench --only lock,design,bench \
+	  -j $(CI_CORES_BENCH_TOP) --out $(BUILD)/signoff/afc.bench_locked
 
 mutants-slice:
 	signoff run signoff/afc_slice.toml --only mutants -j $(CI_CORES_MUTANTS_SLICE) --out $(BUILD)/signoff/afc_slice.mutants
 
-mutants-top:
-	signoff run signoff/afc.toml --only mutants -j $(CI_CORES_MUTANTS_TOP) --out $(BUILD)/signoff/afc.mutants
+mutants-top: eco-src
+	signoff run signoff/eco/afc.toml --only mutants -j $(CI_CORES_MUTANTS_TOP) --out $(BUILD)/signoff/afc.mutants
 
 early-slice: synth-slice place-slice
 	signoff run signoff/afc_slice.toml --early $(SLICE_EARLY) -j $(CI_CORES_EARLY) --out $(BUILD)/signoff/afc_slice.early
 
-early-top: synth-top
-	signoff run signoff/afc.toml --early $(TOP_DIR)/synth/afc.v -j $(CI_CORES_EARLY) --out $(BUILD)/signoff/afc.early
+early-top: synth-eco-top
+	signoff run signoff/eco/afc.toml --early $(ECO_DIR)/afc/synth/afc.v -j $(CI_CORES_EARLY) --out $(BUILD)/signoff/afc.early
 
-ci:
+ci: eco-src
 	@MAKE="$(MAKE)" scripts/ci_lanes $(CI_LOGS) "$(CI_LANE_1)" "$(CI_LANE_2)" "$(CI_LANE_3)"
 
-# Whole sign-off of both levels, slice first, then the project's own checks.
-# Every step runs, and the target fails if one failed.
-SIGNOFF_STEPS := signoff-slice signoff-top check-slvt check-floorplan check-floorplan-top scan-shift-final \
-  reset-xcheck reset-xcheck-final flat-timing
+# Release 1.3: both released bases rebuilt and shown equal to release 1.2's,
+# then the whole sign-off of both ECO'd levels, slice first, and the project's
+# own checks on the ECO'd layouts. The placed bases, which the ECO keeps,
+# hold the floorplan's targets. Every step runs, and the target fails if one
+# failed.
+SIGNOFF_STEPS := check-base signoff-eco-slice signoff-eco-top check-slvt check-floorplan check-floorplan-top \
+  check-spares-slice check-spares-top check-eco-size scan-shift-eco reset-xcheck-eco reset-xcheck-eco-final \
+  flat-timing-eco
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -167,14 +178,54 @@ picture-block: gds-top
 	  || { tail -20 $(TOP_LAYOUT)/logs/block_picture.log; echo "$@: drawing failed"; exit 1; }
 	convert $(TOP_LAYOUT)/block.png -resize 1600x -colors 32 runs/afc_block.png
 
-.PHONY: picture-block signoff-slice signoff-top scan-shift-final reset-xcheck-final
-# Options of both whole runs, for the release SIGNOFF_FLAGS="--release -j 10"
+.PHONY: picture-block signoff-slice signoff-top scan-shift-final reset-xcheck-final check-base signoff-eco-slice \
+  signoff-eco-top check-eco-size scan-shift-eco reset-xcheck-eco reset-xcheck-eco-final flat-timing-eco measure-eco
+# Options of the whole runs, for the release SIGNOFF_FLAGS="--release -j 10"
 SIGNOFF_FLAGS ?=
 signoff-slice: gds-slice views-slice
 	signoff run signoff/afc_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-top: handoff-top
 	signoff run signoff/afc.toml $(SIGNOFF_FLAGS)
+
+# The rebuilt bases against release 1.2's layouts, netlists and abstracts
+check-base: handoff-top
+	sha256sum -c eco/base.sha256
+
+signoff-eco-slice: gds-eco-slice views-eco-slice
+	signoff run signoff/eco/afc_slice.toml $(SIGNOFF_FLAGS)
+
+signoff-eco-top: handoff-eco-top
+	signoff run signoff/eco/afc.toml $(SIGNOFF_FLAGS)
+
+# Cells of the top's functional patch, spares and hold buffers apart
+check-eco-size: eco-top
+	scripts/check_eco_size --patch $(ECO_TOP_DIR)/patch.tcl --def $(ECO_TOP_LAYOUT)/afc.def --limit 400
+
+# Scan shift, four-state reset and flat timing of the ECO'd levels
+scan-shift-eco: handoff-eco-top
+	scripts/scan_shift afc_slice $(CHECKS_DIR)/eco_slice_scan $(ECO_SLICE_LAYOUT)/afc_slice.v
+	scripts/scan_shift --design designs/afc_eco.json afc $(CHECKS_DIR)/eco_scan $(ECO_TOP_LAYOUT)/afc.v \
+	  $(ECO_SLICE_LAYOUT)/afc_slice.v
+
+reset-xcheck-eco: synth-eco-top synth-slice
+	scripts/reset_xcheck $(CHECKS_DIR)/eco_reset --design designs/afc_eco.json \
+	  --netlist $(ECO_TOP_DIR)/synth/afc.v $(SLICE_DIR)/synth/afc_slice.v
+
+reset-xcheck-eco-final: handoff-eco-top
+	scripts/reset_xcheck $(CHECKS_DIR)/eco_reset_final --design designs/afc_eco.json \
+	  --netlist $(ECO_TOP_LAYOUT)/afc.v $(ECO_SLICE_LAYOUT)/afc_slice.v
+
+flat-timing-eco: handoff-eco-top
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUILD)/flat_timing_eco \
+	  FLAT_SUMMARY=$(BUILD)/checks/flat_timing_eco/summary.txt \
+	  FLAT_TOP_NETLIST=$(ECO_TOP_LAYOUT)/afc.v FLAT_TOP_SPEF=$(ECO_TOP_LAYOUT)/afc.spef \
+	  FLAT_SLICE_NETLIST=$(ECO_SLICE_LAYOUT)/afc_slice.v FLAT_SLICE_SPEF=$(ECO_SLICE_LAYOUT)/afc_slice.spef
+
+# Costs of the ECO'd layouts, after their whole sign-off runs
+measure-eco:
+	$(MAKE) --no-print-directory measure MEASURE_TOP_LAYOUT=$(ECO_TOP_LAYOUT) MEASURE_SLICE_LAYOUT=$(ECO_SLICE_LAYOUT) \
+	  MEASURE_DIR=$(BUILD)/measure_eco
 
 # Scan shift through the final netlists of both levels
 scan-shift-final: handoff-top

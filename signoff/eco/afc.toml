@@ -1,6 +1,11 @@
 # Becard-AFC top level after the ECO of release 1.3
 include = "signoff/afc.limits.toml"
-design = "designs/afc_eco.json"
+# The patched RTL with the patched bench, or with the released bench under
+# -D design=afc_eco_locked_bench
+design = "designs/$design.json"
+
+[vars]
+design = "afc_eco"
 
 [files]
 synth = "build/eco/afc/synth/afc.v"
@@ -12,8 +17,15 @@ gds = "build/eco/afc/layout/afc.gds"
 [frozen]
 start = "build/afc/layout/afc.def"
 keep = ["placement", "pins", "pin_order", "outline"]
-except = ["spare_*"]
-reason = "The spare clusters are new cells that no function uses, with every input tied low and every output open."
+# The gates of the old AXI_STATUS capture cones, which the ECO's sweep removes
+# once the TAP's data register takes the patch's cones (make eco-top lists them)
+except = [
+  "_067923_", "_067924_", "_067935_", "_067936_", "_067940_", "_067941_",
+  "_067946_", "_067948_", "_067949_", "_067953_", "_067954_", "_067959_",
+  "_067960_", "_067961_", "_067965_", "_067966_", "_067969_", "_067970_",
+  "_067973_", "_067974_", "_067977_", "_067978_", "_067981_", "_067982_",
+]
+reason = "These gates computed the TAP data register's next state before the patch. The patch's cones replace them, nothing else reads them, and the sweep removes them."
 
 [[macro]]
 name = "fakeram_256x128"

@@ -12,6 +12,7 @@ usage() {
   echo "  reset-final NETLIST SLICE_NETLIST the final top and slice"
   echo "  floorplan DEF               the placed slice"
   echo "  floorplan-top DEF SLICE_LEF a top and its slice's abstract"
+  echo "  eco-size PATCH DEF BASE_DEF the top's patch, its ECO'd and its released layout"
   echo "  spares DEF                  the routed slice, without spares"
   exit 2
 }
@@ -399,6 +400,21 @@ case $check in
       run_case output_used fail "output Y of spare spare_04_nand20 drives net" "$shown" \
         "${spare_check[@]}" --def "$out/output_used.def"
     run_case missing fail "cannot run" "$shown" "${spare_check[@]}" --def "$out/missing.def"
+    ;;
+  eco-size)
+    [ $# -eq 3 ] || usage
+    patch=$1
+    layout=$2
+    base=$3
+    need "$patch" "$layout" "$base"
+    shown='^check_eco_size: ([0-9]+ gates|[0-9]+ cells|the patch adds|FAIL|PASS)'
+
+    # The ECO'd top, the same under a tight limit, and the released top, which
+    # lacks the patch's cells
+    run_case good pass "check_eco_size: PASS" "$shown" scripts/check_eco_size --patch "$patch" --def "$layout"
+    run_case over fail "more than 100" "$shown" scripts/check_eco_size --patch "$patch" --def "$layout" --limit 100
+    run_case base fail "cells of the patch are not in the layout" "$shown" \
+      scripts/check_eco_size --patch "$patch" --def "$base"
     ;;
 
   *)
