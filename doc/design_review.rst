@@ -223,3 +223,68 @@ there, each with its bench case. Four of them changed the design:
      - None needed, because requests carry no entry index and duplicate beats
        are ignored. The specification states it.
      - message model: passes
+
+Release 1.3 review
+------------------
+
+The plan's changes for release 1.3, the read-error status and the spare cells
+by ECO, were reviewed in one round from the requirements, the plan and the
+released project. The bench cases named below sit in the released runs, after
+their released stimulus, in the patch to the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covering test
+   * - R14
+     - An SLVERR beat sets ``error_seen`` and the TAP's copy reads 1. A core
+       reset of 16 cycles clears the flag and the fields while the copy can
+       still read 1 for two ``tck`` periods, so a capture reads an error with
+       ``rresp`` 00 and ``rid`` 0. An error that reloads the fields about
+       31 ns after the reset can be captured torn.
+     - high
+     - ``rst_n`` keeps ``rid`` and ``rresp``, and the status re-arms only
+       when the TAP's copy, echoed back to ``clk``, reads 0.
+     - ``reset_both``: ``rst_n`` and ``trst_n`` at six points of an
+       AXI_STATUS read; ``reset_core``: an error beat inside the re-arm
+       window with ``tck`` held. Both pass.
+   * - R15
+     - The new ``tck`` registers would have joined the scan chains, whose
+       shift check toggles only ``clk``, and a synchronizer's first stage at
+       a chain end fails the crossings check.
+     - high
+     - Only the new ``clk`` registers join the chains, between two chain
+       flops; the ``tck`` registers stay off, as the TAP's do.
+     - the scan shift check and the sign-off's crossings check on the
+       ECO'd final netlist
+   * - R16
+     - A second top in CI, with its own bench, mutants and early run, would
+       take CI to about 50 minutes.
+     - high
+     - CI checks the patched top in place of the base top, and the new cases
+       go into the existing runs.
+     - the CI lane record
+   * - R17
+     - The lock compares ``tb/`` and ``model/``, which the ECO leaves
+       unchanged, while the ECO'd level's bench, coverage, mutants and
+       workload run from the patched copy. A patch that shortened the
+       workload would lower the power held to 63.96 mW unseen.
+     - high
+     - The patch only adds to the bench and leaves every released run's
+       stimulus and checks as they are, the workload above all. The released
+       bench, unpatched, passes every run on the ECO'd RTL.
+     - ``make bench-eco-locked`` in CI, and the workload figures of the
+       release record beside release 1.2's
+   * - R18
+     - A slave returns DECERR on every beat of a 7-beat burst, so
+       ``error_more`` reads 1 for almost every error.
+     - low
+     - ``error_more`` is set only by an error beat of another burst: another
+       ``rid``, or any beat after the first failing burst's ``rlast``.
+     - ``axi``: DECERR on every beat of a 13-beat burst leaves ``error_more``
+       at 0, and an SLVERR beat of another burst then sets it. Passes.

@@ -157,9 +157,38 @@ Each AR asks for one row of one reference: ``araddr = B[r] + row*S + 32*beat``,
 a 4096-byte boundary. IDs 0 to 31 carry one burst each, so at most 32 are
 outstanding. Returns may come in any order across IDs and interleaved, and in
 order within a burst. ``m_axi_rready`` is high outside reset, because every
-beat belongs to an open descriptor. Each R beat is registered at the input and
-reaches the return broadcast one cycle after its handshake. ``rresp`` is
-ignored, so a slave error delivers whatever data it returns.
+beat belongs to an open descriptor. Each R beat is registered at the input, ``rresp`` with it, and
+reaches the return broadcast one cycle after its handshake.
+
+A beat with ``rresp[1]`` set (SLVERR or DECERR) is an error beat. Its data is
+delivered like any other, and nothing else in the function changes. The block
+records the first error beat and whether more followed, and you read the record
+in AXI_STATUS through the TAP:
+
+===================  ==============================================================
+field                meaning
+===================  ==============================================================
+``error_seen``       set by the first error beat while the status is armed
+``rid``, ``rresp``   the first error beat's ID and response, loaded only with
+                     ``error_seen``
+``error_more``       set by a later error beat of another burst: another ID, or any
+                     beat after the first failing burst's ``rlast``. The beats of one
+                     failing burst count once.
+===================  ==============================================================
+
+The status is armed while the TAP's copy of ``error_seen``, echoed back to
+``clk``, reads 0. ``error_seen`` and ``error_more`` reach ``tck`` through
+two-flop synchronizers, and the TAP keeps a copy of them that ``trst_n`` clears.
+The copy is echoed back to ``clk`` through another two-flop synchronizer. An
+error beat while the status is disarmed is not recorded.
+
+The fields need no synchronizer of their own. They load only while the status
+is armed, in the same ``clk`` cycle as ``error_seen``, and the TAP captures them
+only while its copy of ``error_seen`` is 1, three ``tck`` edges later at the
+earliest. They cannot load again until that copy has fallen and the echo has
+reached ``clk``. A capture therefore returns no error, or the fields of one real
+error beat, never a mix of two errors or of an error and a reset. While the copy
+is 0 the capture returns 0 in ``rid``, ``rresp`` and ``error_more``.
 
 Test access port
 ----------------
@@ -181,6 +210,9 @@ IR             name         bits  data register
 ``0100``       BIST_READ    275   [0] valid, [274:1] record. Capture loads the held
                                   record and request-and-not-acknowledge; Update-DR
                                   raises acknowledge if the captured valid was 1.
+``0101``       AXI_STATUS   9     [0] ``error_seen``, [1] ``error_more``, [3:2]
+                                  ``rresp``, [8:4] ``rid`` of the first error beat.
+                                  Read-only; see AXI use.
 ``1111``,      BYPASS       1
 others
 =============  ===========  ====  =====================================================
@@ -223,9 +255,13 @@ reset       effect                                            minimum length
 ==========  ================================================  =================
 ``rst_n``   core logic, MBIST engines and the readout's       16 ``clk`` cycles
             request flop; a BIST run is aborted and the
-            held record is kept
+            held record is kept. ``error_seen`` and
+            ``error_more`` are cleared; ``rid`` and ``rresp``
+            are kept.
 ``trst_n``  TAP and BIST_CTRL; BIST returns to idle and any   4 ``tck`` cycles
-            pending record is dropped
+            pending record is dropped. The TAP's copy of
+            the read status is cleared, which arms the
+            status; the core's flags are kept.
 ==========  ================================================  =================
 
 The clock must run during ``rst_n``. ``cmd_ready`` and ``m_axi_rready`` fall in
@@ -249,6 +285,18 @@ and must drop every burst outstanding at the reset. ``m_axi_rready`` is low in
 reset, and a beat of such a burst returned after it would reach the block for
 an ID that it has not issued since: the RTL asserts on it, and after the block's
 next AR with that ID it would be taken as that burst's data.
+
+During ``rst_n`` an AXI_STATUS read returns the flags that the TAP's copy still
+holds, that is the error from before the reset or 0, and never the error's
+flag with cleared fields, since the fields are kept. Within three ``tck``
+periods after ``rst_n`` falls the copy reads 0, and a read returns 0. If no error
+was recorded before the reset, the status stays armed, and an error beat in the
+first cycle after ``rst_n`` ends is recorded. If one was, the status re-arms two
+``clk`` cycles after the copy reads 0, and error beats before that are not
+recorded. If ``tck`` is stopped while the copy reads 1, a core reset leaves the
+status disarmed, and error beats go unrecorded, until ``tck`` runs again or
+``trst_n`` is asserted. After ``trst_n`` alone the next settled read shows the
+core's flags again.
 
 Where requests meet
 -------------------
