@@ -8,7 +8,7 @@ flow's margins of release 1.1. The layouts are slice-route-12 and
 top-route-17.
 
 A fresh clone of ee1232c, with an empty build folder and a copy of the locked
-files at ``../shared/lock`` beside it, ran::
+files beside the clone, ran::
 
    make signoff SIGNOFF_FLAGS="--release -j 10"
 
