@@ -126,3 +126,8 @@ top-route-17,afc,4_groute,37545,54.5,0.0,5.3,0,,195276.3,87.15,13.1,top-route-17
 top-route-17,afc,5_2_eco,37545,18.9,0.0,5.2,,0,195276.3,87.15,8.7,top-route-17.rst
 release-1.2,afc_slice,signoff_slack,27487,19.8,0.0,1.0,,0,19685.1,53.02,9.1,release-1.2.rst
 release-1.2,afc,signoff_slack,37545,28.8,0.0,2.4,,0,195276.3,87.15,8.7,release-1.2.rst
+eco-1,afc_slice,7_eco,27487,6.7,0.0,6.1,,0,19685.1,53.27,9.0,eco-1.rst
+eco-1,afc_slice,6_final,27487,3.4,0.0,6.2,,0,19685.1,53.27,9.0,eco-1.rst
+eco-1,afc,6_final,37320,-27.3,-85.6,4.3,,0,195276.3,87.21,8.6,eco-1.rst
+eco-2,afc,7_eco,37320,28.3,0.0,6.2,,0,195276.3,87.21,8.6,eco-1.rst
+eco-2,afc,6_final,37320,18.6,0.0,6.5,,0,195276.3,87.21,8.6,eco-1.rst
