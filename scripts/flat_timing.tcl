@@ -230,11 +230,21 @@ proc flat_annotation {} {
 }
 
 # List the drivers without parasitics whose net reaches another pin. An unused
-# output pin or an unused input port is left out. Past a thousand, all are
-# listed behind a note.
+# output pin or an unused input port is left out, and so is every output of a
+# spare cell, which is open by design. Past a thousand, all are listed behind a
+# note.
 proc flat_unannotated_loads {} {
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-  set names [lmap name [regexp -all -inline -line {^\s+\S+$} $text] {string trim $name}]
+  set names {}
+  set spares 0
+  foreach name [lmap name [regexp -all -inline -line {^\s+\S+$} $text] {string trim $name}] {
+    if {[regexp {(^|/)spare_[0-9]+_} $name]} {
+      incr spares
+    } else {
+      lappend names $name
+    }
+  }
+  puts "flat: $spares spare cell outputs without parasitics left out"
   if {[llength $names] > 1000} {
     return [concat [list "over 1000, unsorted:"] $names]
   }
@@ -281,17 +291,21 @@ proc flat_check_setup {report} {
   set kind ""
   set unconstrained {}
   set unclocked 0
+  set spares 0
   foreach line [split $text "\n"] {
     if {[regexp {^Warning} $line]} {
       set kind [expr {[regexp {unconstrained endpoint} $line] ? "endpoint" : [regexp {unclocked} $line] ? "clock" : ""}]
     } elseif {[regexp {^\s+(\S+)} $line -> name]} {
       if {$kind eq "endpoint" && ![llength [get_ports -quiet -filter "direction == input" $name]]} {
         lappend unconstrained $name
+      } elseif {$kind eq "clock" && [regexp {(^|/)spare_[0-9]+_} $name]} {
+        incr spares
       } elseif {$kind eq "clock"} {
         incr unclocked
       }
     }
   }
+  puts "flat: $spares register pins of spare flops, whose clock is tied, left out"
   dict set results unconstrained [llength $unconstrained]
   dict set results unclocked $unclocked
   if {[llength $unconstrained]} {

@@ -100,6 +100,15 @@ AFC_TEST_PERIOD=60 check negative_slack flat fail "negative setup slack"
 AFC_TEST_OPEN_OUTPUT=1 check open_output flat fail "unconstrained endpoints (out_o)"
 AFC_MODE=func AFC_FLAT_ALONE=$out/missing.txt check missing_alone flat fail "missing.txt is missing"
 
+# A flop with a tied clock fails, unless it is a spare, whose open output and
+# tied clock the check leaves out by name
+sed 's#^endmodule#  DFFHQNx1_ASAP7_75t_R loose_flop (.CLK(1'"'"'b0), .D(1'"'"'b0), .QN());\nendmodule#' \
+  $here/tiny_top.v > "$out/loose_flop.v"
+AFC_FLAT_TOP_NETLIST=$out/loose_flop.v check loose_flop flat fail "1 register pins without a clock"
+sed 's#^endmodule#  DFFHQNx1_ASAP7_75t_R spare_00_dff0 (.CLK(1'"'"'b0), .D(1'"'"'b0), .QN());\nendmodule#' \
+  $here/tiny_top.v > "$out/spare_flop.v"
+AFC_FLAT_TOP_NETLIST=$out/spare_flop.v check spare_flop flat pass "1 register pins of spare flops"
+
 # Summary of a failed run
 mkdir -p "$out/summary_fail/func/typical"
 ln -s ../../../negative_slack "$out/summary_fail/func/typical/flat"
