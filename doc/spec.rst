@@ -391,7 +391,9 @@ stages, at 0.943 ns in modes func and bist and 10 ns in mode shift. ``tck``
 (20 ns) drives only the TAP, its instruction register and its data registers,
 and is asynchronous to ``clk``. Control from the TAP reaches the core through
 ``afc_sync`` two-flop synchronizers and is static during a run. Records cross
-back under a four-phase handshake.
+back under a four-phase handshake. From release 1.3 the read status's flags
+cross to ``tck`` through ``afc_sync`` and the TAP's copy of ``error_seen`` comes
+back the same way, as the interface description says under AXI use.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``afc_clock_gate``, with the test
 enable driven by ``scan_en`` or ``test_mode``. Each gate opens exactly when its
@@ -473,10 +475,12 @@ reset       effect                                              minimum length
 ==========  ==================================================  ============================
 ``rst_n``   core logic, MBIST engines, the readout's request    16 ``clk`` cycles
             flop. The held record is kept, and after release
-            the readout waits for acknowledge low.
+            the readout waits for acknowledge low. The read
+            status's flags are cleared and its fields kept.
 ``trst_n``  TAP and ``BIST_CTRL`` (run falls). BIST returns     4 ``tck`` cycles
             to idle through the synchronizers and any pending
-            record is dropped.
+            record is dropped. The TAP's copy of the read
+            status is cleared, which arms the status.
 ==========  ==================================================  ============================
 
 The 16 cycles of ``rst_n`` cover the synchronizer (2), the reset chain to
@@ -492,7 +496,8 @@ a new run to the engines, which wait for run to fall before they start again.
 Test
 ----
 
-Every flop except the TAP's is a scan flop. Each slice has four chains
+Every flop except the TAP's, the read status's ``tck`` stages and the spare
+flops is a scan flop. Each slice has four chains
 (``scan_in[4s+3:4s]``, ``scan_out[4s+3:4s]``) and the top its own four
 (``[35:32]``), about 1,400 flops a chain. Chains are inserted by the flow, and
 scan shift runs at 100 MHz. In mode func the BIST select registers in the
@@ -1182,3 +1187,129 @@ These points stay open:
   which are not its compare points. The 6 are in both netlists and the
   ``equiv`` check proves them. All of them are covered through the outputs as
   above.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the read-error status to release 1.2 and puts spare cells
+into both levels. Both changes are made by ECO on release 1.2's routed
+layouts, so that the RTL, scripts, testbench and reference model of release
+1.2 stay as they are and ``make`` still rebuilds its layouts exactly. The
+rebuilt layouts are checked against release 1.2's digests
+(``eco/base.sha256``, ``make check-base``).
+
+The change
+~~~~~~~~~~
+
+An R beat with ``rresp[1]`` set is an error beat, and the top records the
+first one and whether more followed, as the interface description gives it
+under AXI use. The logic lives in ``afc_axi_status`` in ``clk`` and in the TAP
+in ``tck``:
+
+======================================  ======  =====  ==========================================
+register                                clock   bits   reset
+======================================  ======  =====  ==========================================
+``u_coalescer.u_return_router``         clk     2      none; ``rresp`` of the registered beat
+``.beat_resp``
+``u_axi_status.error_seen``,            clk     3      ``rst_n``
+``error_more``, ``first_open``
+``u_axi_status.error_id``,              clk     7      none; loaded only with ``error_seen``
+``error_resp``
+``u_bist.u_sync_axi_echo``              clk     2      none; the TAP's copy back in ``clk``
+``u_bist.u_sync_axi``                   tck     4      none; both flags into ``tck``
+``u_bist.u_tap.axi_copy``               tck     2      ``trst_n``
+======================================  ======  =====  ==========================================
+
+``first_open`` marks the first failing burst as open until its ``rlast``, so
+that its later beats do not set ``error_more``. The 14 ``clk`` registers are
+scan flops on the chains, and the 6 ``tck`` registers stay off them, as the
+TAP's do.
+
+Where the change lives
+~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/`` holds the change as two patches, one to the RTL and one to the
+testbench and reference model, and the list of released registers whose next
+state the RTL patch changes (bits 0 to 8 of the TAP's data register). ``make
+eco-src`` applies them to a copy in ``build/eco/src``, and ``make
+synth-eco-top`` synthesizes the patched top. ``designs/afc_eco.json``
+describes the patched copy.
+
+Each level has an ECO stage that starts from the released routed database
+(``flow/eco/``) and writes into ``build/eco/LEVEL``:
+
+#. It reads the released database and the sign-off's own parasitics of it,
+   which ``signoff run ... --only parasitics`` extracts from the released
+   layout, and times it with the level's constraints.
+#. In the top, ``flow/eco/eco_patch.py`` finds the cones of the changed and
+   new registers in the patched netlist and the nets of the released netlist
+   whose cones are the same. The stage copies the new gates and registers in,
+   moves the changed registers' inputs onto them and sweeps the gates that
+   drive nothing any more. Every released net that the patch reads reaches
+   it through a tap, a BUFx2 at the net's driver, so that the released net
+   gains one pin and no wire. New cells are placed at the mean of the cells
+   they connect to, and only they are legalized. Each new register hangs on
+   the clock leaf of the nearest register of its own domain that no gate
+   clocks, and each new ``clk`` register joins a scan chain between two
+   chain flops.
+#. It places the spare clusters, with every released cell held in place.
+#. It repairs hold where the margin of 6 ps is missed, and legalizes the new
+   buffers alone.
+#. It routes the touched nets again, keeps every other wire, and fills the
+   rows.
+
+The level's final, GDS and view steps then run on the ECO'd database as they
+do on the released one. ``signoff/eco/`` holds each ECO'd level's sign-off
+configuration, with the locked limits and a ``[frozen]`` table against the
+released layout.
+
+Spare cells
+~~~~~~~~~~~
+
+Each cluster holds twelve cells: two INVx2, NAND2x1, NOR2x1, AOI22x1,
+OAI22x1, XOR2x1, BUFx4, two SDFHx1 (the scan flop that the design's registers
+use), TIEHIx1 and TIELOx1, all RVT. The cluster's TIELO drives every input of
+the cluster, and every other output is open. The instances are named
+``spare_NN_KIND``, with NN the cluster.
+
+The clusters sit on a grid of square tiles, one in each tile that holds a
+register or logic gate, at the tile's centre moved to within those cells. The
+tile is the largest, up to 40 um, that gives at least 1% of the level's placed
+cells as spares. ``make check-spares-slice check-spares-top`` measures the
+distance from every register and logic gate to the nearest cluster's centre
+(buffers, inverters, clock tree cells, ties and fill are left out).
+
+=====  ========  =======  ===========  =================  ===============
+level  clusters  tile     spare cells  of placed cells    worst distance
+=====  ========  =======  ===========  =================  ===============
+slice  27        29 um    324          1.03%              19.7 um
+top    50        31 um    600          1.20%              21.9 um
+=====  ========  =======  ===========  =================  ===============
+
+These are the figures of run eco-2 (runs/eco-1.rst). Free space allowed a
+cluster in every tile, so no region is left uncovered.
+
+The spare flops hang on no clock tree and no scan chain. Their clock, data,
+scan input and scan enable are tied low like every other spare input. On the
+tree they would load its leaves, and on a chain they would rewire the
+released chains, which the slice's frozen logic does not allow. A metal-only
+fix that uses one connects its clock pin to the nearest leaf net, its scan
+enable to that of a neighbouring chain flop, and its scan input and output
+into the chain between two chain flops, so the fix keeps full scan. The scan
+shift check names the spare flops and fails on any other register off a
+chain, apart from those of the test clock and the reset flops kept out of
+scan. The flat timing check leaves the spare flops' tied clocks and open
+outputs out by name as well.
+
+Spares count in the utilization, the SLVT share and the power that the
+sign-off command reports. The size tables give them apart from the function's
+cells.
+
+Margin
+~~~~~~
+
+Release 1.2 met hold at FF by 1.0 ps in the slice and 2.4 ps in the top, and
+release 1.3 asks at least 3 ps at each level. The ECO stage reads the
+sign-off's parasitics of the released layout, on which its own timer gives
+the released worst hold at FF to the tenth, and repairs hold where 6 ps is
+missed: 65 buffers in the slice and 22 in the top.
