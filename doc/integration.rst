@@ -2,7 +2,9 @@ Becard-AFC integration notes
 ============================
 
 The block ``afc`` is a strip of 1,182.006 by 167.67 um (198,187 um2, about
-7.0:1), as routed in run top-route-17 with the slices of run slice-route-12. It
+7.0:1), as routed in run top-route-17 with the slices of run slice-route-12.
+Release 1.3 changes these layouts by ECO and keeps their outline, pins and
+placement. It
 is placed between the reference cache to the north and the interpolator array to
 the south. The command port, the TAP, the resets and the scan ports are on the
 west edge. AXI is on the north edge above the top logic, the clock pin is on
@@ -173,6 +175,10 @@ applied alone, with the effects below.
      - The TAP and ``BIST_CTRL`` are reset, and the instruction register
        returns to IDCODE. Run falls, so the engines return to idle through the
        synchronizers, and a pending record is dropped. The core is not reset.
+       The TAP's copy of the read status is cleared, which arms the status.
+
+With ``rst_n`` alone the read status's flags are cleared and the first
+error's ``rid`` and ``rresp`` are kept (see Read errors below).
 
 An interpolator must ignore its lane while its own ``rst_n`` is low and must
 not return initial credits. A core reset aborts a BIST run, and BIST must only
@@ -309,8 +315,51 @@ hold ``cmd_valid`` and the beat until it is taken. A unit's first AR leaves at
 most 20 cycles after its command is accepted. The bench runs of release 1.2
 measured 19 cycles for a unit in slice 7.
 
+Read errors
+-----------
+
+From release 1.3 the block records AXI read errors. A beat with ``rresp[1]``
+set (SLVERR or DECERR) is delivered like any other beat, and the block keeps
+the first such beat's ``rid`` and ``rresp``, a flag that an error was seen and
+a flag that another failing burst followed. You read them through the TAP in
+AXI_STATUS at IR ``0101`` (9 bits, read-only): [0] ``error_seen``, [1]
+``error_more``, [3:2] ``rresp``, [8:4] ``rid``. The interface description
+gives the rules under AXI use and Resets. In short:
+
+* Read AXI_STATUS after a run, or poll it. A read returns no error or the
+  fields of one real error beat, never a mix.
+* ``rst_n`` clears the flags and keeps the fields. After an error has been
+  seen, the status re-arms only when the TAP side has read the cleared flag
+  and echoed it back, within about three ``tck`` periods and two ``clk``
+  cycles, and error beats before that go unrecorded.
+* Keep ``tck`` running, or assert ``trst_n``, across a core reset if you need
+  errors recorded right after it: with ``tck`` stopped while the TAP's copy
+  reads 1, the status stays disarmed until ``tck`` runs or ``trst_n`` is
+  asserted.
+* ``trst_n`` clears only the TAP side.
+
+No port, pin or timing budget changes with the read status.
+
+Spare cells
+-----------
+
+Both levels carry spare clusters for metal-only fixes, 1% of their placed
+cells, each within 40 um of every register and logic gate of its level. A
+cluster holds two INVx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1, BUFx4,
+two SDFHx1, TIEHIx1 and TIELOx1, named ``spare_NN_KIND``. Every input is tied
+low by the cluster's TIELO and every other output is open. The spare flops
+hang on no clock tree and no scan chain: a fix that uses one connects its
+clock to the nearest leaf net and stitches it into a chain between two chain
+flops. The specification's section on release 1.3 gives the grid.
+
 Hand-off views
 --------------
+
+Release 1.3's views come from the ECO'd layouts: ``make handoff-eco-top``
+writes them into ``build/eco/afc/layout``, with the ECO'd slices' views in
+``build/eco/afc_slice/layout``, in the same way as below. The pin order files
+are unchanged: the sign-off's ``rebuilt`` check compares the ECO'd top's
+with those committed under ``views/`` and passes.
 
 ``make handoff-top`` writes the hand-off from the routed top. The views of
 top-route-17 are:
