@@ -106,12 +106,12 @@ check-slvt:
 # Every step runs, and the target fails if any step failed or is not provided
 # yet. Each step's log is printed when it ends. The top is checked as release
 # 1.3 patches it: the patched copy is made before the lanes start, and only
-# lane 1 synthesizes it, so that no two lanes build one target at once. Lane 2
-# also runs the released bench on the patched RTL.
+# lane 1 synthesizes it, so that no two lanes build one target at once. Lane 3,
+# the shortest, also runs the released bench on the patched RTL.
 CI_LANE_1 := mutants-top early-top
-CI_LANE_2 := bench-top bench-slice bench-eco-locked
+CI_LANE_2 := bench-top bench-slice
 CI_LANE_3 := synth-slice synth-top place-slice eq-slice-placed early-slice check-floorplan+scan-shift-slice \
-  reset-xcheck+flat-timing-selftest checks-selftest mutants-slice
+  reset-xcheck+flat-timing-selftest checks-selftest mutants-slice bench-eco-locked
 CI_STEPS := $(subst +, ,$(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3))
 CI_LOGS ?= $(BUILD)/ci
 
