@@ -116,7 +116,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    endtask
  
    task automatic test_bist();
-@@ -1675,6 +1755,213 @@
+@@ -1675,6 +1755,218 @@
      end
    endtask
  
@@ -169,23 +169,28 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
 +    setup_picture(7680, 4320, 10240);
 +    wait_drained(4000, "configuration");
 +
-+    // Two failing bursts that open together, interleaved with no gap. The
-+    // long latency keeps many IDs open, so the first one is a high ID.
++    // Two failing bursts, SLVERR and DECERR on every beat, interleaved with no
++    // gap. The slave holds the first until the second is open and then sends
++    // their beats in turn. Fixed vectors, a fixed latency and in-order OKAY
++    // returns give the same bursts for every seed and simulator.
 +    u_axi.latency_min = 60;
 +    u_axi.latency_max = 60;
++    u_axi.reorder = 1'b0;
++    u_axi.interleave = 1'b0;
 +    u_axi.arready_stall_percent = 0;
 +    u_axi.arready_long_stall = 0;
++    u_axi.faults_together = 1'b1;
 +    runs_before = error_runs;
 +    switches_before = error_switches;
 +    sent_before = u_axi.error_beats_sent;
-+    for (int n = 0; n < 8; n++) begin
-+      u_axi.add_fault(n % 2 ? 2'b11 : 2'b10, -1, 4, n == 0 ? 20 : 0);
-+    end
++    u_axi.add_fault(2'b10, -1, 4, 2);
++    u_axi.add_fault(2'b11, -1, 4, 0);
 +    for (int n = 0; n < 4; n++) begin
-+      send_unit(make_unit(0, 2048 + 128 * n, 600, 7, 5, 4 + n, 0, small_vector(60), small_vector(60),
-+                          small_vector(60), small_vector(60)));
++      send_unit(make_unit(0, 2048 + 128 * n, 600, 7, 5, 4 + n, 0, 23 - 9 * n, -17 + 11 * n, -30 + 7 * n,
++                          41 - 13 * n));
 +    end
 +    wait_drained(20000, "interleaved failing bursts");
++    u_axi.faults_together = 1'b0;
 +    check_faults_sent("interleaved failing bursts", sent_before);
 +    $display("[%0t] axi: %0d error beats right behind another, %0d of them on another ID", $time,
 +             error_runs - runs_before, error_switches - switches_before);
@@ -330,7 +335,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    // summary and verdict
    task automatic finish_bench();
      settle_trackers();
-@@ -1745,4 +2032,30 @@
+@@ -1745,4 +2037,30 @@
      finish_bench();
    end
  
@@ -364,7 +369,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
 diff -ruN a/tb/afc_tb_axi.sv b/tb/afc_tb_axi.sv
 --- a/tb/afc_tb_axi.sv
 +++ b/tb/afc_tb_axi.sv
-@@ -32,6 +32,16 @@
+@@ -32,6 +32,21 @@
    int arready_stall_percent = 0;
    int arready_long_stall = 0;
  
@@ -378,10 +383,15 @@ diff -ruN a/tb/afc_tb_axi.sv b/tb/afc_tb_axi.sv
 +
 +  fault_t faults[$];
 +
++  // Hold the failing bursts until every queued fault has found its burst, then
++  // send them ahead of the others, one beat of each in turn.
++  bit faults_together = 1'b0;
++  int fault_hold_limit = 1000;
++
    // results
    int errors = 0;
    longint cycle = 0;
-@@ -39,6 +49,8 @@
+@@ -39,6 +54,8 @@
    longint beats_requested = 0;
    longint beats_returned = 0;
    longint inflight_duplicates = 0;
@@ -390,7 +400,7 @@ diff -ruN a/tb/afc_tb_axi.sv b/tb/afc_tb_axi.sv
    int max_outstanding = 0;
    int inflight[logic [39:0]];
  
-@@ -48,6 +60,9 @@
+@@ -48,6 +65,9 @@
      logic [8:0]  sent;
      logic [4:0]  id;
      logic [63:0] ready_cycle;
@@ -400,7 +410,17 @@ diff -ruN a/tb/afc_tb_axi.sv b/tb/afc_tb_axi.sv
    } burst_t;
  
    burst_t bursts[$];
-@@ -67,6 +82,22 @@
+@@ -56,6 +76,9 @@
+   int rready_low_cycles = 0;
+   int reset_high_cycles = 0;
+   int stall_left = 0;
++  int last_fault_id = -1;
++  longint fault_held_since = 0;
++  bit fault_group_open = 1'b0;
+ 
+   logic        ar_held;
+   logic [39:0] held_addr;
+@@ -67,6 +90,45 @@
      if (errors <= 20) $display("[%0t] AXI CHECK: %s", $time, text);
    endfunction
  
@@ -420,10 +440,41 @@ diff -ruN a/tb/afc_tb_axi.sv b/tb/afc_tb_axi.sv
 +    return 2'b00;
 +  endfunction
 +
++  // A failing burst waits until the rest of its group is open and ready, though
++  // never past the hold limit.
++  function automatic bit held(burst_t b);
++    if (!faults_together || b.fault_resp == 2'b00) return 1'b0;
++    if (cycle - fault_held_since >= longint'(fault_hold_limit)) return 1'b0;
++    if (faults.size() > 0) return 1'b1;
++    foreach (bursts[n]) if (bursts[n].fault_resp != 2'b00 && bursts[n].ready_cycle > 64'(cycle)) return 1'b1;
++    return 1'b0;
++  endfunction
++
++  // Take the eligible failing burst after the last one sent, so their beats alternate.
++  function automatic int next_fault(int eligible[$]);
++    int first;
++    first = -1;
++    foreach (eligible[n]) begin
++      if (bursts[eligible[n]].fault_resp != 2'b00) begin
++        if (int'(bursts[eligible[n]].id) != last_fault_id) return eligible[n];
++        if (first < 0) first = eligible[n];
++      end
++    end
++    return first;
++  endfunction
++
    function automatic int pick_latency();
      if (latency_max <= latency_min) return latency_min;
      return latency_min + int'($urandom_range(latency_max - latency_min));
-@@ -135,6 +166,20 @@
+@@ -96,6 +158,7 @@
+       inflight.delete();
+       for (int n = 0; n < 32; n++) id_busy[n] = 1'b0;
+       current = -1;
++      last_fault_id = -1;
+       rvalid <= 1'b0;
+       rlast <= 1'b0;
+       arready <= 1'b0;
+@@ -135,6 +198,22 @@
          b.sent = '0;
          b.id = arid;
          b.ready_cycle = 64'(cycle + longint'(pick_latency()));
@@ -440,17 +491,34 @@ diff -ruN a/tb/afc_tb_axi.sv b/tb/afc_tb_axi.sv
 +          b.fault_beat = 9'(faults[0].beat);
 +          void'(faults.pop_front());
 +          fault_beats = int'(arlen) + 1;
++          if (!fault_group_open) fault_held_since = cycle;
++          fault_group_open = faults.size() > 0;
 +        end
          bursts.push_back(b);
          if (bursts.size() > max_outstanding) max_outstanding = bursts.size();
          for (int n = 0; n <= int'(arlen); n++) begin
-@@ -190,7 +235,8 @@
+@@ -174,10 +253,11 @@
+       // next data beat, held stable until taken
+       if (!(rvalid && !rready)) begin
+         eligible.delete();
+-        foreach (bursts[n]) if (bursts[n].ready_cycle <= 64'(cycle)) eligible.push_back(n);
++        foreach (bursts[n]) if (bursts[n].ready_cycle <= 64'(cycle) && !held(bursts[n])) eligible.push_back(n);
+         index = -1;
+         if (eligible.size() > 0 && int'($urandom_range(99)) >= rvalid_gap_percent) begin
+-          if (!interleave && current >= 0) begin
++          if (faults_together) index = next_fault(eligible);
++          if (index < 0 && !interleave && current >= 0) begin
+             foreach (bursts[n]) if (int'(bursts[n].id) == current) index = n;
+           end
+           if (index < 0) begin
+@@ -190,7 +270,9 @@
            rdata <= beat_data(a);
            rid <= bursts[index].id;
            rlast <= (bursts[index].sent + 1 == bursts[index].beats);
 -          rresp <= 2'b00;
 +          rresp <= beat_resp(bursts[index]);
 +          if (beat_resp(bursts[index]) != 2'b00) error_beats_sent++;
++          if (bursts[index].fault_resp != 2'b00) last_fault_id = int'(bursts[index].id);
            current = int'(bursts[index].id);
          end else begin
            rvalid <= 1'b0;
