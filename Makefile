@@ -178,6 +178,15 @@ picture-block: gds-top
 	  || { tail -20 $(TOP_LAYOUT)/logs/block_picture.log; echo "$@: drawing failed"; exit 1; }
 	convert $(TOP_LAYOUT)/block.png -resize 1600x -colors 32 runs/afc_block.png
 
+# The same picture of the ECO'd block of release 1.3
+.PHONY: picture-eco-block
+picture-eco-block: gds-eco-top
+	@mkdir -p $(ECO_TOP_PNR)/logs
+	klayout -zz -r flow/lib/gds_picture.py -rd gds=$(ECO_TOP_LAYOUT)/afc.gds -rd out=$(ECO_TOP_LAYOUT)/block.png \
+	  -rd width=2400 -rd height=360 -rd top_layer=40 > $(ECO_TOP_PNR)/logs/block_picture.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_PNR)/logs/block_picture.log; echo "$@: drawing failed"; exit 1; }
+	convert $(ECO_TOP_LAYOUT)/block.png -resize 1600x -colors 32 runs/afc_block.png
+
 .PHONY: picture-block signoff-slice signoff-top scan-shift-final reset-xcheck-final check-base signoff-eco-slice \
   signoff-eco-top check-eco-size scan-shift-eco reset-xcheck-eco reset-xcheck-eco-final flat-timing-eco measure-eco
 # Options of the whole runs, for the release SIGNOFF_FLAGS="--release -j 10"
