@@ -95,6 +95,40 @@ top, passed on the placed top and failed on each copy::
    check_floorplan: FAIL port cmd_valid is on the east side, not west
    check_floorplan: FAIL lane3_valid is not beneath slice 3
 
+Release 1.3
+-----------
+
+The checks added or changed for release 1.3 were run on their good inputs and
+on bad copies of them, at 5670e38 on the release 1.2 and 1.3 layouts of the
+working tree::
+
+   make spares-selftest
+   make scan-shift-selftest
+   tests/cases/checks/run_selftest.sh eco-size build/checks/selftest/eco_size \
+     build/eco/afc/patch.tcl build/eco/afc/layout/afc.def build/afc/layout/afc.def
+   make flat-timing-selftest
+
+=====================  ==========================================  ================================================
+check                  good input                                  bad inputs, each failing as it must
+=====================  ==========================================  ================================================
+``check_spares``       release 1.2's routed slice with 9 clusters  the released slice (no spares), one cluster
+                       added by ``tests/cases/spares/add_spares``  removed, one XOR2 removed, one output used, a
+                                                                   missing DEF
+``check_eco_size``     the ECO'd top, 172 of 400 cells             the same under a limit of 100, the released
+                                                                   top, which lacks the patch's cells
+scan shift             the placed slice; a spare flop added passes an extra plain flop and an extra scan flop off
+                                                                   the chains
+flat timing            the two-level test design; a spare flop     a plain flop with a tied clock
+                       with a tied clock passes
+=====================  ==========================================  ================================================
+
+``check_spares`` fails on the released layouts as they are::
+
+   check_spares: FAIL the layout holds no spare cells
+
+The spare and ECO size cases need routed layouts, which CI does not build, so
+they run by hand. The scan shift and flat timing cases run in CI.
+
 Clock slew
 ----------
 
