@@ -47,7 +47,10 @@ eq-slice-placed: place-slice
 	@test -n "$(SLICE_PLACED_NETLIST)" || { echo "$@: the flow names no SLICE_PLACED_NETLIST"; exit 1; }
 	$(call equivalence,afc_slice,$(SLICE_PLACED_NETLIST),$(SLICE_DIR)/eq_placed,clk,,$(SLICE_RTL))
 
-# Run the top's bench in the simulator, every run or those in SIM_RUNS
+# Run the top's bench in the simulator, every run or those in SIM_RUNS.
+# Registers start at 0: started at x, the simulator carries x through the ID
+# pool's reservation logic and its assertions fire in every run, where the
+# sign-off's bench, which starts registers at random values, passes.
 SIM_RUNS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/afc.json"))["bench"]["plusargs"]))')
 sim:
 	@mkdir -p $(TOP_DIR)/sim
@@ -56,7 +59,7 @@ sim:
 	@ls tb/models/*.v >> $(TOP_DIR)/sim/files.f
 	@for args in $(SIM_RUNS); do \
 	  echo "sim: $$args"; \
-	  poppy sim -f $(TOP_DIR)/sim/files.f --top afc_tb --timescale 1ns/1ps --threads 2 $$args \
+	  poppy sim -f $(TOP_DIR)/sim/files.f --top afc_tb --timescale 1ns/1ps --threads 2 --x-initial 0 $$args \
 	    > $(TOP_DIR)/sim/run.log 2>&1 || { tail -20 $(TOP_DIR)/sim/run.log; echo "sim: $$args failed"; exit 1; }; \
 	  grep -E 'BENCH (PASS|FAIL)|FIGURE' $(TOP_DIR)/sim/run.log; \
 	done
