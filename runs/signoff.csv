@@ -44,15 +44,15 @@ afc_slice,bench_small_bi_bound_per_kcycle,749.3
 afc_slice,bench_small_bi_subblocks_per_kcycle,210.9
 afc_slice,bench_stripe7_cmd_to_ar_cycles,19
 afc_slice,bench_uniform_beats_per_unit,965.3
-afc_slice,cell_area_um2,4692.62
+afc_slice,cell_area_um2,4741.66
 afc_slice,core_area_um2,19685.1
 afc_slice,die_area_um2,20299.1
 afc_slice,excepted_endpoints,0
 afc_slice,exceptions,5
-afc_slice,hold_slack_ns,0.001031
+afc_slice,hold_slack_ns,0.006067
 afc_slice,period_ns,0.943
-afc_slice,power_mw,32.9643
-afc_slice,setup_slack_ns,0.019766
+afc_slice,power_mw,32.9644
+afc_slice,setup_slack_ns,0.019722
 afc_slice,synth_cells,27487
 afc_slice,timed_endpoints,39604
-afc_slice,wire_length_um,331189
+afc_slice,wire_length_um,331443
