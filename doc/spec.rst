@@ -869,6 +869,42 @@ error, since no pass is left to fill or read. While a BIST run is on, a word
 read in three cycles in a row with no write between is an error, since a
 March C- run never does that.
 
+Release 1.3's patch to the bench adds the read status's cases at the end of
+three runs, after their released stimulus, and the reference model gains a
+model of the status that the bench compares every AXI_STATUS read with. The
+slave model can answer SLVERR or DECERR on chosen bursts, and draws no extra
+random numbers while it answers OKAY, so the released stimulus is unchanged.
+
+==============  =====================================================================
+run             cases
+==============  =====================================================================
+``axi``         a read with no error; the register's length and its read-only
+                update; DECERR on every beat of a 13-beat burst (``error_more``
+                stays 0) and then SLVERR on another burst (``error_more`` 1); a
+                read after ``rst_n``; two failing bursts sent together, one beat
+                of each in turn, so that error beats come on consecutive cycles
+                with the ID alternating
+``reset_core``  a read with no error; SLVERR on the first beat taken after
+                ``rst_n``; a read with ``rst_n`` held over it and after it; an
+                error beat inside the re-arm window with ``tck`` held, which is
+                not recorded, and one after re-arm, which is; ``trst_n`` with
+                ``tck`` held, which arms the status
+``reset_both``  ``trst_n`` alone after an error; ``rst_n`` and ``trst_n`` each at
+                six points of a read (Capture-DR, 1 ns before and after its
+                capture edge, Shift-DR, Exit1-DR, Update-DR), each followed by a
+                settled read
+==============  =====================================================================
+
+A read that straddles an event may return the old or the new value and
+nothing else, and a read made 4 ``tck`` periods and 4 ``clk`` cycles after an
+event must return the settled value. ``make bench-eco-locked`` runs the
+released bench, unpatched, on the patched RTL, and all twelve runs pass there
+too. With a copy of the patched RTL that sets ``error_more`` on every error
+beat, one whose ``rst_n`` clears the fields, one that is always armed, or one
+that captures the fields without the copy's gate, the patched bench fails.
+The interleaved case reaches IDs 0 to 7 only, so no AXI_STATUS read of the
+bench shows ``rid[4]`` set.
+
 Mutants that survive
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -995,6 +1031,14 @@ table says why the bench misses it.
        mode. Only a reset of one edge would pass a held request on. All
        twelve runs pass with the mutation applied by hand. The reset is
        redundant for any reset that the interface allows.
+
+The draw on release 1.3's patched top caught 26 of 30 and 19 of 20 (CI at
+5670e38). Its survivors, 16, 20, 22 and 29 (all) and 93 (control), are the
+mutations of release 1.2's top 16, 19, 21, 28 and 93 above, three of them
+numbered one higher in the new draw, and the arguments above hold for them
+as written. The patch to the bench adds only the read status's cases, so top
+29 (release 1.2's 28) stays unseen by the bench. The slice's draw is release
+1.2's, with the same survivors.
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -191,7 +191,8 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-on both levels, synthesizes and places the slice, proves the placed netlist
+on the slice and on the top as release 1.3 patches it, runs the released bench
+on the patched top, synthesizes and places the slice, proves the placed netlist
 equal to the RTL, runs the early constraint checks on both levels, and holds
 the placed slice to its floorplan and scan targets with the project's own
 checks (floorplan, scan shift through every chain, four-state reset). It also
@@ -223,7 +224,13 @@ Other targets:
 | `make count-units` | the synthesized cells and registers of each level by unit, as the specification's sizes section gives them |
 | `make mutant-probes` | the surviving mutants applied by hand to a copy of the RTL, each with the bench's runs and a trace of the AR channel (outside CI, about 50 minutes) |
 | `make picture-block` | the picture above, from the block's GDS |
-| `make signoff` | both levels from a clean checkout to GDS, each through the sign-off command, then the project's own checks; `SIGNOFF_FLAGS="--release -j 10"` gives the release bars |
+| `make eco-src`, `make synth-eco-top`, `make eq-eco-top` | the release 1.3 patch applied to a copy in `build/eco/src`, the patched top synthesized and proved equal to the patched RTL |
+| `make eco-slice`, `make eco-top`, `make handoff-eco-top` | the ECO stages on the released layouts and the ECO'd hand-off views, in `build/eco/afc_slice/` and `build/eco/afc/` |
+| `make check-base` | the rebuilt released layouts, netlists and abstracts against release 1.2's digests (`eco/base.sha256`) |
+| `make check-spares-slice`, `make check-spares-top`, `make check-eco-size` | the spare clusters' coverage and the size of the top's functional patch |
+| `make bench-eco-locked` | the released bench, as locked, on the patched RTL |
+| `make measure-eco`, `make picture-eco-block` | `make measure` and the picture above for the ECO'd layouts |
+| `make signoff` | both released levels rebuilt from a clean checkout and checked against release 1.2, both ECO'd levels built and run through the sign-off command, then the project's own checks on them; `SIGNOFF_FLAGS="--release -j 10"` gives the release bars |
 
 The project's own checks stand in only where the sign-off command does not
 look: scan shift through every chain, four-state reset, SLVT share over both
