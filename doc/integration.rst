@@ -128,22 +128,23 @@ hold uncertainty.
 
 Balance the chip's clock tree to the block's insertion delay below. It was
 measured flat, with every slice's netlist and parasitics, at every register
-and SRAM clock pin of the block (``make measure`` on release 1.2). The mean is
+and SRAM clock pin of the block (``make measure-eco`` on release 1.3, whose
+figures differ from release 1.2's by 0.1 ps at most). The mean is
 taken midway between the early and the late arrival, and the latest late
 arrival is the largest delay from the ``clk`` pin to any clock pin.
 
 ======  ================  =====================  =====================
 corner  mean arrival      spread of all pins     latest late arrival
 ======  ================  =====================  =====================
-SS      459.1 ps          420.4 to 519.1 ps      557.4 ps
-TT      362.7 ps          332.2 to 415.8 ps      445.7 ps
-FF      311.8 ps          285.6 to 361.6 ps      387.0 ps
+SS      459.1 ps          420.4 to 519.2 ps      557.5 ps
+TT      362.8 ps          332.2 to 415.9 ps      445.8 ps
+FF      311.8 ps          285.6 to 361.6 ps      387.1 ps
 ======  ================  =====================  =====================
 
 The latest pins are the BIST record's registers, which sit behind a clock gate
 with a deeper tree than the rest and are read only by the TAP. The port
 budgets count from a register near the mean (see below). ``tck`` reaches its
-318 registers after 100.5 to 104.1 ps at SS.
+324 registers, 6 of them the read status's, after 99.7 to 103.4 ps at SS.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer, so ``clk`` must run during the reset. ``test_mode`` bypasses the
@@ -236,15 +237,15 @@ Power and bumps
 
 The block is fed only from the VDD and VSS bumps above it, which alternate on a
 50 um pitch and feed its M9 straps. Its power in the workload run of release
-1.2 is 279.5 mW, at the typical corner in mode func. That run sends 128x128
+1.3 is 279.6 mW, at the typical corner in mode func. That run sends 128x128
 units at the widest spread inside the fallback threshold, the peak load that the
 specification names. Each slice counts with the 32.96 mW of its own run.
 
 That sign-off figure counts each SRAM at its Liberty power at the workload
 (3.0 mW on average) plus the 4 mW that the slice's limits add for every SRAM,
 7.0 mW an SRAM and 224.0 mW for the 32. The specification gives 4 mW an SRAM,
-128.0 mW for the 32. For the chip's power budget, take the block at 183.5 mW:
-its logic, 55.5 mW, with every SRAM at 4 mW. The drop below is judged at the
+128.0 mW for the 32. For the chip's power budget, take the block at 183.6 mW:
+its logic, 55.6 mW, with every SRAM at 4 mW. The drop below is judged at the
 sign-off figure, the larger current, so it is conservative.
 
 The limit is 3% per rail at 1.25 times the peak power. Static drop is linear in
@@ -256,10 +257,10 @@ rail    top, bumps to slice     slice, pins to cells   sum at peak  sum at 1.25 
         pins (limit 1.8%)       (limit 0.6%)                        peak (limit 3%)
 ======  ======================  =====================  ===========  ==================
 VDD     1.32% (9.27 mV)         0.245%                 1.57%        1.96%
-VSS     1.34% (9.40 mV)         0.229%                 1.57%        1.97%
+VSS     1.34% (9.41 mV)         0.229%                 1.57%        1.97%
 ======  ======================  =====================  ===========  ==================
 
-The figures are from the whole runs of release 1.2. The sum is an upper bound,
+The figures are from the whole runs of release 1.3. The sum is an upper bound,
 because the worst points of the two levels need not lie behind one another.
 
 The drop is judged at the worst offset of the bump array, with the first VDD
@@ -277,7 +278,8 @@ Rates
 
 The lanes deliver at most eight subblocks every 9 cycles (888.9 per 1000
 cycles). The bench runs of release 1.2 measured these rates, the same as
-release 1.1's:
+release 1.1's. On release 1.3's patched top the ``lanes`` run gives 218.6,
+and the others are unchanged:
 
 ============================================  ===========  ===============  ===============================
 workload                                      AXI latency  subblocks per    bound
@@ -289,6 +291,11 @@ same (``review``)                             40           846.6            AXI 
 same (``review``)                             60           645.2            AXI latency, not analysed
 16x16 bi-predicted pairs (``lanes``)          12           210.9            fill of one slice at a time
 ============================================  ===========  ===============  ===============================
+
+The ``lanes`` rate depends on the start state of the registers that have no
+reset, which the sign-off's simulator draws from its seed: the released
+design gives 210.9, 225.0 and 216.5 with seeds 1, 2 and 3, and the patch's
+new registers shift the draw. Take 210.9 as the figure to plan with.
 
 Keep the AXI slave's latency near 24 cycles, which the 8-entry descriptor
 table of each slice carries at about the full rate. A request holds its entry

@@ -131,3 +131,5 @@ eco-1,afc_slice,6_final,27487,3.4,0.0,6.2,,0,19685.1,53.27,9.0,eco-1.rst
 eco-1,afc,6_final,37320,-27.3,-85.6,4.3,,0,195276.3,87.21,8.6,eco-1.rst
 eco-2,afc,7_eco,37320,28.3,0.0,6.2,,0,195276.3,87.21,8.6,eco-1.rst
 eco-2,afc,6_final,37320,18.6,0.0,6.5,,0,195276.3,87.21,8.6,eco-1.rst
+release-1.3,afc_slice,signoff_slack,27487,19.7,0.0,6.1,,0,19685.1,53.27,9.0,release-1.3.rst
+release-1.3,afc,signoff_slack,37320,28.9,0.0,5.9,,0,195276.3,87.21,8.6,release-1.3.rst
