@@ -592,6 +592,23 @@ netlists that they were built from.
 The block's counts are eight slices and the top logic. Both dies meet the
 locked goals of 20,650 um2 for the slice and 202,000 um2 for the block.
 
+Release 1.3 keeps both dies and adds by ECO, counted apart from the
+function's cells (``make measure-eco`` on the release run's layouts):
+
+=========  ===========  ==================  ======  ==========================
+level      synthesized  placed, no spares   spares  utilization with spares
+=========  ===========  ==================  ======  ==========================
+slice      27,487       31,608 (+65 hold)   324     53.27%
+top logic  37,320       49,917              600     87.21% with the slices
+block      257,216      302,781             3,192
+=========  ===========  ==================  ======  ==========================
+
+The top logic's 49,917 are release 1.2's 49,747 with the patch's 172 cells
+(89 gates, 20 registers and 63 taps) and 22 hold buffers added and 24 swept
+gates removed. The synthesized top is the patched RTL's, whose synthesis
+gives 225 cells fewer than release 1.2's for the same logic outside the
+change.
+
 The utilization is the share of the core that cells and SRAMs cover, as the
 sign-off placement check and the flow's final stage read it on the routed
 layout. The specification's 53% for the slice is held by ``make
