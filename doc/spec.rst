@@ -605,9 +605,9 @@ block      257,216      302,781             3,192
 
 The top logic's 49,917 are release 1.2's 49,747 with the patch's 172 cells
 (89 gates, 20 registers and 63 taps) and 22 hold buffers added and 24 swept
-gates removed. The synthesized top is the patched RTL's, whose synthesis
-gives 225 cells fewer than release 1.2's for the same logic outside the
-change.
+gates removed. The patched RTL synthesizes to 37,320 cells, 225 fewer
+than release 1.2's 37,545 although it adds the read status, because
+synthesis restructured logic away from the change (runs/eco-1.rst).
 
 The utilization is the share of the core that cells and SRAMs cover, as the
 sign-off placement check and the flow's final stage read it on the routed
