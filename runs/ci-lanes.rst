@@ -60,3 +60,33 @@ A third dry run at fd38086, with the bench's two beat count cases added to
 
 The top's mutant run grew by 209 s. Each of its mutants repeats the runs, and
 ``shapes`` now takes about 1.5 s longer. The aim of 20 minutes is not met.
+
+Release 1.3
+-----------
+
+From release 1.3 CI checks the patched top in place of the base top
+(R16): lane 1 runs the mutants and the early run of ``signoff/eco/afc.toml``,
+lane 2 its bench and coverage, and lane 3, the shortest, ends with the
+released bench on the patched RTL (``bench-eco-locked``, R17). The patched copy
+is made once before the lanes start.
+
+The first dry run, at 3e98c67, failed ``bench-top``: the sign-off's bench check
+found a stimulus miss in run axi, whose interleaved error case rested on the
+slave's random pick (fixed in the bench patch at 5670e38). A dry run at
+5670e38 with an empty HOME on a fresh clone, beside the clean release run and a
+whole sign-off run of the slice, passed in 1,861 s::
+
+   mutants-top                 1 passed         1749
+   early-top                   1 passed          111
+   bench-top                   2 passed         1019
+   bench-slice                 2 passed          633
+   early-slice                 3 passed          175
+   checks-selftest             3 passed           36
+   mutants-slice               3 passed          774
+   bench-eco-locked            3 passed          574
+   === ci: PASS
+
+The top's mutant run is still the critical path. It took 1,749 s against
+1,347 to 1,411 s beside release 1.2's run, with about twice the load on the
+machine, so the patch's cost was not measured apart. The aim of 20 minutes is
+not met.
