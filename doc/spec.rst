@@ -1282,7 +1282,26 @@ register                                clock   bits   reset
 ======================================  ======  =====  ==========================================
 
 ``first_open`` marks the first failing burst as open until its ``rlast``, so
-that its later beats do not set ``error_more``. The 14 ``clk`` registers are
+that its later beats do not set ``error_more``.
+
+``error_seen`` and ``error_more`` cross to ``tck`` through ``u_sync_axi``, and
+the TAP copies them into ``axi_copy``, which ``trst_n`` clears. The copy of
+``error_seen`` returns to ``clk`` through ``u_sync_axi_echo``, and the status is
+armed while it reads 0. The fields load only while the status is armed, with
+``error_seen``, and the TAP captures them only while its copy of ``error_seen``
+is 1, at least three ``tck`` edges after they loaded. They cannot load again
+until that copy has fallen and its echo has reached ``clk``, so they are
+stable whenever the TAP reads them, and need no synchronizer of their own.
+
+``rst_n`` clears the flags and ``first_open`` and keeps the fields. During
+``rst_n`` and for up to three ``tck`` periods after it falls, a read returns
+the TAP's copy of the old flags with the old error's fields, or 0, never the
+flag with cleared fields. If an error had been seen, the status re-arms two
+``clk`` cycles after the copy reads 0, and error beats before that are not
+recorded; if none had, it stays armed, and an error in the first cycle after
+``rst_n`` is recorded. With ``tck`` stopped while the copy reads 1, a core
+reset leaves the status disarmed until ``tck`` runs or ``trst_n`` is asserted.
+``trst_n`` clears only the copy, which arms the status. The 14 ``clk`` registers are
 scan flops on the chains, and the 6 ``tck`` registers stay off them, as the
 TAP's do.
 
