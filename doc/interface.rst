@@ -256,8 +256,8 @@ reset       effect                                            minimum length
 ``rst_n``   core logic, MBIST engines and the readout's       16 ``clk`` cycles
             request flop; a BIST run is aborted and the
             held record is kept. ``error_seen`` and
-            ``error_more`` are cleared; ``rid`` and ``rresp``
-            are kept.
+            ``error_more`` are cleared, and ``rid`` and
+            ``rresp`` are kept.
 ``trst_n``  TAP and BIST_CTRL; BIST returns to idle and any   4 ``tck`` cycles
             pending record is dropped. The TAP's copy of
             the read status is cleared, which arms the

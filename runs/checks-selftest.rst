@@ -108,19 +108,19 @@ working tree::
      build/eco/afc/patch.tcl build/eco/afc/layout/afc.def build/afc/layout/afc.def
    make flat-timing-selftest
 
-=====================  ==========================================  ================================================
-check                  good input                                  bad inputs, each failing as it must
-=====================  ==========================================  ================================================
-``check_spares``       release 1.2's routed slice with 9 clusters  the released slice (no spares), one cluster
-                       added by ``tests/cases/spares/add_spares``  removed, one XOR2 removed, one output used, a
-                                                                   missing DEF
-``check_eco_size``     the ECO'd top, 172 of 400 cells             the same under a limit of 100, the released
-                                                                   top, which lacks the patch's cells
-scan shift             the placed slice; a spare flop added passes an extra plain flop and an extra scan flop off
-                                                                   the chains
-flat timing            the two-level test design; a spare flop     a plain flop with a tied clock
-                       with a tied clock passes
-=====================  ==========================================  ================================================
+=====================  ==============================================  ===================================================
+check                  good input                                      bad inputs, each failing as it must
+=====================  ==============================================  ===================================================
+``check_spares``       release 1.2's routed slice with 9 clusters      the released slice (no spares), one cluster
+                       added by ``tests/cases/spares/add_spares``      removed, one XOR2 removed, one output used, a
+                                                                       missing DEF
+``check_eco_size``     the ECO'd top, 172 of 400 cells                 the same under a limit of 100, the released
+                                                                       top, which lacks the patch's cells
+scan shift             the placed slice; with a spare flop added       an extra plain flop and an extra scan flop off
+                                                                       the chains
+flat timing            the two-level test design; with a spare flop    a plain flop with a tied clock
+                       with a tied clock added
+=====================  ==============================================  ===================================================
 
 ``check_spares`` fails on the released layouts as they are::
 

@@ -209,20 +209,20 @@ bench-eco-locked`` in CI at 5670e38, PASS in 574 s).
 Views
 -----
 
-=======================================  ==================
-file                                     sha256 (first 16)
-=======================================  ==================
-``build/eco/afc/layout/afc.def``         4ccee2f72284cb49
-``build/eco/afc/layout/afc.v``           3013bf433285b423
-``build/eco/afc/layout/afc.spef``        b1ff15ea9fff2df2
-``build/eco/afc/layout/afc.lef``         44db10b908fc9f5d
-``build/eco/afc/layout/afc.gds``         d6a742a66a3548f1
-``build/eco/afc/layout/afc_func_slow.lib``  9b4e8ba0c522cd44
+============================================  ==================
+file                                          sha256 (first 16)
+============================================  ==================
+``build/eco/afc/layout/afc.def``              4ccee2f72284cb49
+``build/eco/afc/layout/afc.v``                3013bf433285b423
+``build/eco/afc/layout/afc.spef``             b1ff15ea9fff2df2
+``build/eco/afc/layout/afc.lef``              44db10b908fc9f5d
+``build/eco/afc/layout/afc.gds``              d6a742a66a3548f1
+``build/eco/afc/layout/afc_func_slow.lib``    9b4e8ba0c522cd44
 ``build/eco/afc_slice/layout/afc_slice.def``  5a2d6f6c078e4ae1
 ``build/eco/afc_slice/layout/afc_slice.v``    40fc6bdcad5a09bb
 ``build/eco/afc_slice/layout/afc_slice.lef``  4401de9c19c83dd4
 ``build/eco/afc_slice/layout/afc_slice.gds``  cbfd56571b621220
-=======================================  ==================
+============================================  ==================
 
 Both abstracts equal release 1.2's (``eco/base.sha256``). The top's four pin
 order files equal those committed under ``views/``, as the ``rebuilt`` check
