@@ -113,7 +113,7 @@ SRAM's typical view, so those figures are estimates.
 | exit 1: timing closed in func, shift and bist on the routed top | every slack item of the top's whole run passes in the three modes at SS, TT and FF; `make flat-timing-eco` passes in every mode and corner (hold +6.2 ps at FF) | release 1.3 |
 | exit 2: IR drop within the limit at 1.25 times peak, on the grid as routed | 1.96% and 1.97% of 3% (estimate) | release 1.3, whole runs |
 | exit 3: BIST runs on every macro and reads out its result in final-netlist simulation | the `bist` and `bist_reset` runs pass in gate-level simulation of both levels' final netlists | release 1.3, gatesim |
-| handover: GDS, abstract, timing model, pin order per edge | `make handoff-eco-top`; both abstracts and the four pin order files equal release 1.2's | release 1.3, [runs/release-1.3.rst](runs/release-1.3.rst) |
+| handover: GDS, abstract, timing model, pin order per edge | `make handoff-eco-top`; both abstracts and the four pin order files equal release 1.2's; views checked against the layout (`make check-views-eco`, 792 timing figures within 1.5 ps, 849 items) | release 1.3, [runs/release-1.3.rst](runs/release-1.3.rst) |
 
 Other figures of the release: clock pin slew at TT is 29.3 ps in the top and
 34.1 ps in the slice (limit 60 ps). Coverage of lines and branches is 99.7% and
@@ -193,7 +193,6 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   ECO'd final netlists equal to the RTL at every output and macro input
   ([runs/equivalence-2.rst](runs/equivalence-2.rst)), but no run proves those
   registers one by one against the RTL.
-- `make check-views` was not run on the ECO'd top's views.
 - CI passed in 1,861 s at 5670e38, beside the release run, against the aim of
   20 minutes; the top's mutant run (1,749 s) is the critical path
   ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
@@ -238,6 +237,7 @@ Other targets:
 | `make handoff-top` | the hand-off views: GDS, LEF, Liberty per sign-off mode and corner, netlist, SPEF, SDC per mode and a pin-order file per edge, in `build/afc/layout/` |
 | `make flat-timing` | the top with every slice's netlist and parasitics, each mode and corner |
 | `make check-views` | the hand-off views against the layout they come from: Liberty arcs against the routed block's timing, the abstract against the DEF, the pin order files against the abstract |
+| `make check-views-eco` | the same for the ECO'd top of release 1.3 (849 items pass, 792 timing figures within 1.5 ps) |
 | `make checks-selftest` | each own check on a good input and on bad copies of it, which must fail |
 | `make floorplan-top-selftest-build` | the top's floorplan check on the placed top and on bad copies of it (outside CI) |
 | `make reset-xcheck-final` | the four-state reset check on the final netlists of both levels, which `make signoff` runs (about 5 s) |
