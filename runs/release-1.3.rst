@@ -57,9 +57,14 @@ moved with the change:
 The top's figures were recorded after the release run by a run of the checks
 that make them (bench, size, placement, routing, power, slack, constrained,
 exceptions) with ``--record`` on the release clone's layouts, and
-``runs/signoff.csv`` was committed with them. A repeat of the clean release
-run against that record was not made in this session, so the top stays not
-signed off until one passes.
+``runs/signoff.csv`` was committed with them::
+
+   signoff run signoff/eco/afc.toml --only bench,size,placement,routing,power,slack,constrained,exceptions \
+     --record -j 11 --out build/signoff/afc.record
+   SIGNOFF PARTIAL afc (not signed off): 8 passed; not applicable: record; not run: ...
+
+A repeat of the clean release run against that record was not made in this
+session, so the top stays not signed off until one passes.
 
 Lines from the reports
 ----------------------
