@@ -90,3 +90,15 @@ The top's mutant run is still the critical path. It took 1,749 s against
 1,347 to 1,411 s beside release 1.2's run, with about twice the load on the
 machine, so the patch's cost was not measured apart. The aim of 20 minutes is
 not met.
+
+A dry run at 8b613bf, the release's documents and records on top of 5670e38's
+code, with an empty HOME on a fresh clone, beside a whole sign-off run of the
+top, passed in 1,729 s::
+
+   mutants-top                 1 passed         1625
+   early-top                   1 passed          103
+   bench-top                   2 passed          980
+   bench-slice                 2 passed          505
+   mutants-slice               3 passed          771
+   bench-eco-locked            3 passed          442
+   === ci: PASS
