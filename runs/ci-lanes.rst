@@ -91,9 +91,10 @@ The top's mutant run is still the critical path. It took 1,749 s against
 machine, so the patch's cost was not measured apart. The aim of 20 minutes is
 not met.
 
-A dry run at 8b613bf, the release's documents and records on top of 5670e38's
-code, with an empty HOME on a fresh clone, beside a whole sign-off run of the
-top, passed in 1,729 s::
+A dry run at 8b613bf, which adds to 5670e38 the release's documents and
+records, two make targets (``picture-eco-block``, ``check-views-eco``) and the
+start state of ``make sim``, with an empty HOME on a fresh clone, beside a
+whole sign-off run of the top, passed in 1,729 s::
 
    mutants-top                 1 passed         1625
    early-top                   1 passed          103
