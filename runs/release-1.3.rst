@@ -63,8 +63,17 @@ exceptions) with ``--record`` on the release clone's layouts, and
      --record -j 11 --out build/signoff/afc.record
    SIGNOFF PARTIAL afc (not signed off): 8 passed; not applicable: record; not run: ...
 
-A repeat of the clean release run against that record was not made in this
-session, so the top stays not signed off until one passes.
+Then the top's whole sign-off ran again with the release bars on the release
+clone's layouts and sign-off runs, against that record, with the lock
+applied (22:21 to 23:36 UTC, 4,488 s)::
+
+   signoff run signoff/eco/afc.toml --release -j 9 --out build/signoff/afc.release2
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS afc: 32 passed; not applicable: antenna, faults
+
+This is a whole release-bar run of the same layouts, but not a clean ``make
+signoff``: a repeat of the clean release run against the new record was not
+made in this session.
 
 Lines from the reports
 ----------------------

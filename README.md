@@ -48,9 +48,10 @@ failed one, `record`: three of its figures had moved from release 1.2's
 record by more than the check allows (the excepted endpoints, by the 30 that
 the read status adds, and the `lanes` run's small bi-predicted rate, which
 depends on the simulator's start state). Every project check passed. The
-top's figures were recorded afterwards, and a repeat of the clean release
-run against the new record was not made, so **release 1.3 is not signed off
-at the top**. [signoff/pending](signoff/pending) is empty: with the figures
+top's figures were recorded afterwards, and a whole run of the top with
+`--release` on the release clone's layouts against the new record then gave
+`SIGNOFF PASS afc: 32 passed`. A repeat of the clean `make signoff` was not
+made, so **release 1.3 is not signed off by one clean release run**. [signoff/pending](signoff/pending) is empty: with the figures
 recorded, the record check no longer fails on them, and the repeat of the
 release run is listed under [Open items](#open-items).
 
@@ -153,9 +154,9 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
 - **Release run.** The clean release run at 5670e38 failed the top's record
   check on three figures that the change moved
   ([runs/release-1.3.rst](runs/release-1.3.rst)). They have been recorded
-  since, but the clean release run was not repeated, so the top is not signed
-  off. The next work is one more `make signoff SIGNOFF_FLAGS="--release -j 10"`
-  from a clean clone.
+  since, and a whole release-bar run of the top on the same layouts passed,
+  but the clean release run was not repeated. The next work is one more
+  `make signoff SIGNOFF_FLAGS="--release -j 10"` from a clean clone.
 - **The `lanes` rate depends on the start state.** The small bi-predicted rate
   of the `lanes` run reads 210.9, 225.0 and 216.5 subblocks per 1000 cycles
   with simulator seeds 1, 2 and 3 on release 1.2, and 218.6 on the patched top.
