@@ -292,10 +292,12 @@ same (``review``)                             60           645.2            AXI 
 16x16 bi-predicted pairs (``lanes``)          12           210.9            fill of one slice at a time
 ============================================  ===========  ===============  ===============================
 
-The ``lanes`` rate depends on the start state of the registers that have no
-reset, which the sign-off's simulator draws from its seed: the released
-design gives 210.9, 225.0 and 216.5 with seeds 1, 2 and 3, and the patch's
-new registers shift the draw. Take 210.9 as the figure to plan with.
+The ``lanes`` rate depends on which units the bench draws, not on the
+design's start state: the run's 48 units take their motion vectors from the
+simulator's seed, and 32 different draws gave 209.2 to 225.6 (mean 216.1) on
+both the released and the patched design (runs/lanes-seed-1.rst). The 218.6
+of the patched top is another draw of the same workload. Take 209 as the
+figure to plan with.
 
 Keep the AXI slave's latency near 24 cycles, which the 8-entry descriptor
 table of each slice carries at about the full rate. A request holds its entry

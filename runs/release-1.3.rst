@@ -47,12 +47,14 @@ moved with the change:
   domain exceptions. The read status adds 30: its ``tck`` stages and the TAP's
   copy, and the TAP's data register bits that now take the fields from
   ``clk``.
-* The ``lanes`` run's small bi-predicted rate depends on the start state that
-  the sign-off's simulator draws for the registers without a reset, and the
-  patch's new registers shift that draw. The released bench on the released
-  RTL (release 1.2's bench build) gives 210.9, 225.0 and 216.5 subblocks per
-  1000 cycles with simulator seeds 1, 2 and 3. The released bench on the
-  patched RTL gives 218.6 with seed 1, as the patched bench does.
+* The ``lanes`` run's small bi-predicted rate moves with the units that the
+  bench draws from the simulator's seed. The released bench on the released
+  RTL gives 210.9, 225.0 and 216.5 subblocks per 1000 cycles with simulator
+  seeds 1, 2 and 3. The released bench on the patched RTL gives 218.6 with
+  seed 1, as the patched bench does, because in that simulator the patched
+  design draws other units from the same seed. An earlier version of this
+  record put the move down to the start state of registers without a reset;
+  runs/lanes-seed-1.rst shows that the start state changes nothing.
 
 The top's figures were recorded after the release run by a run of the checks
 that make them (bench, size, placement, routing, power, slack, constrained,

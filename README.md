@@ -47,7 +47,7 @@ slice `afc_slice` gave `SIGNOFF PASS`. The top `afc` passed 31 checks and
 failed one, `record`: three of its figures had moved from release 1.2's
 record by more than the check allows (the excepted endpoints, by the 30 that
 the read status adds, and the `lanes` run's small bi-predicted rate, which
-depends on the simulator's start state). Every project check passed. The
+moves with the units that the bench draws from the simulator's seed). Every project check passed. The
 top's figures were recorded afterwards, and a whole run of the top with
 `--release` on the release clone's layouts against the new record then gave
 `SIGNOFF PASS afc: 32 passed`. A repeat of the clean `make signoff` was not
@@ -157,11 +157,15 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   since, and a whole release-bar run of the top on the same layouts passed,
   but the clean release run was not repeated. The next work is one more
   `make signoff SIGNOFF_FLAGS="--release -j 10"` from a clean clone.
-- **The `lanes` rate depends on the start state.** The small bi-predicted rate
-  of the `lanes` run reads 210.9, 225.0 and 216.5 subblocks per 1000 cycles
-  with simulator seeds 1, 2 and 3 on release 1.2, and 218.6 on the patched top.
-  Some register without a reset sets the order in which the slices' fills are
-  served; which one was not traced.
+- **The `lanes` rate moves with the bench's draw.** The small bi-predicted
+  rate of the `lanes` run reads 210.9, 225.0 and 216.5 subblocks per 1000
+  cycles with simulator seeds 1, 2 and 3 on release 1.2, and 218.6 on the
+  patched top at seed 1. The seed picks the run's units; the design's start
+  state changes nothing, and 32 draws give 209.2 to 225.6
+  ([runs/lanes-seed-1.rst](runs/lanes-seed-1.rst)). A change that alters the
+  order of the bench's draws can therefore move the recorded figure beyond
+  the record check's tolerance with the design's behaviour unchanged. The
+  released bench keeps its shared random stream.
 - Small bi-predicted units (16x16 pairs) are bound by the fill of one slice at
   a time, as the integration notes explain.
 - The 8-entry descriptor table carries the full rate up to an AXI latency of
