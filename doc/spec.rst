@@ -1050,7 +1050,8 @@ table says why the bench misses it.
        redundant for any reset that the interface allows.
 
 The draw on release 1.3's patched top caught 26 of 30 and 19 of 20 (CI at
-5670e38). Its survivors, 16, 20, 22 and 29 (all) and 93 (control), are the
+5670e38 and the release run at 393792f). Its survivors, 16, 20, 22 and 29
+(all) and 93 (control), are the
 mutations of release 1.2's top 16, 19, 21, 28 and 93 above, three of them
 numbered one higher in the new draw, and the arguments above hold for them
 as written. The patch to the bench adds only the read status's cases, so top

@@ -1,12 +1,15 @@
-Release 1.3: clean make signoff at 5670e38
+Release 1.3: clean make signoff at 393792f
 ==========================================
 
-Release 1.3 is commit 5670e38. It adds the read-error status and spare cells
+Release 1.3 is commit 393792f. It adds the read-error status and spare cells
 to release 1.2 by ECO on release 1.2's routed layouts, and repairs hold on the
-sign-off's parasitics (runs/eco-1.rst). Later commits change only documents,
-records, the README picture's make target and ``make sim``.
+sign-off's parasitics (runs/eco-1.rst). Its design, flow, constraints,
+testbench patch and sign-off configurations are those of 5670e38; the commits
+between them record the first release run below, the top's figures and the
+documents. Later commits add the lanes probe (runs/lanes-seed-1.rst) and
+change only documents and records.
 
-A fresh clone of 5670e38, with an empty build folder and a copy of the locked
+A fresh clone of 393792f, with an empty build folder and a copy of the locked
 files beside the clone, ran::
 
    make signoff SIGNOFF_FLAGS="--release -j 10"
@@ -15,23 +18,42 @@ which rebuilt both released levels from synthesis to GDS and their views,
 checked them against release 1.2's digests, extracted the sign-off's
 parasitics of both, ran both ECO stages and their final, GDS and view steps,
 made both whole sign-off runs of the ECO'd levels with the release bars, and
-then ran every project check on the ECO'd layouts. It started at 19:37 UTC
-and ended after 7,350 s (2 h 3 min), beside a CI run of the same commit for
-its first 31 minutes and a whole sign-off run of the slice with ``--record``
-for its first hour. Before it, ``signoff lock`` in the clone printed ``LOCK
-PASS`` (12 locked files equal, no pending row off the locked list).
+then ran every project check on the ECO'd layouts. It started at 00:06 UTC on
+2026-12-26 and ended after 7,630 s (2 h 7 min), beside two probes on up to
+five cores. Before it, ``signoff lock`` in the clone printed ``LOCK PASS``
+(12 locked files equal, no pending row off the locked list).
 
 The make target ended with::
 
    SIGNOFF PASS afc_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS afc: 32 passed; not applicable: antenna, faults
+   === signoff: PASS
+
+Both ECO'd levels are signed off with the release bars and the lock check
+applied, and every project check passed. The two ``SIGNOFF PARTIAL`` lines
+in the log are the parasitics of the released layouts, which the ECO stages
+start from (``--only parasitics``).
+
+Every check's result line and every figure below equals that of the first
+release run at 5670e38 and of the top's release-bar run against the new
+record, which were made on layouts of the same digests. The ECO'd layouts'
+DEF, netlists, parasitics, abstracts and Liberty views have the digests in
+the table under Views; the GDS files differ from the first run's only in
+their header dates.
+
+The first release run, at 5670e38
+---------------------------------
+
+A fresh clone of 5670e38 ran the same command on 2026-12-25 (19:37 UTC,
+7,350 s), beside a CI run of the same commit for its first 31 minutes and a
+whole sign-off run of the slice with ``--record`` for its first hour. It gave
+``SIGNOFF PASS afc_slice`` (30 passed) and::
+
    SIGNOFF FAIL afc (not signed off): 31 passed; failed: record; not applicable: antenna, faults
    === signoff: FAIL: signoff-eco-top
 
-Every project check passed. The slice is signed off. The top passed every
-check but ``record``, so release 1.3 is not signed off at the top.
-
 The top's record miss
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -73,9 +95,9 @@ applied (22:21 to 23:36 UTC, 4,488 s)::
    PASS  record       31 of 31 items passed, 0 s
    SIGNOFF PASS afc: 32 passed; not applicable: antenna, faults
 
-This is a whole release-bar run of the same layouts, but not a clean ``make
-signoff``: a repeat of the clean release run against the new record was not
-made in this session.
+That run of the top passed every check, ``record`` included. The clean
+release run above then repeated the whole ``make signoff`` against this
+record.
 
 Lines from the reports
 ----------------------
@@ -98,6 +120,7 @@ Top::
    PASS  rebuilt equals build/eco/afc/layout/afc.{east,north,south,west}.pins
    PASS  levels build/signoff/afc_slice/report.json says PASS
    PASS  lock   0 of 12 locked files are missing or changed
+   PASS  record 31 of 31 items passed
 
 Slice::
 
@@ -124,9 +147,10 @@ top    744          24             0              0            456
 =====  ===========  =============  =============  ===========  =============
 
 The top removes the 24 gates that the sweep took out of the TAP data
-register's old cones, which its configuration lists. The ECO stages took 6 s
-(slice) and 10 s (top) in the release run, after the sign-off's parasitics of
-the released layouts (154 s and 353 s).
+register's old cones, which its configuration lists. The ECO stages took 5 s
+(slice) and 13 s (top) in the release run at 393792f, after the sign-off's
+parasitics of the released layouts (100 s and 452 s), and 6 s and 10 s (after
+154 s and 353 s) in the first one.
 
 Project checks
 --------------
@@ -232,33 +256,38 @@ file                                          sha256 (first 16)
 ``build/eco/afc/layout/afc.v``                3013bf433285b423
 ``build/eco/afc/layout/afc.spef``             b1ff15ea9fff2df2
 ``build/eco/afc/layout/afc.lef``              44db10b908fc9f5d
-``build/eco/afc/layout/afc.gds``              d6a742a66a3548f1
+``build/eco/afc/layout/afc.gds``              91ceba46fb5236ab
 ``build/eco/afc/layout/afc_func_slow.lib``    9b4e8ba0c522cd44
 ``build/eco/afc_slice/layout/afc_slice.def``  5a2d6f6c078e4ae1
 ``build/eco/afc_slice/layout/afc_slice.v``    40fc6bdcad5a09bb
 ``build/eco/afc_slice/layout/afc_slice.lef``  4401de9c19c83dd4
-``build/eco/afc_slice/layout/afc_slice.gds``  cbfd56571b621220
+``build/eco/afc_slice/layout/afc_slice.gds``  bd36b5ad858b500e
 ============================================  ==================
 
-Both abstracts equal release 1.2's (``eco/base.sha256``). The top's four pin
+These are the files of the release run at 393792f. The first run's GDS
+digests were d6a742a66a3548f1 (top) and cbfd56571b621220 (slice); every other
+digest is the same in both runs. Both abstracts equal release 1.2's
+(``eco/base.sha256``). The top's four pin
 order files equal those committed under ``views/``, as the ``rebuilt`` check
 shows. The ECO'd layouts of the release clone equal those of the working
 build, from which ``make flat-timing-eco`` and the partial runs of
 runs/eco-1.rst were made, by their DEF digests.
 
 After the release run, the hand-off views of the ECO'd top in the release
-clone were checked against its layout, as ``make check-views-eco`` runs it
-(``scripts/check_views --layout build/eco/afc/layout --slice-views
-build/eco/afc_slice/layout``, 3 jobs, 188 s)::
+clone were checked against its layout with ``make check-views-eco`` (5 min
+27 s, beside a probe on three cores)::
 
    views: timing views against the block, within 2.0 ps
    views: PASS
 
 All 849 items passed. The 792 timing figures of the nine Liberty views lie
 within 1.5 ps of the routed block, the largest difference being 1.49 ps
-(mode shift, slow, ``cmd_ready`` from ``rst_n``).
+(mode shift, slow, ``m_axi_rready`` from ``rst_n``). The first run's clone
+gave the same count and the same largest difference, on ``cmd_ready``.
 
 Not run
 -------
 
-* A second clean release run, after the top's figures were recorded.
+* ``make bench-eco-locked`` was not run in the release clone; its result
+  above comes from CI at 5670e38, whose RTL patch and bench are those of
+  393792f.

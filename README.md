@@ -38,22 +38,26 @@ nets. Each ECO'd level has its own sign-off configuration in
 [signoff/eco/](signoff/eco), with the locked limits and a `[frozen]` table
 against the released layout.
 
-One `make signoff` from a clean clone of commit 5670e38, with an empty build
+One `make signoff` from a clean clone of commit 393792f, with an empty build
 folder and a copy of the locked files beside the clone, rebuilt both released
 levels equal to release 1.2's, built both ECOs, and ran the whole sign-off of
 both ECO'd levels with `--release` and the lock check applied at both, then
-every project check ([runs/release-1.3.rst](runs/release-1.3.rst)). The
-slice `afc_slice` gave `SIGNOFF PASS`. The top `afc` passed 31 checks and
-failed one, `record`: three of its figures had moved from release 1.2's
-record by more than the check allows (the excepted endpoints, by the 30 that
-the read status adds, and the `lanes` run's small bi-predicted rate, which
-moves with the units that the bench draws from the simulator's seed). Every project check passed. The
-top's figures were recorded afterwards, and a whole run of the top with
-`--release` on the release clone's layouts against the new record then gave
-`SIGNOFF PASS afc: 32 passed`. A repeat of the clean `make signoff` was not
-made, so **release 1.3 is not signed off by one clean release run**. [signoff/pending](signoff/pending) is empty: with the figures
-recorded, the record check no longer fails on them, and the repeat of the
-release run is listed under [Open items](#open-items).
+every project check, in 7,630 s ([runs/release-1.3.rst](runs/release-1.3.rst)):
+
+```
+SIGNOFF PASS afc_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS afc: 32 passed; not applicable: antenna, faults
+=== signoff: PASS
+```
+
+**Release 1.3 is signed off at both levels.** Every project check passed.
+A first clean run at 5670e38, which carries the same design and flow, had
+failed the top's `record` check on three figures that the change moved (the
+excepted endpoints, by the 30 that the read status adds, and the `lanes`
+run's small bi-predicted rate and its bound, which move with the units that
+the bench draws from the simulator's seed). Those figures were recorded from
+its layouts before the second run. [signoff/pending](signoff/pending) is
+empty.
 
 What stays open is listed under [Open items](#open-items).
 
@@ -87,10 +91,11 @@ the freeze:
 
 ## Targets and measured results
 
-Every figure below comes from release 1.3's clean `make signoff` at 5670e38,
-unless the row names another run. Timing that involves the SRAMs rests on
-their typical-only view with a 10% derate, and power and IR drop on the
-SRAM's typical view, so those figures are estimates.
+Every figure below comes from release 1.3's clean `make signoff` at 393792f,
+unless the row names another run; the first run at 5670e38 gave the same.
+Timing that involves the SRAMs rests on their typical-only view with a 10%
+derate, and power and IR drop on the SRAM's typical view, so those figures
+are estimates.
 
 | requirement, as the specification gives it | measured | run |
 |---|---|---|
@@ -151,12 +156,6 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
 
 ## Open items
 
-- **Release run.** The clean release run at 5670e38 failed the top's record
-  check on three figures that the change moved
-  ([runs/release-1.3.rst](runs/release-1.3.rst)). They have been recorded
-  since, and a whole release-bar run of the top on the same layouts passed,
-  but the clean release run was not repeated. The next work is one more
-  `make signoff SIGNOFF_FLAGS="--release -j 10"` from a clean clone.
 - **The `lanes` rate moves with the bench's draw.** The small bi-predicted
   rate of the `lanes` run reads 210.9, 225.0 and 216.5 subblocks per 1000
   cycles with simulator seeds 1, 2 and 3 on release 1.2, and 218.6 on the
