@@ -103,3 +103,19 @@ whole sign-off run of the top, passed in 1,729 s::
    mutants-slice               3 passed          771
    bench-eco-locked            3 passed          442
    === ci: PASS
+
+A dry run at 0becd4a, which records release 1.3's second release run and
+adds the lanes probe in tools/, with an empty HOME on a fresh clone, beside a
+probe on three cores, passed in 1,830 s::
+
+   mutants-top                 1 passed         1684
+   early-top                   1 passed          145
+   bench-top                   2 passed         1000
+   bench-slice                 2 passed          628
+   early-slice                 3 passed          155
+   checks-selftest             3 passed           53
+   mutants-slice               3 passed          809
+   bench-eco-locked            3 passed          560
+   === ci: PASS
+
+The aim of 20 minutes is not met.

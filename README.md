@@ -197,8 +197,8 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   ECO'd final netlists equal to the RTL at every output and macro input
   ([runs/equivalence-2.rst](runs/equivalence-2.rst)), but no run proves those
   registers one by one against the RTL.
-- CI passed in 1,861 s at 5670e38, beside the release run, against the aim of
-  20 minutes; the top's mutant run (1,749 s) is the critical path
+- CI passed in 1,830 s at 0becd4a, beside a probe on three cores, against
+  the aim of 20 minutes; the top's mutant run (1,684 s) is the critical path
   ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
 - The top logic and the slices are larger than their estimates, as the
   specification's sizes section explains.
