@@ -70,7 +70,8 @@ Open
 
 * No run proves the 313 and 61 next states equal to the RTL's one by one. A
   difference that reaches only the scan chain, which every proof leaves out,
-  would not be seen.
+  would not be seen. runs/equivalence-3.rst later proves 61 of the top and 178
+  of the slice one by one.
 * The spare flops are registers of neither the RTL nor the synthesized
   netlist. Their outputs are open, and the ``equiv`` and ``rtl`` checks pass
   with them in the final netlists.

@@ -195,8 +195,13 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   of the patched top on random cycles. The project's equivalence proof (`make
   eq-slice eq-eco-top`) and the sign-off's equiv check together prove both
   ECO'd final netlists equal to the RTL at every output and macro input
-  ([runs/equivalence-2.rst](runs/equivalence-2.rst)), but no run proves those
-  registers one by one against the RTL.
+  ([runs/equivalence-2.rst](runs/equivalence-2.rst)). A register-by-register
+  proof of the synthesized netlists (`make eq-points-top eq-points-slice`,
+  [runs/equivalence-3.rst](runs/equivalence-3.rst)) proves all 61 of the top
+  and 178 of the slice's 313, with the RTL's x read as 0. The slice's other
+  135 stay open: 134 upper bits of the corner fields ran out of time, and
+  `u_table.write_q` differs only on rows of more than 28 beats, which the
+  proof does not exclude.
 - CI passed in 1,830 s at 0becd4a, beside a probe on three cores, against
   the aim of 20 minutes; the top's mutant run (1,684 s) is the critical path
   ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
