@@ -119,3 +119,8 @@ probe on three cores, passed in 1,830 s::
    === ci: PASS
 
 The aim of 20 minutes is not met.
+
+A dry run at fb737cb, which adds the register-by-register proof's scripts and
+make targets and their records, with an empty HOME on a fresh clone, on the
+machine alone, passed in 1,854 s (mutants-top 1,722 s, bench-top 1,028 s,
+mutants-slice 837 s, bench-eco-locked 543 s).
