@@ -239,13 +239,14 @@ package afc_model_pkg;
     return f;
   endfunction
 
-  // Round half away from zero by 7 bits, then clip to 18 bits.
+  // Round by 7 bits as ITU-T H.266 rounds motion vectors (clause 8.5.2.14,
+  // ties toward zero), then clip to 18 bits.
   function automatic int mv_round(longint value);
     longint rounded;
     if (value >= 0) begin
-      rounded = (value + 64) >>> 7;
+      rounded = (value + 63) >>> 7;
     end else begin
-      rounded = -((-value + 64) >>> 7);
+      rounded = (value + 64) >>> 7;
     end
     if (rounded > 131071) rounded = 131071;
     if (rounded < -131072) rounded = -131072;
