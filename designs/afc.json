@@ -45,6 +45,7 @@
     "rtl/afc_slice.sv",
     "rtl/afc_slice_tracker.sv",
     "rtl/afc_sync_reset.sv",
+    "rtl/afc_axi_status.sv",
     "rtl/afc.sv"
   ],
   "inc": [],

@@ -62,6 +62,7 @@
       "rtl/afc_dispatch.sv",
       "rtl/afc_slice_tracker.sv",
       "rtl/afc_sync_reset.sv",
+      "rtl/afc_axi_status.sv",
       "rtl/afc.sv",
       "model/afc_model_pkg.sv",
       "tb/afc_tb_axi.sv",

@@ -3,7 +3,7 @@
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/read_errors_bench.patch
 ECO_TOP_RTL := $(call design_field,designs/afc_eco.json,files)
 
 .PHONY: eco-src synth-eco-top

@@ -71,6 +71,17 @@ module afc
   logic                   rst_core_n;
   logic                   test_enable;
 
+  // read status
+  logic                   beat_valid;
+  logic [4:0]             beat_id;
+  logic [1:0]             beat_resp;
+  logic                   beat_last;
+  logic                   error_seen;
+  logic                   error_more;
+  logic [4:0]             error_id;
+  logic [1:0]             error_resp;
+  logic                   seen_echo;
+
   // command side
   bist_ctl_t              bist_ctl;
   logic [LANES-1:0]       slice_ready;
@@ -264,7 +275,26 @@ module afc
     .m_axi_rlast    (m_axi_rlast),
     .m_axi_rid      (m_axi_rid),
     .rready_o       (rready),
-    .ret_o          (ret_top)
+    .ret_o          (ret_top),
+    .beat_valid_o   (beat_valid),
+    .beat_id_o      (beat_id),
+    .beat_resp_o    (beat_resp),
+    .beat_last_o    (beat_last)
+  );
+
+  // first read error and later ones, read by the TAP
+  afc_axi_status u_axi_status (
+    .clk          (clk),
+    .rst_n        (rst_core_n),
+    .beat_valid_i (beat_valid),
+    .beat_id_i    (beat_id),
+    .beat_resp_i  (beat_resp),
+    .beat_last_i  (beat_last),
+    .seen_echo_i  (seen_echo),
+    .error_seen_o (error_seen),
+    .error_more_o (error_more),
+    .error_id_o   (error_id),
+    .error_resp_o (error_resp)
   );
 
   // Force rready low from the asynchronously asserted reset.
@@ -284,7 +314,12 @@ module afc
     .hold_i      (bist_hold),
     .so_i        (bist_so),
     .shift_o     (bist_shift),
-    .next_o      (bist_next)
+    .next_o      (bist_next),
+    .error_seen_i (error_seen),
+    .error_more_i (error_more),
+    .error_id_i   (error_id),
+    .error_resp_i (error_resp),
+    .seen_echo_o  (seen_echo)
   );
 
   // lanes at the east edge: lane j belongs to slice j

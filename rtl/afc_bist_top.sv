@@ -15,7 +15,14 @@ module afc_bist_top
   input  logic [7:0] hold_i,
   input  logic [7:0] so_i,
   output logic [7:0] shift_o,
-  output logic [7:0] next_o
+  output logic [7:0] next_o,
+
+  // AXI read status
+  input  logic       error_seen_i,
+  input  logic       error_more_i,
+  input  logic [4:0] error_id_i,
+  input  logic [1:0] error_resp_i,
+  output logic       seen_echo_o
 );
 
   localparam int CTRL_W = $bits(bist_ctl_t);
@@ -34,6 +41,8 @@ module afc_bist_top
   logic [RECORD_W-1:0] record;
   logic all_done;
   logic any_fail;
+  logic [1:0] axi_flags_tck;
+  logic axi_seen_tck;
 
   // test access port
   afc_tap u_tap (
@@ -46,7 +55,10 @@ module afc_bist_top
     .status_i (status_tck),
     .req_i    (req_tck),
     .record_i (record),
-    .ack_o    (ack_tck)
+    .ack_o    (ack_tck),
+    .axi_flags_i  (axi_flags_tck),
+    .axi_fields_i ({error_id_i, error_resp_i}),
+    .axi_seen_o   (axi_seen_tck)
   );
 
   // bring the controls into clk
@@ -111,6 +123,19 @@ module afc_bist_top
     .clk (tck),
     .d   (status_clk),
     .q   (status_tck)
+  );
+
+  // cross the read status flags to tck and echo the TAP's copy back
+  afc_sync #(.WIDTH(2)) u_sync_axi (
+    .clk (tck),
+    .d   ({error_more_i, error_seen_i}),
+    .q   (axi_flags_tck)
+  );
+
+  afc_sync #(.WIDTH(1)) u_sync_axi_echo (
+    .clk (clk),
+    .d   (axi_seen_tck),
+    .q   (seen_echo_o)
   );
 
 endmodule

@@ -38,7 +38,13 @@ module afc_coalescer
   output logic               rready_o,
 
   // return broadcast
-  output logic [RET_W-1:0]   ret_o
+  output logic [RET_W-1:0]   ret_o,
+
+  // registered read beat for the read status
+  output logic               beat_valid_o,
+  output logic [4:0]         beat_id_o,
+  output logic [1:0]         beat_resp_o,
+  output logic               beat_last_o
 );
 
   localparam int LANE_DATA_W = 1 + 3 + 4 + COORD_W + 2 * BEAT_COL_W;
@@ -399,6 +405,7 @@ module afc_coalescer
     .open_b_end_i   (end_b),
     .m_axi_rvalid   (m_axi_rvalid),
     .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rresp    (m_axi_rresp),
     .m_axi_rlast    (m_axi_rlast),
     .m_axi_rid      (m_axi_rid),
     .rready_o       (rready_o),
@@ -410,11 +417,15 @@ module afc_coalescer
     .advance_o      (table_advance),
     .release_o      (release_valid),
     .release_ids_o  (release_ids),
-    .ret_o          (ret_o)
+    .ret_o          (ret_o),
+    .beat_valid_o   (beat_valid_o),
+    .beat_id_o      (beat_id_o),
+    .beat_resp_o    (beat_resp_o),
+    .beat_last_o    (beat_last_o)
   );
 
-  // response status and stride bits 4:0 are ignored
-  assign unused_inputs = ^{m_axi_rresp, stride_i[4:0]};
+  // stride bits 4:0 are ignored
+  assign unused_inputs = ^stride_i[4:0];
 
   // count the cycles since the last beat entered the return broadcast
   // valid is the top field of ret_t

@@ -22,6 +22,7 @@ module afc_return_router
   // AXI read data
   input  logic                              m_axi_rvalid,
   input  logic [255:0]                      m_axi_rdata,
+  input  logic [1:0]                        m_axi_rresp,
   input  logic                              m_axi_rlast,
   input  logic [4:0]                        m_axi_rid,
   output logic                              rready_o,
@@ -39,7 +40,13 @@ module afc_return_router
   output logic [AFC_AXI_IDS-1:0]            release_ids_o,
 
   // return broadcast register
-  output logic [RET_W-1:0]                  ret_o
+  output logic [RET_W-1:0]                  ret_o,
+
+  // registered beat for the read status
+  output logic                              beat_valid_o,
+  output logic [4:0]                        beat_id_o,
+  output logic [1:0]                        beat_resp_o,
+  output logic                              beat_last_o
 );
 
   logic [AFC_AXI_IDS-1:0]                 busy;
@@ -51,6 +58,7 @@ module afc_return_router
   logic                  beat_fire;
   logic [4:0]            beat_id;
   logic                  beat_last;
+  logic [1:0]            beat_resp;
   logic [255:0]          beat_data;
   logic [AFC_AXI_IDS-1:0] beat_select;
   logic [3:0]            beat_refidx;
@@ -80,8 +88,14 @@ module afc_return_router
   always_ff @(posedge clk) begin
     beat_id <= m_axi_rid;
     beat_last <= m_axi_rlast;
+    beat_resp <= m_axi_rresp;
     beat_data <= m_axi_rdata;
   end
+
+  assign beat_valid_o = beat_fire;
+  assign beat_id_o = beat_id;
+  assign beat_resp_o = beat_resp;
+  assign beat_last_o = beat_last;
 
   // decode the registered ID
   always_comb begin

@@ -12,7 +12,10 @@ module afc_tap
   input  logic [3:0]          status_i,
   input  logic                req_i,
   input  logic [RECORD_W-1:0] record_i,
-  output logic                ack_o
+  output logic                ack_o,
+  input  logic [1:0]          axi_flags_i,
+  input  logic [6:0]          axi_fields_i,
+  output logic                axi_seen_o
 );
 
   // controller states
@@ -40,6 +43,7 @@ module afc_tap
   localparam logic [3:0] IR_BIST_CTRL   = 4'b0010;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0] IR_BIST_READ   = 4'b0100;
+  localparam logic [3:0] IR_AXI_STATUS  = 4'b0101;
 
   localparam logic [31:0] IDCODE_VALUE = 32'h0AFC_0001;
   localparam int CTRL_W = $bits(bist_ctl_t);
@@ -53,6 +57,7 @@ module afc_tap
   logic [READ_W-1:0] dr_shifted;
   logic [CTRL_W-1:0] ctrl;
   logic captured_valid;
+  logic [1:0] axi_copy;
 
   // step the controller
   always_comb begin
@@ -109,6 +114,7 @@ module afc_tap
       IR_BIST_CTRL:   dr_shifted[CTRL_W-1:0] = {tdi, dr_shift[CTRL_W-1:1]};
       IR_BIST_STATUS: dr_shifted[3:0] = {tdi, dr_shift[3:1]};
       IR_BIST_READ:   dr_shifted = {tdi, dr_shift[READ_W-1:1]};
+      IR_AXI_STATUS:  dr_shifted[8:0] = {tdi, dr_shift[8:1]};
       default:        dr_shifted[0] = tdi;
     endcase
   end
@@ -124,6 +130,7 @@ module afc_tap
         IR_BIST_CTRL:   dr_shift[CTRL_W-1:0] <= ctrl;
         IR_BIST_STATUS: dr_shift[3:0] <= status_i;
         IR_BIST_READ:   dr_shift <= {record_i, req_i & ~ack_o};
+        IR_AXI_STATUS:  dr_shift[8:0] <= {axi_fields_i & {7{axi_copy[0]}}, axi_copy[1] & axi_copy[0], axi_copy[0]};
         default:        ;
       endcase
     end else if (state == SHIFT_DR) begin
@@ -170,6 +177,18 @@ module afc_tap
       end
     end
   end
+
+  // Copy the synchronized read status flags. The fields are captured only
+  // while the copy of error_seen is 1, because the core then holds them.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      axi_copy <= 2'b00;
+    end else begin
+      axi_copy <= axi_flags_i;
+    end
+  end
+
+  assign axi_seen_o = axi_copy[0];
 
   // drive tdo on the falling edge
   always_ff @(negedge tck or negedge trst_n) begin
