@@ -5,6 +5,7 @@
     "rtl/afc_clock_gate.sv",
     "rtl/afc_bist_seq.sv",
     "rtl/afc_sync.sv",
+    "rtl/afc_sync_clear.sv",
     "rtl/afc_tap.sv",
     "rtl/afc_bist_top.sv",
     "rtl/afc_bus_stage.sv",

@@ -5,6 +5,7 @@
     "build/eco/src/rtl/afc_clock_gate.sv",
     "build/eco/src/rtl/afc_bist_seq.sv",
     "build/eco/src/rtl/afc_sync.sv",
+    "build/eco/src/rtl/afc_sync_clear.sv",
     "build/eco/src/rtl/afc_tap.sv",
     "build/eco/src/rtl/afc_bist_top.sv",
     "build/eco/src/rtl/afc_bus_stage.sv",

@@ -43,6 +43,7 @@
     "files": [
       "rtl/afc_bist_seq.sv",
       "rtl/afc_sync.sv",
+      "rtl/afc_sync_clear.sv",
       "rtl/afc_tap.sv",
       "rtl/afc_bist_top.sv",
       "rtl/afc_bus_stage.sv",

@@ -75,8 +75,10 @@ With fallback the base is the unit's centre vector,
 and both steps are zero.
 
 Subblock (i, j) takes ``u = base + i*colstep + j*rowstep`` in 32 bits, which
-cannot overflow. Its vector is ``v = (u + 64) >> 7`` for ``u >= 0`` and
-``-((-u + 64) >> 7)`` otherwise, clipped to -131072..131071.
+cannot overflow. Its vector is ``v = (u + 64 - (u >= 0)) >> 7`` with an
+arithmetic shift, clipped to -131072..131071. This is the standard's rounding
+process for motion vectors at rightShift 7, so a tie (``u mod 128 = 64``)
+rounds toward zero for either sign.
 
 Windows and lane order
 ----------------------

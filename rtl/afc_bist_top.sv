@@ -125,11 +125,14 @@ module afc_bist_top
     .q   (status_tck)
   );
 
-  // cross the read status flags to tck and echo the TAP's copy back
-  afc_sync #(.WIDTH(2)) u_sync_axi (
-    .clk (tck),
-    .d   ({error_more_i, error_seen_i}),
-    .q   (axi_flags_tck)
+  // Cross the read status flags to tck and echo the TAP's copy back. The tck
+  // stages clear with trst_n, because the TAP's copy loads them on every edge
+  // and would otherwise take a value from before the reset once tck runs.
+  afc_sync_clear #(.WIDTH(2)) u_sync_axi (
+    .clk     (tck),
+    .clear_n (trst_n),
+    .d       ({error_more_i, error_seen_i}),
+    .q       (axi_flags_tck)
   );
 
   afc_sync #(.WIDTH(1)) u_sync_axi_echo (

@@ -20,6 +20,7 @@ module afc_coal_grant
 
   // grant conditions
   input  logic [7:0]                       awaiting_i,
+  input  logic [2:0]                       next_tag_i,
   input  logic                             ordinary_ok_i,
   input  logic                             load_i,
   output logic [7:0]                       pop_o,
@@ -41,6 +42,8 @@ module afc_coal_grant
 );
 
   logic [7:0]      first_eligible;
+  logic [7:0][2:0] first_rank;
+  logic [7:0]      first_oldest;
   logic [7:0]      eligible;
   logic [7:0]      candidate;
   logic [7:0]      candidate_upper;
@@ -79,8 +82,29 @@ module afc_coal_grant
     end
   end
 
-  // first requests of waiting units go ahead of every ordinary head
-  assign candidate = (|first_eligible) ? first_eligible : eligible;
+  // Rank first requests by acceptance. Tags are given in acceptance order and
+  // a tag is free again only after its first request is granted, so the
+  // distance from the next tag to be given orders every waiting unit.
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      first_rank[j] = head_tag_i[j] - next_tag_i;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      first_oldest[k] = first_eligible[k];
+      for (int l = 0; l < 8; l++) begin
+        if (l != k) begin
+          first_oldest[k] = first_oldest[k] & (~first_eligible[l] | (first_rank[k] <= first_rank[l]));
+        end
+      end
+    end
+  end
+
+  // The first requests of the earliest waiting unit go ahead of every other
+  // head, so that each unit's first request keeps its latency bound.
+  assign candidate = (|first_eligible) ? first_oldest : eligible;
   assign any_grant = |candidate;
 
   // pick from the pointer upwards

@@ -25,6 +25,7 @@ module afc_coal_id_pool
   // state
   output logic [5:0] spare_o,
   output logic [7:0] awaiting_o,
+  output logic [2:0] next_tag_o,
   output logic       all_free_o,
   output logic       id_available_o
 );
@@ -117,6 +118,7 @@ module afc_coal_id_pool
 
   assign spare_o = spare;
   assign awaiting_o = awaiting;
+  assign next_tag_o = accept_tag;
   assign all_free_o = &free_ids;
   // The parser samples availability a cycle before it accepts, so an ID must
   // remain after every request already granted allocates.

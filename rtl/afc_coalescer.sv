@@ -130,6 +130,7 @@ module afc_coalescer
   logic [4:0]            id_high;
   logic [5:0]            spare;
   logic [7:0]            awaiting;
+  logic [2:0]            next_tag;
   logic                  all_free;
   logic                  queue_room;
   logic                  queue_empty;
@@ -244,6 +245,7 @@ module afc_coalescer
     .head_end_i    (head_end),
     .head_age_i    (head_age),
     .awaiting_i    (open_units),
+    .next_tag_i    (next_tag),
     .ordinary_ok_i (ordinary_ok),
     .load_i        (grant_load),
     .pop_o         (lane_pop),
@@ -363,6 +365,7 @@ module afc_coalescer
     .release_ids_i   (release_ids),
     .spare_o         (spare),
     .awaiting_o      (awaiting),
+    .next_tag_o      (next_tag),
     .all_free_o      (all_free),
     .id_available_o  (id_available_o)
   );

@@ -16,9 +16,9 @@ module afc_fill_origin (
   logic signed [15:0] whole_clipped;
 
   // Round to 1/16 pel and floor to whole pels in one add. Adding 63 plus
-  // one for a non-negative field gives the same integer part as the vector
+  // one for a negative field gives the same integer part as the vector
   // rounding, and clipping the integer part matches the 18-bit vector clip.
-  assign biased = {field[31], field} + 33'd63 + {32'd0, ~field[31]};
+  assign biased = {field[31], field} + 33'd63 + {32'd0, field[31]};
   assign whole = $signed(biased[32:11]);
 
   // clip to the vector range

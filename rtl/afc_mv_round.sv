@@ -11,10 +11,9 @@ module afc_mv_round (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [25:0] signed_mv;
 
-  // Round half away from zero in one add. A negative field rounds as
-  // (field + 63) >>> 7, which equals the negated magnitude rounding, and a
-  // non-negative one as (field + 64) >>> 7.
-  assign biased = {field[31], field} + 33'd63 + {32'd0, ~field[31]};
+  // Round ties toward zero in one add, as the standard rounds subblock
+  // vectors: (field + 64 - (field >= 0)) >>> 7.
+  assign biased = {field[31], field} + 33'd63 + {32'd0, field[31]};
   assign signed_mv = $signed(biased[32:7]);
 
   // clip to the 18-bit vector range

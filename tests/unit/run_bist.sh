@@ -9,6 +9,7 @@ mkdir -p "$build"
 sources=(
   "$root/rtl/afc_pkg.sv"
   "$root/rtl/afc_sync.sv"
+  "$root/rtl/afc_sync_clear.sv"
   "$root/rtl/afc_sram.sv"
   "$root/rtl/afc_tap.sv"
   "$root/rtl/afc_bist_seq.sv"
