@@ -281,23 +281,23 @@ cycles). The bench runs of release 1.2 measured these rates, the same as
 release 1.1's. On release 1.3's patched top the ``lanes`` run gives 218.6,
 and the others are unchanged:
 
-============================================  ===========  ===============  ===============================
-workload                                      AXI latency  subblocks per    bound
-                                              (cycles)     1000 cycles
-============================================  ===========  ===============  ===============================
-128x128 units, small spread (``fit_rate``)    24           888.9            lanes
-same (``review``)                             24           888.2            lanes
-same (``review``)                             40           846.6            AXI latency, not analysed
-same (``review``)                             60           645.2            AXI latency, not analysed
-16x16 bi-predicted pairs (``lanes``)          12           210.9            fill of one slice at a time
-============================================  ===========  ===============  ===============================
+===================================================================  ===========  ===============  ===============================
+workload                                                             AXI latency  subblocks per    bound
+                                                                     (cycles)     1000 cycles
+===================================================================  ===========  ===============  ===============================
+128x128 units, small spread (``fit_rate``)                           24           888.9            lanes
+same (``review``)                                                    24           888.2            lanes
+same (``review``)                                                    40           846.6            AXI latency, not analysed
+same (``review``)                                                    60           645.2            AXI latency, not analysed
+16x16 bi-predicted pairs on neighbouring slices in turn (``lanes``)  12           210.9            fill of one slice at a time
+===================================================================  ===========  ===============  ===============================
 
 The ``lanes`` rate depends on which units the bench draws, not on the
 design's start state: the run's 48 units take their motion vectors from the
 simulator's seed, and 32 different draws gave 209.2 to 225.6 (mean 216.1) on
 both the released and the patched design (runs/lanes-seed-1.rst). The 218.6
 of the patched top is another draw of the same workload. Take 209 as the
-figure to plan with.
+figure to plan with for pairs on neighbouring slices in turn.
 
 Keep the AXI slave's latency near 24 cycles, which the 8-entry descriptor
 table of each slice carries at about the full rate. A request holds its entry
@@ -314,8 +314,14 @@ filling holds the command port and every command behind it. Both units of a
 fill of its first unit. About 235 subblocks per 1000 cycles are derived for an
 AXI latency of 12 cycles and 186 for 24 (Becard-AFC specification, section
 Throughput). That estimate is fitted to the ``lanes`` run and one simulation at
-24 cycles, and it has not been checked on other unit sizes. Small
-uni-predicted units spread over different slices have not been measured. Size
+24 cycles, and it has not been checked on other unit sizes. Pairs that follow
+each other into one slice are bound by that slice alone, because each unit
+there starts only when the unit before it has filled and a half of the slice is
+free. Every unit then costs a whole fill, not only the first of each pair. Small
+uni-predicted units spread over different slices are bound by the AXI return
+in the table of bounds (Becard-AFC specification, section Throughput),
+counting the beats that their layouts fetch, wherever that bound lies below the
+lanes', as it does for 16x16 and 32x32 units with small spread. Size
 the interpolators' schedule for these figures rather than for the lane rate
 alone.
 

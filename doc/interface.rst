@@ -38,7 +38,9 @@ port                   dir    bits   use
 ``tdo``                out    1      TAP data out, changes on the falling edge of ``tck``
 ``trst_n``             in     1      TAP reset, asynchronous
 ``scan_en``            in     1      scan shift enable
-``test_mode``          in     1      test mode, bypasses the reset synchronizer
+``test_mode``          in     1      scan test only, bypasses the reset synchronizer and
+                                     opens every clock gate. Must be low in functional
+                                     operation.
 ``scan_in``            in     36     chain inputs, slice s on [4s+3:4s], top on [35:32]
 ``scan_out``           out    36     chain outputs, same order
 =====================  =====  =====  ========================================================
@@ -81,7 +83,7 @@ kind    beat
 bits       unit field
 =========  ==========================================================
 125:113    x in pel, a multiple of 4 (bits 1:0 ignored)
-112:100    y in pel, a multiple of 4
+112:100    y in pel, a multiple of 4 (bits 1:0 ignored)
 99:97      log2 width, 3 to 7
 96:94      log2 height, 3 to 7
 93:90      reference index
@@ -94,12 +96,12 @@ bits       unit field
 =========  ==========================================================
 
 The second beat of a six-parameter unit carries mv2x in bits 35:18 and mv2y in
-bits 17:0.
+bits 17:0. Its other bits are ignored.
 
 A legal unit lies inside the picture (``x + w`` within the width rounded up to
 4, ``y + h`` within the height) and inside one 128-pel coding-tree-unit column,
-so that ``(x mod 128) + w <= 128``, as every VVC coding unit does. Its ``x`` and
-``y`` are multiples of 4. The outcome of any other unit is undefined.
+so that ``(x mod 128) + w <= 128``, as every VVC coding unit does. The outcome
+of any other unit is undefined.
 
 A unit is accepted only when every slice that it covers can start it and an AXI
 ID can be reserved for its first request. For a six-parameter unit the condition
@@ -109,7 +111,7 @@ Configuration registers
 -----------------------
 
 A configuration packet carries the register select in bits 124:120 and the data
-in bits 39:0.
+in bits 39:0. Other bits of the packet are ignored.
 
 ========  =========================  ================================  ================
 select    register                   data                              reset value
@@ -147,7 +149,8 @@ bits       lane field
 Each slice leaves reset holding 8 credits and sends a row only while it holds
 one. The receiver must buffer 8 rows and must return a credit only for a row it
 has consumed, never an initial credit. A receiver ignores ``laneN_valid`` while
-its own ``rst_n`` is low.
+its own ``rst_n`` is low. Reset each receiver with the block's ``rst_n``, never
+alone.
 
 AXI use
 -------
@@ -171,16 +174,17 @@ field                meaning
 ``error_seen``       set by the first error beat while the status is armed
 ``rid``, ``rresp``   the first error beat's ID and response, loaded only with
                      ``error_seen``
-``error_more``       set by a later error beat of another burst: another ID, or any
-                     beat after the first failing burst's ``rlast``. The beats of one
-                     failing burst count once.
+``error_more``       set whenever ``error_seen`` is 1, armed or not, by a later error
+                     beat of another burst: another ID, or any beat after the first
+                     failing burst's ``rlast``. The beats of one failing burst count
+                     once.
 ===================  ==============================================================
 
 The status is armed while the TAP's copy of ``error_seen``, echoed back to
 ``clk``, reads 0. ``error_seen`` and ``error_more`` reach ``tck`` through
 two-flop synchronizers, and the TAP keeps a copy of them that ``trst_n`` clears.
-The copy is echoed back to ``clk`` through another two-flop synchronizer. An
-error beat while the status is disarmed is not recorded.
+The copy is echoed back to ``clk`` through another two-flop synchronizer. A
+disarmed status loads neither ``error_seen`` nor the fields.
 
 The fields need no synchronizer of their own. They load only while the status
 is armed, in the same ``clk`` cycle as ``error_seen``, and the TAP captures them
@@ -206,7 +210,11 @@ IR             name         bits  data register
                                   [17:10] force_addr. Capture loads the current
                                   value, Update-DR writes it.
 ``0011``       BIST_STATUS  4     [0] running, [1] all slices done,
-                                  [2] any fail seen, [3] record pending
+                                  [2] any fail seen, [3] record pending.
+                                  Running reads BIST_CTRL's run as the core
+                                  sees it, so it stays 1 after every done
+                                  record, and after a core reset has aborted
+                                  the run, until run is written 0.
 ``0100``       BIST_READ    275   [0] valid, [274:1] record. Capture loads the held
                                   record and request-and-not-acknowledge; Update-DR
                                   raises acknowledge if the captured valid was 1.
@@ -246,6 +254,7 @@ one. Read BIST_READ: if the captured valid bit is 1, the record is yours, and
 the Update-DR of that access acknowledges it. The top then drops its request,
 waits for acknowledge low, releases the slice, and goes on. Poll BIST_STATUS bit
 3 or the valid bit until every slice has delivered its done record (bit 1).
+Writing run 0 ends the run and drops the records not yet read.
 
 Resets
 ------
@@ -258,9 +267,9 @@ reset       effect                                            minimum length
             held record is kept. ``error_seen`` and
             ``error_more`` are cleared, and ``rid`` and
             ``rresp`` are kept.
-``trst_n``  TAP and BIST_CTRL; BIST returns to idle and any   4 ``tck`` cycles
-            pending record is dropped. The TAP's copy of
-            the read status is cleared, which arms the
+``trst_n``  TAP and BIST_CTRL; BIST returns to idle and any   4 ``tck`` periods
+            pending record is dropped. The TAP's copy of      (80 ns). ``tck``
+            the read status is cleared, which arms the        may be stopped.
             status; the core's flags are kept.
 ==========  ================================================  =================
 

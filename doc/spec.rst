@@ -498,7 +498,8 @@ a new run to the engines, which wait for run to fall before they start again.
 Test
 ----
 
-Every flop except the TAP's, the read status's ``tck`` stages and the spare
+Every flop except the TAP's, the read status's ``tck`` stages, the reset
+synchronizer's two flops, the reset chain's flop in each bus stage and the spare
 flops is a scan flop. Each slice has four chains
 (``scan_in[4s+3:4s]``, ``scan_out[4s+3:4s]``) and the top its own four
 (``[35:32]``), about 1,400 flops a chain. Chains are inserted by the flow, and
