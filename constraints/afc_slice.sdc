@@ -26,9 +26,13 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# Derate the SRAMs by 10%, because they have a typical view only.
+# Derate the SRAMs by 10%, because they have a typical view only. Their arcs
+# move toward the pessimistic side and their setup and hold checks grow, since
+# the late factor scales the setup checks and the early one the hold checks.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x128]
 
 # Test controls
 # Hold scan_en and test_mode low in the functional modes, so that scan muxes and

@@ -423,7 +423,9 @@ top-route-17 are:
        ``views/``.
 
 The SRAM has only a typical timing view. The slices time their paths through
-the SRAMs from it with a 10% derate at every corner, and their power and drop
+the SRAMs from it with a 10% derate at every corner, which lengthens the late
+arcs and shortens the early ones, and raises the setup and hold checks at the
+SRAM inputs by 10%. Their power and drop
 count 4 mW per SRAM. The slices' timing through the SRAMs, the power and the
 drop above are therefore estimates. No port path of the block passes through an
 SRAM, because every input is registered at the port or behind a synchronizer

@@ -480,11 +480,14 @@ foreach name $block_names {
 }
 
 # Apply the block constraints that the top's leave out. The SRAMs have a
-# typical view only, so they are derated by 10% as in the block's constraints.
+# typical view only, so their arcs and their setup and hold checks are
+# derated by 10% as in the block's constraints.
 set srams [get_lib_cells -quiet */fakeram_256x128]
 if {[llength $srams]} {
   set_timing_derate -early -cell_delay 0.90 $srams
   set_timing_derate -late -cell_delay 1.10 $srams
+  set_timing_derate -early -cell_check 1.10 $srams
+  set_timing_derate -late -cell_check 1.10 $srams
 }
 # Hold each block's BIST select register at 0 in func and at 1 in bist, as the
 # block's constraints do. A flop with only QN holds the value inverted at its pin.
