@@ -211,7 +211,10 @@ registers may still take: one for a request that carries a first request, and
 two for an ordinary one, which can split at 4 KB.
 
 A head that carries the first request of a unit not yet issued goes ahead of
-every ordinary head. Ordinary heads are served round-robin, except that a lane
+every ordinary head, and among such heads the grant takes those of the unit
+accepted first. Tags are given in acceptance order and a tag is given again
+only after its unit has issued, so the distance of a head's tag from the next
+tag to be given ranks the waiting units. Ordinary heads are served round-robin, except that a lane
 whose head has waited at least one 8-cycle step longer than every other head is
 served next. Each request carries a saturating age for this, so that a slice
 that falls behind catches up and its rows join those of its neighbours. A unit
@@ -315,8 +318,15 @@ a unit in slice 0 alone reaches the AR channel in cycle 13. The bench at adbfd5b
 19 cycles for slice 7 and no more than 19 in any run. The bound holds for every
 command while ``m_axi_arready`` is high, because a command is accepted only
 when its slices can start it and an ID is reserved for it, and its first
-request goes ahead of ordinary ones. A unit whose first beats are all pending
-counts to the AR that carries them.
+request goes ahead of ordinary ones and of the first requests of units
+accepted after it. The parser accepts a beat at most every third cycle, and
+a unit's first request reaches the grant 10 to 16 cycles after its acceptance,
+two cycles later for each pair of slices farther east. A unit can therefore
+wait at the grant only for the first requests of the units accepted 3 and 6
+cycles before it, and only while it lies nearer than they do. Slices 6 and 7
+never wait, slices 4 and 5 wait at most one cycle and issue by cycle 18, and
+slices 0 to 3 wait at most two cycles and issue by cycle 17. A unit whose
+first beats are all pending counts to the AR that carries them.
 
 Throughput
 ----------
