@@ -72,14 +72,6 @@ tools-check:
 	done; \
 	exit $$status
 
-# The patched top of release 1.3 against its patched RTL, with its own synthesis
-# stages as hints
-.PHONY: eq-eco-top
-eq-eco-top: synth-eco-top
-	@$(call skip_if_fresh,$(ECO_DIR)/afc/eq/stamp,tools/equiv.sh $(ECO_DIR)/afc/synth/afc.v $(ECO_TOP_RTL),$(EQUIV_VERSION) clk$(comma)tck afc_slice); \
-	tools/equiv.sh afc $(ECO_DIR)/afc/synth/afc.v $(ECO_DIR)/afc/eq $(ECO_DIR)/afc/synth/stages clk$(comma)tck 'afc_slice' \
-	  $(ECO_TOP_RTL) && echo "$$h" > $(ECO_DIR)/afc/eq/stamp
-
 # Prove the rtl check's undecided registers one by one against the RTL, from the
 # synthesized netlists, register records and sign-off points under EQ_POINTS_BUILD
 EQ_POINTS_BUILD ?= $(BUILD)
