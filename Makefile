@@ -38,7 +38,7 @@ include tools/tools.mk
 # Physical flow, when present
 -include flow/flow.mk
 
-# Release 1.3 ECO on the routed layouts
+# Bench patches, and spares and hold repair on the routed layouts
 -include flow/eco.mk
 
 # Own checks: scan shift through every chain, four-state reset
@@ -50,7 +50,7 @@ include tools/tools.mk
 # Own check: the top's hand-off views against its layout
 -include scripts/check_views.mk
 
-# Own check: spare cell coverage of the ECO'd layouts
+# Own check: spare cell coverage of the final layouts
 -include scripts/spares.mk
 
 # Costs of the routed layouts
@@ -104,13 +104,13 @@ check-slvt:
 # Landing checks, in three lanes side by side, each with 5 of the machine's 15
 # cores. A lane runs its steps in turn, and those joined by + side by side.
 # Every step runs, and the target fails if any step failed or is not provided
-# yet. Each step's log is printed when it ends. The top is checked as release
-# 1.3 patches it: the patched copy is made before the lanes start, and only
-# lane 1 synthesizes it, so that no two lanes build one target at once. Lane 3,
-# the shortest, also runs the released bench on the patched RTL.
-CI_LANE_1 := mutants-top early-top
+# yet. Each step's log is printed when it ends. The top's bench is the locked
+# bench with the bench patches: the patched copy is made before the lanes
+# start, and only lane 3 synthesizes, so that no two lanes build one target at
+# once. Lane 3 also runs the locked bench, unpatched, on the RTL.
+CI_LANE_1 := mutants-top
 CI_LANE_2 := bench-top bench-slice
-CI_LANE_3 := synth-slice synth-top place-slice eq-slice-placed early-slice check-floorplan+scan-shift-slice \
+CI_LANE_3 := synth-slice synth-top early-top place-slice eq-slice-placed early-slice check-floorplan+scan-shift-slice \
   reset-xcheck+flat-timing-selftest checks-selftest mutants-slice bench-eco-locked
 CI_STEPS := $(subst +, ,$(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3))
 CI_LOGS ?= $(BUILD)/ci
@@ -147,19 +147,19 @@ mutants-top: eco-src
 early-slice: synth-slice place-slice
 	signoff run signoff/afc_slice.toml --early $(SLICE_EARLY) -j $(CI_CORES_EARLY) --out $(BUILD)/signoff/afc_slice.early
 
-early-top: synth-eco-top
-	signoff run signoff/eco/afc.toml --early $(ECO_DIR)/afc/synth/afc.v -j $(CI_CORES_EARLY) --out $(BUILD)/signoff/afc.early
+early-top: synth-top
+	signoff run signoff/eco/afc.toml --early $(TOP_DIR)/synth/afc.v -j $(CI_CORES_EARLY) --out $(BUILD)/signoff/afc.early
 
 ci: eco-src
 	@MAKE="$(MAKE)" scripts/ci_lanes $(CI_LOGS) "$(CI_LANE_1)" "$(CI_LANE_2)" "$(CI_LANE_3)"
 
-# Release 1.3: both released bases rebuilt and shown equal to release 1.2's,
-# then the whole sign-off of both ECO'd levels, slice first, and the project's
-# own checks on the ECO'd layouts. The placed bases, which the ECO keeps,
-# hold the floorplan's targets. Every step runs, and the target fails if one
-# failed.
-SIGNOFF_STEPS := check-base signoff-eco-slice signoff-eco-top check-slvt check-floorplan check-floorplan-top \
-  check-spares-slice check-spares-top check-eco-size scan-shift-eco reset-xcheck-eco reset-xcheck-eco-final \
+# Both levels built from the RTL, each routed layout given spares and hold
+# repair on the sign-off's parasitics, the whole sign-off of both final levels,
+# slice first, and the project's own checks on them. The placed layouts, which
+# the spares stage keeps, hold the floorplan's targets. Every step runs, and
+# the target fails if one failed.
+SIGNOFF_STEPS := signoff-eco-slice signoff-eco-top check-slvt check-floorplan check-floorplan-top \
+  check-spares-slice check-spares-top scan-shift-eco reset-xcheck-eco reset-xcheck-eco-final \
   flat-timing-eco
 signoff:
 	@failed=""; \
@@ -178,7 +178,7 @@ picture-block: gds-top
 	  || { tail -20 $(TOP_LAYOUT)/logs/block_picture.log; echo "$@: drawing failed"; exit 1; }
 	convert $(TOP_LAYOUT)/block.png -resize 1600x -colors 32 runs/afc_block.png
 
-# The same picture of the ECO'd block of release 1.3
+# The same picture of the final block, after its spares and hold repair
 .PHONY: picture-eco-block
 picture-eco-block: gds-eco-top
 	@mkdir -p $(ECO_TOP_PNR)/logs
@@ -187,8 +187,8 @@ picture-eco-block: gds-eco-top
 	  || { tail -20 $(ECO_TOP_PNR)/logs/block_picture.log; echo "$@: drawing failed"; exit 1; }
 	convert $(ECO_TOP_LAYOUT)/block.png -resize 1600x -colors 32 runs/afc_block.png
 
-.PHONY: picture-block signoff-slice signoff-top scan-shift-final reset-xcheck-final check-base signoff-eco-slice \
-  signoff-eco-top check-eco-size scan-shift-eco reset-xcheck-eco reset-xcheck-eco-final flat-timing-eco measure-eco
+.PHONY: picture-block signoff-slice signoff-top scan-shift-final reset-xcheck-final signoff-eco-slice \
+  signoff-eco-top scan-shift-eco reset-xcheck-eco reset-xcheck-eco-final flat-timing-eco measure-eco
 # Options of the whole runs, for the release SIGNOFF_FLAGS="--release -j 10"
 SIGNOFF_FLAGS ?=
 signoff-slice: gds-slice views-slice
@@ -197,19 +197,11 @@ signoff-slice: gds-slice views-slice
 signoff-top: handoff-top
 	signoff run signoff/afc.toml $(SIGNOFF_FLAGS)
 
-# The rebuilt bases against release 1.2's layouts, netlists and abstracts
-check-base: handoff-top
-	sha256sum -c eco/base.sha256
-
 signoff-eco-slice: gds-eco-slice views-eco-slice
 	signoff run signoff/eco/afc_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-eco-top: handoff-eco-top
 	signoff run signoff/eco/afc.toml $(SIGNOFF_FLAGS)
-
-# Cells of the top's functional patch, spares and hold buffers apart
-check-eco-size: eco-top
-	scripts/check_eco_size --patch $(ECO_TOP_DIR)/patch.tcl --def $(ECO_TOP_LAYOUT)/afc.def --limit 400
 
 # Scan shift, four-state reset and flat timing of the ECO'd levels
 scan-shift-eco: handoff-eco-top
@@ -217,9 +209,9 @@ scan-shift-eco: handoff-eco-top
 	scripts/scan_shift --design designs/afc_eco.json afc $(CHECKS_DIR)/eco_scan $(ECO_TOP_LAYOUT)/afc.v \
 	  $(ECO_SLICE_LAYOUT)/afc_slice.v
 
-reset-xcheck-eco: synth-eco-top synth-slice
+reset-xcheck-eco: synth-top synth-slice
 	scripts/reset_xcheck $(CHECKS_DIR)/eco_reset --design designs/afc_eco.json \
-	  --netlist $(ECO_TOP_DIR)/synth/afc.v $(SLICE_DIR)/synth/afc_slice.v
+	  --netlist $(TOP_DIR)/synth/afc.v $(SLICE_DIR)/synth/afc_slice.v
 
 reset-xcheck-eco-final: handoff-eco-top
 	scripts/reset_xcheck $(CHECKS_DIR)/eco_reset_final --design designs/afc_eco.json \

@@ -132,9 +132,12 @@ if {$afc_mode ne "shift"} {
 }
 
 # TAP reset
-# trst_n clears the TAP directly. A release near a tck edge is safe while tms is
-# high, because the TAP then stays in Test-Logic-Reset with every register at its
-# reset value, so bound it to one core period and drop its hold check.
+# trst_n clears the TAP, its copy of the read status flags and the two tck stages
+# that feed the copy. A release near a tck edge is safe while tms is high, because
+# at that edge each register it clears either loads its reset value or is a first
+# synchronizer stage. The TAP stays in Test-Logic-Reset, where its registers load
+# their reset values, and the copy and the second stage load the cleared stage
+# ahead of them. Bound trst_n to one core period and drop its hold check.
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] 943
 set_false_path -hold -from [get_ports trst_n]
 

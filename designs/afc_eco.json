@@ -1,53 +1,53 @@
 {
   "top": "afc",
   "files": [
-    "build/eco/src/rtl/afc_pkg.sv",
-    "build/eco/src/rtl/afc_clock_gate.sv",
-    "build/eco/src/rtl/afc_bist_seq.sv",
-    "build/eco/src/rtl/afc_sync.sv",
-    "build/eco/src/rtl/afc_sync_clear.sv",
-    "build/eco/src/rtl/afc_tap.sv",
-    "build/eco/src/rtl/afc_bist_top.sv",
-    "build/eco/src/rtl/afc_bus_stage.sv",
-    "build/eco/src/rtl/afc_cmd_parser.sv",
-    "build/eco/src/rtl/afc_coal_ar_queue.sv",
-    "build/eco/src/rtl/afc_coal_compare.sv",
-    "build/eco/src/rtl/afc_coal_grant.sv",
-    "build/eco/src/rtl/afc_coal_id_pool.sv",
-    "build/eco/src/rtl/afc_coal_lane_buffer.sv",
-    "build/eco/src/rtl/afc_coal_trim.sv",
-    "build/eco/src/rtl/afc_return_router.sv",
-    "build/eco/src/rtl/afc_coalescer.sv",
-    "build/eco/src/rtl/afc_config_regs.sv",
-    "build/eco/src/rtl/afc_fallback.sv",
-    "build/eco/src/rtl/afc_gradient.sv",
-    "build/eco/src/rtl/afc_pass_plan.sv",
-    "build/eco/src/rtl/afc_dispatch.sv",
-    "build/eco/src/rtl/afc_desc_table.sv",
-    "build/eco/src/rtl/afc_clamp.sv",
-    "build/eco/src/rtl/afc_div24.sv",
-    "build/eco/src/rtl/afc_fill_origin.sv",
-    "build/eco/src/rtl/afc_fill_layout.sv",
-    "build/eco/src/rtl/afc_mv_round.sv",
-    "build/eco/src/rtl/afc_vec_row.sv",
-    "build/eco/src/rtl/afc_window_origin.sv",
-    "build/eco/src/rtl/afc_fill_rowbox.sv",
-    "build/eco/src/rtl/afc_mbist.sv",
-    "build/eco/src/rtl/afc_req_out.sv",
-    "build/eco/src/rtl/afc_sram.sv",
-    "build/eco/src/rtl/afc_buf_ctrl.sv",
-    "build/eco/src/rtl/afc_lane_out.sv",
-    "build/eco/src/rtl/afc_pix_select.sv",
-    "build/eco/src/rtl/afc_read_align.sv",
-    "build/eco/src/rtl/afc_win_reader.sv",
-    "build/eco/src/rtl/afc_slice_read.sv",
-    "build/eco/src/rtl/afc_slice_unit.sv",
-    "build/eco/src/rtl/afc_union.sv",
-    "build/eco/src/rtl/afc_slice.sv",
-    "build/eco/src/rtl/afc_slice_tracker.sv",
-    "build/eco/src/rtl/afc_sync_reset.sv",
-    "build/eco/src/rtl/afc_axi_status.sv",
-    "build/eco/src/rtl/afc.sv"
+    "rtl/afc_pkg.sv",
+    "rtl/afc_clock_gate.sv",
+    "rtl/afc_bist_seq.sv",
+    "rtl/afc_sync.sv",
+    "rtl/afc_sync_clear.sv",
+    "rtl/afc_tap.sv",
+    "rtl/afc_bist_top.sv",
+    "rtl/afc_bus_stage.sv",
+    "rtl/afc_cmd_parser.sv",
+    "rtl/afc_coal_ar_queue.sv",
+    "rtl/afc_coal_compare.sv",
+    "rtl/afc_coal_grant.sv",
+    "rtl/afc_coal_id_pool.sv",
+    "rtl/afc_coal_lane_buffer.sv",
+    "rtl/afc_coal_trim.sv",
+    "rtl/afc_return_router.sv",
+    "rtl/afc_coalescer.sv",
+    "rtl/afc_config_regs.sv",
+    "rtl/afc_fallback.sv",
+    "rtl/afc_gradient.sv",
+    "rtl/afc_pass_plan.sv",
+    "rtl/afc_dispatch.sv",
+    "rtl/afc_desc_table.sv",
+    "rtl/afc_clamp.sv",
+    "rtl/afc_div24.sv",
+    "rtl/afc_fill_origin.sv",
+    "rtl/afc_fill_layout.sv",
+    "rtl/afc_mv_round.sv",
+    "rtl/afc_vec_row.sv",
+    "rtl/afc_window_origin.sv",
+    "rtl/afc_fill_rowbox.sv",
+    "rtl/afc_mbist.sv",
+    "rtl/afc_req_out.sv",
+    "rtl/afc_sram.sv",
+    "rtl/afc_buf_ctrl.sv",
+    "rtl/afc_lane_out.sv",
+    "rtl/afc_pix_select.sv",
+    "rtl/afc_read_align.sv",
+    "rtl/afc_win_reader.sv",
+    "rtl/afc_slice_read.sv",
+    "rtl/afc_slice_unit.sv",
+    "rtl/afc_union.sv",
+    "rtl/afc_slice.sv",
+    "rtl/afc_slice_tracker.sv",
+    "rtl/afc_sync_reset.sv",
+    "rtl/afc_axi_status.sv",
+    "rtl/afc.sv"
   ],
   "inc": [],
   "clocks": [

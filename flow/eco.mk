@@ -1,37 +1,34 @@
-# Release 1.3 ECO: the read-error patch applied to a copy of the sources, and
-# the ECO stages on the routed layouts of release 1.2
+# The bench patches applied to a copy of the locked testbench and reference
+# model, and the spares and hold repair stage on the routed layouts of both
+# levels
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/read_errors_bench.patch
-ECO_TOP_RTL := $(call design_field,designs/afc_eco.json,files)
 
-.PHONY: eco-src synth-eco-top
+.PHONY: eco-src
 
-# Copy the RTL, testbench and reference model, and apply every patch of eco/
+# Copy the testbench and reference model, and apply the bench patches in turn
 eco-src:
-	@$(call skip_if_fresh,$(ECO_SRC)/stamp,$(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/*.f tb/models/*.v) model/afc_model_pkg.sv,); \
-	echo "$@: patching a copy of rtl, tb and model"; \
+	@$(call skip_if_fresh,$(ECO_SRC)/stamp,$(ECO_PATCHES) $(wildcard tb/*.sv tb/*.f tb/models/*.v) model/afc_model_pkg.sv,); \
+	echo "$@: patching a copy of tb and model"; \
 	rm -rf $(ECO_SRC); \
 	mkdir -p $(ECO_SRC); \
-	cp -r rtl tb model $(ECO_SRC)/; \
+	cp -r tb model $(ECO_SRC)/; \
 	for patch in $(ECO_PATCHES); do \
 	  echo "$@: applying $$patch"; \
 	  patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "$@: $$patch does not apply"; exit 1; }; \
 	done; \
 	echo "$$h" > $(ECO_SRC)/stamp
 
-synth-eco-top: eco-src
-	$(call synthesis,afc,$(ECO_DIR)/afc/synth,constraints/afc.sdc,afc_slice,$(ECO_TOP_RTL))
-
-# The ECO stages of both levels, each in its own build folder
+# The spares and hold repair stage of both levels, each in its own build folder
 ECO_SLICE_DIR := $(ECO_DIR)/afc_slice
 ECO_SLICE_PNR := $(ECO_SLICE_DIR)/pnr
 ECO_SLICE_LAYOUT := $(ECO_SLICE_DIR)/layout
 ECO_TOP_DIR := $(ECO_DIR)/afc
 ECO_TOP_PNR := $(ECO_TOP_DIR)/pnr
 ECO_TOP_LAYOUT := $(ECO_TOP_DIR)/layout
-ECO_FLOW := $(wildcard flow/eco/*.tcl) $(LIB_FLOW) $(AFC_ROUTER_OPTIONS) $(AFC_VIEW_OPTIONS)
+ECO_FLOW := flow/eco/setup.tcl flow/eco/spares.tcl $(LIB_FLOW) $(AFC_ROUTER_OPTIONS) $(AFC_VIEW_OPTIONS)
 ECO_SLICE_FLOW := $(ECO_FLOW) flow/afc_slice/setup.tcl flow/afc_slice/route_setup.tcl constraints/afc_slice.sdc
 ECO_TOP_FLOW := $(ECO_FLOW) flow/afc/setup.tcl flow/afc/route_setup.tcl flow/afc/corners.tcl flow/afc/ports.tcl \
   constraints/afc.sdc
@@ -83,7 +80,7 @@ grep '^gds:' $(1)/logs/gds.log; \
 echo "$$h" > $(1)/gds.stamp
 endef
 
-.PHONY: base-parasitics-slice base-parasitics-top eco-slice gds-eco-slice views-eco-slice eco-top-patch eco-top \
+.PHONY: base-parasitics-slice base-parasitics-top eco-slice gds-eco-slice views-eco-slice eco-top \
   gds-eco-top views-eco-top handoff-eco-top
 
 base-parasitics-slice: final-slice
@@ -112,39 +109,14 @@ views-eco-slice: eco-slice
 
 ECO_SLICE_VIEW = $(call eco_stage,$(ECO_SLICE_PNR),$(ECO_SLICE_LAYOUT),view_$(1),flow/afc_slice/timing_view.tcl,$(ECO_SLICE_PNR)/6_final.stamp,$(ECO_SLICE_LAYOUT)/afc_slice_$(1).lib,AFC_CORNER=$(1),$(ECO_SLICE_FLOW))
 
-# Top: the patch's cones, found by comparing the two synthesized netlists and
-# the released final one
-ECO_DUMPS := $(ECO_TOP_DIR)/dumps
-define netlist_dump
-@mkdir -p $(ECO_DUMPS)
-AFC_SLICE_LEF=$(SLICE_LAYOUT)/afc_slice.lef AFC_DUMP_NETLIST=$(1) AFC_DUMP_TOP=afc AFC_DUMP_OUT=$(ECO_DUMPS)/$(2).txt \
-  openroad -no_splash -no_init -exit flow/eco/netlist_dump.tcl > $(ECO_DUMPS)/$(2).log 2>&1 \
-  || { tail -20 $(ECO_DUMPS)/$(2).log; echo "$@: dump of $(1) failed"; exit 1; }
-endef
-
-eco-top-patch: synth-eco-top final-top
-	@h=$$( { cat flow/eco/netlist_dump.tcl flow/eco/eco_patch.py eco/read_errors.registers $(TOP_DIR)/synth/afc.v \
-	  $(ECO_TOP_DIR)/synth/afc.v $(TOP_LAYOUT)/afc.v $(SLICE_LAYOUT)/afc_slice.lef; } | sha256sum | cut -d' ' -f1 ); \
-	if [ -f $(ECO_TOP_DIR)/patch.stamp ] && [ "$$(cat $(ECO_TOP_DIR)/patch.stamp)" = "$$h" ]; then \
-	  echo "$@: inputs unchanged, skipped"; exit 0; fi; \
-	rm -f $(ECO_TOP_DIR)/patch.stamp; \
-	$(MAKE) --no-print-directory eco-top-dumps && \
-	flow/eco/eco_patch.py $(ECO_DUMPS)/base.txt $(ECO_DUMPS)/new.txt $(ECO_DUMPS)/final.txt $(ECO_TOP_DIR)/patch.tcl \
-	  --changed eco/read_errors.registers | tee $(ECO_TOP_DIR)/patch.log | grep -v '^eco_patch:   ' && \
-	echo "$$h" > $(ECO_TOP_DIR)/patch.stamp
-
-.PHONY: eco-top-dumps
-eco-top-dumps:
-	$(call netlist_dump,$(TOP_DIR)/synth/afc.v,base)
-	$(call netlist_dump,$(ECO_TOP_DIR)/synth/afc.v,new)
-	$(call netlist_dump,$(TOP_LAYOUT)/afc.v,final)
-
-eco-top: eco-top-patch views-eco-slice gds-eco-slice base-parasitics-top
-	$(call eco_stage,$(ECO_TOP_PNR),$(ECO_TOP_LAYOUT),7_eco,flow/eco/afc.tcl,$(TOP_PNR)/6_final.stamp \
-	  $(ECO_TOP_DIR)/patch.tcl $(ECO_TOP_DIR)/base_signoff/stamp $(ECO_SLICE_LAYOUT)/afc_slice.lef \
+# Top: spares and hold repair with the slice's views after its own stage, then
+# the final files
+eco-top: views-eco-slice gds-eco-slice base-parasitics-top
+	$(call eco_stage,$(ECO_TOP_PNR),$(ECO_TOP_LAYOUT),7_eco,flow/eco/afc_top.tcl,$(TOP_PNR)/6_final.stamp \
+	  $(ECO_TOP_DIR)/base_signoff/stamp $(ECO_SLICE_LAYOUT)/afc_slice.lef \
 	  $(foreach corner,slow typical fast,$(ECO_SLICE_LAYOUT)/afc_slice_$(corner).lib),$(ECO_TOP_PNR)/6_1_fill.odb,\
 	  $(ECO_SLICE_VIEWS) AFC_BASE=$(TOP_LAYOUT) AFC_BASE_SPEF=$(ECO_TOP_DIR)/base_signoff/parasitics/SS.spef \
-	  AFC_ECO_PATCH=$(ECO_TOP_DIR)/patch.tcl,$(ECO_TOP_FLOW))
+	  ,$(ECO_TOP_FLOW))
 	$(call eco_stage,$(ECO_TOP_PNR),$(ECO_TOP_LAYOUT),6_final,flow/afc/final.tcl,$(ECO_TOP_PNR)/7_eco.stamp,\
 	  $(ECO_TOP_LAYOUT)/afc.def,$(ECO_SLICE_VIEWS),$(ECO_TOP_FLOW))
 

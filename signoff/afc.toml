@@ -78,7 +78,7 @@ reason = "rst_n is asserted asynchronously and released through the two-flop res
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "trst_n clears the TAP directly. A release near a tck edge is safe while tms is high, because the TAP then stays in Test-Logic-Reset with every register at its reset value."
+reason = "trst_n clears the TAP, its copy of the read status flags and the two tck stages that feed the copy. A release near a tck edge is safe while tms is high, because at that edge every register that trst_n clears either loads its reset value or is a first synchronizer stage. The TAP stays in Test-Logic-Reset, where its registers load their reset values, and the copy and the second stage load the cleared stage ahead of them. The first stage samples the flag from clk, as it does at any edge."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -89,6 +89,21 @@ reason = "BIST controls, the readout acknowledge and the request echo enter clk 
 scheme = "synchroniser"
 from = ["u_bist.u_seq.req_o", "u_bist.u_seq.any_fail", "u_bist.u_seq.all_done", "u_bist.ctrl_q"]
 reason = "The readout request and the BIST status enter tck through two-flop synchronizers."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_status.error_seen", "u_axi_status.error_more"]
+reason = "The read error flags enter tck through a two-flop synchronizer. Each flag only rises until a core reset, so a skew of one cycle between the two bits is harmless, and the TAP reads error_more only while error_seen is set."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.u_tap.axi_copy"]
+reason = "The TAP's copy of error_seen returns to clk through a two-flop synchronizer and arms the status."
+
+[[crossing]]
+scheme = "other"
+from = ["u_axi_status.error_id", "u_axi_status.error_resp"]
+reason = "The first error's fields load only while the status is armed, that is while the TAP's copy of error_seen, echoed back to clk, reads 0. The TAP captures them only while its copy reads 1, which is three tck edges after they loaded, and they cannot load again until that copy has fallen and been echoed back, so a capture never sees them change."
 
 [[crossing]]
 scheme = "other"
@@ -102,8 +117,8 @@ reason = "Every burst moves 32-byte beats in INCR order, so the interface descri
 
 [[allow]]
 what = "unread_input"
-names = ["cmd_data[100]", "cmd_data[101]", "cmd_data[113]", "cmd_data[114]", "m_axi_rresp"]
-reason = "A unit's x and y are multiples of 4 pel, so the command format ignores their two low bits. The block has no use for a read response code, and the interface description states that rresp is ignored."
+names = ["cmd_data[100]", "cmd_data[101]", "cmd_data[113]", "cmd_data[114]"]
+reason = "A unit's x and y are multiples of 4 pel, so the command format ignores their two low bits."
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,4 +1,4 @@
-# Slice ECO of release 1.3: spares and hold repair on the released layout
+# Slice spares and hold repair on the routed layout
 
 source flow/lib/views.tcl
 source flow/lib/corners.tcl
@@ -13,7 +13,7 @@ file mkdir $afc_results/reports
 set_thread_count 4
 set started [clock seconds]
 
-# Read the released layout and the sign-off's parasitics of it
+# Read the routed layout and the sign-off's parasitics of it
 afc_read_corners $afc_repair_corners
 read_db $::env(AFC_BASE)/afc_slice.odb
 foreach corner $afc_repair_corners {
@@ -23,7 +23,7 @@ set ::clock_tree_built 1
 read_sdc constraints/afc_slice.sdc
 set_propagated_clock [all_clocks]
 afc_report_stage $afc_results 7_eco_before
-puts "eco: read the released slice in [expr {[clock seconds] - $started}] s"
+puts "eco: read the routed slice in [expr {[clock seconds] - $started}] s"
 
 # Place the spares in the free space of the rows, every start cell held
 set before [afc_eco_snapshot]
@@ -52,4 +52,4 @@ filler_placement $afc_fillers
 global_connect
 check_placement
 afc_save_stage $afc_results 6_1_fill
-puts "eco: slice ECO took [expr {[clock seconds] - $started}] s"
+puts "eco: slice stage took [expr {[clock seconds] - $started}] s"

@@ -1,6 +1,6 @@
-# Becard-AFC top level after the ECO of release 1.3
+# Becard-AFC top level after its spares and hold repair
 include = "signoff/afc.limits.toml"
-# The patched RTL with the patched bench, or with the released bench under
+# The RTL with the patched bench, or with the locked bench under
 # -D design=afc_eco_locked_bench
 design = "designs/$design.json"
 
@@ -8,24 +8,16 @@ design = "designs/$design.json"
 design = "afc_eco"
 
 [files]
-synth = "build/eco/afc/synth/afc.v"
+synth = "build/afc/synth/afc.v"
 def = "build/eco/afc/layout/afc.def"
 gds = "build/eco/afc/layout/afc.gds"
 
-# The ECO adds the read-error logic, spares and hold buffers to the released
-# layout, and moves no cell
+# The stage adds spares and hold buffers to the routed layout and moves nothing
 [frozen]
 start = "build/afc/layout/afc.def"
-keep = ["placement", "pins", "pin_order", "outline"]
-# The gates of the old AXI_STATUS capture cones, which the ECO's sweep removes
-# once the TAP's data register takes the patch's cones (make eco-top lists them)
-except = [
-  "_067923_", "_067924_", "_067935_", "_067936_", "_067940_", "_067941_",
-  "_067946_", "_067948_", "_067949_", "_067953_", "_067954_", "_067959_",
-  "_067960_", "_067961_", "_067965_", "_067966_", "_067969_", "_067970_",
-  "_067973_", "_067974_", "_067977_", "_067978_", "_067981_", "_067982_",
-]
-reason = "These gates computed the TAP data register's next state before the patch. The patch's cones replace them, nothing else reads them, and the sweep removes them."
+keep = ["logic", "placement", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "The spare clusters are new cells that no function uses, with every input tied low and every output open."
 
 [[macro]]
 name = "fakeram_256x128"
@@ -98,7 +90,7 @@ reason = "rst_n is asserted asynchronously and released through the two-flop res
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "trst_n clears the TAP directly. A release near a tck edge is safe while tms is high, because the TAP then stays in Test-Logic-Reset with every register at its reset value."
+reason = "trst_n clears the TAP, its copy of the read status flags and the two tck stages that feed the copy. A release near a tck edge is safe while tms is high, because at that edge every register that trst_n clears either loads its reset value or is a first synchronizer stage. The TAP stays in Test-Logic-Reset, where its registers load their reset values, and the copy and the second stage load the cleared stage ahead of them. The first stage samples the flag from clk, as it does at any edge."
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,4 +1,4 @@
-# Becard-AFC slice partition after the ECO of release 1.3
+# Becard-AFC slice partition after its spares and hold repair
 include = "signoff/afc_slice.limits.toml"
 design = "designs/afc_slice.json"
 
@@ -7,7 +7,7 @@ synth = "build/afc_slice/synth/afc_slice.v"
 def = "build/eco/afc_slice/layout/afc_slice.def"
 gds = "build/eco/afc_slice/layout/afc_slice.gds"
 
-# The ECO adds spares and hold buffers to the released layout and moves nothing
+# The stage adds spares and hold buffers to the routed layout and moves nothing
 [frozen]
 start = "build/afc_slice/layout/afc_slice.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
