@@ -67,5 +67,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan chains are stitched after placement. The RTL ties scan_out low and leaves scan_in unread."
 
+# The rtl check's reading names bit 13 of the row box's first origin register
+# by the slice net it drives (left_oy[13]), where synthesis keeps the
+# register's own name (u_rowbox.origin_y_q[0][13]), so neither has a partner
+# and the union's box registers that read it differed in the first whole run
+# of release 1.4.
+[[retimed]]
+registers = ["left_oy[13]"]
+reason = "The RTL's reading names this bit of u_rowbox.origin_y_q[0] by the net it drives, and synthesis keeps the register under its own name, so the two are not paired. The project's equivalence run (make eq-slice) proves the synthesized slice equal to the RTL, and the sign-off's equiv check proves the final netlist equal to it."
+
 [power]
 workload = "test=workload"
