@@ -80,7 +80,7 @@ grep '^gds:' $(1)/logs/gds.log; \
 echo "$$h" > $(1)/gds.stamp
 endef
 
-.PHONY: base-parasitics-slice base-parasitics-top eco-slice gds-eco-slice views-eco-slice eco-top \
+.PHONY: base-parasitics-slice base-parasitics-top base-slews-top eco-slice gds-eco-slice views-eco-slice eco-top \
   gds-eco-top views-eco-top handoff-eco-top
 
 base-parasitics-slice: final-slice
@@ -88,6 +88,16 @@ base-parasitics-slice: final-slice
 
 base-parasitics-top: final-top views-slice gds-slice
 	$(call base_parasitics,signoff/afc.toml,$(ECO_TOP_DIR)/base_signoff,$(TOP_LAYOUT)/afc.def)
+
+# The sign-off's slew check of the routed top, whose misses the top's stage
+# buffers. The check may fail; it must have run, in every mode and corner.
+base-slews-top: final-top views-slice gds-slice
+	@h=$$( { echo 'signoff/afc.toml'; cat signoff/afc.toml $(TOP_LAYOUT)/afc.def; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(ECO_TOP_DIR)/base_slews/stamp ] && [ "$$(cat $(ECO_TOP_DIR)/base_slews/stamp)" = "$$h" ]; then \
+	  echo "$@: inputs unchanged, skipped"; exit 0; fi; \
+	signoff run signoff/afc.toml --only electrical -j 6 --out $(ECO_TOP_DIR)/base_slews; \
+	flow/eco/slew_pins.py $(ECO_TOP_DIR)/base_slews $(ECO_TOP_DIR)/base_slews/slew_pins.txt || exit 1; \
+	echo "$$h" > $(ECO_TOP_DIR)/base_slews/stamp
 
 # Slice: spares and hold repair, then the final files from the ECO'd database
 eco-slice: final-slice base-parasitics-slice
@@ -111,12 +121,12 @@ ECO_SLICE_VIEW = $(call eco_stage,$(ECO_SLICE_PNR),$(ECO_SLICE_LAYOUT),view_$(1)
 
 # Top: spares and hold repair with the slice's views after its own stage, then
 # the final files
-eco-top: views-eco-slice gds-eco-slice base-parasitics-top
+eco-top: views-eco-slice gds-eco-slice base-parasitics-top base-slews-top
 	$(call eco_stage,$(ECO_TOP_PNR),$(ECO_TOP_LAYOUT),7_eco,flow/eco/afc_top.tcl,$(TOP_PNR)/6_final.stamp \
-	  $(ECO_TOP_DIR)/base_signoff/stamp $(ECO_SLICE_LAYOUT)/afc_slice.lef \
+	  $(ECO_TOP_DIR)/base_signoff/stamp $(ECO_TOP_DIR)/base_slews/slew_pins.txt $(ECO_SLICE_LAYOUT)/afc_slice.lef \
 	  $(foreach corner,slow typical fast,$(ECO_SLICE_LAYOUT)/afc_slice_$(corner).lib),$(ECO_TOP_PNR)/6_1_fill.odb,\
 	  $(ECO_SLICE_VIEWS) AFC_BASE=$(TOP_LAYOUT) AFC_BASE_SPEF=$(ECO_TOP_DIR)/base_signoff/parasitics/SS.spef \
-	  ,$(ECO_TOP_FLOW))
+	  AFC_SLEW_PINS=$(ECO_TOP_DIR)/base_slews/slew_pins.txt,$(ECO_TOP_FLOW))
 	$(call eco_stage,$(ECO_TOP_PNR),$(ECO_TOP_LAYOUT),6_final,flow/afc/final.tcl,$(ECO_TOP_PNR)/7_eco.stamp,\
 	  $(ECO_TOP_LAYOUT)/afc.def,$(ECO_SLICE_VIEWS),$(ECO_TOP_FLOW))
 
