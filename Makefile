@@ -200,7 +200,7 @@ signoff-top: handoff-top
 signoff-eco-slice: gds-eco-slice views-eco-slice
 	signoff run signoff/eco/afc_slice.toml $(SIGNOFF_FLAGS)
 
-signoff-eco-top: handoff-eco-top
+signoff-eco-top: handoff-eco-top eco-src
 	signoff run signoff/eco/afc.toml $(SIGNOFF_FLAGS)
 
 # Scan shift, four-state reset and flat timing of the ECO'd levels
