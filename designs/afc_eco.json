@@ -99,7 +99,7 @@
       "+test=reset_both",
       "+test=bist",
       "+test=bist_reset",
-      "+test=review"
+      "+test=review +verilator+rand+reset+1"
     ]
   },
   "spec": null,

@@ -4,7 +4,7 @@
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/read_errors_bench.patch
+ECO_PATCHES := eco/read_errors_bench.patch eco/release_1_4_bench.patch
 
 .PHONY: eco-src
 
