@@ -1,17 +1,15 @@
 Becard-AFC integration notes
 ============================
 
-The block ``afc`` is a strip of 1,182.006 by 167.67 um (198,187 um2, about
-7.0:1), as routed in run top-route-17 with the slices of run slice-route-12.
-Release 1.3 changes these layouts by ECO and keeps their outline, pins and
-placement. It
-is placed between the reference cache to the north and the interpolator array to
-the south. The command port, the TAP, the resets and the scan ports are on the
+The block ``afc`` is a strip of 1,180.44 by 167.13 um (197,287 um2, about
+7.1:1), as routed in run top-route-18 with the slices of run slice-route-13
+(release 1.4). It is placed between the reference cache to the north and the
+interpolator array to the south. The command port, the TAP, the resets and the scan ports are on the
 west edge. AXI is on the north edge above the top logic, the clock pin is on
 the north edge midway along the slices, and each slice's lane is on the south
 edge beneath that slice. The east edge has no pins. The top logic takes the
-west end, slice 0 starts 70.848 um from the west edge, and the slices stand
-138.672 um apart with channels of 9.94 um between them.
+west end, slice 0 starts 71.712 um from the west edge, and the slices stand
+138.672 um apart with channels of 10.21 um between them.
 
 The decoder carries two blocks, one per decode pipe.
 
@@ -128,23 +126,23 @@ hold uncertainty.
 
 Balance the chip's clock tree to the block's insertion delay below. It was
 measured flat, with every slice's netlist and parasitics, at every register
-and SRAM clock pin of the block (``make measure-eco`` on release 1.3, whose
-figures differ from release 1.2's by 0.1 ps at most). The mean is
+and SRAM clock pin of the block (``make measure-eco`` on release 1.4's final
+layouts). The mean is
 taken midway between the early and the late arrival, and the latest late
 arrival is the largest delay from the ``clk`` pin to any clock pin.
 
 ======  ================  =====================  =====================
 corner  mean arrival      spread of all pins     latest late arrival
 ======  ================  =====================  =====================
-SS      459.1 ps          420.4 to 519.2 ps      557.5 ps
-TT      362.8 ps          332.2 to 415.9 ps      445.8 ps
-FF      311.8 ps          285.6 to 361.6 ps      387.1 ps
+SS      461.3 ps          444.2 to 505.6 ps      543.3 ps
+TT      364.6 ps          347.8 to 403.5 ps      432.8 ps
+FF      313.5 ps          295.4 to 350.3 ps      375.1 ps
 ======  ================  =====================  =====================
 
-The latest pins are the BIST record's registers, which sit behind a clock gate
-with a deeper tree than the rest and are read only by the TAP. The port
-budgets count from a register near the mean (see below). ``tck`` reaches its
-324 registers, 6 of them the read status's, after 99.7 to 103.4 ps at SS.
+The latest late arrival is at the dispatch register (``u_dispatch.bus_pass_rows``
+at SS and TT, ``u_dispatch.bus_base_x`` at FF). The port budgets count from a
+register near the mean (see below). ``tck`` reaches its 324 registers, 6 of
+them the read status's, after 104.0 to 107.9 ps at SS.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer, so ``clk`` must run during the reset. ``test_mode`` bypasses the
@@ -277,9 +275,10 @@ Rates
 -----
 
 The lanes deliver at most eight subblocks every 9 cycles (888.9 per 1000
-cycles). The bench runs of release 1.2 measured these rates, the same as
-release 1.1's. On release 1.3's patched top the ``lanes`` run gives 218.6,
-and the others are unchanged:
+cycles). The bench runs of release 1.4 measured these rates, the same as
+release 1.3's. The ``unit_rate`` run measures
+streams of units whose unions fit across unit boundaries, with 24 cycles from
+the AR handshake to the first beat (``tests/run_unit_rate.sh``):
 
 ===================================================================  ===========  ===============  ===============================
 workload                                                             AXI latency  subblocks per    bound
@@ -289,14 +288,22 @@ workload                                                             AXI latency
 same (``review``)                                                    24           888.2            lanes
 same (``review``)                                                    40           846.6            AXI latency, not analysed
 same (``review``)                                                    60           645.2            AXI latency, not analysed
-16x16 bi-predicted pairs on neighbouring slices in turn (``lanes``)  12           210.9            fill of one slice at a time
+16x16 bi-predicted pairs on neighbouring slices in turn (``lanes``)  12           218.6            fill of one slice at a time
+40 random 128x32 units, one pass each (``unit_rate``)                24           826.9            fill at each unit boundary
+26 128x128 units, a stream (``unit_rate``)                           24           887.7            fill at some unit boundaries
 ===================================================================  ===========  ===============  ===============================
+
+Units whose unions fit do not reach the lanes' rate across unit boundaries. A
+slice starts its next unit only once the last pass of its unit has filled and
+a half is free, and a unit that covers eight slices starts only when all
+eight can, so the next unit's first fill must finish within the read of one
+pass. A one-pass 128x32 unit is read in 288 cycles, and its successor's fill
+takes about 310 from acceptance. Plan with 827 for streams of such units.
 
 The ``lanes`` rate depends on which units the bench draws, not on the
 design's start state: the run's 48 units take their motion vectors from the
 simulator's seed, and 32 different draws gave 209.2 to 225.6 (mean 216.1) on
-both the released and the patched design (runs/lanes-seed-1.rst). The 218.6
-of the patched top is another draw of the same workload. Take 209 as the
+release 1.2's and release 1.3's designs (runs/lanes-seed-1.rst). Take 209 as the
 figure to plan with for pairs on neighbouring slices in turn.
 
 Keep the AXI slave's latency near 24 cycles, which the 8-entry descriptor
@@ -365,22 +372,24 @@ two SDFHx1, TIEHIx1 and TIELOx1, named ``spare_NN_KIND``. Every input is tied
 low by the cluster's TIELO and every other output is open. The spare flops
 hang on no clock tree and no scan chain: a fix that uses one connects its
 clock to the nearest leaf net and stitches it into a chain between two chain
-flops. The specification's section on release 1.3 gives the grid.
+flops. The specification's section on read errors, spares and hold repair
+gives the grid.
 
 Hand-off views
 --------------
 
-Release 1.3's views come from the ECO'd layouts: ``make handoff-eco-top``
-writes them into ``build/eco/afc/layout``, with the ECO'd slices' views in
-``build/eco/afc_slice/layout``, in the same way as below. The pin order files
-are unchanged: the sign-off's ``rebuilt`` check compares the ECO'd top's
-with those committed under ``views/`` and passes. Both abstracts equal release 1.2's,
-and ``make check-views-eco`` checks the nine Liberty views, the abstract and
-the pin order files against the ECO'd layout: 792 timing figures agree within
-1.5 ps.
+The views come from the final layouts, after each level's spares and hold
+repair: ``make handoff-eco-top`` writes them into ``build/eco/afc/layout``,
+with the final slices' views in ``build/eco/afc_slice/layout``. Release 1.4's
+slice is smaller than release 1.3's, so the pin order files of the north,
+south and west edges differ from release 1.3's and the abstract with them.
+The sign-off's ``rebuilt`` check compares the built pin order files with
+those committed under ``views/`` and passes, and ``make check-views-eco``
+checks the nine Liberty views, the abstract and the pin order files against
+the final layout (849 items pass, and 792 timing figures agree within 1.46 ps).
 
-``make handoff-top`` writes the hand-off from the routed top. The views of
-top-route-17 are:
+``make handoff-top`` writes the same views from the routed top before the
+spares and hold repair. They are:
 
 .. list-table::
    :header-rows: 1

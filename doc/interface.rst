@@ -26,7 +26,7 @@ port                   dir    bits   use
 ``m_axi_rvalid``       in     1      read data valid
 ``m_axi_rready``       out    1      high outside reset
 ``m_axi_rdata``        in     256    read data
-``m_axi_rresp``        in     2      ignored
+``m_axi_rresp``        in     2      response, recorded as under AXI use
 ``m_axi_rlast``        in     1      last beat of a burst
 ``m_axi_rid``          in     5      burst ID
 ``laneN_data``         out    104    window row of slice N (N = 0 to 7)

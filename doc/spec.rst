@@ -403,9 +403,10 @@ stages, at 0.943 ns in modes func and bist and 10 ns in mode shift. ``tck``
 (20 ns) drives only the TAP, its instruction register and its data registers,
 and is asynchronous to ``clk``. Control from the TAP reaches the core through
 ``afc_sync`` two-flop synchronizers and is static during a run. Records cross
-back under a four-phase handshake. From release 1.3 the read status's flags
-cross to ``tck`` through ``afc_sync`` and the TAP's copy of ``error_seen`` comes
-back the same way, as the interface description says under AXI use.
+back under a four-phase handshake. The read status's flags cross to ``tck``
+through ``afc_sync_clear``, whose two stages ``trst_n`` clears, and the TAP's
+copy of ``error_seen`` comes back through ``afc_sync``, as the interface
+description says under AXI use.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``afc_clock_gate``, with the test
 enable driven by ``scan_en`` or ``test_mode``. Each gate opens exactly when its
@@ -565,9 +566,10 @@ twice the estimates.
 
 The netlists came out larger, so the flow sizes the slice outline from its
 netlist, allowing for scan flops, taps and repair buffers at 53%, and the die
-from the slice abstract and the top logic's netlist. The final figures are
-those of release 1.2 (slice-route-12 and top-route-17), with the synthesized
-netlists that they were built from.
+from the slice abstract and the top logic's netlist. The figures below are
+those of release 1.4 (slice-route-13 and top-route-18, as routed, before the
+spares and hold repair), with the synthesized netlists that they were built
+from.
 
 .. list-table::
    :header-rows: 1
@@ -582,60 +584,57 @@ netlists that they were built from.
      - utilization
    * - slice
      - 22,000
-     - 27,487
-     - 31,543
+     - 27,227
+     - 31,061
      - 4
-     - 128.736 by 157.68 um, 20,299.1 um2
-     - 53.02%
+     - 128.466 by 157.14 um, 20,187.1 um2
+     - 53.04%
    * - top logic
      - 15,000
-     - 37,545
-     - 49,747
+     - 37,764
+     - 51,062
      - 0
      -
      -
    * - block
      - 191,000
-     - 257,441
-     - 302,091
+     - 255,580
+     - 299,550
      - 32
-     - 1,182.006 by 167.67 um, 198,186.9 um2
-     - 87.15% with the slices
+     - 1,180.44 by 167.13 um, 197,286.9 um2
+     - 87.17% with the slices
 
 The block's counts are eight slices and the top logic. Both dies meet the
 locked goals of 20,650 um2 for the slice and 202,000 um2 for the block.
 
-Release 1.3 keeps both dies and adds by ECO, counted apart from the
-function's cells (``make measure-eco`` on the release run's layouts):
+The spares and hold repair stage keeps both dies and adds, counted apart from
+the function's cells (the final layouts of release 1.4):
 
-=========  ===========  ==================  ======  ==========================
-level      synthesized  placed, no spares   spares  utilization with spares
-=========  ===========  ==================  ======  ==========================
-slice      27,487       31,608 (+65 hold)   324     53.27%
-top logic  37,320       49,917              600     87.21% with the slices
-block      257,216      302,781             3,192
-=========  ===========  ==================  ======  ==========================
+=========  ===========  =========================  ======  ==========================
+level      synthesized  placed, no spares          spares  utilization with spares
+=========  ===========  =========================  ======  ==========================
+slice      27,227       31,095 (+34 hold)          312     53.27%
+top logic  37,764       51,599 (+439 hold, +98)    588     87.23% with the slices
+block      255,580      300,359                    3,084
+=========  ===========  =========================  ======  ==========================
 
-The top logic's 49,917 are release 1.2's 49,747 with the patch's 172 cells
-(89 gates, 20 registers and 63 taps) and 22 hold buffers added and 24 swept
-gates removed. The patched RTL synthesizes to 37,320 cells, 225 fewer
-than release 1.2's 37,545 although it adds the read status, because
-synthesis restructured logic away from the change (runs/eco-1.rst).
+The top's 98 are 97 buffers on nets over their slew limit on the sign-off's
+parasitics and one on the pin that the sign-off's slew check found.
 
 The utilization is the share of the core that cells and SRAMs cover, as the
 sign-off placement check and the flow's final stage read it on the routed
 layout. The specification's 53% for the slice is held by ``make
 check-floorplan`` on the placed slice, before the clock tree and repair add
-their cells, within one point: it reads 52.23% for slice-route-12, and the
-routed slice reads 53.02%.
+their cells, within one point: it reads 52.35% for slice-route-13, and the
+routed slice reads 53.04%.
 
 The planned cells are compared with synthesized cells, as the sign-off size
 check does, so each synthesized count stands against the planned figure in its
 row. The locked ceilings of 44,000 cells for the slice and 30,000 for the top
 logic, twice the plan, apply to the same netlists. The sign-off size check
 counts them with buffers and ties aside and allows half as much again. It
-counted 26,640 cells in the slice against 66,000 and 37,534 in the top logic
-against 45,000 (the record runs of release 1.2), so the top logic's netlist is
+counted 26,380 cells in the slice against 66,000 and 37,753 in the top logic
+against 45,000 (the whole runs of release 1.4), so the top logic's netlist is
 above its ceiling of 30,000 but passes the check. The placed cells add the
 layout's buffers, clock tree and ties, which the plan did not count as cells.
 It allowed for them in area instead, through the 53% utilization of the slice.
@@ -899,11 +898,14 @@ error, since no pass is left to fill or read. While a BIST run is on, a word
 read in three cycles in a row with no write between is an error, since a
 March C- run never does that.
 
-Release 1.3's patch to the bench adds the read status's cases at the end of
-three runs, after their released stimulus, and the reference model gains a
-model of the status that the bench compares every AXI_STATUS read with. The
-slave model can answer SLVERR or DECERR on chosen bursts, and draws no extra
-random numbers while it answers OKAY, so the released stimulus is unchanged.
+The testbench and the reference model are locked. Two patches, which make
+applies to a copy, add cases at the end of runs, after their locked
+stimulus. The first adds the read status's cases, and a model of the status
+that the bench compares every AXI_STATUS read with. The slave model can
+answer SLVERR or DECERR on chosen bursts, and draws no extra random numbers
+while it answers OKAY, so the locked stimulus is unchanged. The second adds
+a case for each fault that release 1.4 mends, each placed so that no
+existing run's random draws move.
 
 ==============  =====================================================================
 run             cases
@@ -924,6 +926,37 @@ run             cases
                 capture edge, Shift-DR, Exit1-DR, Update-DR), each followed by a
                 settled read
 ==============  =====================================================================
+
+==============  =====================================================================
+run             cases of release 1.4
+==============  =====================================================================
+``review``      an 8x8 four-parameter unit at (828, 240) with mv0 (-684, 225) and
+                mv1 (-689, 218), whose subblock (0, 0) lands on a rounding tie
+                (-683.5 pel times 128) and must round to -683; a six-parameter
+                32x8 unit at (464, 80) whose tie straddles a whole pel, so that
+                its window starts at column 456; both checked row by row
+                against the model
+``review``      at power-up, both resets with ``tck`` held low, ``trst_n``
+                released after 80 ns, then ``tck`` started and an error beat
+                taken 11.3 ns after its first edge, which AXI_STATUS must show;
+                the run starts from all ones, which puts 1 in the read status's
+                ``tck`` synchronizer stages
+``reset_core``  an error beat read, ``tck`` stopped, ``rst_n`` for 16 cycles,
+                ``trst_n`` for 80 ns with ``tck`` stopped, ``tck`` restarted and
+                an error beat 11 ns after its first rising edge, which
+                AXI_STATUS must show
+``latency``     three four-parameter 16x8 units for slices 6, 4 and 0 on a
+                1024x512 picture, accepted 3 cycles apart at an AXI latency of
+                8, each held to 20 cycles from its own acceptance to its first
+                AR
+==============  =====================================================================
+
+Each of these fails on the RTL before the mend (``fx`` 4 for 5, AXI_STATUS
+read as 0 twice, 21 cycles) and passes after it. The ``unit_rate`` run,
+outside the twelve and outside the sign-off, measures the lane rate of 40
+random 128x32 units and of a stream of 26 128x128 units
+(``tests/run_unit_rate.sh``). It misses the goal of 888 and is kept as a
+listed miss.
 
 A read that straddles an event may return the old or the new value and
 nothing else, and a read made 4 ``tck`` periods and 4 ``clk`` cycles after an
@@ -1213,9 +1246,11 @@ makes the other two.
      - the same, register by register, and 64 random runs of 20,000 cycles
        for the points that the proof leaves undecided
 
-In release 1.2 the ``rtl`` check leaves 313 of 19,021 compare points in the
-slice and 58 of 36,579 in the top to the random runs. Every one is a register's
-next state. In release 1.1 they were 310 and 60, in these registers:
+In release 1.4 the ``rtl`` check leaves 332 register next states of the
+slice's 5,825 and 58 of the top's 9,629 to the random runs (the whole runs of
+release 1.4). In release 1.2 it left 313 of 19,021 compare points in the
+slice and 58 of 36,579 in the top. Every one is a register's next state. In
+release 1.1 they were 310 and 60, in these registers:
 
 =====  ==============================================================  ======
 level  registers                                                       points
@@ -1233,10 +1268,11 @@ That check proves the outputs on the assumption that paired registers agree,
 so its output proofs lean on these points as well.
 
 The other two proofs together cover them. Each of these registers is in both
-the synthesized and the final netlist, and the ``equiv`` check proves all
-5,825 registers of the slice and 9,590 of the top equal between the two, with
-no point left open, in release 1.1 and in release 1.2. ``make eq-slice
-eq-top`` proves release 1.2's synthesized netlists equal to the RTL as well. The project's proof then takes the synthesized netlist to
+the synthesized and the final netlist, and the ``equiv`` check proves every
+register of both levels equal between the two, with no point left open, in
+releases 1.1, 1.2 and 1.4 (5,825 in the slice and 9,610 in release 1.4's
+top). ``make eq-slice eq-top``
+proves release 1.4's synthesized netlists equal to the RTL as well. The project's proof then takes the synthesized netlist to
 the RTL at every output and macro input without pairing registers, so it does
 not rest on these points. A next state of one of them that differs from the
 RTL's fails it as soon as the difference can reach an output or a macro input.
@@ -1268,18 +1304,17 @@ These points stay open:
   ``equiv`` check proves them. All of them are covered through the outputs as
   above.
 
-Release 1.3
------------
+Read errors, spares and hold repair
+-----------------------------------
 
-Release 1.3 adds the read-error status to release 1.2 and puts spare cells
-into both levels. Both changes are made by ECO on release 1.2's routed
-layouts, so that the RTL, scripts, testbench and reference model of release
-1.2 stay as they are and ``make`` still rebuilds its layouts exactly. The
-rebuilt layouts are checked against release 1.2's digests
-(``eco/base.sha256``, ``make check-base``).
+The block records AXI read errors, and both levels carry spare cells for
+metal-only fixes and a hold repair on the sign-off's parasitics. Release 1.3
+added them by ECO on release 1.2's routed layouts. From release 1.4 the read
+status is part of the RTL and both levels are laid out from it, and a scripted
+stage on each routed layout places the spares and repairs hold.
 
-The change
-~~~~~~~~~~
+The read status
+~~~~~~~~~~~~~~~
 
 An R beat with ``rresp[1]`` set is an error beat, and the top records the
 first one and whether more followed, as the interface description gives it
@@ -1296,7 +1331,7 @@ register                                clock   bits   reset
 ``u_axi_status.error_id``,              clk     7      none; loaded only with ``error_seen``
 ``error_resp``
 ``u_bist.u_sync_axi_echo``              clk     2      none; the TAP's copy back in ``clk``
-``u_bist.u_sync_axi``                   tck     4      none; both flags into ``tck``
+``u_bist.u_sync_axi``                   tck     4      ``trst_n``; both flags into ``tck``
 ``u_bist.u_tap.axi_copy``               tck     2      ``trst_n``
 ======================================  ======  =====  ==========================================
 
@@ -1324,43 +1359,38 @@ reset leaves the status disarmed until ``tck`` runs or ``trst_n`` is asserted.
 scan flops on the chains, and the 6 ``tck`` registers stay off them, as the
 TAP's do.
 
-Where the change lives
-~~~~~~~~~~~~~~~~~~~~~~
+The spares and hold repair stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``eco/`` holds the change as two patches, one to the RTL and one to the
-testbench and reference model, and the list of released registers whose next
-state the RTL patch changes (bits 0 to 8 of the TAP's data register). ``make
-eco-src`` applies them to a copy in ``build/eco/src``, and ``make
-synth-eco-top`` synthesizes the patched top. ``designs/afc_eco.json``
-describes the patched copy.
+Each level's stage (``flow/eco/afc_slice.tcl``, ``flow/eco/afc_top.tcl``)
+starts from the level's routed database and writes into ``build/eco/LEVEL``:
 
-Each level has an ECO stage that starts from the released routed database
-(``flow/eco/``) and writes into ``build/eco/LEVEL``:
-
-#. It reads the released database and the sign-off's own parasitics of it,
-   which ``signoff run ... --only parasitics`` extracts from the released
+#. It reads the routed database and the sign-off's own parasitics of it,
+   which ``signoff run ... --only parasitics`` extracts from the routed
    layout, and times it with the level's constraints.
-#. In the top, ``flow/eco/eco_patch.py`` finds the cones of the changed and
-   new registers in the patched netlist and the nets of the released netlist
-   whose cones are the same. The stage copies the new gates and registers in,
-   moves the changed registers' inputs onto them and sweeps the gates that
-   drive nothing any more. Every released net that the patch reads reaches
-   it through a tap, a BUFx2 at the net's driver, so that the released net
-   gains one pin and no wire. New cells are placed at the mean of the cells
-   they connect to, and only they are legalized. Each new register hangs on
-   the clock leaf of the nearest register of its own domain that no gate
-   clocks, and each new ``clk`` register joins a scan chain between two
-   chain flops.
-#. It places the spare clusters, with every released cell held in place.
+#. It places the spare clusters, with every routed cell held in place.
+#. In the top, it buffers the nets over their slew limit on these
+   parasitics, and buffers next to its load each pin that the sign-off's slew
+   check of the routed top finds over its limit (``make base-slews-top``,
+   ``flow/eco/slew_pins.py``). The slices' feedthroughs of tied inputs carry
+   constants that the stage's timer does not time, while the sign-off times
+   them through the slices' arcs.
 #. It repairs hold where the margin of 6 ps is missed, and legalizes the new
-   buffers alone.
+   cells alone. In the top every routed cell is locked during the repair, and
+   the core clock's inputs are asked 12 ps more hold, because the flat
+   timing check counts port budgets from the mean clock arrival over every
+   register of the block, which at FF lies about 10 ps earlier than over the
+   top's own.
 #. It routes the touched nets again, keeps every other wire, and fills the
    rows.
 
-The level's final, GDS and view steps then run on the ECO'd database as they
-do on the released one. ``signoff/eco/`` holds each ECO'd level's sign-off
+The level's final, GDS and view steps then run on the new database as they
+do on the routed one. ``signoff/eco/`` holds each final level's sign-off
 configuration, with the locked limits and a ``[frozen]`` table against the
-released layout.
+routed layout. Release 1.3's ECO scripts and patches
+(``eco/read_errors_rtl.patch``, ``eco/read_errors.registers``,
+``flow/eco/afc.tcl``, ``flow/eco/eco_cones.tcl``, ``flow/eco/eco_patch.py``)
+stay in the tree and run at commit b6ce659.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1381,17 +1411,17 @@ distance from every register and logic gate to the nearest cluster's centre
 =====  ========  =======  ===========  =================  ===============
 level  clusters  tile     spare cells  of placed cells    worst distance
 =====  ========  =======  ===========  =================  ===============
-slice  27        29 um    324          1.03%              19.7 um
-top    50        31 um    600          1.20%              21.9 um
+slice  26        30 um    312          1.00%              23.8 um
+top    49        31 um    588          1.14%              21.9 um
 =====  ========  =======  ===========  =================  ===============
 
-These are the figures of run eco-2 (runs/eco-1.rst). Free space allowed a
-cluster in every tile, so no region is left uncovered.
+These are the figures of release 1.4's layouts (runs/release-1.4.rst). Free
+space allowed a cluster in every tile, so no region is left uncovered.
 
 The spare flops hang on no clock tree and no scan chain. Their clock, data,
 scan input and scan enable are tied low like every other spare input. On the
 tree they would load its leaves, and on a chain they would rewire the
-released chains, which the slice's frozen logic does not allow. A metal-only
+routed chains, which the frozen logic does not allow. A metal-only
 fix that uses one connects its clock pin to the nearest leaf net, its scan
 enable to that of a neighbouring chain flop, and its scan input and output
 into the chain between two chain flops, so the fix keeps full scan. The scan
@@ -1407,8 +1437,8 @@ cells.
 Margin
 ~~~~~~
 
-Release 1.2 met hold at FF by 1.0 ps in the slice and 2.4 ps in the top, and
-release 1.3 asks at least 3 ps at each level. The ECO stage reads the
-sign-off's parasitics of the released layout, on which its own timer gives
-the released worst hold at FF to the tenth, and repairs hold where 6 ps is
-missed: 65 buffers in the slice and 22 in the top.
+Each level's worst hold at FF must be at least 3 ps on the sign-off's own
+parasitics. The stage reads those parasitics of the routed layout, on which
+its own timer gives the worst hold at FF to within about a picosecond, and
+repairs hold where 6 ps is missed: 34 buffers in the slice and 439 in the
+top (release 1.4).

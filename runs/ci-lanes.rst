@@ -124,3 +124,10 @@ A dry run at fb737cb, which adds the register-by-register proof's scripts and
 make targets and their records, with an empty HOME on a fresh clone, on the
 machine alone, passed in 1,854 s (mutants-top 1,722 s, bench-top 1,028 s,
 mutants-slice 837 s, bench-eco-locked 543 s).
+
+A dry run at edbf2b9, release 1.4's RTL, layout flow and bench patches, with
+an empty HOME on a fresh clone, beside the slice's whole sign-off run at eight
+cores, passed in 2,064 s (mutants-top 2,063 s, bench-top 1,408 s, early-top
+212 s, mutants-slice 819 s, bench-eco-locked 563 s). Lane 3 now runs the top's
+early check after its own synthesis of the top. The aim of 20 minutes is not
+met.
