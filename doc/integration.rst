@@ -235,15 +235,15 @@ Power and bumps
 
 The block is fed only from the VDD and VSS bumps above it, which alternate on a
 50 um pitch and feed its M9 straps. Its power in the workload run of release
-1.3 is 279.6 mW, at the typical corner in mode func. That run sends 128x128
+1.4 is 280.0 mW, at the typical corner in mode func. That run sends 128x128
 units at the widest spread inside the fallback threshold, the peak load that the
-specification names. Each slice counts with the 32.96 mW of its own run.
+specification names. Each slice counts with the 33.01 mW of its own run.
 
 That sign-off figure counts each SRAM at its Liberty power at the workload
 (3.0 mW on average) plus the 4 mW that the slice's limits add for every SRAM,
 7.0 mW an SRAM and 224.0 mW for the 32. The specification gives 4 mW an SRAM,
-128.0 mW for the 32. For the chip's power budget, take the block at 183.6 mW:
-its logic, 55.6 mW, with every SRAM at 4 mW. The drop below is judged at the
+128.0 mW for the 32. For the chip's power budget, take the block at 184.1 mW:
+its logic, 56.1 mW, with every SRAM at 4 mW. The drop below is judged at the
 sign-off figure, the larger current, so it is conservative.
 
 The limit is 3% per rail at 1.25 times the peak power. Static drop is linear in
@@ -254,11 +254,11 @@ pins and 0.6% inside a slice.
 rail    top, bumps to slice     slice, pins to cells   sum at peak  sum at 1.25 times
         pins (limit 1.8%)       (limit 0.6%)                        peak (limit 3%)
 ======  ======================  =====================  ===========  ==================
-VDD     1.32% (9.27 mV)         0.245%                 1.57%        1.96%
-VSS     1.34% (9.41 mV)         0.229%                 1.57%        1.97%
+VDD     1.32% (9.25 mV)         0.275%                 1.60%        1.99%
+VSS     1.33% (9.31 mV)         0.301%                 1.63%        2.04%
 ======  ======================  =====================  ===========  ==================
 
-The figures are from the whole runs of release 1.3. The sum is an upper bound,
+The figures are from the whole runs of release 1.4. The sum is an upper bound,
 because the worst points of the two levels need not lie behind one another.
 
 The drop is judged at the worst offset of the bump array, with the first VDD

@@ -133,3 +133,13 @@ eco-2,afc,7_eco,37320,28.3,0.0,6.2,,0,195276.3,87.21,8.6,eco-1.rst
 eco-2,afc,6_final,37320,18.6,0.0,6.5,,0,195276.3,87.21,8.6,eco-1.rst
 release-1.3,afc_slice,signoff_slack,27487,19.7,0.0,6.1,,0,19685.1,53.27,9.0,release-1.3.rst
 release-1.3,afc,signoff_slack,37320,28.9,0.0,5.9,,0,195276.3,87.21,8.6,release-1.3.rst
+slice-route-13,afc_slice,2_place,27227,22.4,0.0,14.6,,,19574.9,52.35,15.3,release-1.4.rst
+slice-route-13,afc_slice,4_groute,27227,9.6,0.0,5.0,0,,19574.9,53.02,17.8,release-1.4.rst
+slice-route-13,afc_slice,5_2_eco,27227,12.9,0.0,4.9,,0,19574.9,53.04,11.8,release-1.4.rst
+slice-route-13,afc_slice,7_eco,27227,18.8,0.0,6.1,,0,19574.9,53.27,11.7,release-1.4.rst
+slice-route-13,afc_slice,signoff_slack,27227,24.4,0.0,6.0,,0,19574.9,53.27,11.7,release-1.4.rst
+top-route-18,afc,2_place,37764,27.9,0.0,-5.6,,,194380.9,86.64,10.5,release-1.4.rst
+top-route-18,afc,4_groute,37764,47.0,0.0,5.2,0,,194380.9,87.16,12.9,release-1.4.rst
+top-route-18,afc,5_2_eco,37764,12.9,0.0,5.0,,0,194380.9,87.17,8.2,release-1.4.rst
+spares-1,afc,7_eco,37764,18.5,0.0,6.1,,0,194380.9,87.22,8.1,release-1.4.rst
+spares-2,afc,7_eco,37764,18.5,0.0,6.4,,0,194380.9,87.23,8.0,release-1.4.rst

@@ -11,53 +11,55 @@ clock (0.943 ns): the top level `afc` holds the command, coalescing and test
 logic and eight instances of the hardened partition `afc_slice`, each with four
 `fakeram_256x128` macros.
 
-![The ECO'd block of release 1.3 drawn up to M3 (make picture-eco-block)](runs/afc_block.png)
+![The block of release 1.4 drawn up to M3 (make picture-eco-block)](runs/afc_block.png)
 
-This is release 1.3. It adds one late change to the function and spare cells
-for later metal-only fixes, both made by ECO on release 1.2's routed layouts:
+This is release 1.4. It mends four faults of release 1.3 and lays both
+levels out again from the RTL:
 
-- **Read errors.** A beat with `m_axi_rresp[1]` set (SLVERR or DECERR) is
-  delivered as before, and the block now records the first one (its `rid`
-  and `rresp`) and whether another failing burst followed. The TAP reads the
-  record in AXI_STATUS at IR `0101`. No port, pin or timing budget changes.
-- **Spare cells.** 27 clusters of twelve cells in each slice and 50 in the
-  top, 1% of the placed cells, within 40 um of every register and logic gate.
-- **Hold margin.** Hold at FF is repaired on the sign-off's own parasitics to
-  +6.1 ps in the slice and +5.9 ps in the top (release 1.2: +1.0 and +2.4 ps).
+- **Rounding ties.** A subblock vector whose field lands on a rounding tie
+  now rounds toward zero, as the standard's rounding of motion vectors does,
+  so its phase and its window are those of the standard. The locked
+  reference model rounds the same way.
+- **Read status after `trst_n`.** `trst_n` now clears the two `tck` stages
+  that carry the read status flags to the TAP, so an error beat that arrives
+  just after `tck` starts again is recorded.
+- **First requests.** The first requests of waiting units are granted in
+  acceptance order, so every unit's first AR leaves within 20 cycles of its
+  acceptance while `m_axi_arready` is high.
+- **SRAM checks.** The 10% derate of the SRAM's typical-only view now also
+  raises its setup and hold checks, at every corner, in the slice's
+  constraints and in the flat timing check.
 
-The RTL, scripts, testbench and reference model of release 1.2 are unchanged,
-so `make` rebuilds release 1.2's layouts exactly; `make check-base` compares
-them with release 1.2's digests. The change lives in [eco/](eco) as patches to
-the RTL and to the testbench and reference model, which make applies to a copy
-and synthesizes. A scripted ECO stage per level ([flow/eco/](flow/eco)) then
-starts from the released routed database and the sign-off's parasitics of it,
-copies in the cones of the changed registers, places the new cells and the
-spares in free space with no released cell moved, joins the new `clk`
-registers to the scan chains, repairs hold, and reroutes only the touched
-nets. Each ECO'd level has its own sign-off configuration in
-[signoff/eco/](signoff/eco), with the locked limits and a `[frozen]` table
-against the released layout.
+The reason of the `trst_n` crossing's waiver now holds for every register
+that `trst_n` clears. A further fault reported with these, the lane rate lost
+at unit boundaries of units whose unions fit, is not mended (see
+[Open items](#open-items)).
 
-One `make signoff` from a clean clone of commit 393792f, with an empty build
-folder and a copy of the locked files beside the clone, rebuilt both released
-levels equal to release 1.2's, built both ECOs, and ran the whole sign-off of
-both ECO'd levels with `--release` and the lock check applied at both, then
-every project check, in 7,630 s ([runs/release-1.3.rst](runs/release-1.3.rst)):
+Release 1.3's read-error status is now part of the RTL, and its spare cells
+are placed by the flow. Both levels are synthesized, placed and routed from
+the RTL. A scripted stage then places the spares and repairs hold on each
+routed layout, with the sign-off's own parasitics, and moves no placed cell
+([flow/eco/](flow/eco)). Each final level has its own sign-off configuration
+in [signoff/eco/](signoff/eco), with the locked limits and a `[frozen]` table
+against the routed layout. The testbench is the locked one with two patches
+that add cases ([eco/read_errors_bench.patch](eco/read_errors_bench.patch)
+and [eco/release_1_4_bench.patch](eco/release_1_4_bench.patch)), applied by
+make to a copy. Release 1.3's ECO of the routed release 1.2 layouts
+(`eco/read_errors_rtl.patch`, `eco/read_errors.registers`,
+`eco/base.sha256`, `flow/eco/afc.tcl`, `flow/eco/eco_cones.tcl`,
+`flow/eco/eco_patch.py`, `flow/eco/netlist_dump.tcl` and
+`scripts/check_eco_size`) is kept in the tree outside the build and CI. It
+runs at commit b6ce659 (`make signoff` there rebuilds release 1.3).
+
+Whole sign-off runs of both final levels, each with the release's locked
+limits and the lock check, gave ([runs/release-1.4.rst](runs/release-1.4.rst)):
 
 ```
-SIGNOFF PASS afc_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS afc: 32 passed; not applicable: antenna, faults
-=== signoff: PASS
+SIGNOFF PASS afc_slice: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF PASS afc: 31 passed; not applicable: antenna, faults, record
 ```
 
-**Release 1.3 is signed off at both levels.** Every project check passed.
-A first clean run at 5670e38, which carries the same design and flow, had
-failed the top's `record` check on three figures that the change moved (the
-excepted endpoints, by the 30 that the read status adds, and the `lanes`
-run's small bi-predicted rate and its bound, which move with the units that
-the bench draws from the simulator's seed). Those figures were recorded from
-its layouts before the second run. [signoff/pending](signoff/pending) is
-empty.
+
 
 What stays open is listed under [Open items](#open-items).
 
@@ -84,71 +86,80 @@ the freeze:
   logic's 9,590 registers took 11.94 mW and only those of 8 gates were gated.
   The locked testbench, the equivalence runs and the mutant draw judged the
   change, and the function is unchanged.
-- Release 1.3's read-error status is a late change to the function, made as
-  the patch `eco/read_errors_rtl.patch` to a copy of the RTL, so `rtl/` stays
-  as frozen. Reason: the plan's section on release 1.3, reviewed as findings
-  R14 to R18.
+- Release 1.3's read-error status, a late change to the function that
+  release 1.3 made as a patch to a copy of the RTL, is in `rtl/` from
+  release 1.4 on. Reason: the plan's section on release 1.3, reviewed as
+  findings R14 to R18, and the mends below, which change both levels, so
+  both are laid out again.
+- Subblock vectors round ties toward zero (`afc_mv_round`,
+  `afc_fill_origin`). Reason: the standard rounds them so, and the locked
+  reference model does too, so the locked testbench failed at both levels
+  wherever a vector landed on a tie.
+- The `tck` stages of the read status's synchronizer clear with `trst_n`
+  (`afc_sync_clear`). Reason: after `trst_n` with `tck` stopped, the stages
+  kept the flags from before a core reset, and the TAP's copy took the stale
+  value when `tck` ran again, which lost an error beat.
+- The grant takes the first requests of the earliest accepted unit among
+  those waiting (`afc_coal_grant`). Reason: three units sent without a gap
+  to slices 6, 4 and 0 left their first ARs 21 cycles after the first
+  unit's acceptance.
 
 ## Targets and measured results
 
-Every figure below comes from release 1.3's clean `make signoff` at 393792f,
-unless the row names another run; the first run at 5670e38 gave the same.
-Timing that involves the SRAMs rests on their typical-only view with a 10%
-derate, and power and IR drop on the SRAM's typical view, so those figures
-are estimates.
+Every figure below comes from release 1.4's whole sign-off runs of the final
+layouts (slice-route-13 and top-route-18 with their spares and hold repair),
+with the partial reruns that [runs/release-1.4.rst](runs/release-1.4.rst)
+lists, unless the row names another run. Timing that involves the SRAMs
+rests on their typical-only view with a 10% derate of arcs and checks, and
+power and IR drop on the SRAM's typical view, so those figures are
+estimates.
 
 | requirement, as the specification gives it | measured | run |
 |---|---|---|
-| core clock 1.06 GHz; setup at SS with OCV, hold at SS and FF | worst setup +28.9 ps in the top and +19.7 ps in the slice (SS), worst hold +5.9 ps and +6.1 ps (FF), in func, shift and bist (estimate) | release 1.3, whole runs |
-| TCK 50 MHz, asynchronous | tck timed at 20 ns in every mode, its crossings pass, the read status's among them | release 1.3, top |
-| scan shift 100 MHz | mode shift timed at 10 ns: setup +631.2 ps, hold +5.9 ps in the top | release 1.3, top |
-| BIST at core speed | mode bist timed at 0.943 ns, as func | release 1.3, top |
+| core clock 1.06 GHz; setup at SS with OCV, hold at SS and FF | worst setup +20.6 ps in the top and +24.4 ps in the slice (SS), worst hold +6.5 ps and +6.0 ps (FF), in func, shift and bist (estimate) | release 1.4, whole runs |
+| TCK 50 MHz, asynchronous | tck timed at 20 ns in every mode, its crossings pass, the read status's among them | release 1.4, top |
+| scan shift 100 MHz | mode shift timed at 10 ns: setup +638.0 ps, hold +6.5 ps in the top | release 1.4, top |
+| BIST at core speed | mode bist timed at 0.943 ns, as func | release 1.4, top |
 | uncertainty 28 ps setup, 8 ps hold | in every mode's constraints | constraints |
-| command port input delay 500 ps, AXI 375 ps each way, lane output delay 340 ps | every port path meets its budget in every mode and corner | release 1.3, top |
-| SLVT at most 32% of cells | 9.0% of the slice's 31,932 cells, 8.6% of the top's 50,517, spares included (`make check-slvt`) | release 1.3 |
-| slice utilization 53% | 53.27% of the core in the ECO'd slice, spares and hold buffers included; the placed slice, which the ECO keeps, holds 53% within 1 point (`make check-floorplan`, 52.23%) | release 1.3, slice |
-| channels between slices at most 12 um | 9.94 um | release 1.3, top |
-| static IR drop at most 3% per rail at 1.25 times peak power | VDD 1.96%, VSS 1.97%: the top's 1.325% and 1.344% plus the slice's 0.245% and 0.229% at peak, times 1.25 (estimate) | release 1.3, whole runs |
-| command accepted to first AXI request at most 20 cycles | 19 cycles (slice 7) | release 1.3, bench |
-| eight subblocks every 9 cycles while unions fit | 888.9 subblocks per 1000 cycles | release 1.3, bench `fit_rate` |
-| about 191,000 placed cells and 32 SRAMs | 302,781 placed cells (8 x 31,608 + 49,917) and 3,192 spares (8 x 324 + 600), 32 SRAMs | release 1.3, `make measure-eco` |
-| 22,000 cells per slice plus its 4 SRAMs | 27,487 at synthesis, 31,608 placed without its 324 spares | release 1.3, slice |
-| 15,000 cells in the top | 37,320 at synthesis, 49,917 placed without its 600 spares | release 1.3, top |
+| command port input delay 500 ps, AXI 375 ps each way, lane output delay 340 ps | every port path meets its budget in every mode and corner | release 1.4, top |
+| SLVT at most 32% of cells | 11.7% of the slice's 31,407 cells, 8.0% of the top's 52,187, spares included (`make check-slvt`) | release 1.4 |
+| slice utilization 53% | 53.27% of the core in the final slice, spares and hold buffers included; the placed slice, which the spares stage keeps, holds 53% within 1 point (`make check-floorplan`, 52.35%) | release 1.4, slice |
+| channels between slices at most 12 um | 10.21 um (`make check-floorplan-top`) | release 1.4, top |
+| static IR drop at most 3% per rail at 1.25 times peak power | VDD 1.99%, VSS 2.04%: the top's 1.321% and 1.329% plus the slice's 0.275% and 0.301% at peak, times 1.25 (estimate) | release 1.4, whole runs |
+| command accepted to first AXI request at most 20 cycles | 19 cycles (slice 7), and 19, 17 and 15 cycles for three units sent without a gap to slices 6, 4 and 0 | release 1.4, bench |
+| eight subblocks every 9 cycles while unions fit | 888.9 subblocks per 1000 cycles for 128x128 units with small spread (`fit_rate`); **missed** at unit boundaries: 826.9 for 128x32 units and 887.7 for a stream of 128x128 units, against the goal of 888 (`tests/run_unit_rate.sh`) | release 1.4, bench and unit rate run |
+| about 191,000 placed cells and 32 SRAMs | 300,359 placed cells (8 x 31,095 + 51,599) and 3,084 spares (8 x 312 + 588), 32 SRAMs | release 1.4, `make measure-eco` |
+| 22,000 cells per slice plus its 4 SRAMs | 27,227 at synthesis, 31,095 placed without its 312 spares | release 1.4, slice |
+| 15,000 cells in the top | 37,764 at synthesis, 51,599 placed without its 588 spares | release 1.4, top |
 | descriptor entries per slice: 16 planned, 8 to 32 accepted | 8 | RTL |
-| outline at RTL freeze (locked goal) | slice die 20,299.1 um2 (at most 20,650), block die 198,186.9 um2 (at most 202,000), unchanged by the ECO | release 1.3 |
-| exit 1: timing closed in func, shift and bist on the routed top | every slack item of the top's whole run passes in the three modes at SS, TT and FF; `make flat-timing-eco` passes in every mode and corner (hold +6.2 ps at FF) | release 1.3 |
-| exit 2: IR drop within the limit at 1.25 times peak, on the grid as routed | 1.96% and 1.97% of 3% (estimate) | release 1.3, whole runs |
-| exit 3: BIST runs on every macro and reads out its result in final-netlist simulation | the `bist` and `bist_reset` runs pass in gate-level simulation of both levels' final netlists | release 1.3, gatesim |
-| handover: GDS, abstract, timing model, pin order per edge | `make handoff-eco-top`; both abstracts and the four pin order files equal release 1.2's; views checked against the layout (`make check-views-eco`, 792 timing figures within 1.5 ps, 849 items) | release 1.3, [runs/release-1.3.rst](runs/release-1.3.rst) |
+| outline at RTL freeze (locked goal) | slice die 20,187.1 um2 (at most 20,650), block die 197,286.9 um2 (at most 202,000) | release 1.4 |
+| exit 1: timing closed in func, shift and bist on the routed top | every slack item of the top's whole run passes in the three modes at SS, TT and FF; `make flat-timing-eco` passes in every mode and corner (hold +5.2 ps at FF) | release 1.4 |
+| exit 2: IR drop within the limit at 1.25 times peak, on the grid as routed | 1.99% and 2.04% of 3% (estimate) | release 1.4, whole runs |
+| exit 3: BIST runs on every macro and reads out its result in final-netlist simulation | the `bist` and `bist_reset` runs pass in gate-level simulation of both levels' final netlists | release 1.4, gatesim |
+| handover: GDS, abstract, timing model, pin order per edge | `make handoff-eco-top`; the pin order files of the north, south and west edges change with the smaller slice and are committed under `views/`; views checked against the layout (`make check-views-eco`, 849 items pass, 792 timing figures within 1.46 ps) | release 1.4 |
 
-Other figures of the release: clock pin slew at TT is 29.3 ps in the top and
-34.1 ps in the slice (limit 60 ps). Coverage of lines and branches is 99.7% and
-99.6% in the slice and 99.7% and 99.7% in the top. The mutant checks caught 27
-of 30 and 19 of 20 in the slice, and 26 of 30 and 19 of 20 in the patched top
-(bars 85% and 70%).
+Other figures of the release: clock pin slew at TT is 30.7 ps in the top and
+33.4 ps in the slice (limit 60 ps). Coverage of lines and branches is
+99.7% and 99.6% in the slice and 99.7% and 99.7% in the top. The mutant checks
+caught 27 of 30 and 19 of 20 in the slice, and 27 of 30 and 19 of 20 in the top (bars 85% and 70%).
 
-### Release 1.3 against release 1.2
+### Release 1.4 against release 1.3
 
-| target | limit | release 1.2 | release 1.3 |
+| target | limit | release 1.3 | release 1.4 |
 |---|---|---|---|
-| worst hold at FF, slice | at least +3 ps | +1.0 ps | +6.1 ps |
-| worst hold at FF, top | at least +3 ps | +2.4 ps | +5.9 ps |
-| functional patch, top | at most 400 cells | none | 172 (89 gates, 20 registers, 63 taps) |
-| spares within 40 um of every register and gate | 1% of placed cells | none | slice 324 (1.03%, worst 19.7 um), top 600 (1.20%, worst 21.9 um) |
-| block's largest clock insertion delay, flat, SS | at most 600 ps | 557.4 ps | 557.5 ps |
-| hold buffers in a slice | at most 1,429 | 1,135 | 1,200 |
-| hold buffers in the top logic | at most 4,029 | 2,928 | 2,950 |
-| block's placed cells without the spares | at most 320,000 | 302,091 | 302,781 |
-| block's logic power (top's power less every SRAM's counted power) | at most 63.96 mW | 55.54 mW | 55.57 mW |
+| worst hold at FF, slice | at least +3 ps | +6.1 ps | +6.0 ps |
+| worst hold at FF, top | at least +3 ps | +5.9 ps | +6.5 ps |
+| spares within 40 um of every register and gate | 1% of placed cells | slice 324 (1.03%, worst 19.7 um), top 600 (1.20%, worst 21.9 um) | slice 312 (1.00%, worst 23.8 um), top 588 (1.14%, worst 21.9 um) |
+| block's largest clock insertion delay, flat, SS | at most 600 ps | 557.5 ps | 543.3 ps |
+| hold buffers in a slice | at most 1,429 | 1,200 | 1,010 |
+| hold buffers in the top logic | at most 4,029 | 2,950 | 3,566 |
+| block's placed cells without the spares | at most 320,000 | 302,781 | 300,359 |
+| block's logic power (top's power less every SRAM's counted power) | at most 63.96 mW | 55.57 mW | 56.11 mW |
 
-Every target is met. The block's power at the workload is 279.6 mW in the
+Every target is met. The block's power at the workload is 280.0 mW in the
 sign-off figure, which counts each SRAM at its Liberty power plus the 4 mW that
 the slice's limits add. For the chip's power budget, with every SRAM at the
-specification's 4 mW, the block takes 183.6 mW. The `[frozen]` figures, every
-slack of each mode and corner, the IR drop of each rail and the clock slew
-stand beside release 1.2's in [runs/release-1.3.rst](runs/release-1.3.rst),
-which explains those that got worse. The ECO's first builds are recorded in
-[runs/eco-1.rst](runs/eco-1.rst).
+specification's 4 mW, the block takes 184.1 mW.
 
 Runs are recorded in [runs/runs.csv](runs/runs.csv), with a short record of
 each run that decided something beside it. The sign-off command's figures of
@@ -156,15 +167,34 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
 
 ## Open items
 
+- **The lane rate at unit boundaries misses the goal.** Units whose unions
+  fit do not reach 888 subblocks per 1000 cycles across unit boundaries at an
+  AXI latency of 24 cycles: 40 random 128x32 units give 826.9, and a stream
+  of 26 128x128 units 887.7 (`tests/run_unit_rate.sh`, which fails and stays
+  in as a listed miss; [runs/release-1.4.rst](runs/release-1.4.rst)). A slice
+  takes its next unit only once the last pass of its unit has filled and a
+  half is free, and a unit that covers eight slices starts only when all
+  eight can. The next unit's first fill then has to finish within the read of
+  one pass: 288 cycles for a one-pass 128x32 unit, against about 310 from
+  acceptance to the last beat. The 20-cycle bound from acceptance to the
+  first AR keeps a unit from being accepted before its slices can start it,
+  and a half cannot be filled while it is read, so the mend needs the fills
+  of successive units to overlap, which changes the buffer plan and needs its
+  own review. Release 1.4 does not change it. The `fit_rate` run's 128x128
+  units reach 888.9.
+- **No release run.** Release 1.4 is signed off by whole runs of each level
+  with partial reruns ([runs/release-1.4.rst](runs/release-1.4.rst)), not by
+  a clean `make signoff SIGNOFF_FLAGS="--release -j 10"` from a fresh clone.
 - **The `lanes` rate moves with the bench's draw.** The small bi-predicted
   rate of the `lanes` run reads 210.9, 225.0 and 216.5 subblocks per 1000
-  cycles with simulator seeds 1, 2 and 3 on release 1.2, and 218.6 on the
-  patched top at seed 1. The seed picks the run's units; the design's start
+  cycles with simulator seeds 1, 2 and 3 on release 1.2, and 218.6 at seed 1
+  on release 1.3 and 1.4. The seed picks the run's units; the design's start
   state changes nothing, and 32 draws give 209.2 to 225.6
   ([runs/lanes-seed-1.rst](runs/lanes-seed-1.rst)). A change that alters the
   order of the bench's draws can therefore move the recorded figure beyond
   the record check's tolerance with the design's behaviour unchanged. The
-  released bench keeps its shared random stream.
+  bench keeps its shared random stream, and release 1.4's cases are placed
+  so that no existing run's draws move.
 - Small bi-predicted units (16x16 pairs) are bound by the fill of one slice at
   a time, as the integration notes explain.
 - The 8-entry descriptor table carries the full rate up to an AXI latency of
@@ -176,35 +206,29 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
 - Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only
   view, so they are estimates.
 - The sign-off's mutant draw leaves four survivors in the slice (7, 20, 25 and
-  95) and five in the patched top (16, 20, 22, 29 and 93, which are release
-  1.2's 16, 19, 21, 28 and 93). The specification's verification section
-  argues for each but top 29 that it changes nothing at the ports (slice 20 in
-  func and bist). Top 20's argument rests on the barrier's timing, not on a
-  proof.
-- Top mutant 29 (release 1.2's 28) is not equivalent: on a vector that lands
-  on a rounding tie it moves slice 4's window edge by one pel, and the pass
-  then fetches one beat a row more or fewer. The released bench never puts a
-  tie on that origin and does not count the beats of its random units, so the
-  mutant survives. Release 1.3's patch to the bench adds only the read
-  status's cases, so this weakness of the bench stays.
+  95, as in release 1.3, which the specification's verification section
+  argues) and 4 in the top (17, 21, 23 of the whole draw and 93 of the
+  control draw). The top's draw differs from release 1.3's with the RTL, and its
+  survivors other than 93 are not yet argued. Top 23 of release 1.4's first
+  whole run, a rounding term of slice 2's corner origin held at 1, changes
+  only a tie of a non-negative field there, which no case of the bench puts
+  on that origin.
 - The bench's read status cases reach AXI IDs 0 to 7 only, so no AXI_STATUS
-  read shows `rid[4]` set. The re-arm window is tested with `tck` held, and a
-  read cut by `trst_n` in Capture-DR or Shift-DR is not checked itself, only
-  the reads after it.
-- The sign-off's RTL check rests 313 register next states of the slice and 61
-  of the patched top on random cycles. The project's equivalence proof (`make
-  eq-slice eq-eco-top`) and the sign-off's equiv check together prove both
-  ECO'd final netlists equal to the RTL at every output and macro input
-  ([runs/equivalence-2.rst](runs/equivalence-2.rst)). A register-by-register
-  proof of the synthesized netlists (`make eq-points-top eq-points-slice`,
-  [runs/equivalence-3.rst](runs/equivalence-3.rst)) proves all 61 of the top
-  and 178 of the slice's 313, with the RTL's x read as 0. The slice's other
-  135 stay open: 134 upper bits of the corner fields ran out of time, and
-  `u_table.write_q` differs only on rows of more than 28 beats, which the
-  proof does not exclude.
-- CI passed in 1,830 s at 0becd4a, beside a probe on three cores, against
-  the aim of 20 minutes; the top's mutant run (1,684 s) is the critical path
-  ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
+  read shows `rid[4]` set. A read cut by `trst_n` in Capture-DR or Shift-DR
+  is not checked itself, only the reads after it. The power-up case of the
+  read status starts the `review` run from all ones in Verilator, which puts
+  1 in the read status's synchronizer stages; the sign-off's gate-level runs
+  start it from three random states and all ones too.
+- The sign-off's RTL check rests 332 register next states of the slice
+  and 58 of the top on random cycles. `make eq-slice eq-top` proves both
+  synthesized netlists equal to the RTL, and the sign-off's equiv check
+  proves each final netlist equal to its synthesized one. The
+  register-by-register proof of release 1.3
+  ([runs/equivalence-3.rst](runs/equivalence-3.rst)) was not run again on
+  release 1.4's netlists.
+- CI passed in 2,064 s at edbf2b9, beside the slice's whole sign-off run,
+  against the aim of 20 minutes; the top's mutant run (2,063 s) is the
+  critical path ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
 - The top logic and the slices are larger than their estimates, as the
   specification's sizes section explains.
 
@@ -221,8 +245,8 @@ The test command, which CI runs:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
-on the slice and on the top as release 1.3 patches it, runs the released bench
-on the patched top, synthesizes and places the slice, proves the placed netlist
+on the slice and on the top with the patched bench, runs the locked bench,
+unpatched, on the top, synthesizes and places the slice, proves the placed netlist
 equal to the RTL, runs the early constraint checks on both levels, and holds
 the placed slice to its floorplan and scan targets with the project's own
 checks (floorplan, scan shift through every chain, four-state reset). It also
@@ -246,7 +270,7 @@ Other targets:
 | `make handoff-top` | the hand-off views: GDS, LEF, Liberty per sign-off mode and corner, netlist, SPEF, SDC per mode and a pin-order file per edge, in `build/afc/layout/` |
 | `make flat-timing` | the top with every slice's netlist and parasitics, each mode and corner |
 | `make check-views` | the hand-off views against the layout they come from: Liberty arcs against the routed block's timing, the abstract against the DEF, the pin order files against the abstract |
-| `make check-views-eco` | the same for the ECO'd top of release 1.3 (849 items pass, 792 timing figures within 1.5 ps) |
+| `make check-views-eco` | the same for the final top, after its spares and hold repair |
 | `make checks-selftest` | each own check on a good input and on bad copies of it, which must fail |
 | `make floorplan-top-selftest-build` | the top's floorplan check on the placed top and on bad copies of it (outside CI) |
 | `make reset-xcheck-final` | the four-state reset check on the final netlists of both levels, which `make signoff` runs (about 5 s) |
@@ -255,13 +279,13 @@ Other targets:
 | `make count-units` | the synthesized cells and registers of each level by unit, as the specification's sizes section gives them |
 | `make mutant-probes` | the surviving mutants applied by hand to a copy of the RTL, each with the bench's runs and a trace of the AR channel (outside CI, about 50 minutes) |
 | `make picture-block` | the picture above, from the block's GDS |
-| `make eco-src`, `make synth-eco-top`, `make eq-eco-top` | the release 1.3 patch applied to a copy in `build/eco/src`, the patched top synthesized and proved equal to the patched RTL |
-| `make eco-slice`, `make eco-top`, `make handoff-eco-top` | the ECO stages on the released layouts and the ECO'd hand-off views, in `build/eco/afc_slice/` and `build/eco/afc/` |
-| `make check-base` | the rebuilt released layouts, netlists and abstracts against release 1.2's digests (`eco/base.sha256`) |
-| `make check-spares-slice`, `make check-spares-top`, `make check-eco-size` | the spare clusters' coverage and the size of the top's functional patch |
-| `make bench-eco-locked` | the released bench, as locked, on the patched RTL |
-| `make measure-eco`, `make picture-eco-block` | `make measure` and the picture above for the ECO'd layouts |
-| `make signoff` | both released levels rebuilt from a clean checkout and checked against release 1.2, both ECO'd levels built and run through the sign-off command, then the project's own checks on them; `SIGNOFF_FLAGS="--release -j 10"` gives the release bars |
+| `make eco-src` | the bench patches applied to a copy of the locked testbench and reference model in `build/eco/src` |
+| `make eco-slice`, `make eco-top`, `make handoff-eco-top` | the spares and hold repair stage on each routed layout, and the final hand-off views, in `build/eco/afc_slice/` and `build/eco/afc/` |
+| `make check-spares-slice`, `make check-spares-top` | the spare clusters' coverage |
+| `make bench-eco-locked` | the locked testbench, unpatched, on the RTL |
+| `tests/run_unit_rate.sh` | the lane rate of 128x32 and 128x128 units at unit boundaries, against the goal of 888 (outside CI and the sign-off; it fails, see the open items) |
+| `make measure-eco`, `make picture-eco-block` | `make measure` and the picture above for the final layouts |
+| `make signoff` | both levels built from a clean checkout, their spares and hold repair, both final levels run through the sign-off command, then the project's own checks on them; `SIGNOFF_FLAGS="--release -j 10"` gives the release bars |
 
 The project's own checks stand in only where the sign-off command does not
 look: scan shift through every chain, four-state reset, SLVT share over both
