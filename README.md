@@ -156,7 +156,7 @@ caught 27 of 30 and 19 of 20 in the slice, and 27 of 30 and 19 of 20 in the top 
 | block's placed cells without the spares | at most 320,000 | 302,781 | 300,359 |
 | block's logic power (top's power less every SRAM's counted power) | at most 63.96 mW | 55.57 mW | 56.11 mW |
 
-Every target is met. The block's power at the workload is 280.0 mW in the
+Every target of this table is met. The block's power at the workload is 280.0 mW in the
 sign-off figure, which counts each SRAM at its Liberty power plus the 4 mW that
 the slice's limits add. For the chip's power budget, with every SRAM at the
 specification's 4 mW, the block takes 184.1 mW.
