@@ -3,8 +3,11 @@
 #
 # Usage: tests/run_unit_rate.sh
 # Builds the RTL with the patched bench of build/eco/src and runs
-# +test=unit_rate. Exits 1 when either figure is below the goal of 888
-# subblocks per 1000 cycles.
+# +test=unit_rate, with tests/unit_rate/unit_events.sv writing the events of
+# its unit boundaries, from which tests/unit_rate/unit_boundary.py gives the
+# fill phases of the 128x32 units and the rate that their fills allow. Exits 1
+# when either figure is below the goal of 888 subblocks per 1000 cycles, or
+# when the events can't be read.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -23,6 +26,7 @@ for file in rtl/*.sv; do
   [ "$file" = rtl/afc_pkg.sv ] || sources+=("$file")
 done
 sources+=("$src"/tb/models/*.v)
+sources+=(tests/unit_rate/unit_events.sv)
 
 # Build without optimization. The bench's main process takes some 20 minutes
 # to compile at the default level, against 2 minutes here, and the run is short.
@@ -43,7 +47,9 @@ echo "unit_rate: built in $(( $(date +%s) - start )) s"
 # Run with the sign-off's seed
 log="$build/unit_rate.log"
 echo "unit_rate: running, log in $log"
-timeout 600 "$build/obj/Vafc_tb" +test=unit_rate +verilator+seed+1 "+period_ns=$period" > "$log" 2>&1
+events="$build/unit_events.txt"
+rm -f "$events"
+timeout 600 "$build/obj/Vafc_tb" +test=unit_rate +verilator+seed+1 "+period_ns=$period" "+unit_events=$events" > "$log" 2>&1
 status=$?
 grep -E '^unit_rate' "$log"
 last=$(grep -v '^- ' "$log" | tail -n 1)
@@ -53,8 +59,17 @@ if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ]; then
   exit 1
 fi
 
-# Judge both figures against the goal
+# The fill phases of the 128x32 units, and the rate that their fills allow
 failed=0
+python3 tests/unit_rate/unit_boundary.py "$events" > "$build/unit_boundary.txt"
+status=$?
+cat "$build/unit_boundary.txt"
+if [ $status -ne 0 ]; then
+  echo "unit_rate: the unit boundary figures failed"
+  failed=1
+fi
+
+# Judge both figures against the goal
 for shape in 128x32 128x128; do
   rate=$(sed -n "s/^FIGURE unit_rate_${shape}_subblocks_per_kcycle //p" "$log")
   if [ -z "$rate" ]; then
