@@ -294,11 +294,13 @@ same (``review``)                                                    60         
 ===================================================================  ===========  ===============  ===============================
 
 Units whose unions fit do not reach the lanes' rate across unit boundaries. A
-slice starts its next unit only once the last pass of its unit has filled and
-a half is free, and a unit that covers eight slices starts only when all
-eight can, so the next unit's first fill must finish within the read of one
-pass. A one-pass 128x32 unit is read in 288 cycles, and its successor's fill
-takes about 310 from acceptance. Plan with 827 for streams of such units.
+half takes the next pass's fill only once it is free in every slice, so the
+next unit's first fill must finish within the read of one pass. A one-pass
+128x32 unit is read in 288 cycles, and its successor needs the AXI latency
+plus one cycle a beat (234 to 275 beats) plus one from its free half, and 30
+to 70 cycles more in the start and return paths. Plan with 827 for streams of
+such units: with the present buffer rules and pass layouts their fills allow
+no more than 878.3 (run unit-boundary-1).
 
 The ``lanes`` rate depends on which units the bench draws, not on the
 design's start state: the run's 48 units take their motion vectors from the

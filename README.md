@@ -127,7 +127,7 @@ estimates.
 | channels between slices at most 12 um | 10.21 um (`make check-floorplan-top`) | release 1.4, top |
 | static IR drop at most 3% per rail at 1.25 times peak power | VDD 1.99%, VSS 2.04%: the top's 1.321% and 1.329% plus the slice's 0.275% and 0.301% at peak, times 1.25 (estimate) | release 1.4, whole runs |
 | command accepted to first AXI request at most 20 cycles | 19 cycles (slice 7), and 19, 17 and 15 cycles for three units sent without a gap to slices 6, 4 and 0 | release 1.4, bench |
-| eight subblocks every 9 cycles while unions fit | 888.9 subblocks per 1000 cycles for 128x128 units with small spread (`fit_rate`); **missed** at unit boundaries: 826.9 for 128x32 units and 887.7 for a stream of 128x128 units, against the goal of 888 (`tests/run_unit_rate.sh`) | release 1.4, bench and unit rate run |
+| eight subblocks every 9 cycles while unions fit | 888.9 subblocks per 1000 cycles for 128x128 units with small spread (`fit_rate`); **missed** at unit boundaries: 826.9 for 128x32 units and 887.7 for a stream of 128x128 units, against the goal of 888 (`tests/run_unit_rate.sh`); the 128x32 units' fills allow at most 878.3 with the design's buffer rules and pass layouts (unit-boundary-1) | release 1.4, bench, unit rate run and unit-boundary-1 |
 | about 191,000 placed cells and 32 SRAMs | 300,359 placed cells (8 x 31,095 + 51,599) and 3,084 spares (8 x 312 + 588), 32 SRAMs | release 1.4, `make measure-eco` |
 | 22,000 cells per slice plus its 4 SRAMs | 27,227 at synthesis, 31,095 placed without its 312 spares | release 1.4, slice |
 | 15,000 cells in the top | 37,764 at synthesis, 51,599 placed without its 588 spares | release 1.4, top |
@@ -171,17 +171,19 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   fit do not reach 888 subblocks per 1000 cycles across unit boundaries at an
   AXI latency of 24 cycles: 40 random 128x32 units give 826.9, and a stream
   of 26 128x128 units 887.7 (`tests/run_unit_rate.sh`, which fails and stays
-  in as a listed miss; [runs/release-1.4.rst](runs/release-1.4.rst)). A slice
-  takes its next unit only once the last pass of its unit has filled and a
-  half is free, and a unit that covers eight slices starts only when all
-  eight can. The next unit's first fill then has to finish within the read of
-  one pass: 288 cycles for a one-pass 128x32 unit, against about 310 from
-  acceptance to the last beat. The 20-cycle bound from acceptance to the
-  first AR keeps a unit from being accepted before its slices can start it,
-  and a half cannot be filled while it is read, so the mend needs the fills
-  of successive units to overlap, which changes the buffer plan and needs its
-  own review. Release 1.4 does not change it. The `fit_rate` run's 128x128
-  units reach 888.9.
+  in as a listed miss). A half takes the next pass's fill only once it is
+  free in every slice, since beats are written as they arrive and a half's
+  banks are read in every cycle of its pass. From that cycle a one-pass
+  128x32 unit needs the AXI latency plus one cycle a beat plus one before it
+  can be read: up to 24 + 275 + 1 = 300 cycles, against the 288 in which the
+  other half is read. With every such unit started in the cycle its half is
+  free, the 128x32 stream would reach at most 878.3
+  ([runs/unit-boundary-1.rst](runs/unit-boundary-1.rst)), so no change of the
+  start rule alone meets the goal. The goal needs more buffer than the four
+  SRAMs per slice, a change of the return or buffer rules, or the pass layout
+  without its one-pel margin together with start and return paths of a few
+  cycles. Release 1.4 makes none of these changes. The `fit_rate` run's
+  128x128 units reach 888.9.
 - **No release run.** Release 1.4 is signed off by whole runs of each level
   with partial reruns ([runs/release-1.4.rst](runs/release-1.4.rst)), not by
   a clean `make signoff SIGNOFF_FLAGS="--release -j 10"` from a fresh clone.
@@ -283,7 +285,7 @@ Other targets:
 | `make eco-slice`, `make eco-top`, `make handoff-eco-top` | the spares and hold repair stage on each routed layout, and the final hand-off views, in `build/eco/afc_slice/` and `build/eco/afc/` |
 | `make check-spares-slice`, `make check-spares-top` | the spare clusters' coverage |
 | `make bench-eco-locked` | the locked testbench, unpatched, on the RTL |
-| `tests/run_unit_rate.sh` | the lane rate of 128x32 and 128x128 units at unit boundaries, against the goal of 888 (outside CI and the sign-off; it fails, see the open items) |
+| `tests/run_unit_rate.sh` | the lane rate of 128x32 and 128x128 units at unit boundaries, against the goal of 888, and the fill phases of the 128x32 units with the rate that their fills allow (outside CI and the sign-off, about 3 minutes; it fails, see the open items) |
 | `make measure-eco`, `make picture-eco-block` | `make measure` and the picture above for the final layouts |
 | `make signoff` | both levels built from a clean checkout, their spares and hold repair, both final levels run through the sign-off command, then the project's own checks on them; `SIGNOFF_FLAGS="--release -j 10"` gives the release bars |
 
