@@ -952,6 +952,11 @@ run             cases of release 1.4
                 32x8 unit at (464, 80) whose tie straddles a whole pel, so that
                 its window starts at column 456; both checked row by row
                 against the model
+``review``      an 8x8 four-parameter unit at (1312, 1600) in slice 2 with mv0
+                (0, 16) and mv1 (1, 15), whose subblock (1, 0) lies on a
+                vertical tie that straddles a whole pel (15.5/16 pel) and alone
+                gives the pass layout's top row; the unit must fetch the
+                layout's 32 beats, its margin row too
 ``review``      at power-up, both resets with ``tck`` held low, ``trst_n``
                 released after 80 ns, then ``tck`` started and an error beat
                 taken 11.3 ns after its first edge, which AXI_STATUS must show;
@@ -967,8 +972,10 @@ run             cases of release 1.4
                 AR
 ==============  =====================================================================
 
-Each of these fails on the RTL before the mend (``fx`` 4 for 5, AXI_STATUS
-read as 0 twice, 21 cycles) and passes after it. The ``unit_rate`` run,
+Each of the first four fails on the RTL before the mend (``fx`` 4 for 5,
+AXI_STATUS read as 0 twice, 21 cycles) and passes after it. The corner tie
+case was added for the sign-off's mutant draw (see Mutants that survive) and
+was not run on the RTL before the mend. The ``unit_rate`` run,
 outside the twelve and outside the sign-off, measures the lane rate of 40
 random 128x32 units and of a stream of 26 128x128 units
 (``tests/run_unit_rate.sh``). It misses the goal of 888 and is kept as a
@@ -1111,14 +1118,22 @@ table says why the bench misses it.
        twelve runs pass with the mutation applied by hand. The reset is
        redundant for any reset that the interface allows.
 
-The draw on release 1.3's patched top caught 26 of 30 and 19 of 20 (CI at
-5670e38 and the release run at 393792f). Its survivors, 16, 20, 22 and 29
-(all) and 93 (control), are the
-mutations of release 1.2's top 16, 19, 21, 28 and 93 above, three of them
-numbered one higher in the new draw, and the arguments above hold for them
-as written. The patch to the bench adds only the read status's cases, so top
-29 (release 1.2's 28) stays unseen by the bench. The slice's draw is release
-1.2's, with the same survivors.
+The draw on release 1.4's top caught 27 of 30 and 19 of 20 (the whole run of
+release 1.4, runs/release-1.4.rst). Its survivors 17 and 21 (all) and 93
+(control) are the mutations of release 1.2's top 16, 19 and 93 above: 17 turns
+the constant 187 of the pass planner's limit for passes of 6 subblock rows
+into 155, 21 restarts the return path's quiet count at 2, and 93 drops the
+grant stage's reset of the joined request's valid. The arguments above hold
+for them as written. Survivor 23 (all) adds the rounding's extra one for a
+non-negative field at the origin of the top right corner of slice 2's pass
+layout, in y: a vertical tie that straddles a whole pel there moves that
+corner's window one row down. Where that window alone gives the layout's top
+row, the pass fetches one row fewer, the margin row, and the lane data stay
+right. It is not equivalent. The ``review`` run's corner tie case now checks
+that unit's fetch against its layout. Built against the mutated netlist of
+that whole run, the patched bench fails ``review`` with mutant 23 selected (30
+beats fetched for 32) and passes with none (run mutant-probes-3). The slice's
+draw is release 1.2's, with the same survivors.
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -89,7 +89,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    endtask
  
    task automatic test_reset_both();
-@@ -1753,6 +1792,32 @@
+@@ -1753,6 +1792,63 @@
        wait_drained(30000, $sformatf("AXI latency %0d", slow_latencies[m]));
        $display("FIGURE latency%0d_subblocks_per_kcycle %0.1f", slow_latencies[m], measured_rate());
      end
@@ -106,6 +106,37 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
 +    expect_tie(u, -96);
 +    send_unit(u);
 +    wait_drained(4000, "rounding ties");
++
++    // A vertical tie that straddles a whole pel at the top right subblock of
++    // a unit in slice 2, whose window gives the pass layout's top row. The
++    // unit fetches the layout's rows, the margin row above that window too.
++    $display("[%0t] review: a vertical rounding tie at a pass layout's corner", $time);
++    u = make_unit(0, 1312, 1600, 3, 3, 0, 0, 0, 16, 1, 15);
++    expect_corner_tie(u);
++    expect_fetch(u, 2, 2, "corner tie");
++  endtask
++
++  // Stop if subblock (1, 0) of the unit is not on a vertical tie that straddles
++  // a whole pel, or if its window does not hold the pass's top row alone.
++  task automatic expect_corner_tie(unit_t u);
++    field_t f;
++    window_t w, other;
++    longint uy;
++    f = unit_field(u);
++    expect_fallback(u, 0);
++    uy = longint'(f.base_y) + longint'(f.col_y);
++    w = subblock_window(u, f, 1, 0);
++    $display("review: %s: u_y %0d at subblock (1, 0), vector %0d, window from row %0d", unit_text(u), uy,
++             w.vy, w.oy);
++    if (uy < 0 || uy % 2048 != 1984) fail($sformatf("stimulus: u_y %0d is no tie that straddles a pel", uy));
++    for (int j = 0; j < 2; j++) begin
++      for (int i = 0; i < 2; i++) begin
++        other = subblock_window(u, f, i, j);
++        if ((i != 1 || j != 0) && other.oy <= w.oy) begin
++          fail($sformatf("stimulus: subblock (%0d, %0d) reaches row %0d too", i, j, other.oy));
++        end
++      end
++    end
 +  endtask
 +
 +  // Stop if subblock (0, 0) of the unit is not on a horizontal tie that rounds to want.
@@ -122,7 +153,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    endtask
  
    // Read-error status in mid-traffic: one failing burst, a second one, then
-@@ -1834,6 +1899,82 @@
+@@ -1834,6 +1930,82 @@
      expect_status("interleaved failing bursts");
    endtask
  
@@ -205,7 +236,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    // Read-error status around core resets: the first beat after rst_n, reads
    // during and after rst_n, and error beats in the re-arm window.
    task automatic reset_core_status();
-@@ -1967,6 +2108,117 @@
+@@ -1967,6 +2139,117 @@
      end
    endtask
  
@@ -323,7 +354,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    // summary and verdict
    task automatic finish_bench();
      settle_trackers();
-@@ -2005,17 +2257,35 @@
+@@ -2005,17 +2288,35 @@
      $timeformat(-9, 1, " ns", 12);
      $display("[%0t] test %s, clk period %0.3f ns", $time, test_name, period_ns);
  
@@ -361,7 +392,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
      u_tap.to_idle();
      repeat (4) @(posedge clk);
  
-@@ -2032,6 +2302,7 @@
+@@ -2032,6 +2333,7 @@
        "bist": test_bist();
        "bist_reset": test_bist_reset();
        "review": test_review();
@@ -369,7 +400,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_bench();
-@@ -2046,6 +2317,10 @@
+@@ -2046,6 +2348,10 @@
        first_beat_pending = 1'b1;
      end else if (m_axi_rvalid && m_axi_rready) begin
        status_model.beat(m_axi_rid, m_axi_rresp, m_axi_rlast);
