@@ -349,21 +349,21 @@ subblocks per 1000 cycles. The ``fit_rate`` run of the bench at adbfd5b
 measures 888.9, over 24 units at every beat alignment after two warm-up units,
 with 954.5 beats fetched per unit against 870.5 needed.
 
-Across unit boundaries the fill of a unit's first pass must fit within the
-read of the pass before it. A half takes no fill before it is free in every
-slice, because beats are written as they arrive and a half's banks are read in
-every cycle of its pass, so the next unit's first AR leaves no earlier than
-that cycle, and its first pass is read no earlier than the AXI latency, one
-cycle a beat and one cycle later. The read of a 128x128 unit's pass, 576
-cycles, covers that, and the ``unit_rate`` run's stream of 26 such units loses
-30 to 40 cycles a lane over its last 24 units (887.7), in lanes 0 to 6 mostly before a
-unit's first row and in lane 7 within units. A one-pass 128x32 unit is read in 288 cycles, and its
-layout of 39 rows spans six or seven beats a row, 234 to 275 beats, so at an
-AXI latency of 24 cycles a seven-beat unit needs up to 300 cycles. Streams of
-such units are bound by the fill at each unit boundary, below the goal of 888:
-the ``unit_rate`` run's 40 random 128x32 units reach 826.9 subblocks per 1000
-cycles, and would reach at most 878.3 with every first AR at its free half
-(run unit-boundary-1).
+Across unit boundaries the fill of a unit's first pass must fit within the read
+of the pass before it. A half takes no fill before it is free in every slice,
+because beats are written as they arrive and a half's banks are read in every
+cycle of its pass, so the next unit's first AR leaves no earlier than that
+cycle, and its first pass is read no earlier than the AXI latency, one cycle a
+beat and one cycle later. The read of a 128x128 unit's pass, 576 cycles, covers
+that, and the ``unit_rate`` run's stream of 26 such units loses 30 to 40 cycles
+a lane over its last 24 units (887.7), in lanes 0 to 6 mostly before a unit's
+first row and in lane 7 within units. A one-pass 128x32 unit is read in 288
+cycles, and its layout of 39 rows spans six or seven beats a row, 234 to 275
+beats, so at an AXI latency of 24 cycles a seven-beat unit needs up to 300
+cycles. Streams of such units are bound by the fill at each unit boundary,
+below the goal of 888: the ``unit_rate`` run's 40 random 128x32 units reach
+826.9 subblocks per 1000 cycles, and would reach at most 878.3 with every first
+AR at its free half (run unit-boundary-1).
 
 Units that follow each other in one slice are bound by that slice's fill. A
 slice starts a unit only when no pass of its own is still filling, which keeps
@@ -1132,8 +1132,9 @@ row, the pass fetches one row fewer, the margin row, and the lane data stay
 right. It is not equivalent. The ``review`` run's corner tie case now checks
 that unit's fetch against its layout. Built against the mutated netlist of
 that whole run, the patched bench fails ``review`` with mutant 23 selected (30
-beats fetched for 32) and passes with none (run mutant-probes-3). The slice's
-draw is release 1.2's, with the same survivors.
+beats fetched for 32) and passes with none (run mutant-probes-3), and the
+sign-off's own draw with it caught 28 of 30, leaving 17 and 21 (CI at
+9ee80a0). The slice's draw is release 1.2's, with the same survivors.
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -131,3 +131,10 @@ cores, passed in 2,064 s (mutants-top 2,063 s, bench-top 1,408 s, early-top
 212 s, mutants-slice 819 s, bench-eco-locked 563 s). Lane 3 now runs the top's
 early check after its own synthesis of the top. The aim of 20 minutes is not
 met.
+
+A dry run at 9ee80a0, which adds the ``review`` run's corner tie case to the
+bench patch, with an empty HOME on a fresh clone, beside the clean release run
+at ten cores, passed in 2,421 s (mutants-top 2,277 s, bench-top 1,618 s,
+early-top 169 s, mutants-slice 938 s, bench-eco-locked 703 s, bench-slice
+802 s). The top's mutant draw caught 28 of 30 and 19 of 20 there. The aim of
+20 minutes is not met.

@@ -209,12 +209,13 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   view, so they are estimates.
 - The sign-off's mutant draw leaves four survivors in the slice (7, 20, 25 and
   95, as in release 1.3, which the specification's verification section
-  argues) and 4 in the top (17, 21, 23 of the whole draw and 93 of the
-  control draw). The top's draw differs from release 1.3's with the RTL, and its
-  survivors other than 93 are not yet argued. Top 23 of release 1.4's first
-  whole run, a rounding term of slice 2's corner origin held at 1, changes
-  only a tie of a non-negative field there, which no case of the bench puts
-  on that origin.
+  argues) and three in the top (17 and 21 of the whole draw, 93 of the
+  control draw), which are release 1.2's top 16, 19 and 93 and keep their
+  arguments ([runs/mutant-probes-3.rst](runs/mutant-probes-3.rst)). Top 23
+  of the first whole run, the rounding's extra one for a non-negative field
+  at slice 2's top right layout corner, is not equivalent: it drops a pass's
+  margin row on a tie there. The `review` run's corner tie case, added after
+  that run, catches it, and the draw then caught 28 of 30 (CI at 9ee80a0).
 - The bench's read status cases reach AXI IDs 0 to 7 only, so no AXI_STATUS
   read shows `rid[4]` set. A read cut by `trst_n` in Capture-DR or Shift-DR
   is not checked itself, only the reads after it. The power-up case of the
@@ -228,9 +229,9 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   register-by-register proof of release 1.3
   ([runs/equivalence-3.rst](runs/equivalence-3.rst)) was not run again on
   release 1.4's netlists.
-- CI passed in 2,064 s at edbf2b9, beside the slice's whole sign-off run,
-  against the aim of 20 minutes; the top's mutant run (2,063 s) is the
-  critical path ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
+- CI passed in 2,421 s at 9ee80a0, beside the release run, against the aim
+  of 20 minutes; the top's mutant run (2,277 s there) is the critical path
+  ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
 - The top logic and the slices are larger than their estimates, as the
   specification's sizes section explains.
 
