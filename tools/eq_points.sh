@@ -9,7 +9,7 @@ build=$(realpath "$2")
 work=$3
 case $level in
   slice) top=afc_slice; synth=$build/afc_slice/synth; design=designs/afc_slice.json; boxes=() ;;
-  top) top=afc; synth=$build/eco/afc/synth; design=designs/afc_eco.json; boxes=(--blackbox afc_slice) ;;
+  top) top=afc; synth=$build/afc/synth; design=designs/afc_eco.json; boxes=(--blackbox afc_slice) ;;
   *) echo "eq_points: the level is slice or top"; exit 1 ;;
 esac
 netlist=${4:-$synth/$top.v}
