@@ -1319,14 +1319,14 @@ These points stay open:
 
 * A proof that pairs every register with the RTL's gives no answer on the
   slice, because 138 of the reference's registers have no partner after
-  synthesis. On release 1.3's netlists, a proof with every other register cut
-  into ports (``make eq-points-top eq-points-slice``, runs/equivalence-3.rst)
-  proves all 61 listed registers of the patched top and 178 of the slice's
-  313 one by one, with the RTL's x read as 0. The slice's other 135 (134
-  upper bits of the corner fields, which run out of time, and
-  ``u_table.write_q``, which differs only on rows of more than 28 beats) are
-  not proved one by one, so a difference in them that reaches no output or
-  macro input, only the scan chain for instance, is not seen.
+  synthesis. On release 1.4's netlists, a proof with every other register cut
+  into ports (``make eq-points-top eq-points-slice``, runs/equivalence-4.rst)
+  proves all 58 listed registers of the top and 197 of the slice's 332 one by
+  one, with the RTL's x read as 0. The slice's other 135 (134 upper bits of
+  the corner fields, which run out of time, and ``u_table.write_q``, which
+  differs only on rows of more than 28 beats) are not proved one by one, so a
+  difference in them that reaches no output or macro input, only the scan
+  chain for instance, is not seen.
 * The project's proof lets an x of the RTL take any value, because the RTL
   holds x values. In the top, which has two clocks, it does not look for
   glitches on clocks or resets, and neither sign-off proof judges glitches.

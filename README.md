@@ -226,9 +226,12 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   and 58 of the top on random cycles. `make eq-slice eq-top` proves both
   synthesized netlists equal to the RTL, and the sign-off's equiv check
   proves each final netlist equal to its synthesized one. The
-  register-by-register proof of release 1.3
-  ([runs/equivalence-3.rst](runs/equivalence-3.rst)) was not run again on
-  release 1.4's netlists.
+  register-by-register proof on release 1.4's netlists
+  ([runs/equivalence-4.rst](runs/equivalence-4.rst)) proves all 58 listed
+  registers of the top and 197 of the slice's 332. The slice's other 135, as
+  in release 1.3, are 134 upper bits of the layout's corner fields, out of
+  time, and `u_table.write_q`, which differs only through an x of the RTL on
+  rows longer than the interface allows.
 - CI passed in 2,421 s at 9ee80a0, beside the release run, against the aim
   of 20 minutes; the top's mutant run (2,277 s there) is the critical path
   ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
