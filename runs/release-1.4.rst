@@ -215,12 +215,43 @@ write) exceeds the read of 288 cycles for about half the beat alignments. A
 mend needs the fills of successive units to overlap, for example several
 passes in one half, which changes the buffer plan and needs its own review.
 This release does not change it, and the run stays in as a listed miss.
+Run unit-boundary-1 (runs/unit-boundary-1.rst) measures the fill phases of
+these units and the rate that their fills allow.
 
-Not run
--------
+Clean release run
+-----------------
 
-No clean ``make signoff`` from a fresh clone with ``--release`` was run for
-release 1.4: the whole runs above and their partial reruns took the time that
-such a run (about two hours) needs. The release bars, the clean rebuild and
-the lock check in a clone with the locked files beside it are therefore not
-shown for this release.
+A clean ``make signoff SIGNOFF_FLAGS="--release -j 10"`` from a fresh clone at
+9ee80a0, beside the locked files and with an empty build folder, ran from
+20:36 to 23:20 UTC (2 h 44 min), beside a CI dry run and the
+register-by-register proofs (runs/equivalence-4.rst). 9ee80a0 carries this
+release's RTL, constraints and flow, and the bench patch with the ``review``
+run's corner tie case (runs/mutant-probes-3.rst). Both levels were built from
+the RTL again, to the same figures as the layouts above, and both final
+levels passed with the release bars::
+
+   SIGNOFF PASS afc_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS afc: 32 passed; not applicable: antenna, faults
+   === signoff: PASS
+
+=====================  ==================================  ==================================
+figure                 afc_slice                           afc
+=====================  ==================================  ==================================
+worst setup / hold     +24.4 / +6.0 ps                     +20.6 / +6.5 ps
+mutants                27 of 30, 19 of 20                  28 of 30, 19 of 20
+static IR drop         0.275% VDD, 0.301% VSS              1.321% VDD, 1.329% VSS
+power, workload, TT    33.0 mW                             280.0 mW
+lock                   0 of 12 locked files changed        0 of 12 locked files changed
+rebuilt                n/a                                 the four pin order files equal
+                                                           the committed ones
+goals                  die 20,187 um2                      888.9, 19 cycles, die 197,287 um2
+record                 30 of 30 figures within tolerance   31 of 31 figures within tolerance
+=====================  ==================================  ==================================
+
+The top's draw catches mutant 23 with the new case, and leaves 17 and 21
+(all) and 93 (control). The project's own checks in the same run passed:
+``check-slvt`` (11.7% and 8.0%), ``check-floorplan`` (52.35%, both halves
+across 14.01 um), ``check-floorplan-top`` (widest channel 10.21 um), both
+spares checks (1.00% and 1.14%, no cell beyond 40 um of a cluster), scan
+shift, the four-state reset checks and flat timing (hold +5.2 ps at FF in
+func, setup +12.8 ps at SS).

@@ -51,12 +51,15 @@ make to a copy. Release 1.3's ECO of the routed release 1.2 layouts
 `scripts/check_eco_size`) is kept in the tree outside the build and CI. It
 runs at commit b6ce659 (`make signoff` there rebuilds release 1.3).
 
-Whole sign-off runs of both final levels, each with the release's locked
-limits and the lock check, gave ([runs/release-1.4.rst](runs/release-1.4.rst)):
+A clean `make signoff SIGNOFF_FLAGS="--release -j 10"` from a fresh clone
+at 9ee80a0, which rebuilt both levels from the RTL, ran both final levels
+through the sign-off command with the release bars and then the project's
+own checks, gave ([runs/release-1.4.rst](runs/release-1.4.rst)):
 
 ```
-SIGNOFF PASS afc_slice: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF PASS afc: 31 passed; not applicable: antenna, faults, record
+SIGNOFF PASS afc_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS afc: 32 passed; not applicable: antenna, faults
+=== signoff: PASS
 ```
 
 
@@ -141,7 +144,7 @@ estimates.
 Other figures of the release: clock pin slew at TT is 30.7 ps in the top and
 33.4 ps in the slice (limit 60 ps). Coverage of lines and branches is
 99.7% and 99.6% in the slice and 99.7% and 99.7% in the top. The mutant checks
-caught 27 of 30 and 19 of 20 in the slice, and 27 of 30 and 19 of 20 in the top (bars 85% and 70%).
+caught 27 of 30 and 19 of 20 in the slice, and 28 of 30 and 19 of 20 in the top (bars 85% and 70%), in the release run.
 
 ### Release 1.4 against release 1.3
 
@@ -184,9 +187,6 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   without its one-pel margin together with start and return paths of a few
   cycles. Release 1.4 makes none of these changes. The `fit_rate` run's
   128x128 units reach 888.9.
-- **No release run.** Release 1.4 is signed off by whole runs of each level
-  with partial reruns ([runs/release-1.4.rst](runs/release-1.4.rst)), not by
-  a clean `make signoff SIGNOFF_FLAGS="--release -j 10"` from a fresh clone.
 - **The `lanes` rate moves with the bench's draw.** The small bi-predicted
   rate of the `lanes` run reads 210.9, 225.0 and 216.5 subblocks per 1000
   cycles with simulator seeds 1, 2 and 3 on release 1.2, and 218.6 at seed 1
@@ -215,7 +215,8 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   of the first whole run, the rounding's extra one for a non-negative field
   at slice 2's top right layout corner, is not equivalent: it drops a pass's
   margin row on a tie there. The `review` run's corner tie case, added after
-  that run, catches it, and the draw then caught 28 of 30 (CI at 9ee80a0).
+  that run, catches it, and the draw then caught 28 of 30 (CI at 9ee80a0 and
+  the release run).
 - The bench's read status cases reach AXI IDs 0 to 7 only, so no AXI_STATUS
   read shows `rid[4]` set. A read cut by `trst_n` in Capture-DR or Shift-DR
   is not checked itself, only the reads after it. The power-up case of the
