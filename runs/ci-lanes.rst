@@ -138,3 +138,10 @@ at ten cores, passed in 2,421 s (mutants-top 2,277 s, bench-top 1,618 s,
 early-top 169 s, mutants-slice 938 s, bench-eco-locked 703 s, bench-slice
 802 s). The top's mutant draw caught 28 of 30 and 19 of 20 there. The aim of
 20 minutes is not met.
+
+A dry run at c5e2aae, which adds only records, documents and the
+register-by-register script's netlist path to 9ee80a0, with an empty HOME on
+a fresh clone, on the machine alone, passed in 2,382 s (mutants-top 2,145 s,
+bench-top 1,618 s, early-top 148 s, mutants-slice 940 s, bench-eco-locked
+672 s, bench-slice 762 s). The top's draw caught 28 of 30 and 19 of 20. The
+aim of 20 minutes is not met.

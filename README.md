@@ -185,8 +185,9 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   start rule alone meets the goal. The goal needs more buffer than the four
   SRAMs per slice, a change of the return or buffer rules, or the pass layout
   without its one-pel margin together with start and return paths of a few
-  cycles. Release 1.4 makes none of these changes. The `fit_rate` run's
-  128x128 units reach 888.9.
+  cycles. Release 1.4 makes none of these changes. The 128x128 stream's
+  loss, 30 to 40 idle cycles a lane over 24 units, is neither bounded nor
+  mended. The `fit_rate` run's 128x128 units reach 888.9.
 - **The `lanes` rate moves with the bench's draw.** The small bi-predicted
   rate of the `lanes` run reads 210.9, 225.0 and 216.5 subblocks per 1000
   cycles with simulator seeds 1, 2 and 3 on release 1.2, and 218.6 at seed 1
@@ -233,8 +234,8 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   in release 1.3, are 134 upper bits of the layout's corner fields, out of
   time, and `u_table.write_q`, which differs only through an x of the RTL on
   rows longer than the interface allows.
-- CI passed in 2,421 s at 9ee80a0, beside the release run, against the aim
-  of 20 minutes; the top's mutant run (2,277 s there) is the critical path
+- CI passed in 2,382 s at c5e2aae on the machine alone, against the aim of
+  20 minutes; the top's mutant run (2,145 s there) is the critical path
   ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
 - The top logic and the slices are larger than their estimates, as the
   specification's sizes section explains.
