@@ -174,7 +174,9 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   fit do not reach 888 subblocks per 1000 cycles across unit boundaries at an
   AXI latency of 24 cycles: 40 random 128x32 units give 826.9, and a stream
   of 26 128x128 units 887.7 (`tests/run_unit_rate.sh`, which fails and stays
-  in as a listed miss). A half takes the next pass's fill only once it is
+  in as a listed miss). The 128x32 figure moves with the draw: 32 simulator
+  seeds give 805.3 to 833.1, and floors of 872.4 to 881.7
+  ([runs/unit-rate-seed-1.rst](runs/unit-rate-seed-1.rst)). A half takes the next pass's fill only once it is
   free in every slice, since beats are written as they arrive and a half's
   banks are read in every cycle of its pass. From that cycle a one-pass
   128x32 unit needs the AXI latency plus one cycle a beat plus one before it
@@ -292,6 +294,7 @@ Other targets:
 | `make check-spares-slice`, `make check-spares-top` | the spare clusters' coverage |
 | `make bench-eco-locked` | the locked testbench, unpatched, on the RTL |
 | `tests/run_unit_rate.sh` | the lane rate of 128x32 and 128x128 units at unit boundaries, against the goal of 888, and the fill phases of the 128x32 units with the rate that their fills allow (outside CI and the sign-off, about 3 minutes; it fails, see the open items) |
+| `tests/unit_rate/seed_sweep.sh FIRST LAST [JOBS]` | the `unit_rate` run's figures and the 128x32 units' floor at simulator seeds FIRST to LAST, on the bench that `tests/run_unit_rate.sh` built (outside CI and the sign-off; seeds 1 to 32 at 12 jobs take about 4 minutes) |
 | `make measure-eco`, `make picture-eco-block` | `make measure` and the picture above for the final layouts |
 | `make signoff` | both levels built from a clean checkout, their spares and hold repair, both final levels run through the sign-off command, then the project's own checks on them; `SIGNOFF_FLAGS="--release -j 10"` gives the release bars |
 
