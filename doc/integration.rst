@@ -297,10 +297,15 @@ Units whose unions fit do not reach the lanes' rate across unit boundaries. A
 half takes the next pass's fill only once it is free in every slice, so the
 next unit's first fill must finish within the read of one pass. A one-pass
 128x32 unit is read in 288 cycles, and its successor needs the AXI latency
-plus one cycle a beat (234 to 275 beats) plus one from its free half, and 30
-to 70 cycles more in the start and return paths. Plan with 827 for streams of
-such units: with the present buffer rules and pass layouts their fills allow
-no more than 878.3 (run unit-boundary-1).
+plus one cycle a beat plus one from its free half, and 30 cycles or more in
+the start and return paths: at seed 1 234 to 275 beats and 30 to 70 cycles,
+and over 32 draws up to 284 beats and 82 cycles. The ``unit_rate`` figure
+moves with the draw of units: the same stream at 32 simulator seeds gave
+805.3 to 833.1 (mean 820.4), against the table's 826.9 at seed 1 (run
+unit-rate-seed-1). Take 805 as the figure to plan with for streams of such
+units; a draw below it is not ruled out. With the present buffer rules and
+pass layouts their fills allow no more than 872.4 to 881.7 on those draws
+(runs unit-boundary-1 and unit-rate-seed-1).
 
 The ``lanes`` rate depends on which units the bench draws, not on the
 design's start state: the run's 48 units take their motion vectors from the
