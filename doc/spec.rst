@@ -1387,9 +1387,9 @@ flag with cleared fields. If an error had been seen, the status re-arms two
 recorded; if none had, it stays armed, and an error in the first cycle after
 ``rst_n`` is recorded. With ``tck`` stopped while the copy reads 1, a core
 reset leaves the status disarmed until ``tck`` runs or ``trst_n`` is asserted.
-``trst_n`` clears only the copy, which arms the status. The 14 ``clk`` registers are
-scan flops on the chains, and the 6 ``tck`` registers stay off them, as the
-TAP's do.
+``trst_n`` clears only the ``tck`` side: the copy, which arms the status, and the
+synchronizer's two stages. The 14 ``clk`` registers are scan flops on the
+chains, and the 6 ``tck`` registers stay off them, as the TAP's do.
 
 The spares and hold repair stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
