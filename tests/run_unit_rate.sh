@@ -5,9 +5,11 @@
 # Builds the RTL with the patched bench of build/eco/src and runs
 # +test=unit_rate, with tests/unit_rate/unit_events.sv writing the events of
 # its unit boundaries, from which tests/unit_rate/unit_boundary.py gives the
-# fill phases of the 128x32 units and the rate that their fills allow. Exits 1
-# when either figure is below the goal of 888 subblocks per 1000 cycles, or
-# when the events can't be read.
+# fill phases of the 128x32 units and the rate that their fills allow, and
+# tests/unit_rate/pass_boundary.py the phases of the 128x128 stream's passes
+# (whole table in pass_boundary.txt beside the log). Exits 1 when either
+# figure is below the goal of 888 subblocks per 1000 cycles, or when the
+# events can't be read.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -66,6 +68,15 @@ status=$?
 cat "$build/unit_boundary.txt"
 if [ $status -ne 0 ]; then
   echo "unit_rate: the unit boundary figures failed"
+  failed=1
+fi
+
+# The phases of the 128x128 stream's passes in each slice
+python3 tests/unit_rate/pass_boundary.py "$events" > "$build/pass_boundary.txt"
+status=$?
+tail -n 6 "$build/pass_boundary.txt"
+if [ $status -ne 0 ]; then
+  echo "unit_rate: the pass boundary figures failed"
   failed=1
 fi
 
