@@ -290,7 +290,7 @@ same (``review``)                                                    40         
 same (``review``)                                                    60           645.2            AXI latency, not analysed
 16x16 bi-predicted pairs on neighbouring slices in turn (``lanes``)  12           218.6            fill of one slice at a time
 40 random 128x32 units, one pass each (``unit_rate``)                24           826.9            fill at each unit boundary
-26 128x128 units, a stream (``unit_rate``)                           24           887.7            fill at some unit boundaries
+26 128x128 units, a stream (``unit_rate``)                           24           887.7            fill at some pass boundaries
 ===================================================================  ===========  ===============  ===============================
 
 Units whose unions fit do not reach the lanes' rate across unit boundaries. A

@@ -356,14 +356,19 @@ cycle of its pass, so the next unit's first AR leaves no earlier than that
 cycle, and its first pass is read no earlier than the AXI latency, one cycle a
 beat and one cycle later. The read of a 128x128 unit's pass, 576 cycles, covers
 that, and the ``unit_rate`` run's stream of 26 such units loses 30 to 40 cycles
-a lane over its last 24 units (887.7), in lanes 0 to 6 mostly before a unit's
-first row and in lane 7 within units. A one-pass 128x32 unit is read in 288
-cycles, and its layout of 39 rows spans six or seven beats a row, 234 to 275
-beats, so at an AXI latency of 24 cycles a seven-beat unit needs up to 300
-cycles. Streams of such units are bound by the fill at each unit boundary,
-below the goal of 888: the ``unit_rate`` run's 40 random 128x32 units reach
-826.9 subblocks per 1000 cycles, and would reach at most 878.3 with every first
-AR at its free half (run unit-boundary-1).
+a lane over its last 24 units (887.7) where a pass's fill, counted from the
+cycle its half is free, outlasts the read of the other half: in lane 7 at pass
+boundaries, and in lanes 0 to 6 before a unit's first row, since a unit starts
+only when its half is free in all eight slices and slice 7's reads end 47 to 65
+cycles after theirs (run unit-boundary-2). A one-pass 128x32 unit is read in
+288 cycles, and its layout of 39 rows or more spans six or seven beats a row,
+234 to 275 beats in the run's draw and up to 284 in others, so at an AXI
+latency of 24 cycles a seven-beat unit needs up to 300 cycles (309). Streams of
+such units are bound by the fill at each unit boundary, below the goal of 888:
+the ``unit_rate`` run's 40 random 128x32 units reach 826.9 subblocks per 1000
+cycles, and would reach at most 878.3 with every first AR at its free half
+(run unit-boundary-1); 32 draws of the stream give 805.3 to 833.1, and at most
+872.4 to 881.7 (run unit-rate-seed-1).
 
 Units that follow each other in one slice are bound by that slice's fill. A
 slice starts a unit only when no pass of its own is still filling, which keeps

@@ -188,8 +188,11 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   SRAMs per slice, a change of the return or buffer rules, or the pass layout
   without its one-pel margin together with start and return paths of a few
   cycles. Release 1.4 makes none of these changes. The 128x128 stream's
-  loss, 30 to 40 idle cycles a lane over 24 units, is neither bounded nor
-  mended. The `fit_rate` run's 128x128 units reach 888.9.
+  lanes lose 30 to 40 cycles each over 24 units where a pass's fill, counted
+  from its free half, outlasts the 576-cycle read of the other half: lane 7
+  at pass boundaries, lanes 0 to 6 at unit starts, which wait for slice 7's
+  half ([runs/unit-boundary-2.rst](runs/unit-boundary-2.rst)). That loss is
+  neither bounded nor mended. The `fit_rate` run's 128x128 units reach 888.9.
 - **The `lanes` rate moves with the bench's draw.** The small bi-predicted
   rate of the `lanes` run reads 210.9, 225.0 and 216.5 subblocks per 1000
   cycles with simulator seeds 1, 2 and 3 on release 1.2, and 218.6 at seed 1
@@ -293,7 +296,7 @@ Other targets:
 | `make eco-slice`, `make eco-top`, `make handoff-eco-top` | the spares and hold repair stage on each routed layout, and the final hand-off views, in `build/eco/afc_slice/` and `build/eco/afc/` |
 | `make check-spares-slice`, `make check-spares-top` | the spare clusters' coverage |
 | `make bench-eco-locked` | the locked testbench, unpatched, on the RTL |
-| `tests/run_unit_rate.sh` | the lane rate of 128x32 and 128x128 units at unit boundaries, against the goal of 888, and the fill phases of the 128x32 units with the rate that their fills allow (outside CI and the sign-off, about 3 minutes; it fails, see the open items) |
+| `tests/run_unit_rate.sh` | the lane rate of 128x32 and 128x128 units at unit boundaries, against the goal of 888, the fill phases of the 128x32 units with the rate that their fills allow, and the phases of the 128x128 stream's passes (outside CI and the sign-off, about 3 minutes; it fails, see the open items) |
 | `tests/unit_rate/seed_sweep.sh FIRST LAST [JOBS]` | the `unit_rate` run's figures and the 128x32 units' floor at simulator seeds FIRST to LAST, on the bench that `tests/run_unit_rate.sh` built (outside CI and the sign-off; seeds 1 to 32 at 12 jobs take about 4 minutes) |
 | `make measure-eco`, `make picture-eco-block` | `make measure` and the picture above for the final layouts |
 | `make signoff` | both levels built from a clean checkout, their spares and hold repair, both final levels run through the sign-off command, then the project's own checks on them; `SIGNOFF_FLAGS="--release -j 10"` gives the release bars |
