@@ -175,24 +175,34 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   AXI latency of 24 cycles: 40 random 128x32 units give 826.9, and a stream
   of 26 128x128 units 887.7 (`tests/run_unit_rate.sh`, which fails and stays
   in as a listed miss). The 128x32 figure moves with the draw: 32 simulator
-  seeds give 805.3 to 833.1, and floors of 872.4 to 881.7
-  ([runs/unit-rate-seed-1.rst](runs/unit-rate-seed-1.rst)). A half takes the next pass's fill only once it is
-  free in every slice, since beats are written as they arrive and a half's
-  banks are read in every cycle of its pass. From that cycle a one-pass
-  128x32 unit needs the AXI latency plus one cycle a beat plus one before it
-  can be read: up to 24 + 275 + 1 = 300 cycles, against the 288 in which the
-  other half is read. With every such unit started in the cycle its half is
-  free, the 128x32 stream would reach at most 878.3
-  ([runs/unit-boundary-1.rst](runs/unit-boundary-1.rst)), so no change of the
-  start rule alone meets the goal. The goal needs more buffer than the four
-  SRAMs per slice, a change of the return or buffer rules, or the pass layout
-  without its one-pel margin together with start and return paths of a few
-  cycles. Release 1.4 makes none of these changes. The 128x128 stream's
-  lanes lose 30 to 40 cycles each over 24 units where a pass's fill, counted
-  from its free half, outlasts the 576-cycle read of the other half: lane 7
-  at pass boundaries, lanes 0 to 6 at unit starts, which wait for slice 7's
-  half ([runs/unit-boundary-2.rst](runs/unit-boundary-2.rst)). That loss is
-  neither bounded nor mended. The `fit_rate` run's 128x128 units reach 888.9.
+  seeds give 805.3 to 833.1
+  ([runs/unit-rate-seed-1.rst](runs/unit-rate-seed-1.rst)). A half takes the
+  next pass's fill only once it is free in every slice, since beats are
+  written as they arrive and a half's banks are read in every cycle of its
+  pass. From that cycle a one-pass 128x32 unit needs the AXI latency plus one
+  cycle a beat plus one before it can be read: up to 24 + 275 + 1 = 300
+  cycles at seed 1 (309 on other draws), against the 288 in which the other
+  half is read. With every such unit started in the cycle its half is free,
+  the 128x32 streams would reach at most 872.4 to 881.7 over the 32 draws
+  ([runs/unit-boundary-1.rst](runs/unit-boundary-1.rst),
+  [runs/unit-rate-seed-1.rst](runs/unit-rate-seed-1.rst)), so no start rule
+  meets the goal. Each change that could lift that floor is one that the
+  requirements or the block's plan exclude: more buffer than the four SRAMs
+  per slice in two ping-pong halves, `m_axi_rready` low while a half is read
+  (the plan keeps it high outside reset), reads of a pass before all its
+  bursts have landed (the plan forbids them), a shortest AXI latency to
+  count on (AXI gives none), or the pass layout without its one-pel margin,
+  whose 37 rows of seven beats still need 24 + 259 + 1 = 284 cycles, with at
+  most 4 cycles for the start and return paths together, against the plan's
+  pipeline stage per two slices, which puts four stages each way between the
+  top and slices 6 and 7. The item waits on a decision on those rules. The
+  128x128 stream's lanes lose 30 to 40 cycles each over 24 units where a
+  pass's fill, counted from its free half, outlasts the 576-cycle read of the
+  other half: lane 7 at pass boundaries, lanes 0 to 6 at unit starts, which
+  wait for slice 7's half
+  ([runs/unit-boundary-2.rst](runs/unit-boundary-2.rst)). That loss is
+  neither bounded nor mended. The `fit_rate` run's 128x128 units reach
+  888.9.
 - **The `lanes` rate moves with the bench's draw.** The small bi-predicted
   rate of the `lanes` run reads 210.9, 225.0 and 216.5 subblocks per 1000
   cycles with simulator seeds 1, 2 and 3 on release 1.2, and 218.6 at seed 1
