@@ -74,6 +74,25 @@ when slices fetch the same rows at different times, the R channel shared with
 the other slices' fills, or the return path) was not traced, per pass or per
 slice.
 
+A probe with 16 descriptor entries
+----------------------------------
+
+A copy of the RTL with ``AFC_DESC_ENTRIES`` set to 16 in place of 8, and
+nothing else changed, ran the same bench and seed (a scratch build outside
+the repository, no layout). It gives 835.7 for the 128x32 units and 880.0 for
+the 128x128 stream, below the 887.7 of 8 entries::
+
+   lane idle at unit starts 125/281/202/193/103/78/31/48, at pass boundaries 173/17/84/93/165/190/237/221
+   read offset across slices at the acceptance 44 to 202, mean 68.5 cycles
+   first pass's fill from its free half 335 to 683, mean 543.1 cycles; 46 of 192 above 576
+   second pass's fill from its free half 296 to 731, mean 519.9 cycles; 40 of 192 above 576
+   R handshakes from one acceptance to the next 588 to 1147, mean 1003.5
+
+With more entries the slices fetch more beats per unit (1,003.5 handshakes
+between acceptances against 945.3), and the longest fills grow. So more
+entries do not shorten this stream's fills at 24 cycles; why the extra beats
+come was not traced.
+
 Answer
 ------
 
