@@ -74,7 +74,7 @@ fi
 # The phases of the 128x128 stream's passes in each slice
 python3 tests/unit_rate/pass_boundary.py "$events" > "$build/pass_boundary.txt"
 status=$?
-tail -n 6 "$build/pass_boundary.txt"
+sed -n '/^requests while a pass fills/,$p' "$build/pass_boundary.txt"
 if [ $status -ne 0 ]; then
   echo "unit_rate: the pass boundary figures failed"
   failed=1

@@ -15,7 +15,10 @@ from the cycle its half was free in that slice, and the lane's idle cycles
 before each pass's read. It then sums each lane's idle cycles at unit starts
 and at pass boundaries, gives the spread of the read offsets across slices,
 the fills against the 576 cycles in which a pass is read, and the R
-handshakes between one acceptance and the next.
+handshakes between one acceptance and the next. For each slice and pass it
+also gives the means of the fill from its open, the row requests issued, the
+cycles in which a request waited for a descriptor entry or a request credit,
+and the cycles from the last request to the fill.
 
 Exits 1 when an event is missing, a unit does not take two passes in every
 slice, or a line is not understood.
@@ -34,7 +37,8 @@ def fail(text):
 
 def read_events(path):
     accept, r = [], []
-    per = {kind: [[] for _ in range(SLICES)] for kind in ("open", "filled", "read", "release")}
+    per = {kind: [[] for _ in range(SLICES)]
+           for kind in ("open", "filled", "read", "release", "issue", "no_entry", "no_credit")}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -52,7 +56,7 @@ def read_events(path):
                 r.append(cycle)
             elif kind == "open" and len(words) == 4:
                 per["open"][int(words[2])].append((cycle, int(words[3])))
-            elif kind in ("filled", "read", "release") and len(words) == 3:
+            elif kind in ("filled", "read", "release", "issue", "no_entry", "no_credit") and len(words) == 3:
                 per[kind][int(words[2])].append(cycle)
             else:
                 raise ValueError
@@ -79,7 +83,7 @@ def main():
     if len(accept) < before + units:
         fail(f"{len(accept)} units accepted, fewer than {before + units}")
     for s in range(SLICES):
-        for kind in per:
+        for kind in ("open", "filled", "read", "release"):
             if len(per[kind][s]) < passes:
                 fail(f"slice {s} has {len(per[kind][s])} {kind} events, fewer than {passes}")
         flags = [flag for _, flag in per["open"][s][before:passes]]
@@ -122,7 +126,32 @@ def main():
             beats.append(bisect.bisect_left(r, following) - bisect.bisect_left(r, a))
         print(f"{u + 1:4d}  " + "  ".join(f"{cell:>29}" for cell in cells))
 
+    # requests of each pass while it fills, from its open to its fill
+    def between(kind, s, begin, end):
+        events = per[kind][s]
+        return bisect.bisect_left(events, end) - bisect.bisect_left(events, begin)
+
+    request_rows = []
+    for s in range(SLICES):
+        for second in (0, 1):
+            figures = []
+            for u in range(first - 1, units):
+                p = before + 2 * u + second
+                opened = per["open"][s][p][0]
+                filled = per["filled"][s][p]
+                issued = between("issue", s, opened, filled)
+                if issued == 0:
+                    fail(f"unit {u + 1}, slice {s}: no request issued while pass {second + 1} filled")
+                last = per["issue"][s][bisect.bisect_left(per["issue"][s], filled) - 1]
+                figures.append((filled - opened, issued, between("no_entry", s, opened, filled),
+                                between("no_credit", s, opened, filled), filled - last))
+            request_rows.append((s, second + 1, [sum(column) / len(column) for column in zip(*figures)]))
+
     count = units - first + 1
+    print("requests while a pass fills, means over the measured units:")
+    print("slice  pass  open->filled  requests  held for an entry  held for a credit  last request->filled")
+    for s, number, means in request_rows:
+        print("%5d  %4d  %12.1f  %8.1f  %17.1f  %17.1f  %20.1f" % (s, number, *means))
     print(f"units {first} to {units} ({count}):")
     print("  lane idle at unit starts " + "/".join(str(v) for v in idle_start)
           + ", at pass boundaries " + "/".join(str(v) for v in idle_pass))

@@ -56,6 +56,8 @@ def read_events(path):
                 per["open"][int(words[2])].append((cycle, int(words[3])))
             elif kind in ("filled", "read", "release") and len(words) == 3:
                 per[kind][int(words[2])].append(cycle)
+            elif kind in ("issue", "no_entry", "no_credit") and len(words) == 3 and 0 <= int(words[2]) < SLICES:
+                pass
             else:
                 raise ValueError
         except (ValueError, IndexError):

@@ -3,8 +3,9 @@
 // Bound into the top-level bench by tests/run_unit_rate.sh. With
 // +unit_events=FILE it writes one line per event and cycle: the unit's
 // acceptance, each AR and R handshake, and per slice the take, each pass's
-// open, its fill completion, the start and end of its read. It reads the
-// design's signals and drives none.
+// open, its fill completion, the start and end of its read, and each cycle in
+// which it issues a row request or holds one back for want of a descriptor
+// entry or a request credit. It reads the design's signals and drives none.
 
 module afc_unit_events;
 
@@ -38,6 +39,10 @@ module afc_unit_events;
       if (afc_tb.dut.u_slice``N.u_unit.complete) $fdisplay(file, "%0d filled %0d", cycle, N); \
       if (afc_tb.dut.u_slice``N.u_unit.pass_take_i) $fdisplay(file, "%0d read %0d", cycle, N); \
       if (afc_tb.dut.u_slice``N.u_unit.half_release_i) $fdisplay(file, "%0d release %0d", cycle, N); \
+      if (afc_tb.dut.u_slice``N.u_req.issue_o) $fdisplay(file, "%0d issue %0d", cycle, N); \
+      else if (afc_tb.dut.u_slice``N.u_req.cand_valid_i && !afc_tb.dut.u_slice``N.u_req.entry_free_i) \
+        $fdisplay(file, "%0d no_entry %0d", cycle, N); \
+      else if (afc_tb.dut.u_slice``N.u_req.cand_valid_i) $fdisplay(file, "%0d no_credit %0d", cycle, N); \
     end \
   end
 
