@@ -10,15 +10,16 @@ and what sets them.
 What was run
 ------------
 
-``tests/run_unit_rate.sh`` at b6037a7 (release 1.4's RTL, the patched bench,
-Verilator 5.046, seed 1, one core), which now also runs
+``tests/run_unit_rate.sh`` at b6037a7, and again with the request events
+added to the events module (release 1.4's RTL, the patched bench, Verilator
+5.046, seed 1, one core), which now also runs
 ``tests/unit_rate/pass_boundary.py`` on the run's events. The slave gives 24
 cycles from the AR handshake to the first beat's handshake, one beat per
 cycle, ``m_axi_arready`` always high, and every receiver takes each row at
 once. Each of the stream's units takes two passes in every slice, each read in
 576 cycles (64 subblocks a lane, 9 rows each). The script was seen to fail on
-a missing file, on an unread line, on events without the half releases and on
-a wrong count of units before the stream.
+a missing file, on an unread line, on events without the half releases or
+the request issues, and on a wrong count of units before the stream.
 
 Results
 -------
@@ -74,6 +75,30 @@ when slices fetch the same rows at different times, the R channel shared with
 the other slices' fills, or the return path) was not traced, per pass or per
 slice.
 
+Requests while a pass fills
+---------------------------
+
+The events now also mark each cycle in which a slice issues a row request or
+holds one back for want of a descriptor entry or a request credit. Means over
+units 3 to 26, from each pass's open to its fill::
+
+   slice  pass  open->filled  requests  held for an entry  held for a credit  last request->filled
+       0     1         471.3      71.1              342.7                9.0                  49.6
+       0     2         480.2      71.0              345.6               10.1                  54.5
+       ...
+       7     1         506.8      71.0              382.9               12.1                  41.8
+       7     2         511.4      71.0              355.2               43.9                  42.3
+
+Every pass issues its 71 row requests one by one, and for 343 to 383 of its
+471 to 511 cycles a request waits for a free entry: the fills are bound by
+the 8 descriptor entries. A request holds its entry from its issue until its
+last beat is written. With the 8 entries busy throughout, 71 requests in
+about 420 to 470 cycles before the last one mean a hold of about 48 to 53
+cycles, against about 42 at this latency with an idle R channel (the
+specification, Throughput). The hold itself was not measured. The R channel
+carries the fills of all eight slices, 945 handshakes between acceptances on
+average, about 82% of the 1,150 cycles from one acceptance to the next.
+
 A probe with 16 descriptor entries
 ----------------------------------
 
@@ -99,12 +124,15 @@ Answer
 The 128x128 stream loses its cycles where a pass's fill, counted from the
 cycle its half is free, outlasts the 576-cycle read of the other half: in
 lane 7 at pass boundaries, and in lanes 0 to 6 at unit starts, where the fill
-also waits for slice 7's half. No bound on this stream's rate below the goal
-follows from these figures, and no mend was made.
+also waits for slice 7's half. The fills are bound by the descriptor
+entries, held longer than on an idle R channel. More entries fetch more beats
+and lose more. No bound on this stream's rate below the goal follows from
+these figures, and no mend was made.
 
 Open
 ----
 
-* The cycles of the longest fills are not split into their causes.
+* The cycles of the longest fills are not split into their causes, and the
+  entries' hold times were not measured.
 * Only this stream and seed 1 were run; the 128x128 unit list does not move
   with the seed (run unit-rate-seed-1).
