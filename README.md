@@ -200,8 +200,9 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   pass's fill, counted from its free half, outlasts the 576-cycle read of the
   other half: lane 7 at pass boundaries, lanes 0 to 6 at unit starts, which
   wait for slice 7's half
-  ([runs/unit-boundary-2.rst](runs/unit-boundary-2.rst)). That loss is
-  neither bounded nor mended. The `fit_rate` run's 128x128 units reach
+  ([runs/unit-boundary-2.rst](runs/unit-boundary-2.rst)). Those fills are
+  bound by the 8 descriptor entries, and a probe with 16 fetched more beats
+  and reached only 880.0. That loss is neither bounded nor mended. The `fit_rate` run's 128x128 units reach
   888.9.
 - **The `lanes` rate moves with the bench's draw.** The small bi-predicted
   rate of the `lanes` run reads 210.9, 225.0 and 216.5 subblocks per 1000
