@@ -361,10 +361,10 @@ cycle its half is free, outlasts the read of the other half: in lane 7 at pass
 boundaries, and in lanes 0 to 6 before a unit's first row, since a unit starts
 only when its half is free in all eight slices and slice 7's reads end 47 to 65
 cycles after theirs. Those fills are bound by the descriptor entries (run
-unit-boundary-2). A one-pass 128x32 unit is read in
-288 cycles, and its layout of 39 rows or more spans six or seven beats a row,
-234 to 275 beats in the run's draw and up to 284 in others, so at an AXI
-latency of 24 cycles a seven-beat unit needs up to 300 cycles (309). Streams of
+unit-boundary-2). A one-pass 128x32 unit is read in 288 cycles, and its layout
+of 39 rows or more spans six or seven beats a row, 234 to 275 beats in the
+run's draw and up to 284 in others, so at an AXI latency of 24 cycles a
+seven-beat unit needs up to 300 cycles (309). Streams of
 such units are bound by the fill at each unit boundary, below the goal of 888:
 the ``unit_rate`` run's 40 random 128x32 units reach 826.9 subblocks per 1000
 cycles, and would reach at most 878.3 with every first AR at its free half
