@@ -145,3 +145,14 @@ a fresh clone, on the machine alone, passed in 2,382 s (mutants-top 2,145 s,
 bench-top 1,618 s, early-top 148 s, mutants-slice 940 s, bench-eco-locked
 672 s, bench-slice 762 s). The top's draw caught 28 of 30 and 19 of 20. The
 aim of 20 minutes is not met.
+
+A dry run at b6037a7, which changes only the specification's and the
+integration notes' words and adds the ``unit_rate`` seed sweep, with an empty
+HOME on a fresh clone, beside ``unit_rate`` builds and runs and proof trials
+at four to twelve threads, passed in 2,454 s (mutants-top 2,212 s, bench-top
+1,681 s, early-top 171 s, mutants-slice 958 s, bench-eco-locked 718 s,
+bench-slice 772 s). A dry run at 0f13a55, which adds the ``unit_rate`` pass
+phases and records, on the machine alone, passed in 2,411 s (mutants-top
+2,175 s, bench-top 1,738 s, early-top 170 s, mutants-slice 993 s,
+bench-eco-locked 606 s, bench-slice 672 s). The top's draw caught 28 of 30
+and 19 of 20 in both. The aim of 20 minutes is not met.

@@ -13,8 +13,9 @@ What was run
 At 5c436e8 (release 1.4's RTL and patched bench), ``tests/run_unit_rate.sh``
 built the bench (Verilator 5.046, without optimization) and ran seed 1, then
 ``tests/unit_rate/seed_sweep.sh 1 32 12`` ran the same bench at simulator
-seeds 1 to 32, twelve runs at a time, each on one thread. Each run is the
-whole ``unit_rate`` test: the 40 random 128x32 units (picture 8192 by 1024, 24
+seeds 1 to 32, twelve runs at a time, each on one thread. The sweep script
+ran as 9803256 commits it, unchanged. Each run is the whole ``unit_rate``
+test: the 40 random 128x32 units (picture 8192 by 1024, 24
 cycles from the AR handshake to the first beat's handshake, one beat per
 cycle, ``m_axi_arready`` always high, every receiver taking each row at once),
 then the unit list's 26 128x128 units, with the rates taken per lane over units
