@@ -41,10 +41,15 @@ of two halves, the window reader, the lane output register and an MBIST engine.
 A pass is read only after all its bursts have landed. The read half and the fill
 half swap without a bubble when the next pass is complete.
 
+A slice opens a pass as soon as the union of the pass before it has issued its
+last request. When no half is free, the new pass is an early pass: it takes the
+half that is being read, its descriptors open and its requests leave at once,
+and its beats are held back until that half is released (see Early passes).
 A slice raises its start-ready bit only when its unit register is empty (the
-last pass of its unit has filled), one half is free and all its request credits
-are back. A half counts as free from the cycle of its release, so the bit can
-rise in the next cycle.
+last pass of its unit has opened and issued its last request), no early pass is
+waiting, the pass before has been handed to the reader, a descriptor entry is
+free and all its request credits are back. A half counts as free from the cycle
+of its release, so the bit can rise in the next cycle.
 
 Affine derivation
 -----------------
@@ -107,12 +112,22 @@ slice uses the same split, so neighbours fetch the same rows at the same time
 and share beats. The last pass may be shorter.
 
 A slice fixes a pass's layout when the pass opens, from its corner subblocks.
-The beat range covers ``[min ox - 1, max ox + 9]`` and the row range
-``[min oy - 1, max oy + 9]``, both clamped to the picture. The margin of one pel
-covers the jitter of the rounded vector across subblocks. The layout gives the
-first beat ``b0``, the beats per row ``nb``, the top row ``y_top`` and the row
-count ``nrows``. An RTL assertion checks ``nrows * nb <= 256`` and that every
-window row read lies inside its pass's layout.
+The beat range covers ``[min ox, max ox + 8]`` and the row range
+``[min oy, max oy + 8]``, both clamped to the picture, which is exactly the
+union of the pass's windows. The corners bound every window because the
+rounded origin is monotone along each subblock column and each subblock row.
+With ``u`` linear in the subblock index and ``s = (u >= 0)``, the origin is
+``ox = x + floor((u + 64 - s + 8192 i) / 2048) - 2`` for column ``i``. The
+argument of the floor is linear in ``i`` apart from ``-s``, which changes by
+one where ``u`` changes sign, and it changes in the direction of the linear
+part whenever that part changes by at least one, so the floor never turns back.
+Rows and the other direction follow in the same way, and the vector clip and
+the picture clamp are monotone. Where the vector clip stops the origin, every window of the block reaches past
+the picture edge on that side, so the clamp gives the corner's bound there
+too. The layout gives the first beat ``b0``, the
+beats per row ``nb``, the top row ``y_top`` and the row count ``nrows``. An RTL
+assertion checks ``nrows * nb <= 256`` and that every window row read lies
+inside its pass's layout.
 
 A 128x128 unit with small spread runs as two passes of 16 subblock rows, each
 69 rows of two beats (138 words).
@@ -121,7 +136,7 @@ Union and descriptors
 ---------------------
 
 For each subblock row the union unit forms the row box from the row's two end
-windows, with the same margin, and requests the rows of the box not yet
+windows, ``[min oy, max oy + 8]``, and requests the rows of the box not yet
 requested in the pass, one request per row over the full layout
 ``[b0, b0 + nb)``. The requested rows stay one contiguous interval, so a gap row
 is fetched too. The box and its compare take two cycles, and the next subblock
@@ -133,8 +148,46 @@ slice. The entry snoops the return bus by (reference, row, beat in
 ``[b0, b0 + nb)``), writes a matching beat into the fill half at word
 ``(row - y_top) * nb + beat - b0`` (bank 0 takes pixels 0 to 11, bank 1 pixels
 12 to 23), keeps a mask of the beats written, ignores a beat already written,
-and closes when all ``nb`` beats have landed. A pass is complete when all its
-subblock rows have merged and all its entries have closed.
+and closes when all ``nb`` beats have landed. Each entry belongs to the half
+of its pass, and the table keeps the reference, ``b0`` and ``nb`` of each
+half's pass, so the entries of two passes can be open at once. A beat can
+match one entry of each half in the same cycle, and both halves are then
+written. A pass is complete when all its subblock rows have merged and all its
+entries have closed.
+
+Early passes
+~~~~~~~~~~~~
+
+A pass that opens while no half is free and one half is being read is an early
+pass. It takes the half that is being read, which is then released by the reader when its last read
+has issued. At most one early pass waits in a slice. Until its half is
+released the early pass is unarmed: its entries match no beat, and each of its
+requests carries a hold bit. In the cycle of the release the pass is armed,
+the half starts to fill, and the slice sends an arm pulse west on its ``dcr``
+lane. Requests issued after that carry no hold bit. Because the request lanes
+and the ``dcr`` lanes pass the same stages, the top sees the arm pulse no
+earlier than any held request that the slice issued before it.
+
+The top holds back every beat that an unarmed pass may need:
+
+* each lane buffer slot, the grant register and the compare register carry the
+  lanes whose requests hold, and an arm pulse clears its lane from all of them;
+* each burst keeps a wait mask of slices. A burst opens with the holding lanes
+  of its request. A holding request that is trimmed adds its lanes to every
+  burst that covers its first or its last beat, and while it sits in the trim
+  stage those bursts count as held already. An arm pulse clears its slice from
+  every mask;
+* the AXI read channel enters a two-beat input buffer. Its oldest beat enters
+  the return broadcast only while its burst's mask is empty.
+  ``m_axi_rready`` is registered and high in a cycle only if at most one beat
+  will be buffered, so a held beat holds the channel without loss.
+
+A beat therefore reaches an unarmed pass's slice only from a burst that no
+held request relies on, and such a beat is a duplicate. Holding never waits on
+the read channel: a half is released by its reader, whose pass has already
+filled, so every mask empties without any beat arriving. A held burst can
+delay a burst behind it on the channel or a pass that shares its beats, which
+costs rate but cannot stop the block.
 
 The package parameter ``AFC_DESC_ENTRIES`` sets the entries per slice (8 to 32
 accepted) and is set to 8, the setting nearest the plan's 22,000 cells per
@@ -189,7 +242,7 @@ return broadcast register one cycle after its R handshake. Its burst's pending
 interval shrinks only at that edge. While the beat waits in the input register
 it still counts as pending, and its ID stays busy.
 
-The protocol rests on four rules:
+The protocol rests on five rules:
 
 1. A descriptor opens no later than its request leaves the slice.
 2. The coalescer counts a beat as covering only while the beat has not entered
@@ -199,6 +252,9 @@ The protocol rests on four rules:
    the trim stage.
 4. The data of one reference, row and beat column cannot change while work is
    outstanding, because configuration waits, so a duplicate beat is harmless.
+5. A beat enters the return broadcast only while no slice that relies on its
+   burst has an unarmed pass, and the wait of a held beat never depends on the
+   read channel.
 
 ID reservation
 ~~~~~~~~~~~~~~
@@ -349,27 +405,19 @@ subblocks per 1000 cycles. The ``fit_rate`` run of the bench at adbfd5b
 measures 888.9, over 24 units at every beat alignment after two warm-up units,
 with 954.5 beats fetched per unit against 870.5 needed.
 
-Across unit boundaries the fill of a unit's first pass must fit within the read
-of the pass before it. A half takes no fill before it is free in every slice,
-because beats are written as they arrive and a half's banks are read in every
-cycle of its pass, so the next unit's first AR leaves no earlier than that
-cycle, and its first pass is read no earlier than the AXI latency, one cycle a
-beat and one cycle later. The read of a 128x128 unit's pass, 576 cycles, covers
-that, and the ``unit_rate`` run's stream of 26 such units loses 30 to 40 cycles
-a lane over its last 24 units (887.7) where a pass's fill, counted from the
-cycle its half is free, outlasts the read of the other half: in lane 7 at pass
-boundaries, and in lanes 0 to 6 before a unit's first row, since a unit starts
-only when its half is free in all eight slices and slice 7's reads end 47 to 65
-cycles after theirs. Those fills are bound by the descriptor entries (run
-unit-boundary-2). A one-pass 128x32 unit is read in 288 cycles, and its layout
-of 39 rows or more spans six or seven beats a row, 234 to 275 beats in the
-run's draw and up to 284 in others, so at an AXI latency of 24 cycles a
-seven-beat unit needs up to 300 cycles (309). Streams of
-such units are bound by the fill at each unit boundary, below the goal of 888:
-the ``unit_rate`` run's 40 random 128x32 units reach 826.9 subblocks per 1000
-cycles, and would reach at most 878.3 with every first AR at its free half
-(run unit-boundary-1); 32 draws of the stream give 805.3 to 833.1, and at most
-872.4 to 881.7 (run unit-rate-seed-1).
+Across unit and pass boundaries a half is filled while the other half is
+read, so each pass must fill within the read of the pass before it. The next
+pass opens early, its requests leave and its beats wait at the slave, so the
+start path and the AXI latency pass while its half is still read. What remains
+is counted from the release of the half in the last slice of the unit: the arm
+pulse's way west (5 cycles from slice 7), the move of the held beat into the
+return broadcast (2 cycles), its way east (5 cycles to slice 7), one cycle a
+beat on the read channel for all slices together, and the last write and the
+completion (2 cycles), or 14 cycles and one a beat. A one-pass 128x32 unit is
+read in 288 cycles, so its fill fits for up to 274 beats. Its layout of 37
+rows or more spans six or seven beats a row, 222 to 261 beats in the
+``unit_rate`` run's draw. A 128x128 unit's pass of 69 rows is read in 576
+cycles, and its fill is bound by the 8 descriptor entries, not by the channel.
 
 Units that follow each other in one slice are bound by that slice's fill. A
 slice starts a unit only when no pass of its own is still filling, which keeps
