@@ -31,6 +31,7 @@ module afc_tb_axi
   int rvalid_gap_percent = 0;
   int arready_stall_percent = 0;
   int arready_long_stall = 0;
+  bit rready_may_fall = 1'b0;
 
   // results
   int errors = 0;
@@ -81,6 +82,7 @@ module afc_tb_axi
     rid = '0;
     ar_held = 1'b0;
     for (int n = 0; n < 32; n++) id_busy[n] = 1'b0;
+    if ($test$plusargs("axi_rready_may_fall")) rready_may_fall = 1'b1;
   end
 
   always @(posedge clk) begin
@@ -105,8 +107,8 @@ module afc_tb_axi
     end else begin
       reset_high_cycles++;
 
-      // read data ready outside reset
-      if (reset_high_cycles > 4 && !rready) begin
+      // read data ready outside reset, unless the design may hold a beat back
+      if (reset_high_cycles > 4 && !rready && !rready_may_fall) begin
         report("m_axi_rready low outside reset");
       end
 
