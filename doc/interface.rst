@@ -148,7 +148,9 @@ bits       lane field
 
 Each slice leaves reset holding 8 credits and sends a row only while it holds
 one. The receiver must buffer 8 rows and must return a credit only for a row it
-has consumed, never an initial credit. A receiver ignores ``laneN_valid`` while
+has consumed, never an initial credit. Each lane's receiver must consume its
+rows without waiting for rows of another lane, because a slice's next pass can
+wait for the end of another slice's read. A receiver ignores ``laneN_valid`` while
 its own ``rst_n`` is low. Reset each receiver with the block's ``rst_n``, never
 alone.
 

@@ -42,14 +42,17 @@ A pass is read only after all its bursts have landed. The read half and the fill
 half swap without a bubble when the next pass is complete.
 
 A slice opens a pass as soon as the union of the pass before it has issued its
-last request. When no half is free, the new pass is an early pass: it takes the
-half that is being read, its descriptors open and its requests leave at once,
-and its beats are held back until that half is released (see Early passes).
-A slice raises its start-ready bit only when its unit register is empty (the
-last pass of its unit has opened and issued its last request), no early pass is
-waiting, the pass before has been handed to the reader, a descriptor entry is
-free and all its request credits are back. A half counts as free from the cycle
-of its release, so the bit can rise in the next cycle.
+last request. When no half is free but one is being read (its reader has
+issued the pass's first read), the new pass is an early pass: it takes that
+half, and its beats are held back until the half is released (see Early
+passes). A slice raises its start-ready bit only when its unit register is
+empty (the last pass of its unit has opened and issued its last request), no
+early pass is waiting, the pass before has been loaded into the reader's offer
+register, a descriptor entry is free, all its request credits are back, and
+either a half is free or a half is being read with at most 64 reads left. A
+half counts as free from the cycle of its release, so the bit can rise in the
+next cycle. With both halves filled or filling and none being read, the bit
+stays low.
 
 Affine derivation
 -----------------
@@ -112,22 +115,12 @@ slice uses the same split, so neighbours fetch the same rows at the same time
 and share beats. The last pass may be shorter.
 
 A slice fixes a pass's layout when the pass opens, from its corner subblocks.
-The beat range covers ``[min ox, max ox + 8]`` and the row range
-``[min oy, max oy + 8]``, both clamped to the picture, which is exactly the
-union of the pass's windows. The corners bound every window because the
-rounded origin is monotone along each subblock column and each subblock row.
-With ``u`` linear in the subblock index and ``s = (u >= 0)``, the origin is
-``ox = x + floor((u + 64 - s + 8192 i) / 2048) - 2`` for column ``i``. The
-argument of the floor is linear in ``i`` apart from ``-s``, which changes by
-one where ``u`` changes sign, and it changes in the direction of the linear
-part whenever that part changes by at least one, so the floor never turns back.
-Rows and the other direction follow in the same way, and the vector clip and
-the picture clamp are monotone. Where the vector clip stops the origin, every window of the block reaches past
-the picture edge on that side, so the clamp gives the corner's bound there
-too. The layout gives the first beat ``b0``, the
-beats per row ``nb``, the top row ``y_top`` and the row count ``nrows``. An RTL
-assertion checks ``nrows * nb <= 256`` and that every window row read lies
-inside its pass's layout.
+The beat range covers ``[min ox - 1, max ox + 9]`` and the row range
+``[min oy - 1, max oy + 9]``, both clamped to the picture. The margin of one pel
+covers the jitter of the rounded vector across subblocks. The layout gives the
+first beat ``b0``, the beats per row ``nb``, the top row ``y_top`` and the row
+count ``nrows``. An RTL assertion checks ``nrows * nb <= 256`` and that every
+window row read lies inside its pass's layout.
 
 A 128x128 unit with small spread runs as two passes of 16 subblock rows, each
 69 rows of two beats (138 words).
@@ -136,7 +129,7 @@ Union and descriptors
 ---------------------
 
 For each subblock row the union unit forms the row box from the row's two end
-windows, ``[min oy, max oy + 8]``, and requests the rows of the box not yet
+windows, with the same margin, and requests the rows of the box not yet
 requested in the pass, one request per row over the full layout
 ``[b0, b0 + nb)``. The requested rows stay one contiguous interval, so a gap row
 is fetched too. The box and its compare take two cycles, and the next subblock
@@ -149,8 +142,9 @@ slice. The entry snoops the return bus by (reference, row, beat in
 ``(row - y_top) * nb + beat - b0`` (bank 0 takes pixels 0 to 11, bank 1 pixels
 12 to 23), keeps a mask of the beats written, ignores a beat already written,
 and closes when all ``nb`` beats have landed. Each entry belongs to the half
-of its pass, and the table keeps the reference, ``b0`` and ``nb`` of each
-half's pass, so the entries of two passes can be open at once. A beat can
+of its pass and keeps its own word, and the table keeps the reference, ``b0``
+and ``nb`` of each half's pass, so the entries of two passes can be open at
+once. A beat can
 match one entry of each half in the same cycle, and both halves are then
 written. A pass is complete when all its subblock rows have merged and all its
 entries have closed.
@@ -159,19 +153,32 @@ Early passes
 ~~~~~~~~~~~~
 
 A pass that opens while no half is free and one half is being read is an early
-pass. It takes the half that is being read, which is then released by the reader when its last read
-has issued. At most one early pass waits in a slice. Until its half is
-released the early pass is unarmed: its entries match no beat, and each of its
-requests carries a hold bit. In the cycle of the release the pass is armed,
-the half starts to fill, and the slice sends an arm pulse west on its ``dcr``
-lane. Requests issued after that carry no hold bit. Because the request lanes
-and the ``dcr`` lanes pass the same stages, the top sees the arm pulse no
-earlier than any held request that the slice issued before it.
+pass. It takes the half that is being read, which the reader releases in the
+cycle of its last read. At most one early pass waits in a slice. Until its
+half is released the early pass is unarmed: its entries match no beat, and
+each of its requests carries a hold bit, taken when the request leaves the
+slice. Apart from a unit's first request, which leaves at once, an early
+pass issues its requests only once the pass being read has at most 64 reads
+left, so that its held beats reach the slave shortly before the release and
+stop the read channel only briefly. In the cycle of the release the slice
+sends an arm pulse west on its ``dcr`` lane, and from the next edge the
+pass's entries match beats, so the first write to the half comes two cycles
+after its last read. A request issued in the release cycle still carries its
+hold bit, and requests issued later carry none. The request lanes and the
+``dcr`` lanes pass the same stages, so the top sees the arm pulse in the same
+cycle as the last held request of the slice or later, and the pulse overrides
+every hold of its lane that is set in that cycle.
 
 The top holds back every beat that an unarmed pass may need:
 
-* each lane buffer slot, the grant register and the compare register carry the
-  lanes whose requests hold, and an arm pulse clears its lane from all of them;
+* each lane buffer counts its held requests, which are always its youngest,
+  and the grant register and the compare register carry the lanes whose
+  requests hold. An arm pulse clears its lane from all of them;
+* the grant joins heads only with heads of the same kind, held or not, and
+  the compare matches a held request only with bursts whose mask is not empty
+  and an ordinary request only with bursts whose mask is empty, so that a
+  fill never waits for another slice's half and a pass fetches its own
+  layout's rows;
 * each burst keeps a wait mask of slices. A burst opens with the holding lanes
   of its request. A holding request that is trimmed adds its lanes to every
   burst that covers its first or its last beat, and while it sits in the trim
@@ -185,9 +192,10 @@ The top holds back every beat that an unarmed pass may need:
 A beat therefore reaches an unarmed pass's slice only from a burst that no
 held request relies on, and such a beat is a duplicate. Holding never waits on
 the read channel: a half is released by its reader, whose pass has already
-filled, so every mask empties without any beat arriving. A held burst can
-delay a burst behind it on the channel or a pass that shares its beats, which
-costs rate but cannot stop the block.
+filled, so every mask empties without any beat arriving, as long as each
+lane's receiver consumes and credits its rows without waiting for another
+lane, as the interface description requires. A held burst can delay a burst
+behind it on the channel, which costs rate but cannot stop the block.
 
 The package parameter ``AFC_DESC_ENTRIES`` sets the entries per slice (8 to 32
 accepted) and is set to 8, the setting nearest the plan's 22,000 cells per
