@@ -236,21 +236,22 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    // Read-error status around core resets: the first beat after rst_n, reads
    // during and after rst_n, and error beats in the re-arm window.
    task automatic reset_core_status();
-@@ -1967,6 +2139,117 @@
+@@ -1967,6 +2139,131 @@
      end
    endtask
  
 +  unit_t listed_units[$];
 +
 +  // Lane rate across unit boundaries: random 128x32 units, then the 128x128
-+  // units of a unit list. This run is not one of the sign-off's, and
-+  // tests/run_unit_rate.sh judges its figures.
++  // units of a unit list. A list given with +unit_list runs alone. This run is
++  // not one of the sign-off's, and tests/run_unit_rate.sh judges its figures.
 +  task automatic test_unit_rate();
 +    string path;
 +    unit_t u;
++    bit own_list;
 +    int column, row, refidx, mv0x, mv0y, mv1x, mv1y;
 +    path = "tests/cases/unit_rate/units_128x128.txt";
-+    void'($value$plusargs("unit_list=%s", path));
++    own_list = $value$plusargs("unit_list=%s", path);
 +
 +    // The slave raises rvalid its latency after the AR handshake, and the R
 +    // handshake follows a cycle later. Set 23 for 24 cycles between the two.
@@ -258,35 +259,39 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
 +    u_axi.latency_max = 23;
 +
 +    // 40 four-parameter 128x32 units at random coding-tree units
-+    setup_picture(8192, 1024, 11072);
-+    wait_drained(2000, "configuration");
-+    $display("[%0t] unit_rate: 40 random 128x32 units, 24 cycles from AR to first R handshake", $time);
-+    start_measure(units_accepted + 5);
-+    for (int n = 0; n < 40; n++) begin
-+      column = int'($urandom_range(63));
-+      row = int'($urandom_range(7));
-+      refidx = int'($urandom_range(15));
-+      mv0x = small_vector(1024);
-+      mv0y = small_vector(1024);
-+      mv1x = mv0x + small_vector(2);
-+      mv1y = mv0y + small_vector(2);
-+      u = make_unit(0, 128 * column, 128 * row, 7, 5, refidx, 0, mv0x, mv0y, mv1x, mv1y);
-+      expect_fallback(u, 0);
-+      send_unit(u);
++    if (!own_list) begin
++      setup_picture(8192, 1024, 11072);
++      wait_drained(2000, "configuration");
++      $display("[%0t] unit_rate: 40 random 128x32 units, 24 cycles from AR to first R handshake", $time);
++      start_measure(units_accepted + 5);
++      for (int n = 0; n < 40; n++) begin
++        column = int'($urandom_range(63));
++        row = int'($urandom_range(7));
++        refidx = int'($urandom_range(15));
++        mv0x = small_vector(1024);
++        mv0y = small_vector(1024);
++        mv1x = mv0x + small_vector(2);
++        mv1y = mv0y + small_vector(2);
++        u = make_unit(0, 128 * column, 128 * row, 7, 5, refidx, 0, mv0x, mv0y, mv1x, mv1y);
++        expect_fallback(u, 0);
++        send_unit(u);
++      end
++      wait_drained(60000, "128x32 units");
++      report_unit_rate("128x32", 5, 40);
 +    end
-+    wait_drained(60000, "128x32 units");
-+    report_unit_rate("128x32", 5, 40);
 +
-+    // the unit list's picture, references and 128x128 units
++    // the unit list's picture, references and units
 +    listed_units.delete();
++    list_height = 7;
++    list_first = 3;
 +    read_unit_list(path);
 +    if (listed_units.size() == 0) return;
 +    wait_drained(2000, "configuration");
-+    $display("[%0t] unit_rate: %0d 128x128 units from %s", $time, listed_units.size(), path);
-+    start_measure(units_accepted + 3);
++    $display("[%0t] unit_rate: %0d 128x%0d units from %s", $time, listed_units.size(), 1 << list_height, path);
++    start_measure(units_accepted + list_first);
 +    foreach (listed_units[n]) send_unit(listed_units[n]);
-+    wait_drained(60000, "128x128 units");
-+    report_unit_rate("128x128", 3, listed_units.size());
++    wait_drained(60000, "listed units");
++    report_unit_rate($sformatf("128x%0d", 1 << list_height), list_first, listed_units.size());
 +  endtask
 +
 +  // Send the configuration of a unit list and queue its units. Each line holds
@@ -294,7 +299,12 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
 +  //   picture WIDTH HEIGHT
 +  //   stride BYTES
 +  //   base REFERENCE HEX_ADDRESS
-+  //   unit X Y REFERENCE MV0X MV0Y MV1X MV1Y   (four-parameter, uni-predicted, 128x128)
++  //   height LOG2   (of the units that follow, 2 to 7, 7 if not given)
++  //   measure FIRST (the first measured unit, 3 if not given)
++  //   unit X Y REFERENCE MV0X MV0Y MV1X MV1Y   (four-parameter, uni-predicted, 128 wide)
++  int list_height;
++  int list_first;
++
 +  task automatic read_unit_list(string path);
 +    int file, line_number;
 +    string line, word;
@@ -316,6 +326,8 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
 +        "stride": good = $sscanf(line, "stride %d", a) == 1;
 +        "base": good = $sscanf(line, "base %d %h", a, address) == 2 && a >= 0 && a < 16;
 +        "unit": good = $sscanf(line, "unit %d %d %d %d %d %d %d", a, b, c, d, e, f, g) == 7;
++        "height": good = $sscanf(line, "height %d", a) == 1 && a >= 2 && a <= 7;
++        "measure": good = $sscanf(line, "measure %d", a) == 1 && a >= 1;
 +        default: good = 1'b0;
 +      endcase
 +      if (!good) begin
@@ -326,7 +338,9 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
 +        "picture": send_config(17, (longint'(b - 1) << 16) | longint'(a - 1));
 +        "stride": send_config(16, a);
 +        "base": send_config(a, longint'(address));
-+        default: listed_units.push_back(make_unit(0, a, b, 7, 7, c, 0, d, e, f, g));
++        "height": list_height = a;
++        "measure": list_first = a;
++        default: listed_units.push_back(make_unit(0, a, b, 7, list_height, c, 0, d, e, f, g));
 +      endcase
 +    end
 +    $fclose(file);
@@ -354,7 +368,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    // summary and verdict
    task automatic finish_bench();
      settle_trackers();
-@@ -2005,17 +2288,35 @@
+@@ -2005,17 +2302,35 @@
      $timeformat(-9, 1, " ns", 12);
      $display("[%0t] test %s, clk period %0.3f ns", $time, test_name, period_ns);
  
@@ -392,7 +406,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
      u_tap.to_idle();
      repeat (4) @(posedge clk);
  
-@@ -2032,6 +2333,7 @@
+@@ -2032,6 +2347,7 @@
        "bist": test_bist();
        "bist_reset": test_bist_reset();
        "review": test_review();
@@ -400,7 +414,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_bench();
-@@ -2046,6 +2348,10 @@
+@@ -2046,6 +2362,10 @@
        first_beat_pending = 1'b1;
      end else if (m_axi_rvalid && m_axi_rready) begin
        status_model.beat(m_axi_rid, m_axi_rresp, m_axi_rlast);
@@ -414,7 +428,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
 diff -ruN a/tb/afc_tb_axi.sv b/tb/afc_tb_axi.sv
 --- a/tb/afc_tb_axi.sv
 +++ b/tb/afc_tb_axi.sv
-@@ -47,6 +47,9 @@
+@@ -48,6 +48,9 @@
    bit faults_together = 1'b0;
    int fault_hold_limit = 1000;
  
@@ -424,7 +438,7 @@ diff -ruN a/tb/afc_tb_axi.sv b/tb/afc_tb_axi.sv
    // results
    int errors = 0;
    longint cycle = 0;
-@@ -109,6 +112,7 @@
+@@ -110,6 +113,7 @@
    // A failing burst waits until the rest of its group is open and ready, though
    // never past the hold limit.
    function automatic bit held(burst_t b);
@@ -432,3 +446,159 @@ diff -ruN a/tb/afc_tb_axi.sv b/tb/afc_tb_axi.sv
      if (!faults_together || b.fault_resp == 2'b00) return 1'b0;
      if (cycle - fault_held_since >= longint'(fault_hold_limit)) return 1'b0;
      if (faults.size() > 0) return 1'b1;
+diff -ruN a/tb/afc_tb_axi.sv.orig b/tb/afc_tb_axi.sv.orig
+--- a/tb/afc_tb_axi.sv.orig
++++ b/tb/afc_tb_axi.sv.orig
+@@ -33,6 +33,21 @@
+   int arready_long_stall = 0;
+   bit rready_may_fall = 1'b0;
+ 
++  // error responses for chosen bursts, set by the test
++  typedef struct {
++    logic [1:0] resp;
++    int beat;
++    int min_beats;
++    int skip;
++  } fault_t;
++
++  fault_t faults[$];
++
++  // Hold the failing bursts until every queued fault has found its burst, then
++  // send them ahead of the others, one beat of each in turn.
++  bit faults_together = 1'b0;
++  int fault_hold_limit = 1000;
++
+   // results
+   int errors = 0;
+   longint cycle = 0;
+@@ -40,6 +55,8 @@
+   longint beats_requested = 0;
+   longint beats_returned = 0;
+   longint inflight_duplicates = 0;
++  int fault_beats = 0;
++  longint error_beats_sent = 0;
+   int max_outstanding = 0;
+   int inflight[logic [39:0]];
+ 
+@@ -49,6 +66,9 @@
+     logic [8:0]  sent;
+     logic [4:0]  id;
+     logic [63:0] ready_cycle;
++    logic [1:0]  fault_resp;
++    logic        fault_every;
++    logic [8:0]  fault_beat;
+   } burst_t;
+ 
+   burst_t bursts[$];
+@@ -57,6 +77,9 @@
+   int rready_low_cycles = 0;
+   int reset_high_cycles = 0;
+   int stall_left = 0;
++  int last_fault_id = -1;
++  longint fault_held_since = 0;
++  bit fault_group_open = 1'b0;
+ 
+   logic        ar_held;
+   logic [39:0] held_addr;
+@@ -68,6 +91,45 @@
+     if (errors <= 20) $display("[%0t] AXI CHECK: %s", $time, text);
+   endfunction
+ 
++  // Answer a later burst of at least min_beats beats, after skip such bursts, with resp
++  // on one beat, or on every beat for beat < 0.
++  function automatic void add_fault(logic [1:0] resp, int beat = -1, int min_beats = 1, int skip = 0);
++    fault_t f;
++    f.resp = resp;
++    f.beat = beat;
++    f.min_beats = (beat + 1 > min_beats) ? beat + 1 : min_beats;
++    f.skip = skip;
++    faults.push_back(f);
++  endfunction
++
++  function automatic logic [1:0] beat_resp(burst_t b);
++    if (b.fault_every || b.sent == b.fault_beat) return b.fault_resp;
++    return 2'b00;
++  endfunction
++
++  // A failing burst waits until the rest of its group is open and ready, though
++  // never past the hold limit.
++  function automatic bit held(burst_t b);
++    if (!faults_together || b.fault_resp == 2'b00) return 1'b0;
++    if (cycle - fault_held_since >= longint'(fault_hold_limit)) return 1'b0;
++    if (faults.size() > 0) return 1'b1;
++    foreach (bursts[n]) if (bursts[n].fault_resp != 2'b00 && bursts[n].ready_cycle > 64'(cycle)) return 1'b1;
++    return 1'b0;
++  endfunction
++
++  // Take the eligible failing burst after the last one sent, so their beats alternate.
++  function automatic int next_fault(int eligible[$]);
++    int first;
++    first = -1;
++    foreach (eligible[n]) begin
++      if (bursts[eligible[n]].fault_resp != 2'b00) begin
++        if (int'(bursts[eligible[n]].id) != last_fault_id) return eligible[n];
++        if (first < 0) first = eligible[n];
++      end
++    end
++    return first;
++  endfunction
++
+   function automatic int pick_latency();
+     if (latency_max <= latency_min) return latency_min;
+     return latency_min + int'($urandom_range(latency_max - latency_min));
+@@ -98,6 +160,7 @@
+       inflight.delete();
+       for (int n = 0; n < 32; n++) id_busy[n] = 1'b0;
+       current = -1;
++      last_fault_id = -1;
+       rvalid <= 1'b0;
+       rlast <= 1'b0;
+       arready <= 1'b0;
+@@ -137,6 +200,22 @@
+         b.sent = '0;
+         b.id = arid;
+         b.ready_cycle = 64'(cycle + longint'(pick_latency()));
++
++        // Take the next fault. Reset keeps the queue, so a fault can land on the first burst after it.
++        b.fault_resp = 2'b00;
++        b.fault_every = 1'b0;
++        b.fault_beat = '1;
++        if (faults.size() > 0 && int'(arlen) + 1 >= faults[0].min_beats && faults[0].skip > 0) begin
++          faults[0].skip--;
++        end else if (faults.size() > 0 && int'(arlen) + 1 >= faults[0].min_beats) begin
++          b.fault_resp = faults[0].resp;
++          b.fault_every = faults[0].beat < 0;
++          b.fault_beat = 9'(faults[0].beat);
++          void'(faults.pop_front());
++          fault_beats = int'(arlen) + 1;
++          if (!fault_group_open) fault_held_since = cycle;
++          fault_group_open = faults.size() > 0;
++        end
+         bursts.push_back(b);
+         if (bursts.size() > max_outstanding) max_outstanding = bursts.size();
+         for (int n = 0; n <= int'(arlen); n++) begin
+@@ -176,10 +255,11 @@
+       // next data beat, held stable until taken
+       if (!(rvalid && !rready)) begin
+         eligible.delete();
+-        foreach (bursts[n]) if (bursts[n].ready_cycle <= 64'(cycle)) eligible.push_back(n);
++        foreach (bursts[n]) if (bursts[n].ready_cycle <= 64'(cycle) && !held(bursts[n])) eligible.push_back(n);
+         index = -1;
+         if (eligible.size() > 0 && int'($urandom_range(99)) >= rvalid_gap_percent) begin
+-          if (!interleave && current >= 0) begin
++          if (faults_together) index = next_fault(eligible);
++          if (index < 0 && !interleave && current >= 0) begin
+             foreach (bursts[n]) if (int'(bursts[n].id) == current) index = n;
+           end
+           if (index < 0) begin
+@@ -192,7 +272,9 @@
+           rdata <= beat_data(a);
+           rid <= bursts[index].id;
+           rlast <= (bursts[index].sent + 1 == bursts[index].beats);
+-          rresp <= 2'b00;
++          rresp <= beat_resp(bursts[index]);
++          if (beat_resp(bursts[index]) != 2'b00) error_beats_sent++;
++          if (bursts[index].fault_resp != 2'b00) last_fault_id = int'(bursts[index].id);
+           current = int'(bursts[index].id);
+         end else begin
+           rvalid <= 1'b0;
