@@ -245,10 +245,10 @@ a possible split are spare, even when the trim has emptied it, so that the
 pipeline enables start at registers. One AR leaves per cycle at most, from a
 register.
 
-The AXI read channel is registered at the top's input, so a beat enters the
-return broadcast register one cycle after its R handshake. Its burst's pending
-interval shrinks only at that edge. While the beat waits in the input register
-it still counts as pending, and its ID stays busy.
+The AXI read channel enters a two-beat buffer at the top's input, so a beat
+that is not held enters the return broadcast register one cycle after its R
+handshake. Its burst's pending interval shrinks only at that edge. While the
+beat waits in the buffer it still counts as pending, and its ID stays busy.
 
 The protocol rests on five rules:
 
@@ -414,44 +414,47 @@ measures 888.9, over 24 units at every beat alignment after two warm-up units,
 with 954.5 beats fetched per unit against 870.5 needed.
 
 Across unit and pass boundaries a half is filled while the other half is
-read, so each pass must fill within the read of the pass before it. The next
-pass opens early, its requests leave and its beats wait at the slave, so the
-start path and the AXI latency pass while its half is still read. What remains
-is counted from the release of the half in the last slice of the unit: the arm
-pulse's way west (5 cycles from slice 7), the move of the held beat into the
-return broadcast (2 cycles), its way east (5 cycles to slice 7), one cycle a
-beat on the read channel for all slices together, and the last write and the
-completion (2 cycles), or 14 cycles and one a beat. A one-pass 128x32 unit is
-read in 288 cycles, so its fill fits for up to 274 beats. Its layout of 37
-rows or more spans six or seven beats a row, 222 to 261 beats in the
-``unit_rate`` run's draw. A 128x128 unit's pass of 69 rows is read in 576
-cycles, and its fill is bound by the 8 descriptor entries, not by the channel.
+read, so each pass must fill within the read of the pass before it. An early
+pass's requests leave, and its beats wait at the slave, while its half is
+still read, so the start path and the AXI latency pass before the release.
+What remains is counted from the release of the half in the last slice: the
+arm pulse's way west (5 cycles from slice 7), the move of the held beat into
+the return broadcast (1 cycle), its way east (6 cycles to slice 7's input),
+one cycle for each beat that the slices fetch together, and the last write
+and the completion (2 cycles), or 14 cycles and one a beat.
 
-Units that follow each other in one slice are bound by that slice's fill. A
-slice starts a unit only when no pass of its own is still filling, which keeps
-a unit's first request within 20 cycles of acceptance, and the parser accepts
-commands in order. A command for a slice that is still filling therefore holds
-the command port, and every command behind it, until that fill completes. A
-16x16 bi-predicted coding unit arrives as two units for the same slice, so each
-pair costs the fill of its first unit.
+A 128x128 unit's pass is read in 576 cycles and fetches about 470 beats, so
+its fill fits. The ``unit_rate`` run's stream of 26 such units reaches 888.9
+subblocks per 1000 cycles, as ``fit_rate`` does. A one-pass 128x32 unit is read
+in 288 cycles, so its fill fits for up to 274 fetched beats. Its layout, with
+the one-pel margin, has 39 rows or more of six or seven beats, and 12 of the
+run's 36 measured units fetch 275 to 288 beats. Each of those idles the lanes
+for the beats above 274, less any time that the unit before left over, so the
+stream of 40 random 128x32 units reaches 881.8, and 875.2 to 886.7 over 32
+draws (run unit-boundary-3). The goal of 888 is not met for such streams. The
+requirements alone allow a fill of up to 288 beats. The bound comes from the
+one-pel margin, which the reference model's pass plan counts, and from the
+14 cycles of the arm pulse's and the held beat's ways. A layout without the
+margin has 37 rows or more, and with it the same draws reach 888.9 (same
+run).
 
-A slice sends one request per row of the pass's layout, about n = 24 rows for
-a 16x16 unit with small spread. Each request holds a descriptor entry from its
-issue until its last beat is written, about E = L + 18 cycles at an AXI latency
-of L cycles. With 8 entries a pair takes about n (1 + E / 8) + 22 cycles. At
-L = 12 that is 136 cycles for 32 subblocks, or 235 subblocks per 1000 cycles,
-and at L = 24 it is 186. The ``lanes`` run measures 210.9 at L = 12 (bench at
-adbfd5b), a figure that includes its first fill and its last read. The formula
-is fitted to that run and to a scratch simulation of the same stream at L = 24
-(177.1), within about 3%, and has not been checked on other unit sizes.
+Units that follow each other in one slice overlap their fills. A slice takes
+its next unit once the last pass of the unit before has issued its last
+request, and opens that unit's first pass at once into the free half, or
+early into the half being read once at most 64 reads are left. The parser
+accepts commands in order, so a command for a slice that cannot take it holds
+the command port and every command behind it. The ``lanes`` run of 16x16
+bi-predicted pairs on neighbouring slices in turn, at an AXI latency of 12
+cycles, measures 249.0 subblocks per 1000 cycles at seed 1 and 234.7 to 256.7
+over 32 draws (run unit-boundary-3). No formula is derived for this rate.
 
 The AXI return bound for such units counts the beats that the slices fetch.
 Each slice fetches whole layout rows with the one-pel margin, about 49 beats per
 16x16 unit, and beats are shared only between bursts pending at the same time.
-The ``lanes`` run fetches 2,511 beats for its 768 subblocks, which gives a
-bound of 305.9. The figure of 749.3 that the run prints counts only its 1,025
-distinct window beats. Neither AXI bound binds these units, because the fill
-serialization comes first.
+The ``lanes`` run fetches 2,415 beats for its 768 subblocks, which gives a
+bound of 318.0. The figure of 790.9 that the run prints counts only its
+distinct window beats. Neither AXI bound binds these units, because each
+slice's fill comes first.
 
 At the widest legal spread, just inside the fallback threshold, passes shrink
 and the AXI return channel saturates. That workload is the peak load for power.
@@ -1209,11 +1212,17 @@ and the covers it reached, and fails if a cover is not reached.
 entry and two requests each, two AXI IDs, one row of three beats, request lanes
 of depth 2 with credits, an AXI slave that returns the bursts out of order and
 interleaved, a return bus that reaches each slice after its own delay, snoop,
-and one configuration change. It checks that every beat is written once per
-descriptor and under its right tag, that a descriptor takes only data of its own
-configuration, that no beat counts as covering after it entered the broadcast,
-that a beat never passes a descriptor that relies on it before it opens, and
-that nothing deadlocks. It explores 8,049,894 states in about 75 s on two
+and one configuration change. Slice 0 starts with an unarmed pass and arms it
+at any time. Its held requests travel west for some time, its arm pulse
+follows them, and the top keeps a wait mask per burst, adds the lanes of a
+held request that it trims, and holds the beats of a masked burst in a
+two-beat input buffer, behind which the slave returns only while there is
+room. It checks that every beat is written once per descriptor and under its
+right tag, that a descriptor takes only data of its own configuration, that no
+beat counts as covering after it entered the broadcast, that a beat never
+passes a descriptor that relies on it before it opens, that no beat is written
+into an unarmed pass and no beat of a held burst reaches an unarmed pass, and
+that nothing deadlocks. It explores 29,227,690 states in about 150 s on four
 threads.
 
 ``murphi/afc_coalescer_pipe.m`` is the pipeline model, cycle by cycle: two slices
@@ -1221,10 +1230,13 @@ with request paths of 1 and 2 cycles and return paths of 1 and 2 cycles, lane
 buffers of depth 2, the grant with first-request priority and join, the trim
 stage with the bypass, the table of two IDs, the return broadcast register
 shrinking the pending interval in the same cycle, one AR register, and two
-units with ID reservation. Besides the checks above it checks that a first
+units with ID reservation. Slice 0 is unarmed at the start and released in
+any cycle, its requests carry the hold, the trim stage counts the bursts at its
+request's ends as held while a holding request waits there, and the read data
+enters a two-beat buffer. Besides the checks above it checks that a first
 request never waits for an ID or behind an ordinary request unless the AR
 channel holds the pipeline, and that an end beat still pending is never fetched
-again. It explores 333,158 states in about 36 s.
+again. It explores 357,485 states in about 61 s.
 
 Both passed in the run of ``make -C murphi all`` made for this document. The
 models leave out:
@@ -1236,6 +1248,12 @@ models leave out:
 * more than one descriptor entry per slice in the message model, and more than
   one request per unit and slice in the pipeline model;
 * lane buffers deeper than 2 and AXI latency beyond the choice of any cycle;
+* more than one early pass a run, an early pass in slice 1, and two unarmed
+  slices at once. In the message model the early slice holds at most one held
+  request at a time, a configuration packet is taken only while no slice is
+  unarmed and the input buffer is empty, and a beat is broadcast at once once
+  nothing can be held. The pipeline model folds the AXI input register into
+  the buffer and models the arm pulse only for slice 0's one-cycle lane;
 * resets and BIST.
 
 Each variant below removes one rule, and ``make model`` checks that it fails
