@@ -1257,7 +1257,9 @@ models leave out:
 * resets and BIST.
 
 Each variant below removes one rule, and ``make model`` checks that it fails
-with the named counterexample. Each counterexample is also a bench test case.
+with the named counterexample. Each counterexample is also a test case of the
+bench or of ``make unit-hold`` (``tests/unit/afc_hold_tb.sv``), apart from
+message 10's, which the design's structure rules out.
 
 .. list-table::
    :header-rows: 1
@@ -1299,6 +1301,22 @@ with the named counterexample. Each counterexample is also a bench test case.
      - one beat counter for all IDs
      - interleaved returns are tagged with the other burst's count
      - ``axi``: interleaved returns of two bursts
+   * - message 9
+     - a trimmed held request adds no lanes to the covering bursts
+     - slice 0's held request is trimmed against slice 1's burst, whose beat then reaches slice 0 before it arms
+     - ``fit_rate`` and ``review`` stop on a copy of the RTL without the additions; ``make unit-hold``: slice 0's request trimmed against slice 1's held burst
+   * - message 12
+     - as 9, with the check off
+     - slice 0 never receives the beat and waits forever
+     - same
+   * - message 10
+     - the arm pulse may overtake a held request
+     - the request reaches the top still holding and keeps slice 0 on slice 1's burst for good
+     - none: the request and ``dcr`` lanes pass the same stage registers, so the pulse cannot overtake
+   * - message 11
+     - an unarmed pass's descriptors take beats
+     - a beat is written into the half while it is read
+     - ``make unit-hold``: an unarmed entry takes no beat, and takes both once armed
    * - pipeline 1
      - no bypass
      - two slices ask for beat 0 one cycle apart at the grant, and the second fetches it again
@@ -1327,6 +1345,14 @@ with the named counterexample. Each counterexample is also a bench test case.
      - slice starts with its lane not empty
      - unit 1's first request queues behind the same slice's ordinary request
      - ``latency``: a slice whose unit filled before its request was served
+   * - pipeline 8
+     - no pre-hold in the trim stage
+     - a holding request is trimmed against slice 1's burst at the edge at which that burst's beat 0 enters the broadcast
+     - ``make unit-hold``: slice 1 arms in each cycle around slice 0's trim
+   * - pipeline 9
+     - as message 9
+     - as message 9
+     - as message 9
 
 Pipeline variant 4 with a lag of 3 cycles passes, which gives the slack quoted
 under the coalescing protocol.
