@@ -1,5 +1,5 @@
 Hold probes 1: which tests catch the early passes' rules
-=======================================================
+========================================================
 
 The protocol models name four rules of release 1.5's early passes whose
 removal breaks the protocol: the lanes that a trimmed held request adds to
