@@ -89,7 +89,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    endtask
  
    task automatic test_reset_both();
-@@ -1753,6 +1792,63 @@
+@@ -1753,6 +1792,98 @@
        wait_drained(30000, $sformatf("AXI latency %0d", slow_latencies[m]));
        $display("FIGURE latency%0d_subblocks_per_kcycle %0.1f", slow_latencies[m], measured_rate());
      end
@@ -114,6 +114,41 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
 +    u = make_unit(0, 1312, 1600, 3, 3, 0, 0, 0, 16, 1, 15);
 +    expect_corner_tie(u);
 +    expect_fetch(u, 2, 2, "corner tie");
++
++    // Two 16x32 units for slice 0 alone, each read in 288 cycles. The second
++    // fills into the other half while the first is read, so lane 0 must not
++    // idle between them.
++    $display("[%0t] review: two 16x32 units in slice 0, the second filled while the first is read", $time);
++    u_axi.latency_min = 23;
++    u_axi.latency_max = 23;
++    start_phase();
++    send_unit(make_unit(0, 1024, 512, 4, 5, 3, 0, 7, 3, 7, 3));
++    send_unit(make_unit(0, 1024, 576, 4, 5, 3, 0, 7, 3, 7, 3));
++    wait_drained(4000, "two units in slice 0");
++    $display("review: lane 0 sends %0d rows in %0d cycles", phase_rows, phase_last_row - phase_first_row + 1);
++    if (phase_last_row - phase_first_row + 1 != phase_rows) begin
++      fail($sformatf("two units in slice 0: lane 0 idled %0d cycles between its first and last rows",
++                     phase_last_row - phase_first_row + 1 - phase_rows));
++    end
++
++    // Two units whose pass split the top's span term of the subblock columns
++    // decides: the plan must be the fewest passes that fit.
++    $display("[%0t] review: pass splits that the column span term decides", $time);
++    setup_picture(8192, 4096, 10240);
++    wait_drained(2000, "configuration");
++    expect_fetch(make_unit(1, 1024, 1024, 4, 6, 5, 0, 46, 163, -151, 38, 159, 1051), 0, 8, "16-wide span");
++    expect_fetch(make_unit(0, 1032, 1024, 3, 7, 6, 0, 118, 77, 56, 249), 0, 16, "8-wide span");
++
++    // A stream of 128x32 units whose every layout row crosses a 4 KB page, so
++    // that the held requests of the early passes split into two bursts each.
++    $display("[%0t] review: 128x32 units whose rows all cross a 4 KB page", $time);
++    setup_picture(8192, 1024, 8192);
++    for (int r = 0; r < 4; r++) send_config(r, (longint'(r + 1) << 32) | 64'h0A80);
++    wait_drained(2000, "configuration");
++    for (int n = 0; n < 8; n++) begin
++      send_unit(make_unit(0, 1024, 64 * n, 7, 5, n % 4, 0, 7, 3, 7, 3));
++    end
++    wait_drained(8000, "4 KB rows");
 +  endtask
 +
 +  // Stop if subblock (1, 0) of the unit is not on a vertical tie that straddles
@@ -153,7 +188,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    endtask
  
    // Read-error status in mid-traffic: one failing burst, a second one, then
-@@ -1834,6 +1930,82 @@
+@@ -1834,6 +1965,82 @@
      expect_status("interleaved failing bursts");
    endtask
  
@@ -236,7 +271,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    // Read-error status around core resets: the first beat after rst_n, reads
    // during and after rst_n, and error beats in the re-arm window.
    task automatic reset_core_status();
-@@ -1967,6 +2139,131 @@
+@@ -1967,6 +2174,131 @@
      end
    endtask
  
@@ -368,7 +403,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    // summary and verdict
    task automatic finish_bench();
      settle_trackers();
-@@ -2005,17 +2302,35 @@
+@@ -2005,17 +2337,35 @@
      $timeformat(-9, 1, " ns", 12);
      $display("[%0t] test %s, clk period %0.3f ns", $time, test_name, period_ns);
  
@@ -406,7 +441,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
      u_tap.to_idle();
      repeat (4) @(posedge clk);
  
-@@ -2032,6 +2347,7 @@
+@@ -2032,6 +2382,7 @@
        "bist": test_bist();
        "bist_reset": test_bist_reset();
        "review": test_review();
@@ -414,7 +449,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_bench();
-@@ -2046,6 +2362,10 @@
+@@ -2046,6 +2397,10 @@
        first_beat_pending = 1'b1;
      end else if (m_axi_rvalid && m_axi_rready) begin
        status_model.beat(m_axi_rid, m_axi_rresp, m_axi_rlast);
