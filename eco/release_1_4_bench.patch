@@ -89,7 +89,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    endtask
  
    task automatic test_reset_both();
-@@ -1753,6 +1792,98 @@
+@@ -1753,6 +1792,102 @@
        wait_drained(30000, $sformatf("AXI latency %0d", slow_latencies[m]));
        $display("FIGURE latency%0d_subblocks_per_kcycle %0.1f", slow_latencies[m], measured_rate());
      end
@@ -139,16 +139,20 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
 +    expect_fetch(make_unit(1, 1024, 1024, 4, 6, 5, 0, 46, 163, -151, 38, 159, 1051), 0, 8, "16-wide span");
 +    expect_fetch(make_unit(0, 1032, 1024, 3, 7, 6, 0, 118, 77, 56, 249), 0, 16, "8-wide span");
 +
-+    // A stream of 128x32 units whose every layout row crosses a 4 KB page, so
-+    // that the held requests of the early passes split into two bursts each.
-+    $display("[%0t] review: 128x32 units whose rows all cross a 4 KB page", $time);
++    // A unit for slice 2 whose rows advance one pel a subblock row, so that
++    // its requests keep up with its row boxes, and a second unit for slice 2
++    // right behind it, which the slice must take only once the first unit's
++    // last box has merged.
++    $display("[%0t] review: a vertically squeezed unit in slice 2 with another behind it", $time);
++    u_axi.latency_min = 23;
++    u_axi.latency_max = 23;
 +    setup_picture(8192, 1024, 8192);
-+    for (int r = 0; r < 4; r++) send_config(r, (longint'(r + 1) << 32) | 64'h0A80);
 +    wait_drained(2000, "configuration");
-+    for (int n = 0; n < 8; n++) begin
-+      send_unit(make_unit(0, 1024, 64 * n, 7, 5, n % 4, 0, 7, 3, 7, 3));
-+    end
-+    wait_drained(8000, "4 KB rows");
++    u = make_unit(1, 1056, 256, 4, 5, 2, 0, 0, 0, 0, 0, 0, -384);
++    expect_fallback(u, 0);
++    send_unit(u);
++    send_unit(make_unit(0, 1056, 512, 4, 4, 3, 0, 7, 3, 7, 3));
++    wait_drained(4000, "squeezed unit");
 +  endtask
 +
 +  // Stop if subblock (1, 0) of the unit is not on a vertical tie that straddles
@@ -188,7 +192,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    endtask
  
    // Read-error status in mid-traffic: one failing burst, a second one, then
-@@ -1834,6 +1965,82 @@
+@@ -1834,6 +1969,82 @@
      expect_status("interleaved failing bursts");
    endtask
  
@@ -271,11 +275,32 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    // Read-error status around core resets: the first beat after rst_n, reads
    // during and after rst_n, and error beats in the re-arm window.
    task automatic reset_core_status();
-@@ -1967,6 +2174,131 @@
+@@ -1967,6 +2178,152 @@
      end
    endtask
  
 +  unit_t listed_units[$];
++
++  // Streams of 16x32 units in all eight slices at once, each slice with a
++  // reference of its own whose base puts a 4 KB page between the two beats of
++  // every layout row, so that the slices' requests keep the AXI IDs busy.
++  // This run is not one of the sign-off's.
++  task automatic test_first_ar();
++    $display("[%0t] first_ar: 16x32 units in all eight slices, rows split at 4 KB pages", $time);
++    u_axi.latency_min = 23;
++    u_axi.latency_max = 23;
++    setup_picture(8192, 1024, 8192);
++    for (int k = 0; k < SLICES; k++) begin
++      send_config(k, (longint'(k + 1) << 32) | longint'((4096 - 32 * ((1021 + 16 * k) / 24 + 1)) % 4096));
++    end
++    wait_drained(2000, "configuration");
++    for (int n = 0; n < 4; n++) begin
++      for (int k = 0; k < SLICES; k++) begin
++        send_unit(make_unit(0, 1024 + 16 * k, 128 * n, 4, 5, k, 0, 7, 3, 7, 3));
++      end
++    end
++    wait_drained(12000, "4 KB rows");
++  endtask
 +
 +  // Lane rate across unit boundaries: random 128x32 units, then the 128x128
 +  // units of a unit list. A list given with +unit_list runs alone. This run is
@@ -403,7 +428,7 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
    // summary and verdict
    task automatic finish_bench();
      settle_trackers();
-@@ -2005,17 +2337,35 @@
+@@ -2005,17 +2362,35 @@
      $timeformat(-9, 1, " ns", 12);
      $display("[%0t] test %s, clk period %0.3f ns", $time, test_name, period_ns);
  
@@ -441,15 +466,16 @@ diff -ruN a/tb/afc_tb.sv b/tb/afc_tb.sv
      u_tap.to_idle();
      repeat (4) @(posedge clk);
  
-@@ -2032,6 +2382,7 @@
+@@ -2032,6 +2407,8 @@
        "bist": test_bist();
        "bist_reset": test_bist_reset();
        "review": test_review();
 +      "unit_rate": test_unit_rate();
++      "first_ar": test_first_ar();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_bench();
-@@ -2046,6 +2397,10 @@
+@@ -2046,6 +2423,10 @@
        first_beat_pending = 1'b1;
      end else if (m_axi_rvalid && m_axi_rready) begin
        status_model.beat(m_axi_rid, m_axi_rresp, m_axi_rlast);
