@@ -109,7 +109,7 @@ check-slvt:
 # start, and only lane 3 synthesizes, so that no two lanes build one target at
 # once. Lane 3 also runs the locked bench, unpatched, on the RTL.
 CI_LANE_1 := mutants-top
-CI_LANE_2 := bench-top bench-slice unit-hold
+CI_LANE_2 := bench-top bench-slice
 CI_LANE_3 := synth-slice synth-top early-top place-slice eq-slice-placed early-slice check-floorplan+scan-shift-slice \
   reset-xcheck+flat-timing-selftest checks-selftest mutants-slice bench-eco-locked
 CI_STEPS := $(subst +, ,$(CI_LANE_1) $(CI_LANE_2) $(CI_LANE_3))
@@ -124,12 +124,7 @@ CI_CORES_MUTANTS_SLICE ?= 5
 CI_CORES_BENCH_SLICE ?= 5
 CI_CORES_EARLY ?= 5
 
-.PHONY: bench-slice bench-top bench-eco-locked mutants-slice mutants-top early-slice early-top unit-hold
-
-# The early passes' arming and the hold of a trimmed request's bursts, at unit level
-unit-hold:
-	BUILD_DIR=$(BUILD)/unit_hold tests/unit/run_hold.sh
-
+.PHONY: bench-slice bench-top bench-eco-locked mutants-slice mutants-top early-slice early-top
 bench-slice:
 	signoff run signoff/afc_slice.toml --only lock,design,bench,coverage -j $(CI_CORES_BENCH_SLICE) \
 	  --out $(BUILD)/signoff/afc_slice.bench

@@ -77,18 +77,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +axi_rready_may_fall",
-      "+test=fit_rate +axi_rready_may_fall",
-      "+test=latency +axi_rready_may_fall",
-      "+test=shapes +axi_rready_may_fall",
-      "+test=config +axi_rready_may_fall",
-      "+test=axi +axi_rready_may_fall",
-      "+test=lanes +axi_rready_may_fall",
-      "+test=reset_core +axi_rready_may_fall",
-      "+test=reset_both +axi_rready_may_fall",
-      "+test=bist +axi_rready_may_fall",
-      "+test=bist_reset +axi_rready_may_fall",
-      "+test=review +axi_rready_may_fall"
+      "+test=workload",
+      "+test=fit_rate",
+      "+test=latency",
+      "+test=shapes",
+      "+test=config",
+      "+test=axi",
+      "+test=lanes",
+      "+test=reset_core",
+      "+test=reset_both",
+      "+test=bist",
+      "+test=bist_reset",
+      "+test=review"
     ]
   },
   "spec": null,

@@ -288,90 +288,3 @@ their released stimulus, in the patch to the bench.
        ``rid``, or any beat after the first failing burst's ``rlast``.
      - ``axi``: DECERR on every beat of a 13-beat burst leaves ``error_more``
        at 0, and an SLVERR beat of another burst then sets it. Passes.
-
-Early passes review
--------------------
-
-The change that lets a slice open its next pass while its halves are busy,
-and holds that pass's beats at the read channel's input, was reviewed from the
-requirements and the plan alone before its RTL. The fixes are in the plan's
-data flow, early passes and throughput sections.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 40 8 30 17
-
-   * - ID
-     - failing case
-     - severity
-     - fix
-     - covering test
-   * - R19
-     - Three 8x8 units for slice 0, one of whose first pass's bursts returns
-       last: the start-ready bit rises while both halves fill and none is
-       read, so the third unit can open neither normally nor early, and its
-       first AR misses the 20-cycle limit.
-     - high
-     - The bit also needs a free half, or a half being read (its first read
-       issued) with at most 64 reads left.
-     - every run, with the assertions that a unit is taken only with a free
-       or a read half and that an early pass takes only a half being read:
-       pass, ``cmd_to_ar_cycles`` at most 19
-   * - R20
-     - A held request and its slice's arm pulse reach the top in the same
-       cycle. A hold set by the push, the grant or compare load, or the mask
-       of a burst opened or trimmed at that edge outlives the pulse, and the
-       mask then never clears.
-     - high
-     - The hold bit is taken when the request leaves the slice, and the arm
-       pulse overrides every hold of its lane set in the same cycle.
-     - the message model's variant with the pulse ahead of a held request
-       fails, as specified it passes; ``unit_rate`` and every run pass
-   * - R21
-     - A receiver that consumes lanes 0 and 1 of a unit together stops
-       crediting slice 0, whose held beat blocks the beat that slice 1 waits
-       for, and the block stops.
-     - high
-     - The interface description requires every lane's receiver to consume
-       its rows without waiting for another lane.
-     - none in the bench, whose receivers are independent; a rule for
-       integration
-   * - R22
-     - The plan's budget of 274 beats for a one-pass 128x32 unit is held to
-       the rows needed, while the units fetch more: seven-beat units with the
-       one-pel margin fetch 273 to 289.
-     - medium
-     - The throughput section states the bound with fetched beats and names
-       the units that exceed it.
-     - ``unit_rate``: fails at 881.8 for 128x32 units, a listed miss
-   * - R23
-     - A stream of 16x128 units in one slice: a held beat sits at the head of
-       the read channel for about 210 of every 576 cycles and no other slice
-       receives a beat.
-     - medium
-     - An early pass, and a unit taken early, issues its requests only once
-       the pass being read has at most 64 reads left.
-     - ``unit_rate``: the 128x128 stream reaches 888.9; ``fit_rate``: 888.9
-   * - R24
-     - The margin-free layout fetches 292 beats for the ``shapes`` run's
-       8x64 unit, whose pass plan the reference model counts as 296 with the
-       margin, and the top's pass plan still allows for the margin.
-     - medium
-     - The one-pel margin stays, so every layout is that of the reference
-       model.
-     - ``shapes``: the pass split fetches 296 beats, passes
-   * - R25
-     - An early pass armed in the cycle of the release could write a
-       duplicate beat into the half while it is read.
-     - low
-     - The pass's entries match beats from the edge after the release, so
-       the first write comes two cycles after the last read.
-     - every run, with the buffer's assertion that no half is written while
-       it is read
-   * - R26
-     - The descriptor table keeps no top row per half, which the write
-       address of a second open pass would need.
-     - low
-     - None needed: each entry keeps its own word, formed at its open from
-       its pass's layout. The plan now says so.
-     - the bench's pixel checks in every run

@@ -275,62 +275,69 @@ Rates
 -----
 
 The lanes deliver at most eight subblocks every 9 cycles (888.9 per 1000
-cycles). The bench runs of release 1.5 measured these rates. The
-``unit_rate`` run measures streams of units whose unions fit across unit
-boundaries, with 24 cycles from the AR handshake to the first beat
-(``tests/run_unit_rate.sh``):
+cycles). The bench runs of release 1.4 measured these rates, the same as
+release 1.3's. The ``unit_rate`` run measures
+streams of units whose unions fit across unit boundaries, with 24 cycles from
+the AR handshake to the first beat (``tests/run_unit_rate.sh``):
 
 ===================================================================  ===========  ===============  ===============================
 workload                                                             AXI latency  subblocks per    bound
                                                                      (cycles)     1000 cycles
 ===================================================================  ===========  ===============  ===============================
 128x128 units, small spread (``fit_rate``)                           24           888.9            lanes
-same (``review``)                                                    24           888.9            lanes
-same (``review``)                                                    40           878.4            AXI latency, not analysed
-same (``review``)                                                    60           671.0            AXI latency, not analysed
-16x16 bi-predicted pairs on neighbouring slices in turn (``lanes``)  12           249.0            fill of each slice
-40 random 128x32 units, one pass each (``unit_rate``)                24           881.8            fill at some unit boundaries
-26 128x128 units, a stream (``unit_rate``)                           24           888.9            lanes
+same (``review``)                                                    24           888.2            lanes
+same (``review``)                                                    40           846.6            AXI latency, not analysed
+same (``review``)                                                    60           645.2            AXI latency, not analysed
+16x16 bi-predicted pairs on neighbouring slices in turn (``lanes``)  12           218.6            fill of one slice at a time
+40 random 128x32 units, one pass each (``unit_rate``)                24           826.9            fill at each unit boundary
+26 128x128 units, a stream (``unit_rate``)                           24           887.7            fill at some pass boundaries
 ===================================================================  ===========  ===============  ===============================
 
-A slice requests its next pass while the pass before is still read, and the
-block holds that pass's beats back on the read channel until the half is
-released, so ``m_axi_rready`` falls for short waits at unit and pass
-boundaries. Streams of 128x128 units reach the lanes' rate. A one-pass 128x32
-unit is read in 288 cycles, and its successor's fill takes about 14 cycles
-plus one for each beat that the slices fetch together. Units of seven beats a
-row fetch 275 to 288 beats and idle the lanes for the excess, so a stream of
-random 128x32 units stays below the lanes' rate. The figure moves with the
-draw of units: the same stream at 32 simulator seeds gave 875.2 to 886.7
-(mean 880.8), against the table's 881.8 at seed 1 (run unit-boundary-3). Take
-875 as the figure to plan with for streams of such units; a draw below it is
-not ruled out.
+Units whose unions fit do not reach the lanes' rate across unit boundaries. A
+half takes the next pass's fill only once it is free in every slice, so the
+next unit's first fill must finish within the read of one pass. A one-pass
+128x32 unit is read in 288 cycles, and its successor needs the AXI latency
+plus one cycle a beat plus one from its free half, and 30 cycles or more in
+the start and return paths: at seed 1 234 to 275 beats and 30 to 70 cycles,
+and over 32 draws up to 284 beats and 82 cycles. The ``unit_rate`` figure
+moves with the draw of units: the same stream at 32 simulator seeds gave
+805.3 to 833.1 (mean 820.4), against the table's 826.9 at seed 1 (run
+unit-rate-seed-1). Take 805 as the figure to plan with for streams of such
+units; a draw below it is not ruled out. With the present buffer rules and
+pass layouts their fills allow no more than 872.4 to 881.7 on those draws
+(runs unit-boundary-1 and unit-rate-seed-1).
 
 The ``lanes`` rate depends on which units the bench draws, not on the
 design's start state: the run's 48 units take their motion vectors from the
-simulator's seed, and 32 different draws gave 234.7 to 256.7 (mean 248.8) on
-release 1.5 (run unit-boundary-3). Take 234 as the figure to plan with for
-pairs on neighbouring slices in turn.
+simulator's seed, and 32 different draws gave 209.2 to 225.6 (mean 216.1) on
+release 1.2's and release 1.3's designs (runs/lanes-seed-1.rst). Take 209 as the
+figure to plan with for pairs on neighbouring slices in turn.
 
 Keep the AXI slave's latency near 24 cycles, which the 8-entry descriptor
-table of each slice carries at the full rate. A request holds its entry from
-its issue until its last beat is written. Two limits grow with the latency,
-the 8 entries of each slice and the 32 AXI IDs, of which about 22 are in use
-at 24 cycles. Which of them sets the rates at 40 and 60 cycles has not been
-analysed.
+table of each slice carries at about the full rate. A request holds its entry
+from its issue until its last beat is written. Two limits grow with the
+latency, the 8 entries of each slice and the 32 AXI IDs, of which about 22 are
+in use at 24 cycles. Which of them sets the rates at 40 and 60 cycles has not
+been analysed.
 
-Units that follow each other into one slice are bound by that slice's fills.
-A slice takes its next unit once the unit before has issued its last request,
-and the parser accepts commands in order, so a command for a slice that cannot
-take it holds the command port and every command behind it. Small
+Units that follow each other into one slice are bound by the fill of that
+slice. A slice starts a unit only when no pass of its own is still filling, and
+the parser accepts commands in order, so a command for a slice that is still
+filling holds the command port and every command behind it. Both units of a
+16x16 bi-predicted coding unit go to the same slice, so each pair costs the
+fill of its first unit. About 235 subblocks per 1000 cycles are derived for an
+AXI latency of 12 cycles and 186 for 24 (Becard-AFC specification, section
+Throughput). That estimate is fitted to the ``lanes`` run and one simulation at
+24 cycles, and it has not been checked on other unit sizes. Pairs that follow
+each other into one slice are bound by that slice alone, because each unit
+there starts only when the unit before it has filled and a half of the slice is
+free. Every unit then costs a whole fill, not only the first of each pair. Small
 uni-predicted units spread over different slices are bound by the AXI return
 in the table of bounds (Becard-AFC specification, section Throughput),
 counting the beats that their layouts fetch, wherever that bound lies below the
 lanes', as it does for 16x16 and 32x32 units with small spread. Size
 the interpolators' schedule for these figures rather than for the lane rate
-alone. Each lane's receiver must consume its rows without waiting for another
-lane's, because a slice's next pass can wait for the end of another slice's
-read.
+alone.
 
 The command port takes at most one beat every three cycles, and the source must
 hold ``cmd_valid`` and the beat until it is taken. A unit's first AR leaves at

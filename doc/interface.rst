@@ -24,7 +24,7 @@ port                   dir    bits   use
 ``m_axi_arburst``      out    2      always 1 (INCR)
 ``m_axi_arid``         out    5      burst ID
 ``m_axi_rvalid``       in     1      read data valid
-``m_axi_rready``       out    1      low while a held beat waits
+``m_axi_rready``       out    1      high outside reset
 ``m_axi_rdata``        in     256    read data
 ``m_axi_rresp``        in     2      response, recorded as under AXI use
 ``m_axi_rlast``        in     1      last beat of a burst
@@ -148,9 +148,7 @@ bits       lane field
 
 Each slice leaves reset holding 8 credits and sends a row only while it holds
 one. The receiver must buffer 8 rows and must return a credit only for a row it
-has consumed, never an initial credit. Each lane's receiver must consume its
-rows without waiting for rows of another lane, because a slice's next pass can
-wait for the end of another slice's read. A receiver ignores ``laneN_valid`` while
+has consumed, never an initial credit. A receiver ignores ``laneN_valid`` while
 its own ``rst_n`` is low. Reset each receiver with the block's ``rst_n``, never
 alone.
 
@@ -161,14 +159,9 @@ Each AR asks for one row of one reference: ``araddr = B[r] + row*S + 32*beat``,
 ``arlen`` is the beat count less one (1 to 28 beats), and a burst never crosses
 a 4096-byte boundary. IDs 0 to 31 carry one burst each, so at most 32 are
 outstanding. Returns may come in any order across IDs and interleaved, and in
-order within a burst. Each R beat enters a two-beat input buffer at the
-handshake, ``rresp`` with it. A beat whose burst carries requests of a slice's
-early pass is held in the buffer until that slice has released the half being
-read, and ``m_axi_rready`` is low while the buffer cannot take one more beat.
-Outside those waits, and outside reset, ``m_axi_rready`` is high and a beat
-reaches the return broadcast one cycle after its handshake. A wait ends
-without any further beat from the slave, so the slave may hold its beats
-behind a waiting one in any order that AXI allows.
+order within a burst. ``m_axi_rready`` is high outside reset, because every
+beat belongs to an open descriptor. Each R beat is registered at the input, ``rresp`` with it, and
+reaches the return broadcast one cycle after its handshake.
 
 A beat with ``rresp[1]`` set (SLVERR or DECERR) is an error beat. Its data is
 delivered like any other, and nothing else in the function changes. The block

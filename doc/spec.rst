@@ -41,18 +41,10 @@ of two halves, the window reader, the lane output register and an MBIST engine.
 A pass is read only after all its bursts have landed. The read half and the fill
 half swap without a bubble when the next pass is complete.
 
-A slice opens a pass as soon as the union of the pass before it has issued its
-last request. When no half is free but one is being read (its reader has
-issued the pass's first read), the new pass is an early pass: it takes that
-half, and its beats are held back until the half is released (see Early
-passes). A slice raises its start-ready bit only when its unit register is
-empty (the last pass of its unit has opened and issued its last request), no
-early pass is waiting, the pass before has been loaded into the reader's offer
-register, a descriptor entry is free, all its request credits are back, and
-either a half is free or a half is being read with at most 64 reads left. A
-half counts as free from the cycle of its release, so the bit can rise in the
-next cycle. With both halves filled or filling and none being read, the bit
-stays low.
+A slice raises its start-ready bit only when its unit register is empty (the
+last pass of its unit has filled), one half is free and all its request credits
+are back. A half counts as free from the cycle of its release, so the bit can
+rise in the next cycle.
 
 Affine derivation
 -----------------
@@ -141,61 +133,8 @@ slice. The entry snoops the return bus by (reference, row, beat in
 ``[b0, b0 + nb)``), writes a matching beat into the fill half at word
 ``(row - y_top) * nb + beat - b0`` (bank 0 takes pixels 0 to 11, bank 1 pixels
 12 to 23), keeps a mask of the beats written, ignores a beat already written,
-and closes when all ``nb`` beats have landed. Each entry belongs to the half
-of its pass and keeps its own word, and the table keeps the reference, ``b0``
-and ``nb`` of each half's pass, so the entries of two passes can be open at
-once. A beat can
-match one entry of each half in the same cycle, and both halves are then
-written. A pass is complete when all its subblock rows have merged and all its
-entries have closed.
-
-Early passes
-~~~~~~~~~~~~
-
-A pass that opens while no half is free and one half is being read is an early
-pass. It takes the half that is being read, which the reader releases in the
-cycle of its last read. At most one early pass waits in a slice. Until its
-half is released the early pass is unarmed: its entries match no beat, and
-each of its requests carries a hold bit, taken when the request leaves the
-slice. Apart from a unit's first request, which leaves at once, an early
-pass issues its requests only once the pass being read has at most 64 reads
-left, so that its held beats reach the slave shortly before the release and
-stop the read channel only briefly. In the cycle of the release the slice
-sends an arm pulse west on its ``dcr`` lane, and from the next edge the
-pass's entries match beats, so the first write to the half comes two cycles
-after its last read. A request issued in the release cycle still carries its
-hold bit, and requests issued later carry none. The request lanes and the
-``dcr`` lanes pass the same stages, so the top sees the arm pulse in the same
-cycle as the last held request of the slice or later, and the pulse overrides
-every hold of its lane that is set in that cycle.
-
-The top holds back every beat that an unarmed pass may need:
-
-* each lane buffer counts its held requests, which are always its youngest,
-  and the grant register and the compare register carry the lanes whose
-  requests hold. An arm pulse clears its lane from all of them;
-* the grant joins heads only with heads of the same kind, held or not, and
-  the compare matches a held request only with bursts whose mask is not empty
-  and an ordinary request only with bursts whose mask is empty, so that a
-  fill never waits for another slice's half and a pass fetches its own
-  layout's rows;
-* each burst keeps a wait mask of slices. A burst opens with the holding lanes
-  of its request. A holding request that is trimmed adds its lanes to every
-  burst that covers its first or its last beat, and while it sits in the trim
-  stage those bursts count as held already. An arm pulse clears its slice from
-  every mask;
-* the AXI read channel enters a two-beat input buffer. Its oldest beat enters
-  the return broadcast only while its burst's mask is empty.
-  ``m_axi_rready`` is registered and high in a cycle only if at most one beat
-  will be buffered, so a held beat holds the channel without loss.
-
-A beat therefore reaches an unarmed pass's slice only from a burst that no
-held request relies on, and such a beat is a duplicate. Holding never waits on
-the read channel: a half is released by its reader, whose pass has already
-filled, so every mask empties without any beat arriving, as long as each
-lane's receiver consumes and credits its rows without waiting for another
-lane, as the interface description requires. A held burst can delay a burst
-behind it on the channel, which costs rate but cannot stop the block.
+and closes when all ``nb`` beats have landed. A pass is complete when all its
+subblock rows have merged and all its entries have closed.
 
 The package parameter ``AFC_DESC_ENTRIES`` sets the entries per slice (8 to 32
 accepted) and is set to 8, the setting nearest the plan's 22,000 cells per
@@ -245,12 +184,12 @@ a possible split are spare, even when the trim has emptied it, so that the
 pipeline enables start at registers. One AR leaves per cycle at most, from a
 register.
 
-The AXI read channel enters a two-beat buffer at the top's input, so a beat
-that is not held enters the return broadcast register one cycle after its R
-handshake. Its burst's pending interval shrinks only at that edge. While the
-beat waits in the buffer it still counts as pending, and its ID stays busy.
+The AXI read channel is registered at the top's input, so a beat enters the
+return broadcast register one cycle after its R handshake. Its burst's pending
+interval shrinks only at that edge. While the beat waits in the input register
+it still counts as pending, and its ID stays busy.
 
-The protocol rests on five rules:
+The protocol rests on four rules:
 
 1. A descriptor opens no later than its request leaves the slice.
 2. The coalescer counts a beat as covering only while the beat has not entered
@@ -260,9 +199,6 @@ The protocol rests on five rules:
    the trim stage.
 4. The data of one reference, row and beat column cannot change while work is
    outstanding, because configuration waits, so a duplicate beat is harmless.
-5. A beat enters the return broadcast only while no slice that relies on its
-   burst has an unarmed pass, and the wait of a held beat never depends on the
-   read channel.
 
 ID reservation
 ~~~~~~~~~~~~~~
@@ -413,48 +349,53 @@ subblocks per 1000 cycles. The ``fit_rate`` run of the bench at adbfd5b
 measures 888.9, over 24 units at every beat alignment after two warm-up units,
 with 954.5 beats fetched per unit against 870.5 needed.
 
-Across unit and pass boundaries a half is filled while the other half is
-read, so each pass must fill within the read of the pass before it. An early
-pass's requests leave, and its beats wait at the slave, while its half is
-still read, so the start path and the AXI latency pass before the release.
-What remains is counted from the release of the half in the last slice: the
-arm pulse's way west (5 cycles from slice 7), the move of the held beat into
-the return broadcast (1 cycle), its way east (6 cycles to slice 7's input),
-one cycle for each beat that the slices fetch together, and the last write
-and the completion (2 cycles), or 14 cycles and one a beat.
+Across unit boundaries the fill of a unit's first pass must fit within the read
+of the pass before it. A half takes no fill before it is free in every slice,
+because beats are written as they arrive and a half's banks are read in every
+cycle of its pass, so the next unit's first AR leaves no earlier than that
+cycle, and its first pass is read no earlier than the AXI latency, one cycle a
+beat and one cycle later. The read of a 128x128 unit's pass, 576 cycles, covers
+that, and the ``unit_rate`` run's stream of 26 such units loses 30 to 40 cycles
+a lane over its last 24 units (887.7) where a pass's fill, counted from the
+cycle its half is free, outlasts the read of the other half: in lane 7 at pass
+boundaries, and in lanes 0 to 6 before a unit's first row, since a unit starts
+only when its half is free in all eight slices and slice 7's reads end 47 to 65
+cycles after theirs. Those fills are bound by the descriptor entries (run
+unit-boundary-2). A one-pass 128x32 unit is read in 288 cycles, and its layout
+of 39 rows or more spans six or seven beats a row, 234 to 275 beats in the
+run's draw and up to 284 in others, so at an AXI latency of 24 cycles a
+seven-beat unit needs up to 300 cycles (309). Streams of
+such units are bound by the fill at each unit boundary, below the goal of 888:
+the ``unit_rate`` run's 40 random 128x32 units reach 826.9 subblocks per 1000
+cycles, and would reach at most 878.3 with every first AR at its free half
+(run unit-boundary-1); 32 draws of the stream give 805.3 to 833.1, and at most
+872.4 to 881.7 (run unit-rate-seed-1).
 
-A 128x128 unit's pass is read in 576 cycles and fetches about 470 beats, so
-its fill fits. The ``unit_rate`` run's stream of 26 such units reaches 888.9
-subblocks per 1000 cycles, as ``fit_rate`` does. A one-pass 128x32 unit is read
-in 288 cycles, so its fill fits for up to 274 fetched beats. Its layout, with
-the one-pel margin, has 39 rows or more of six or seven beats, and 12 of the
-run's 36 measured units fetch 275 to 288 beats. Each of those idles the lanes
-for the beats above 274, less any time that the unit before left over, so the
-stream of 40 random 128x32 units reaches 881.8, and 875.2 to 886.7 over 32
-draws (run unit-boundary-3). The goal of 888 is not met for such streams. The
-requirements alone allow a fill of up to 288 beats. The bound comes from the
-one-pel margin, which the reference model's pass plan counts, and from the
-14 cycles of the arm pulse's and the held beat's ways. A layout without the
-margin has 37 rows or more, and with it the same draws reach 888.9 (same
-run).
+Units that follow each other in one slice are bound by that slice's fill. A
+slice starts a unit only when no pass of its own is still filling, which keeps
+a unit's first request within 20 cycles of acceptance, and the parser accepts
+commands in order. A command for a slice that is still filling therefore holds
+the command port, and every command behind it, until that fill completes. A
+16x16 bi-predicted coding unit arrives as two units for the same slice, so each
+pair costs the fill of its first unit.
 
-Units that follow each other in one slice overlap their fills. A slice takes
-its next unit once the last pass of the unit before has issued its last
-request, and opens that unit's first pass at once into the free half, or
-early into the half being read once at most 64 reads are left. The parser
-accepts commands in order, so a command for a slice that cannot take it holds
-the command port and every command behind it. The ``lanes`` run of 16x16
-bi-predicted pairs on neighbouring slices in turn, at an AXI latency of 12
-cycles, measures 249.0 subblocks per 1000 cycles at seed 1 and 234.7 to 256.7
-over 32 draws (run unit-boundary-3). No formula is derived for this rate.
+A slice sends one request per row of the pass's layout, about n = 24 rows for
+a 16x16 unit with small spread. Each request holds a descriptor entry from its
+issue until its last beat is written, about E = L + 18 cycles at an AXI latency
+of L cycles. With 8 entries a pair takes about n (1 + E / 8) + 22 cycles. At
+L = 12 that is 136 cycles for 32 subblocks, or 235 subblocks per 1000 cycles,
+and at L = 24 it is 186. The ``lanes`` run measures 210.9 at L = 12 (bench at
+adbfd5b), a figure that includes its first fill and its last read. The formula
+is fitted to that run and to a scratch simulation of the same stream at L = 24
+(177.1), within about 3%, and has not been checked on other unit sizes.
 
 The AXI return bound for such units counts the beats that the slices fetch.
 Each slice fetches whole layout rows with the one-pel margin, about 49 beats per
 16x16 unit, and beats are shared only between bursts pending at the same time.
-The ``lanes`` run fetches 2,415 beats for its 768 subblocks, which gives a
-bound of 318.0. The figure of 790.9 that the run prints counts only its
-distinct window beats. Neither AXI bound binds these units, because each
-slice's fill comes first.
+The ``lanes`` run fetches 2,511 beats for its 768 subblocks, which gives a
+bound of 305.9. The figure of 749.3 that the run prints counts only its 1,025
+distinct window beats. Neither AXI bound binds these units, because the fill
+serialization comes first.
 
 At the widest legal spread, just inside the fallback threshold, passes shrink
 and the AXI return channel saturates. That workload is the peak load for power.
@@ -1212,17 +1153,11 @@ and the covers it reached, and fails if a cover is not reached.
 entry and two requests each, two AXI IDs, one row of three beats, request lanes
 of depth 2 with credits, an AXI slave that returns the bursts out of order and
 interleaved, a return bus that reaches each slice after its own delay, snoop,
-and one configuration change. Slice 0 starts with an unarmed pass and arms it
-at any time. Its held requests travel west for some time, its arm pulse
-follows them, and the top keeps a wait mask per burst, adds the lanes of a
-held request that it trims, and holds the beats of a masked burst in a
-two-beat input buffer, behind which the slave returns only while there is
-room. It checks that every beat is written once per descriptor and under its
-right tag, that a descriptor takes only data of its own configuration, that no
-beat counts as covering after it entered the broadcast, that a beat never
-passes a descriptor that relies on it before it opens, that no beat is written
-into an unarmed pass and no beat of a held burst reaches an unarmed pass, and
-that nothing deadlocks. It explores 29,227,690 states in about 150 s on four
+and one configuration change. It checks that every beat is written once per
+descriptor and under its right tag, that a descriptor takes only data of its own
+configuration, that no beat counts as covering after it entered the broadcast,
+that a beat never passes a descriptor that relies on it before it opens, and
+that nothing deadlocks. It explores 8,049,894 states in about 75 s on two
 threads.
 
 ``murphi/afc_coalescer_pipe.m`` is the pipeline model, cycle by cycle: two slices
@@ -1230,13 +1165,10 @@ with request paths of 1 and 2 cycles and return paths of 1 and 2 cycles, lane
 buffers of depth 2, the grant with first-request priority and join, the trim
 stage with the bypass, the table of two IDs, the return broadcast register
 shrinking the pending interval in the same cycle, one AR register, and two
-units with ID reservation. Slice 0 is unarmed at the start and released in
-any cycle, its requests carry the hold, the trim stage counts the bursts at its
-request's ends as held while a holding request waits there, and the read data
-enters a two-beat buffer. Besides the checks above it checks that a first
+units with ID reservation. Besides the checks above it checks that a first
 request never waits for an ID or behind an ordinary request unless the AR
 channel holds the pipeline, and that an end beat still pending is never fetched
-again. It explores 357,485 states in about 61 s.
+again. It explores 333,158 states in about 36 s.
 
 Both passed in the run of ``make -C murphi all`` made for this document. The
 models leave out:
@@ -1248,18 +1180,10 @@ models leave out:
 * more than one descriptor entry per slice in the message model, and more than
   one request per unit and slice in the pipeline model;
 * lane buffers deeper than 2 and AXI latency beyond the choice of any cycle;
-* more than one early pass a run, an early pass in slice 1, and two unarmed
-  slices at once. In the message model the early slice holds at most one held
-  request at a time, a configuration packet is taken only while no slice is
-  unarmed and the input buffer is empty, and a beat is broadcast at once once
-  nothing can be held. The pipeline model folds the AXI input register into
-  the buffer and models the arm pulse only for slice 0's one-cycle lane;
 * resets and BIST.
 
 Each variant below removes one rule, and ``make model`` checks that it fails
-with the named counterexample. Each counterexample is also a test case of the
-bench or of ``make unit-hold`` (``tests/unit/afc_hold_tb.sv``), apart from
-message 10's, which the design's structure rules out.
+with the named counterexample. Each counterexample is also a bench test case.
 
 .. list-table::
    :header-rows: 1
@@ -1301,22 +1225,6 @@ message 10's, which the design's structure rules out.
      - one beat counter for all IDs
      - interleaved returns are tagged with the other burst's count
      - ``axi``: interleaved returns of two bursts
-   * - message 9
-     - a trimmed held request adds no lanes to the covering bursts
-     - slice 0's held request is trimmed against slice 1's burst, whose beat then reaches slice 0 before it arms
-     - ``fit_rate`` and ``review`` stop on a copy of the RTL without the additions; ``make unit-hold``: slice 0's request trimmed against slice 1's held burst
-   * - message 12
-     - as 9, with the check off
-     - slice 0 never receives the beat and waits forever
-     - same
-   * - message 10
-     - the arm pulse may overtake a held request
-     - the request reaches the top still holding and keeps slice 0 on slice 1's burst for good
-     - none: the request and ``dcr`` lanes pass the same stage registers, so the pulse cannot overtake
-   * - message 11
-     - an unarmed pass's descriptors take beats
-     - a beat is written into the half while it is read
-     - ``make unit-hold``: an unarmed entry takes no beat, and takes both once armed
    * - pipeline 1
      - no bypass
      - two slices ask for beat 0 one cycle apart at the grant, and the second fetches it again
@@ -1345,14 +1253,6 @@ message 10's, which the design's structure rules out.
      - slice starts with its lane not empty
      - unit 1's first request queues behind the same slice's ordinary request
      - ``latency``: a slice whose unit filled before its request was served
-   * - pipeline 8
-     - no pre-hold in the trim stage
-     - a holding request is trimmed against slice 1's burst at the edge at which that burst's beat 0 enters the broadcast
-     - ``make unit-hold``: slice 1 arms in each cycle around slice 0's trim
-   * - pipeline 9
-     - as message 9
-     - as message 9
-     - as message 9
 
 Pipeline variant 4 with a lag of 3 cycles passes, which gives the slack quoted
 under the coalescing protocol.

@@ -7,9 +7,8 @@ RUN = ./run_model.sh
 
 all: messages pipe
 
-# The message model's pass run takes 4 threads to stay within the time limit
 messages:
-	@THREADS=4 $(RUN) afc_messages 0 0 stuck pass $(BUILD)
+	@$(RUN) afc_messages 0 0 stuck pass $(BUILD)
 	@$(RUN) afc_messages 1 0 stuck "beat passed its descriptor before it opened" $(BUILD)
 	@$(RUN) afc_messages 8 0 stuck deadlock $(BUILD)
 	@$(RUN) afc_messages 2 0 stuck "beat counted as covering after it entered the broadcast" $(BUILD)
@@ -18,10 +17,6 @@ messages:
 	@$(RUN) afc_messages 6 0 stuck "descriptor takes data of another configuration" $(BUILD)
 	@$(RUN) afc_messages 4 0 stuck "beat written twice into one descriptor" $(BUILD)
 	@$(RUN) afc_messages 5 0 stuck "return tag outside the row" $(BUILD)
-	@$(RUN) afc_messages 9 0 stuck "beat of a held burst broadcast to an unarmed pass" $(BUILD)
-	@$(RUN) afc_messages 12 0 stuck deadlock $(BUILD)
-	@$(RUN) afc_messages 10 0 stuck deadlock $(BUILD)
-	@$(RUN) afc_messages 11 0 stuck "beat written into an unarmed pass" $(BUILD)
 
 pipe:
 	@$(RUN) afc_coalescer_pipe 0 0 stuttering pass $(BUILD)
@@ -33,5 +28,3 @@ pipe:
 	@$(RUN) afc_coalescer_pipe 5 0 stuttering "first request waits for an ID" $(BUILD)
 	@$(RUN) afc_coalescer_pipe 6 0 stuttering "first request left waiting behind an ordinary one" $(BUILD)
 	@$(RUN) afc_coalescer_pipe 7 0 stuttering "first request left waiting behind an ordinary one" $(BUILD)
-	@$(RUN) afc_coalescer_pipe 8 0 stuttering "beat of a held burst broadcast to an unarmed pass" $(BUILD)
-	@$(RUN) afc_coalescer_pipe 9 0 stuttering "beat of a held burst broadcast to an unarmed pass" $(BUILD)

@@ -6,10 +6,6 @@ const
   BEATS : 3;
   UNITS : 2;
   CREDITS : 2;
-  INPUT_DEPTH : 2;
-
-  -- Slices 0 to EARLY_SLICES-1 start each run with an early pass not armed yet
-  EARLY_SLICES : 1;
 
   -- Cycles from a request leaving the slice to its descriptor opening. The
   -- protocol needs 0; variant 4 raises it to find the margin.
@@ -25,8 +21,6 @@ const
   --   5  no ID is reserved for a unit's first request
   --   6  ordinary requests wait for an ID in the trim stage, not at the grant
   --   7  slice starts a unit while its own requests are still in the lane
-  --   8  bursts are not held while a holding request sits in the trim stage
-  --   9  trim adds no holding lane to the bursts that cover the request's ends
   VARIANT : 0;
 
 type
@@ -47,7 +41,6 @@ type
     valid : boolean;
     lo : beat_t;
     hi : beat_t;
-    hold : boolean;
     unit : unit_t;
   end;
 
@@ -56,7 +49,6 @@ type
     valid : boolean;
     lo : beat_t;
     hi : beat_t;
-    holding : array [slice_t] of boolean;
     carries : array [unit_t] of boolean;
     matched : array [id_t] of boolean;
     snap_next : array [id_t] of count_t;
@@ -73,8 +65,6 @@ type
     last : beat_t;
     next : count_t;
     returned : count_t;
-    handed : count_t;
-    wait : array [slice_t] of boolean;
   end;
 
   -- the return broadcast register and the stages behind it
@@ -86,7 +76,6 @@ type
 
   desc_t : record
     state : desc_state_t;
-    armed : boolean;
     lo : beat_t;
     hi : beat_t;
     unit : unit_t;
@@ -105,8 +94,6 @@ var
   req_stage : request_t;
   credit_pulse : array [slice_t] of boolean;
   credit_stage : boolean;
-  armed : array [slice_t] of boolean;
-  arm_pulse : array [slice_t] of boolean;
 
   -- coalescer
   lane : array [slice_t] of array [0..CREDITS-1] of request_t;
@@ -115,7 +102,6 @@ var
   ar_valid : boolean;
   ar_id : id_t;
   burst : array [id_t] of burst_t;
-  input : array [0..INPUT_DEPTH-1] of ret_t;
   ret : array [0..SLICES] of ret_t;
 
   -- parser
@@ -271,36 +257,9 @@ begin
   return spare_ids() >= 1;
 end;
 
--- the burst holds its beats, in the top's view of this cycle
-function held(i : id_t) : boolean;
-begin
-  for s : slice_t do
-    if burst[i].wait[s] & !arm_pulse[s] then return true; end;
-
-    -- a holding request in the trim stage holds the bursts that cover its ends
-    if VARIANT != 8 & trim.valid & trim.holding[s] & !arm_pulse[s]
-       & (pending_seen(i, trim.lo) | pending_seen(i, trim.hi)) then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
-function input_count() : 0..INPUT_DEPTH;
-var
-  n : 0..INPUT_DEPTH;
-begin
-  n := 0;
-  for k : 0..INPUT_DEPTH-1 do
-    if input[k].valid then n := n + 1; end;
-  end;
-  return n;
-end;
-
 procedure clear_desc(s : slice_t);
 begin
   desc[s].state := D_FREE;
-  undefine desc[s].armed;
   undefine desc[s].lo;
   undefine desc[s].hi;
   undefine desc[s].unit;
@@ -317,7 +276,6 @@ begin
   r.valid := false;
   undefine r.lo;
   undefine r.hi;
-  undefine r.hold;
   undefine r.unit;
 end;
 
@@ -339,12 +297,6 @@ begin
   ret[k].valid := false;
 end;
 
-procedure clear_beat(var r : ret_t);
-begin
-  undefine r;
-  r.valid := false;
-end;
-
 procedure reset_all();
 begin
   for s : slice_t do
@@ -353,8 +305,6 @@ begin
     credits[s] := CREDITS;
     clear_request(req_reg[s]);
     credit_pulse[s] := false;
-    armed[s] := s >= EARLY_SLICES;
-    arm_pulse[s] := false;
     for k : 0..CREDITS-1 do
       clear_request(lane[s][k]);
     end;
@@ -371,9 +321,6 @@ begin
   for k : 0..SLICES do
     clear_ret(k);
   end;
-  for k : 0..INPUT_DEPTH-1 do
-    clear_beat(input[k]);
-  end;
   accepted := 0;
   reserved := 0;
   for u : unit_t do
@@ -388,9 +335,7 @@ begin
     & (forall s : slice_t do
          started[s] = UNITS & desc[s].state = D_FREE & credits[s] = CREDITS
          & !req_reg[s].valid & !credit_pulse[s] & lane_count(s) = 0
-         & armed[s] & !arm_pulse[s]
        end)
-    & input_count() = 0
     & (forall i : id_t do burst[i].state = B_FREE end)
     & (forall k : 0..SLICES do !ret[k].valid end);
 end;
@@ -409,14 +354,10 @@ begin
   reset_all();
 end;
 
-ruleset send0 : range_t; send1 : range_t; beat_id : 0..IDS; arready : boolean; accept : boolean;
-        release : boolean do
+ruleset send0 : range_t; send1 : range_t; beat_id : 0..IDS; arready : boolean; accept : boolean do
   rule "clock"
     (send0 = 0 | can_send(0)) & (send1 = 0 | can_send(1))
-    & (beat_id = IDS | burst[beat_id].state = B_ACTIVE
-                       & burst[beat_id].first + burst[beat_id].handed <= burst[beat_id].last
-                       & input_count() <= 1)
-    & (!release | exists s : slice_t do !armed[s] end)
+    & (beat_id = IDS | burst[beat_id].state = B_ACTIVE)
     & (!arready | ar_valid)
     & (!accept | accept_possible())
     & !all_done()
@@ -449,35 +390,9 @@ ruleset send0 : range_t; send1 : range_t; beat_id : 0..IDS; arready : boolean; a
     full : boolean;
     arriving : request_t;
     slot : 0..CREDITS;
-    handed : ret_t;
-    enter : ret_t;
-    from_input : boolean;
-    covering : array [slice_t] of array [id_t] of boolean;
   begin
     sends[0] := send0;
     sends[1] := send1;
-
-    -- the slave hands over a beat, and the oldest beat not held enters the broadcast
-    clear_beat(handed);
-    if beat_id != IDS then
-      handed.valid := true;
-      handed.beat := burst[beat_id].first + burst[beat_id].handed;
-      handed.id := beat_id;
-      burst[beat_id].handed := burst[beat_id].handed + 1;
-    end;
-    from_input := input[0].valid;
-    if from_input then
-      enter := input[0];
-    else
-      enter := handed;
-    end;
-    if enter.valid & held(enter.id) then
-      cover "beat held at the return input" true;
-      cover "beat buffered behind a held beat" from_input & handed.valid;
-      cover "beat held only by a holding request in the trim stage"
-        !exists k : slice_t do burst[enter.id].wait[k] end;
-      clear_beat(enter);
-    end;
 
     -- sample the table as the compare stage sees it
     for i : id_t do
@@ -541,21 +456,12 @@ ruleset send0 : range_t; send1 : range_t; beat_id : 0..IDS; arready : boolean; a
       cover "end beat trimmed against a burst still in the AR register"
         ar_valid & ((lo > trim.lo & pending_seen(ar_id, trim.lo))
                     | (hi < trim.hi & pending_seen(ar_id, trim.hi)));
-      if enter.valid then
+      if beat_id != IDS then
         cover "beat counted as covering in the cycle it enters the broadcast"
-          trim.lo <= enter.beat & enter.beat <= trim.hi
-          & (enter.beat < lo | enter.beat > hi);
-      end;
-      cover "holding request trimmed"
-        (lo > trim.lo | hi < trim.hi)
-        & exists k : slice_t do trim.holding[k] & !arm_pulse[k] end;
-
-      -- note the bursts that a holding request relies on, before the edge
-      for k : slice_t do
-        for i : id_t do
-          covering[k][i] := VARIANT != 9 & trim.holding[k] & !arm_pulse[k]
-            & (pending_seen(i, trim.lo) | pending_seen(i, trim.hi));
-        end;
+          trim.lo <= burst[beat_id].first + burst[beat_id].returned
+          & burst[beat_id].first + burst[beat_id].returned <= trim.hi
+          & (burst[beat_id].first + burst[beat_id].returned < lo
+             | burst[beat_id].first + burst[beat_id].returned > hi);
       end;
     end;
 
@@ -634,8 +540,7 @@ ruleset send0 : range_t; send1 : range_t; beat_id : 0..IDS; arready : boolean; a
         if desc[s].expected[beat.beat] & desc[s].source[beat.beat] = beat.id then
           assert desc[s].state = D_OPEN "beat passed its descriptor before it opened";
         end;
-        if desc[s].state = D_OPEN & desc[s].armed
-           & desc[s].lo <= beat.beat & beat.beat <= desc[s].hi
+        if desc[s].state = D_OPEN & desc[s].lo <= beat.beat & beat.beat <= desc[s].hi
            & !desc[s].written[beat.beat] then
           desc[s].written[beat.beat] := true;
           full := true;
@@ -666,32 +571,18 @@ ruleset send0 : range_t; send1 : range_t; beat_id : 0..IDS; arready : boolean; a
     for k := SLICES to 1 by -1 do
       ret[k] := ret[k - 1];
     end;
-    ret[0] := enter;
-    if enter.valid then
-      assert enter.beat = burst[enter.id].first + burst[enter.id].returned
-        "beat broadcast out of order";
-      burst[enter.id].returned := burst[enter.id].returned + 1;
+    clear_ret(0);
+    if beat_id != IDS then
+      ret[0].valid := true;
+      ret[0].beat := burst[beat_id].first + burst[beat_id].returned;
+      ret[0].id := beat_id;
+      burst[beat_id].returned := burst[beat_id].returned + 1;
 
       -- shrink the pending interval in the same cycle, or free the ID on the last beat
-      if enter.beat = burst[enter.id].last then
-        clear_burst(enter.id);
+      if ret[0].beat = burst[beat_id].last then
+        clear_burst(beat_id);
       elsif VARIANT != 3 then
-        burst[enter.id].next := burst[enter.id].next + 1;
-      end;
-    end;
-
-    -- move the input buffer
-    if enter.valid & from_input then
-      for k : 0..INPUT_DEPTH-2 do
-        input[k] := input[k + 1];
-      end;
-      clear_beat(input[INPUT_DEPTH-1]);
-    end;
-    if handed.valid then
-      if from_input | !enter.valid then
-        slot := input_count();
-        assert slot < INPUT_DEPTH "input buffer overflow";
-        input[slot] := handed;
+        burst[beat_id].next := burst[beat_id].next + 1;
       end;
     end;
 
@@ -737,25 +628,12 @@ ruleset send0 : range_t; send1 : range_t; beat_id : 0..IDS; arready : boolean; a
         end;
       end;
 
-      -- a holding request holds the bursts it relies on
-      for k : slice_t do
-        for i : id_t do
-          if covering[k][i] & burst[i].state != B_FREE then
-            burst[i].wait[k] := true;
-          end;
-        end;
-      end;
-
       if trim_issues then
         burst[new_id].state := B_ISSUED;
         burst[new_id].first := lo;
         burst[new_id].last := hi;
         burst[new_id].next := lo;
         burst[new_id].returned := 0;
-        burst[new_id].handed := 0;
-        for k : slice_t do
-          burst[new_id].wait[k] := trim.holding[k];
-        end;
         ar_valid := true;
         ar_id := new_id;
       end;
@@ -769,9 +647,6 @@ ruleset send0 : range_t; send1 : range_t; beat_id : 0..IDS; arready : boolean; a
       trim.hi := joined_hi;
       for u : unit_t do
         trim.carries[u] := false;
-      end;
-      for s : slice_t do
-        trim.holding[s] := take[s] & lane[s][0].hold;
       end;
       for i : id_t do
         trim.matched[i] := table_valid[i];
@@ -825,31 +700,6 @@ ruleset send0 : range_t; send1 : range_t; beat_id : 0..IDS; arready : boolean; a
     end;
     req_stage := req_reg[1];
 
-    -- an arm pulse at the top clears its lane from every hold
-    for s : slice_t do
-      if arm_pulse[s] then
-        for k : 0..CREDITS-1 do
-          if lane[s][k].valid then lane[s][k].hold := false; end;
-        end;
-        if trim.valid then trim.holding[s] := false; end;
-        for i : id_t do
-          if burst[i].state != B_FREE then burst[i].wait[s] := false; end;
-        end;
-      end;
-      arm_pulse[s] := false;
-    end;
-
-    -- the reader releases the half, which arms the early pass
-    if release then
-      for s : slice_t do
-        if !armed[s] then
-          armed[s] := true;
-          arm_pulse[s] := true;
-          if desc[s].state != D_FREE then desc[s].armed := true; end;
-        end;
-      end;
-    end;
-
     -- slices place requests and open descriptors
     for s : slice_t do
       clear_request(req_reg[s]);
@@ -857,8 +707,6 @@ ruleset send0 : range_t; send1 : range_t; beat_id : 0..IDS; arready : boolean; a
         req_reg[s].valid := true;
         req_reg[s].lo := range_lo(sends[s]);
         req_reg[s].hi := range_hi(sends[s]);
-        req_reg[s].hold := !armed[s];
-        desc[s].armed := armed[s];
         req_reg[s].unit := started[s];
         credits[s] := credits[s] - 1;
         desc[s].lo := range_lo(sends[s]);
@@ -886,18 +734,6 @@ ruleset send0 : range_t; send1 : range_t; beat_id : 0..IDS; arready : boolean; a
       accepted := accepted + 1;
       if VARIANT != 5 then
         reserved := reserved + 1;
-      end;
-    end;
-
-    -- The beat just broadcast must not be one that an unarmed pass relies on.
-    -- The check runs on the state after the edge, so that it sees what the trim
-    -- recorded at the same edge.
-    if enter.valid then
-      for s : slice_t do
-        if desc[s].state != D_FREE & !desc[s].armed
-           & desc[s].expected[enter.beat] & desc[s].source[enter.beat] = enter.id then
-          assert false "beat of a held burst broadcast to an unarmed pass";
-        end;
       end;
     end;
 

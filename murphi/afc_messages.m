@@ -8,10 +8,6 @@ const
   REQUESTS : 2;
   CREDITS : 2;
   RET_DEPTH : 2;
-  INPUT_DEPTH : 2;
-
-  -- Slices 0 to EARLY_SLICES-1 start with an early pass that is not armed yet
-  EARLY_SLICES : 1;
 
   -- Each variant below removes one rule of the protocol. The Makefile sets
   -- VARIANT and expects the named property to fail.
@@ -24,10 +20,6 @@ const
   --   6  configuration barrier ignores beats still on the return bus
   --   7  as 2, with the order check off, to show the loss it leads to
   --   8  as 1, with the open check off, to show the loss it leads to
-  --   9  trim adds no holding lane to the bursts that cover the request's ends
-  --  10  arm pulse can reach the top ahead of a held request sent before it
-  --  11  descriptors of an unarmed pass match beats
-  --  12  as 9, with the hold check off, to show the loss it leads to
   VARIANT : 0;
 
 type
@@ -53,14 +45,12 @@ type
   request_t : record
     lo : beat_t;
     hi : beat_t;
-    hold : boolean;
     entry : entry_t;
     serial : 0..REQUESTS-1;
   end;
 
   desc_t : record
     state : desc_state_t;
-    armed : boolean;
     lo : beat_t;
     hi : beat_t;
     version : version_t;
@@ -79,7 +69,6 @@ type
     returned : count_t;
     broadcast : count_t;
     shrink_owed : count_t;
-    wait : array [slice_t] of boolean;
   end;
 
 var
@@ -89,14 +78,8 @@ var
   credits_in_flight : array [slice_t] of 0..CREDITS;
   lane : array [slice_t] of array [0..CREDITS-1] of request_t;
   lane_count : array [slice_t] of 0..CREDITS;
-  lane_arrived : array [slice_t] of 0..CREDITS;
-  armed : array [slice_t] of boolean;
-  arm_in_flight : array [slice_t] of boolean;
-  arm_ahead : array [slice_t] of 0..CREDITS;
   burst : array [id_t] of burst_t;
   shared_count : count_t;
-  input : array [0..INPUT_DEPTH-1] of ret_t;
-  input_count : 0..INPUT_DEPTH;
   ret : array [slice_t] of array [0..RET_DEPTH-1] of ret_t;
   ret_count : array [slice_t] of 0..RET_DEPTH;
   config_version : version_t;
@@ -106,17 +89,6 @@ var
 function pending(i : id_t; b : beat_t) : boolean;
 begin
   return burst[i].state != B_FREE & burst[i].next <= b & b <= burst[i].last;
-end;
-
-function held(i : id_t) : boolean;
-begin
-  return exists s : slice_t do burst[i].wait[s] end;
-end;
-
--- a burst can still be held, or a beat is waiting in the input buffer
-function hold_possible() : boolean;
-begin
-  return input_count > 0 | exists s : slice_t do !armed[s] | arm_in_flight[s] end;
 end;
 
 function barrier_holds() : boolean;
@@ -137,7 +109,6 @@ end;
 procedure clear_desc(s : slice_t; e : entry_t);
 begin
   desc[s][e].state := D_FREE;
-  undefine desc[s][e].armed;
   undefine desc[s][e].lo;
   undefine desc[s][e].hi;
   undefine desc[s][e].version;
@@ -159,7 +130,6 @@ begin
   undefine burst[i].returned;
   undefine burst[i].broadcast;
   undefine burst[i].shrink_owed;
-  undefine burst[i].wait;
 end;
 
 startstate
@@ -172,11 +142,7 @@ begin
     credits[s] := CREDITS;
     credits_in_flight[s] := 0;
     lane_count[s] := 0;
-    lane_arrived[s] := 0;
     undefine lane[s];
-    armed[s] := s >= EARLY_SLICES;
-    arm_in_flight[s] := false;
-    undefine arm_ahead[s];
     ret_count[s] := 0;
     undefine ret[s];
   end;
@@ -184,8 +150,6 @@ begin
     clear_burst(i);
   end;
   shared_count := 0;
-  input_count := 0;
-  undefine input;
   config_version := 0;
   config_taken := false;
 end;
@@ -209,20 +173,15 @@ ruleset s : slice_t; lo : beat_t; hi : beat_t do
     assert lane_count[s] < CREDITS "request lane overflow";
     lane[s][lane_count[s]].lo := lo;
     lane[s][lane_count[s]].hi := hi;
-    lane[s][lane_count[s]].hold := !armed[s];
     lane[s][lane_count[s]].entry := e;
     lane[s][lane_count[s]].serial := sent[s];
     lane_count[s] := lane_count[s] + 1;
-    if s >= EARLY_SLICES then
-      lane_arrived[s] := lane_count[s];
-    end;
     credits[s] := credits[s] - 1;
     sent[s] := sent[s] + 1;
     desc[s][e].lo := lo;
     desc[s][e].hi := hi;
     desc[s][e].version := config_version;
     desc[s][e].serial := sent[s] - 1;
-    desc[s][e].armed := armed[s];
     if VARIANT = 1 | VARIANT = 8 then
       desc[s][e].state := D_WAIT;
     else
@@ -241,65 +200,10 @@ ruleset s : slice_t; e : entry_t do
   end;
 end;
 
--- Request reaches its lane buffer at the top
---
--- Only the slices with an early pass model the way west, because only there
--- can its timing against the arm pulse matter.
-ruleset s : slice_t do
-  rule "request reaches the top"
-    s < EARLY_SLICES & lane_arrived[s] < lane_count[s]
-  ==>
-  begin
-    lane_arrived[s] := lane_arrived[s] + 1;
-  end;
-end;
-
--- Reader releases the half, which arms the early pass
-ruleset s : slice_t do
-  rule "slice arms its pass"
-    !armed[s]
-  ==>
-  begin
-    armed[s] := true;
-    for e : entry_t do
-      if desc[s][e].state != D_FREE then
-        desc[s][e].armed := true;
-      end;
-    end;
-    arm_in_flight[s] := true;
-    arm_ahead[s] := lane_count[s];
-  end;
-end;
-
--- Arm pulse reaches the top behind the requests sent before it
-ruleset s : slice_t do
-  rule "arm pulse reaches the top"
-    arm_in_flight[s] & (VARIANT = 10 | lane_arrived[s] >= arm_ahead[s])
-  ==>
-  begin
-    cover "arm pulse releases a held burst"
-      exists i : id_t do burst[i].state != B_FREE & burst[i].wait[s] end;
-    cover "arm pulse clears a held request in its lane"
-      lane_arrived[s] > 0 & lane[s][0].hold;
-    for k : 0..CREDITS-1 do
-      if k < lane_arrived[s] then
-        lane[s][k].hold := false;
-      end;
-    end;
-    for i : id_t do
-      if burst[i].state != B_FREE then
-        burst[i].wait[s] := false;
-      end;
-    end;
-    arm_in_flight[s] := false;
-    undefine arm_ahead[s];
-  end;
-end;
-
 -- Coalescer compares, trims and issues the head of one lane
 ruleset s : slice_t do
   rule "coalescer takes lane head"
-    lane_arrived[s] > 0
+    lane_count[s] > 0
   ==>
   var
     request : request_t;
@@ -359,18 +263,6 @@ ruleset s : slice_t do
           lo < b & b < hi & pending(i, b) end end;
       cover "descriptor already closed when its request is trimmed"
         desc[s][request.entry].state = D_FREE;
-      cover "held request dropped, every beat pending" request.hold & lo > hi;
-      cover "held request trimmed against a pending burst"
-        request.hold & (lead_found | trail_found) & lo <= hi;
-
-      -- a holding request holds every burst that covers one of its ends
-      if request.hold & VARIANT != 9 & VARIANT != 12 then
-        for i : id_t do
-          if pending(i, request.lo) | pending(i, request.hi) then
-            burst[i].wait[s] := true;
-          end;
-        end;
-      end;
 
       -- Record where each beat of the descriptor will come from. A descriptor
       -- that other bursts have already filled may have closed, or even reopened
@@ -404,9 +296,6 @@ ruleset s : slice_t do
         burst[new_id].returned := 0;
         burst[new_id].broadcast := 0;
         burst[new_id].shrink_owed := 0;
-        for k : slice_t do
-          burst[new_id].wait[k] := k = s & request.hold;
-        end;
       end;
 
       -- pop and return the credit
@@ -415,10 +304,6 @@ ruleset s : slice_t do
       end;
       undefine lane[s][CREDITS-1];
       lane_count[s] := lane_count[s] - 1;
-      lane_arrived[s] := lane_arrived[s] - 1;
-      if arm_in_flight[s] & arm_ahead[s] > 0 then
-        arm_ahead[s] := arm_ahead[s] - 1;
-      end;
       credits_in_flight[s] := credits_in_flight[s] + 1;
     end;
   end;
@@ -446,105 +331,54 @@ ruleset i : id_t do
   end;
 end;
 
--- Router broadcasts a beat to every slice
-procedure broadcast(beat : ret_t);
-var
-  i : id_t;
-begin
-  i := beat.id;
-
-  -- an unarmed pass must not be relying on this beat
-  for s : slice_t do
-    for e : entry_t do
-      if desc[s][e].state != D_FREE & !desc[s][e].armed
-         & desc[s][e].expected[beat.beat] & desc[s][e].source[beat.beat] = i then
-        assert VARIANT = 12 "beat of a held burst broadcast to an unarmed pass";
-      end;
-    end;
-  end;
-
-  for s : slice_t do
-    assert ret_count[s] < RET_DEPTH "return bus overflow";
-    ret[s][ret_count[s]] := beat;
-    ret_count[s] := ret_count[s] + 1;
-  end;
-  burst[i].broadcast := burst[i].broadcast + 1;
-
-  -- shrink the pending interval, or free the ID on the last beat
-  if burst[i].first + burst[i].broadcast > burst[i].last then
-    clear_burst(i);
-  elsif VARIANT = 2 | VARIANT = 7 then
-    burst[i].shrink_owed := burst[i].shrink_owed + 1;
-  else
-    burst[i].next := burst[i].next + 1;
-  end;
-end;
-
--- AXI returns the next beat of any active burst
---
--- Once no burst can be held any more and the input buffer is empty, a beat is
--- broadcast in the same step, as in the model without early passes. This
--- keeps the state count down and loses nothing, because the buffer is then
--- only a delay.
+-- AXI returns the next beat of any active burst, and the router broadcasts it
 ruleset i : id_t do
   rule "axi returns beat"
-    burst[i].state = B_ACTIVE & burst[i].first + burst[i].returned <= burst[i].last
-    & input_count < INPUT_DEPTH
-    & (hold_possible() | forall s : slice_t do ret_count[s] < RET_DEPTH end)
+    burst[i].state = B_ACTIVE & ret_count[0] < RET_DEPTH & ret_count[1] < RET_DEPTH
   ==>
   var
-    beat : ret_t;
+    data_beat : beat_t;
+    tag_beat : edge_t;
     last : boolean;
   begin
     cover "returns of two bursts interleaved"
       exists j : id_t do j != i & burst[j].state = B_ACTIVE & burst[j].returned > 0 end;
-    cover "beat buffered behind a held beat"
-      input_count > 0 & held(input[0].id);
-    beat.data_beat := burst[i].first + burst[i].returned;
-    last := beat.data_beat = burst[i].last;
+    data_beat := burst[i].first + burst[i].returned;
+    last := data_beat = burst[i].last;
     burst[i].returned := burst[i].returned + 1;
 
     -- tag the beat from the router's own count
     if VARIANT = 5 then
-      assert burst[i].first + shared_count < BEATS "return tag outside the row";
-      beat.beat := burst[i].first + shared_count;
+      tag_beat := burst[i].first + shared_count;
       if last then
         shared_count := 0;
       else
         shared_count := shared_count + 1;
       end;
     else
-      beat.beat := beat.data_beat;
+      tag_beat := data_beat;
     end;
-    beat.data_version := burst[i].version;
-    beat.id := i;
+    assert tag_beat >= 0 & tag_beat < BEATS "return tag outside the row";
 
-    if hold_possible() then
-      input[input_count] := beat;
-      input_count := input_count + 1;
+    -- broadcast to every slice
+    for s : slice_t do
+      ret[s][ret_count[s]].beat := tag_beat;
+      ret[s][ret_count[s]].data_beat := data_beat;
+      ret[s][ret_count[s]].data_version := burst[i].version;
+      ret[s][ret_count[s]].id := i;
+      ret_count[s] := ret_count[s] + 1;
+    end;
+    burst[i].broadcast := burst[i].broadcast + 1;
+
+    -- shrink the pending interval, or free the ID on the last beat
+    if last then
+      clear_burst(i);
+    elsif VARIANT = 2 | VARIANT = 7 then
+      burst[i].shrink_owed := burst[i].shrink_owed + 1;
     else
-      broadcast(beat);
+      burst[i].next := burst[i].next + 1;
     end;
   end;
-end;
-
--- Router broadcasts the oldest buffered beat once its burst holds for no slice
-rule "router broadcasts buffered beat"
-  input_count > 0 & !held(input[0].id)
-  & forall s : slice_t do ret_count[s] < RET_DEPTH end
-==>
-var
-  beat : ret_t;
-begin
-  cover "beat broadcast while a slice is unarmed"
-    exists s : slice_t do !armed[s] end;
-  beat := input[0];
-  for k : 0..INPUT_DEPTH-2 do
-    input[k] := input[k + 1];
-  end;
-  undefine input[INPUT_DEPTH-1];
-  input_count := input_count - 1;
-  broadcast(beat);
 end;
 
 -- Late shrink (variant 2 only)
@@ -583,16 +417,10 @@ ruleset s : slice_t do
         end;
       end;
 
-      -- an unarmed pass lets every beat go by
-      cover "beat passes an unarmed pass"
-        desc[s][e].state = D_OPEN & !desc[s][e].armed
-        & desc[s][e].lo <= beat.beat & beat.beat <= desc[s][e].hi;
-
-      if desc[s][e].state = D_OPEN & (desc[s][e].armed | VARIANT = 11) then
+      if desc[s][e].state = D_OPEN then
         if desc[s][e].lo <= beat.beat & beat.beat <= desc[s][e].hi then
           cover "duplicate beat ignored" desc[s][e].written[beat.beat];
           if VARIANT = 4 | !desc[s][e].written[beat.beat] then
-            assert desc[s][e].armed "beat written into an unarmed pass";
             assert !desc[s][e].written[beat.beat] "beat written twice into one descriptor";
             assert beat.data_beat = beat.beat "beat written under the wrong tag";
             assert beat.data_version = desc[s][e].version
@@ -617,11 +445,8 @@ ruleset s : slice_t do
 end;
 
 -- Configuration packet, taken once
---
--- The packet is taken only while no burst can be held. That halves the state
--- count, and the barrier already waits for every descriptor and every ID.
 rule "configuration changes base"
-  !config_taken & !hold_possible() & (VARIANT = 3 | barrier_holds())
+  !config_taken & (VARIANT = 3 | barrier_holds())
 ==>
 begin
   cover "configuration taken between units" sent[0] + sent[1] > 0;
@@ -637,11 +462,10 @@ end;
 function all_done() : boolean;
 begin
   return forall s : slice_t do
-      sent[s] = REQUESTS & lane_count[s] = 0 & ret_count[s] = 0 & armed[s]
-      & !arm_in_flight[s] & forall e : entry_t do desc[s][e].state = D_FREE end
+      sent[s] = REQUESTS & lane_count[s] = 0 & ret_count[s] = 0 &
+      forall e : entry_t do desc[s][e].state = D_FREE end
     end
-    & forall i : id_t do burst[i].state = B_FREE end
-    & input_count = 0;
+    & forall i : id_t do burst[i].state = B_FREE end;
 end;
 
 rule "all work done"

@@ -86,7 +86,6 @@ module afc
   bist_ctl_t              bist_ctl;
   logic [LANES-1:0]       slice_ready;
   logic [LANES-1:0]       slice_done;
-  logic [LANES-1:0]       slice_arm;
   logic [LANES-1:0]       slice_free;
   logic                   units_delivered;
   logic                   id_available;
@@ -258,7 +257,6 @@ module afc
     .test_enable    (test_enable),
     .req_lanes_i    (req_top),
     .req_credit_o   (req_credit),
-    .arm_i          (slice_arm),
     .unit_accept_i  (unit_accept),
     .id_available_o (id_available),
     .idle_o         (fetch_idle),
@@ -332,7 +330,6 @@ module afc
       start = dcr_t'(dcr_top[lane*DCR_W +: DCR_W]);
       slice_ready[lane] = start.ready;
       slice_done[lane] = start.done;
-      slice_arm[lane] = start.arm;
       bist_hold[lane] = start.bist_hold;
       bist_so[lane] = start.bist_so;
       credit.credit = req_credit[lane];

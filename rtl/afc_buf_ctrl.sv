@@ -11,9 +11,10 @@ module afc_buf_ctrl (
   input  logic [7:0]     read_addr0_i,
   input  logic [7:0]     read_addr1_i,
 
-  // fill writes, both banks of each half
-  input  logic [1:0]     fill_we_i,
-  input  logic [7:0]     fill_addr_i [2],
+  // fill writes, both banks of one half
+  input  logic           fill_we_i,
+  input  logic           fill_half_i,
+  input  logic [7:0]     fill_addr_i,
   input  logic [119:0]   fill_data0_i,
   input  logic [119:0]   fill_data1_i,
 
@@ -53,12 +54,12 @@ module afc_buf_ctrl (
     logic fill_hit;
     logic read_hit;
 
-    assign fill_hit = fill_we_i[HALF];
+    assign fill_hit = fill_we_i && (fill_half_i == HALF);
     assign read_hit = read_valid_i && (read_half_i == HALF);
 
     assign func_ce[m] = fill_hit || read_hit;
     assign func_we[m] = fill_hit;
-    assign func_addr[m] = fill_hit ? fill_addr_i[HALF] : ((BANK == 0) ? read_addr0_i : read_addr1_i);
+    assign func_addr[m] = fill_hit ? fill_addr_i : ((BANK == 0) ? read_addr0_i : read_addr1_i);
     assign func_wdata[m] = {8'h00, (BANK == 0) ? fill_data0_i : fill_data1_i};
 
     assign sram_ce[m] = bist_sel_i ? bist_ce_i[m] : func_ce[m];
@@ -141,7 +142,7 @@ module afc_buf_ctrl (
   // The fill side never writes the half that is being read
   property no_half_conflict;
     @(posedge clk) disable iff (!rst_n)
-      !bist_sel_i && read_valid_i |-> !fill_we_i[read_half_i];
+      !bist_sel_i && fill_we_i && read_valid_i |-> fill_half_i != read_half_i;
   endproperty
 
   assert property (no_half_conflict);

@@ -10,7 +10,6 @@ module afc_coal_compare
   // joined request
   input  logic                                   req_valid_i,
   input  logic                                   req_first_i,
-  input  logic                                   req_hold_i,
   input  logic [7:0]                             req_carries_i,
   input  logic [3:0]                             req_refidx_i,
   input  logic [COORD_W-1:0]                     req_row_i,
@@ -23,7 +22,6 @@ module afc_coal_compare
 
   // burst table, and the ID whose beat enters the return broadcast at this edge
   input  logic [AFC_AXI_IDS-1:0]                 table_busy_i,
-  input  logic [AFC_AXI_IDS-1:0]                 table_held_i,
   input  logic [AFC_AXI_IDS-1:0][3:0]            table_refidx_i,
   input  logic [AFC_AXI_IDS-1:0][COORD_W-1:0]    table_row_i,
   input  logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_next_i,
@@ -67,11 +65,7 @@ module afc_coal_compare
   output logic                                   bypass_lead_o,
   output logic [BEAT_COL_W-1:0]                  bypass_lead_end_o,
   output logic                                   bypass_trail_o,
-  output logic [BEAT_COL_W-1:0]                  bypass_trail_next_o,
-
-  // every burst that covers the first or the last beat, now and as registered
-  output logic [AFC_AXI_IDS-1:0]                 cover_all_o,
-  output logic [AFC_AXI_IDS-1:0]                 cover_kept_o
+  output logic [BEAT_COL_W-1:0]                  bypass_trail_next_o
 );
 
   logic [AFC_AXI_IDS-1:0] match;
@@ -120,7 +114,6 @@ module afc_coal_compare
   logic [BEAT_COL_W-1:0]  last_o;
   logic [BEAT_COL_W-1:0]  start_copy;
   logic                   same_as_ahead;
-  logic                   hold_q;
   logic                   bypass;
   logic                   opened_a;
   logic                   opened_b;
@@ -175,7 +168,7 @@ module afc_coal_compare
       quarter_last[q] = quarter_end_i[q] - 1'b1;
     end
     for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      match[i] = table_busy_i[i] && (table_held_i[i] == req_hold_i) && table_refidx_i[i] == quarter_refidx_i[i/8] && table_row_i[i] == quarter_row_i[i/8];
+      match[i] = table_busy_i[i] && table_refidx_i[i] == quarter_refidx_i[i/8] && table_row_i[i] == quarter_row_i[i/8];
       lead_new[i] = match[i] && table_next_i[i] <= quarter_start_i[i/8] && quarter_start_i[i/8] < table_end_i[i];
       trail_new[i] = match[i] && table_next_i[i] < quarter_end_i[i/8] && quarter_end_i[i/8] <= table_end_i[i];
       at_start_new[i] = table_next_i[i] == quarter_start_i[i/8];
@@ -193,7 +186,7 @@ module afc_coal_compare
 
   // The request ahead opens its bursts at the same edge, so they are compared in
   // the trim cycle from registered copies of their intervals.
-  assign same_as_ahead = valid_o && hold_q == req_hold_i && refidx_o == req_refidx_i && row_o == req_row_i;
+  assign same_as_ahead = valid_o && refidx_o == req_refidx_i && row_o == req_row_i;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,9 +229,6 @@ module afc_coal_compare
   assign lead_all = lead_now | (open_a_mask & {AFC_AXI_IDS{bypass_lead_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_lead_b}});
   assign trail_all = trail_now | (open_a_mask & {AFC_AXI_IDS{bypass_trail_a}}) | (open_b_mask & {AFC_AXI_IDS{bypass_trail_b}});
 
-  assign cover_all_o = lead_all | trail_all;
-  assign cover_kept_o = lead_kept | trail_kept;
-
   // Update the covering IDs of a request that stays for another cycle. The first
   // beat has a copy of its own here, so that these 32 compares do not load the
   // trim stage's register.
@@ -261,10 +251,8 @@ module afc_coal_compare
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_o <= 1'b0;
-      hold_q <= 1'b0;
     end else if (load_i) begin
       valid_o <= req_valid_i;
-      hold_q <= req_hold_i;
     end
   end
 

@@ -10,7 +10,6 @@ module afc_coal_grant
 
   // lane heads
   input  logic [7:0]                       head_valid_i,
-  input  logic [7:0]                       head_hold_i,
   input  logic [7:0]                       head_first_i,
   input  logic [7:0][2:0]                  head_tag_i,
   input  logic [7:0][3:0]                  head_refidx_i,
@@ -177,8 +176,7 @@ module afc_coal_grant
     for (int k = 0; k < 8; k++) begin
       for (int l = 0; l < 8; l++) begin
         if (k < l) begin
-          same_place[k][l] = head_hold_i[k] == head_hold_i[l]
-                           && head_refidx_i[k] == head_refidx_i[l]
+          same_place[k][l] = head_refidx_i[k] == head_refidx_i[l]
                            && head_row_i[k] == head_row_i[l]
                            && head_start_i[k] <= head_end_i[l]
                            && head_start_i[l] <= head_end_i[k];

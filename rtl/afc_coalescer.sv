@@ -10,7 +10,6 @@ module afc_coalescer
   // request lanes and credits
   input  logic [8*REQ_W-1:0] req_lanes_i,
   output logic [7:0]         req_credit_o,
-  input  logic [7:0]         arm_i,
 
   // unit reservations and status
   input  logic               unit_accept_i,
@@ -145,17 +144,6 @@ module afc_coalescer
   logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] table_end;
   logic [AFC_AXI_IDS-1:0]                 table_advance;
 
-  // holding lanes of the buffered, granted and compared requests
-  logic [7:0]                   lane_hold_push;
-  logic [7:0][2:0]              lane_count;
-  logic [7:0][2:0]              lane_held;
-  logic [7:0]                   head_held;
-  logic [7:0]                   grant_hold;
-  logic [7:0]                   compare_hold;
-  logic [AFC_AXI_IDS-1:0]       cover_all;
-  logic [AFC_AXI_IDS-1:0]       cover_kept;
-  logic [AFC_AXI_IDS-1:0]       table_held;
-
   logic [7:0] credit;
   logic [2:0] return_quiet;
   logic       return_valid;
@@ -199,51 +187,6 @@ module afc_coalescer
     assign head_row[j] = head_data[j][2*BEAT_COL_W +: COORD_W];
     assign head_start[j] = head_data[j][BEAT_COL_W +: BEAT_COL_W];
     assign head_end[j] = head_data[j][0 +: BEAT_COL_W];
-  end
-
-  // Count the held requests of each lane buffer. A slice's held requests are
-  // its youngest until its arm pulse, which reaches this edge no earlier than
-  // any of them, so the head holds exactly when every buffered request does.
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      lane_hold_push[j] = lane_push[j] && lane_req[j].hold && !arm_i[j];
-      head_held[j] = (lane_held[j] == lane_count[j]) && (lane_count[j] != 3'd0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 8; j++) begin
-      if (!rst_n) begin
-        lane_count[j] <= 3'd0;
-        lane_held[j] <= 3'd0;
-      end else begin
-        lane_count[j] <= lane_count[j] + 3'(lane_push[j]) - 3'(lane_pop[j]);
-        if (arm_i[j]) begin
-          lane_held[j] <= 3'd0;
-        end else begin
-          lane_held[j] <= lane_held[j] + 3'(lane_hold_push[j]) - 3'(lane_pop[j] && head_held[j]);
-        end
-      end
-    end
-  end
-
-  // follow the holding lanes through the grant and compare registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      grant_hold <= '0;
-      compare_hold <= '0;
-    end else begin
-      if (grant_load) begin
-        grant_hold <= lane_pop & head_held & ~arm_i;
-      end else begin
-        grant_hold <= grant_hold & ~arm_i;
-      end
-      if (compare_load) begin
-        compare_hold <= grant_hold & ~arm_i;
-      end else begin
-        compare_hold <= compare_hold & ~arm_i;
-      end
-    end
   end
 
   // return one credit per popped head
@@ -294,7 +237,6 @@ module afc_coalescer
     .clk           (clk),
     .rst_n         (rst_n),
     .head_valid_i  (head_valid),
-    .head_hold_i   (head_held),
     .head_first_i  (head_first),
     .head_tag_i    (head_tag),
     .head_refidx_i (head_refidx),
@@ -326,7 +268,6 @@ module afc_coalescer
     .load_i          (compare_load),
     .req_valid_i     (grant_valid),
     .req_first_i     (grant_first),
-    .req_hold_i      (grant_hold != '0),
     .req_carries_i   (grant_carries),
     .req_refidx_i    (grant_refidx),
     .req_row_i       (grant_row),
@@ -337,7 +278,6 @@ module afc_coalescer
     .quarter_start_i (quarter_start),
     .quarter_end_i   (quarter_end),
     .table_busy_i    (table_busy),
-    .table_held_i    (table_held),
     .table_refidx_i  (table_refidx),
     .table_row_i     (table_row),
     .table_next_i    (table_next),
@@ -372,9 +312,7 @@ module afc_coalescer
     .bypass_lead_o   (bypass_lead),
     .bypass_lead_end_o (bypass_lead_end),
     .bypass_trail_o  (bypass_trail),
-    .bypass_trail_next_o (bypass_trail_next),
-    .cover_all_o     (cover_all),
-    .cover_kept_o    (cover_kept)
+    .bypass_trail_next_o (bypass_trail_next)
   );
 
   afc_coal_trim u_trim (
@@ -474,13 +412,7 @@ module afc_coalescer
     .m_axi_rlast    (m_axi_rlast),
     .m_axi_rid      (m_axi_rid),
     .rready_o       (rready_o),
-    .arm_i          (arm_i),
-    .open_hold_i    (compare_hold & ~arm_i),
-    .trim_fire_i    (trim_fire),
-    .cover_all_i    (cover_all),
-    .cover_kept_i   (cover_kept & {AFC_AXI_IDS{compare_valid && (compare_hold != '0)}}),
     .busy_o         (table_busy),
-    .held_o         (table_held),
     .refidx_o       (table_refidx),
     .row_o          (table_row),
     .next_o         (table_next),
@@ -529,10 +461,6 @@ module afc_coalescer
     if (rst_n) begin
       assert (!(trim_id_wait && compare_carries == '0))
         else $error("ordinary request waits for an ID in the trim stage");
-      for (int j = 0; j < 8; j++) begin
-        assert (lane_held[j] <= lane_count[j])
-          else $error("more held requests than buffered in lane %0d", j);
-      end
     end
   end
 

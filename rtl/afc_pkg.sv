@@ -66,7 +66,6 @@ package afc_pkg;
   typedef struct packed {
     logic                  valid;
     logic                  first;
-    logic                  hold;
     logic [2:0]            tag;
     logic [3:0]            refidx;
     logic [COORD_W-1:0]    row;
@@ -85,7 +84,6 @@ package afc_pkg;
   typedef struct packed {
     logic ready;
     logic done;
-    logic arm;
     logic bist_hold;
     logic bist_so;
   } dcr_t;

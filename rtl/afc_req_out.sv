@@ -9,7 +9,6 @@ module afc_req_out
   input  logic                    cand_valid_i,
   input  logic                    entry_free_i,
   input  logic                    first_i,
-  input  logic                    hold_i,
   input  logic [2:0]              tag_i,
   input  logic [3:0]              refidx_i,
   input  logic [COORD_W-1:0]      row_i,
@@ -52,7 +51,6 @@ module afc_req_out
   always_ff @(posedge clk) begin
     if (issue_o) begin
       req_o.first <= first_i;
-      req_o.hold <= hold_i;
       req_o.tag <= tag_i;
       req_o.refidx <= refidx_i;
       req_o.row <= row_i;

@@ -27,16 +27,8 @@ module afc_return_router
   input  logic [4:0]                        m_axi_rid,
   output logic                              rready_o,
 
-  // holding slices of the bursts
-  input  logic [7:0]                        arm_i,
-  input  logic [7:0]                        open_hold_i,
-  input  logic                              trim_fire_i,
-  input  logic [AFC_AXI_IDS-1:0]            cover_all_i,
-  input  logic [AFC_AXI_IDS-1:0]            cover_kept_i,
-
   // table contents for the compare stage
   output logic [AFC_AXI_IDS-1:0]                 busy_o,
-  output logic [AFC_AXI_IDS-1:0]                 held_o,
   output logic [AFC_AXI_IDS-1:0][3:0]            refidx_o,
   output logic [AFC_AXI_IDS-1:0][COORD_W-1:0]    row_o,
   output logic [AFC_AXI_IDS-1:0][BEAT_COL_W-1:0] next_o,
@@ -79,115 +71,25 @@ module afc_return_router
   logic [255:0]          ret_data;
   ret_t                  ret_word;
 
-  // Buffer two beats at the read data input, because the AXI input budget
-  // leaves too little of the cycle for the ID's fan-out into the table. The
-  // oldest beat enters ret_o only while no slice waits on its burst, and
-  // rready stays high only while a second beat would still fit, so a held beat
-  // stops the channel without a loss. A beat still counts as pending while it
-  // waits here, and its interval shrinks as it enters ret_o.
-  logic [AFC_AXI_IDS-1:0][7:0] wait_mask;
-  logic [AFC_AXI_IDS-1:0]      held;
-  logic                        rready_q;
-  logic                        accept;
-  logic [1:0]                  count;
-  logic [1:0]                  count_next;
-  logic                        slot_read;
-  logic                        slot_write;
-  logic [1:0]                  slot_valid;
-  logic [4:0]                  slot_id [2];
-  logic                        slot_last [2];
-  logic [1:0]                  slot_resp [2];
-  logic [255:0]                slot_data [2];
-  logic                        beat_ready;
-  logic                        beat_held;
+  assign rready_o = rst_n;
 
-  assign accept = m_axi_rvalid && rready_q;
-  assign rready_o = rready_q;
-
-  always_comb begin
-    for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      held[i] = ((wait_mask[i] & ~arm_i) != '0) || cover_kept_i[i];
-    end
-  end
-
-  assign beat_ready = slot_valid[slot_read];
-  assign beat_id = slot_id[slot_read];
-  assign beat_last = slot_last[slot_read];
-  assign beat_resp = slot_resp[slot_read];
-  assign beat_data = slot_data[slot_read];
-  assign beat_held = held[beat_id];
-  assign beat_fire = beat_ready && !beat_held;
-  assign count_next = count + 2'(accept) - 2'(beat_fire);
-
+  // Register the read data channel before the table lookup, because the AXI input
+  // budget leaves too little of the cycle for the ID's fan-out into the table. Every
+  // beat is taken, so no skid buffer is needed. The beat still counts as pending
+  // while it sits here, and its interval shrinks as it enters ret_o.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rready_q <= 1'b0;
-      count <= '0;
-      slot_read <= 1'b0;
-      slot_write <= 1'b0;
-      slot_valid <= '0;
+      beat_fire <= 1'b0;
     end else begin
-      rready_q <= (count_next != 2'd2);
-      count <= count_next;
-      if (beat_fire) begin
-        slot_read <= !slot_read;
-      end
-      if (accept) begin
-        slot_write <= !slot_write;
-      end
-      for (int slot = 0; slot < 2; slot++) begin
-        if (accept && slot_write == slot[0]) begin
-          slot_valid[slot] <= 1'b1;
-        end else if (beat_fire && slot_read == slot[0]) begin
-          slot_valid[slot] <= 1'b0;
-        end
-      end
+      beat_fire <= m_axi_rvalid & rready_o;
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic         slot_clk;
-    logic [4:0]   id_reg;
-    logic         last_reg;
-    logic [1:0]   resp_reg;
-    logic [255:0] data_reg;
-
-    afc_clock_gate u_slot_gate (
-      .clk         (clk),
-      .enable      (accept && slot_write == 1'(slot)),
-      .test_enable (test_enable),
-      .gated_clk   (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk) begin
-      id_reg <= m_axi_rid;
-      last_reg <= m_axi_rlast;
-      resp_reg <= m_axi_rresp;
-      data_reg <= m_axi_rdata;
-    end
-
-    assign slot_id[slot] = id_reg;
-    assign slot_last[slot] = last_reg;
-    assign slot_resp[slot] = resp_reg;
-    assign slot_data[slot] = data_reg;
-  end
-
-  // Keep per burst the slices whose unarmed passes rely on it. A burst takes
-  // the holding lanes of its request, and a holding request that leaves the
-  // trim stage adds them to every burst covering its ends. An arm pulse
-  // clears its slice everywhere.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      if (!rst_n) begin
-        wait_mask[i] <= '0;
-      end else if ((open_a_i && open_a_id_i == 5'(i)) || (open_b_i && open_b_id_i == 5'(i))) begin
-        wait_mask[i] <= open_hold_i;
-      end else if (trim_fire_i && cover_all_i[i]) begin
-        wait_mask[i] <= (wait_mask[i] | open_hold_i) & ~arm_i;
-      end else begin
-        wait_mask[i] <= wait_mask[i] & ~arm_i;
-      end
-    end
+    beat_id <= m_axi_rid;
+    beat_last <= m_axi_rlast;
+    beat_resp <= m_axi_rresp;
+    beat_data <= m_axi_rdata;
   end
 
   assign beat_valid_o = beat_fire;
@@ -326,12 +228,6 @@ module afc_return_router
   assign release_o = beat_fire & beat_last;
 
   assign busy_o = busy;
-
-  always_comb begin
-    for (int i = 0; i < AFC_AXI_IDS; i++) begin
-      held_o[i] = wait_mask[i] != '0;
-    end
-  end
   assign refidx_o = refidx;
   assign row_o = row;
   assign next_o = next_beat;

@@ -144,12 +144,6 @@ module afc_slice
   logic [COORD_W-1:0]    layout_first_top;
   logic [COORD_W-1:0]    layout_first_bottom;
   logic                  open;
-  logic                  open_half;
-  logic                  open_armed;
-  logic                  entry_half;
-  logic                  hold;
-  logic                  arm;
-  logic                  arm_half;
   logic [7:0]            open_word;
   logic [4:0]            open_row_first;
   logic [5:0]            open_row_count;
@@ -158,8 +152,9 @@ module afc_slice
   logic [COORD_W-1:0]    fill_bottom;
   logic                  closed;
   logic                  drained;
-  logic [1:0]            table_empty;
+  logic                  table_empty;
   logic                  table_free;
+  logic                  complete;
   logic                  issue;
   logic                  pass_valid;
   pass_t                 pass;
@@ -167,8 +162,6 @@ module afc_slice
   logic                  pass_take;
   logic                  half_release;
   logic                  half_id;
-  logic                  read_issue;
-  logic                  hold_ready;
 
   afc_slice_unit u_unit (
     .clk                   (clk),
@@ -178,7 +171,6 @@ module afc_slice
     .dsp_bus_i             (dsp_bus),
     .dsp_i                 (dsp_unit),
     .credits_full_i        (credits_full),
-    .entry_free_i          (table_free),
     .ready_o               (ready),
     .unit_o                (unit),
     .col_left_o            (col_left),
@@ -200,12 +192,6 @@ module afc_slice
     .layout_row_bottom_i   (layout_row_bottom),
     .layout_first_top_i    (layout_first_top),
     .open_o                (open),
-    .open_half_o           (open_half),
-    .open_armed_o          (open_armed),
-    .entry_half_o          (entry_half),
-    .hold_o                (hold),
-    .arm_o                 (arm),
-    .arm_half_o            (arm_half),
     .open_word_o           (open_word),
     .open_row_first_o      (open_row_first),
     .open_row_count_o      (open_row_count),
@@ -216,14 +202,13 @@ module afc_slice
     .closed_i              (closed),
     .drained_i             (drained),
     .table_empty_i         (table_empty),
+    .complete_o            (complete),
     .pass_valid_o          (pass_valid),
     .pass_o                (pass),
     .pass_filled_o         (pass_filled),
     .pass_take_i           (pass_take),
     .half_release_i        (half_release),
-    .half_id_i             (half_id),
-    .read_issue_i          (read_issue),
-    .hold_ready_o          (hold_ready)
+    .half_id_i             (half_id)
   );
 
   // pass layout
@@ -305,6 +290,7 @@ module afc_slice
     .open_top_i    (layout_first_top),
     .open_bottom_i (layout_first_bottom),
     .open_word_i   (open_word),
+    .complete_i    (complete),
     .beats_i       (req_beats),
     .pic_h_m1_i    (unit.pic_h_m1),
     .row_top_i     (fill_pass.y_top),
@@ -322,8 +308,9 @@ module afc_slice
   );
 
   // descriptors and fill writes
-  logic [1:0]   fill_we;
-  logic [7:0]   fill_addr [2];
+  logic         fill_we;
+  logic         fill_half;
+  logic [7:0]   fill_addr;
   logic [119:0] fill_data0;
   logic [119:0] fill_data1;
 
@@ -331,25 +318,21 @@ module afc_slice
     .clk          (clk),
     .rst_n        (rst_n),
     .test_enable  (test_enable),
-    .open_i            (issue),
-    .open_half_i       (entry_half),
-    .open_row_i        (cand_row),
-    .open_word_i       (cand_word),
-    .free_o            (table_free),
-    .empty_o           (table_empty),
-    .pass_open_i       (open),
-    .pass_half_i       (open_half),
-    .pass_armed_i      (open_armed),
-    .pass_refidx_i     (unit.refidx),
-    .pass_beat_first_i (req_beat),
-    .pass_beats_i      (req_beats),
-    .arm_i             (arm),
-    .arm_half_i        (arm_half),
-    .ret_i             (ret_snoop),
-    .fill_we_o         (fill_we),
-    .fill_addr_o       (fill_addr),
-    .fill_data0_o      (fill_data0),
-    .fill_data1_o      (fill_data1)
+    .open_i       (issue),
+    .open_row_i   (cand_row),
+    .open_word_i  (cand_word),
+    .free_o       (table_free),
+    .empty_o      (table_empty),
+    .refidx_i     (unit.refidx),
+    .half_i       (fill_pass.half),
+    .beat_first_i (fill_pass.b0),
+    .beats_i      (fill_pass.nb),
+    .ret_i        (ret_snoop),
+    .fill_we_o    (fill_we),
+    .fill_half_o  (fill_half),
+    .fill_addr_o  (fill_addr),
+    .fill_data0_o (fill_data0),
+    .fill_data1_o (fill_data1)
   );
 
   // request register
@@ -358,10 +341,9 @@ module afc_slice
   afc_req_out u_req (
     .clk            (clk),
     .rst_n          (rst_n),
-    .cand_valid_i   (cand_valid && hold_ready),
+    .cand_valid_i   (cand_valid),
     .entry_free_i   (table_free),
     .first_i        (unit_first),
-    .hold_i         (hold),
     .tag_i          (unit.tag),
     .refidx_i       (unit.refidx),
     .row_i          (cand_row),
@@ -425,9 +407,9 @@ module afc_slice
     .pass_filled_i  (pass_filled),
     .pass_take_o    (pass_take),
     .half_release_o (half_release),
-    .read_issue_o   (read_issue),
     .half_id_o      (half_id),
     .fill_we_i      (fill_we),
+    .fill_half_i    (fill_half),
     .fill_addr_i    (fill_addr),
     .fill_data0_i   (fill_data0),
     .fill_data1_i   (fill_data1),
@@ -445,22 +427,18 @@ module afc_slice
 
   // start lane of this slice
   logic done_q;
-  logic arm_q;
   dcr_t dcr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q <= 1'b0;
-      arm_q <= 1'b0;
     end else begin
       done_q <= unit_done;
-      arm_q <= arm;
     end
   end
 
   assign dcr.ready = ready;
   assign dcr.done = done_q;
-  assign dcr.arm = arm_q;
   assign dcr.bist_hold = bist_hold;
   assign dcr.bist_so = bist_so;
   assign dcr_west_o = {dcr_east_i, DCR_W'(dcr)};

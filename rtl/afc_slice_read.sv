@@ -14,12 +14,12 @@ module afc_slice_read
   input  logic               pass_filled_i,
   output logic               pass_take_o,
   output logic               half_release_o,
-  output logic               read_issue_o,
   output logic               half_id_o,
 
   // fill writes
-  input  logic [1:0]         fill_we_i,
-  input  logic [7:0]         fill_addr_i [2],
+  input  logic               fill_we_i,
+  input  logic               fill_half_i,
+  input  logic [7:0]         fill_addr_i,
   input  logic [119:0]       fill_data0_i,
   input  logic [119:0]       fill_data1_i,
 
@@ -43,8 +43,6 @@ module afc_slice_read
   logic              reserve;
 
   logic              read_valid;
-
-  assign read_issue_o = read_valid;
   logic              read_half;
   logic [7:0]        read_addr0;
   logic [7:0]        read_addr1;
@@ -101,6 +99,7 @@ module afc_slice_read
     .read_addr0_i (read_addr0),
     .read_addr1_i (read_addr1),
     .fill_we_i    (fill_we_i),
+    .fill_half_i  (fill_half_i),
     .fill_addr_i  (fill_addr_i),
     .fill_data0_i (fill_data0_i),
     .fill_data1_i (fill_data1_i),

@@ -15,7 +15,6 @@ module afc_slice_unit
   /* verilator lint_on UNUSEDSIGNAL */
   input  dsp_t                       dsp_i,
   input  logic                       credits_full_i,
-  input  logic                       entry_free_i,
   output logic                       ready_o,
 
   output dsp_t                       unit_o,
@@ -40,12 +39,6 @@ module afc_slice_unit
   input  logic [COORD_W-1:0]         layout_first_top_i,
 
   output logic                       open_o,
-  output logic                       open_half_o,
-  output logic                       open_armed_o,
-  output logic                       entry_half_o,
-  output logic                       hold_o,
-  output logic                       arm_o,
-  output logic                       arm_half_o,
   output logic [7:0]                 open_word_o,
   output logic [4:0]                 open_row_first_o,
   output logic [5:0]                 open_row_count_o,
@@ -56,16 +49,15 @@ module afc_slice_unit
 
   input  logic                       closed_i,
   input  logic                       drained_i,
-  input  logic [1:0]                 table_empty_i,
+  input  logic                       table_empty_i,
+  output logic                       complete_o,
 
   output logic                       pass_valid_o,
   output pass_t                      pass_o,
   output logic                       pass_filled_o,
   input  logic                       pass_take_i,
   input  logic                       half_release_i,
-  input  logic                       half_id_i,
-  input  logic                       read_issue_i,
-  output logic                       hold_ready_o
+  input  logic                       half_id_i
 );
 
   typedef enum logic [1:0] {
@@ -208,20 +200,10 @@ module afc_slice_unit
   logic [5:0] plan_row_count_q;
   logic       plan_unit_first_q;
   logic       plan_unit_last_q;
-  logic       union_busy_q;
-  logic       union_done;
-  logic       pend_q;
-  logic       pend_half_q;
-  logic [1:0] free;
-  logic [1:0] reading;
-  logic [1:0] releasing;
-  logic [1:0] complete;
+  logic       fill_open_q;
   logic       any_free;
-  logic       any_reading;
   logic       open_half;
-  logic       early;
-  logic       filling;
-  logic       offer_pending_q;
+  logic       complete;
 
   half_state_t half_q [2];
   pass_t       fill_q;
@@ -278,49 +260,17 @@ module afc_slice_unit
     end
   end
 
-  // Open a pass into a free half once the union has issued every request of
-  // the pass before. With no half free the pass is early: it takes the half
-  // being read and stays unarmed until the reader releases that half.
+  // open a pass into a free half
   logic [BEAT_COL_W-1:0] open_span;
   logic [NBEATS_W-1:0]   open_beats;
   logic [COORD_W-1:0]    open_rows;
   logic [7:0]          first_offset;
 
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      free[half] = (half_q[half] == HALF_FREE);
-      reading[half] = (half_q[half] == HALF_READING) && !(pend_q && pend_half_q == half[0]);
-      releasing[half] = half_release_i && (half_id_i == half[0]);
-    end
-  end
-
-  assign any_free = |free;
-  assign any_reading = |reading;
-  assign open_half = any_free ? !free[0] : reading[1];
-  assign early = !any_free && !releasing[open_half];
-  assign union_done = !union_busy_q || (closed_i && drained_i);
-  // A unit's later pass waits until the pass before it has filled, so that
-  // the two passes never share a burst and each fetches its own layout.
-  assign filling = (half_q[0] == HALF_FILLING) || (half_q[1] == HALF_FILLING);
-  assign open_o = layout_ready_i && union_done && !pend_q && !offer_pending_q && (any_free || any_reading)
-                && (plan_unit_first_q || !filling);
-  assign open_half_o = open_half;
-  assign open_armed_o = !early;
-
-  // a request belongs to the opening pass, or else to the pass in the union
-  assign entry_half_o = open_o ? open_half : fill_q.half;
-  assign hold_o = open_o ? early : pend_q;
-  assign arm_o = pend_q && releasing[pend_half_q];
-  assign arm_half_o = pend_half_q;
-
-  // a half completes when its pass has issued every request and filled
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      complete[half] = (half_q[half] == HALF_FILLING)
-                    && table_empty_i[half]
-                    && (!union_busy_q || fill_q.half != half[0] || (closed_i && drained_i));
-    end
-  end
+  assign any_free = (half_q[0] == HALF_FREE) || (half_q[1] == HALF_FREE);
+  assign open_half = (half_q[0] != HALF_FREE);
+  assign complete = fill_open_q && closed_i && drained_i && table_empty_i;
+  assign open_o = layout_ready_i && any_free && (!fill_open_q || complete);
+  assign complete_o = complete;
 
   assign open_span = layout_beat_last_i - layout_beat_first_i + 9'd1;
   assign open_beats = open_span[NBEATS_W-1:0];
@@ -374,6 +324,7 @@ module afc_slice_unit
   // reader's setup and window stages run while the pass fills. The reader
   // issues no read of the pass before it has filled.
   logic offer_load;
+  logic offer_pending_q;
 
   assign offer_load = offer_pending_q && (!offer_valid_q || pass_take_i);
 
@@ -391,67 +342,30 @@ module afc_slice_unit
   end
 
   assign pass_valid_o = offer_valid_q;
-  assign pass_filled_o = offer_valid_q && ((half_q[pass_o.half] == HALF_FULL) || complete[pass_o.half]);
-
-  // Count the reads left in the pass being read. An early pass issues its
-  // requests, apart from a unit's first, only near the end of that read, so
-  // that its held beats do not stop the read channel for long.
-  localparam int EARLY_READS = 64;
-
-  logic [10:0] reads_left_q;
-  logic [10:0] pass_reads;
-  logic        near_end;
-
-  assign pass_reads = 11'(pass_o.row_count) * 11'(pass_o.col_count) * 11'd9;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reads_left_q <= '0;
-    end else if (pass_take_i) begin
-      reads_left_q <= pass_reads - 11'd1;
-    end else if (read_issue_i && reads_left_q != '0) begin
-      reads_left_q <= reads_left_q - 11'd1;
-    end
-  end
-
-  assign near_end = reads_left_q <= 11'(EARLY_READS);
-  assign hold_ready_o = !hold_o || first_q || near_end;
+  assign pass_filled_o = offer_valid_q && (half_q[pass_o.half] == HALF_FULL);
 
   // half, unit and start-ready state
-  logic unit_issued;
-
-  assign unit_issued = union_busy_q && closed_i && drained_i && fill_q.unit_last;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       half_q[0] <= HALF_FREE;
       half_q[1] <= HALF_FREE;
       offer_valid_q <= 1'b0;
       offer_pending_q <= 1'b0;
-      union_busy_q <= 1'b0;
-      pend_q <= 1'b0;
-      pend_half_q <= 1'b0;
+      fill_open_q <= 1'b0;
       busy_q <= 1'b0;
       first_q <= 1'b0;
       ready_o <= 1'b0;
     end else begin
       for (int half = 0; half < 2; half++) begin
-        if (open_o && open_half == half[0] && !early) begin
+        if (open_o && open_half == half[0]) begin
           half_q[half] <= HALF_FILLING;
-        end else if (complete[half]) begin
+        end else if (complete && fill_q.half == half[0]) begin
           half_q[half] <= HALF_FULL;
         end else if (pass_take_i && pass_o.half == half[0]) begin
           half_q[half] <= HALF_READING;
-        end else if (releasing[half]) begin
-          half_q[half] <= (pend_q && pend_half_q == half[0]) ? HALF_FILLING : HALF_FREE;
+        end else if (half_release_i && half_id_i == half[0]) begin
+          half_q[half] <= HALF_FREE;
         end
-      end
-
-      if (open_o && early) begin
-        pend_q <= 1'b1;
-        pend_half_q <= open_half;
-      end else if (arm_o) begin
-        pend_q <= 1'b0;
       end
 
       if (open_o) begin
@@ -467,14 +381,14 @@ module afc_slice_unit
       end
 
       if (open_o) begin
-        union_busy_q <= 1'b1;
-      end else if (closed_i && drained_i) begin
-        union_busy_q <= 1'b0;
+        fill_open_q <= 1'b1;
+      end else if (complete) begin
+        fill_open_q <= 1'b0;
       end
 
       if (take) begin
         busy_q <= 1'b1;
-      end else if (unit_issued) begin
+      end else if (complete && fill_q.unit_last) begin
         busy_q <= 1'b0;
       end
 
@@ -484,20 +398,16 @@ module afc_slice_unit
         first_q <= 1'b0;
       end
 
-      // Start only with every request credit back and an entry free, so that
-      // the next unit's first request cannot queue behind an older request of
-      // this slice or wait for an entry. A half being released counts as free,
-      // because it is free before any capture can follow.
-      ready_o <= !busy_q && !take && credits_full_i && entry_free_i
-              && !pend_q && !offer_pending_q && (any_free || (any_reading && near_end) || half_release_i);
+      // Start only with every request credit back, so that the next unit's first
+      // request cannot queue behind an older request of this slice. A half being
+      // released counts as free, because it is free before any capture can follow.
+      ready_o <= !busy_q && (any_free || half_release_i) && !take && credits_full_i;
     end
   end
 
   // the dispatcher waits for ready, and the top plans passes that fit a half
   take_only_when_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    take |-> !busy_q && !pend_q && (any_free || any_reading));
-  early_only_reading : assert property (@(posedge clk) disable iff (!rst_n)
-    open_o && early |-> half_q[open_half] == HALF_READING);
+    take |-> !busy_q && any_free);
   pass_fits_half : assert property (@(posedge clk) disable iff (!rst_n)
     open_o |-> (open_span != '0) && (open_span <= 9'd28) && (32'(open_rows) * 32'(open_span) <= 32'd256));
   take_only_offered : assert property (@(posedge clk) disable iff (!rst_n)

@@ -10,6 +10,7 @@ module afc_union
   input  logic [COORD_W-1:0]     open_top_i,
   input  logic [COORD_W-1:0]     open_bottom_i,
   input  logic [7:0]             open_word_i,
+  input  logic                   complete_i,
   input  logic [NBEATS_W-1:0]    beats_i,
   input  logic [COORD_W-1:0]     pic_h_m1_i,
   input  logic [COORD_W-1:0]     row_top_i,
@@ -77,6 +78,8 @@ module afc_union
       if (open_i) begin
         active_q <= 1'b1;
         closed_q <= 1'b0;
+      end else if (complete_i) begin
+        active_q <= 1'b0;
       end else if (box_valid_q && box_last_q) begin
         closed_q <= 1'b1;
       end

@@ -77,4 +77,4 @@ registers = ["left_oy[13]"]
 reason = "The RTL's reading names this bit of u_rowbox.origin_y_q[0] by the net it drives, and synthesis keeps the register under its own name, so the two are not paired. The project's equivalence run (make eq-slice) proves the synthesized slice equal to the RTL, and the sign-off's equiv check proves the final netlist equal to it."
 
 [power]
-workload = "test=workload,axi_rready_may_fall"
+workload = "test=workload"

@@ -55,7 +55,7 @@ total=0
 for run in "${runs[@]}"; do
   log="$build/$run.log"
   start=$(date +%s.%N)
-  timeout 300 "$build/obj/Vafc_tb" "+test=$run" +axi_rready_may_fall ${extra[$run]:-} ${AFC_PLUSARGS:-} "+period_ns=$period" > "$log" 2>&1
+  timeout 300 "$build/obj/Vafc_tb" "+test=$run" ${extra[$run]:-} ${AFC_PLUSARGS:-} "+period_ns=$period" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)

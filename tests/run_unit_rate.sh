@@ -51,7 +51,7 @@ log="$build/unit_rate.log"
 echo "unit_rate: running, log in $log"
 events="$build/unit_events.txt"
 rm -f "$events"
-timeout 600 "$build/obj/Vafc_tb" +test=unit_rate +axi_rready_may_fall +verilator+seed+1 "+period_ns=$period" "+unit_events=$events" > "$log" 2>&1
+timeout 600 "$build/obj/Vafc_tb" +test=unit_rate +verilator+seed+1 "+period_ns=$period" "+unit_events=$events" > "$log" 2>&1
 status=$?
 grep -E '^unit_rate' "$log"
 last=$(grep -v '^- ' "$log" | tail -n 1)

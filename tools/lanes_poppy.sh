@@ -39,7 +39,7 @@ fi
 cd "$root"
 status=0
 poppy sim -f "$log.f" --top afc_tb --timescale 1ns/1ps --threads 2 --build-threads 2 --seed "$seed" \
-  "${options[@]}" ${PLUSARGS:-} +test=lanes +axi_rready_may_fall +period_ns=0.943 > "$log" 2>&1 || status=$?
+  "${options[@]}" ${PLUSARGS:-} +test=lanes +period_ns=0.943 > "$log" 2>&1 || status=$?
 rate=$(sed -n 's/^FIGURE small_bi_subblocks_per_kcycle //p' "$log")
 bounds=$(sed -n 's/^small bi: [0-9]* subblocks, lane bound [0-9]* cycles, beat bound \([0-9]*\), AR bound \([0-9]*\).*/\1 \2/p' "$log")
 verdict=$(grep -o -E 'BENCH (PASS|FAIL)' "$log" | tail -1 || true)

@@ -148,7 +148,7 @@ registers = ["u_dispatch.u_pass_plan.*"]
 reason = "Synthesis keeps three carry bits of the pass planner's candidate sums as registers that the RTL's reading leaves out, so they have no partner. The project's equivalence run (make eq-top) proves the synthesized top equal to the RTL."
 
 [power]
-workload = "test=workload,axi_rready_may_fall"
+workload = "test=workload"
 # Bump sources, written by scripts/bump_sources.py from build/afc/layout/afc.def: staggered 50 um array at its
 # worst offset (35.00, 61.75) um, with 2 rows of VDD and 2 rows of VSS on the die
 sources.VDD = [

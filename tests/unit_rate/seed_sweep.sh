@@ -46,7 +46,7 @@ run_seed() {
   local seed=$1 dir="$out/seed$1"
   mkdir -p "$dir"
   rm -f "$dir/unit_events.txt"
-  timeout 900 "$bench" +test=unit_rate +axi_rready_may_fall "+verilator+seed+$seed" "+period_ns=$period" \
+  timeout 900 "$bench" +test=unit_rate "+verilator+seed+$seed" "+period_ns=$period" \
     "+unit_events=$dir/unit_events.txt" > "$dir/unit_rate.log" 2>&1
   echo $? > "$dir/status"
   python3 tests/unit_rate/unit_boundary.py "$dir/unit_events.txt" > "$dir/unit_boundary.txt" 2>&1

@@ -13,16 +13,27 @@ logic and eight instances of the hardened partition `afc_slice`, each with four
 
 ![The block of release 1.4 drawn up to M3 (make picture-eco-block)](runs/afc_block.png)
 
-This is release 1.5. It mends the lane rate lost at unit and pass boundaries
-and lays both levels out again from the RTL. A slice now opens its next pass
-while its halves are still busy: the pass takes the half being read, issues
-its requests from 64 reads before that read ends, and the block holds the
-pass's beats back on the AXI read channel, with `m_axi_rready` low, until the
-half is released. Streams of 128x128 units now keep every lane busy across
-unit and pass boundaries (888.9 subblocks per 1000 cycles). Streams of random
-128x32 units reach 875 to 887 and stay below the goal of 888, because their
-layouts' one-pel margin and the round trip of the release leave too little of
-each 288-cycle read for their fills (see [Open items](#open-items)).
+This is release 1.4. It mends four faults of release 1.3 and lays both
+levels out again from the RTL:
+
+- **Rounding ties.** A subblock vector whose field lands on a rounding tie
+  now rounds toward zero, as the standard's rounding of motion vectors does,
+  so its phase and its window are those of the standard. The locked
+  reference model rounds the same way.
+- **Read status after `trst_n`.** `trst_n` now clears the two `tck` stages
+  that carry the read status flags to the TAP, so an error beat that arrives
+  just after `tck` starts again is recorded.
+- **First requests.** The first requests of waiting units are granted in
+  acceptance order, so every unit's first AR leaves within 20 cycles of its
+  acceptance while `m_axi_arready` is high.
+- **SRAM checks.** The 10% derate of the SRAM's typical-only view now also
+  raises its setup and hold checks, at every corner, in the slice's
+  constraints and in the flat timing check.
+
+The reason of the `trst_n` crossing's waiver now holds for every register
+that `trst_n` clears. A further fault reported with these, the lane rate lost
+at unit boundaries of units whose unions fit, is not mended (see
+[Open items](#open-items)).
 
 Release 1.3's read-error status is now part of the RTL, and its spare cells
 are placed by the flow. Both levels are synthesized, placed and routed from
@@ -40,9 +51,20 @@ make to a copy. Release 1.3's ECO of the routed release 1.2 layouts
 `scripts/check_eco_size`) is kept in the tree outside the build and CI. It
 runs at commit b6ce659 (`make signoff` there rebuilds release 1.3).
 
-Release 1.5 is not yet signed off: its whole sign-off run has not finished.
-Release 1.4 was signed off by a clean `make signoff SIGNOFF_FLAGS="--release
--j 10"` at 9ee80a0 ([runs/release-1.4.rst](runs/release-1.4.rst)). What stays open is listed under [Open items](#open-items).
+A clean `make signoff SIGNOFF_FLAGS="--release -j 10"` from a fresh clone
+at 9ee80a0, which rebuilt both levels from the RTL, ran both final levels
+through the sign-off command with the release bars and then the project's
+own checks, gave ([runs/release-1.4.rst](runs/release-1.4.rst)):
+
+```
+SIGNOFF PASS afc_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS afc: 32 passed; not applicable: antenna, faults
+=== signoff: PASS
+```
+
+
+
+What stays open is listed under [Open items](#open-items).
 
 ## RTL freeze
 
@@ -84,22 +106,13 @@ the freeze:
   those waiting (`afc_coal_grant`). Reason: three units sent without a gap
   to slices 6, 4 and 0 left their first ARs 21 cycles after the first
   unit's acceptance.
-- Early passes and held beats (`afc_slice_unit`, `afc_desc_table`,
-  `afc_buf_ctrl`, `afc_slice`, `afc_coalescer`, `afc_coal_grant`,
-  `afc_coal_compare`, `afc_return_router`, and a hold bit and an arm pulse in
-  `afc_pkg`'s request and start lanes). Reason: `tests/run_unit_rate.sh`
-  failed at 826.9 and 887.7 against 888, because a pass's fill started only
-  once its half was free in every slice, so the start path and the AXI
-  latency added to each fill. The design review of the change is R19 to R26,
-  and the protocol models cover it.
 
 ## Targets and measured results
 
 Every figure below comes from release 1.4's whole sign-off runs of the final
 layouts (slice-route-13 and top-route-18 with their spares and hold repair),
 with the partial reruns that [runs/release-1.4.rst](runs/release-1.4.rst)
-lists, unless the row names another run. Release 1.5's layouts are not yet
-signed off. Timing that involves the SRAMs
+lists, unless the row names another run. Timing that involves the SRAMs
 rests on their typical-only view with a 10% derate of arcs and checks, and
 power and IR drop on the SRAM's typical view, so those figures are
 estimates.
@@ -117,7 +130,7 @@ estimates.
 | channels between slices at most 12 um | 10.21 um (`make check-floorplan-top`) | release 1.4, top |
 | static IR drop at most 3% per rail at 1.25 times peak power | VDD 1.99%, VSS 2.04%: the top's 1.321% and 1.329% plus the slice's 0.275% and 0.301% at peak, times 1.25 (estimate) | release 1.4, whole runs |
 | command accepted to first AXI request at most 20 cycles | 19 cycles (slice 7), and 19, 17 and 15 cycles for three units sent without a gap to slices 6, 4 and 0 | release 1.4, bench |
-| eight subblocks every 9 cycles while unions fit | 888.9 subblocks per 1000 cycles for 128x128 units with small spread (`fit_rate`) and for a stream of 26 128x128 units across unit and pass boundaries; **missed** for streams of random 128x32 units: 881.8 (875.2 to 886.7 over 32 draws) and 884.0 for a list of 40, against the goal of 888 (`tests/run_unit_rate.sh`) | release 1.5, bench, unit-boundary-3 |
+| eight subblocks every 9 cycles while unions fit | 888.9 subblocks per 1000 cycles for 128x128 units with small spread (`fit_rate`); **missed** at unit boundaries: 826.9 for 128x32 units and 887.7 for a stream of 128x128 units, against the goal of 888 (`tests/run_unit_rate.sh`); the 128x32 units' fills allow at most 878.3 with the design's buffer rules and pass layouts (unit-boundary-1) | release 1.4, bench, unit rate run and unit-boundary-1 |
 | about 191,000 placed cells and 32 SRAMs | 300,359 placed cells (8 x 31,095 + 51,599) and 3,084 spares (8 x 312 + 588), 32 SRAMs | release 1.4, `make measure-eco` |
 | 22,000 cells per slice plus its 4 SRAMs | 27,227 at synthesis, 31,095 placed without its 312 spares | release 1.4, slice |
 | 15,000 cells in the top | 37,764 at synthesis, 51,599 placed without its 588 spares | release 1.4, top |
@@ -157,51 +170,58 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
 
 ## Open items
 
-- **Streams of random 128x32 units miss the lane rate's goal.** Units whose
-  unions fit reach 888.9 subblocks per 1000 cycles across unit and pass
-  boundaries in streams of 128x128 units, but streams of random one-pass
-  128x32 units do not reach 888 at an AXI latency of 24 cycles: 881.8 for
-  the `unit_rate` run's 40 units, 875.2 to 886.7 over 32 simulator seeds, and
-  884.0 for the list `tests/cases/unit_rate/units_128x32.txt`
-  (`tests/run_unit_rate.sh`, which fails and stays in as a listed miss;
-  [runs/unit-boundary-3.rst](runs/unit-boundary-3.rst)). A 128x32 unit is read
-  in 288 cycles, and its successor's fill takes about 14 cycles from the
-  release of the half (the arm pulse's way west, the held beat's way east,
-  the last write) plus one cycle for each beat that the slices fetch
-  together. Units of seven beats a row fetch 275 to 288 beats with the
-  layout's one-pel margin, so each of them idles the lanes for a few cycles.
-  The requirements alone would allow fills of up to 288 beats. A layout
-  without the margin reaches 887.5 to 888.9 on the same 32 draws in a probe,
-  but the reference model's pass plan counts the margin rows, and the
-  `shapes` run's pass split fails without them, so the layout keeps them.
+- **The lane rate at unit boundaries misses the goal.** Units whose unions
+  fit do not reach 888 subblocks per 1000 cycles across unit boundaries at an
+  AXI latency of 24 cycles: 40 random 128x32 units give 826.9, and a stream
+  of 26 128x128 units 887.7 (`tests/run_unit_rate.sh`, which fails and stays
+  in as a listed miss). The 128x32 figure moves with the draw: 32 simulator
+  seeds give 805.3 to 833.1
+  ([runs/unit-rate-seed-1.rst](runs/unit-rate-seed-1.rst)). A half takes the
+  next pass's fill only once it is free in every slice, since beats are
+  written as they arrive and a half's banks are read in every cycle of its
+  pass. From that cycle a one-pass 128x32 unit needs the AXI latency plus one
+  cycle a beat plus one before it can be read: up to 24 + 275 + 1 = 300
+  cycles at seed 1 (309 on other draws), against the 288 in which the other
+  half is read. With every such unit started in the cycle its half is free,
+  the 128x32 streams would reach at most 872.4 to 881.7 over the 32 draws
+  ([runs/unit-boundary-1.rst](runs/unit-boundary-1.rst),
+  [runs/unit-rate-seed-1.rst](runs/unit-rate-seed-1.rst)), so no start rule
+  meets the goal. Each change that could lift that floor is one that the
+  requirements or the block's plan exclude: more buffer than the four SRAMs
+  per slice in two ping-pong halves, `m_axi_rready` low while a half is read
+  (the plan keeps it high outside reset), reads of a pass before all its
+  bursts have landed (the plan forbids them), a shortest AXI latency to
+  count on (AXI gives none), or the pass layout without its one-pel margin,
+  whose 37 rows of seven beats still need 24 + 259 + 1 = 284 cycles, with at
+  most 4 cycles for the start and return paths together, against the plan's
+  pipeline stage per two slices, which puts four stages each way between the
+  top and slices 6 and 7. The item waits on a decision on those rules. The
+  128x128 stream's lanes lose 30 to 40 cycles each over 24 units where a
+  pass's fill, counted from its free half, outlasts the 576-cycle read of the
+  other half: lane 7 at pass boundaries, lanes 0 to 6 at unit starts, which
+  wait for slice 7's half
+  ([runs/unit-boundary-2.rst](runs/unit-boundary-2.rst)). Those fills are
+  bound by the 8 descriptor entries, and a probe with 16 fetched more beats
+  and reached only 880.0. That loss is neither bounded nor mended. The `fit_rate` run's 128x128 units reach
+  888.9.
 - **The `lanes` rate moves with the bench's draw.** The small bi-predicted
-  rate of the `lanes` run depends on the units that the simulator's seed
-  draws, not on the design's start state: 32 draws give 234.7 to 256.7 on
-  release 1.5 (249.0 at seed 1, run unit-boundary-3;
-  [runs/lanes-seed-1.rst](runs/lanes-seed-1.rst) for the method). A change
-  that alters the order of the bench's draws can therefore move the recorded
-  figure beyond the record check's tolerance with the design's behaviour
-  unchanged. The bench keeps its shared random stream, and the bench
-  patches' cases are placed so that no existing run's draws move.
-- Small bi-predicted units (16x16 pairs) are bound by each slice's fills, as
-  the integration notes explain.
+  rate of the `lanes` run reads 210.9, 225.0 and 216.5 subblocks per 1000
+  cycles with simulator seeds 1, 2 and 3 on release 1.2, and 218.6 at seed 1
+  on release 1.3 and 1.4. The seed picks the run's units; the design's start
+  state changes nothing, and 32 draws give 209.2 to 225.6
+  ([runs/lanes-seed-1.rst](runs/lanes-seed-1.rst)). A change that alters the
+  order of the bench's draws can therefore move the recorded figure beyond
+  the record check's tolerance with the design's behaviour unchanged. The
+  bench keeps its shared random stream, and release 1.4's cases are placed
+  so that no existing run's draws move.
+- Small bi-predicted units (16x16 pairs) are bound by the fill of one slice at
+  a time, as the integration notes explain.
 - The 8-entry descriptor table carries the full rate up to an AXI latency of
-  about 24 cycles (888.9, 878.4 and 671.0 subblocks per 1000 cycles at 24, 40
-  and 60 cycles in the `review` run). What sets the rate at 40 and 60 cycles
-  has not been analysed.
-- A held beat waits only for a slice's reader, so the block cannot stop, as
-  long as each lane's receiver consumes its rows without waiting for another
-  lane. The interface description requires that of the interpolators; the
-  bench's receivers are independent and do not test it.
-- The sign-off's bench catches the removal of the trim's mask additions, but
-  not that of the pre-hold in the trim stage or of the arming of an early
-  pass's entries: copies of the RTL without them pass every run. The unit
-  bench `tests/unit/afc_hold_tb.sv` (`make unit-hold`, in CI) catches all
-  three ([runs/hold-probes-1.rst](runs/hold-probes-1.rst)).
-- The early unit testbenches `tests/unit/run_coalescer.sh`,
-  `run_slice_fill.sh`, `run_slice_read.sh` and `run_bist.sh` fail, on
-  release 1.4 as on release 1.5: they predate the clock-gate wrapper and later
-  port changes, and they run outside CI. `run_top_units.sh` passes.
+  about 24 cycles (888.2, 846.6 and 645.2 subblocks per 1000 cycles at 24, 40
+  and 60 cycles). A probe with 16 entries gave 834.2, 847.9 and 795.9, so the
+  entries set the rate at 60 cycles but not at 40, where the cause is not
+  named ([runs/entries-16-1.rst](runs/entries-16-1.rst)); the slower figure at
+  24 cycles with 16 entries was not looked into.
 - Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only
   view, so they are estimates.
 - The sign-off's mutant draw leaves four survivors in the slice (7, 20, 25 and
@@ -225,12 +245,11 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   synthesized netlists equal to the RTL, and the sign-off's equiv check
   proves each final netlist equal to its synthesized one. The
   register-by-register proof on release 1.4's netlists
-  ([runs/equivalence-4.rst](runs/equivalence-4.rst)) proved all 58 listed
-  registers of the top and 197 of the slice's 332; it was not repeated on
-  release 1.5's netlists. The slice's other 135 there, as in release 1.3,
-  were 134 upper bits of the layout's corner fields, out of time, and
-  `u_table.write_q`, which differed only through an x of the RTL on rows
-  longer than the interface allows.
+  ([runs/equivalence-4.rst](runs/equivalence-4.rst)) proves all 58 listed
+  registers of the top and 197 of the slice's 332. The slice's other 135, as
+  in release 1.3, are 134 upper bits of the layout's corner fields, out of
+  time, and `u_table.write_q`, which differs only through an x of the RTL on
+  rows longer than the interface allows.
 - CI passed in 2,382 s at c5e2aae on the machine alone, against the aim of
   20 minutes; the top's mutant run (2,145 s there) is the critical path
   ([runs/ci-lanes.rst](runs/ci-lanes.rst)).
@@ -254,8 +273,7 @@ on the slice and on the top with the patched bench, runs the locked bench,
 unpatched, on the top, synthesizes and places the slice, proves the placed netlist
 equal to the RTL, runs the early constraint checks on both levels, and holds
 the placed slice to its floorplan and scan targets with the project's own
-checks (floorplan, scan shift through every chain, four-state reset), and runs
-the unit bench of the early passes' arming and hold (`make unit-hold`). It also
+checks (floorplan, scan shift through every chain, four-state reset). It also
 runs the self-tests of the own checks and of the flat timing check, which show
 each check failing on bad copies of a good input
 ([runs/checks-selftest.rst](runs/checks-selftest.rst)).
@@ -289,7 +307,6 @@ Other targets:
 | `make eco-slice`, `make eco-top`, `make handoff-eco-top` | the spares and hold repair stage on each routed layout, and the final hand-off views, in `build/eco/afc_slice/` and `build/eco/afc/` |
 | `make check-spares-slice`, `make check-spares-top` | the spare clusters' coverage |
 | `make bench-eco-locked` | the locked testbench, unpatched, on the RTL |
-| `make unit-hold` | the unit bench of the early passes: an unarmed pass's entries take no beat, and a trimmed held request's bursts wait for its slice's arm (`tests/unit/run_hold.sh`, about 30 s) |
 | `tests/run_unit_rate.sh` | the lane rate of 128x32 and 128x128 units at unit boundaries, against the goal of 888, the fill phases of the 128x32 units with the rate that their fills allow, and the phases of the 128x128 stream's passes (outside CI and the sign-off, about 3 minutes; it fails, see the open items) |
 | `tests/unit_rate/seed_sweep.sh FIRST LAST [JOBS]` | the `unit_rate` run's figures and the 128x32 units' floor at simulator seeds FIRST to LAST, on the bench that `tests/run_unit_rate.sh` built (outside CI and the sign-off; seeds 1 to 32 at 12 jobs take about 4 minutes) |
 | `make measure-eco`, `make picture-eco-block` | `make measure` and the picture above for the final layouts |
