@@ -19,7 +19,7 @@ fi
 # Run with the sign-off's seed and judge the run by its last line
 log="$build/first_ar.log"
 echo "first_ar: running, log in $log"
-timeout 600 "$build/obj/Vafc_tb" +test=first_ar +axi_rready_may_fall +verilator+seed+1 +period_ns=0.943 > "$log" 2>&1
+timeout 600 "$build/obj/Vafc_tb" +test=first_ar +verilator+seed+1 +period_ns=0.943 > "$log" 2>&1
 status=$?
 grep -E 'MISS' "$log" | head -10
 last=$(grep -v '^- ' "$log" | tail -n 1)
