@@ -341,8 +341,11 @@ alone.
 
 The command port takes at most one beat every three cycles, and the source must
 hold ``cmd_valid`` and the beat until it is taken. A unit's first AR leaves at
-most 20 cycles after its command is accepted. The bench runs of release 1.2
-measured 19 cycles for a unit in slice 7.
+most 20 cycles after its command is accepted in every run of the bench that
+the sign-off runs, which measured 19 cycles for a unit in slice 7. Under a
+load of units for all eight slices accepted close together while every
+slice streams, some first ARs leave 21 cycles after acceptance (Becard-AFC
+specification, section Latency).
 
 Read errors
 -----------

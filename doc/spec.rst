@@ -328,6 +328,12 @@ never wait, slices 4 and 5 wait at most one cycle and issue by cycle 18, and
 slices 0 to 3 wait at most two cycles and issue by cycle 17. A unit whose
 first beats are all pending counts to the AR that carries them.
 
+This argument does not hold for every load. The bench's ``first_ar`` run,
+outside the twelve, accepts 16x32 units for all eight slices close together
+while every slice streams, and there three units leave their first AR 21
+cycles after acceptance and three have no AR for their beats within 20
+cycles (``tests/run_first_ar.sh``). The cause is not analysed.
+
 Throughput
 ----------
 
@@ -981,11 +987,16 @@ run             cases of release 1.4
 Each of the first four fails on the RTL before the mend (``fx`` 4 for 5,
 AXI_STATUS read as 0 twice, 21 cycles) and passes after it. The corner tie
 case was added for the sign-off's mutant draw (see Mutants that survive) and
-was not run on the RTL before the mend. The ``unit_rate`` run,
+was not run on the RTL before the mend. The ``review`` run then sends two
+16x32 units for slice 0, between whose rows lane 0 must not idle, two units
+whose pass split the top's term for the columns of a stripe decides, checked
+against the fewest passes that fit, and a vertically squeezed 16x128 unit for
+slice 2 with another unit right behind it. The ``unit_rate`` run,
 outside the twelve and outside the sign-off, measures the lane rate of 40
 random 128x32 units and of a stream of 26 128x128 units
-(``tests/run_unit_rate.sh``). It misses the goal of 888 and is kept as a
-listed miss.
+(``tests/run_unit_rate.sh``), or of a list given with ``+unit_list``. It
+misses the goal of 888 and is kept as a listed miss, as is the ``first_ar``
+run (see Latency).
 
 A read that straddles an event may return the old or the new value and
 nothing else, and a read made 4 ``tck`` periods and 4 ``clk`` cycles after an

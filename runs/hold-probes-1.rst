@@ -1,7 +1,11 @@
 Hold probes 1: which tests catch the early passes' rules
 ========================================================
 
-The protocol models name four rules of release 1.5's early passes whose
+The RTL of these probes did not land: it is kept in the history at 3557245,
+with the unit bench, and the revert after it restores release 1.4 (run
+early-passes-1).
+
+The protocol models name four rules of the early passes whose
 removal breaks the protocol: the lanes that a trimmed held request adds to
 its covering bursts, the pre-hold of those bursts while the request sits in
 the trim stage, the order of the arm pulse behind the slice's held requests,
@@ -57,5 +61,5 @@ around slice 0's trim::
   ERROR cycle 13: an unarmed pass wrote a beat
   hold: FAIL (2 errors)
 
-``make unit-hold`` runs in CI (lane 2). The sign-off's bench still misses the
-two removals, which is a weakness of the bench.
+``make unit-hold`` ran in CI (lane 2) from 1de0821 until the revert. The
+sign-off's bench missed the two removals.

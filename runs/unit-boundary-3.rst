@@ -1,10 +1,13 @@
 Unit boundary 3: early passes and held beats
 ============================================
 
+The RTL of these runs did not land: it is kept in the history at 3557245,
+and the revert after it restores release 1.4 (run early-passes-1).
+
 Runs unit-boundary-1 and unit-boundary-2 showed why the lanes idle at unit and
 pass boundaries: a pass's fill started only once its half was free in every
 slice, so the start path, the AXI latency and the return path added to each
-fill. Release 1.5 lets a slice open its next pass while its halves are busy.
+fill. The early-pass RTL lets a slice open its next pass while its halves are busy.
 The pass takes the half being read, issues its requests from 64 reads before
 the release, and its beats wait at the slave, behind a two-beat input buffer
 and a registered ``m_axi_rready``, until the reader releases the half
@@ -38,7 +41,7 @@ Results
 -------
 
 ==========================================================  ====================  ====================
-figure (subblocks per 1000 cycles unless named)             release 1.4           release 1.5
+figure (subblocks per 1000 cycles unless named)             release 1.4           early passes
 ==========================================================  ====================  ====================
 ``unit_rate``, 40 random 128x32 units, seed 1               826.9                 881.8
 same, 32 seeds                                              805.3 to 833.1        875.2 to 886.7

@@ -24,8 +24,10 @@ levels out again from the RTL:
   that carry the read status flags to the TAP, so an error beat that arrives
   just after `tck` starts again is recorded.
 - **First requests.** The first requests of waiting units are granted in
-  acceptance order, so every unit's first AR leaves within 20 cycles of its
-  acceptance while `m_axi_arready` is high.
+  acceptance order, so in every run of the sign-off's bench each unit's first
+  AR leaves within 20 cycles of its acceptance while `m_axi_arready` is high.
+  A heavier load found later still misses the limit (see
+  [Open items](#open-items)).
 - **SRAM checks.** The 10% derate of the SRAM's typical-only view now also
   raises its setup and hold checks, at every corner, in the slice's
   constraints and in the flat timing check.
@@ -129,8 +131,8 @@ estimates.
 | slice utilization 53% | 53.27% of the core in the final slice, spares and hold buffers included; the placed slice, which the spares stage keeps, holds 53% within 1 point (`make check-floorplan`, 52.35%) | release 1.4, slice |
 | channels between slices at most 12 um | 10.21 um (`make check-floorplan-top`) | release 1.4, top |
 | static IR drop at most 3% per rail at 1.25 times peak power | VDD 1.99%, VSS 2.04%: the top's 1.321% and 1.329% plus the slice's 0.275% and 0.301% at peak, times 1.25 (estimate) | release 1.4, whole runs |
-| command accepted to first AXI request at most 20 cycles | 19 cycles (slice 7), and 19, 17 and 15 cycles for three units sent without a gap to slices 6, 4 and 0 | release 1.4, bench |
-| eight subblocks every 9 cycles while unions fit | 888.9 subblocks per 1000 cycles for 128x128 units with small spread (`fit_rate`); **missed** at unit boundaries: 826.9 for 128x32 units and 887.7 for a stream of 128x128 units, against the goal of 888 (`tests/run_unit_rate.sh`); the 128x32 units' fills allow at most 878.3 with the design's buffer rules and pass layouts (unit-boundary-1) | release 1.4, bench, unit rate run and unit-boundary-1 |
+| command accepted to first AXI request at most 20 cycles | 19 cycles (slice 7), and 19, 17 and 15 cycles for three units sent without a gap to slices 6, 4 and 0; **missed** by 1 cycle for three units of the `first_ar` run (`tests/run_first_ar.sh`) | release 1.4, bench; first_ar |
+| eight subblocks every 9 cycles while unions fit | 888.9 subblocks per 1000 cycles for 128x128 units with small spread (`fit_rate`); **missed** at unit boundaries: 826.9 for 128x32 units, 829.6 for the list of 40 128x32 units and 887.7 for a stream of 128x128 units, against the goal of 888 (`tests/run_unit_rate.sh`) | release 1.4, bench, unit rate run |
 | about 191,000 placed cells and 32 SRAMs | 300,359 placed cells (8 x 31,095 + 51,599) and 3,084 spares (8 x 312 + 588), 32 SRAMs | release 1.4, `make measure-eco` |
 | 22,000 cells per slice plus its 4 SRAMs | 27,227 at synthesis, 31,095 placed without its 312 spares | release 1.4, slice |
 | 15,000 cells in the top | 37,764 at synthesis, 51,599 placed without its 588 spares | release 1.4, top |
@@ -172,38 +174,34 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
 
 - **The lane rate at unit boundaries misses the goal.** Units whose unions
   fit do not reach 888 subblocks per 1000 cycles across unit boundaries at an
-  AXI latency of 24 cycles: 40 random 128x32 units give 826.9, and a stream
-  of 26 128x128 units 887.7 (`tests/run_unit_rate.sh`, which fails and stays
-  in as a listed miss). The 128x32 figure moves with the draw: 32 simulator
-  seeds give 805.3 to 833.1
-  ([runs/unit-rate-seed-1.rst](runs/unit-rate-seed-1.rst)). A half takes the
-  next pass's fill only once it is free in every slice, since beats are
-  written as they arrive and a half's banks are read in every cycle of its
-  pass. From that cycle a one-pass 128x32 unit needs the AXI latency plus one
-  cycle a beat plus one before it can be read: up to 24 + 275 + 1 = 300
-  cycles at seed 1 (309 on other draws), against the 288 in which the other
-  half is read. With every such unit started in the cycle its half is free,
-  the 128x32 streams would reach at most 872.4 to 881.7 over the 32 draws
-  ([runs/unit-boundary-1.rst](runs/unit-boundary-1.rst),
-  [runs/unit-rate-seed-1.rst](runs/unit-rate-seed-1.rst)), so no start rule
-  meets the goal. Each change that could lift that floor is one that the
-  requirements or the block's plan exclude: more buffer than the four SRAMs
-  per slice in two ping-pong halves, `m_axi_rready` low while a half is read
-  (the plan keeps it high outside reset), reads of a pass before all its
-  bursts have landed (the plan forbids them), a shortest AXI latency to
-  count on (AXI gives none), or the pass layout without its one-pel margin,
-  whose 37 rows of seven beats still need 24 + 259 + 1 = 284 cycles, with at
-  most 4 cycles for the start and return paths together, against the plan's
-  pipeline stage per two slices, which puts four stages each way between the
-  top and slices 6 and 7. The item waits on a decision on those rules. The
-  128x128 stream's lanes lose 30 to 40 cycles each over 24 units where a
-  pass's fill, counted from its free half, outlasts the 576-cycle read of the
-  other half: lane 7 at pass boundaries, lanes 0 to 6 at unit starts, which
-  wait for slice 7's half
-  ([runs/unit-boundary-2.rst](runs/unit-boundary-2.rst)). Those fills are
-  bound by the 8 descriptor entries, and a probe with 16 fetched more beats
-  and reached only 880.0. That loss is neither bounded nor mended. The `fit_rate` run's 128x128 units reach
-  888.9.
+  AXI latency of 24 cycles: 40 random 128x32 units give 826.9 (805.3 to 833.1
+  over 32 simulator seeds, [runs/unit-rate-seed-1.rst](runs/unit-rate-seed-1.rst)),
+  the list `tests/cases/unit_rate/units_128x32.txt` 829.6, and a stream of 26
+  128x128 units 887.7 (`tests/run_unit_rate.sh`, which fails and stays in as
+  a listed miss). A half takes the next pass's fill only once it is free in
+  every slice, so the start path, the AXI latency and the return path add to
+  every fill ([runs/unit-boundary-1.rst](runs/unit-boundary-1.rst),
+  [runs/unit-boundary-2.rst](runs/unit-boundary-2.rst)). A mend was built and
+  then taken out again before landing
+  ([runs/early-passes-1.rst](runs/early-passes-1.rst); its RTL, plan, review
+  and models are at commit 3557245). It let a slice open its next pass while
+  its halves were busy and held that pass's beats on the read channel, with
+  `m_axi_rready` low, until the half was released. It reached 888.9 for the
+  128x128 stream and `fit_rate`, and 881.8 for the 128x32 units (875.2 to
+  886.7 over 32 seeds), which stay bound by the layout's one-pel margin,
+  which the reference model counts, and by the 14 cycles from a half's
+  release to its first write in slice 7. It failed the landing checks: the
+  mutant draws that its RTL moves catch 25 of 30 in the slice and in the top,
+  against 26. The item is open.
+- **First ARs under load miss the 20-cycle limit.** With 16x32 units for all
+  eight slices accepted close together while every slice streams, three
+  units leave their first AR 21 cycles after acceptance and three have no AR
+  for their beats within 20 cycles (`tests/run_first_ar.sh`, a listed miss,
+  outside CI and the sign-off). The same streams at an AXI latency of 40
+  cycles, with every row split at a 4 KB page, stop on the coalescer's
+  assertion that an ordinary request never waits for an ID in the trim stage
+  (a scratch bench, run early-passes-1). Both were found while building
+  stimulus for the mend above, and neither is analysed or mended.
 - **The `lanes` rate moves with the bench's draw.** The small bi-predicted
   rate of the `lanes` run reads 210.9, 225.0 and 216.5 subblocks per 1000
   cycles with simulator seeds 1, 2 and 3 on release 1.2, and 218.6 at seed 1
@@ -307,6 +305,7 @@ Other targets:
 | `make eco-slice`, `make eco-top`, `make handoff-eco-top` | the spares and hold repair stage on each routed layout, and the final hand-off views, in `build/eco/afc_slice/` and `build/eco/afc/` |
 | `make check-spares-slice`, `make check-spares-top` | the spare clusters' coverage |
 | `make bench-eco-locked` | the locked testbench, unpatched, on the RTL |
+| `tests/run_first_ar.sh` | the `first_ar` run of units for all eight slices under load, on the bench that `tests/run_unit_rate.sh` built (outside CI and the sign-off; it fails, see the open items) |
 | `tests/run_unit_rate.sh` | the lane rate of 128x32 and 128x128 units at unit boundaries, against the goal of 888, the fill phases of the 128x32 units with the rate that their fills allow, and the phases of the 128x128 stream's passes (outside CI and the sign-off, about 3 minutes; it fails, see the open items) |
 | `tests/unit_rate/seed_sweep.sh FIRST LAST [JOBS]` | the `unit_rate` run's figures and the 128x32 units' floor at simulator seeds FIRST to LAST, on the bench that `tests/run_unit_rate.sh` built (outside CI and the sign-off; seeds 1 to 32 at 12 jobs take about 4 minutes) |
 | `make measure-eco`, `make picture-eco-block` | `make measure` and the picture above for the final layouts |
