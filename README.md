@@ -220,6 +220,10 @@ each whole run stand in [runs/signoff.csv](runs/signoff.csv).
   entries set the rate at 60 cycles but not at 40, where the cause is not
   named ([runs/entries-16-1.rst](runs/entries-16-1.rst)); the slower figure at
   24 cycles with 16 entries was not looked into.
+- The early unit testbenches `tests/unit/run_coalescer.sh`,
+  `run_slice_fill.sh`, `run_slice_read.sh` and `run_bist.sh` fail: they
+  predate the clock-gate wrapper and later port changes, and they run outside
+  CI. `run_top_units.sh` passes.
 - Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only
   view, so they are estimates.
 - The sign-off's mutant draw leaves four survivors in the slice (7, 20, 25 and
