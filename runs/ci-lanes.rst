@@ -156,3 +156,14 @@ phases and records, on the machine alone, passed in 2,411 s (mutants-top
 2,175 s, bench-top 1,738 s, early-top 170 s, mutants-slice 993 s,
 bench-eco-locked 606 s, bench-slice 672 s). The top's draw caught 28 of 30
 and 19 of 20 in both. The aim of 20 minutes is not met.
+
+Dry runs at f242ba4 and 3557245, on the early-pass RTL that was reverted
+afterwards (run early-passes-1), failed in 2,791 s and 2,910 s: the mutant
+draws, which that RTL moves, caught 25 of 30 in the slice (26 needed) and 24
+and then 25 of 30 in the top; every other step passed (bench-top 1,951 s and
+2,064 s). A dry run at fde2c61, release 1.4's RTL with the bench patch's new
+``review`` and ``first_ar`` cases and the records, with an empty HOME on a
+fresh clone, passed in 2,787 s (mutants-top 2,451 s, bench-top 2,042 s,
+early-top 184 s, mutants-slice 937 s, bench-eco-locked 601 s, bench-slice
+744 s), beside a scratch mutant run at four cores. 109cd00 after it changes
+only the README. The aim of 20 minutes is not met.

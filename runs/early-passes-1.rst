@@ -135,7 +135,11 @@ top     25                         7, 20, 26, and 17, 22 (release 1.4's)
 Slice 27 inverts one half's completion test, which leaves the slice running
 on one half. The patched bench's new ``review`` case (two 16x32 units in
 slice 0 must leave lane 0 without an idle cycle) catches it in copies with
-either half broken, but the slice's sign-off bench is the locked one. Slice
+either half broken, but the slice's sign-off bench is the locked one. With
+the patched ``review`` run added to the slice's configuration as an extra
+bench, the slice's draw on that RTL passed (survivors 20, 25 and 28 of 30, in
+a scratch run of 2,839 s), but the sign-off notes that at a release only the
+design's own bench counts, which catches 83.3%. Slice
 28 (``union_busy_q`` held at 1 in the completion test) is redundant with the
 union's own flags. Top 28 of the first draw (the column span term of the
 pass plan) was caught by a new ``review`` case. Top 7 makes entry 10's wait
